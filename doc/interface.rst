@@ -158,7 +158,7 @@ Return port (south)
    * - ``ret_data``
      - out
      - 16 x 32
-     - load data per lane; zero for other kinds except a configuration reply
+     - load data per completed lane and the reply in lane 0 of a configuration reply; zero on every other lane
 
 L2 request port (north)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,12 +318,16 @@ same byte order as memory. Bits ``[1:0]`` of a load address are ignored. Two
 lanes of one request may name the same word, and both get it.
 
 A store lane writes the bytes of its aligned word that ``req_mask`` enables.
-Where two lanes of one store write the same byte, the higher-numbered lane
-wins. A store lane with an empty mask writes nothing and is still completed.
-Every store is written through to the L2 as one write per touched sector. A
-store hit also updates the cached copy. A store miss allocates nothing. A
-store's lanes are returned as store done once every write of the request has
-been placed in the L2 request queue.
+Where two lanes of one store write the same byte through the same virtual
+address, the higher-numbered lane wins. Two lanes that reach the same physical
+byte through different virtual addresses (synonyms) are applied in an order
+that is not specified. A store lane with an empty mask writes nothing and is
+still completed. Every store is written through to the L2 as one write per
+touched sector. A sector that only lanes with an empty mask touch may be sent
+as a write with an empty mask, which the L2 takes and applies as no change. A
+store hit also updates the cached copy. A store miss allocates nothing. The
+lanes of each touched sector are returned as store done once that sector's
+write has been placed in the L2 request queue.
 
 Memory order
 ~~~~~~~~~~~~
@@ -357,6 +361,8 @@ including the cases below.
      - takes its own issue slot in request order and is answered ten cycles after acceptance when it is not held
    * - load or store against a micro-TLB miss
      - waits in the replay queue for the answer; a fault answer completes its lanes as fault
+   * - store through one virtual address to a line cached through a synonym address
+     - the copy is invalidated before a later request of that synonym group looks the line up
    * - two lines of one request in one tag bank, or two sectors in one partition
      - the request is split over several cycles, and ``req_ready`` is low meanwhile
 
@@ -374,7 +380,10 @@ Rates
 A load whose active lanes fall in at most one sector of each partition and at
 most one line of each tag bank issues in one cycle, so a stream of such loads
 is accepted at one request per cycle. Stores issue one sector per cycle, and
-two stores to one partition issue at least two cycles apart. A fill beat can be
+two stores to one partition issue at least two cycles apart. A store that misses
+reads the three synonym sets of its line in its tag bank, so a run of store
+misses to one tag bank issues at most one store every four cycles. A load is
+not issued in the three cycles after a store to its tag bank. A fill beat can be
 taken in every cycle over the four sector columns. A run of fills to one
 sector column is taken at ``(FILL_ENTRIES - 1) / L`` beats per cycle, where
 ``L`` is the credit loop given in the plan.
@@ -394,7 +403,8 @@ L2 ports
 
 ``l2req_`` carries reads and writes in the order that the cache issues them.
 The L2 must apply them in that order, so that a read after a write to the same
-bytes returns the written data. Each beat uses one credit. The cache holds no
+bytes returns the written data. Each beat uses one credit, and the L2 never
+has more than 16 credits granted and not yet used. The cache holds no
 credit after a reset of ``clk_core`` and sends nothing until the L2 grants one.
 
 The L2 returns one fill beat for each read, with the read's entry and sector.
@@ -402,6 +412,10 @@ Fills can return in any order. The L2 sends a fill to sector column ``s`` only
 against a credit from ``fill_credit[s]``. The cache grants
 ``FILL_ENTRIES - 1`` credits to each column after the tag clear that follows
 its reset, and one more whenever a fill buffer entry of that column is freed.
+
+The L2 grants ``l2req_credit`` and delivers fills without waiting for any
+action of the cache other than taking fills, which the cache does in every
+cycle.
 
 Both ports' L2 sides are in the ``clk_core`` domain and are reset by
 ``rst_core_n``. Each side synchronizes that reset itself. The two releases may
@@ -413,9 +427,12 @@ L2 TLB port
 
 The cache sends one request per page that misses in its micro-TLB. Requests
 for a page already requested are merged. The L2 TLB answers each request
-exactly once, in the order of the requests. At most 4 requests are
+exactly once, in the order of the requests, and sends no answer without a
+request. At most 4 requests are
 outstanding. A fault answer installs an entry that completes the lanes that
-use it as fault, until the entry is flushed.
+use it as fault, until the entry is flushed. The L2 TLB's side of the port
+is in the ``clk_core`` domain and is reset by ``rst_core_n``, so that no answer
+to a request from before a reset arrives after it.
 
 Shootdown port
 --------------
@@ -433,15 +450,17 @@ physical page on ``mmu_``. After the transfer, ``mmu_ready`` stays low until
 - Every store accepted before the shootdown's transfer has been sent on
   ``l2req_``.
 
-Requests accepted after ``mmu_ack`` see only mappings and data from after the
-shootdown. Requests accepted between the transfer and the acknowledge may see
+The L2 TLB answers every request that it receives after the shootdown is
+offered from the new page tables. Requests accepted after ``mmu_ack`` see only
+mappings and data from after the shootdown. Requests accepted between the transfer and the acknowledge may see
 either.
 
 Configuration
 -------------
 
 A configuration request uses lane 0 only. Bits ``[7:2]`` of lane 0's address
-select the register, and a write takes lane 0's data. The reply is one beat of
+select the register, and a write takes lane 0's data. The other address bits
+are ignored and never translated. The reply is one beat of
 kind configuration reply that completes lane 0, with the register's value in
 lane 0's data for a read and zero for a write.
 
@@ -497,7 +516,11 @@ gets no acknowledge. The cache side finishes any walk in progress, and
 ``mmu_ready`` rises only once that walk is finished, so that the next
 shootdown starts a walk of its own.
 
-No port takes a transfer while the logic behind it is in reset. ``req_ready``,
+In shift mode both resets are held high, because the reset synchronizers
+assert asynchronously.
+
+No port takes a transfer while the logic behind it is in reset. From the
+second rising edge of its clock after a reset is asserted, ``req_ready``,
 ``tlb_resp_ready`` and ``mmu_ready`` are low, and ``ret_valid``,
 ``l2req_valid``, ``tlb_req_valid``, ``fill_credit`` and ``mmu_ack`` are low.
 

@@ -1,0 +1,183 @@
+Erne-L1D integration notes
+==========================
+
+Erne-L1D is handed over as a routed block, ``erne_l1d``, of about 280 by 290 um,
+which contains four copies of one hardened data partition, ``erne_l1d_part``.
+This document gives what the chip integrator needs to place, connect, time,
+power and test it. The ports and their behaviour are given in the Erne-L1D
+interface, and the design, floorplan and clocking in the Erne-L1D
+specification.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - contents
+   * - abstract LEF
+     - partition
+     - outline, pins on the spine-facing edge, obstructions on M1 to M6, supply pins on M6
+   * - Liberty
+     - partition
+     - one timing model for each of the SS, TT and FF corners
+   * - routed database
+     - top
+     - the placed and routed top with its partitions
+   * - GDS
+     - top
+     - the full layout, partitions included
+   * - netlist
+     - top and partition
+     - the final netlists, with scan
+   * - SPEF
+     - top and partition
+     - extracted parasitics for each corner
+   * - SDC
+     - top and partition
+     - one constraint set for each mode, ``func`` and ``shift``
+
+The Makefile builds every view from the repository's own checkout. The data
+macros have only a typical Liberty view, so every partition arc that passes
+through a macro is an estimate at the SS and FF corners.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``func``
+     - ``shift``
+     - relation
+   * - ``clk_core``
+     - 1.0 GHz
+     - 100 MHz scan clock
+     - the memory fabric's clock, which also clocks the L2 side of ``l2req_`` and ``fill_``
+   * - ``clk_mmu``
+     - 400 MHz
+     - 100 MHz scan clock
+     - asynchronous to ``clk_core``, the MMU's clock
+   * - ``rst_core_n``
+     - low active
+     - held high
+     - resets the ``clk_core`` domain and the L2 side of both L2 ports
+   * - ``rst_mmu_n``
+     - low active
+     - held high
+     - resets the ``clk_mmu`` domain
+
+``clk_core`` must be the clock of the L2 side of both L2 ports, because fills
+and credits cross the boundary with no synchronizer. ``clk_mmu`` needs no phase
+relation to ``clk_core``. Each reset may be asserted at any time, alone or with
+the other, and is synchronized inside the block. The clock of a domain must run
+while its reset is released, because the release and the tag clear that follows
+it are clocked.
+
+Port budgets
+------------
+
+A budget is the part of the cycle that the outside uses, counted from the mean
+clock arrival at the block's port registers. The outside drives each input
+through a ``BUFx2_ASAP7_75t_R`` and loads each output with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - clock
+     - input budget
+     - output budget
+   * - south
+     - ``req_``
+     - ``clk_core``
+     - 450 ps
+     - 500 ps (``req_ready``)
+   * - south
+     - ``ret_``
+     - ``clk_core``
+     -
+     - 500 ps
+   * - north
+     - ``l2req_``, ``fill_``
+     - ``clk_core``
+     - 400 ps
+     - 400 ps
+   * - east
+     - ``tlb_``
+     - ``clk_core``
+     - 400 ps
+     - 400 ps
+   * - east
+     - ``mmu_``
+     - ``clk_mmu``
+     - 1.1 ns
+     - 1.1 ns
+
+Pins and power
+--------------
+
+Pin sides and layers are those of the specification (section Floorplan). Lane
+``i``'s request and return pins are grouped together in lane order, lane 0 at
+the west. ``clk_core`` and ``rst_core_n`` enter the south edge at the centre
+line, ``clk_mmu`` and ``rst_mmu_n`` the east edge beside the ``mmu_`` pins, and
+the scan ports the north edge.
+
+Signals use M1 to M7 inside the block. M8 and M9 carry only supply, and the
+block offers nothing above M7 for routing across it. ``VDD`` and ``VSS`` are
+fed from M9 at a 50 um bump pitch, which is where the chip's supply must reach
+the block.
+
+The block's static IR drop, from its M9 feed points to the cells, is at most 3%
+per rail, shared as 2.2% in the top and 0.8% in each partition. The drop of the
+chip's grid and package up to those feed points adds to it and is the chip's
+own budget.
+
+Scan
+----
+
+The block has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``, shifted at
+100 MHz with ``scan_en`` and ``test_mode`` at 1. Chain ``2p+c`` is chain ``c`` of
+partition ``u_part<p>``, chains 8 to 10 the top's ``clk_core`` registers and chain 11
+the ``clk_mmu`` registers. No chain mixes clocks. ``test_mode`` opens every
+clock gate, and in ``func`` mode both ``scan_en`` and ``test_mode`` must be held
+at 0. The chain order and length are those of the final netlist.
+
+L2 ports
+--------
+
+The L2 side of ``l2req_`` and ``fill_`` is reset by ``rst_core_n`` and
+synchronizes that reset itself. Its release may differ from the cache's by up to
+4 cycles, and each side sends its first credit no earlier than 8 cycles after
+its own release. The cache grants its fill credits only after its tag clear.
+
+The L2 must grant credits on ``l2req_`` and deliver fills without waiting for any
+action of the cache other than the taking of fills. The cache's progress with a
+full miss table rests on this.
+
+The L2 TLB must answer from the new page tables every request that it receives
+after the MMU has offered a shootdown on ``mmu_``.
+
+Sign-off status
+---------------
+
+Sign-off of both levels is in progress, and no figure of the layout has been
+measured yet. The following remain to be measured and are added here when
+sign-off reports them:
+
+- setup and hold slack in each mode at the SS and FF corners,
+- clock latency from the clock pins to the port registers, and skew across
+  partitions,
+- static IR drop of each rail at each level,
+- power at full load and idle, and the share of flip-flops behind clock gates,
+- cell count, utilization and SLVT share of each level,
+- hit latency, request rate and fill rate measured by the testbench,
+- the credit loop L of the RTL, which the specification counts as 9 cycles,
+- scan chain lengths.
+
+Until every level signs off, these views are the best routed state and are not
+signed off.

@@ -1,0 +1,981 @@
+Erne-L1D specification
+======================
+
+Erne-L1D is the 64 KB level-one data cache of a GPU shader core. It is
+virtually indexed and physically tagged, with 128 sets of four 128-byte lines,
+and each line is split into four 32-byte sectors. The cache is write-through and
+allocates nothing on a store miss. A store that hits is merged into the data
+array by read-modify-write, and every store is also written to the L2. The
+block is built for ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
+
+The top level holds the coalescer, the micro-TLB, the tag banks, the miss table
+with its replay queue, the shootdown and fence unit, the configuration
+registers and the return merge. The data partition holds one 32-byte sector
+column of every line (16 KB). It is hardened once and placed four times. The
+ports, the configuration registers and the outcome of requests that meet on one
+address are given in the Erne-L1D interface, whose names are used here.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - clocks
+     - signal routing
+   * - top
+     - ``erne_l1d``
+     - one
+     - ``clk_core``, ``clk_mmu``
+     - M1 to M7
+   * - partition
+     - ``erne_l1d_part``
+     - ``u_part0`` to ``u_part3``, numbered by sector column
+     - ``clk_core``
+     - M1 to M6
+
+``u_part0`` is placed north-west, ``u_part1`` north-east, ``u_part2``
+south-west and ``u_part3`` south-east. Both levels have the modes ``func`` and
+``shift``.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - level
+     - function
+   * - coalescer
+     - ``l1d_coalescer``
+     - top
+     - accept and match stages, choice of the issue group, byte merge of store lanes into one sector
+   * - issue, tags and compare
+     - ``erne_l1d``
+     - top
+     - issue slots, 16 tag macros, compare, partition commands, reset clear, ``INVALIDATE``
+   * - micro-TLB
+     - ``l1d_utlb``
+     - top
+     - 16 fully associative entries for 4 KB, 64 KB and 2 MB pages, four lookup ports, misses merged by page
+   * - miss table and replay queue
+     - ``erne_l1d``
+     - top
+     - 8 entries with waiting lists, requests that can neither join nor allocate
+   * - fill input
+     - ``erne_l1d``
+     - top
+     - ``fill_`` registers, free list of each column's buffer entries, ``fill_credit``
+   * - L2 request queue
+     - ``l1d_l2req_queue``
+     - top
+     - 8 entries, one request sent per credit
+   * - shootdown
+     - ``l1d_mmu_port``, ``l1d_shootdown``
+     - top
+     - ``clk_mmu`` handshake, filter, micro-TLB flush, fence, walk, acknowledge
+   * - configuration
+     - ``l1d_config``
+     - top
+     - registers and counters
+   * - return merge
+     - ``l1d_return_north``, ``l1d_return``
+     - top
+     - north pair merged beside its pins, then the three sources and the output registers
+   * - data partition
+     - ``erne_l1d_part``
+     - partition
+     - 8 data macros, fill and merge buffer, row mux, capture register, 16-lane word crossbar
+
+The micro-TLB is emptied on every shootdown, in the way that the per-interface
+translation caches of *The BERIpad tablet: open-source construction, CPU, OS and
+applications* (section Translation Look-aside Buffer) are cleared on every table
+write.
+
+Address fields
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - byte
+     - ``[4:0]``
+     - byte in the sector, ``[4:2]`` is the word of a lane
+   * - sector
+     - ``[6:5]``
+     - sector of the line and the partition that holds it
+   * - set
+     - ``[13:7]``
+     - taken from the virtual address
+   * - tag bank
+     - ``set[1:0]``
+     - ``VA[8:7]``
+   * - tag row
+     - ``set[6:2]``
+     - row of the set in its bank, ``VA[13:9]``
+   * - data row
+     - ``set[0]``
+     - row of data macros in a partition
+   * - data macro address
+     - ``{set[6:1], way[1:0]}``
+     - 8 bits
+
+The four sets that differ only in ``set[6:5]`` form a synonym group. They lie in
+one tag bank, and a 4 KB page can place one physical line in any of them.
+
+.. list-table:: Tag word (46 bits)
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - ``[35:0]``
+     - ``PA[47:12]``
+   * - ``[39:36]``
+     - sector valid, bit ``36+s`` for sector ``s``
+   * - ``[45:40]``
+     - written as zero
+
+The compare always covers ``PA[13:12]``. For 64 KB and 2 MB pages these bits
+equal the index bits, and for 4 KB pages they separate the synonyms.
+
+Load pipeline
+-------------
+
+Edges count ``clk_core`` rising edges from the edge that accepts the request
+(edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+     - work
+   * - 0
+     - accept
+     - spine south
+     - request registered beside its pins
+   * - 1
+     - match
+     - spine south
+     - pairwise sector compare of the 16 lanes
+   * - 2
+     - issue
+     - spine south
+     - group chosen, store bytes merged, return slot and macro row known
+   * - 3
+     - lookup
+     - spine centre
+     - tag macros sample the set row, micro-TLB match lines registered
+   * - 4
+     - compare
+     - spine centre
+     - PPN select, physical tag against four ways, sector valid, hit and way registered
+   * - 5
+     - command
+     - partition input
+     - command registered beside the partition's pins
+   * - 6
+     - read
+     - partition
+     - data macros of the row sample the address
+   * - 7
+     - capture
+     - partition
+     - macro output, row mux and capture register
+   * - 8
+     - crossbar
+     - partition output
+     - each lane selects its 32-bit word, output register
+   * - 9
+     - return
+     - spine south
+     - north pair merged beside its pins, three sources merged per lane, output register
+   * - 10
+     - taken
+     - load-store unit
+     - the load-store unit takes the return beat
+
+A load that hits, issues in one cycle and meets no hold is taken at edge 10, so
+its hit latency is ten cycles, which is the specification's limit. No stage can
+be added, and the testbench counts latency at the ports in the same way.
+
+Each partition drives zero on the lanes that it does not return. The top merges
+the four partitions' returns by OR, the north pair first beside the north
+partitions.
+
+Issue
+~~~~~
+
+The issue stage takes one group per cycle. A group holds lanes of one request:
+at most one sector per partition and one line per tag bank for a load, exactly
+one sector for a store, and lane 0 alone for a configuration packet. A request
+that needs several groups holds ``req_ready`` low until its last group issues.
+
+Every issue slot produces at most one return beat, at edge 9. A load slot
+returns the lanes that hit. Store-done, fault and configuration beats use the
+slot of their request. Fill operations take an issue slot ahead of requests.
+
+A slot is held at issue when any of the following applies:
+
+- its access to a partition row would fall in a store's write-back (see Stores),
+- it is a store within one cycle of an earlier store to the same partition,
+- its line lies in the synonym group of a recent store, or its tag bank is
+  owned by a probe, a walk or the reset clear (see Misses and Shootdown),
+- the L2 request queue or the replay queue has fewer free entries than the
+  group may need.
+
+Rates
+~~~~~
+
+A load whose lanes meet the group rule issues in one cycle, so a stream of such
+loads is accepted at one request per cycle. Stores issue one sector per slot,
+two stores to one partition issue at least two cycles apart, and store misses
+to one tag bank are further limited by their probes (see Misses). Fill
+operations take slots ahead of requests, so while fills arrive at one per cycle
+no request issues.
+
+Stores
+------
+
+.. list-table:: Store hit
+   :header-rows: 1
+
+   * - edge
+     - work
+   * - 2
+     - one sector issued with its merged bytes and byte mask
+   * - 3, 4
+     - lookup and compare as for a load, then the write enters the L2 request queue
+   * - 5
+     - command with bytes, mask and macro address registered in the partition
+   * - 6
+     - read of the slices that the store writes partially
+   * - 7
+     - capture and merge in the merge entry
+   * - 8
+     - one write-back of every slice that the store touches
+
+A slice whose eight bytes are all written is not read, and it is written at
+edge 8 with the others. Writing it at edge 6 would let an older partial store's
+write-back at that store's edge 8 overwrite it.
+
+The store-done beat of a store request uses the slot of its last group at
+edge 9, after every write of the request has entered the L2 request queue.
+
+Two stores to one partition issue at least two cycles apart. A store therefore
+never reads inside an earlier store's window, and the stores need no bypass
+between them.
+
+Write-back reservation. An operation that accesses the macros of partition
+``p`` row ``r`` (a load read, a store read or a fill write, each at its edge 6)
+does not issue exactly two cycles after a store to partition ``p`` row ``r``,
+because its access would fall in that store's write-back. A store with no
+partial slice makes no read and is not held. A second store to the same row
+that reads is therefore issued three cycles after the first.
+
+Bypass. A load issued one cycle after a store to the same partition, row and
+macro address reads the macros before the store's write-back. For each slice
+that the store writes, the load takes the store's merged bytes at its capture
+stage (the load's edge 7 is the store's edge 8). A load issued three or more
+cycles after the store reads the written data from the macros.
+
+.. list-table:: Operation issued after a store to the same partition row
+   :header-rows: 1
+
+   * - distance
+     - load
+     - store
+     - fill operation
+   * - 1 cycle
+     - bypass for the slices that the store writes, where the macro address is equal
+     - not issued
+     - issued, its write falls between the store's read and write-back
+   * - 2 cycles
+     - held one cycle
+     - held one cycle if it reads
+     - held one cycle
+   * - 3 cycles or more
+     - reads the written data
+     - issued
+     - issued
+
+Misses
+------
+
+The miss table has 8 entries. An entry holds one physical line (``PA[47:7]``),
+its set and way, the sectors requested, a fence bit, a stale bit and a waiting
+list for each sector, and whether the fill operation of each sector has been
+chosen. A waiting list holds the id, lanes and word selects of each request
+that waits. Entries are matched by physical line, so a request through any
+synonym set finds the entry.
+
+A load sector that misses is handled in this order:
+
+1. When the entry of its line exists and is not fenced, the load joins the
+   waiting list of its sector if the sector is not stale, the list has room
+   and the sector's fill operation has not been chosen. A fill operation chosen
+   in the same cycle as a join sends the joining load to the replay queue.
+2. When that entry does not request the sector yet, the load adds the sector
+   to it and sends a read.
+3. When no entry of its line exists, the load allocates an entry and sends a
+   read. A line that is present keeps its way, and a line that is not is
+   allocated in a way of the set that no entry holds.
+4. Otherwise it waits in the replay queue.
+
+The replay queue issues a request again after the next fill operation, or after
+the micro-TLB has installed or dropped the answer that it waits for. A replayed
+request is translated again at its new lookup, so no translation from before a
+micro-TLB flush survives in the queue. A full miss table therefore never holds
+the pipeline.
+
+Allocation. A line is allocated when its first miss is taken. Its tag word is
+written with no sector valid, and the shootdown filter bit of the set is raised.
+The other three sets of the synonym group are then probed in the same way as
+for a store miss (below), and any copy of the same physical line is
+invalidated. At most one copy of a physical line exists in a synonym group,
+apart from a new allocation before its probe ends.
+
+Store misses. A store that misses is written through and allocates nothing.
+When the entry of its physical line is in flight, the store marks the stored
+sector of that entry stale. The store also probes its synonym group, because a
+load through another virtual address may hold a copy of the line in another set
+(two 4 KB pages that map virtual 0x10000 and 0x21000 to physical 0x40000 place
+physical line 0x40080 in set 1 and in set 33). The probe works as follows:
+
+- It reads the other three sets of the group and writes the word of the copy,
+  if it finds one, with no sector valid. At most one copy exists.
+- It takes the tag bank in the first cycles after the store's compare that no
+  operation already issued uses. At the earliest it reads at edges 6, 7 and 8
+  of the store and writes at edge 10. Probes of one bank follow one another in
+  the order in which they start, and an operation whose access would meet a
+  probe's is held at issue.
+- When the copy has a miss-table entry, the probe fences that entry in the
+  cycle in which it finds the copy, so that no later fill makes a sector of
+  the copy valid again.
+- No request with a line in another set of the group issues in the two slots
+  after any store, while its hit or miss is not yet known. After a miss, no
+  such request issues until the store's probe has ended, so that its lookup
+  follows the probe's write.
+
+A run of store misses to one tag bank is therefore limited to one store every
+four cycles, or five when a copy is found, since each takes the bank for its
+lookup and three probe reads. Operations of other banks are not held, and
+other sets of the same bank are held only in the probe's own cycles.
+
+Stale and fenced entries. A fill of a stale sector or of a fenced entry
+answers its waiting lanes with the fill data and does not write the tag word,
+so the sector stays invalid. Its data row write is harmless, because the way
+cannot be allocated again while the entry lives. No request joins a stale
+sector or a fenced entry. Such a request waits in the replay queue and sends a
+new read once the entry is freed. A load accepted after a shootdown's
+acknowledge therefore never receives a fill that was read before the page
+changed.
+
+Fills
+-----
+
+Each partition has ``FILL_ENTRIES`` buffer entries of 256 bits with byte masks
+(package parameter, 4). Entries 0 to ``FILL_ENTRIES-2`` are credited fill
+entries. Entry ``FILL_ENTRIES-1`` is the store merge entry and is never credited,
+so a store hit always finds it, and a fill beat, which comes only against a
+credit, always finds a free fill entry.
+
+A fill beat is taken into the top's ``fill_`` input register. The top chooses a
+free fill entry of the beat's column from its free list and broadcasts the beat
+to the partition, which registers it beside its fill pins and writes it into
+that entry at the next edge. A fill
+operation then takes an issue slot ahead of requests. It writes the tag word
+at edge 3 with the sector valid, and its ``PART_FILL`` command writes the data
+row at edge 6 and returns the first waiting request in the same slot. Each
+further waiting request takes a slot of its own with command
+``PART_FILL_RETURN``. The last use of the entry carries ``cmd_release``.
+
+A fill operation writes the tag word that its entry recorded at the compare,
+with the sectors filled since then added. Every invalidation of a line that
+has an entry in flight (a probe, a walk, ``INVALIDATE``) fences the entry, so a
+fill never makes a cleared sector valid again.
+
+The top grants ``FILL_ENTRIES-1`` credits to each column on ``fill_credit`` after
+the tag clear, and one more whenever an entry of that column is released.
+
+Credit loop
+~~~~~~~~~~~
+
+The loop L is the number of cycles from a credit pulse to the next credit pulse
+that the same entry gives back, which is also the spacing of beats into that
+entry at the full rate. The stages below count it for a fill whose entry has one
+waiting request, so that ``PART_FILL`` is the entry's last use, and whose fill
+operation takes the first slot after the beat arrives. Edges count from the
+credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - ``fill_credit`` output register carries the credit
+   * - 1
+     - the L2 takes the credit
+   * - 2
+     - the L2 drives the beat from its output register, one cycle of turnaround assumed
+   * - 3
+     - ``fill_`` input register of the top
+   * - 4
+     - broadcast into the partition's fill pin register, and the fill operation issues (its edge 2)
+   * - 5
+     - the partition writes the beat into its entry
+   * - 7
+     - ``PART_FILL`` command registered in the partition (its edge 5)
+   * - 8
+     - entry read and data row written (its edge 6), which frees the entry
+   * - 9
+     - ``fill_credit`` output register carries the next credit of the entry
+
+L is 9 cycles. This count is to be confirmed against the RTL.
+
+Each credit carries one beat per L cycles, so a column with ``FILL_ENTRIES-1``
+credits takes ``(FILL_ENTRIES-1)/L`` beats per cycle, and the four columns
+together take ``4 x (FILL_ENTRIES-1)/L``. One fill per cycle across the columns
+needs ``4 x (FILL_ENTRIES-1) >= L``. With ``FILL_ENTRIES`` = 4 this is
+12 >= 9, which leaves three cycles of loop delay for held slots and
+``PART_FILL_RETURN`` slots. ``FILL_ENTRIES`` = 3 would give 8 < 9, so 4 is the
+least value that meets the fill rate.
+
+A run of fills to one sector column is taken at ``(FILL_ENTRIES-1)/L``, which is
+3/9, one beat every three cycles. The full fill rate needs beats spread evenly
+over the four columns and at most one waiting request per fill, since every
+further request takes an issue slot.
+
+Progress
+~~~~~~~~
+
+Fills need only fill credits, which the cache returns once it has issued the
+fill's operations, and fill operations take slots ahead of everything else.
+Reads need credits on ``l2req_``, which the L2 grants without waiting for any
+action of the cache other than taking fills (Erne-L1D integration notes,
+section L2 ports). A full miss table sends requests to the replay queue
+instead of holding the pipeline. None of these waits on another, so exhausted
+credits on either port with a full miss table cannot deadlock.
+
+Ordering cases
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - resolution
+   * - A request translated before a shootdown reaches the miss table after the fence.
+     - The fence waits until every request translated before the micro-TLB flush has passed the compare. Replayed requests are translated again.
+   * - A fill is in the fill buffer but not yet written when the fence is raised.
+     - A fill operation chosen after the fence leaves its sector invalid. One chosen before it writes its tag before the walk reads that row.
+   * - A store meets a sector whose fill is in flight.
+     - The store marks the sector stale in the entry of its physical line. The fill answers its waiting lanes and leaves the sector invalid.
+   * - A load or store reads a row inside a store's read-modify-write window.
+     - Store spacing, the write-back reservation and the load bypass settle it (see Stores).
+   * - Two fills meet on one line, or a fill and a synonym invalidation on one tag word.
+     - The tag bank takes one access per cycle, and fills write from their entry's record. Every invalidation of a line that has an entry fences the entry.
+   * - The acknowledge must follow every store accepted before the shootdown.
+     - The acknowledge waits until each store counted at the start has been sent on ``l2req_``.
+   * - Credits run out on either L2 port while the miss table is full.
+     - Fills, reads and replays wait on independent resources (see Progress).
+   * - A load reads the tag just before a fill's tag write and misses after the fill has answered its list.
+     - No load joins once the sector's fill operation is chosen. The load replays after the fill.
+   * - A micro-TLB answer arrives for a request sent before a flush.
+     - Answers owed from before a flush are dropped and asked again. The acknowledge waits until none is owed.
+   * - A ``clk_mmu`` reset comes during a walk and a new page follows at once.
+     - The core side acknowledges only a request whose rise it saw while idle, and ``mmu_ready`` rises only after the walk.
+   * - A store through a synonym address leaves a stale copy in another set.
+     - The store miss probes its synonym group before any later request of the group looks up the bank (see Misses).
+   * - An older partial store's write-back overwrites a newer full-slice store.
+     - Every touched slice is written in the one write-back at edge 8, and stores to one partition are spaced.
+   * - A load accepted after the acknowledge joins a fenced miss.
+     - No request joins a fenced entry. The load replays and sends a new read once the entry is freed.
+   * - The issue stage cannot reserve a data row that depends on the way.
+     - The data row is ``set[0]`` (see Memories).
+   * - Initial credits are lost when the two sides of an L2 port leave reset in different cycles.
+     - The release rule of the L2 ports keeps them (see Resets).
+
+The message model and the pipeline model check these cases (``make model``).
+Each counterexample that they find becomes a testbench run, and each decision
+that they force is added to this table.
+
+Shootdown
+---------
+
+The MMU offers a physical page and its size on ``mmu_``. The ``clk_mmu`` side
+holds the page and raises a request level, and the ``clk_core`` side carries out
+the steps below and then raises its acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - work on the ``clk_core`` side
+   * - 1
+     - capture the page, and the count of stores accepted so far
+   * - 2
+     - flush the micro-TLB
+   * - 3
+     - wait until the stages that hold translations from before the flush have drained (a request translated at edge 3 reaches the miss table at edge 4)
+   * - 4
+     - fence for one cycle, which sets the fence bit of every miss-table entry whose line lies in the page
+   * - 5
+     - starting at least two cycles after the fence, walk the 32 rows with the four banks in parallel, visit each set whose filter has the page's bit, and invalidate every way whose tag lies in the page
+   * - 6
+     - wait until every store counted in step 1 has been sent on ``l2req_`` and the micro-TLB owes no answer from before the flush
+   * - 7
+     - raise the acknowledge
+
+The gap after the fence lets a fill operation issued before the fence write its
+tag before the walk reads that row.
+
+Filter. Each set has 8 filter bits. On every allocation the bit ``hash(PA)`` of
+the set is raised, where bit ``j`` of the hash is the XOR of ``PA[21+j+3k]`` for
+``k`` = 0 to 8. The hash uses only bits above the largest page, so a line finds
+the same bit for every page size. The reset clear and ``INVALIDATE`` clear the
+filter, and nothing else does.
+
+``INVALIDATE`` holds ``req_ready`` low, fences every miss-table entry, and then
+clears every tag row and the filter.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organization
+   * - tags
+     - ``fakeram_32x46``
+     - 16
+     - bank ``b`` holds the sets with ``set[1:0]`` = ``b``, one macro per way, row ``set[6:2]``
+   * - data
+     - ``fakeram_256x64``
+     - 32
+     - per partition 2 rows by 4 slices, row ``set[0]``, address ``{set[6:1], way[1:0]}``, slice ``k`` holds bytes ``8k`` to ``8k+7`` of the sector
+
+Each macro is used only through its wrapper (``sram_32x46``, ``sram_256x64``).
+
+Data row select. The data row is ``set[0]``, which the issue stage knows from
+the virtual address at edge 2. A row selected by ``way[0]`` would be known only
+after the compare at edge 4, and the issue stage could not avoid a row that a
+store's write-back reserves. The row mux select is also a command bit
+registered at edge 5.
+
+Withdrawn shape. The memory release withdraws ``fakeram_256x128``, on which the
+data array was first planned as 16 macros. No netlist or view holds an instance
+of it. The kit set-up copies the ASAP7 platform into the build folder without
+the withdrawn views, and the flow reads that copy.
+
+Rebank. The data array is rebanked on 32 of ``fakeram_256x64`` at the same hit
+latency. Each partition holds 8 macros of 16.72 by 42 um in place of 4 of 16.72
+by 84 um, with the same capacity, the same read at edge 6 and the same capture
+at edge 7. The two rows of a slice are stacked in one column, so the row mux
+joins outputs at most 42 um apart, beside the column in the pair channel.
+
+.. list-table:: Data macro timing at edges 5 to 7
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - clock to ``rd_out``, typical view
+     - 218 ps
+   * - address setup, typical view
+     - 50 ps
+   * - clock to ``rd_out`` with the 10% derate of a typical-only view
+     - 240 ps
+   * - left in cycle 6 to 7 for wire, row mux and capture setup
+     - 730 ps
+
+The macros have only a typical Liberty view (0.70 V, 25 C), the same for both
+shapes. Every figure that rests on it, at any corner, is an estimate. The hit
+latency that the testbench measures on the rebanked array is recorded here once
+the workload run reports it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - clocks
+     - pin
+   * - ``clk_core``
+     - 1.0 GHz
+     - everything but the shootdown port, and the L2 side of both L2 ports
+     - south edge, centre line
+   * - ``clk_mmu``
+     - 400 MHz, asynchronous to ``clk_core``
+     - ``mmu_`` port registers and the ``clk_mmu`` half of the handshake
+     - east edge, beside the ``mmu_`` pins
+
+Timing is closed at SS 0.63 V 100 C for setup and hold and at FF for hold, with
+5% OCV and an uncertainty of 30 ps for setup and 8 ps for hold. The clock root
+and the root gates sit in the spine centre.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_mmu_n`` each pass through one ``reset_sync`` in their own
+domain, which asserts at once and releases on the second edge. Its output is the
+synchronous reset of the domain's registers, because ASAP7 has no scan
+flip-flop with an asynchronous reset. The top passes the core reset to each
+partition's ``rst_core_n``, and the partition registers it once beside its pin.
+Wide data registers have no reset.
+
+After the core reset is released, the top clears the 32 rows of the four tag
+banks in parallel, then raises ``req_ready`` and grants the first fill credits.
+The shootdown filter is cleared with the tags. A reset of one domain alone
+behaves as the Erne-L1D interface states (section Resets).
+
+The L2 side of both L2 ports is reset by ``rst_core_n`` and synchronizes it
+itself. The release rule of the Erne-L1D interface (section L2 ports) keeps
+every initial credit. A first credit sent at least 8 cycles after its sender's
+release reaches a receiver released at most 4 cycles after the sender, so the
+receiver has then been out of reset for at least 4 cycles. The cache's first
+fill credits follow the 32-cycle tag clear, well past that bound.
+
+Shootdown handshake
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - driven from
+     - taken by
+   * - ``shootdown_request``
+     - ``clk_mmu`` register, a level, page and size held while it is high
+     - ``sync_2ff`` in ``clk_core``, page taken as qualified data
+   * - ``core_acknowledge``
+     - ``clk_core`` register, a level
+     - ``sync_2ff`` in ``clk_mmu``, which pulses ``mmu_ack``
+   * - ``core_busy``
+     - ``clk_core`` register, high in reset, during the tag clear and during a shootdown
+     - ``sync_2ff`` in ``clk_mmu``
+
+The request rises, the acknowledge rises, the request falls and the
+acknowledge falls. ``mmu_ready`` is high only while the ``clk_mmu`` side is idle
+and both synchronized levels are low. The core side starts only on a request
+that it sees rise while idle. A request that falls before the acknowledge
+(a ``clk_mmu`` reset) gets none, and the walk in progress is finished first. A
+request that is high when the core leaves reset counts as a new rise.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - 100 MHz scan clock on both clock ports
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - registers
+   * - ``2p+c``, for ``p`` = 0 to 3 and ``c`` = 0, 1
+     - ``scan_in[2p+c]``, ``scan_out[2p+c]``
+     - chain ``c`` of ``u_part<p>``
+   * - 8 to 10
+     - ``scan_in[10:8]``, ``scan_out[10:8]``
+     - ``clk_core`` registers of the top
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - ``clk_mmu`` registers
+
+Chains do not mix clocks. In the RTL each partition ties its ``scan_out`` to
+zero and the top ties ``scan_out[11:8]`` to zero. The flow swaps in scan
+flip-flops and stitches the chains by location, and no chain ends on the first
+stage of a synchronizer.
+
+Clock gating
+------------
+
+The top has one root clock gate (``clock_gate``) for each partition and one for
+each top unit where it pays. All sit near the root. A partition's gate is
+enabled from the edge at which the partition registers a command (edge 5) or a
+fill beat, through edge 9 of that command, or while reset is asserted. The
+extra edge loads zeros into the partition's return registers before the clock
+stops, because the top merges the four partitions' returns by OR and a held
+value would corrupt them. A top unit's gate is enabled while the unit has work
+in flight, or while reset is asserted. Inside the partition each buffer entry
+has a gate of its own, enabled while the entry is written. ``test_mode`` opens
+every gate.
+
+Idle power rests on these gates, and the clock tree balances the gated and free
+branches to the skew limit across partitions.
+
+Floorplan
+---------
+
+The die is about 280 by 290 um. Two partitions of about 100 by 140 um stand on
+each side of an 80 um spine, and a horizontal channel of 10 um separates the
+north and south partitions on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - spine south
+     - lane pins, accept registers, coalescer, issue stage, replay queue, return merge and output registers, in lane order
+   * - spine centre
+     - tag banks as two columns of two banks with their pins facing the compare logic and the micro-TLB between them, clock root and root gates
+   * - spine north
+     - miss table, L2 request queue, fill input registers and broadcast, ``l2req_`` and ``fill_`` pins
+   * - spine east, at the channel
+     - ``tlb_`` and ``mmu_`` registers, ``clk_mmu`` domain
+   * - partitions
+     - one LEF, placed R0 on the east and MY on the west, the same in the north and the south, so that every partition's pins face the spine
+
+A partition's pins lie on its spine-facing edge only, on M4 and M6. Return pins
+are at the south end of that edge, fill pins at the north end and command pins
+between them. The eight data macros form a block of 90.9 by 84 um against the
+outer edge. It is two facing pairs of columns, and each column is one slice with
+its two rows stacked. The columns of a pair turn their pin edges toward a shared
+12 um channel, which holds the row muxes and capture registers and opens onto
+the logic area. The north pair's returns are merged per lane in the spine beside
+their pins and run south as 512 bits on M5 and M7.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - south, spine
+     - ``req_`` and ``ret_`` in lane order with lane 0 at the west, ``clk_core`` and ``rst_core_n`` at the centre line
+     - M3, M5, M7
+   * - north, spine
+     - ``l2req_``, ``fill_``, scan ports
+     - M3, M5, M7
+   * - east, at the channel
+     - ``tlb_``, ``mmu_``, ``clk_mmu``, ``rst_mmu_n``
+     - M4, M6
+   * - partition, spine-facing edge
+     - every partition port
+     - M4, M6
+
+Power. Partitions carry supply straps on M5 and M6 and have their supply pins on
+M6. The top routes supply on M7 down to the partitions and uses M8 and M9 for
+supply only, with feed points on M9 at a 50 um bump pitch, which sign-off takes
+as the power sources.
+
+Sizes and margins
+-----------------
+
+Track pitches are those of the ASAP7 technology LEF and the platform's track
+script: 36 nm on M2 and M3, 48 nm on M4 and M5, 64 nm on M6 and M7. The pin
+placer keeps pins two tracks apart unless told otherwise, so a pin slot is two
+tracks.
+
+.. list-table:: Pin tracks
+   :header-rows: 1
+
+   * - edge
+     - length
+     - pins
+     - tracks
+     - pins per track
+     - pins per two-track slot
+   * - south, spine
+     - 80 um
+     - 1,913
+     - 5,138
+     - 37%
+     - 74%
+   * - north, spine
+     - 80 um
+     - 629
+     - 5,138
+     - 12%
+     - 24%
+   * - east, channel
+     - 10 um
+     - 122
+     - 364
+     - 34%
+     - 67%
+   * - partition, spine-facing
+     - 140 um
+     - 1,162
+     - 5,103
+     - 23%
+     - 46%
+
+The south edge count is 1,371 request pins, 539 return pins, ``req_ready``,
+``clk_core`` and ``rst_core_n``. Each lane has 118 pins in a 5 um share of the
+edge. At 74% of the slots the south edge leaves little room, so the pin script
+places lane pins on every slot of the three layers in lane order and keeps
+supply straps out of the pin rows. The partition edge holds 367 command, 259
+fill, 530 output and 6 clock, reset and scan pins. In two-track slots on M4 and
+M6 the returns need 29 um of the edge, the commands 20 um and the fill 14 um.
+
+Centre cut. A horizontal cut through the spine at mid-height crosses the tag
+columns. The count below places the compare stage and the command registers
+south of the cut, the miss table north of it, and the replay queue beside the
+issue stage.
+
+.. list-table:: Nets crossing the centre cut (estimate)
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - north pair's returns, merged
+     - 512
+   * - commands to the north pair (shared word selects, store bytes and mask, and 31 bits each)
+     - 398
+   * - fill broadcast to the south pair
+     - 262
+   * - L2 request queue writes beyond the shared store bytes
+     - 48
+   * - compare results to the miss table
+     - 282
+   * - fill operations and waiting requests to the issue stage
+     - 125
+   * - north tag banks (addresses, write data, PPN, results)
+     - 222
+   * - fence, walk, credits, counters
+     - 60
+   * - total
+     - 1,909
+
+The spine offers 4,800 vertical tracks at the cut: 1,884 on M3 beside the two
+6.08 um tag columns (which block M1 to M4), 1,666 on M5 and 1,250 on M7. The
+estimate uses 40% of them before supply straps. M5 and M7 alone would be at 65%,
+so part of the cut runs on M3. Without the north merge the cut would carry about
+2,420 nets.
+
+.. list-table:: Area
+   :header-rows: 1
+
+   * - item
+     - area
+   * - die, 280 by 290 um
+     - 81,200 um2
+   * - partition outline, 100 by 140 um
+     - 14,000 um2
+   * - data macros of one partition, 8 of 16.72 by 42 um
+     - 5,618 um2, 40% of the outline
+   * - standard cells of one partition at 54% utilization
+     - 1,942 um2
+   * - macro block, 4 x 16.72 um + 2 x 12 um by 2 x 42 um
+     - 90.9 by 84 um
+   * - spine and channels
+     - 25,200 um2
+   * - tag macros, 16 of 6.08 by 11.2 um
+     - 1,090 um2
+
+Cells. The estimates are about 24,000 cells per partition and 18,000 of the
+top's own, 114,000 placed cells in all. A count by unit gives
+the top 31,000 to 35,000 cells and the partition about 12,000 at four buffer
+entries. The first synthesis decides (see Measured size), and the partition
+outline is then set from its real standard-cell area to give 54% utilization.
+
+IR drop. The static drop limit of 3% per rail is shared as 0.8% inside a
+partition and 2.2% at the top. At the typical corner's 0.70 V these are 5.6 mV
+and 15.4 mV. For the analysis each data macro counts 3.0 mW and each tag macro
+1.2 mW, which is 24 mW of macro power per partition and 19.2 mW at the top.
+
+Port margins. A port budget is the part of the cycle that the outside uses,
+and the budgets of each edge are given in the Erne-L1D integration notes
+(section Port budgets). After the budget and the 30 ps setup uncertainty, a
+``req_`` input keeps 520 ps for its pin, wire and the accept register's setup,
+and a ``ret_`` output keeps 470 ps from the clock to its pin. The ``l2req_``,
+``fill_`` and ``tlb_`` ports keep 570 ps, and the ``mmu_`` port keeps 1,370 ps of
+its 2.5 ns period.
+
+Partition split. The top gives a partition input 600 ps of the cycle and takes
+600 ps of a partition output. Inside the partition 370 ps remain on either side,
+which a register beside the pin needs only a small part of. The top's 600 ps
+cover the wire from the compare stage to the command pins and from the north
+pair's return pins to the output registers in the spine south.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - setup and hold
+     - met on both clocks in every mode at SS and FF
+     - sign-off timing
+   * - hit latency
+     - at most 10 cycles without bank conflicts
+     - testbench workload run
+   * - request rate
+     - one 16-lane load per cycle with its sectors in distinct banks
+     - testbench workload run
+   * - fill rate
+     - one 32-byte fill per cycle across the four columns
+     - testbench workload run
+   * - clock skew
+     - at most 100 ps per domain across partitions
+     - flat timing
+   * - threshold voltage
+     - SLVT at most 35% of cells
+     - cell count of the final netlists
+   * - idle power
+     - standard-cell power at most 15% of full load
+     - power of an idle run against the workload
+   * - clock gating
+     - at least 90% of flip-flops behind clock gates
+     - final netlists
+   * - utilization
+     - partition starting utilization 54%, channels at most 12 um
+     - floorplan check at placement
+   * - static IR drop
+     - at most 3% per rail, 0.8% partition and 2.2% top
+     - sign-off
+   * - withdrawn shape
+     - zero instances of ``fakeram_256x128``
+     - netlists and views
+
+Measured size
+-------------
+
+The first synthesis gives the cell count of each level. ``FILL_ENTRIES`` is then
+set within 4 to 8 to bring the placed total of the top and four partitions
+nearest 114,000 cells, with no logic added to reach a size. This section then
+records the counts, the chosen value and the corrected planned size of each
+level. No synthesis has reported yet.
+
+.. include:: units/partition.rst
+
+.. include:: units/coalescer.rst
+
+.. include:: units/translation.rst
+
+.. include:: units/pipeline.rst

@@ -1,0 +1,465 @@
+Top pipeline
+============
+
+The top pipeline of ``erne_l1d`` takes issue groups from the coalescer, looks
+up the tag banks and the micro-TLB, sends commands to the four data partitions
+and forms the return slot of every operation. It owns the miss table, the
+replay queue, the fill input, the store buffer that orders traffic to the L2
+request queue, the synonym probes, the tag clear and the shootdown walk. Edges
+are counted as in the Erne-L1D specification (section Load pipeline), from the
+edge that accepts the request.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``erne_l1d``
+     - resets, root clock gates, instances, partition and scan wiring
+   * - ``l1d_issue``
+     - choice of the operation of each slot, holds, issue register (edge 2)
+   * - ``l1d_tag_bank``
+     - one tag bank of four ``sram_32x46``, one per way
+   * - ``l1d_compare``
+     - lookup register (edge 3), physical tag compare, compare register (edge 4), partition commands, way clears
+   * - ``l1d_return_slot``
+     - return slot through edges 5 to 8 for ``l1d_return``
+   * - ``l1d_miss_table``
+     - miss entries, waiting requests, store actions, replay decision
+   * - ``l1d_replay_queue``
+     - requests that wait for a fill or a micro-TLB answer
+   * - ``l1d_fill_input``
+     - ``fill_`` registers, buffer entries of each column, credits, fill operations
+   * - ``l1d_store_buffer``
+     - store bytes, write-through and the order of reads and writes towards ``l1d_l2req_queue``
+   * - ``l1d_probe``
+     - synonym probes of line allocations and store misses, synonym filter, shootdown filter updates
+   * - ``l1d_clear``
+     - tag clear after reset and for ``INVALIDATE``
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - work of the cycle before the edge
+   * - 2
+     - issue register
+     - one operation chosen for the slot, tag bank rows and write data chosen
+   * - 3
+     - lookup register, tag macros, micro-TLB match lines
+     - tag macros and micro-TLB lookup ports driven from the issue register
+   * - 4
+     - compare register, partition command registers
+     - PPN select, tag of each way against the page, sector valid, hit and way, the command of each partition
+   * - 5
+     - miss table, replay queue, store buffer, slot edge 5
+     - actions of the compare register; commands reach the partitions' input registers
+   * - 6 to 8
+     - slot registers
+     - the slot travels beside the partition's read, capture and crossbar stages
+   * - 9
+     - ``ret_`` registers in ``l1d_return``
+     - return merge
+
+The compare register holds, for each tag bank, the micro-TLB result, the PPN,
+the tag match and the four sector valid bits of every way. The command of each
+partition is registered at edge 4 in a register of its own, so every
+``cmd_`` pin of a partition is driven from a flip-flop, apart from the store
+bytes, which pass a 4-to-1 choice of the store buffer. A request marked to be
+replayed while it is at edge 3 or 4 (below) sends no command and no return.
+
+Issue
+-----
+
+Each cycle the issue stage fills one slot. The main operation of the slot is
+chosen in this order:
+
+1. a fill operation (first operation or further return of a fill),
+2. a tag clear row (reset clear or ``INVALIDATE``),
+3. a shootdown walk row,
+4. the head of the replay queue,
+5. the coalescer's group.
+
+A synonym probe read shares the slot when its tag bank is free. The coalescer
+group is taken only while the replay queue is empty. Its lines and sectors
+arrive late in the cycle, so ``grp_ready`` is formed from per-bank and
+per-partition hold masks that come from registers, combined with the group's
+banks and rows by a few gates.
+
+.. list-table:: Holds of a request at issue
+   :header-rows: 1
+
+   * - hold
+     - applies to
+     - rule
+   * - compare-stage write
+     - every bank user
+     - the bank is written from the compare stage in this slot: two slots after a walk read, or after the last read of a synonym probe
+   * - probe
+     - requests
+     - the bank is wanted by the synonym probe engine
+   * - write-back
+     - loads, stores, writing fills
+     - partition ``p`` row ``r`` when a store to ``p``, ``r`` issued two slots ago (its write-back at edge 8)
+   * - store spacing
+     - stores
+     - a store to the same partition issued one slot ago
+   * - store bank
+     - loads
+     - the tag bank of a store issued in the last three slots, or of a store whose synonym probe is queued or running
+   * - store resources
+     - stores
+     - a free store buffer slot, and more free probe queue places than stores in edges 2 to 4
+   * - configuration
+     - configuration packets
+     - no request at edges 2 to 4, and six slots since the last configuration packet
+   * - clear
+     - requests
+     - ``INVALIDATE`` is draining the pipeline or clearing
+
+A configuration packet is presented to ``l1d_config`` from the issue register.
+Because nothing older is in flight, it is never replayed, and its reply is
+read from ``cfg_read_data``, which holds its value until the next packet.
+
+The store bank hold means that a load never issues in the three slots after a
+store to its tag bank, so the partition's store-to-load bypass is not used by
+this top. A load of another bank is not held.
+
+Tag banks
+---------
+
+Bank ``b`` holds the sets with ``set[1:0]`` = ``b``, one ``sram_32x46`` per way,
+row ``set[6:2]``. The tag word is ``{6'b0, valid[3:0], PA[47:12]}``. Each bank
+takes one access per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - from
+     - ways
+   * - request lookup
+     - issue register
+     - read of all four
+   * - fill tag write
+     - issue register
+     - write of the fill's way
+   * - synonym probe read, walk read
+     - issue register
+     - read of all four
+   * - tag clear
+     - issue register
+     - write of all four with zero
+   * - way clear of a probe or walk
+     - compare register
+     - write of the matched ways with zero
+
+A way clear is driven from the compare register of the read that found the
+match, two slots after the read, and the issue stage keeps that slot of the bank
+free. A probe job reads up to three sets. At most one of them holds the line,
+so the match of an earlier read is held and the clear follows the job's last
+read.
+
+Compare
+-------
+
+The compare covers ``PA[47:12]`` of each way, including ``PA[13:12]``. A
+sector of a request hits when its bank's micro-TLB lookup hits without fault,
+a way's tag equals the PPN and that way's valid bit of the sector is set. A
+walk read compares the tag under the page mask of ``walk_size``, and a probe
+read compares the full tag. A probe or walk match needs at least one valid
+sector.
+
+.. list-table:: Return slot of an operation
+   :header-rows: 1
+
+   * - operation
+     - kind
+     - lanes
+   * - load with hit lanes
+     - load data
+     - lanes of the sectors that hit
+   * - load without hit lanes, with faulting lanes
+     - fault
+     - lanes of the sectors whose page has a fault entry
+   * - store translated without fault
+     - store done
+     - the group's lanes
+   * - store with a fault entry
+     - fault
+     - the group's lanes
+   * - configuration packet
+     - configuration reply
+     - lane 0
+   * - fill operation with a waiting request
+     - load data
+     - that request's lanes of the sector
+
+A load that has both hit lanes and faulting lanes sends the faulting lanes to
+the replay queue, where they return as fault in a slot of their own. Store done
+is returned per group: each sector's lanes return in that sector's slot, whose
+write has entered the store buffer at its edge 5.
+
+Miss table
+----------
+
+The table has 8 entries, each for one physical line (``PA[47:7]``). Entries are
+matched by physical line, so a request through any set of a synonym group finds
+the entry of its line.
+
+.. list-table:: Miss table entry
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - line, set, way
+     - physical line, and the place where its fills write
+   * - requested
+     - sectors whose read has been decided
+   * - read pending
+     - sectors whose read has not yet left for ``l1d_l2req_queue``
+   * - fill issued, fill done
+     - the sector's first fill operation has been chosen, and its last return has passed edge 4
+   * - stale
+     - a store met the sector while its fill was in flight
+   * - fenced
+     - a shootdown fence or ``INVALIDATE`` covered the line, or a store through another set of the group missed while the entry lived
+   * - valid bits
+     - the valid bits that the next fill writes, with its own sector added
+   * - ready
+     - the line's allocation probe has ended
+
+Waiting requests are held in a pool of 16 records shared by all entries. A
+record holds the miss entry, the sector, the id, the request's lanes of that
+sector and the word of every lane. Each missing sector of a request takes one
+record.
+
+A load sector that misses is taken at edge 4 in this order:
+
+1. If the entry of its physical line exists, the sector joins it unless the
+   entry is fenced, the sector is stale, or the sector's fill operation has been
+   chosen. When the entry has not requested the sector, a read is added.
+2. If no entry exists and a way of the set holds the line's tag with some sector
+   valid, a new entry is made for that way with its valid bits, unless another
+   entry holds that way.
+3. If no entry exists and the line is absent, a new entry is allocated in a way
+   that no entry holds, an empty way first, else by a round-robin pointer.
+4. Otherwise, or when the group needs more free entries or records than exist,
+   the sector goes to the replay queue.
+
+A group takes up to four entries and four records in one cycle, one line per
+tag bank. An entry is freed in the cycle after every requested sector's fill is
+done. The fill of a sector is done two slots after its last return issues, so
+a load that read the tag before the fill's tag write still finds the entry and
+replays instead of allocating the line a second time.
+
+Allocation. The tag word of a newly allocated way is written by the entry's
+first fill operation that is neither stale nor fenced. Until then the old line
+stays valid in that way. A fill that does not write the tag also does not write
+the data row (its first slot uses ``PART_FILL_RETURN``), so the old line's data
+is never changed under a valid tag. The allocation raises the shootdown filter
+bit of the set (``alloc_``) when its probe job starts, before the entry is
+ready, so the bit is set before any sector of the line becomes valid.
+
+Synonym filter and probes. The four sets that differ only in ``set[6:5]`` form
+a synonym group, and a physical line has its own set in the group where
+``set[6:5]`` = ``PA[13:12]``. A filter bit per group (32 bits) is set when a line
+is allocated in a set other than its own, and is cleared only by the reset
+clear and ``INVALIDATE``. A line allocation or a store miss must invalidate any
+copy of the physical line in the other sets of its group, and it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - filter bit of the group
+     - request's set is the line's own set
+     - sets read
+   * - clear
+     - yes
+     - none
+   * - clear
+     - no
+     - the line's own set
+   * - set
+     - either
+     - the three other sets
+
+A copy with any valid sector is written with zero. The probe engine runs one
+job at a time, store jobs first, reads one set per slot and hands the job on
+when its last read reaches the compare register. An allocated entry is ready for
+fills when its job ends. A store job holds loads of its bank from the store's
+issue until the job ends.
+
+Stores
+------
+
+Each store sector takes a store buffer slot (4 slots) at issue, which receives
+the group's bytes and mask and feeds the partition command's store data at edge
+4. At edge 4 of the store:
+
+- a translated store records its write (``PA[47:5]``, last group of the request)
+  in its slot, to be sent in order (below);
+- a hit sends ``PART_STORE`` to the partition;
+- the entry of the store's physical line, if any, gets the stored sector marked
+  stale when the sector is requested, and is fenced when the store missed
+  through another set of the group;
+- a miss starts a store probe job when the filter rule asks for reads;
+- a store with a fault entry sends no write, except that the last group of a
+  request sends a write with an empty byte mask, so that ``l1d_shootdown``
+  counts the request as sent;
+- a store without a translation goes to the replay queue.
+
+Order towards the L2. Reads of the miss table and writes of the store buffer
+reach ``l1d_l2req_queue`` through one push per cycle, in the order in which
+the compare stage decided them wherever they can meet on one address. Each
+write remembers the reads pending when it was decided, and each read remembers
+the writes pending when it was decided. A write is pushed when none of those
+reads and no older write is pending, and a read when none of those writes is
+pending. A write that is ready goes first, and reads go in entry order. A read
+or write that leaves is removed from every such record before its place can be
+used again.
+
+Replay queue
+------------
+
+The replay queue holds 4 requests with their remaining lanes, their lines and
+their store buffer slot. A request goes to it when its sectors meet a
+micro-TLB miss, a fault beside hit lanes, or a miss the table cannot take.
+
+When a request that is not itself replayed goes to the queue, every younger
+request still at edges 2 to 4 is marked and follows it into the queue, whole.
+The coalescer is then held until the queue is empty, and the queue issues only
+its head, one request at a time, keeping it at the head until its compare.
+Requests therefore leave the queue in the order in which they were accepted,
+and no store passes an older load or store that waits, which keeps the memory
+order of the Erne-L1D interface. Four places suffice: the first request and at
+most three younger ones in flight.
+
+.. list-table:: Wait of the head
+   :header-rows: 1
+
+   * - reason
+     - the head issues again after
+   * - micro-TLB miss
+     - ``refill_done`` since the head last issued
+   * - entry fenced or stale, fill chosen, ways held, table or records full
+     - an entry freed or a record used since the head last issued
+   * - fault beside hit lanes, or marked as younger
+     - at once
+
+A replayed request is translated again at its new lookup.
+
+Fills
+-----
+
+``fill_valid``, ``fill_entry``, ``fill_sector`` and ``fill_data`` are registered
+at the pins. In the next cycle the beat is broadcast to the partition of
+``fill_sector`` with the lowest free buffer entry of that column, and it is
+recorded as pending with its miss entry. ``FILL_ENTRIES - 1`` entries of each
+column are credited. After the reset clear the top sends three credit pulses
+on each ``fill_credit`` bit, and then one whenever an entry is freed.
+
+A fill operation is chosen from the pending beats, rotating over the columns,
+when its entry is ready and, for a fill that writes, when the slot meets no
+compare-stage write, no write-back reservation of its partition row, and no
+store to the same set and sector at edges 2 to 4. The last rule keeps a store
+that looked up the tag before the fill's tag write from missing its stale mark.
+The first operation writes the tag word (valid bits of the entry plus its
+sector) at edge 3 and sends ``PART_FILL``, or ``PART_FILL_RETURN`` when the
+sector is stale or the entry fenced. The first waiting record is chosen in the
+following cycle, so a load that joins in the cycle of the choice is still
+answered. Every further record takes a slot of its own with
+``PART_FILL_RETURN``. The last use carries ``cmd_release``.
+
+An entry is freed at edge 6 of its last use, and its credit is registered at
+the same edge. The partition captures the entry at edge 7, and a new beat
+reaches the entry no earlier than two edges after it enters the fill input
+register.
+
+.. list-table:: Credit loop
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - ``fill_credit`` register carries the credit
+   * - 1
+     - the L2 takes the credit
+   * - 2
+     - the L2 drives the beat
+   * - 3
+     - ``fill_`` input register
+   * - 4
+     - pending beat registered, beat in the partition's fill register
+   * - 5
+     - first fill operation in the issue register (its edge 2)
+   * - 9
+     - its edge 6: entry freed and the next credit registered
+
+L is 9 cycles, so ``4 x (FILL_ENTRIES - 1)`` = 12 >= 9.
+
+Shootdown walk and fence
+------------------------
+
+``fence_valid`` fences every entry whose line lies in the page; an entry made in
+the same cycle is checked as well. A walk row is taken with ``walk_ready`` when
+no compare-stage write holds its banks. It reads row ``walk_row`` of the banks
+in ``walk_banks``, and two slots later clears every way whose tag lies in the
+page. ``walk_idle`` is high when no walk row is at edges 2 to 4.
+
+Tag clear
+---------
+
+After reset the top writes zero into row 0 to 31 of the four banks, one row per
+slot, and then raises ``accept_enable`` and grants the fill credits.
+``INVALIDATE`` holds new requests, waits until no request is at edges 2 to 4,
+fences every entry, clears the synonym filter, and writes the 32 rows.
+``clear_busy`` is high during both clears and the drain, and
+``invalidate_busy`` during ``INVALIDATE``. Fills of fenced entries may proceed
+during the clear, since they write no tag.
+
+Clock gating and resets
+-----------------------
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enabled while
+   * - ``u_gate_part`` (one per partition)
+     - ``u_part0`` to ``u_part3``
+     - a command or fill beat for the partition is presented, and six cycles after it (through edge 11 of a command)
+   * - ``u_gate_pipeline``
+     - issue, tag banks, compare, return slot, tag clear
+     - a group, replay head, fill operation, clear, walk or probe read is offered, or an operation is at edges 2 to 8
+   * - ``u_gate_miss``
+     - miss table, replay queue, probe engine
+     - an entry, record, queued request or probe job exists, or an operation is at edge 4
+   * - ``u_gate_store``
+     - store buffer
+     - a slot is in use, a store group is offered, or a read is pending
+   * - ``u_gate_fill``
+     - fill input
+     - ``fill_valid``, a pending beat, a fill sequence, a release or credit in flight
+
+Every enable is also high during reset and for four cycles after its release,
+so that the partitions' own reset registers follow the release. ``test_mode``
+opens every gate. Registered pulses of a gated unit (``fill_credit``, the
+issue register, the command registers) are cleared by one more edge before its
+clock stops.
+
+``rst_core_n`` and ``rst_mmu_n`` each pass one ``reset_sync`` in their domain.
+The ``clk_core`` result resets every control register of the top and is given
+to each partition's ``rst_core_n``; the ``clk_mmu`` result resets
+``l1d_mmu_port``. Wide data registers have no reset. After a ``clk_core`` reset
+the miss table, replay queue, store buffer, fill buffers and credits are empty,
+and no request is accepted before the tag clear ends.
+
+Scan chains 0 to 7 are the partitions' (chain ``2p+c`` is chain ``c`` of
+``u_part<p>``). ``scan_out[11:8]`` is tied to zero in RTL, and the flow stitches
+the top's own chains.
