@@ -31,4 +31,227 @@ module l1d_coalescer
   output logic [31:0]                grp_cfg_data
 );
 
+  logic [LANES-1:0][45:0]               request_address;
+  logic                                 accept_taken;
+  logic                                 accept_valid;
+  logic                                 accept_valid_next;
+  logic [ID_BITS-1:0]                   accept_id;
+  logic [1:0]                           accept_op;
+  logic [LANES-1:0]                     accept_lanes;
+  logic [LANES-1:0][45:0]               accept_address;
+  logic [LANES-1:0][31:0]               accept_data;
+  logic [LANES-1:0][3:0]                accept_mask;
+
+  logic [LANES-1:0][LANES-1:0]          match_conflict;
+  logic [LANES-1:0][3:0]                match_win;
+  logic [LANES-1:0]                     first_remaining;
+  logic [LANES-1:0]                     first_group;
+
+  logic                                 move;
+  logic                                 target;
+  logic [1:0]                           load;
+  logic                                 head;
+  logic                                 head_valid;
+  logic                                 done;
+  logic [1:0]                           entry_valid;
+  logic [1:0]                           entry_valid_next;
+  logic [1:0]                           entry_step;
+  logic [1:0][ID_BITS-1:0]              entry_id;
+  logic [1:0][1:0]                      entry_op;
+  logic [1:0][LANES-1:0]                entry_remaining;
+  logic [1:0][LANES-1:0]                entry_group;
+  logic [1:0][LANES-1:0]                entry_after;
+  logic [1:0][LANES-1:0][LANES-1:0]     entry_conflict;
+  logic [1:0][LANES-1:0][45:0]          entry_address;
+  logic [1:0][LANES-1:0][3:0]           entry_win;
+  logic [1:0][LANES-1:0][31:0]          entry_data;
+
+  logic [1:0][LANES-1:0]                current_remaining;
+  logic [1:0][LANES-1:0]                current_group;
+  logic [1:0]                           current_last;
+  logic [1:0]                           entry_access;
+  logic [1:0][SECTORS-1:0][LANES-1:0]   current_select;
+  logic [1:0][SECTORS-1:0]              current_sectors;
+  logic [1:0][LANES-1:0]                later_group;
+
+  logic [SECTORS-1:0][LANES-1:0]        head_select;
+  logic [LANES-1:0]                     head_group;
+  logic [LANES-1:0][45:0]               head_address;
+  logic [LANES-1:0][3:0]                head_win;
+  logic [LANES-1:0][31:0]               head_data;
+  logic [LANES-1:0][2:0]                head_word;
+  logic [LANES-1:0][LINE_BITS-1:0]      head_line;
+
+  // accept stage
+  // The accept register loads from the pins whenever req_ready is high, because
+  // req_ready is only raised when the register is empty or moves on at that edge.
+  for (genvar i = 0; i < LANES; i++) begin : g_request
+    assign request_address[i] = req_addr[ADDR_BITS*i+2 +: 46];
+  end
+
+  assign accept_taken = req_valid & req_ready;
+  assign accept_valid_next = accept_taken | (accept_valid & ~move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_valid <= 1'b0;
+    end else begin
+      accept_valid <= accept_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_ready) begin
+      accept_id <= req_id;
+      accept_op <= req_op;
+      accept_lanes <= req_lane_valid;
+      accept_address <= request_address;
+      accept_data <= req_data;
+      accept_mask <= req_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_accepted <= 1'b0;
+    end else begin
+      store_accepted <= accept_taken & (req_op == OP_STORE);
+    end
+  end
+
+  // match stage
+  l1d_coalescer_match u_match (
+    .op           (accept_op),
+    .lanes        (accept_lanes),
+    .word_address (accept_address),
+    .mask         (accept_mask),
+    .conflict     (match_conflict),
+    .win          (match_win)
+  );
+
+  assign first_remaining = (accept_op == OP_CFG_READ || accept_op == OP_CFG_WRITE) ? LANES'(1) : accept_lanes;
+
+  l1d_coalescer_choice u_first_choice (
+    .remaining (first_remaining),
+    .conflict  (match_conflict),
+    .lanes     (first_group)
+  );
+
+  // two match entries, the head one issuing
+  // An entry is loaded only while it is empty, so no wide register waits for grp_ready.
+  assign move = accept_valid & ~(entry_valid[0] & entry_valid[1]);
+  assign head_valid = head ? entry_valid[1] : entry_valid[0];
+  assign target = head_valid ? ~head : head;
+  assign load[0] = move & ~target;
+  assign load[1] = move & target;
+
+  assign done = grp_ready & head_valid & grp_last;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      entry_valid_next[k] = load[k] | (entry_valid[k] & ~(done & (head == 1'(k))));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      head <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      head <= head ^ done;
+    end
+  end
+
+  // A taken group that is not the last sets entry_step, and in the next cycle the
+  // entry offers the group that it chose a cycle ahead in entry_after. grp_ready thus
+  // steers only the entry flags, the head, entry_step and req_ready.
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (load[k]) begin
+        entry_id[k] <= accept_id;
+        entry_op[k] <= accept_op;
+        entry_conflict[k] <= match_conflict;
+        entry_address[k] <= accept_address;
+        entry_win[k] <= match_win;
+        entry_data[k] <= accept_data;
+      end
+    end
+
+    assign entry_access[k] = (entry_op[k] == OP_LOAD) | (entry_op[k] == OP_STORE);
+    assign current_remaining[k] = entry_step[k] ? entry_remaining[k] & ~entry_group[k] : entry_remaining[k];
+    assign current_group[k] = entry_step[k] ? entry_after[k] : entry_group[k];
+    assign current_last[k] = ~|(current_remaining[k] & ~current_group[k]);
+
+    l1d_coalescer_choice u_later_choice (
+      .remaining (current_remaining[k] & ~current_group[k]),
+      .conflict  (entry_conflict[k]),
+      .lanes     (later_group[k])
+    );
+
+    always_ff @(posedge clk) begin
+      if (load[k]) begin
+        entry_remaining[k] <= first_remaining;
+        entry_group[k] <= first_group;
+      end else begin
+        entry_remaining[k] <= current_remaining[k];
+        entry_group[k] <= current_group[k];
+      end
+      entry_after[k] <= later_group[k];
+      entry_step[k] <= grp_ready & entry_valid[k] & (head == 1'(k)) & ~current_last[k];
+    end
+
+    // lanes of the offered group by partition, none for configuration
+    for (genvar p = 0; p < SECTORS; p++) begin : g_partition
+      for (genvar i = 0; i < LANES; i++) begin : g_lane
+        assign current_select[k][p][i] = current_group[k][i] & (entry_address[k][i][4:3] == 2'(p)) & entry_access[k];
+      end
+      assign current_sectors[k][p] = |current_select[k][p];
+    end
+  end
+
+  // request port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= accept_enable & ~(accept_valid_next & entry_valid_next[0] & entry_valid_next[1]);
+    end
+  end
+
+  // offered group
+  assign head_select = head ? current_select[1] : current_select[0];
+  assign head_group = head ? current_group[1] : current_group[0];
+  assign head_address = head ? entry_address[1] : entry_address[0];
+  assign head_win = head ? entry_win[1] : entry_win[0];
+  assign head_data = head ? entry_data[1] : entry_data[0];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    assign head_line[i] = head_address[i][45:5];
+    assign head_word[i] = head_address[i][2:0];
+    assign grp_lane_sector[2*i +: 2] = head_address[i][4:3];
+  end
+
+  l1d_coalescer_group u_group (
+    .select      (head_select),
+    .lanes       (head_group),
+    .word        (head_word),
+    .line        (head_line),
+    .win         (head_win),
+    .data        (head_data),
+    .sector_line (grp_sector_line),
+    .store_data  (grp_store_data),
+    .store_mask  (grp_store_mask)
+  );
+
+  assign grp_valid = head_valid;
+  assign grp_id = head ? entry_id[1] : entry_id[0];
+  assign grp_op = head ? entry_op[1] : entry_op[0];
+  assign grp_last = head ? current_last[1] : current_last[0];
+  assign grp_lane_valid = head_group;
+  assign grp_lane_word = head_word;
+  assign grp_sector_valid = head ? current_sectors[1] : current_sectors[0];
+  assign grp_cfg_offset = head_address[0][5:0];
+  assign grp_cfg_data = head_data[0];
+
 endmodule

@@ -23,4 +23,91 @@ module l1d_l2req_queue
   output logic         store_sent
 );
 
+  localparam int DEPTH = 8;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  // the L2 holds at most 15 unused credits, and the counter holds 16
+  localparam int CREDIT_BITS = 5;
+
+  // storage
+  logic                  queue_op [DEPTH];
+  logic [42:0]           queue_addr [DEPTH];
+  logic [31:0]           queue_mask [DEPTH];
+  logic [255:0]          queue_data [DEPTH];
+  logic [2:0]            queue_entry [DEPTH];
+  logic                  queue_store_last [DEPTH];
+
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS:0]   used_count;
+  logic [INDEX_BITS:0]   used_next;
+
+  // credits
+  logic                  credit_taken;
+  logic [CREDIT_BITS-1:0] credit_count;
+
+  logic                  push;
+  logic                  send;
+
+  assign push = push_valid & (used_count != (INDEX_BITS + 1)'(DEPTH));
+  assign send = (used_count != '0) & (credit_count != '0);
+  assign used_next = used_count + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(send);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_op[write_index] <= push_op;
+      queue_addr[write_index] <= push_addr;
+      queue_mask[write_index] <= push_mask;
+      queue_data[write_index] <= push_data;
+      queue_entry[write_index] <= push_entry;
+      queue_store_last[write_index] <= push_store_last;
+    end
+  end
+
+  // pointers, credits and free slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      used_count <= '0;
+      free_slots <= 4'(DEPTH);
+      credit_taken <= 1'b0;
+      credit_count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (send) begin
+        read_index <= read_index + 1'b1;
+      end
+      used_count <= used_next;
+      free_slots <= 4'(DEPTH) - 4'(used_next);
+      credit_taken <= l2req_credit;
+      credit_count <= credit_count + CREDIT_BITS'(credit_taken) - CREDIT_BITS'(send);
+    end
+  end
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2req_valid <= 1'b0;
+      l2req_op <= L2_READ;
+      store_sent <= 1'b0;
+    end else begin
+      l2req_valid <= send;
+      if (send) begin
+        l2req_op <= queue_op[read_index];
+      end
+      store_sent <= send & (queue_op[read_index] == L2_WRITE) & queue_store_last[read_index];
+    end
+  end
+
+  // the head is loaded in every cycle, with no hold, because l2req_valid qualifies it
+  always_ff @(posedge clk) begin
+    l2req_addr <= queue_addr[read_index];
+    l2req_mask <= queue_mask[read_index];
+    l2req_data <= queue_data[read_index];
+    l2req_entry <= queue_entry[read_index];
+  end
+
 endmodule

@@ -1,0 +1,362 @@
+module l1d_fill_input
+  import erne_l1d_pkg::*;
+#(
+  localparam int RECORD_SLOTS = 8,
+  localparam int CREDITED = FILL_ENTRIES - 1,
+  localparam int RELEASE_DELAY = 4
+)
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              grant_enable,
+
+  // fill port
+  input  logic                              fill_valid,
+  input  logic [2:0]                        fill_entry,
+  input  logic [1:0]                        fill_sector,
+  input  logic [SECTOR_BITS-1:0]            fill_data,
+  output logic [SECTORS-1:0]                fill_credit,
+
+  // broadcast to the partitions
+  output logic [SECTORS-1:0]                part_fill_valid,
+  output logic [ENTRY_BITS-1:0]             part_fill_entry,
+  output logic [SECTOR_BITS-1:0]            part_fill_data,
+
+  // miss table
+  input  logic [MISS_ENTRIES-1:0]           entry_valid,
+  input  logic [MISS_ENTRIES-1:0]           entry_ready,
+  input  logic [MISS_ENTRIES*LINE_BITS-1:0] entry_line,
+  input  logic [MISS_ENTRIES*7-1:0]         entry_set,
+  input  logic [MISS_ENTRIES*2-1:0]         entry_way,
+  input  logic [MISS_ENTRIES*SECTORS-1:0]   entry_valid_mask,
+  input  logic [MISS_ENTRIES*SECTORS-1:0]   entry_stale,
+  input  logic [MISS_ENTRIES-1:0]           entry_fenced,
+  output logic [2:0]                        record_query_miss,
+  output logic [1:0]                        record_query_sector,
+  input  logic [RECORD_SLOTS-1:0]           record_match,
+
+  // hazards of the issue stage
+  input  logic [3:0]                        bank_reserved,
+  input  logic [SECTORS-1:0]                writeback_valid,
+  input  logic [SECTORS-1:0]                writeback_row,
+  input  logic [2:0]                        store_hold_valid,
+  input  logic [3*7-1:0]                    store_hold_set,
+  input  logic [3*2-1:0]                    store_hold_sector,
+
+  // fill operation for the issue stage
+  output logic                              fill_op_valid,
+  output logic                              fill_op_first,
+  output logic                              fill_op_write,
+  output logic [1:0]                        fill_op_partition,
+  output logic [ENTRY_BITS-1:0]             fill_op_buffer,
+  output logic [2:0]                        fill_op_miss,
+  output logic [6:0]                        fill_op_set,
+  output logic [1:0]                        fill_op_way,
+  output logic [TAG_WORD_BITS-1:0]          fill_op_tag,
+  output logic [4:0]                        fill_op_record,
+  output logic                              fill_op_release,
+
+  // first waiting request, one cycle after the first operation of a fill
+  output logic                              first_record_valid,
+  output logic [4:0]                        first_record,
+  output logic                              first_release,
+
+  output logic                              busy
+);
+
+  // pin registers
+  logic                   beat_valid;
+  logic [2:0]             beat_miss;
+  logic [1:0]             beat_sector;
+  logic [SECTOR_BITS-1:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      beat_miss <= fill_entry;
+      beat_sector <= fill_sector;
+      beat_data <= fill_data;
+    end
+  end
+
+  // buffer entries of each column
+  logic [SECTORS-1:0][CREDITED-1:0]       buffer_free;
+  logic [SECTORS-1:0][CREDITED-1:0]       buffer_pending;
+  logic [SECTORS-1:0][CREDITED-1:0][2:0]  buffer_miss;
+  logic [ENTRY_BITS-1:0]                  beat_buffer;
+
+  always_comb begin
+    beat_buffer = '0;
+    for (int k = CREDITED - 1; k >= 0; k--) begin
+      if (buffer_free[beat_sector][k]) begin
+        beat_buffer = ENTRY_BITS'(k);
+      end
+    end
+    for (int s = 0; s < SECTORS; s++) begin
+      part_fill_valid[s] = beat_valid && beat_sector == 2'(s);
+    end
+  end
+
+  assign part_fill_entry = beat_buffer;
+  assign part_fill_data = beat_data;
+
+  // fill sequence: the first operation writes the row and answers one request, each further request gets a slot
+  typedef enum logic [1:0] {
+    SEQUENCE_IDLE,
+    SEQUENCE_FIRST,
+    SEQUENCE_RETURN
+  } sequence_state_t;
+
+  sequence_state_t       state;
+  logic [2:0]            active_miss;
+  logic [1:0]            active_sector;
+  logic [ENTRY_BITS-1:0] active_buffer;
+  logic [RECORD_SLOTS-1:0]    remaining;
+
+  assign record_query_miss = active_miss;
+  assign record_query_sector = active_sector;
+
+  function automatic logic [RECORD_SLOTS-1:0] lowest(input logic [RECORD_SLOTS-1:0] mask);
+    return mask & (~mask + RECORD_SLOTS'(1));
+  endfunction
+
+  function automatic logic [2:0] index_of(input logic [RECORD_SLOTS-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int r = 0; r < RECORD_SLOTS; r++) begin
+      if (onehot[r]) begin
+        index = 3'(r);
+      end
+    end
+    return index;
+  endfunction
+
+  logic [RECORD_SLOTS-1:0] first_onehot;
+  logic [RECORD_SLOTS-1:0] rest;
+  logic [RECORD_SLOTS-1:0] return_mask;
+  logic [RECORD_SLOTS-1:0] return_onehot;
+  logic               return_valid;
+
+  always_comb begin
+    first_onehot = lowest(record_match);
+    rest = record_match & ~first_onehot;
+    first_record_valid = record_match != '0;
+    first_record = {active_sector, index_of(first_onehot)};
+    first_release = rest == '0;
+    return_mask = state == SEQUENCE_FIRST ? rest : remaining;
+    return_onehot = lowest(return_mask);
+    return_valid = (state == SEQUENCE_FIRST || state == SEQUENCE_RETURN) && return_mask != '0;
+  end
+
+  // choice of the next fill among the buffered beats
+  logic [1:0]                     rotate;
+  logic                           candidate_valid;
+  logic [1:0]                     candidate_sector;
+  logic [ENTRY_BITS-1:0]          candidate_buffer;
+  logic [2:0]                     candidate_miss;
+  logic                           candidate_write;
+
+  function automatic logic eligible(input logic [2:0] miss, input logic [1:0] sector,
+                                    input logic [MISS_ENTRIES-1:0] valid, input logic [MISS_ENTRIES-1:0] ready,
+                                    input logic [MISS_ENTRIES*7-1:0] sets, input logic [MISS_ENTRIES*SECTORS-1:0] stale,
+                                    input logic [MISS_ENTRIES-1:0] fenced, input logic [3:0] reserved,
+                                    input logic [SECTORS-1:0] writeback, input logic [SECTORS-1:0] row,
+                                    input logic [2:0] hold_valid, input logic [3*7-1:0] hold_set,
+                                    input logic [3*2-1:0] hold_sector);
+    logic [6:0] set;
+    logic       ok;
+    set = sets[miss*7 +: 7];
+    ok = valid[miss] && ready[miss];
+    if (!stale[miss*SECTORS+int'(sector)] && !fenced[miss]) begin
+      if (reserved[set[1:0]] || (writeback[sector] && row[sector] == set[0])) begin
+        ok = 1'b0;
+      end
+      for (int h = 0; h < 3; h++) begin
+        if (hold_valid[h] && hold_set[h*7 +: 7] == set && hold_sector[h*2 +: 2] == sector) begin
+          ok = 1'b0;
+        end
+      end
+    end
+    return ok;
+  endfunction
+
+  always_comb begin
+    candidate_valid = 1'b0;
+    candidate_sector = '0;
+    candidate_buffer = '0;
+    candidate_miss = '0;
+    for (int c = SECTORS - 1; c >= 0; c--) begin
+      logic [1:0] s;
+      s = rotate + 2'(c);
+      for (int k = CREDITED - 1; k >= 0; k--) begin
+        if (buffer_pending[s][k]
+            && eligible(buffer_miss[s][k], s, entry_valid, entry_ready, entry_set, entry_stale, entry_fenced,
+                        bank_reserved, writeback_valid, writeback_row, store_hold_valid, store_hold_set,
+                        store_hold_sector)) begin
+          candidate_valid = 1'b1;
+          candidate_sector = s;
+          candidate_buffer = ENTRY_BITS'(k);
+          candidate_miss = buffer_miss[s][k];
+        end
+      end
+    end
+    candidate_write = !entry_stale[candidate_miss*SECTORS+int'(candidate_sector)] && !entry_fenced[candidate_miss];
+  end
+
+  // fill operation offered to the issue stage
+  logic start;
+
+  always_comb begin
+    start = candidate_valid && !return_valid && state != SEQUENCE_RETURN;
+    fill_op_valid = start || return_valid;
+    fill_op_first = !return_valid;
+    fill_op_write = !return_valid && candidate_write;
+    fill_op_partition = return_valid ? active_sector : candidate_sector;
+    fill_op_buffer = return_valid ? active_buffer : candidate_buffer;
+    fill_op_miss = return_valid ? active_miss : candidate_miss;
+    fill_op_set = entry_set[candidate_miss*7 +: 7];
+    fill_op_way = entry_way[candidate_miss*2 +: 2];
+    fill_op_tag = '0;
+    fill_op_tag[PPN_BITS-1:0] = entry_line[candidate_miss*LINE_BITS+5 +: PPN_BITS];
+    fill_op_tag[PPN_BITS +: SECTORS] = entry_valid_mask[candidate_miss*SECTORS +: SECTORS]
+                                     | (SECTORS'(1) << candidate_sector);
+    fill_op_record = {active_sector, index_of(return_onehot)};
+    fill_op_release = (return_mask & ~return_onehot) == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= SEQUENCE_IDLE;
+      remaining <= '0;
+      rotate <= '0;
+    end else begin
+      if (return_valid) begin
+        remaining <= return_mask & ~return_onehot;
+        state <= (return_mask & ~return_onehot) != '0 ? SEQUENCE_RETURN : SEQUENCE_IDLE;
+      end else if (start) begin
+        state <= SEQUENCE_FIRST;
+        rotate <= candidate_sector + 2'd1;
+      end else begin
+        state <= SEQUENCE_IDLE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      active_miss <= candidate_miss;
+      active_sector <= candidate_sector;
+      active_buffer <= candidate_buffer;
+    end
+  end
+
+  // an entry is free again at edge 6 of its last use: the partition captures it at edge 7, and a new beat reaches
+  // the entry two edges after the fill input register
+  logic [RELEASE_DELAY-1:0]                 release_valid;
+  logic [RELEASE_DELAY-1:0][1:0]            release_sector;
+  logic [RELEASE_DELAY-1:0][ENTRY_BITS-1:0] release_buffer;
+  logic                                     return_release;
+  logic                                     first_done_release;
+
+  assign return_release = return_valid && fill_op_release;
+  assign first_done_release = state == SEQUENCE_FIRST && first_release;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= '0;
+    end else begin
+      release_valid[0] <= return_release;
+      release_valid[1] <= release_valid[0] || first_done_release;
+      for (int d = 2; d < RELEASE_DELAY; d++) begin
+        release_valid[d] <= release_valid[d-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_sector[0] <= active_sector;
+    release_buffer[0] <= active_buffer;
+    if (release_valid[0]) begin
+      release_sector[1] <= release_sector[0];
+      release_buffer[1] <= release_buffer[0];
+    end else begin
+      release_sector[1] <= active_sector;
+      release_buffer[1] <= active_buffer;
+    end
+    for (int d = 2; d < RELEASE_DELAY; d++) begin
+      release_sector[d] <= release_sector[d-1];
+      release_buffer[d] <= release_buffer[d-1];
+    end
+  end
+
+  logic       freed;
+  logic [1:0] freed_sector;
+  logic [ENTRY_BITS-1:0] freed_buffer;
+
+  assign freed = release_valid[RELEASE_DELAY-1];
+  assign freed_sector = release_sector[RELEASE_DELAY-1];
+  assign freed_buffer = release_buffer[RELEASE_DELAY-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_free <= '1;
+      buffer_pending <= '0;
+    end else begin
+      if (beat_valid) begin
+        buffer_free[beat_sector][beat_buffer] <= 1'b0;
+        buffer_pending[beat_sector][beat_buffer] <= 1'b1;
+      end
+      if (start) begin
+        buffer_pending[candidate_sector][candidate_buffer] <= 1'b0;
+      end
+      if (freed) begin
+        buffer_free[freed_sector][freed_buffer] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      buffer_miss[beat_sector][beat_buffer] <= beat_miss;
+    end
+  end
+
+  // credits: every credited entry once after the tag clear, then one per freed entry
+  logic                                granted;
+  logic [SECTORS-1:0][ENTRY_BITS:0]    owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= 1'b0;
+      owed <= '0;
+      fill_credit <= '0;
+    end else begin
+      for (int s = 0; s < SECTORS; s++) begin
+        logic [ENTRY_BITS:0] next;
+        next = owed[s];
+        if (grant_enable && !granted) begin
+          next = (ENTRY_BITS+1)'(CREDITED);
+        end
+        if (freed && freed_sector == 2'(s)) begin
+          next = next + 1'b1;
+        end
+        fill_credit[s] <= next != '0;
+        owed[s] <= next != '0 ? next - 1'b1 : next;
+      end
+      if (grant_enable) begin
+        granted <= 1'b1;
+      end
+    end
+  end
+
+  assign busy = fill_valid || beat_valid || buffer_pending != '0 || state != SEQUENCE_IDLE || release_valid != '0
+             || owed != '0 || fill_credit != '0 || (grant_enable && !granted);
+
+endmodule

@@ -1,0 +1,639 @@
+module l1d_miss_table
+  import erne_l1d_pkg::*;
+#(
+  localparam int BANKS = 4,
+  localparam int VLINE_BITS = 39,
+  localparam int RECORD_SLOTS = 8
+)
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // compare register
+  input  logic                              compare_request,
+  input  logic                              compare_squashed,
+  input  logic [ID_BITS-1:0]                compare_id,
+  input  logic [1:0]                        compare_op,
+  input  logic                              compare_last,
+  input  logic [LANES-1:0]                  compare_lane_valid,
+  input  logic [LANES*2-1:0]                compare_lane_sector,
+  input  logic [LANES*3-1:0]                compare_lane_word,
+  input  logic [SECTORS-1:0]                compare_sector_valid,
+  input  logic [SECTORS*2-1:0]              compare_sector_bank,
+  input  logic [BANKS*VLINE_BITS-1:0]       compare_line_address,
+  input  logic [1:0]                        compare_store_slot,
+  input  logic [BANKS-1:0]                  compare_tlb_hit,
+  input  logic [BANKS-1:0]                  compare_tlb_fault,
+  input  logic [BANKS*PPN_BITS-1:0]         compare_ppn,
+  input  logic [BANKS*WAYS-1:0]             compare_way_equal,
+  input  logic [BANKS*WAYS*SECTORS-1:0]     compare_way_valid,
+  input  logic [SECTORS-1:0]                compare_hit,
+  input  logic [SECTORS-1:0]                compare_fault_replay,
+  input  logic                              compare_fill,
+  input  logic                              compare_fill_last,
+  input  logic [2:0]                        compare_fill_miss,
+  input  logic [1:0]                        compare_fill_partition,
+  input  logic                              compare_record_valid,
+  input  logic [4:0]                        compare_record,
+
+  // fill operation issued
+  input  logic                              fill_start,
+  input  logic [2:0]                        fill_start_miss,
+  input  logic [1:0]                        fill_start_sector,
+  input  logic                              fill_start_write,
+
+  // shootdown fence and invalidate
+  input  logic                              fence_valid,
+  input  logic [PPN_BITS-1:0]               fence_ppn,
+  input  logic [1:0]                        fence_size,
+  input  logic                              fence_all,
+
+  // synonym filter and probe jobs
+  input  logic [31:0]                       synonym_filter,
+  output logic [31:0]                       synonym_filter_set,
+  output logic [MISS_ENTRIES-1:0]           job_valid,
+  output logic [MISS_ENTRIES*SECTORS-1:0]   job_mask,
+  input  logic                              job_take,
+  input  logic [2:0]                        job_take_entry,
+  input  logic                              job_done,
+  input  logic [2:0]                        job_done_entry,
+  output logic                              store_job_valid,
+  output logic [LINE_BITS-1:0]              store_job_line,
+  output logic [SECTORS-1:0]                store_job_mask,
+
+  // store write-through
+  output logic                              store_done_valid,
+  output logic [1:0]                        store_done_slot,
+  output logic                              store_done_send,
+  output logic [42:0]                       store_done_address,
+  output logic                              store_done_last,
+  output logic                              store_done_empty,
+
+  // L2 reads
+  input  logic [3:0]                        write_pending,
+  output logic [MISS_ENTRIES*SECTORS-1:0]   read_pending,
+  output logic [MISS_ENTRIES*SECTORS-1:0]   read_sendable,
+  input  logic                              read_send,
+  input  logic [4:0]                        read_send_index,
+
+  // entries
+  output logic [MISS_ENTRIES-1:0]           entry_valid,
+  output logic [MISS_ENTRIES-1:0]           entry_ready,
+  output logic [MISS_ENTRIES*LINE_BITS-1:0] entry_line,
+  output logic [MISS_ENTRIES*7-1:0]         entry_set,
+  output logic [MISS_ENTRIES*2-1:0]         entry_way,
+  output logic [MISS_ENTRIES*SECTORS-1:0]   entry_valid_mask,
+  output logic [MISS_ENTRIES*SECTORS-1:0]   entry_stale,
+  output logic [MISS_ENTRIES-1:0]           entry_fenced,
+
+  // waiting requests
+  input  logic [4:0]                        record_index,
+  output logic [ID_BITS-1:0]                record_id,
+  output logic [LANES-1:0]                  record_lanes,
+  output logic [LANES*3-1:0]                record_words,
+  input  logic [2:0]                        record_query_miss,
+  input  logic [1:0]                        record_query_sector,
+  output logic [RECORD_SLOTS-1:0]           record_match,
+
+  // replay of what the table cannot take
+  output logic                              replay_valid,
+  output logic [SECTORS-1:0]                replay_sectors,
+  output logic                              replay_wait_tlb,
+  output logic                              replay_wait_free,
+  output logic                              squash,
+  output logic                              entry_freed,
+
+  output logic [2:0]                        load_hit_sectors,
+  output logic [2:0]                        load_miss_sectors,
+  output logic                              busy
+);
+
+  // entry state
+  logic [MISS_ENTRIES-1:0]              valid;
+  logic [MISS_ENTRIES-1:0][LINE_BITS-1:0] line;
+  logic [MISS_ENTRIES-1:0][6:0]         set;
+  logic [MISS_ENTRIES-1:0][1:0]         way;
+  logic [MISS_ENTRIES-1:0][SECTORS-1:0] requested;
+  logic [MISS_ENTRIES-1:0][SECTORS-1:0] pending;
+  logic [MISS_ENTRIES-1:0][SECTORS-1:0] issued;
+  logic [MISS_ENTRIES-1:0][SECTORS-1:0] done;
+  logic [MISS_ENTRIES-1:0][SECTORS-1:0] stale;
+  logic [MISS_ENTRIES-1:0][SECTORS-1:0] valid_mask;
+  logic [MISS_ENTRIES-1:0][SECTORS-1:0] probe_mask;
+  logic [MISS_ENTRIES-1:0]              fenced;
+  logic [MISS_ENTRIES-1:0]              dead;
+  logic [MISS_ENTRIES-1:0]              job_wait;
+  logic [MISS_ENTRIES-1:0]              ready;
+  logic [MISS_ENTRIES*SECTORS-1:0][3:0] read_after;
+
+  // waiting requests, eight records for each sector column
+  logic [SECTORS-1:0][RECORD_SLOTS-1:0]              record_valid;
+  logic [SECTORS-1:0][RECORD_SLOTS-1:0][2:0]         record_miss;
+  logic [SECTORS-1:0][RECORD_SLOTS-1:0][ID_BITS-1:0] record_request;
+  logic [SECTORS-1:0][RECORD_SLOTS-1:0][LANES-1:0]   record_lane_mask;
+  logic [SECTORS-1:0][RECORD_SLOTS-1:0][LANES*3-1:0] record_word_select;
+
+  // action of the compare register in cycle 4 to 5
+  logic                          act;
+  logic                          act_load;
+  logic                          act_store;
+  logic [BANKS-1:0][LINE_BITS-1:0] bank_line;
+  logic [BANKS-1:0][6:0]         bank_set;
+  logic [SECTORS-1:0][LANES-1:0] sector_lanes;
+
+  assign act = compare_request && !compare_squashed;
+  assign act_load = act && compare_op == OP_LOAD;
+  assign act_store = act && compare_op == OP_STORE;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_line[b] = {compare_ppn[b*PPN_BITS +: PPN_BITS], compare_line_address[b*VLINE_BITS +: 3], 2'(b)};
+      bank_set[b] = {compare_line_address[b*VLINE_BITS +: 5], 2'(b)};
+    end
+    for (int p = 0; p < SECTORS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        sector_lanes[p][l] = compare_lane_valid[l] && compare_lane_sector[l*2 +: 2] == 2'(p);
+      end
+    end
+  end
+
+  // entry completion
+  logic [MISS_ENTRIES-1:0] complete;
+
+  always_comb begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      complete[e] = valid[e] && requested[e] != '0 && (requested[e] & ~done[e]) == '0;
+    end
+  end
+
+  assign entry_freed = complete != '0;
+
+  // line match against the table
+  logic [BANKS-1:0][MISS_ENTRIES-1:0] line_match;
+  logic [BANKS-1:0]                   line_found;
+  logic [BANKS-1:0][2:0]              found_entry;
+  logic [BANKS-1:0][WAYS-1:0]         way_busy;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      line_found[b] = 1'b0;
+      found_entry[b] = '0;
+      way_busy[b] = '0;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        line_match[b][e] = valid[e] && !complete[e] && line[e] == bank_line[b];
+        if (line_match[b][e]) begin
+          line_found[b] = 1'b1;
+          found_entry[b] = 3'(e);
+        end
+        if (valid[e] && !complete[e] && set[e] == bank_set[b]) begin
+          way_busy[b][way[e]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // synonym sets to probe when a line of group g is placed in a set of synonym index s
+  function automatic logic [SECTORS-1:0] probe_sets(input logic filter, input logic [1:0] synonym,
+                                                    input logic [1:0] physical);
+    logic [SECTORS-1:0] sets;
+    sets = '0;
+    if (filter) begin
+      sets = '1;
+    end else if (synonym != physical) begin
+      sets[physical] = 1'b1;
+    end
+    sets[synonym] = 1'b0;
+    return sets;
+  endfunction
+
+  // load misses: join, allocate or replay, per line of the group
+  logic [1:0] victim_pointer;
+
+  logic [BANKS-1:0][SECTORS-1:0] bank_missing;
+  logic [BANKS-1:0][SECTORS-1:0] bank_take;
+  logic [BANKS-1:0][SECTORS-1:0] bank_new_read;
+  logic [BANKS-1:0]              bank_allocate;
+  logic [BANKS-1:0]              bank_present;
+  logic [BANKS-1:0][1:0]         bank_way;
+  logic [BANKS-1:0][SECTORS-1:0] bank_initial_mask;
+  logic [BANKS-1:0][SECTORS-1:0] bank_probe;
+  logic [SECTORS-1:0]            tlb_replay;
+  logic [SECTORS-1:0]            free_replay;
+
+  logic [WAYS-1:0] empty_ways;
+  logic            chosen;
+  logic [1:0]      candidate;
+
+  always_comb begin
+    tlb_replay = '0;
+    empty_ways = '0;
+    chosen = 1'b0;
+    candidate = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_missing[b] = '0;
+      bank_take[b] = '0;
+      bank_new_read[b] = '0;
+      bank_allocate[b] = 1'b0;
+      bank_present[b] = 1'b0;
+      bank_way[b] = '0;
+      bank_initial_mask[b] = '0;
+      bank_probe[b] = '0;
+      for (int p = 0; p < SECTORS; p++) begin
+        if (compare_sector_valid[p] && compare_sector_bank[p*2 +: 2] == 2'(b)) begin
+          if (!compare_tlb_hit[b]) begin
+            tlb_replay[p] = 1'b1;
+          end else if (!compare_tlb_fault[b] && !compare_hit[p]) begin
+            bank_missing[b][p] = 1'b1;
+          end
+        end
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        if (compare_way_equal[b*WAYS+w] && compare_way_valid[(b*WAYS+w)*SECTORS +: SECTORS] != '0) begin
+          bank_present[b] = 1'b1;
+          bank_way[b] = 2'(w);
+        end
+      end
+      if (line_found[b]) begin
+        for (int p = 0; p < SECTORS; p++) begin
+          if (bank_missing[b][p] && !fenced[found_entry[b]] && !dead[found_entry[b]]
+              && !stale[found_entry[b]][p] && !issued[found_entry[b]][p]) begin
+            bank_take[b][p] = 1'b1;
+            bank_new_read[b][p] = !requested[found_entry[b]][p];
+          end
+        end
+      end else if (bank_missing[b] != '0) begin
+        if (bank_present[b]) begin
+          // the line is present and only sectors miss, unless its way is being replaced
+          if (!way_busy[b][bank_way[b]]) begin
+            bank_allocate[b] = 1'b1;
+            bank_initial_mask[b] = compare_way_valid[(b*WAYS+int'(bank_way[b]))*SECTORS +: SECTORS];
+          end
+        end else begin
+          empty_ways = '0;
+          for (int w = 0; w < WAYS; w++) begin
+            empty_ways[w] = !way_busy[b][w] && compare_way_valid[(b*WAYS+w)*SECTORS +: SECTORS] == '0;
+          end
+          chosen = 1'b0;
+          for (int w = WAYS - 1; w >= 0; w--) begin
+            if (empty_ways[w]) begin
+              chosen = 1'b1;
+              bank_way[b] = 2'(w);
+            end
+          end
+          for (int k = WAYS - 1; k >= 0; k--) begin
+            candidate = victim_pointer + 2'(k);
+            if (!chosen && !way_busy[b][candidate]) begin
+              bank_way[b] = candidate;
+            end
+          end
+          if (way_busy[b] != '1) begin
+            bank_allocate[b] = 1'b1;
+            bank_probe[b] = probe_sets(synonym_filter[bank_set[b][4:0]], bank_set[b][6:5],
+                                       compare_ppn[b*PPN_BITS +: 2]);
+          end
+        end
+        if (bank_allocate[b]) begin
+          bank_take[b] = bank_missing[b];
+          bank_new_read[b] = bank_missing[b];
+        end
+      end
+    end
+  end
+
+  // resources for the whole group, or the missing lines wait in the replay queue
+  logic [MISS_ENTRIES-1:0] entry_free;
+  logic [SECTORS-1:0]      record_free;
+  logic [SECTORS-1:0][2:0] new_record;
+  logic [3:0]              free_entries;
+  logic [2:0]              need_entries;
+  logic [SECTORS-1:0]      need_records;
+  logic                    enough;
+  logic [BANKS-1:0]        allocate;
+  logic [SECTORS-1:0]      take;
+
+  always_comb begin
+    entry_free = ~valid;
+    for (int p = 0; p < SECTORS; p++) begin
+      record_free[p] = record_valid[p] != '1;
+      new_record[p] = '0;
+      for (int k = RECORD_SLOTS - 1; k >= 0; k--) begin
+        if (!record_valid[p][k]) begin
+          new_record[p] = 3'(k);
+        end
+      end
+    end
+    free_entries = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      free_entries = free_entries + 4'(entry_free[e]);
+    end
+    need_entries = '0;
+    need_records = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      need_entries = need_entries + 3'(bank_allocate[b]);
+      for (int p = 0; p < SECTORS; p++) begin
+        need_records[p] = need_records[p] || bank_take[b][p];
+      end
+    end
+    enough = 4'(need_entries) <= free_entries && (need_records & ~record_free) == '0;
+    allocate = (act_load && enough) ? bank_allocate : '0;
+    take = '0;
+    free_replay = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (act_load && enough) begin
+        take = take | bank_take[b];
+      end
+      for (int p = 0; p < SECTORS; p++) begin
+        if (bank_missing[b][p] && !(enough && bank_take[b][p])) begin
+          free_replay[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // entry assignment by rank among the free ones
+  logic [BANKS-1:0][2:0]   allocate_rank;
+  logic [BANKS-1:0][2:0]   new_entry;
+  logic [SECTORS-1:0][2:0] sector_entry;
+
+  always_comb begin
+    logic [2:0] count;
+    count = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      allocate_rank[b] = count;
+      count = count + 3'(allocate[b]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      logic [2:0] rank;
+      rank = '0;
+      new_entry[b] = '0;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        if (entry_free[e] && rank == allocate_rank[b]) begin
+          new_entry[b] = 3'(e);
+        end
+        rank = rank + 3'(entry_free[e]);
+      end
+    end
+    for (int p = 0; p < SECTORS; p++) begin
+      logic [1:0] bank;
+      bank = compare_sector_bank[p*2 +: 2];
+      sector_entry[p] = bank_allocate[bank] ? new_entry[bank] : found_entry[bank];
+    end
+  end
+
+  // stores: write-through, stale fills, synonym probes
+  logic [1:0]           store_sector;
+  logic [1:0]           store_bank;
+  logic                 store_translated;
+  logic                 store_fault;
+  logic [LINE_BITS-1:0] store_line;
+  logic [6:0]           store_set;
+
+  always_comb begin
+    store_sector = '0;
+    for (int p = 0; p < SECTORS; p++) begin
+      if (compare_sector_valid[p]) begin
+        store_sector = 2'(p);
+      end
+    end
+    store_bank = compare_sector_bank[store_sector*2 +: 2];
+    store_translated = compare_tlb_hit[store_bank];
+    store_fault = compare_tlb_fault[store_bank];
+    store_line = bank_line[store_bank];
+    store_set = bank_set[store_bank];
+    store_done_valid = act_store && store_translated;
+    store_done_slot = compare_store_slot;
+    store_done_send = !store_fault || compare_last;
+    store_done_address = {store_line, store_sector};
+    store_done_last = compare_last;
+    store_done_empty = store_fault;
+    store_job_valid = act_store && store_translated && !store_fault && !compare_hit[store_sector];
+    store_job_line = store_line;
+    store_job_mask = probe_sets(synonym_filter[store_set[4:0]], store_set[6:5], store_line[6:5]);
+    if (store_job_mask == '0) begin
+      store_job_valid = 1'b0;
+    end
+  end
+
+  // replay decision
+  always_comb begin
+    replay_sectors = '0;
+    replay_wait_tlb = 1'b0;
+    replay_wait_free = 1'b0;
+    if (compare_request && compare_squashed) begin
+      replay_sectors = compare_sector_valid;
+    end else if (act_load) begin
+      replay_sectors = tlb_replay | free_replay | compare_fault_replay;
+      replay_wait_tlb = tlb_replay != '0;
+      replay_wait_free = free_replay != '0;
+    end else if (act_store) begin
+      if (!store_translated) begin
+        replay_sectors = compare_sector_valid;
+        replay_wait_tlb = 1'b1;
+      end
+    end
+    replay_valid = replay_sectors != '0;
+    squash = act && replay_valid;
+  end
+
+  // counters
+  always_comb begin
+    load_hit_sectors = '0;
+    load_miss_sectors = '0;
+    if (act_load) begin
+      for (int p = 0; p < SECTORS; p++) begin
+        load_hit_sectors = load_hit_sectors + 3'(compare_hit[p]);
+        load_miss_sectors = load_miss_sectors + 3'(take[p]);
+      end
+    end
+  end
+
+  // fence by page
+  logic [PPN_BITS-1:0] fence_mask;
+
+  always_comb begin
+    fence_mask = '1;
+    if (fence_size == PAGE_64K) begin
+      fence_mask[3:0] = '0;
+    end else if (fence_size == PAGE_2M) begin
+      fence_mask[8:0] = '0;
+    end
+  end
+
+  function automatic logic in_fence(input logic [PPN_BITS-1:0] line_page, input logic [PPN_BITS-1:0] page,
+                                    input logic [PPN_BITS-1:0] mask);
+    return ((line_page ^ page) & mask) == '0;
+  endfunction
+
+
+  // entry registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      victim_pointer <= '0;
+    end else begin
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        if (complete[e]) begin
+          valid[e] <= 1'b0;
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (allocate[b]) begin
+          valid[new_entry[b]] <= 1'b1;
+        end
+      end
+      if (allocate != '0) begin
+        victim_pointer <= victim_pointer + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (read_send && read_send_index[4:2] == 3'(e)) begin
+        pending[e][read_send_index[1:0]] <= 1'b0;
+      end
+      if (fill_start && fill_start_miss == 3'(e)) begin
+        issued[e][fill_start_sector] <= 1'b1;
+        if (fill_start_write) begin
+          valid_mask[e][fill_start_sector] <= 1'b1;
+        end
+      end
+      if (compare_fill && compare_fill_last && compare_fill_miss == 3'(e)) begin
+        done[e][compare_fill_partition] <= 1'b1;
+      end
+      if ((fence_valid && in_fence(line[e][LINE_BITS-1 -: PPN_BITS], fence_ppn, fence_mask)) || fence_all) begin
+        fenced[e] <= 1'b1;
+      end
+      if (job_take && job_take_entry == 3'(e)) begin
+        job_wait[e] <= 1'b0;
+      end
+      if (job_done && job_done_entry == 3'(e)) begin
+        ready[e] <= 1'b1;
+      end
+      if (act_store && store_translated && !store_fault && line_match[store_bank][e]) begin
+        stale[e][store_sector] <= stale[e][store_sector] | requested[e][store_sector];
+        if (!compare_hit[store_sector] && set[e] != store_set) begin
+          dead[e] <= 1'b1;
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (act_load && enough && !bank_allocate[b] && line_found[b] && found_entry[b] == 3'(e)) begin
+          requested[e] <= requested[e] | bank_new_read[b];
+          for (int p = 0; p < SECTORS; p++) begin
+            if (bank_new_read[b][p]) begin
+              pending[e][p] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (allocate[b]) begin
+        line[new_entry[b]] <= bank_line[b];
+        set[new_entry[b]] <= bank_set[b];
+        way[new_entry[b]] <= bank_way[b];
+        requested[new_entry[b]] <= bank_new_read[b];
+        pending[new_entry[b]] <= bank_new_read[b];
+        issued[new_entry[b]] <= '0;
+        done[new_entry[b]] <= '0;
+        stale[new_entry[b]] <= '0;
+        valid_mask[new_entry[b]] <= bank_initial_mask[b];
+        probe_mask[new_entry[b]] <= bank_probe[b];
+        fenced[new_entry[b]] <= fence_all || (fence_valid && in_fence(bank_line[b][LINE_BITS-1 -: PPN_BITS], fence_ppn, fence_mask));
+        dead[new_entry[b]] <= 1'b0;
+        job_wait[new_entry[b]] <= !bank_present[b];
+        ready[new_entry[b]] <= bank_present[b];
+      end
+    end
+  end
+
+  // order of each new read behind the writes already waiting; a write that has left is forgotten before its slot
+  // is used again
+  logic [SECTORS-1:0] sector_new_read;
+
+  always_comb begin
+    for (int p = 0; p < SECTORS; p++) begin
+      sector_new_read[p] = take[p] && bank_new_read[compare_sector_bank[p*2 +: 2]][p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      for (int p = 0; p < SECTORS; p++) begin
+        if (sector_new_read[p] && sector_entry[p] == 3'(e)) begin
+          read_after[e*SECTORS+p] <= write_pending;
+        end else begin
+          read_after[e*SECTORS+p] <= read_after[e*SECTORS+p] & write_pending;
+        end
+      end
+    end
+  end
+
+  // records: each missing sector of a request takes the lowest free record of its column
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+    end else begin
+      for (int p = 0; p < SECTORS; p++) begin
+        for (int k = 0; k < RECORD_SLOTS; k++) begin
+          if (take[p] && new_record[p] == 3'(k)) begin
+            record_valid[p][k] <= 1'b1;
+          end else if (compare_fill && compare_record_valid && compare_record == {2'(p), 3'(k)}) begin
+            record_valid[p][k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < SECTORS; p++) begin
+      for (int k = 0; k < RECORD_SLOTS; k++) begin
+        if (take[p] && new_record[p] == 3'(k)) begin
+          record_miss[p][k] <= sector_entry[p];
+          record_request[p][k] <= compare_id;
+          record_lane_mask[p][k] <= sector_lanes[p];
+          record_word_select[p][k] <= compare_lane_word;
+        end
+      end
+    end
+  end
+
+  assign record_id = record_request[record_index[4:3]][record_index[2:0]];
+  assign record_lanes = record_lane_mask[record_index[4:3]][record_index[2:0]];
+  assign record_words = record_word_select[record_index[4:3]][record_index[2:0]];
+
+  always_comb begin
+    for (int k = 0; k < RECORD_SLOTS; k++) begin
+      record_match[k] = record_valid[record_query_sector][k] && record_miss[record_query_sector][k] == record_query_miss;
+    end
+  end
+
+  // outputs
+  always_comb begin
+    synonym_filter_set = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (allocate[b] && !bank_present[b] && bank_set[b][6:5] != bank_line[b][6:5]) begin
+        synonym_filter_set[bank_set[b][4:0]] = 1'b1;
+      end
+    end
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      job_valid[e] = valid[e] && job_wait[e];
+      job_mask[e*SECTORS +: SECTORS] = probe_mask[e];
+      entry_valid[e] = valid[e];
+      entry_ready[e] = ready[e];
+      entry_line[e*LINE_BITS +: LINE_BITS] = line[e];
+      entry_set[e*7 +: 7] = set[e];
+      entry_way[e*2 +: 2] = way[e];
+      entry_valid_mask[e*SECTORS +: SECTORS] = valid_mask[e];
+      entry_stale[e*SECTORS +: SECTORS] = stale[e];
+      entry_fenced[e] = fenced[e] || dead[e];
+      for (int p = 0; p < SECTORS; p++) begin
+        read_pending[e*SECTORS+p] = valid[e] && pending[e][p];
+        read_sendable[e*SECTORS+p] = valid[e] && pending[e][p] && (read_after[e*SECTORS+p] & write_pending) == '0;
+      end
+    end
+    busy = valid != '0 || record_valid != '0 || compare_request || compare_fill;
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+module part_bank
+  import erne_l1d_pkg::*;
+(
+  input  logic                           clk,
+
+  input  logic [1:0][SLICES-1:0]         enable,
+  input  logic [1:0][SLICES-1:0]         write,
+  input  logic [1:0]                     write_back,
+  input  logic [7:0]                     read_address,
+  input  logic [7:0]                     write_address,
+  input  logic [SECTOR_BITS-1:0]         fill_data,
+  input  logic [SECTOR_BITS-1:0]         merge_data,
+
+  input  logic [1:0][SLICES-1:0]         select_row,
+  input  logic [SLICES-1:0]              select_other,
+  input  logic [SECTOR_BITS-1:0]         other_data,
+  output logic [SECTOR_BITS-1:0]         capture_data
+);
+
+  localparam int SLICE_BITS = SECTOR_BITS / SLICES;
+
+  logic [1:0][SLICES-1:0][SLICE_BITS-1:0] read_data;
+  logic [SLICES-1:0][SLICE_BITS-1:0] other_slices;
+  logic [SLICES-1:0][SLICE_BITS-1:0] capture_next;
+
+  // macro rows
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    logic [7:0] address;
+    logic [SECTOR_BITS-1:0] write_data;
+
+    // a store write-back owns its row for that cycle, and the other row may read or fill
+    assign address = write_back[row] ? write_address : read_address;
+    assign write_data = write_back[row] ? merge_data : fill_data;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      sram_256x64 u_sram (
+        .clk(clk),
+        .enable(enable[row][slice]),
+        .write(write[row][slice]),
+        .address(address),
+        .write_data(write_data[SLICE_BITS*slice +: SLICE_BITS]),
+        .read_data(read_data[row][slice])
+      );
+    end
+  end
+
+  // row mux and capture
+  assign other_slices = other_data;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_capture
+    assign capture_next[slice] = ({SLICE_BITS{select_row[0][slice]}} & read_data[0][slice])
+                               | ({SLICE_BITS{select_row[1][slice]}} & read_data[1][slice])
+                               | ({SLICE_BITS{select_other[slice]}} & other_slices[slice]);
+  end
+
+  always_ff @(posedge clk) begin
+    capture_data <= capture_next;
+  end
+
+endmodule
