@@ -1,0 +1,1780 @@
+`timescale 1ns/1ps
+
+module erne_l1d_tb;
+
+  import erne_l1d_pkg::*;
+  import l1d_ref_model::*;
+
+  // address map
+  localparam bit [47:0] LARGE_VIRTUAL = 48'h0000_1000_0000;
+  localparam bit [47:0] LARGE_PHYSICAL = 48'h0000_4020_0000;
+  localparam bit [47:0] SECOND_LARGE_VIRTUAL = 48'h0000_1100_0000;
+  localparam bit [47:0] SECOND_LARGE_PHYSICAL = 48'h0000_4080_0000;
+  localparam bit [47:0] MEDIUM_VIRTUAL = 48'h0000_2000_0000;
+  localparam bit [47:0] MEDIUM_PHYSICAL = 48'h0000_5000_0000;
+  localparam bit [47:0] SMALL_VIRTUAL = 48'h0000_3000_0000;
+  localparam bit [47:0] SMALL_PHYSICAL = 48'h0000_6000_0000;
+  localparam bit [47:0] FAULT_VIRTUAL = 48'h0000_7000_0000;
+  localparam bit [47:0] SPARE_PHYSICAL = 48'h0000_9000_0000;
+  localparam bit [47:0] ALIAS_STEP = 48'h0100_0000_0000;
+  localparam int SMALL_PAGES = 32;
+  localparam int MEDIUM_PAGES = 8;
+
+  localparam longint WATCHDOG_CYCLES = 30000;
+  localparam int CREDIT_LOOP = 9;
+  localparam int HANG_CYCLES = 3000;
+  localparam real MMU_OFFSET = 0.37;
+
+  logic                       clk_core;
+  logic                       rst_core_n;
+  logic                       clk_mmu;
+  logic                       rst_mmu_n;
+  logic                       rst_l2_n;
+  logic [CHAINS-1:0]          scan_out;
+
+  logic                       req_valid;
+  logic                       req_ready;
+  logic [ID_BITS-1:0]         req_id;
+  logic [1:0]                 req_op;
+  logic [LANES-1:0]           req_lane_valid;
+  logic [LANES*ADDR_BITS-1:0] req_addr;
+  logic [LANES*32-1:0]        req_data;
+  logic [LANES*4-1:0]         req_mask;
+
+  logic                       ret_valid;
+  logic [ID_BITS-1:0]         ret_id;
+  logic [1:0]                 ret_kind;
+  logic [LANES-1:0]           ret_lane_valid;
+  logic [LANES*32-1:0]        ret_data;
+
+  logic                       l2req_valid;
+  logic                       l2req_op;
+  logic [42:0]                l2req_addr;
+  logic [31:0]                l2req_mask;
+  logic [255:0]               l2req_data;
+  logic [2:0]                 l2req_entry;
+  logic                       l2req_credit;
+
+  logic                       fill_valid;
+  logic [2:0]                 fill_entry;
+  logic [1:0]                 fill_sector;
+  logic [255:0]               fill_data;
+  logic [SECTORS-1:0]         fill_credit;
+
+  logic                       tlb_req_valid;
+  logic                       tlb_req_ready;
+  logic [PPN_BITS-1:0]        tlb_req_vpn;
+  logic                       tlb_resp_valid;
+  logic                       tlb_resp_ready;
+  logic [PPN_BITS-1:0]        tlb_resp_ppn;
+  logic [1:0]                 tlb_resp_size;
+  logic                       tlb_resp_fault;
+
+  logic                       mmu_valid;
+  logic                       mmu_ready;
+  logic [PPN_BITS-1:0]        mmu_ppn;
+  logic [1:0]                 mmu_size;
+  logic                       mmu_ack;
+
+  erne_l1d dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_mmu        (clk_mmu),
+    .rst_mmu_n      (rst_mmu_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        ({CHAINS{1'b0}}),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_id         (req_id),
+    .req_op         (req_op),
+    .req_lane_valid (req_lane_valid),
+    .req_addr       (req_addr),
+    .req_data       (req_data),
+    .req_mask       (req_mask),
+    .ret_valid      (ret_valid),
+    .ret_id         (ret_id),
+    .ret_kind       (ret_kind),
+    .ret_lane_valid (ret_lane_valid),
+    .ret_data       (ret_data),
+    .l2req_valid    (l2req_valid),
+    .l2req_op       (l2req_op),
+    .l2req_addr     (l2req_addr),
+    .l2req_mask     (l2req_mask),
+    .l2req_data     (l2req_data),
+    .l2req_entry    (l2req_entry),
+    .l2req_credit   (l2req_credit),
+    .fill_valid     (fill_valid),
+    .fill_entry     (fill_entry),
+    .fill_sector    (fill_sector),
+    .fill_data      (fill_data),
+    .fill_credit    (fill_credit),
+    .tlb_req_valid  (tlb_req_valid),
+    .tlb_req_ready  (tlb_req_ready),
+    .tlb_req_vpn    (tlb_req_vpn),
+    .tlb_resp_valid (tlb_resp_valid),
+    .tlb_resp_ready (tlb_resp_ready),
+    .tlb_resp_ppn   (tlb_resp_ppn),
+    .tlb_resp_size  (tlb_resp_size),
+    .tlb_resp_fault (tlb_resp_fault),
+    .mmu_valid      (mmu_valid),
+    .mmu_ready      (mmu_ready),
+    .mmu_ppn        (mmu_ppn),
+    .mmu_size       (mmu_size),
+    .mmu_ack        (mmu_ack)
+  );
+
+  l1d_lsu_driver u_lsu (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_id         (req_id),
+    .req_op         (req_op),
+    .req_lane_valid (req_lane_valid),
+    .req_addr       (req_addr),
+    .req_data       (req_data),
+    .req_mask       (req_mask),
+    .ret_valid      (ret_valid),
+    .ret_id         (ret_id),
+    .ret_kind       (ret_kind),
+    .ret_lane_valid (ret_lane_valid),
+    .ret_data       (ret_data)
+  );
+
+  l1d_l2_model u_l2 (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .rst_l2_n     (rst_l2_n),
+    .l2req_valid  (l2req_valid),
+    .l2req_op     (l2req_op),
+    .l2req_addr   (l2req_addr),
+    .l2req_mask   (l2req_mask),
+    .l2req_data   (l2req_data),
+    .l2req_entry  (l2req_entry),
+    .l2req_credit (l2req_credit),
+    .fill_valid   (fill_valid),
+    .fill_entry   (fill_entry),
+    .fill_sector  (fill_sector),
+    .fill_data    (fill_data),
+    .fill_credit  (fill_credit)
+  );
+
+  l1d_tlb_model u_tlb (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .rst_l2_n       (rst_l2_n),
+    .tlb_req_valid  (tlb_req_valid),
+    .tlb_req_ready  (tlb_req_ready),
+    .tlb_req_vpn    (tlb_req_vpn),
+    .tlb_resp_valid (tlb_resp_valid),
+    .tlb_resp_ready (tlb_resp_ready),
+    .tlb_resp_ppn   (tlb_resp_ppn),
+    .tlb_resp_size  (tlb_resp_size),
+    .tlb_resp_fault (tlb_resp_fault)
+  );
+
+  l1d_mmu_model u_mmu (
+    .clk_mmu   (clk_mmu),
+    .rst_mmu_n (rst_mmu_n),
+    .mmu_valid (mmu_valid),
+    .mmu_ready (mmu_ready),
+    .mmu_ppn   (mmu_ppn),
+    .mmu_size  (mmu_size),
+    .mmu_ack   (mmu_ack)
+  );
+
+  real period;
+  string test_name;
+  int seed;
+  longint watchdog_cycles;
+  bit [47:0] spare_next;
+
+  // clocks and supervision
+  initial begin
+    clk_core = 0;
+    clk_mmu = 0;
+    rst_core_n = 0;
+    rst_mmu_n = 0;
+    rst_l2_n = 0;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 1.0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
+      watchdog_cycles = WATCHDOG_CYCLES;
+    end
+    env = new(longint'(seed));
+    env.period = period;
+    env.drive_delay = 0.2 * period;
+    env.mmu_period = 2.5;
+    spare_next = SPARE_PHYSICAL;
+    map_regions();
+    $display("test %s seed %0d clk_core period %0.3f ns clk_mmu period %0.3f ns", test_name, seed, period, env.mmu_period);
+    fork
+      core_clock();
+      mmu_clock();
+      watchdog();
+    join_none
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "misses": test_misses();
+      "rmw": test_rmw();
+      "credits": test_credits();
+      "shootdown": test_shootdown();
+      "tlb": test_tlb();
+      "config": test_config();
+      "reset_core": test_reset_core();
+      "reset_mmu": test_reset_mmu();
+      "random": test_random();
+      default: env.board.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic core_clock();
+    forever begin
+      #(period / 2.0);
+      env.cycle++;
+      clk_core = 1;
+      #(period / 2.0);
+      clk_core = 0;
+    end
+  endtask
+
+  task automatic mmu_clock();
+    #(MMU_OFFSET);
+    forever begin
+      clk_mmu = 1;
+      #(env.mmu_period / 2.0);
+      clk_mmu = 0;
+      #(env.mmu_period / 2.0);
+    end
+  endtask
+
+  task automatic watchdog();
+    longint progress;
+    longint last_progress;
+    longint last_change;
+    last_progress = -1;
+    last_change = 0;
+    forever begin
+      step();
+      if (env.board.errors >= MAX_ERRORS) begin
+        abort("too many errors");
+      end
+      if (env.cycle > watchdog_cycles) begin
+        abort($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
+      end
+      progress = env.board.accepted + env.board.beats;
+      if (progress != last_progress) begin
+        last_progress = progress;
+        last_change = env.cycle;
+      end else if (env.board.outstanding.size() > 0 && env.cycle - last_change > HANG_CYCLES) begin
+        abort($sformatf("watchdog: no request accepted or answered for %0d cycles with %0d outstanding", HANG_CYCLES, env.board.outstanding.size()));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    env.board.final_check();
+    $display("requests %0d beats %0d l2 reads %0d writes %0d fills %0d tlb requests %0d shootdowns acknowledged %0d",
+             env.board.accepted, env.board.beats, env.l2_reads, env.l2_writes, env.l2_fills, env.tlb_requests, env.acks);
+    $display("FIGURE cycles %0d", env.cycle);
+    if (env.board.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", env.board.errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic abort(string reason);
+    env.board.fail(reason);
+    finish_run();
+  endtask
+
+  // waiting
+  task automatic step();
+    @(posedge clk_core);
+    #(0.1 * period);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) begin
+      step();
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    longint start;
+    start = env.cycle;
+    while (!env.idle()) begin
+      step();
+      if (env.cycle - start > limit) begin
+        abort($sformatf("%0d requests still outstanding after %0d cycles", env.board.outstanding.size() + env.queue.size(), limit));
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(request item, int limit = 2000);
+    longint start;
+    start = env.cycle;
+    while (item.accept_edge == 0) begin
+      step();
+      if (env.cycle - start > limit) begin
+        abort($sformatf("a request was not accepted within %0d cycles", limit));
+      end
+    end
+  endtask
+
+  task automatic wait_reads(longint unsigned sector, longint count_before, int limit = 2000);
+    longint start;
+    start = env.cycle;
+    while (reads_of(sector) <= count_before) begin
+      step();
+      if (env.cycle - start > limit) begin
+        abort($sformatf("no L2 read of sector %011h within %0d cycles", sector, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_pending_fills(int count, int limit);
+    longint start;
+    start = env.cycle;
+    while (env.l2_pending_fills < count && env.cycle - start < limit) begin
+      step();
+    end
+  endtask
+
+  task automatic wait_transfer(shootdown item, int limit = 2000);
+    longint start;
+    start = env.cycle;
+    while (!item.transferred) begin
+      step();
+      if (env.cycle - start > limit) begin
+        abort($sformatf("shootdown of page %09h not taken within %0d cycles", item.ppn, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_ack(shootdown item, int limit = 3000);
+    longint start;
+    start = env.cycle;
+    while (!item.acknowledged) begin
+      step();
+      if (env.cycle - start > limit) begin
+        abort($sformatf("shootdown of page %09h not acknowledged within %0d cycles", item.ppn, limit));
+      end
+    end
+  endtask
+
+  // address map and requests
+  function automatic void map_regions();
+    env.pages.map(LARGE_VIRTUAL, PAGE_2M, LARGE_PHYSICAL, 0);
+    env.pages.map(SECOND_LARGE_VIRTUAL, PAGE_2M, SECOND_LARGE_PHYSICAL, 0);
+    for (int page = 0; page < MEDIUM_PAGES; page++) begin
+      env.pages.map(MEDIUM_VIRTUAL + 48'(page) * 48'h1_0000, PAGE_64K, MEDIUM_PHYSICAL + 48'((page * 5 + 3) % MEDIUM_PAGES) * 48'h1_0000, 0);
+    end
+    for (int page = 0; page < SMALL_PAGES; page++) begin
+      env.pages.map(small_page(page), PAGE_4K, SMALL_PHYSICAL + 48'((page * 7 + 3) % SMALL_PAGES) * 48'h1000, 0);
+    end
+    env.pages.map(FAULT_VIRTUAL + 48'h1000, PAGE_4K, 0, 1);
+  endfunction
+
+  function automatic bit [47:0] small_page(int page);
+    return SMALL_VIRTUAL + 48'(page) * 48'h1000;
+  endfunction
+
+  function automatic bit [47:0] medium_page(int page);
+    return MEDIUM_VIRTUAL + 48'(page) * 48'h1_0000;
+  endfunction
+
+  function automatic bit [47:0] physical_of(bit [47:0] virtual_address);
+    translation_t translation;
+    translation = env.pages.translate(virtual_address);
+    return translation.physical;
+  endfunction
+
+  function automatic longint unsigned sector_address(bit [47:0] virtual_address);
+    return sector_of(physical_of(virtual_address));
+  endfunction
+
+  function automatic longint reads_of(longint unsigned sector);
+    if (env.reads_of.exists(sector)) begin
+      return env.reads_of[sector];
+    end
+    return 0;
+  endfunction
+
+  function automatic bit [47:0] fresh_physical(bit [1:0] size);
+    bit [47:0] bytes;
+    bit [47:0] base;
+    bytes = 48'(page_bytes(size));
+    spare_next = (spare_next + bytes - 1) & ~(bytes - 1);
+    base = spare_next;
+    spare_next = spare_next + bytes;
+    return base;
+  endfunction
+
+  function automatic request load_line(bit [47:0] line, bit [3:0] sectors);
+    request item;
+    int list [4];
+    int count;
+    int sector;
+    int word;
+    item = new(OP_LOAD);
+    count = 0;
+    for (int index = 0; index < 4; index++) begin
+      if (sectors[index]) begin
+        list[count] = index;
+        count++;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      sector = list[lane % count];
+      word = (lane / count + 3 * lane) % 8;
+      item.lanes[lane] = 1;
+      item.address[lane] = (line & ~48'h7F) + 48'(32 * sector + 4 * word) + 48'(env.random.range(0, 3));
+    end
+    return item;
+  endfunction
+
+  function automatic request load_span(bit [47:0] address, int lanes);
+    request item;
+    item = new(OP_LOAD);
+    for (int lane = 0; lane < lanes; lane++) begin
+      item.lanes[lane] = 1;
+      item.address[lane] = address + 48'(4 * lane);
+    end
+    return item;
+  endfunction
+
+  function automatic request load_list(bit [47:0] addresses [$]);
+    request item;
+    item = new(OP_LOAD);
+    foreach (addresses[lane]) begin
+      item.lanes[lane] = 1;
+      item.address[lane] = addresses[lane];
+    end
+    return item;
+  endfunction
+
+  function automatic request store_span(bit [47:0] address, int lanes, bit partial);
+    request item;
+    item = new(OP_STORE);
+    for (int lane = 0; lane < lanes; lane++) begin
+      item.lanes[lane] = 1;
+      item.address[lane] = address + 48'(4 * lane);
+      item.data[lane] = env.random.next();
+      item.mask[lane] = partial ? 4'(env.random.range(0, 15)) : 4'hF;
+    end
+    return item;
+  endfunction
+
+  function automatic request store_list(bit [47:0] addresses [$], bit [3:0] masks [$]);
+    request item;
+    item = new(OP_STORE);
+    foreach (addresses[lane]) begin
+      item.lanes[lane] = 1;
+      item.address[lane] = addresses[lane];
+      item.data[lane] = env.random.next();
+      item.mask[lane] = masks[lane];
+    end
+    return item;
+  endfunction
+
+  function automatic request config_request(bit write, bit [5:0] offset, bit [31:0] value);
+    request item;
+    bit [47:0] noise;
+    item = new(write ? OP_CFG_WRITE : OP_CFG_READ);
+    noise = env.random.wide();
+    item.lanes = 16'h0001;
+    item.address[0] = {noise[47:8], offset, noise[1:0]};
+    item.data[0] = value;
+    item.mask[0] = 4'hF;
+    return item;
+  endfunction
+
+  function automatic void push(request item);
+    env.push(item);
+  endfunction
+
+  function automatic void push_after(request item, int delay);
+    item.after_previous = delay;
+    env.push(item);
+  endfunction
+
+  function automatic void push_at(request item, longint at_edge);
+    item.earliest_edge = at_edge;
+    env.push(item);
+  endfunction
+
+  // the L2 holds fills and credits for a bounded time only
+  function automatic void hold_fills(int limit);
+    env.fill_release_edge = env.cycle + longint'(limit);
+  endfunction
+
+  function automatic void release_fills();
+    env.fill_release_edge = 0;
+  endfunction
+
+  function automatic void stop_credits(int limit);
+    env.credit_resume_edge = env.cycle + longint'(limit);
+  endfunction
+
+  function automatic void resume_credits();
+    env.credit_resume_edge = 0;
+  endfunction
+
+  // the MMU changes its tables, then offers the old physical page
+  task automatic shoot(bit [47:0] virtual_page, bit [47:0] new_physical, bit change_memory, bit [47:0] alias_virtual, output shootdown item);
+    translation_t old;
+    bit [47:0] bases [$];
+    bit [1:0] sizes [$];
+    bit [47:0] noise;
+    mapping_change_t change;
+    longint start;
+    old = env.pages.translate(virtual_page);
+    env.pages.find_physical(old.physical_base, page_bytes(old.size), bases, sizes);
+    start = env.cycle;
+    foreach (bases[index]) begin
+      while (env.board.store_pending_in(bases[index], page_bytes(sizes[index]))) begin
+        step();
+        if (env.cycle - start > 3000) begin
+          abort("stores to a page never completed before its shootdown");
+        end
+      end
+    end
+    item = new();
+    env.owners++;
+    item.owner = env.owners;
+    foreach (bases[index]) begin
+      env.board.remap(item.owner, bases[index], sizes[index], bases[index] == old.virtual_base ? new_physical : fresh_physical(sizes[index]), 0);
+    end
+    noise = env.random.wide();
+    item.ppn = old.physical_base[47:12];
+    if (old.size == PAGE_64K) begin
+      item.ppn[3:0] = noise[3:0];
+    end else if (old.size == PAGE_2M) begin
+      item.ppn[8:0] = noise[8:0];
+    end
+    item.size = old.size;
+    item.change_memory = change_memory;
+    if (alias_virtual != 0) begin
+      change.virtual_address = alias_virtual;
+      change.size = old.size;
+      change.physical_address = old.physical_base;
+      item.after.push_back(change);
+    end
+    env.shootdowns.push_back(item);
+  endtask
+
+  // reset release
+  task automatic start_up();
+    longint start;
+    cycles(6);
+    #(0.3 * period);
+    rst_core_n = 1;
+    cycles(2);
+    rst_l2_n = 1;
+    @(posedge clk_mmu);
+    #(0.9);
+    rst_mmu_n = 1;
+    start = env.cycle;
+    while (!env.ready_after_reset) begin
+      step();
+      if (env.cycle - start > 500) begin
+        abort("req_ready did not rise within 500 cycles of the reset release");
+      end
+    end
+  endtask
+
+  function automatic void print_figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  // sustained workload: throughput, latency and the activity for power
+  task automatic test_workload();
+    request items [$];
+    request item;
+    longint reads_before;
+    longint request_rate;
+    longint store_rate;
+    longint fill_rate;
+    realtime active_start;
+    realtime active_end;
+    realtime idle_start;
+    realtime idle_end;
+
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 12;
+    for (int line = 0; line < 64; line++) begin
+      push(load_line(LARGE_VIRTUAL + 48'(line) * 128, 4'hF));
+    end
+    wait_idle();
+
+    // hits: one 64-byte load per cycle, two sectors of one line
+    active_start = $realtime;
+    reads_before = env.l2_reads;
+    for (int index = 0; index < 512; index++) begin
+      item = load_span(LARGE_VIRTUAL + 48'(index % 64) * 128 + 48'((index / 64) % 2) * 64, 16);
+      item.measure = 1;
+      items.push_back(item);
+      push(item);
+    end
+    wait_idle();
+    request_rate = 100 * longint'(items.size()) / (items[items.size() - 1].accept_edge - items[0].accept_edge + 1);
+    if (env.l2_reads != reads_before) begin
+      env.board.fail($sformatf("the hit phase sent %0d L2 reads to lines that were filled", env.l2_reads - reads_before));
+    end
+    if (env.board.latency_count != items.size()) begin
+      env.board.fail("not every hit-phase load was measured");
+    end
+
+    // stores: 64 bytes each, written through one sector per slot
+    items.delete();
+    for (int index = 0; index < 128; index++) begin
+      item = store_span(LARGE_VIRTUAL + 48'(index % 64) * 128 + 48'((index / 64) % 2) * 64, 16, index % 4 == 3);
+      items.push_back(item);
+      push(item);
+    end
+    wait_idle();
+    store_rate = 100 * longint'(items.size()) / (items[items.size() - 1].accept_edge - items[0].accept_edge + 1);
+    for (int index = 0; index < 128; index++) begin
+      push(load_span(LARGE_VIRTUAL + 48'(index % 64) * 128 + 48'((index / 64) % 2) * 64, 16));
+    end
+    wait_idle();
+
+    // line fills over the four sector columns
+    env.fill_latency_min = 0;
+    env.fill_latency_max = 0;
+    env.fill_random_order = 0;
+    hold_fills(400);
+    for (int line = 0; line < 48; line++) begin
+      push(load_line(LARGE_VIRTUAL + 48'h1_0000 + 48'(line) * 128, 4'hF));
+    end
+    wait_pending_fills(4 * MISS_ENTRIES, 400);
+    env.fill_measure = 1;
+    release_fills();
+    wait_idle();
+    env.fill_measure = 0;
+    active_end = $realtime;
+    fill_rate = env.fill_measure_cycles > 0 ? 100 * env.fill_measure_beats / env.fill_measure_cycles : 0;
+    if (env.fill_measure_cycles < 24) begin
+      env.board.fail($sformatf("the fill burst kept all four columns busy for only %0d cycles", env.fill_measure_cycles));
+    end
+
+    // idle with clocks running
+    idle_start = $realtime;
+    cycles(400);
+    idle_end = $realtime;
+
+    $display("hit latency min %0d max %0d over %0d loads", env.board.latency_min, env.board.latency_max, env.board.latency_count);
+    $display("fill burst: %0d beats in %0d cycles with reads waiting in all four columns", env.fill_measure_beats, env.fill_measure_cycles);
+    print_figure("hit_latency_cycles", env.board.latency_max);
+    print_figure("request_rate_pct", request_rate);
+    print_figure("fill_rate_pct", fill_rate);
+    print_figure("store_rate_pct", store_rate);
+    print_figure("active_start_ns", longint'(active_start));
+    print_figure("active_end_ns", longint'(active_end));
+    print_figure("idle_start_ns", longint'(idle_start));
+    print_figure("idle_end_ns", longint'(idle_end));
+  endtask
+
+  // misses, joins on one sector, table overflow and set conflicts
+  task automatic test_misses();
+    request item;
+    request first;
+    request second;
+    request third;
+    bit [47:0] addresses [$];
+    bit [47:0] line;
+    longint unsigned sector;
+    longint release_edge;
+    int choice;
+
+    env.fill_latency_min = 3;
+    env.fill_latency_max = 40;
+
+    // assorted misses over the three page sizes
+    for (int index = 0; index < 60; index++) begin
+      choice = env.random.range(0, 4);
+      case (index % 3)
+        0: line = LARGE_VIRTUAL + 48'h2_0000 + 48'(env.random.range(0, 1023)) * 128;
+        1: line = medium_page(env.random.range(0, MEDIUM_PAGES - 1)) + 48'(env.random.range(0, 511)) * 128;
+        default: line = small_page(env.random.range(0, SMALL_PAGES - 1)) + 48'(env.random.range(0, 31)) * 128;
+      endcase
+      case (choice)
+        0: item = load_line(line, 4'(env.random.range(1, 15)));
+        1: item = load_span(line + 48'(4 * env.random.range(0, 15)), env.random.range(1, 16));
+        2: begin
+          addresses.delete();
+          for (int lane = 0; lane < LANES; lane++) begin
+            addresses.push_back(line + 48'(4 * (lane % 3) * 11 + env.random.range(0, 3)));
+          end
+          item = load_list(addresses);
+        end
+        3: begin
+          addresses.delete();
+          for (int lane = 0; lane < LANES; lane++) begin
+            addresses.push_back(line + 48'h44);
+          end
+          item = load_list(addresses);
+        end
+        default: begin
+          item = load_line(line, 4'hF);
+          item.lanes = 16'(env.random.next()) | 16'h0100;
+        end
+      endcase
+      push_after(item, env.random.range(0, 2));
+    end
+    wait_idle();
+
+    // two and three requests on one missing sector, the third swept around the fill
+    env.fill_latency_min = 1;
+    env.fill_latency_max = 1;
+    for (int offset = -3; offset <= 10; offset++) begin
+      line = LARGE_VIRTUAL + 48'h4_0000 + 48'(offset + 3) * 48'h1080;
+      sector = sector_address(line + 48'h20);
+      hold_fills(400);
+      first = load_list('{line + 48'h20, line + 48'h24, line + 48'h28, line + 48'h2C});
+      push(first);
+      wait_reads(sector, 0);
+      second = load_list('{line + 48'h30, line + 48'h34, line + 48'h3C, line + 48'h20, line + 48'h30});
+      push(second);
+      wait_accepted(second);
+      cycles(3);
+      release_edge = env.cycle + 6;
+      env.fill_release_edge = release_edge;
+      third = load_list('{line + 48'h38, line + 48'h24, line + 48'h3C});
+      push_at(third, release_edge + offset);
+      wait_idle();
+      if (third.accept_edge != release_edge + offset) begin
+        $display("note: third load on one sector accepted at fill plus %0d instead of plus %0d", third.accept_edge - release_edge, offset);
+      end
+    end
+    env.fill_release_edge = 0;
+
+    // gathers over sixteen lines, more than the miss table holds
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 30;
+    for (int round = 0; round < 4; round++) begin
+      addresses.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        addresses.push_back(LARGE_VIRTUAL + 48'h6_0000 + 48'(round) * 48'h1_0000 + 48'(lane) * 48'h80 * 48'(1 + round % 2) + 48'(4 * env.random.range(0, 31)));
+      end
+      push(load_list(addresses));
+    end
+    wait_idle();
+
+    // five and then eight lines of one set
+    hold_fills(400);
+    for (int way = 0; way < 5; way++) begin
+      push(load_line(LARGE_VIRTUAL + 48'h10_0000 + 48'(way) * 48'h4000 + 5 * 128, 4'b0011));
+    end
+    cycles(80);
+    release_fills();
+    wait_idle();
+    for (int way = 0; way < 5; way++) begin
+      push(load_line(LARGE_VIRTUAL + 48'h10_0000 + 48'(way) * 48'h4000 + 5 * 128, 4'hF));
+    end
+    wait_idle();
+    for (int way = 0; way < 8; way++) begin
+      push(load_line(LARGE_VIRTUAL + 48'h14_0000 + 48'(way) * 48'h4000 + 9 * 128, 4'(1 << (way % 4))));
+    end
+    for (int way = 0; way < 8; way++) begin
+      push(load_line(LARGE_VIRTUAL + 48'h14_0000 + 48'(7 - way) * 48'h4000 + 9 * 128, 4'hF));
+    end
+    wait_idle();
+  endtask
+
+  // stores against loads, fills and other stores in one partition row
+  task automatic test_rmw();
+    bit [47:0] base;
+    bit [47:0] line_x;
+    bit [47:0] line_y;
+    bit [47:0] line_z;
+    bit [47:0] sector_x;
+    request store;
+    request item;
+    longint store_edge;
+    longint unsigned sector;
+
+    base = LARGE_VIRTUAL + 48'h3_0000;
+    line_x = base + 4 * 128;
+    line_y = base + 6 * 128;
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 10;
+    push(load_line(line_x, 4'hF));
+    push(load_line(line_y, 4'hF));
+    push(load_line(base + 5 * 128, 4'hF));
+    wait_idle();
+
+    // loads one, two and three cycles after a store hit, same line and same row
+    for (int sector_index = 0; sector_index < 4; sector_index++) begin
+      sector_x = line_x + 48'(32 * sector_index);
+      for (int gap = 1; gap <= 3; gap++) begin
+        push(store_list('{sector_x + 4, sector_x + 24, sector_x + 4}, '{4'b0110, 4'b1000, 4'b0011}));
+        push_after(load_line(line_x, 4'(1 << sector_index)), gap);
+        push(store_list('{sector_x + 8}, '{4'b0001}));
+        push_after(load_line(line_y, 4'(1 << sector_index)), gap);
+        push_after(load_line(line_x, 4'hF), 1);
+        wait_idle();
+      end
+    end
+
+    // a fill into the same row around a store's write-back
+    env.fill_latency_min = 1;
+    env.fill_latency_max = 1;
+    for (int offset = -3; offset <= 6; offset++) begin
+      line_z = base + 48'(offset + 4) * 48'h4000 + 8 * 128;
+      sector = sector_address(line_z + 48'h40);
+      hold_fills(400);
+      push(load_line(line_z, 4'b0100));
+      wait_reads(sector, 0);
+      cycles(2);
+      store_edge = env.cycle + 6;
+      store = store_list('{line_x + 48'h44, line_x + 48'h58}, '{4'b0101, 4'b1110});
+      push_at(store, store_edge);
+      push_after(load_line(line_x, 4'b0100), 1);
+      env.fill_release_edge = store_edge + offset;
+      wait_idle();
+      push(load_line(line_z, 4'b0100));
+      push(load_line(line_x, 4'b0100));
+      wait_idle();
+    end
+    env.fill_release_edge = 0;
+
+    // back-to-back partial stores to one slice, then loads
+    for (int round = 0; round < 4; round++) begin
+      sector_x = line_x + 48'(32 * round);
+      push(store_list('{sector_x}, '{4'b0011}));
+      push_after(store_list('{sector_x}, '{4'b1100}), 1);
+      push_after(store_list('{sector_x + 4}, '{4'b0101}), 1);
+      push_after(store_list('{sector_x + 4, sector_x}, '{4'b1000, 4'b0110}), 1);
+      push_after(load_line(line_x, 4'(1 << round)), 1);
+      push_after(load_line(line_x, 4'(1 << round)), 1);
+      wait_idle();
+    end
+
+    // partial store, then a full-slice store to the same slice
+    for (int gap = 1; gap <= 3; gap++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        sector_x = line_y + 48'(32 * (slice % 4)) + 48'(8 * slice);
+        push(store_list('{sector_x + 1}, '{4'b0010}));
+        push_after(store_list('{sector_x, sector_x + 4}, '{4'hF, 4'hF}), gap);
+        push_after(load_line(line_y, 4'(1 << (slice % 4))), 1);
+        push(store_list('{sector_x, sector_x + 4}, '{4'hF, 4'hF}));
+        push_after(store_list('{sector_x + 6}, '{4'b1100}), gap);
+        push_after(load_line(line_y, 4'hF), 1);
+        wait_idle();
+      end
+    end
+
+    // one store with overlapping and empty lanes
+    push(store_list('{line_x, line_x, line_x + 4, line_x + 96, line_x + 96}, '{4'hF, 4'b0101, 4'h0, 4'b0011, 4'b0110}));
+    push_after(load_line(line_x, 4'b1001), 1);
+    wait_idle();
+
+    // a store while the sector's fill is in flight, and a store miss
+    line_z = base + 48'h2_0000 + 11 * 128;
+    sector = sector_address(line_z);
+    hold_fills(400);
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 6;
+    push(load_line(line_z, 4'b0001));
+    wait_reads(sector, 0);
+    push(store_list('{line_z + 4, line_z + 16}, '{4'hF, 4'b1001}));
+    push_after(load_line(line_z, 4'b0001), 1);
+    cycles(30);
+    release_fills();
+    wait_idle();
+    push(load_line(line_z, 4'b0001));
+    push(store_list('{line_z + 200}, '{4'b0110}));
+    push_after(load_line(line_z + 128, 4'b0010), 1);
+    push(load_line(line_z, 4'hF));
+    wait_idle();
+  endtask
+
+  // credit exhaustion, credits at full use, one sector column alone
+  task automatic test_credits();
+    bit [47:0] base;
+    longint beats_before;
+    int first;
+    longint loop;
+    longint rate;
+    bit [47:0] addresses [$];
+
+    base = LARGE_VIRTUAL + 48'h8_0000;
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 20;
+    for (int line = 0; line < 8; line++) begin
+      push(load_line(base + 48'(line) * 128, 4'hF));
+    end
+    wait_idle();
+
+    // no L2 request credit for a while: only banked credits may be used
+    stop_credits(400);
+    cycles(20);
+    beats_before = env.l2_reads + env.l2_writes;
+    for (int index = 0; index < 24; index++) begin
+      if (index % 3 == 0) begin
+        push(store_span(base + 48'(index % 8) * 128 + 48'(32 * (index % 4)), 4, 1));
+      end else begin
+        push(load_line(base + 48'h1000 + 48'(index) * 128, 4'hF));
+      end
+    end
+    cycles(300);
+    if (env.l2_reads + env.l2_writes - beats_before > env.l2_depth) begin
+      env.board.fail($sformatf("%0d L2 requests sent against %0d credits", env.l2_reads + env.l2_writes - beats_before, env.l2_depth));
+    end
+    resume_credits();
+    wait_idle();
+
+    // full miss table with one slow credit
+    env.l2_depth = 1;
+    env.credit_delay_min = 5;
+    env.credit_delay_max = 15;
+    for (int round = 0; round < 3; round++) begin
+      addresses.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        addresses.push_back(base + 48'h2_0000 + 48'(round) * 48'h800 + 48'(lane) * 128 + 48'(36 * (lane % 4)));
+      end
+      push(load_list(addresses));
+      push(store_span(base + 48'(round) * 128, 16, 0));
+      push(store_span(base + 48'h2_0000 + 48'(round) * 48'h800 + 48'h40, 8, 1));
+    end
+    wait_idle();
+
+    // stores and fills sharing two credits
+    env.l2_depth = 2;
+    env.credit_delay_min = 1;
+    env.credit_delay_max = 3;
+    env.fill_latency_min = 0;
+    env.fill_latency_max = 2;
+    for (int index = 0; index < 40; index++) begin
+      if (index % 2 == 0) begin
+        push(store_span(base + 48'(index % 8) * 128 + 48'h20, 16, index % 4 == 0));
+      end else begin
+        push(load_line(base + 48'h3_0000 + 48'(index) * 128, 4'hF));
+      end
+    end
+    wait_idle();
+
+    // one sector column alone
+    env.l2_depth = 8;
+    env.credit_delay_min = 1;
+    env.credit_delay_max = 1;
+    env.fill_latency_min = 0;
+    env.fill_latency_max = 0;
+    env.fill_random_order = 0;
+    cycles(20);
+    hold_fills(400);
+    for (int line = 0; line < 7; line++) begin
+      push(load_line(base + 48'h5_0000 + 48'(line) * 48'h180, 4'b0001));
+    end
+    wait_pending_fills(7, 400);
+    first = env.fill_edges.size();
+    release_fills();
+    wait_idle();
+    if (env.fill_edges.size() < first + 7) begin
+      env.board.fail("the single-column run got fewer than seven fills");
+    end else begin
+      loop = env.fill_edges[first + FILL_CREDITS] - env.fill_edges[first];
+      rate = 100 * 6 / (env.fill_edges[first + 6] - env.fill_edges[first]);
+      $display("single column fills at edges %0d %0d %0d %0d %0d %0d %0d", env.fill_edges[first], env.fill_edges[first + 1], env.fill_edges[first + 2],
+               env.fill_edges[first + 3], env.fill_edges[first + 4], env.fill_edges[first + 5], env.fill_edges[first + 6]);
+      print_figure("credit_loop_cycles", loop);
+      print_figure("single_column_fill_rate_pct", rate);
+      if (loop > 4 * FILL_CREDITS) begin
+        env.board.fail($sformatf("credit loop of %0d cycles exceeds 4 x (FILL_ENTRIES - 1), so four columns cannot take a fill per cycle", loop));
+      end
+      if (rate < 100 * FILL_CREDITS / CREDIT_LOOP) begin
+        env.board.fail($sformatf("single-column fill rate %0d%% is below (FILL_ENTRIES - 1) / L with L = %0d", rate, CREDIT_LOOP));
+      end
+    end
+  endtask
+
+  // shootdowns racing misses, buffered fills, unsent stores and a micro-TLB answer
+  task automatic test_shootdown();
+    shootdown item;
+    bit [47:0] page;
+    bit [47:0] alias_page;
+    longint unsigned sector;
+    longint banked;
+    longint writes_before;
+
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 12;
+
+    // misses in flight, then a load to the old line while its fenced fill waits
+    page = small_page(2);
+    alias_page = page + ALIAS_STEP;
+    push(load_line(page + 1 * 128, 4'hF));
+    push(load_line(page + 7 * 128, 4'hF));
+    wait_idle();
+    hold_fills(400);
+    for (int line = 0; line < 4; line++) begin
+      push(load_line(page + 48'(8 + 5 * line) * 128, 4'hF));
+    end
+    wait_pending_fills(16, 300);
+    shoot(page, fresh_physical(PAGE_4K), 1, alias_page, item);
+    push(load_line(page + 9 * 128, 4'hF));
+    wait_ack(item);
+    for (int line = 0; line < 4; line++) begin
+      push(load_line(alias_page + 48'(8 + 5 * line) * 128, 4'hF));
+      push(load_line(page + 48'(8 + 5 * line) * 128, 4'hF));
+    end
+    push(load_line(alias_page + 1 * 128, 4'hF));
+    push(load_line(alias_page + 7 * 128, 4'hF));
+    cycles(40);
+    if (env.fill_release_edge <= env.cycle) begin
+      $display("note: the fenced fills were released before the acknowledge, so no new load met them");
+    end
+    release_fills();
+    wait_idle();
+    for (int line = 0; line < 4; line++) begin
+      push(load_line(alias_page + 48'(8 + 5 * line) * 128, 4'hF));
+    end
+    push(load_line(alias_page + 1 * 128, 4'hF));
+    wait_idle();
+
+    // fills released at points around the fence and the walk
+    for (int offset = 0; offset <= 14; offset += 2) begin
+      page = small_page(4 + offset / 2);
+      alias_page = page + ALIAS_STEP;
+      push(load_line(page + 3 * 128, 4'hF));
+      wait_idle();
+      hold_fills(400);
+      env.fill_latency_min = 0;
+      env.fill_latency_max = 0;
+      push(load_line(page + 12 * 128, 4'hF));
+      push(load_line(page + 21 * 128, 4'b0101));
+      wait_pending_fills(6, 300);
+      shoot(page, fresh_physical(PAGE_4K), 1, alias_page, item);
+      wait_transfer(item);
+      env.fill_release_edge = env.cycle + offset;
+      wait_ack(item);
+      push(load_line(alias_page + 3 * 128, 4'hF));
+      push(load_line(alias_page + 12 * 128, 4'hF));
+      push(load_line(alias_page + 21 * 128, 4'hF));
+      push(load_line(page + 12 * 128, 4'hF));
+      wait_idle();
+      env.fill_release_edge = 0;
+    end
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 12;
+
+    // stores to the page still in the L2 request queue at the transfer
+    page = small_page(14);
+    alias_page = page + ALIAS_STEP;
+    push(load_line(page + 2 * 128, 4'hF));
+    push(load_line(page + 3 * 128, 4'hF));
+    wait_idle();
+    stop_credits(800);
+    cycles(30);
+    banked = 0;
+    for (int index = 0; index < 16; index++) begin
+      writes_before = env.l2_writes;
+      push(store_list('{LARGE_VIRTUAL + 48'h9_0000 + 48'(index) * 128}, '{4'hF}));
+      wait_idle();
+      cycles(6);
+      if (env.l2_writes == writes_before) begin
+        break;
+      end
+      banked++;
+    end
+    push(store_list('{page + 2 * 128 + 4}, '{4'b0011}));
+    push(store_list('{page + 3 * 128 + 40, page + 3 * 128 + 44}, '{4'hF, 4'b1000}));
+    push(store_list('{page + 9 * 128}, '{4'hF}));
+    wait_idle();
+    shoot(page, fresh_physical(PAGE_4K), 1, alias_page, item);
+    wait_transfer(item);
+    cycles(150);
+    if (item.acknowledged) begin
+      env.board.fail("shootdown acknowledged while stores accepted before it were waiting for credits");
+    end
+    resume_credits();
+    wait_ack(item);
+    push(load_line(alias_page + 2 * 128, 4'hF));
+    push(load_line(alias_page + 3 * 128, 4'hF));
+    push(load_line(page + 2 * 128, 4'hF));
+    wait_idle();
+    $display("stores sent on banked credits before the credit stop: %0d", banked);
+
+    // a micro-TLB answer outstanding across the flush
+    page = small_page(20);
+    alias_page = page + ALIAS_STEP;
+    env.tlb_slow_vpn = page[47:12];
+    env.tlb_slow_latency = 80;
+    push(load_line(page + 6 * 128, 4'hF));
+    while (!env.tlb_requests_for.exists(page[47:12])) begin
+      step();
+    end
+    shoot(page, fresh_physical(PAGE_4K), 1, alias_page, item);
+    wait_ack(item);
+    env.tlb_slow_vpn = '1;
+    push(load_line(page + 6 * 128, 4'hF));
+    push(load_line(page + 7 * 128, 4'hF));
+    push(load_line(alias_page + 6 * 128, 4'hF));
+    wait_idle();
+
+    // a 64 KB page and a 2 MB page
+    page = medium_page(3);
+    alias_page = page + ALIAS_STEP;
+    for (int line = 0; line < 8; line++) begin
+      push(load_line(page + 48'(line) * 48'h1100, 4'hF));
+    end
+    wait_idle();
+    hold_fills(400);
+    push(load_line(page + 48'h8000 + 48'h280, 4'hF));
+    wait_pending_fills(4, 200);
+    shoot(page, fresh_physical(PAGE_64K), 1, alias_page, item);
+    wait_transfer(item);
+    release_fills();
+    wait_ack(item);
+    for (int line = 0; line < 8; line++) begin
+      push(load_line(alias_page + 48'(line) * 48'h1100, 4'hF));
+    end
+    push(load_line(alias_page + 48'h8000 + 48'h280, 4'hF));
+    push(load_line(page + 48'h8000 + 48'h280, 4'hF));
+    wait_idle();
+
+    page = SECOND_LARGE_VIRTUAL;
+    alias_page = page + ALIAS_STEP;
+    for (int line = 0; line < 8; line++) begin
+      push(load_line(page + 48'(line) * 48'h2_1080, 4'hF));
+    end
+    wait_idle();
+    shoot(page, fresh_physical(PAGE_2M), 1, alias_page, item);
+    for (int line = 0; line < 4; line++) begin
+      push(load_line(page + 48'(line) * 48'h2_1080, 4'hF));
+    end
+    wait_ack(item);
+    for (int line = 0; line < 8; line++) begin
+      push(load_line(alias_page + 48'(line) * 48'h2_1080, 4'hF));
+    end
+    wait_idle();
+  endtask
+
+  // micro-TLB misses, page sizes, faults and synonyms
+  task automatic test_tlb();
+    bit [47:0] addresses [$];
+    bit [47:0] first_alias;
+    bit [47:0] second_alias;
+    bit [47:0] physical;
+    request item;
+
+    env.tlb_ready_percent = 60;
+    env.tlb_latency_min = 1;
+    env.tlb_latency_max = 16;
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 16;
+
+    // more pages than the micro-TLB holds
+    for (int round = 0; round < 3; round++) begin
+      for (int page = 0; page < 24; page++) begin
+        push(load_line(small_page(page) + 48'((page + round) % 32) * 128, 4'(1 + (page + round) % 15)));
+      end
+    end
+    wait_idle();
+
+    // 64 KB and 2 MB pages, alone and mixed in one request
+    for (int page = 0; page < MEDIUM_PAGES; page++) begin
+      push(load_line(medium_page(page) + 48'(page) * 48'h1F80, 4'hF));
+      push(store_span(medium_page(page) + 48'(page) * 48'h1F80 + 48'h10, 6, 1));
+      push(load_line(medium_page(page) + 48'(page) * 48'h1F80, 4'hF));
+    end
+    for (int index = 0; index < 8; index++) begin
+      addresses.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        case (lane % 4)
+          0: addresses.push_back(small_page((index + lane) % 24) + 48'(lane) * 128 + 48'(4 * index));
+          1: addresses.push_back(medium_page((index + lane) % MEDIUM_PAGES) + 48'(lane) * 48'h880 + 48'(4 * index));
+          2: addresses.push_back(LARGE_VIRTUAL + 48'h1_0000 * 48'(lane) + 48'(index) * 128);
+          default: addresses.push_back(SECOND_LARGE_VIRTUAL + 48'h1_8000 * 48'(lane) + 48'(index) * 128 + 48'h20);
+        endcase
+      end
+      push(load_list(addresses));
+    end
+    wait_idle();
+
+    // faults: unmapped and marked pages, whole and in part
+    push(load_line(FAULT_VIRTUAL + 5 * 128, 4'hF));
+    push(load_line(FAULT_VIRTUAL + 48'h1000 + 5 * 128, 4'b0011));
+    push(store_span(FAULT_VIRTUAL + 48'h1000 + 48'h40, 8, 0));
+    addresses.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      addresses.push_back(lane % 2 == 0 ? FAULT_VIRTUAL + 48'(lane) * 128 : small_page(1) + 48'(lane) * 128);
+    end
+    push(load_list(addresses));
+    item = store_list('{FAULT_VIRTUAL + 48'h1000, small_page(1) + 48'h100, FAULT_VIRTUAL + 48'h1004, small_page(1) + 48'h104}, '{4'hF, 4'hF, 4'hF, 4'b0110});
+    push(item);
+    push(load_line(small_page(1) + 48'h100, 4'b0001));
+    push(load_line(FAULT_VIRTUAL + 5 * 128, 4'hF));
+    wait_idle();
+
+    // many missing pages at once against a slow L2 TLB
+    env.tlb_latency_min = 20;
+    env.tlb_latency_max = 30;
+    addresses.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      addresses.push_back(small_page(8 + lane) + 48'(lane) * 128 + 48'h3C);
+    end
+    push(config_request(1, 6'h01, 32'h2));
+    push(load_list(addresses));
+    push(load_list(addresses));
+    wait_idle();
+    env.tlb_latency_min = 1;
+    env.tlb_latency_max = 16;
+
+    // a store miss through one synonym while the other holds the line
+    env.pages.map(48'h1_0000, PAGE_4K, 48'h4_0000, 0);
+    env.pages.map(48'h2_1000, PAGE_4K, 48'h4_0000, 0);
+    for (int round = 0; round < 2; round++) begin
+      push(load_line(48'h1_0080, 4'hF));
+      wait_idle();
+      push(store_list('{48'h2_1080, 48'h2_1084, 48'h2_10C0}, '{4'hF, 4'b0011, 4'b1000}));
+      push_after(load_line(48'h1_0080, 4'hF), 1 + round);
+      push_after(load_line(48'h2_1080, 4'hF), 1);
+      push_after(load_line(48'h1_0080, 4'b0011), 1);
+      wait_idle();
+      push(load_line(48'h2_1080, 4'hF));
+      push(store_list('{48'h1_0088}, '{4'b0110}));
+      push_after(load_line(48'h2_1080, 4'b0001), 1);
+      push(load_line(48'h1_0080, 4'b0001));
+      wait_idle();
+    end
+
+    // synonyms: one physical page under four virtual pages that differ in set[6:5]
+    physical = fresh_physical(PAGE_4K);
+    first_alias = SMALL_VIRTUAL + 48'h10_0000;
+    second_alias = first_alias + 48'h1000;
+    for (int index = 0; index < 4; index++) begin
+      env.pages.map(first_alias + 48'(index) * 48'h1000, PAGE_4K, physical, 0);
+    end
+    for (int round = 0; round < 3; round++) begin
+      push(load_line(first_alias + 9 * 128, 4'hF));
+      wait_idle();
+      push(load_line(second_alias + 9 * 128, 4'hF));
+      wait_idle();
+      push(store_list('{first_alias + 9 * 128 + 4, first_alias + 9 * 128 + 64}, '{4'b0110, 4'hF}));
+      push_after(load_line(second_alias + 9 * 128, 4'hF), 1);
+      push_after(load_line(first_alias + 9 * 128, 4'hF), 1);
+      wait_idle();
+      push(store_list('{second_alias + 9 * 128 + 8}, '{4'b1001}));
+      push_after(load_line(first_alias + 9 * 128, 4'b0001), 1);
+      push_after(load_line(second_alias + 9 * 128, 4'b0001), 2);
+      wait_idle();
+      for (int index = 0; index < 8; index++) begin
+        push(load_line(first_alias + 48'(index % 4) * 48'h1000 + 9 * 128, 4'(1 << (index % 4))));
+        if (index % 3 == round) begin
+          push(store_list('{first_alias + 48'((index + 1) % 4) * 48'h1000 + 9 * 128 + 48'(32 * (index % 4))}, '{4'b0101}));
+        end
+      end
+      wait_idle();
+    end
+  endtask
+
+  // configuration registers during traffic
+  task automatic test_config();
+    bit [47:0] base;
+    bit [47:0] page;
+    request item;
+    longint requests_before;
+    longint reads_before [4];
+    longint start;
+    bit [31:0] value;
+    bit busy;
+
+    base = LARGE_VIRTUAL + 48'h5_0000;
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 12;
+
+    // ID, SCRATCH and unused offsets
+    item = config_request(0, 6'h00, 0);
+    push(item);
+    wait_idle();
+    print_figure("config_latency_cycles", env.board.config_latency);
+    if (env.board.config_latency != 10) begin
+      env.board.fail($sformatf("configuration read on an idle cache answered after %0d cycles, not ten", env.board.config_latency));
+    end
+    push(config_request(1, 6'h00, 32'hFFFF_FFFF));
+    push(config_request(0, 6'h00, 0));
+    push(config_request(1, 6'h04, 32'hA5A5_0F0F));
+    push(config_request(0, 6'h04, 0));
+    push(config_request(1, 6'h04, 32'h1234_5678));
+    push(config_request(0, 6'h04, 0));
+    for (int offset = 5; offset < 64; offset += 3) begin
+      push(config_request(1, 6'(offset), env.random.next()));
+      push(config_request(0, 6'(offset), 0));
+    end
+    push(config_request(0, 6'h04, 0));
+    wait_idle();
+
+    // SCRATCH in request order among loads and stores
+    for (int index = 0; index < 40; index++) begin
+      case (index % 5)
+        0: push(config_request(1, 6'h04, env.random.next()));
+        1: push(load_line(base + 48'(index) * 128, 4'hF));
+        2: push(config_request(0, 6'h04, 0));
+        3: push(store_span(base + 48'(index - 2) * 128 + 48'h20, 16, 1));
+        default: push(config_request(0, 6'(env.random.range(0, 5)), 0));
+      endcase
+    end
+    wait_idle();
+
+    // hit and miss counters, exact on a quiet cache
+    page = LARGE_VIRTUAL + 48'h7_0000;
+    push(load_line(page, 4'b0001));
+    wait_idle();
+    push(config_request(1, 6'h02, 32'h5555));
+    push(config_request(1, 6'h03, 0));
+    wait_idle();
+    env.board.counters_exact = 1;
+    push(config_request(0, 6'h02, 0));
+    push(config_request(0, 6'h03, 0));
+    wait_idle();
+    push(load_line(page + 128, 4'b0011));
+    wait_idle();
+    env.board.load_misses += 2;
+    push(load_line(page + 128, 4'hF));
+    wait_idle();
+    env.board.load_hits += 2;
+    env.board.load_misses += 2;
+    push(load_line(page + 128, 4'hF));
+    push(load_span(page + 128 + 48'h20, 16));
+    wait_idle();
+    env.board.load_hits += 6;
+    push(config_request(0, 6'h02, 0));
+    push(config_request(0, 6'h03, 0));
+    wait_idle();
+    push(config_request(1, 6'h02, 0));
+    push(config_request(0, 6'h02, 0));
+    push(config_request(0, 6'h03, 0));
+    wait_idle();
+    env.board.counters_exact = 0;
+
+    // TLB_FLUSH: the next access asks the L2 TLB again
+    page = small_page(3);
+    push(load_line(page + 128, 4'hF));
+    wait_idle();
+    requests_before = env.tlb_requests_for.exists(page[47:12]) ? env.tlb_requests_for[page[47:12]] : 0;
+    push(load_line(page + 256, 4'hF));
+    wait_idle();
+    push(config_request(1, 6'h01, 32'h2));
+    push(load_line(page + 128, 4'hF));
+    push(config_request(0, 6'h01, 0));
+    wait_idle();
+    if (env.tlb_requests_for[page[47:12]] <= requests_before) begin
+      env.board.fail("TLB_FLUSH left the micro-TLB entry in place");
+    end
+
+    // a fault entry replaced by a mapping, seen after TLB_FLUSH
+    page = FAULT_VIRTUAL + 48'h8000;
+    push(load_line(page + 128, 4'hF));
+    wait_idle();
+    env.board.remap(-1, page, PAGE_4K, fresh_physical(PAGE_4K), 0);
+    push(load_line(page + 128, 4'hF));
+    push(config_request(1, 6'h01, 32'h2));
+    push(load_line(page + 128, 4'hF));
+    push(load_line(page + 256, 4'hF));
+    wait_idle();
+
+    // INVALIDATE: every line misses afterwards
+    for (int line = 0; line < 4; line++) begin
+      push(load_line(base + 48'(line) * 128, 4'hF));
+    end
+    wait_idle();
+    for (int line = 0; line < 4; line++) begin
+      reads_before[line] = reads_of(sector_address(base + 48'(line) * 128));
+    end
+    push(config_request(1, 6'h01, 32'h1));
+    push(config_request(0, 6'h01, 0));
+    wait_idle();
+    start = env.cycle;
+    busy = 1;
+    while (busy) begin
+      item = config_request(0, 6'h01, 0);
+      push(item);
+      wait_idle();
+      busy = env.board.invalidate_uncertain;
+      if (env.cycle - start > 1000) begin
+        abort("CONTROL.INVALIDATE still reads 1 after 1000 cycles");
+      end
+    end
+    for (int line = 0; line < 4; line++) begin
+      push(load_line(base + 48'(line) * 128, 4'hF));
+    end
+    wait_idle();
+    for (int line = 0; line < 4; line++) begin
+      if (reads_of(sector_address(base + 48'(line) * 128)) <= reads_before[line]) begin
+        env.board.fail($sformatf("line %012h hit after INVALIDATE", base + 48'(line) * 128));
+      end
+    end
+
+    // INVALIDATE and TLB_FLUSH inside a stream of traffic
+    for (int index = 0; index < 30; index++) begin
+      if (index == 10) begin
+        push(config_request(1, 6'h01, 32'h1));
+      end else if (index == 20) begin
+        push(config_request(1, 6'h01, 32'h3));
+      end else if (index % 4 == 0) begin
+        push(store_span(base + 48'(index % 8) * 128, 8, 1));
+      end else begin
+        push(load_line(base + 48'(index % 8) * 128, 4'(1 + index % 15)));
+      end
+    end
+    wait_idle();
+    value = 0;
+    push(config_request(0, 6'h00, value));
+    wait_idle();
+  endtask
+
+  // clk_core reset alone in mid-traffic, the L2 side's release apart from it
+  task automatic assert_core_reset();
+    foreach (env.board.outstanding[id]) begin
+      env.id_blocked[id] = 1;
+    end
+    rst_core_n = 0;
+    rst_l2_n = 0;
+    env.board.reset_core();
+    env.memory.copy_from(env.l2_memory);
+    step();
+  endtask
+
+  task automatic release_core_reset(int l2_lag);
+    cycles(4);
+    #(0.35 * period);
+    if (l2_lag >= 0) begin
+      rst_core_n = 1;
+      cycles(l2_lag);
+      rst_l2_n = 1;
+    end else begin
+      rst_l2_n = 1;
+      cycles(-l2_lag);
+      rst_core_n = 1;
+    end
+    env.memory.copy_from(env.l2_memory);
+  endtask
+
+  task automatic test_reset_core();
+    bit [47:0] base;
+    bit [47:0] page;
+    shootdown item;
+    request held;
+    request late;
+    longint start;
+
+    base = LARGE_VIRTUAL + 48'hC_0000;
+    env.fill_latency_min = 4;
+    env.fill_latency_max = 30;
+    for (int line = 0; line < 8; line++) begin
+      push(load_line(base + 48'(line) * 128, 4'hF));
+    end
+    wait_idle();
+
+    // misses waiting on held fills, stores queued, a shootdown on its way
+    page = small_page(6);
+    push(load_line(page + 5 * 128, 4'hF));
+    wait_idle();
+    hold_fills(400);
+    for (int index = 0; index < 40; index++) begin
+      if (index % 4 == 1) begin
+        push(store_span(base + 48'(index % 8) * 128 + 48'h10, 12, 1));
+      end else begin
+        push(load_line(base + 48'h1_0000 + 48'(index) * 128, 4'hF));
+      end
+    end
+    cycles(40);
+    shoot(page, fresh_physical(PAGE_4K), 0, 0, item);
+    wait_transfer(item);
+    cycles(3);
+    step();
+    #(0.27 * period);
+    $display("clk_core reset at %0.3f ns with %0d requests outstanding, %0d queued and %0d fills owed",
+             $realtime, env.board.outstanding.size(), env.queue.size(), env.l2_pending_fills);
+    release_fills();
+    assert_core_reset();
+    held = env.offered;
+    if (held == null) begin
+      held = load_line(base + 3 * 128, 4'hF);
+      env.queue.push_front(held);
+    end
+    release_core_reset(4);
+    wait_accepted(held, 600);
+    if (held.accept_edge != env.first_ready_edge) begin
+      env.board.fail($sformatf("request offered through the reset was taken at edge %0d, req_ready first high at edge %0d", held.accept_edge, env.first_ready_edge));
+    end
+    wait_ack(item, 1000);
+    wait_idle();
+    for (int line = 0; line < 8; line++) begin
+      push(load_line(base + 48'(line) * 128, 4'hF));
+      push(load_line(base + 48'h1_0000 + 48'(line) * 128, 4'hF));
+    end
+    push(load_line(page + 5 * 128, 4'hF));
+    wait_idle();
+
+    // again, with the L2 side released first, and a request in the first cycle after req_ready
+    hold_fills(400);
+    for (int index = 0; index < 20; index++) begin
+      push(load_line(base + 48'h2_0000 + 48'(index) * 128, 4'(1 + index % 15)));
+      push(store_span(base + 48'(index % 8) * 128, 4, 1));
+    end
+    cycles(25);
+    #(0.61 * period);
+    release_fills();
+    assert_core_reset();
+    env.hold_requests = 1;
+    if (env.offered != null) begin
+      env.queue.push_front(env.offered);
+      env.offered = null;
+    end
+    release_core_reset(-4);
+    start = env.cycle;
+    while (!env.ready_after_reset) begin
+      step();
+      if (env.cycle - start > 600) begin
+        abort("req_ready did not rise after the clk_core reset");
+      end
+    end
+    late = load_line(base + 5 * 128, 4'hF);
+    push_at(late, env.cycle + 1);
+    env.queue.push_front(env.queue.pop_back());
+    env.hold_requests = 0;
+    wait_accepted(late, 100);
+    if (late.accept_edge != env.first_ready_edge + 1) begin
+      env.board.fail($sformatf("request offered in the first cycle after req_ready rose (edge %0d) was taken at edge %0d", env.first_ready_edge, late.accept_edge));
+    end
+    wait_idle();
+    for (int line = 0; line < 8; line++) begin
+      push(load_line(base + 48'(line) * 128, 4'hF));
+      push(load_line(base + 48'h2_0000 + 48'(line) * 128, 4'hF));
+    end
+    wait_idle();
+  endtask
+
+  // clk_mmu reset alone during a shootdown walk
+  task automatic test_reset_mmu();
+    bit [47:0] first_page;
+    bit [47:0] second_page;
+    bit [47:0] alias_page;
+    shootdown first;
+    shootdown second;
+    shootdown again;
+    longint start;
+
+    env.fill_latency_min = 0;
+    env.fill_latency_max = 4;
+    first_page = medium_page(1);
+    second_page = medium_page(2);
+    alias_page = second_page + ALIAS_STEP;
+    for (int line = 0; line < 128; line++) begin
+      push(load_line(first_page + 48'(line) * 128 + 48'(line % 4) * 48'h4000, 4'(1 << (line % 4))));
+    end
+    for (int line = 0; line < 64; line++) begin
+      push(load_line(second_page + 48'(line) * 256 + 48'(line % 4) * 48'h4000, 4'hF));
+    end
+    wait_idle();
+
+    shoot(first_page, fresh_physical(PAGE_64K), 0, 0, first);
+    wait_transfer(first);
+    cycles(14);
+    #(0.43 * period);
+    rst_mmu_n = 0;
+    $display("clk_mmu reset at %0.3f ns, shootdown taken at %0.3f ns", $realtime, first.transfer_time);
+    repeat (3) begin
+      @(posedge clk_mmu);
+    end
+    #(0.7);
+    shoot(second_page, fresh_physical(PAGE_64K), 1, alias_page, second);
+    rst_mmu_n = 1;
+    wait_ack(second, 3000);
+    if (first.acknowledged) begin
+      env.board.fail("the shootdown abandoned by the clk_mmu reset was acknowledged");
+    end
+    for (int line = 0; line < 64; line++) begin
+      push(load_line(alias_page + 48'(line) * 256 + 48'(line % 4) * 48'h4000, 4'hF));
+    end
+    for (int line = 0; line < 16; line++) begin
+      push(load_line(second_page + 48'(line) * 256 + 48'(line % 4) * 48'h4000, 4'hF));
+    end
+    wait_idle();
+
+    // the MMU repeats the abandoned page after its reset
+    again = new();
+    again.owner = first.owner;
+    again.ppn = first.ppn;
+    again.size = first.size;
+    again.change_memory = 0;
+    env.shootdowns.push_back(again);
+    wait_ack(again);
+    for (int line = 0; line < 32; line++) begin
+      push(load_line(first_page + 48'(line) * 128 + 48'(line % 4) * 48'h4000, 4'hF));
+    end
+    wait_idle();
+
+    // reset with no shootdown in progress, and traffic on the core side meanwhile
+    for (int line = 0; line < 16; line++) begin
+      push(load_line(LARGE_VIRTUAL + 48'(line) * 128, 4'hF));
+    end
+    #(0.3);
+    rst_mmu_n = 0;
+    cycles(7);
+    rst_mmu_n = 1;
+    start = env.cycle;
+    wait_idle();
+    shoot(small_page(9), fresh_physical(PAGE_4K), 1, small_page(9) + ALIAS_STEP, second);
+    wait_ack(second);
+    push(load_line(small_page(9) + ALIAS_STEP, 4'hF));
+    wait_idle();
+  endtask
+
+  // constrained-random mix
+  function automatic bit in_remap_window(bit [47:0] virtual_address);
+    foreach (env.board.windows[index]) begin
+      if (env.board.in_window(env.board.windows[index], virtual_address)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic test_random();
+    bit [47:0] hot [$];
+    bit [47:0] addresses [$];
+    bit [3:0] masks [$];
+    bit [47:0] line;
+    bit [47:0] target;
+    bit [47:0] synonym_physical;
+    request item;
+    shootdown shot;
+    shootdown shots [$];
+    bit [47:0] aliases [$];
+    int choice;
+    int lanes;
+    bit blocked;
+
+    env.fill_latency_min = 1;
+    env.fill_latency_max = 40;
+    env.tlb_ready_percent = 70;
+    env.tlb_latency_min = 1;
+    env.tlb_latency_max = 20;
+    env.credit_delay_min = 1;
+    env.credit_delay_max = 4;
+
+    synonym_physical = fresh_physical(PAGE_4K);
+    env.pages.map(SMALL_VIRTUAL + 48'h20_0000, PAGE_4K, synonym_physical, 0);
+    env.pages.map(SMALL_VIRTUAL + 48'h20_3000, PAGE_4K, synonym_physical, 0);
+    for (int index = 0; index < 8; index++) begin
+      hot.push_back(LARGE_VIRTUAL + 48'(index) * 48'h1_0080);
+      hot.push_back(medium_page(index) + 48'(index) * 48'h1100);
+      hot.push_back(small_page(index + 16) + 48'(index % 4) * 128);
+    end
+    for (int index = 0; index < 4; index++) begin
+      hot.push_back(SMALL_VIRTUAL + 48'h20_0000 + 48'(index) * 128);
+      hot.push_back(SMALL_VIRTUAL + 48'h20_3000 + 48'(index) * 128);
+    end
+
+    for (int batch = 0; batch < 30; batch++) begin
+      if (env.random.chance(10)) begin
+        stop_credits(env.random.range(20, 100));
+      end
+      env.fill_random_order = env.random.chance(70);
+
+      // a shootdown now and then, on a page that the hot lines use
+      if (batch % 6 == 3) begin
+        while (env.queue.size() > 0 || env.offered != null) begin
+          step();
+        end
+        target = small_page(16 + (batch / 6) % 8);
+        shoot(target, fresh_physical(PAGE_4K), 1, target + ALIAS_STEP * 48'(1 + batch), shot);
+        shots.push_back(shot);
+        aliases.push_back(target + ALIAS_STEP * 48'(1 + batch) + 48'(batch % 32) * 128);
+      end
+
+      // an alias of an old page is used only once its mapping exists
+      foreach (shots[index]) begin
+        if (shots[index].acknowledged && aliases[index] != 0) begin
+          hot.push_back(aliases[index]);
+          aliases[index] = 0;
+        end
+      end
+
+      for (int index = 0; index < 20; index++) begin
+        line = hot[env.random.range(0, hot.size() - 1)];
+        if (env.random.chance(20)) begin
+          line = LARGE_VIRTUAL + 48'h8_0000 + 48'(env.random.range(0, 4095)) * 128;
+        end
+        choice = env.random.range(0, 99);
+        if (choice < 20) begin
+          item = load_line(line, 4'(env.random.range(1, 15)));
+        end else if (choice < 32) begin
+          item = load_span(line + 48'(4 * env.random.range(0, 31)), env.random.range(1, 16));
+        end else if (choice < 44) begin
+          addresses.delete();
+          for (int lane = 0; lane < LANES; lane++) begin
+            addresses.push_back(hot[env.random.range(0, hot.size() - 1)] + 48'(4 * env.random.range(0, 31)));
+          end
+          item = load_list(addresses);
+        end else if (choice < 52) begin
+          addresses.delete();
+          lanes = env.random.range(1, 16);
+          for (int lane = 0; lane < lanes; lane++) begin
+            addresses.push_back(line + 48'h14);
+          end
+          item = load_list(addresses);
+        end else if (choice < 80) begin
+          addresses.delete();
+          masks.delete();
+          lanes = env.random.range(1, 16);
+          for (int lane = 0; lane < lanes; lane++) begin
+            addresses.push_back(env.random.chance(50) ? line + 48'(4 * lane) : line + 48'(4 * env.random.range(0, 31)));
+            masks.push_back(4'(env.random.range(0, 15)));
+          end
+          blocked = 0;
+          foreach (addresses[lane]) begin
+            blocked = blocked | in_remap_window(addresses[lane]);
+          end
+          if (blocked) begin
+            item = load_list(addresses);
+          end else begin
+            item = store_list(addresses, masks);
+          end
+        end else if (choice < 86) begin
+          item = config_request(env.random.chance(50), env.random.chance(70) ? 6'h04 : 6'(env.random.range(0, 63)), env.random.next());
+          if (item.op == OP_CFG_WRITE && item.address[0][7:2] == 6'h01) begin
+            item.data[0][0] = env.random.chance(30);
+          end
+        end else if (choice < 92) begin
+          item = load_line(FAULT_VIRTUAL + 48'(env.random.range(0, 1)) * 48'h1000 + 48'(env.random.range(0, 31)) * 128, 4'(env.random.range(1, 15)));
+          if (env.random.chance(30)) begin
+            item.op = OP_STORE;
+          end
+        end else begin
+          item = load_line(line, 4'hF);
+          item.lanes = 16'(env.random.next()) | 16'h0001;
+        end
+        push_after(item, env.random.chance(60) ? 0 : env.random.range(1, 4));
+      end
+      while (env.queue.size() > 6) begin
+        step();
+      end
+    end
+    resume_credits();
+    wait_idle();
+    foreach (shots[index]) begin
+      wait_ack(shots[index]);
+    end
+    $display("random: %0d shootdowns acknowledged", env.acks);
+  endtask
+
+endmodule
