@@ -18,7 +18,6 @@ const
   FIX_DRAIN: true;
   FIX_MMU_READY: true;
   FIX_BUSY_WHILE_SEEN: true;
-  FIX_CORE_FRESH: true;
   FIX_STALE: true;
   FIX_REPLAY_ORDER: true;
   FIX_REPLAY_QUEUE: true;
@@ -159,7 +158,6 @@ var
   core_page: Page;
   acked_page: Page;
   view_request: boolean;
-  fresh_request: boolean;
   seen_low: boolean;
   saw_drop: boolean;
 
@@ -173,7 +171,7 @@ var
 function core_busy(): boolean;
 begin
   if in_reset then
-    return false;
+    return true;
   elsif FIX_BUSY_WHILE_SEEN then
     return core_state != CORE_IDLE | view_request;
   else
@@ -485,7 +483,6 @@ begin
   undefine core_page;
   seen_low := true;
   saw_drop := false;
-  fresh_request := false;
 
   in_reset := true;
   reset_cycle := 0;
@@ -887,7 +884,6 @@ begin
   shootdowns_left := shootdowns_left - 1;
   if scenario != HANDSHAKE then
     view_request := true;
-    fresh_request := true;
   elsif FIX_MMU_READY then
     fresh_busy := false;
     fresh_ack := false;
@@ -957,11 +953,10 @@ end;
 -- clk_core side of the shootdown
 
 rule "core samples request"
-  scenario = HANDSHAKE & !in_reset & (view_request != (mmu_state = MMU_REQUEST) | !fresh_request)
+  scenario = HANDSHAKE & !in_reset & view_request != (mmu_state = MMU_REQUEST)
 ==>
 begin
   view_request := mmu_state = MMU_REQUEST;
-  fresh_request := true;
   if !view_request then
     if core_state = CORE_IDLE then
       seen_low := true;
@@ -972,7 +967,7 @@ begin
 end;
 
 rule "core starts shootdown"
-  !in_reset & core_state = CORE_IDLE & view_request & seen_low & (fresh_request | !FIX_CORE_FRESH)
+  !in_reset & core_state = CORE_IDLE & view_request & seen_low
 ==>
 begin
   core_page := page_register;
@@ -1051,6 +1046,13 @@ rule "core drops acknowledge"
 begin
   core_state := CORE_IDLE;
   seen_low := true;
+end;
+
+-- a finished scenario rests here, so any other state without a move is a deadlock
+rule "rest"
+  quiet()
+==>
+begin
 end;
 
 -- checks

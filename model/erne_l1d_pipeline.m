@@ -21,6 +21,7 @@ const
   FIX_DRAIN: true;
   FIX_REPLAY_ORDER: true;
   FIX_STALE_NO_ROW: true;
+  FIX_EMPTY_TAG: true;
 
 type
   Id: 1..IDS;
@@ -45,7 +46,7 @@ type
   Beat: enum { NO_BEAT, BEAT_0_0, BEAT_0_1, BEAT_1_0, BEAT_1_1 };
   SectorState: enum { IDLE, READING, BUFFERED, CHOSEN };
   Place: enum { FREE, PIPE, WAITING, REPLAY };
-  BankWork: enum { BANK_FREE, ALLOCATE, PROBE_READ, PROBE_WRITE, WALK_READ, WALK_WRITE };
+  BankWork: enum { BANK_FREE, PROBE_READ, PROBE_WRITE, WALK_READ, WALK_WRITE };
   Shoot: enum { SHOOT_NONE, SHOOT_DRAIN, SHOOT_WALK, SHOOT_DONE };
 
   Op: record
@@ -107,7 +108,6 @@ type
   Work: record
     work: BankWork;
     set: SetName;
-    entry: Entry;
     found: boolean;
   end;
 
@@ -131,7 +131,7 @@ type
     merge_set: SetName;
     merge_data: Data;
 
-    -- use of tag bank 0 by allocations, probes and walks, from this edge on
+    -- use of tag bank 0 by probes and walks, from this edge on
     plan: array[Ahead] of Work;
     synonym_hold: Ahead;
     hold_set: SetName;
@@ -387,13 +387,14 @@ begin
     end;
   end;
 
-  -- a tag access that meets an allocation, probe or walk
+  -- a tag access that meets a probe or walk
   if o.set != SET_B & o.kind != FILL_RETURN & !bank_free_at(1) then
     return true;
   end;
 
-  -- requests to the other set of a recent store's synonym group
-  if FIX_SYNONYM_HOLD & (o.kind = LOAD | o.kind = STORE) & o.set != SET_B then
+  -- loads of the other set of a recent store's synonym group
+  -- a store is not held, since one through the stale copy updates it and writes through before the probe clears it
+  if FIX_SYNONYM_HOLD & o.kind = LOAD & o.set != SET_B then
     for age: 1..2 do
       if store_at(age) then
         if p.history[age].set = synonym(o.set) then
@@ -432,8 +433,10 @@ begin
   o.line := p.entries[f].line;
   o.sector := t;
   o.entry := f;
-  o.id := first_waiting(f, t);
-  o.release := waiting_count(f, t) = 1;
+  if kind = FILL_RETURN | !FIX_JOIN_CHOSEN then
+    o.id := first_waiting(f, t);
+    o.release := waiting_count(f, t) = 1;
+  end;
   if t = 0 & p.entries[f].line = LINE_L then
     o.data := p.buffers[t].data;
   end;
@@ -468,7 +471,9 @@ begin
   for f: Entry do
     for t: Sector do
       if live(f) then
-        if p.entries[f].state[t] = CHOSEN & waiting_count(f, t) > 0 then
+        -- a fill operation at edge 2 has not yet taken its first record
+        if p.entries[f].state[t] = CHOSEN & waiting_count(f, t) > 0
+           & !(is_valid(p.stage[2]) & p.stage[2].kind = FILL & p.stage[2].entry = f & p.stage[2].sector = t) then
           o := fill_op(FILL_RETURN, f, t);
           if !held(o) then
             return o;
@@ -617,17 +622,15 @@ procedure load_miss(o: Op; issued: Op);
 var e: Entry;
 var s: Sector;
 var id: Id;
-var chosen_now: boolean;
 var write: Ahead;
 begin
   id := o.id;
   s := o.sector;
   if has_entry(o.line) then
     e := entry_of(o.line);
-    chosen_now := is_valid(issued) & issued.kind = FILL & issued.entry = e & issued.sector = s;
     if p.entries[e].fence & (FIX_FENCED_NO_JOIN | p.entries[e].state[s] = IDLE) then
       to_replay(id, o.again);
-    elsif p.entries[e].stale[s] | p.entries[e].state[s] = CHOSEN | (chosen_now & FIX_JOIN_CHOSEN) then
+    elsif p.entries[e].stale[s] | p.entries[e].state[s] = CHOSEN then
       to_replay(id, o.again);
     elsif p.entries[e].state[s] = IDLE then
       p.entries[e].state[s] := READING;
@@ -668,12 +671,7 @@ begin
       p.entries[e].read_data := p.memory;
     end;
     p.requests[id].place := WAITING;
-    if !o.present & o.set = SET_B then
-      write_tag(SET_B, o.line, true, false, false);
-    elsif !o.present then
-      write := first_free(2);
-      plan_work(write, ALLOCATE, o.set);
-      p.plan[write].entry := e;
+    if !o.present & o.set != SET_B then
       plan_read_write(PROBE_READ, PROBE_WRITE, synonym(o.set), write);
       p.entries[e].probe_end := write;
     end;
@@ -876,7 +874,8 @@ begin
       end;
     end;
     if (o.kind = LOAD | o.kind = STORE) & !o.gone then
-      o.present := before.tags[o.set].present;
+      -- a tag word with no valid sector holds no line
+      o.present := before.tags[o.set].present & (before.tags[o.set].valid[0] | before.tags[o.set].valid[1] | !FIX_EMPTY_TAG);
       if o.present then
         o.present := before.tags[o.set].line = o.line;
       end;
@@ -888,8 +887,11 @@ begin
         bank := bank + 1;
       end;
       e := o.entry;
-      if before.entries[e].fence & p.shoot = SHOOT_DONE & !before.entries[e].stale[o.sector] then
-        assert FIX_FENCED_FILL "a fill read before the shootdown made its line valid after the acknowledge";
+      if FIX_JOIN_CHOSEN then
+        assert waiting_count(e, o.sector) > 0 "fill operation with no waiting request";
+        o.id := first_waiting(e, o.sector);
+        o.release := waiting_count(e, o.sector) = 1;
+        p.entries[e].waiting[o.sector][o.id] := false;
       end;
       o.writes := (!before.entries[e].fence | !FIX_FENCED_FILL) & !before.entries[e].stale[o.sector];
       if o.writes then
@@ -905,23 +907,19 @@ begin
   if work.work != BANK_FREE then
     bank := bank + 1;
     switch work.work
-    case ALLOCATE:
-      if live(work.entry) then
-        if !p.entries[work.entry].fence then
-          write_tag(work.set, LINE_L, true, false, false);
-        end;
-      end;
     case PROBE_READ, WALK_READ:
       -- the copy is found at the compare, which also fences the copy's entry
-      p.plan[2].found := p.tags[work.set].present;
-      if p.tags[work.set].present & has_entry(LINE_L) & (FIX_PROBE_FENCE | work.work = WALK_READ) then
+      -- a probe or walk match needs a valid sector
+      p.plan[2].found := p.tags[work.set].present & (p.tags[work.set].valid[0] | p.tags[work.set].valid[1]);
+      if p.plan[2].found & has_entry(LINE_L) & (FIX_PROBE_FENCE | work.work = WALK_READ) then
         if p.entries[entry_of(LINE_L)].set = work.set then
           p.entries[entry_of(LINE_L)].fence := true;
         end;
       end;
     case PROBE_WRITE, WALK_WRITE:
+      -- the word keeps its tag with no sector valid
       if work.found then
-        write_tag(work.set, LINE_L, false, false, false);
+        write_tag(work.set, LINE_L, true, false, false);
       end;
     end;
   end;
@@ -952,9 +950,13 @@ begin
   undefine p.stage[2];
   if is_valid(issued) then
     p.stage[2] := issued;
-    id := issued.id;
-    if issued.kind = FILL | issued.kind = FILL_RETURN then
+    if !isundefined(issued.id) then
+      id := issued.id;
+    end;
+    if issued.kind = FILL_RETURN | issued.kind = FILL & !FIX_JOIN_CHOSEN then
       p.entries[issued.entry].waiting[issued.sector][id] := false;
+    end;
+    if issued.kind = FILL | issued.kind = FILL_RETURN then
       if issued.kind = FILL then
         p.entries[issued.entry].state[issued.sector] := CHOSEN;
         wake_replays();
@@ -1114,7 +1116,7 @@ end;
 -- loads and stores through two synonym sets of one physical line
 startstate "synonym"
 begin
-  empty(SYNONYM, 4, 1);
+  empty(SYNONYM, 4, 2);
   line_in_x();
 end;
 
