@@ -241,7 +241,7 @@ module erne_l1d
   logic [2:0]                   fill_op_miss;
   logic [6:0]                   fill_op_set;
   logic [1:0]                   fill_op_way;
-  logic [TAG_WORD_BITS-1:0]     fill_op_tag;
+  logic [TAG_WORD_BITS-1:0]     fill_tag;
   logic [4:0]                   fill_op_record;
   logic                         fill_op_release;
 
@@ -358,7 +358,7 @@ module erne_l1d
     .fill_op_miss(fill_op_miss),
     .fill_op_set(fill_op_set),
     .fill_op_way(fill_op_way),
-    .fill_op_tag(fill_op_tag),
+    .fill_tag(fill_tag),
     .fill_op_record(fill_op_record),
     .fill_op_release(fill_op_release),
     .clear_valid(clear_valid),
@@ -488,7 +488,6 @@ module erne_l1d
   );
 
   // lookup and compare
-  logic                          first_record_valid;
   logic [4:0]                    first_record;
   logic                          first_release;
   logic [4:0]                    record_index;
@@ -520,7 +519,6 @@ module erne_l1d
   logic                          compare_fill_last;
   logic [2:0]                    compare_fill_miss;
   logic [1:0]                    compare_fill_partition;
-  logic                          compare_record_valid;
   logic [4:0]                    compare_record;
   logic                          probe_done;
   logic                          compare_busy;
@@ -577,7 +575,6 @@ module erne_l1d
     .issue_page(issue_page),
     .issue_page_size(issue_page_size),
     .issue_bank_row(issue_bank_row),
-    .first_record_valid(first_record_valid),
     .first_record(first_record),
     .first_release(first_release),
     .squash(squash),
@@ -615,7 +612,6 @@ module erne_l1d
     .compare_fill_last(compare_fill_last),
     .compare_fill_miss(compare_fill_miss),
     .compare_fill_partition(compare_fill_partition),
-    .compare_record_valid(compare_record_valid),
     .compare_record(compare_record),
     .clear_valid(tag_clear_valid),
     .clear_ways(tag_clear_ways),
@@ -654,7 +650,6 @@ module erne_l1d
   logic                          store_done_send;
   logic [42:0]                   store_done_address;
   logic                          store_done_last;
-  logic                          store_done_empty;
   logic [3:0]                    write_pending;
   logic [MISS_ENTRIES*SECTORS-1:0] read_pending;
   logic [MISS_ENTRIES*SECTORS-1:0] read_sendable;
@@ -710,7 +705,6 @@ module erne_l1d
     .compare_fill_last(compare_fill_last),
     .compare_fill_miss(compare_fill_miss),
     .compare_fill_partition(compare_fill_partition),
-    .compare_record_valid(compare_record_valid),
     .compare_record(compare_record),
     .fill_start(fill_op_valid && fill_op_first),
     .fill_start_miss(fill_op_miss),
@@ -736,7 +730,6 @@ module erne_l1d
     .store_done_send(store_done_send),
     .store_done_address(store_done_address),
     .store_done_last(store_done_last),
-    .store_done_empty(store_done_empty),
     .write_pending(write_pending),
     .read_pending(read_pending),
     .read_sendable(read_sendable),
@@ -788,7 +781,7 @@ module erne_l1d
     .replay_wait_tlb(replay_wait_tlb),
     .replay_wait_free(replay_wait_free),
     .refill_done(refill_done),
-    .space_freed(entry_freed || (compare_fill && compare_record_valid)),
+    .space_freed(entry_freed || compare_fill),
     .head_valid(replay_head_valid),
     .pending(replay_pending),
     .head_id(replay_id),
@@ -851,9 +844,8 @@ module erne_l1d
   logic [31:0]  push_mask;
   logic [255:0] push_data;
   logic [2:0]   push_entry;
-  logic         push_store_last;
   logic [3:0]   free_slots;
-  logic         store_sent;
+  logic         write_sent;
   logic         store_busy;
 
   l1d_store_buffer u_store_buffer (
@@ -872,8 +864,6 @@ module erne_l1d
     .done_slot(store_done_slot),
     .done_send(store_done_send),
     .done_address(store_done_address),
-    .done_last(store_done_last),
-    .done_empty(store_done_empty),
     .read_pending(read_pending),
     .read_sendable(read_sendable),
     .entry_line(entry_line),
@@ -886,7 +876,6 @@ module erne_l1d
     .push_mask(push_mask),
     .push_data(push_data),
     .push_entry(push_entry),
-    .push_store_last(push_store_last),
     .free_slots(free_slots),
     .busy(store_busy)
   );
@@ -900,7 +889,6 @@ module erne_l1d
     .push_mask(push_mask),
     .push_data(push_data),
     .push_entry(push_entry),
-    .push_store_last(push_store_last),
     .free_slots(free_slots),
     .l2req_valid(l2req_valid),
     .l2req_op(l2req_op),
@@ -909,7 +897,7 @@ module erne_l1d
     .l2req_data(l2req_data),
     .l2req_entry(l2req_entry),
     .l2req_credit(l2req_credit),
-    .store_sent(store_sent)
+    .write_sent(write_sent)
   );
 
   // fill input
@@ -956,10 +944,11 @@ module erne_l1d
     .fill_op_miss(fill_op_miss),
     .fill_op_set(fill_op_set),
     .fill_op_way(fill_op_way),
-    .fill_op_tag(fill_op_tag),
+    .issue_fill_miss(issue_fill_miss),
+    .issue_fill_partition(issue_fill_partition),
+    .fill_tag(fill_tag),
     .fill_op_record(fill_op_record),
     .fill_op_release(fill_op_release),
-    .first_record_valid(first_record_valid),
     .first_record(first_record),
     .first_release(first_release),
     .busy(fill_busy)
@@ -1037,7 +1026,9 @@ module erne_l1d
     .tlb_flush(shootdown_flush),
     .tlb_answers_pending(tlb_answers_pending),
     .store_accepted(store_accepted),
-    .store_sent(store_sent),
+    .store_decided(store_done_valid && store_done_last),
+    .write_decided(store_done_valid && store_done_send),
+    .write_sent(write_sent),
     .alloc_valid(alloc_valid),
     .alloc_set(alloc_set),
     .alloc_ppn(alloc_ppn),
@@ -1266,7 +1257,7 @@ module erne_l1d
                          || accept_enable != req_ready;
   assign utlb_enable = gate_reset || utlb_activity || utlb_window != '0 || tlb_answers_pending || !tlb_resp_ready;
   assign l2req_enable = gate_reset || push_valid || l2req_credit || credit_last || free_slots != 4'd8 || l2req_valid
-                     || store_sent;
+                     || write_sent;
   assign return_enable = gate_reset || slot_valid || ret_valid;
 
 endmodule

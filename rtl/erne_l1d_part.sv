@@ -111,21 +111,13 @@ module erne_l1d_part
   logic [LANES-1:0]         read_lanes;
   logic [LANES*3-1:0]       read_words;
   logic [1:0][SLICES-1:0]   read_select_row;
-  logic [SLICES-1:0]        read_select_other;
-  logic                     read_other_is_merge;
   logic [FILL_ENTRIES-2:0]  read_return_select;
 
-  // bypass from a store one cycle ahead
-  logic bypass_match;
-  logic [SLICES-1:0] command_bypass;
+  // a store reads only its partial slices
   logic [SLICES-1:0] command_read;
 
-  assign bypass_match = command_load && read_store && command_row == read_row && command_address == read_address;
-  assign command_bypass = bypass_match ? read_touched : '0;
-
-  // a store reads only its partial slices, and a load skips the slices that it takes from the merge entry
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_read
-    assign command_read[slice] = (command_load && !command_bypass[slice]) || (command_store && command_partial[slice]);
+    assign command_read[slice] = command_load || (command_store && command_partial[slice]);
   end
 
   // capture stage registers (edge 7)
@@ -183,8 +175,6 @@ module erne_l1d_part
     read_words <= command_words;
     read_select_row[0] <= !command_row ? command_read : '0;
     read_select_row[1] <= command_row ? command_read : '0;
-    read_select_other <= command_bypass | {SLICES{command_fill || command_fill_return}};
-    read_other_is_merge <= command_load;
     read_return_select <= return_select;
   end
 
@@ -209,7 +199,7 @@ module erne_l1d_part
   // fill and merge buffer
   logic [SECTOR_BITS-1:0] entry_write_data;
   logic [SECTOR_BITS-1:0] merge_data;
-  logic [SECTOR_BITS-1:0] other_data;
+  logic [SECTOR_BITS-1:0] return_data;
 
   part_buffer u_buffer (
     .clk(clk_core),
@@ -223,11 +213,10 @@ module erne_l1d_part
     .store_mask(command_store_mask),
     .write_select(write_select),
     .return_select(read_return_select),
-    .other_is_merge(read_other_is_merge),
     .capture_data(capture_data),
     .entry_write_data(entry_write_data),
     .merge_data(merge_data),
-    .other_data(other_data)
+    .return_data(return_data)
   );
 
   // data macros and capture
@@ -241,8 +230,7 @@ module erne_l1d_part
     .fill_data(entry_write_data),
     .merge_data(merge_data),
     .select_row(read_select_row),
-    .select_other(read_select_other),
-    .other_data(other_data),
+    .return_data(return_data),
     .capture_data(capture_data)
   );
 

@@ -85,8 +85,12 @@ module l1d_coalescer
   // accept stage
   // The accept register loads from the pins whenever req_ready is high, because
   // req_ready is only raised when the register is empty or moves on at that edge.
+  // bits [1:0] of a lane address select a byte of the word, which the cache does not use
+  logic [LANES*2-1:0] unused_byte_address;
+
   for (genvar i = 0; i < LANES; i++) begin : g_request
     assign request_address[i] = req_addr[ADDR_BITS*i+2 +: 46];
+    assign unused_byte_address[2*i +: 2] = req_addr[ADDR_BITS*i +: 2];
   end
 
   assign accept_taken = req_valid & req_ready;

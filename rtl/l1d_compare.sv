@@ -43,7 +43,6 @@ module l1d_compare
   input  logic [BANKS*5-1:0]                issue_bank_row,
 
   // first waiting request of a fill, chosen while the fill is in the issue register
-  input  logic                              first_record_valid,
   input  logic [4:0]                        first_record,
   input  logic                              first_release,
 
@@ -91,7 +90,6 @@ module l1d_compare
   output logic                              compare_fill_last,
   output logic [2:0]                        compare_fill_miss,
   output logic [1:0]                        compare_fill_partition,
-  output logic                              compare_record_valid,
   output logic [4:0]                        compare_record,
 
   // way clears of probe and walk reads, driven in cycle 4 to 5
@@ -142,7 +140,6 @@ module l1d_compare
   logic [2:0]                  lookup_fill_miss;
   logic [6:0]                  lookup_fill_set;
   logic [1:0]                  lookup_fill_way;
-  logic                        lookup_record_valid;
   logic [4:0]                  lookup_record;
   logic                        lookup_release;
   logic                        lookup_walk;
@@ -194,11 +191,9 @@ module l1d_compare
       lookup_fill_set <= issue_fill_set;
       lookup_fill_way <= issue_fill_way;
       if (issue_fill_first) begin
-        lookup_record_valid <= first_record_valid;
         lookup_record <= first_record;
         lookup_release <= first_release;
       end else begin
-        lookup_record_valid <= 1'b1;
         lookup_record <= issue_fill_record;
         lookup_release <= issue_fill_release;
       end
@@ -267,34 +262,22 @@ module l1d_compare
 
   // sector results
   logic [SECTORS-1:0]       hit;
-  logic [SECTORS-1:0]       fault;
   logic [SECTORS-1:0][1:0]  hit_way;
   logic [SECTORS*LANES-1:0] sector_lanes;
-  logic [LANES-1:0]         hit_lanes;
-  logic [LANES-1:0]         fault_lanes;
 
   always_comb begin
-    hit_lanes = '0;
-    fault_lanes = '0;
     for (int p = 0; p < SECTORS; p++) begin
       logic [1:0] bank;
       bank = lookup_sector_bank[p*2 +: 2];
       hit[p] = lookup_sector_valid[p] && tlb_hit[bank] && !tlb_fault[bank] && bank_sector_hit[bank*SECTORS+p];
-      fault[p] = lookup_sector_valid[p] && tlb_hit[bank] && tlb_fault[bank];
       hit_way[p] = bank_sector_way[(bank*SECTORS+p)*2 +: 2];
       for (int l = 0; l < LANES; l++) begin
         sector_lanes[p*LANES+l] = lookup_lane_valid[l] && lookup_lane_sector[l*2 +: 2] == 2'(p);
       end
-      if (hit[p]) begin
-        hit_lanes = hit_lanes | sector_lanes[p*LANES +: LANES];
-      end
-      if (fault[p]) begin
-        fault_lanes = fault_lanes | sector_lanes[p*LANES +: LANES];
-      end
     end
   end
 
-  // partition commands and return slot
+  // partition commands
   logic [SECTORS-1:0]          next_cmd_valid;
   logic [SECTORS*2-1:0]        next_cmd_op;
   logic [SECTORS-1:0]          next_cmd_release;
@@ -302,12 +285,6 @@ module l1d_compare
   logic [SECTORS*8-1:0]        next_cmd_addr;
   logic [SECTORS*ENTRY_BITS-1:0] next_cmd_entry;
   logic [SECTORS*LANES-1:0]    next_cmd_lanes;
-  logic                        next_slot_valid;
-  logic [ID_BITS-1:0]          next_slot_id;
-  logic [1:0]                  next_slot_kind;
-  logic [LANES-1:0]            next_slot_lanes;
-  logic [SECTORS-1:0]          next_fault_replay;
-  logic [1:0]                  store_bank;
 
   assign record_index = lookup_record;
 
@@ -319,17 +296,6 @@ module l1d_compare
     next_cmd_addr = '0;
     next_cmd_entry = '0;
     next_cmd_lanes = '0;
-    next_slot_valid = 1'b0;
-    next_slot_id = lookup_id;
-    next_slot_kind = RET_LOAD;
-    next_slot_lanes = '0;
-    next_fault_replay = '0;
-    store_bank = '0;
-    for (int p = 0; p < SECTORS; p++) begin
-      if (lookup_sector_valid[p]) begin
-        store_bank = lookup_sector_bank[p*2 +: 2];
-      end
-    end
     for (int p = 0; p < SECTORS; p++) begin
       logic [1:0] bank;
       bank = lookup_sector_bank[p*2 +: 2];
@@ -337,49 +303,25 @@ module l1d_compare
       next_cmd_addr[p*8 +: 8] = {lookup_line_address[bank*VLINE_BITS +: 5], bank[1], hit_way[p]};
     end
     if (lookup_request) begin
-      case (lookup_op)
-        OP_LOAD: begin
-          next_cmd_valid = hit;
-          for (int p = 0; p < SECTORS; p++) begin
-            next_cmd_op[p*2 +: 2] = PART_LOAD;
-            next_cmd_lanes[p*LANES +: LANES] = hit[p] ? sector_lanes[p*LANES +: LANES] : '0;
-          end
-          if (hit_lanes != '0) begin
-            next_slot_valid = 1'b1;
-            next_slot_lanes = hit_lanes;
-            next_fault_replay = fault;
-          end else if (fault_lanes != '0) begin
-            next_slot_valid = 1'b1;
-            next_slot_kind = RET_FAULT;
-            next_slot_lanes = fault_lanes;
-          end
-        end
-        OP_STORE: begin
-          for (int p = 0; p < SECTORS; p++) begin
-            next_cmd_op[p*2 +: 2] = PART_STORE;
-          end
-          next_cmd_valid = hit;
-          next_slot_valid = tlb_hit[store_bank];
-          next_slot_kind = tlb_fault[store_bank] ? RET_FAULT : RET_STORE;
-          next_slot_lanes = lookup_lane_valid;
-        end
-        default: begin
-          next_slot_valid = 1'b1;
-          next_slot_kind = RET_CONFIG;
-          next_slot_lanes = lookup_lane_valid;
-        end
-      endcase
+      next_cmd_valid = hit;
+      for (int p = 0; p < SECTORS; p++) begin
+        next_cmd_op[p*2 +: 2] = lookup_op == OP_STORE ? PART_STORE : PART_LOAD;
+        next_cmd_lanes[p*LANES +: LANES] = (hit[p] && lookup_op == OP_LOAD) ? sector_lanes[p*LANES +: LANES] : '0;
+      end
     end else if (lookup_fill) begin
-      next_cmd_valid[lookup_fill_partition] = 1'b1;
-      next_cmd_op[lookup_fill_partition*2 +: 2] = (lookup_fill_first && lookup_fill_write) ? PART_FILL : PART_FILL_RETURN;
-      next_cmd_release[lookup_fill_partition] = lookup_release;
-      next_cmd_row[lookup_fill_partition] = lookup_fill_set[0];
-      next_cmd_addr[lookup_fill_partition*8 +: 8] = {lookup_fill_set[6:1], lookup_fill_way};
-      next_cmd_entry[lookup_fill_partition*ENTRY_BITS +: ENTRY_BITS] = lookup_fill_buffer;
-      next_cmd_lanes[lookup_fill_partition*LANES +: LANES] = lookup_record_valid ? record_lanes : '0;
-      next_slot_valid = lookup_record_valid;
-      next_slot_id = record_id;
-      next_slot_lanes = record_lanes;
+      // constant selects only, because the synthesis front end wrote a left-hand part-select with a variable base
+      // into slice 0 alone
+      for (int p = 0; p < SECTORS; p++) begin
+        if (lookup_fill_partition == 2'(p)) begin
+          next_cmd_valid[p] = 1'b1;
+          next_cmd_op[p*2 +: 2] = (lookup_fill_first && lookup_fill_write) ? PART_FILL : PART_FILL_RETURN;
+          next_cmd_release[p] = lookup_release;
+          next_cmd_row[p] = lookup_fill_set[0];
+          next_cmd_addr[p*8 +: 8] = {lookup_fill_set[6:1], lookup_fill_way};
+          next_cmd_entry[p*ENTRY_BITS +: ENTRY_BITS] = lookup_fill_buffer;
+          next_cmd_lanes[p*LANES +: LANES] = record_lanes;
+        end
+      end
     end
   end
 
@@ -391,8 +333,8 @@ module l1d_compare
   logic [1:0]         compare_probe_bank;
   logic               compare_probe_last;
   logic [SECTORS-1:0] compare_cmd_valid;
-  logic               compare_slot_valid;
-  logic               compare_is_request;
+  logic [ID_BITS-1:0] fill_slot_id;
+  logic [LANES-1:0]   fill_slot_lanes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -402,7 +344,6 @@ module l1d_compare
       compare_walk <= 1'b0;
       compare_probe <= 1'b0;
       compare_cmd_valid <= '0;
-      compare_slot_valid <= 1'b0;
     end else begin
       compare_request <= lookup_request;
       compare_squashed <= lookup_squashed || squash;
@@ -410,7 +351,6 @@ module l1d_compare
       compare_walk <= lookup_walk;
       compare_probe <= lookup_probe;
       compare_cmd_valid <= next_cmd_valid;
-      compare_slot_valid <= next_slot_valid;
     end
   end
 
@@ -430,7 +370,6 @@ module l1d_compare
       compare_tlb_fault <= tlb_fault;
       compare_ppn <= tlb_ppn;
       compare_hit <= hit;
-      compare_fault_replay <= next_fault_replay;
     end
     if (lookup_request || lookup_walk || lookup_probe) begin
       compare_way_equal <= way_equal;
@@ -440,8 +379,9 @@ module l1d_compare
       compare_fill_last <= lookup_release;
       compare_fill_miss <= lookup_fill_miss;
       compare_fill_partition <= lookup_fill_partition;
-      compare_record_valid <= lookup_record_valid;
       compare_record <= lookup_record;
+      fill_slot_id <= record_id;
+      fill_slot_lanes <= record_lanes;
     end
     if (lookup_request || lookup_fill) begin
       compare_lane_word <= lookup_fill ? record_words : lookup_lane_word;
@@ -451,11 +391,6 @@ module l1d_compare
       cmd_addr <= next_cmd_addr;
       cmd_entry <= next_cmd_entry;
       cmd_lane_valid <= next_cmd_lanes;
-      slot_id <= next_slot_id;
-      slot_kind <= next_slot_kind;
-      slot_lanes <= next_slot_lanes;
-      slot_config_read <= lookup_op == OP_CFG_READ;
-      compare_is_request <= lookup_request;
     end
     if (lookup_walk || lookup_probe) begin
       compare_walk_banks <= lookup_walk_banks;
@@ -468,10 +403,77 @@ module l1d_compare
   // a squashed request leaves no trace beyond its replay
   logic request_cancel;
 
-  assign request_cancel = compare_is_request && compare_squashed;
+  assign request_cancel = compare_request && compare_squashed;
   assign cmd_valid = request_cancel ? '0 : compare_cmd_valid;
   assign cmd_lane_word = compare_lane_word;
-  assign slot_valid = compare_slot_valid && !request_cancel;
+
+  // The return slot is formed from the compare register in the cycle after it, beside the partitions' command
+  // registers, so that the lane results stay out of the tag compare's cycle. It enters l1d_return_slot at edge 5.
+  logic [SECTORS-1:0][LANES-1:0] request_sector_lanes;
+  logic [SECTORS-1:0]            request_fault;
+  logic [LANES-1:0]              request_hit_lanes;
+  logic [LANES-1:0]              request_fault_lanes;
+  logic [1:0]                    request_store_bank;
+  logic                          request_slot;
+
+  always_comb begin
+    request_hit_lanes = '0;
+    request_fault_lanes = '0;
+    request_store_bank = '0;
+    for (int p = 0; p < SECTORS; p++) begin
+      logic [1:0] bank;
+      bank = compare_sector_bank[p*2 +: 2];
+      request_fault[p] = compare_sector_valid[p] && compare_tlb_hit[bank] && compare_tlb_fault[bank];
+      for (int l = 0; l < LANES; l++) begin
+        request_sector_lanes[p][l] = compare_lane_valid[l] && compare_lane_sector[l*2 +: 2] == 2'(p);
+      end
+      if (compare_hit[p]) begin
+        request_hit_lanes = request_hit_lanes | request_sector_lanes[p];
+      end
+      if (request_fault[p]) begin
+        request_fault_lanes = request_fault_lanes | request_sector_lanes[p];
+      end
+      if (compare_sector_valid[p]) begin
+        request_store_bank = bank;
+      end
+    end
+    request_slot = 1'b0;
+    slot_kind = RET_LOAD;
+    slot_lanes = '0;
+    compare_fault_replay = '0;
+    case (compare_op)
+      OP_LOAD: begin
+        if (request_hit_lanes != '0) begin
+          request_slot = 1'b1;
+          slot_lanes = request_hit_lanes;
+          compare_fault_replay = request_fault;
+        end else if (request_fault_lanes != '0) begin
+          request_slot = 1'b1;
+          slot_kind = RET_FAULT;
+          slot_lanes = request_fault_lanes;
+        end
+      end
+      OP_STORE: begin
+        request_slot = compare_tlb_hit[request_store_bank];
+        slot_kind = compare_tlb_fault[request_store_bank] ? RET_FAULT : RET_STORE;
+        slot_lanes = compare_lane_valid;
+      end
+      default: begin
+        request_slot = 1'b1;
+        slot_kind = RET_CONFIG;
+        slot_lanes = compare_lane_valid;
+      end
+    endcase
+    slot_id = compare_id;
+    slot_config_read = compare_op == OP_CFG_READ;
+    if (compare_fill) begin
+      slot_id = fill_slot_id;
+      slot_kind = RET_LOAD;
+      slot_lanes = fill_slot_lanes;
+      slot_config_read = 1'b0;
+    end
+    slot_valid = compare_fill || (compare_request && !compare_squashed && request_slot);
+  end
 
   // way matches of probe and walk reads
   logic [BANKS*WAYS-1:0] match;
@@ -526,14 +528,18 @@ module l1d_compare
         clear_row[b*5 +: 5] = compare_bank_row[b*5 +: 5];
       end
     end else if (compare_probe && compare_probe_last) begin
-      if (probe_match != '0) begin
-        clear_valid[compare_probe_bank] = 1'b1;
-        clear_ways[compare_probe_bank*WAYS +: WAYS] = probe_match;
-        clear_row[compare_probe_bank*5 +: 5] = probe_row;
-      end else if (held_valid) begin
-        clear_valid[compare_probe_bank] = 1'b1;
-        clear_ways[compare_probe_bank*WAYS +: WAYS] = held_ways;
-        clear_row[compare_probe_bank*5 +: 5] = held_row;
+      for (int b = 0; b < BANKS; b++) begin
+        if (compare_probe_bank == 2'(b)) begin
+          if (probe_match != '0) begin
+            clear_valid[b] = 1'b1;
+            clear_ways[b*WAYS +: WAYS] = probe_match;
+            clear_row[b*5 +: 5] = probe_row;
+          end else if (held_valid) begin
+            clear_valid[b] = 1'b1;
+            clear_ways[b*WAYS +: WAYS] = held_ways;
+            clear_row[b*5 +: 5] = held_row;
+          end
+        end
       end
     end
   end

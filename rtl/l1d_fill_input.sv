@@ -52,12 +52,15 @@ module l1d_fill_input
   output logic [2:0]                        fill_op_miss,
   output logic [6:0]                        fill_op_set,
   output logic [1:0]                        fill_op_way,
-  output logic [TAG_WORD_BITS-1:0]          fill_op_tag,
   output logic [4:0]                        fill_op_record,
   output logic                              fill_op_release,
 
+  // tag word of the fill operation in the issue register, for the tag write at edge 3
+  input  logic [2:0]                        issue_fill_miss,
+  input  logic [1:0]                        issue_fill_partition,
+  output logic [TAG_WORD_BITS-1:0]          fill_tag,
+
   // first waiting request, one cycle after the first operation of a fill
-  output logic                              first_record_valid,
   output logic [4:0]                        first_record,
   output logic                              first_release,
 
@@ -147,7 +150,6 @@ module l1d_fill_input
   always_comb begin
     first_onehot = lowest(record_match);
     rest = record_match & ~first_onehot;
-    first_record_valid = record_match != '0;
     first_record = {active_sector, index_of(first_onehot)};
     first_release = rest == '0;
     return_mask = state == SEQUENCE_FIRST ? rest : remaining;
@@ -155,59 +157,60 @@ module l1d_fill_input
     return_valid = (state == SEQUENCE_FIRST || state == SEQUENCE_RETURN) && return_mask != '0;
   end
 
-  // choice of the next fill among the buffered beats
+  // choice of the next fill among the buffered beats. Each buffer keeps the set and way of its miss entry from
+  // the beat's arrival and a registered copy of the entry's ready bit, so the choice needs no lookup of the miss
+  // table. The slot holds apply to every fill, also to one that will not write, to keep them off that lookup.
+  logic [SECTORS-1:0][CREDITED-1:0][6:0] buffer_set;
+  logic [SECTORS-1:0][CREDITED-1:0][1:0] buffer_way;
+  logic [SECTORS-1:0][CREDITED-1:0]      buffer_ready;
+  logic [SECTORS-1:0][CREDITED-1:0]      buffer_write;
+  logic [SECTORS-1:0][CREDITED-1:0]      eligible;
+
+  always_comb begin
+    for (int s = 0; s < SECTORS; s++) begin
+      for (int k = 0; k < CREDITED; k++) begin
+        logic [6:0] set;
+        set = buffer_set[s][k];
+        buffer_write[s][k] = !entry_stale[buffer_miss[s][k]*SECTORS+s] && !entry_fenced[buffer_miss[s][k]];
+        eligible[s][k] = buffer_pending[s][k] && buffer_ready[s][k] && !bank_reserved[set[1:0]]
+                      && !(writeback_valid[s] && writeback_row[s] == set[0]);
+        for (int h = 0; h < 3; h++) begin
+          if (store_hold_valid[h] && store_hold_set[h*7 +: 7] == set && store_hold_sector[h*2 +: 2] == 2'(s)) begin
+            eligible[s][k] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   logic [1:0]                     rotate;
   logic                           candidate_valid;
   logic [1:0]                     candidate_sector;
   logic [ENTRY_BITS-1:0]          candidate_buffer;
   logic [2:0]                     candidate_miss;
+  logic [6:0]                     candidate_set;
+  logic [1:0]                     candidate_way;
   logic                           candidate_write;
-
-  function automatic logic eligible(input logic [2:0] miss, input logic [1:0] sector,
-                                    input logic [MISS_ENTRIES-1:0] valid, input logic [MISS_ENTRIES-1:0] ready,
-                                    input logic [MISS_ENTRIES*7-1:0] sets, input logic [MISS_ENTRIES*SECTORS-1:0] stale,
-                                    input logic [MISS_ENTRIES-1:0] fenced, input logic [3:0] reserved,
-                                    input logic [SECTORS-1:0] writeback, input logic [SECTORS-1:0] row,
-                                    input logic [2:0] hold_valid, input logic [3*7-1:0] hold_set,
-                                    input logic [3*2-1:0] hold_sector);
-    logic [6:0] set;
-    logic       ok;
-    set = sets[miss*7 +: 7];
-    ok = valid[miss] && ready[miss];
-    if (!stale[miss*SECTORS+int'(sector)] && !fenced[miss]) begin
-      if (reserved[set[1:0]] || (writeback[sector] && row[sector] == set[0])) begin
-        ok = 1'b0;
-      end
-      for (int h = 0; h < 3; h++) begin
-        if (hold_valid[h] && hold_set[h*7 +: 7] == set && hold_sector[h*2 +: 2] == sector) begin
-          ok = 1'b0;
-        end
-      end
-    end
-    return ok;
-  endfunction
 
   always_comb begin
     candidate_valid = 1'b0;
     candidate_sector = '0;
     candidate_buffer = '0;
-    candidate_miss = '0;
     for (int c = SECTORS - 1; c >= 0; c--) begin
       logic [1:0] s;
       s = rotate + 2'(c);
       for (int k = CREDITED - 1; k >= 0; k--) begin
-        if (buffer_pending[s][k]
-            && eligible(buffer_miss[s][k], s, entry_valid, entry_ready, entry_set, entry_stale, entry_fenced,
-                        bank_reserved, writeback_valid, writeback_row, store_hold_valid, store_hold_set,
-                        store_hold_sector)) begin
+        if (eligible[s][k]) begin
           candidate_valid = 1'b1;
           candidate_sector = s;
           candidate_buffer = ENTRY_BITS'(k);
-          candidate_miss = buffer_miss[s][k];
         end
       end
     end
-    candidate_write = !entry_stale[candidate_miss*SECTORS+int'(candidate_sector)] && !entry_fenced[candidate_miss];
+    candidate_miss = buffer_miss[candidate_sector][candidate_buffer];
+    candidate_set = buffer_set[candidate_sector][candidate_buffer];
+    candidate_way = buffer_way[candidate_sector][candidate_buffer];
+    candidate_write = buffer_write[candidate_sector][candidate_buffer];
   end
 
   // fill operation offered to the issue stage
@@ -221,12 +224,8 @@ module l1d_fill_input
     fill_op_partition = return_valid ? active_sector : candidate_sector;
     fill_op_buffer = return_valid ? active_buffer : candidate_buffer;
     fill_op_miss = return_valid ? active_miss : candidate_miss;
-    fill_op_set = entry_set[candidate_miss*7 +: 7];
-    fill_op_way = entry_way[candidate_miss*2 +: 2];
-    fill_op_tag = '0;
-    fill_op_tag[PPN_BITS-1:0] = entry_line[candidate_miss*LINE_BITS+5 +: PPN_BITS];
-    fill_op_tag[PPN_BITS +: SECTORS] = entry_valid_mask[candidate_miss*SECTORS +: SECTORS]
-                                     | (SECTORS'(1) << candidate_sector);
+    fill_op_set = candidate_set;
+    fill_op_way = candidate_way;
     fill_op_record = {active_sector, index_of(return_onehot)};
     fill_op_release = (return_mask & ~return_onehot) == '0;
   end
@@ -255,6 +254,14 @@ module l1d_fill_input
       active_sector <= candidate_sector;
       active_buffer <= candidate_buffer;
     end
+  end
+
+  // the tag word is formed after the issue register, where the entry's line and valid bits are stable
+  always_comb begin
+    fill_tag = '0;
+    fill_tag[PPN_BITS-1:0] = entry_line[issue_fill_miss*LINE_BITS+5 +: PPN_BITS];
+    fill_tag[PPN_BITS +: SECTORS] = entry_valid_mask[issue_fill_miss*SECTORS +: SECTORS]
+                                  | (SECTORS'(1) << issue_fill_partition);
   end
 
   // an entry is free again at edge 6 of its last use: the partition captures it at edge 7, and a new beat reaches
@@ -325,6 +332,21 @@ module l1d_fill_input
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       buffer_miss[beat_sector][beat_buffer] <= beat_miss;
+      buffer_set[beat_sector][beat_buffer] <= entry_set[beat_miss*7 +: 7];
+      buffer_way[beat_sector][beat_buffer] <= entry_way[beat_miss*2 +: 2];
+    end
+  end
+
+  // an entry's ready bit only rises while the entry lives, so the copy is late by one cycle at most
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SECTORS; s++) begin
+      for (int k = 0; k < CREDITED; k++) begin
+        if (beat_valid && beat_sector == 2'(s) && beat_buffer == ENTRY_BITS'(k)) begin
+          buffer_ready[s][k] <= entry_valid[beat_miss] && entry_ready[beat_miss];
+        end else begin
+          buffer_ready[s][k] <= entry_valid[buffer_miss[s][k]] && entry_ready[buffer_miss[s][k]];
+        end
+      end
     end
   end
 

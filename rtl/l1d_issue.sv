@@ -54,7 +54,6 @@ module l1d_issue
   input  logic [2:0]                        fill_op_miss,
   input  logic [6:0]                        fill_op_set,
   input  logic [1:0]                        fill_op_way,
-  input  logic [TAG_WORD_BITS-1:0]          fill_op_tag,
   input  logic [4:0]                        fill_op_record,
   input  logic                              fill_op_release,
 
@@ -120,6 +119,7 @@ module l1d_issue
   // tag bank access of the issue register
   output logic [BANKS-1:0]                  bank_read,
   output logic [BANKS*WAYS-1:0]             bank_write,
+  input  logic [TAG_WORD_BITS-1:0]          fill_tag,
   output logic [TAG_WORD_BITS-1:0]          bank_data,
 
   // micro-TLB lookup
@@ -332,12 +332,13 @@ module l1d_issue
   assign take_group = grp_valid && group_ok;
   assign store_slot_take = take_group && grp_op == OP_STORE;
 
-  // synonym probe read shares the slot when its bank is free
+  // synonym probe read shares the slot when its bank is free; the first operation of every fill keeps its bank,
+  // written or not, so that the probe does not wait for the fill's stale and fence bits
   logic [BANKS-1:0] main_banks;
 
   always_comb begin
     main_banks = '0;
-    if (fill_op_valid && fill_op_write) begin
+    if (fill_op_valid && fill_op_first) begin
       main_banks[fill_op_set[1:0]] = 1'b1;
     end
     probe_take = probe_valid && !clear_take && !walk_ready && !bank_reserved[probe_bank] && !main_banks[probe_bank];
@@ -345,6 +346,7 @@ module l1d_issue
 
   // issue register
   logic load_payload;
+  logic issue_clear;
 
   assign load_payload = grp_valid || replay_valid;
 
@@ -358,6 +360,7 @@ module l1d_issue
       issue_probe <= 1'b0;
       bank_read <= '0;
       bank_write <= '0;
+      issue_clear <= 1'b0;
       config_spacing <= '0;
     end else begin
       issue_request <= take_group || replay_issue;
@@ -366,6 +369,7 @@ module l1d_issue
       issue_fill <= fill_op_valid;
       issue_walk <= walk_ready;
       issue_probe <= probe_take;
+      issue_clear <= clear_take;
       for (int b = 0; b < BANKS; b++) begin
         bank_read[b] <= (take_group && group_line_valid[b]) || (replay_issue && replay_line_valid[b])
                      || (walk_ready && walk_banks[b]) || (probe_take && probe_bank == 2'(b));
@@ -438,7 +442,7 @@ module l1d_issue
   // rows, tag word and compare page of the slot
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (fill_op_valid && fill_op_write && fill_op_set[1:0] == 2'(b)) begin
+      if (fill_op_valid && fill_op_first && fill_op_set[1:0] == 2'(b)) begin
         issue_bank_row[b*5 +: 5] <= fill_op_set[6:2];
       end else if (probe_take && probe_bank == 2'(b)) begin
         issue_bank_row[b*5 +: 5] <= probe_row;
@@ -452,11 +456,6 @@ module l1d_issue
         issue_bank_row[b*5 +: 5] <= group_line_address[b*VLINE_BITS +: 5];
       end
     end
-    if (clear_take) begin
-      bank_data <= '0;
-    end else begin
-      bank_data <= fill_op_tag;
-    end
     if (walk_ready) begin
       issue_page <= walk_ppn;
       issue_page_size <= walk_size;
@@ -465,6 +464,9 @@ module l1d_issue
       issue_page_size <= PAGE_4K;
     end
   end
+
+  // tag write data: zero for the clear, else the fill's tag word
+  assign bank_data = issue_clear ? '0 : fill_tag;
 
   // history registers
   always_ff @(posedge clk) begin

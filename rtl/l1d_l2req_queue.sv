@@ -10,7 +10,6 @@ module l1d_l2req_queue
   input  logic [31:0]  push_mask,
   input  logic [255:0] push_data,
   input  logic [2:0]   push_entry,
-  input  logic         push_store_last,
   output logic [3:0]   free_slots,
 
   output logic         l2req_valid,
@@ -20,13 +19,13 @@ module l1d_l2req_queue
   output logic [255:0] l2req_data,
   output logic [2:0]   l2req_entry,
   input  logic         l2req_credit,
-  output logic         store_sent
+  output logic         write_sent
 );
 
   localparam int DEPTH = 8;
   localparam int INDEX_BITS = $clog2(DEPTH);
 
-  // the L2 holds at most 15 unused credits, and the counter holds 16
+  // the L2 grants at most 16 credits that are not yet used
   localparam int CREDIT_BITS = 5;
 
   // storage
@@ -35,7 +34,6 @@ module l1d_l2req_queue
   logic [31:0]           queue_mask [DEPTH];
   logic [255:0]          queue_data [DEPTH];
   logic [2:0]            queue_entry [DEPTH];
-  logic                  queue_store_last [DEPTH];
 
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
@@ -60,7 +58,6 @@ module l1d_l2req_queue
       queue_mask[write_index] <= push_mask;
       queue_data[write_index] <= push_data;
       queue_entry[write_index] <= push_entry;
-      queue_store_last[write_index] <= push_store_last;
     end
   end
 
@@ -92,13 +89,13 @@ module l1d_l2req_queue
     if (!rst_n) begin
       l2req_valid <= 1'b0;
       l2req_op <= L2_READ;
-      store_sent <= 1'b0;
+      write_sent <= 1'b0;
     end else begin
       l2req_valid <= send;
       if (send) begin
         l2req_op <= queue_op[read_index];
       end
-      store_sent <= send & (queue_op[read_index] == L2_WRITE) & queue_store_last[read_index];
+      write_sent <= send & (queue_op[read_index] == L2_WRITE);
     end
   end
 

@@ -33,7 +33,6 @@ module l1d_miss_table
   input  logic                              compare_fill_last,
   input  logic [2:0]                        compare_fill_miss,
   input  logic [1:0]                        compare_fill_partition,
-  input  logic                              compare_record_valid,
   input  logic [4:0]                        compare_record,
 
   // fill operation issued
@@ -67,7 +66,6 @@ module l1d_miss_table
   output logic                              store_done_send,
   output logic [42:0]                       store_done_address,
   output logic                              store_done_last,
-  output logic                              store_done_empty,
 
   // L2 reads
   input  logic [3:0]                        write_pending,
@@ -157,12 +155,18 @@ module l1d_miss_table
     end
   end
 
-  // entry completion
+  // An entry is freed at the edge that marks its last requested sector done. The compare register then holds that
+  // fill's operation and no request, so no request can meet the entry in its last cycle.
   logic [MISS_ENTRIES-1:0] complete;
 
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      complete[e] = valid[e] && requested[e] != '0 && (requested[e] & ~done[e]) == '0;
+      logic [SECTORS-1:0] done_next;
+      done_next = done[e];
+      if (compare_fill && compare_fill_last && compare_fill_miss == 3'(e)) begin
+        done_next[compare_fill_partition] = 1'b1;
+      end
+      complete[e] = valid[e] && (requested[e] & ~done_next) == '0;
     end
   end
 
@@ -180,12 +184,12 @@ module l1d_miss_table
       found_entry[b] = '0;
       way_busy[b] = '0;
       for (int e = 0; e < MISS_ENTRIES; e++) begin
-        line_match[b][e] = valid[e] && !complete[e] && line[e] == bank_line[b];
+        line_match[b][e] = valid[e] && line[e] == bank_line[b];
         if (line_match[b][e]) begin
           line_found[b] = 1'b1;
           found_entry[b] = 3'(e);
         end
-        if (valid[e] && !complete[e] && set[e] == bank_set[b]) begin
+        if (valid[e] && set[e] == bank_set[b]) begin
           way_busy[b][way[e]] = 1'b1;
         end
       end
@@ -300,12 +304,46 @@ module l1d_miss_table
     end
   end
 
+  // entry assignment: the lowest four free entries are found from the registers alone, and each allocating bank
+  // takes the one of its rank among the allocating banks
+  logic [BANKS-1:0][2:0]   free_index;
+  logic [BANKS-1:0][1:0]   allocate_rank;
+  logic [BANKS-1:0][2:0]   new_entry;
+  logic [SECTORS-1:0][2:0] sector_entry;
+
+  always_comb begin
+    logic [3:0] rank;
+    logic [1:0] count;
+    rank = '0;
+    free_index = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        if (!valid[e] && rank == 4'(j)) begin
+          free_index[j] = 3'(e);
+        end
+      end
+      rank = rank + 4'(!valid[e]);
+    end
+    count = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      allocate_rank[b] = count;
+      count = count + 2'(bank_allocate[b]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      new_entry[b] = free_index[allocate_rank[b]];
+    end
+    for (int p = 0; p < SECTORS; p++) begin
+      logic [1:0] bank;
+      bank = compare_sector_bank[p*2 +: 2];
+      sector_entry[p] = bank_allocate[bank] ? new_entry[bank] : found_entry[bank];
+    end
+  end
+
   // resources for the whole group, or the missing lines wait in the replay queue
   logic [MISS_ENTRIES-1:0] entry_free;
   logic [SECTORS-1:0]      record_free;
   logic [SECTORS-1:0][2:0] new_record;
   logic [3:0]              free_entries;
-  logic [2:0]              need_entries;
   logic [SECTORS-1:0]      need_records;
   logic                    enough;
   logic [BANKS-1:0]        allocate;
@@ -326,15 +364,19 @@ module l1d_miss_table
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       free_entries = free_entries + 4'(entry_free[e]);
     end
-    need_entries = '0;
+    enough = 1'b1;
     need_records = '0;
     for (int b = 0; b < BANKS; b++) begin
-      need_entries = need_entries + 3'(bank_allocate[b]);
+      if (bank_allocate[b] && 4'(allocate_rank[b]) >= free_entries) begin
+        enough = 1'b0;
+      end
       for (int p = 0; p < SECTORS; p++) begin
         need_records[p] = need_records[p] || bank_take[b][p];
       end
     end
-    enough = 4'(need_entries) <= free_entries && (need_records & ~record_free) == '0;
+    if ((need_records & ~record_free) != '0) begin
+      enough = 1'b0;
+    end
     allocate = (act_load && enough) ? bank_allocate : '0;
     take = '0;
     free_replay = '0;
@@ -347,36 +389,6 @@ module l1d_miss_table
           free_replay[p] = 1'b1;
         end
       end
-    end
-  end
-
-  // entry assignment by rank among the free ones
-  logic [BANKS-1:0][2:0]   allocate_rank;
-  logic [BANKS-1:0][2:0]   new_entry;
-  logic [SECTORS-1:0][2:0] sector_entry;
-
-  always_comb begin
-    logic [2:0] count;
-    count = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      allocate_rank[b] = count;
-      count = count + 3'(allocate[b]);
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      logic [2:0] rank;
-      rank = '0;
-      new_entry[b] = '0;
-      for (int e = 0; e < MISS_ENTRIES; e++) begin
-        if (entry_free[e] && rank == allocate_rank[b]) begin
-          new_entry[b] = 3'(e);
-        end
-        rank = rank + 3'(entry_free[e]);
-      end
-    end
-    for (int p = 0; p < SECTORS; p++) begin
-      logic [1:0] bank;
-      bank = compare_sector_bank[p*2 +: 2];
-      sector_entry[p] = bank_allocate[bank] ? new_entry[bank] : found_entry[bank];
     end
   end
 
@@ -402,10 +414,9 @@ module l1d_miss_table
     store_set = bank_set[store_bank];
     store_done_valid = act_store && store_translated;
     store_done_slot = compare_store_slot;
-    store_done_send = !store_fault || compare_last;
+    store_done_send = !store_fault;
     store_done_address = {store_line, store_sector};
     store_done_last = compare_last;
-    store_done_empty = store_fault;
     store_job_valid = act_store && store_translated && !store_fault && !compare_hit[store_sector];
     store_job_line = store_line;
     store_job_mask = probe_sets(synonym_filter[store_set[4:0]], store_set[6:5], store_line[6:5]);
@@ -578,7 +589,7 @@ module l1d_miss_table
         for (int k = 0; k < RECORD_SLOTS; k++) begin
           if (take[p] && new_record[p] == 3'(k)) begin
             record_valid[p][k] <= 1'b1;
-          end else if (compare_fill && compare_record_valid && compare_record == {2'(p), 3'(k)}) begin
+          end else if (compare_fill && compare_record == {2'(p), 3'(k)}) begin
             record_valid[p][k] <= 1'b0;
           end
         end

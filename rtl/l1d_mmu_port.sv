@@ -58,13 +58,10 @@ module l1d_mmu_port
           state_next = RELEASE;
         end
       end
-      RELEASE: begin
+      default: begin
         if (!acknowledge_seen && !busy_seen) begin
           state_next = IDLE;
         end
-      end
-      default: begin
-        state_next = IDLE;
       end
     endcase
   end

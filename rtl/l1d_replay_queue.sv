@@ -93,7 +93,7 @@ module l1d_replay_queue
     push = compare_request && !compare_from_replay && replay_valid;
     update = compare_request && compare_from_replay && replay_valid;
     pop = compare_request && compare_from_replay && !replay_valid;
-    write_index = update ? head : head + count[1:0];
+    write_index = compare_from_replay ? head : head + count[1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -125,8 +125,11 @@ module l1d_replay_queue
     end
   end
 
+  // Every request at the compare stage is written into the place that it would take, so that the wide write
+  // enables do not wait for the replay decision. A place written without a push or an update is free or is the
+  // head being removed, and nobody reads it, because a fifth request is never in flight.
   always_ff @(posedge clk) begin
-    if (push || update) begin
+    if (compare_request) begin
       entry_id[write_index] <= compare_id;
       entry_op[write_index] <= compare_op;
       entry_last[write_index] <= compare_last;

@@ -14,7 +14,9 @@ module l1d_shootdown
   output logic                tlb_flush,
   input  logic                tlb_answers_pending,
   input  logic                store_accepted,
-  input  logic                store_sent,
+  input  logic                store_decided,
+  input  logic                write_decided,
+  input  logic                write_sent,
 
   input  logic                alloc_valid,
   input  logic [6:0]          alloc_set,
@@ -72,8 +74,12 @@ module l1d_shootdown
   logic [2:0]          page_hash;
 
   logic [7:0]        accepted_count;
-  logic [7:0]        sent_count;
+  logic [7:0]        decided_count;
   logic [7:0]        store_target;
+  logic [7:0]        written_count;
+  logic [7:0]        sent_count;
+  logic [7:0]        write_target;
+  logic              deciding;
   logic              stores_done;
 
   logic [7:0]        filter [SETS];
@@ -128,23 +134,42 @@ module l1d_shootdown
   assign walk_ppn = page_ppn & page_mask;
   assign walk_size = page_size;
 
-  // store counts
+  // store drain: stores reach their decision at edge 4 in the order of acceptance, and the writes leave in the
+  // order of decision, so the writes decided until the last counted store is decided are the ones to wait for. A
+  // faulting store sends no write and is counted only as decided.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted_count <= '0;
+      decided_count <= '0;
+      written_count <= '0;
       sent_count <= '0;
       store_target <= '0;
+      write_target <= '0;
+      deciding <= 1'b0;
+      stores_done <= 1'b0;
     end else begin
       accepted_count <= accepted_count + 8'(store_accepted);
-      sent_count <= sent_count + 8'(store_sent);
+      decided_count <= decided_count + 8'(store_decided);
+      written_count <= written_count + 8'(write_decided);
+      sent_count <= sent_count + 8'(write_sent);
       if (start) begin
         store_target <= accepted_count + 8'(store_accepted);
       end
+      if (start || deciding) begin
+        write_target <= written_count + 8'(write_decided);
+      end
+      if (start) begin
+        deciding <= 1'b1;
+      end else if ($signed(decided_count - store_target) >= 8'sd0) begin
+        deciding <= 1'b0;
+      end
+      if (start) begin
+        stores_done <= 1'b0;
+      end else if (!deciding && $signed(sent_count - write_target) >= 8'sd0) begin
+        stores_done <= 1'b1;
+      end
     end
   end
-
-  // counts wrap, and fewer than 128 stores are ever in flight
-  assign stores_done = $signed(sent_count - store_target) >= 8'sd0;
 
   // filter
   assign alloc_hash = filter_hash(alloc_ppn);
@@ -211,13 +236,10 @@ module l1d_shootdown
           state_next = ACKNOWLEDGE;
         end
       end
-      ACKNOWLEDGE: begin
+      default: begin
         if (!request_seen) begin
           state_next = IDLE;
         end
-      end
-      default: begin
-        state_next = IDLE;
       end
     endcase
   end

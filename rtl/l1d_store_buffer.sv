@@ -26,8 +26,6 @@ module l1d_store_buffer
   input  logic [1:0]                        done_slot,
   input  logic                              done_send,
   input  logic [42:0]                       done_address,
-  input  logic                              done_last,
-  input  logic                              done_empty,
 
   // reads of the miss table
   input  logic [READS-1:0]                  read_pending,
@@ -44,7 +42,6 @@ module l1d_store_buffer
   output logic [31:0]                       push_mask,
   output logic [255:0]                      push_data,
   output logic [2:0]                        push_entry,
-  output logic                              push_store_last,
   input  logic [3:0]                        free_slots,
 
   output logic                              busy
@@ -55,8 +52,6 @@ module l1d_store_buffer
   logic [SLOTS-1:0][SECTOR_BITS-1:0]   data;
   logic [SLOTS-1:0][SECTOR_BITS/8-1:0] mask;
   logic [SLOTS-1:0][42:0]              address;
-  logic [SLOTS-1:0]                    last;
-  logic [SLOTS-1:0]                    empty;
   logic [SLOTS-1:0][SLOTS-1:0]         after_writes;
   logic [SLOTS-1:0][READS-1:0]         after_reads;
 
@@ -117,10 +112,9 @@ module l1d_store_buffer
     push_op = write_go ? L2_WRITE : L2_READ;
     push_addr = write_go ? address[write_index]
                          : {entry_line[read_index[4:2]*LINE_BITS +: LINE_BITS], read_index[1:0]};
-    push_mask = (write_go && !empty[write_index]) ? mask[write_index] : '0;
-    push_data = (write_go && !empty[write_index]) ? data[write_index] : '0;
+    push_mask = write_go ? mask[write_index] : '0;
+    push_data = write_go ? data[write_index] : '0;
     push_entry = write_go ? 3'd0 : read_index[4:2];
-    push_store_last = write_go && last[write_index];
   end
 
   always_ff @(posedge clk) begin
@@ -153,8 +147,6 @@ module l1d_store_buffer
     end
     if (done_valid && done_send) begin
       address[done_slot] <= done_address;
-      last[done_slot] <= done_last;
-      empty[done_slot] <= done_empty;
       after_writes[done_slot] <= waiting;
       after_reads[done_slot] <= read_pending;
     end

@@ -12,15 +12,14 @@ module part_bank
   input  logic [SECTOR_BITS-1:0]         merge_data,
 
   input  logic [1:0][SLICES-1:0]         select_row,
-  input  logic [SLICES-1:0]              select_other,
-  input  logic [SECTOR_BITS-1:0]         other_data,
+  input  logic [SECTOR_BITS-1:0]         return_data,
   output logic [SECTOR_BITS-1:0]         capture_data
 );
 
   localparam int SLICE_BITS = SECTOR_BITS / SLICES;
 
   logic [1:0][SLICES-1:0][SLICE_BITS-1:0] read_data;
-  logic [SLICES-1:0][SLICE_BITS-1:0] other_slices;
+  logic [SLICES-1:0][SLICE_BITS-1:0] return_slices;
   logic [SLICES-1:0][SLICE_BITS-1:0] capture_next;
 
   // macro rows
@@ -44,13 +43,13 @@ module part_bank
     end
   end
 
-  // row mux and capture
-  assign other_slices = other_data;
+  // row mux and capture, where the entry data is zero unless a fill command selects it
+  assign return_slices = return_data;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_capture
     assign capture_next[slice] = ({SLICE_BITS{select_row[0][slice]}} & read_data[0][slice])
                                | ({SLICE_BITS{select_row[1][slice]}} & read_data[1][slice])
-                               | ({SLICE_BITS{select_other[slice]}} & other_slices[slice]);
+                               | return_slices[slice];
   end
 
   always_ff @(posedge clk) begin

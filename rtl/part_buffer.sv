@@ -15,16 +15,14 @@ module part_buffer
 
   input  logic [FILL_ENTRIES-2:0]        write_select,
   input  logic [FILL_ENTRIES-2:0]        return_select,
-  input  logic                           other_is_merge,
   input  logic [SECTOR_BITS-1:0]         capture_data,
 
   output logic [SECTOR_BITS-1:0]         entry_write_data,
   output logic [SECTOR_BITS-1:0]         merge_data,
-  output logic [SECTOR_BITS-1:0]         other_data
+  output logic [SECTOR_BITS-1:0]         return_data
 );
 
   logic [SECTOR_BITS-1:0] entry_data [FILL_ENTRIES-1];
-  logic [SECTOR_BITS-1:0] entry_return_data;
   logic [SECTOR_BITS-1:0] merge_store_data;
   logic [SECTOR_BITS/8-1:0] merge_store_mask;
 
@@ -74,16 +72,14 @@ module part_buffer
                                                                         : capture_data[8*byte_index +: 8];
   end
 
-  // entry reads
+  // entry reads, zero when no entry is selected
   always_comb begin
     entry_write_data = '0;
-    entry_return_data = '0;
+    return_data = '0;
     for (int entry = 0; entry < FILL_ENTRIES - 1; entry++) begin
       entry_write_data = entry_write_data | ({SECTOR_BITS{write_select[entry]}} & entry_data[entry]);
-      entry_return_data = entry_return_data | ({SECTOR_BITS{return_select[entry]}} & entry_data[entry]);
+      return_data = return_data | ({SECTOR_BITS{return_select[entry]}} & entry_data[entry]);
     end
   end
-
-  assign other_data = other_is_merge ? merge_data : entry_return_data;
 
 endmodule
