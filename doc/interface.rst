@@ -325,9 +325,12 @@ that is not specified. A store lane with an empty mask writes nothing and is
 still completed. Every store is written through to the L2 as one write per
 touched sector. A sector that only lanes with an empty mask touch may be sent
 as a write with an empty mask, which the L2 takes and applies as no change. A
-store hit also updates the cached copy. A store miss allocates nothing. The
-lanes of each touched sector are returned as store done once that sector's
-write has been placed in the L2 request queue.
+store lane whose page faults is completed as fault and sends nothing to the L2,
+so a sector in a faulting page is never written. A store hit also updates the
+cached copy. A store miss allocates nothing. The
+lanes of each touched sector are returned as store done in a beat of their
+own, once that sector's write has taken its place in the order of requests to
+the L2.
 
 Memory order
 ~~~~~~~~~~~~
@@ -343,10 +346,12 @@ including the cases below.
 
    * - case
      - outcome
-   * - load issued one cycle after a store hit to the same partition row
-     - the load takes the merged bytes from the store's merge entry
+   * - load one cycle after a store hit to the same partition row
+     - issued only when the load is in another tag bank, so it reads another line. A load of the store's tag bank is held for three cycles and reads the written data.
    * - load, store or fill two cycles after a store to the same partition row
      - held at issue for one cycle, because that cycle is the store's write-back
+   * - fill of a sector whose store is at most three cycles ahead of it
+     - the fill is held until the store has looked up its tag, so the store marks the fill stale and the sector stays invalid
    * - two stores to one partition
      - issued at least two cycles apart, so one store never reads inside another's window
    * - store to a sector whose fill is in flight
@@ -362,7 +367,7 @@ including the cases below.
    * - load or store against a micro-TLB miss
      - waits in the replay queue for the answer; a fault answer completes its lanes as fault
    * - store through one virtual address to a line cached through a synonym address
-     - the copy is invalidated before a later request of that synonym group looks the line up
+     - the copy is invalidated before a later load of that tag bank looks the line up. A later store that meets the copy first updates it and is written through as well.
    * - two lines of one request in one tag bank, or two sectors in one partition
      - the request is split over several cycles, and ``req_ready`` is low meanwhile
 
@@ -381,9 +386,11 @@ A load whose active lanes fall in at most one sector of each partition and at
 most one line of each tag bank issues in one cycle, so a stream of such loads
 is accepted at one request per cycle. Stores issue one sector per cycle, and
 two stores to one partition issue at least two cycles apart. A store that misses
-reads the three synonym sets of its line in its tag bank, so a run of store
-misses to one tag bank issues at most one store every four cycles. A load is
-not issued in the three cycles after a store to its tag bank. A fill beat can be
+reads up to three synonym sets of its line, one set per cycle and one store at
+a time, so a long run of store misses whose lines need three reads issues at
+most one store every four cycles. A load is not issued in the three cycles
+after a store to its tag bank, nor while that store's synonym reads are waiting
+or running. A fill beat can be
 taken in every cycle over the four sector columns. A run of fills to one
 sector column is taken at ``(FILL_ENTRIES - 1) / L`` beats per cycle, where
 ``L`` is the credit loop given in the plan.

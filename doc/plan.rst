@@ -141,7 +141,9 @@ one tag bank, and a 4 KB page can place one physical line in any of them.
      - written as zero
 
 The compare always covers ``PA[13:12]``. For 64 KB and 2 MB pages these bits
-equal the index bits, and for 4 KB pages they separate the synonyms.
+equal the index bits, and for 4 KB pages they separate the synonyms. A tag word
+with no valid sector matches nothing, because a probe or a walk clears a copy by
+writing its word with no sector valid.
 
 Load pipeline
 -------------
@@ -215,7 +217,8 @@ Issue
 The issue stage takes one group per cycle. A group holds lanes of one request:
 at most one sector per partition and one line per tag bank for a load, exactly
 one sector for a store, and lane 0 alone for a configuration packet. A request
-that needs several groups holds ``req_ready`` low until its last group issues.
+that needs several groups takes as many cycles of the coalescer, which holds up
+to three requests and lowers ``req_ready`` when all three places are taken.
 
 Every issue slot produces at most one return beat, at edge 9. A load slot
 returns the lanes that hit. Store-done, fault and configuration beats use the
@@ -224,11 +227,18 @@ slot of their request. Fill operations take an issue slot ahead of requests.
 A slot is held at issue when any of the following applies:
 
 - its access to a partition row would fall in a store's write-back (see Stores),
-- it is a store within one cycle of an earlier store to the same partition,
-- its line lies in the synonym group of a recent store, or its tag bank is
-  owned by a probe, a walk or the reset clear (see Misses and Shootdown),
-- the L2 request queue or the replay queue has fewer free entries than the
-  group may need.
+- it is a store one cycle after an earlier store to the same partition,
+- it is a load of a tag bank that a store used in the last three slots, or
+  whose store probe is queued or running (see Misses),
+- its tag bank is written from the compare stage in that slot or wanted by the
+  probe engine, or the tag clear holds requests (see Misses and Shootdown),
+- it is a store and finds no free store buffer slot, or no more free places in
+  the probe queue than stores at edges 2 to 4,
+- it is a configuration packet while a request is at edges 2 to 4 or within six
+  slots of the previous packet.
+
+The replay queue needs no hold, because it has a place for the request that
+goes to it and for every younger request in flight.
 
 Rates
 ~~~~~
@@ -265,8 +275,9 @@ A slice whose eight bytes are all written is not read, and it is written at
 edge 8 with the others. Writing it at edge 6 would let an older partial store's
 write-back at that store's edge 8 overwrite it.
 
-The store-done beat of a store request uses the slot of its last group at
-edge 9, after every write of the request has entered the L2 request queue.
+Each group of a store returns its lanes as store done in its own slot at edge
+9. By then its write holds its place in the store buffer, which passes writes
+to the L2 request queue in the order in which they were decided.
 
 Two stores to one partition issue at least two cycles apart. A store therefore
 never reads inside an earlier store's window, and the stores need no bypass
@@ -275,15 +286,17 @@ between them.
 Write-back reservation. An operation that accesses the macros of partition
 ``p`` row ``r`` (a load read, a store read or a fill write, each at its edge 6)
 does not issue exactly two cycles after a store to partition ``p`` row ``r``,
-because its access would fall in that store's write-back. A store with no
-partial slice makes no read and is not held. A second store to the same row
-that reads is therefore issued three cycles after the first.
+because its access would fall in that store's write-back. A store is held as
+well, whether or not it reads, because the hold is formed from the partition
+and row alone. A second store to the same row is therefore issued three cycles
+after the first.
 
-Bypass. A load issued one cycle after a store to the same partition, row and
-macro address reads the macros before the store's write-back. For each slice
-that the store writes, the load takes the store's merged bytes at its capture
-stage (the load's edge 7 is the store's edge 8). A load issued three or more
-cycles after the store reads the written data from the macros.
+No bypass. A load of the store's tag bank is not issued in the three cycles
+after the store (see Misses), and the same macro address means the same set
+and so the same tag bank. A load issued one cycle after a store to the same
+partition row therefore reads another macro address, and a load of the store's
+line issues three or more cycles after it and reads the written data from the
+macros. The partition has no store-to-load bypass.
 
 .. list-table:: Operation issued after a store to the same partition row
    :header-rows: 1
@@ -293,12 +306,12 @@ cycles after the store reads the written data from the macros.
      - store
      - fill operation
    * - 1 cycle
-     - bypass for the slices that the store writes, where the macro address is equal
+     - issued when it is in another tag bank, so it reads another macro address
      - not issued
-     - issued, its write falls between the store's read and write-back
+     - held while a store to the same set and sector is at edges 2 to 4, otherwise issued, and its write falls between the store's read and write-back
    * - 2 cycles
      - held one cycle
-     - held one cycle if it reads
+     - held one cycle
      - held one cycle
    * - 3 cycles or more
      - reads the written data
@@ -319,8 +332,9 @@ A load sector that misses is handled in this order:
 
 1. When the entry of its line exists and is not fenced, the load joins the
    waiting list of its sector if the sector is not stale, the list has room
-   and the sector's fill operation has not been chosen. A fill operation chosen
-   in the same cycle as a join sends the joining load to the replay queue.
+   and the sector's fill operation has not been chosen. A load that joins in
+   the cycle in which the fill operation is chosen is still answered by it,
+   because the fill chooses its first waiting request in the following cycle.
 2. When that entry does not request the sector yet, the load adds the sector
    to it and sends a read.
 3. When no entry of its line exists, the load allocates an entry and sends a
@@ -328,18 +342,27 @@ A load sector that misses is handled in this order:
    allocated in a way of the set that no entry holds.
 4. Otherwise it waits in the replay queue.
 
-The replay queue issues a request again after the next fill operation, or after
-the micro-TLB has installed or dropped the answer that it waits for. A replayed
-request is translated again at its new lookup, so no translation from before a
-micro-TLB flush survives in the queue. A full miss table therefore never holds
-the pipeline.
+The replay queue issues a request again after the next fill operation that
+answers a request or frees an entry, or after the micro-TLB has installed or
+dropped the answer that it waits for. Younger requests in flight follow a
+request into the queue, so requests leave it in the order in which they were
+accepted (section Replay queue of the top pipeline). A replayed request is
+translated again at its new lookup, so no translation from before a micro-TLB
+flush survives in the queue. A full miss table therefore never holds the
+pipeline.
 
-Allocation. A line is allocated when its first miss is taken. Its tag word is
-written with no sector valid, and the shootdown filter bit of the set is raised.
-The other three sets of the synonym group are then probed in the same way as
-for a store miss (below), and any copy of the same physical line is
-invalidated. At most one copy of a physical line exists in a synonym group,
-apart from a new allocation before its probe ends.
+Allocation. A line is allocated when its first miss is taken. The entry
+records the way and, when the way still holds the line, its valid sectors. The
+tag word is written by the entry's first fill operation that is neither stale
+nor fenced, with that sector valid, so the way keeps its old line until then.
+The sets of the synonym group that can hold a copy are probed in the same way
+as for a store miss (below), and any copy of the same physical line is
+invalidated. The shootdown filter bit of the set is raised when the probe
+starts, and the entry takes fills only after the probe has ended. A line that
+a way still holds needs no probe, and its filter bit is still set from its
+first allocation. At most one
+copy of a physical line exists in a synonym group, apart from a new allocation
+before its probe ends.
 
 Store misses. A store that misses is written through and allocates nothing.
 When the entry of its physical line is in flight, the store marks the stored
@@ -348,30 +371,32 @@ load through another virtual address may hold a copy of the line in another set
 (two 4 KB pages that map virtual 0x10000 and 0x21000 to physical 0x40000 place
 physical line 0x40080 in set 1 and in set 33). The probe works as follows:
 
-- It reads the other three sets of the group and writes the word of the copy,
-  if it finds one, with no sector valid. At most one copy exists.
-- It takes the tag bank in the first cycles after the store's compare that no
-  operation already issued uses. At the earliest it reads at edges 6, 7 and 8
-  of the store and writes at edge 10. Probes of one bank follow one another in
-  the order in which they start, and an operation whose access would meet a
-  probe's is held at issue.
-- When the copy has a miss-table entry, the probe fences that entry in the
-  cycle in which it finds the copy, so that no later fill makes a sector of
-  the copy valid again.
-- No request with a line in another set of the group issues in the two slots
-  after any store, while its hit or miss is not yet known. After a miss, no
-  such request issues until the store's probe has ended, so that its lookup
-  follows the probe's write.
+- It reads the sets of the group that can hold a copy, which a filter bit per
+  group narrows to the line's own set or the three others (section Miss table
+  of the top pipeline), and writes the word of the copy, if it finds one, with
+  no sector valid. At most one copy exists.
+- Probe jobs of stores and of allocations run one at a time, store jobs first,
+  and a job reads one set in each slot in which no operation already issued
+  uses the bank. At the earliest a store's job reads the tag macros at edges
+  8, 9 and 10 of the store and writes the copy's word at edge 12, and an
+  operation whose access would meet that write is held at issue.
+- At its compare the store fences the miss-table entry of its physical line
+  when that entry lies in another set of the group, so that no later fill
+  makes a sector of that copy valid again.
+- No load of the store's tag bank issues in the three slots after the store,
+  nor while its probe job is queued or running, so that the load's lookup
+  follows the probe's write. Stores are not held: a store through the stale
+  copy updates it and writes through, and the probe then clears it.
 
-A run of store misses to one tag bank is therefore limited to one store every
-four cycles, or five when a copy is found, since each takes the bank for its
-lookup and three probe reads. Operations of other banks are not held, and
-other sets of the same bank are held only in the probe's own cycles.
+A run of store misses that need three reads each is limited by the probe
+engine to one store every four cycles once its four queue places are full.
+Operations of other banks are not held, and other sets of the same bank only
+in the probe's own slots.
 
 Stale and fenced entries. A fill of a stale sector or of a fenced entry
-answers its waiting lanes with the fill data and does not write the tag word,
-so the sector stays invalid. Its data row write is harmless, because the way
-cannot be allocated again while the entry lives. No request joins a stale
+answers its waiting lanes with the fill data and writes neither the tag word
+nor the data row, so the sector stays invalid and the way's old line keeps its
+data. No request joins a stale
 sector or a fenced entry. Such a request waits in the replay queue and sends a
 new read once the entry is freed. A load accepted after a shootdown's
 acknowledge therefore never receives a fill that was read before the page
@@ -380,8 +405,8 @@ changed.
 Fills
 -----
 
-Each partition has ``FILL_ENTRIES`` buffer entries of 256 bits with byte masks
-(package parameter, 4). Entries 0 to ``FILL_ENTRIES-2`` are credited fill
+Each partition has ``FILL_ENTRIES`` buffer entries of 256 bits (package
+parameter, 4), and the merge entry also holds a byte mask. Entries 0 to ``FILL_ENTRIES-2`` are credited fill
 entries. Entry ``FILL_ENTRIES-1`` is the store merge entry and is never credited,
 so a store hit always finds it, and a fill beat, which comes only against a
 credit, always finds a free fill entry.
@@ -428,17 +453,20 @@ credit.
    * - 3
      - ``fill_`` input register of the top
    * - 4
-     - broadcast into the partition's fill pin register, and the fill operation issues (its edge 2)
+     - beat recorded as pending in the top and registered in the partition's fill pin register
    * - 5
-     - the partition writes the beat into its entry
-   * - 7
-     - ``PART_FILL`` command registered in the partition (its edge 5)
+     - the partition writes the beat into its entry, and the fill operation is in the issue register (its edge 2)
    * - 8
-     - entry read and data row written (its edge 6), which frees the entry
+     - ``PART_FILL`` command registered in the partition (its edge 5)
    * - 9
-     - ``fill_credit`` output register carries the next credit of the entry
+     - data row written from the entry (its edge 6), and ``fill_credit`` carries the next credit of the entry
 
-L is 9 cycles. This count is to be confirmed against the RTL.
+L is 9 cycles. The cache's own part, from the ``fill_`` input register to the
+next credit, is 6 cycles, so an L2 that drives a beat in the cycle after it
+takes a credit sees a loop of 8 cycles. The credit is registered one edge
+before the partition reads the entry for the last time (the fill's edge 7), and
+even with no turnaround the next beat reaches the entry no earlier than edge
+13, so the early credit is safe.
 
 Each credit carries one beat per L cycles, so a column with ``FILL_ENTRIES-1``
 credits takes ``(FILL_ENTRIES-1)/L`` beats per cycle, and the four columns
@@ -449,7 +477,7 @@ needs ``4 x (FILL_ENTRIES-1) >= L``. With ``FILL_ENTRIES`` = 4 this is
 least value that meets the fill rate.
 
 A run of fills to one sector column is taken at ``(FILL_ENTRIES-1)/L``, which is
-3/9, one beat every three cycles. The full fill rate needs beats spread evenly
+3/9, one beat every three cycles, or 3/8 from an L2 with no turnaround. The full fill rate needs beats spread evenly
 over the four columns and at most one waiting request per fill, since every
 further request takes an issue slot.
 
@@ -479,11 +507,11 @@ Ordering cases
    * - A store meets a sector whose fill is in flight.
      - The store marks the sector stale in the entry of its physical line. The fill answers its waiting lanes and leaves the sector invalid.
    * - A load or store reads a row inside a store's read-modify-write window.
-     - Store spacing, the write-back reservation and the load bypass settle it (see Stores).
+     - Store spacing, the write-back reservation and the store's hold of loads in its tag bank settle it (see Stores).
    * - Two fills meet on one line, or a fill and a synonym invalidation on one tag word.
      - The tag bank takes one access per cycle, and fills write from their entry's record. Every invalidation of a line that has an entry fences the entry.
    * - The acknowledge must follow every store accepted before the shootdown.
-     - The acknowledge waits until each store counted at the start has been sent on ``l2req_``.
+     - The acknowledge waits until every write of the stores counted at the start has been sent on ``l2req_``. A store in a faulting page has no write.
    * - Credits run out on either L2 port while the miss table is full.
      - Fills, reads and replays wait on independent resources (see Progress).
    * - A load reads the tag just before a fill's tag write and misses after the fill has answered its list.
@@ -502,6 +530,14 @@ Ordering cases
      - The data row is ``set[0]`` (see Memories).
    * - Initial credits are lost when the two sides of an L2 port leave reset in different cycles.
      - The release rule of the L2 ports keeps them (see Resets).
+   * - A fill's tag write follows a store to the same sector that looked up the tag before it, so the store misses and the fill makes the old data valid.
+     - A fill operation is held while a store to the same set and sector is at edges 2 to 4, so the store marks the sector stale first.
+   * - A stale or fenced fill writes its data row under the way's old, still valid line.
+     - A fill that leaves its sector invalid writes neither the tag word nor the data row.
+   * - A fill of a new allocation makes a sector valid while a copy in a synonym set is still valid.
+     - The entry takes fills only after its allocation probe has ended.
+   * - A tag word that a probe left with no valid sector is taken as a present line, so a load allocates there without a probe.
+     - A tag word with no valid sector matches nothing, in the lookup, in the miss table and in probe and walk reads.
 
 The message model and the pipeline model check these cases (``make model``).
 Each counterexample that they find becomes a testbench run, and each decision
@@ -530,7 +566,7 @@ the steps below and then raises its acknowledge.
    * - 5
      - starting at least two cycles after the fence, walk the 32 rows with the four banks in parallel, visit each set whose filter has the page's bit, and invalidate every way whose tag lies in the page
    * - 6
-     - wait until every store counted in step 1 has been sent on ``l2req_`` and the micro-TLB owes no answer from before the flush
+     - wait until every write of the stores counted in step 1 has been sent on ``l2req_`` and the micro-TLB owes no answer from before the flush
    * - 7
      - raise the acknowledge
 
@@ -895,11 +931,12 @@ so part of the cut runs on M3. Without the north merge the cut would carry about
    * - tag macros, 16 of 6.08 by 11.2 um
      - 1,090 um2
 
-Cells. The estimates are about 24,000 cells per partition and 18,000 of the
-top's own, 114,000 placed cells in all. A count by unit gives
-the top 31,000 to 35,000 cells and the partition about 12,000 at four buffer
-entries. The first synthesis decides (see Measured size), and the partition
-outline is then set from its real standard-cell area to give 54% utilization.
+Cells. The requirement estimates about 24,000 cells per partition and 18,000
+of the top's own, 114,000 placed cells in all, and a count by unit gave the top
+31,000 to 35,000 cells and the partition about 12,000 at four buffer entries.
+The first synthesis counts about 92,000 and 14,000 (see Measured size), and the
+partition outline is set from its real standard-cell area to give 54%
+utilization.
 
 IR drop. The static drop limit of 3% per rail is shared as 0.8% inside a
 partition and 2.2% at the top. At the typical corner's 0.70 V these are 5.6 mV
@@ -968,9 +1005,40 @@ Measured size
 
 The first synthesis gives the cell count of each level. ``FILL_ENTRIES`` is then
 set within 4 to 8 to bring the placed total of the top and four partitions
-nearest 114,000 cells, with no logic added to reach a size. This section then
-records the counts, the chosen value and the corrected planned size of each
-level. No synthesis has reported yet.
+nearest 114,000 cells, with no logic added to reach a size.
+
+.. list-table:: First synthesis, flow synthesis on commit 984b053, ``FILL_ENTRIES`` = 4
+   :header-rows: 1
+
+   * - level
+     - cells
+     - mapping buffers
+     - flip-flops
+     - clock gates
+     - cell area
+   * - top, own cells
+     - 100,937
+     - 8,803
+     - 19,429
+     - 1,198
+     - 15,302 um2
+   * - partition, each
+     - 15,513
+     - 1,523
+     - 2,638
+     - 4
+     - 7,445 um2
+
+The flow removes the mapping buffers at the floorplan, which leaves 92,134
+cells at the top and 13,990 in each partition, about 148,000 in all before
+placement. ``FILL_ENTRIES`` stays 4, the least value that keeps one fill per
+cycle, because each further entry adds about 300 flip-flops to every partition
+and moves the total further above 114,000.
+
+The planned size is corrected to about 92,000 cells of the top's own and about
+14,000 per partition (about 16,000 to 19,000 placed, with hold buffers), about
+150,000 in all. The top is far above the count by unit (31,000 to 35,000).
+The run is recorded in the run record First synthesis and the fill buffer size.
 
 .. include:: units/partition.rst
 

@@ -8,6 +8,26 @@ The configuration registers (``l1d_config``) answer configuration packets, and
 the return merge (``l1d_return``) loads the return port's output registers at
 edge 9.
 
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``l1d_coalescer``
+     - accept register, two match entries, group offer, ``req_ready``
+   * - ``l1d_coalescer_match``
+     - pairwise compare of the 16 lanes and the byte winners of a store
+   * - ``l1d_coalescer_choice``
+     - lanes of the next group from the remaining lanes and the conflicts
+   * - ``l1d_coalescer_group``
+     - line of each partition's sector, store bytes and mask of the group
+   * - ``l1d_config``
+     - configuration registers and counters
+   * - ``l1d_return_north``
+     - OR of the north pair's returns beside their pins
+   * - ``l1d_return``
+     - merge of the three return sources and the ``ret_`` registers
+
 Request queue
 -------------
 

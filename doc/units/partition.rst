@@ -39,16 +39,16 @@ Pipeline
      - macros of the row sample address, enables and write data, and a store's bytes and mask enter the merge entry
    * - 7
      - capture
-     - macro output, row select and bypass into the 256-bit capture register
+     - macro output, row select and fill entry into the 256-bit capture register
    * - 8
      - crossbar
      - each lane selects its 32-bit word into ``ret_data``, and a store's slices are written back
 
 The capture stage is one cycle of macro clock-to-output followed by one
-AND-OR level, which selects row 0, row 1 or a third source for each slice. The
-third source is the store's merged bytes for a bypassed slice, or the fill
-entry's data for a fill command. Its selects are registered at edge 6, so nothing
-but the AND-OR level follows the macro.
+AND-OR level, which selects row 0 or row 1 for each slice and ORs in the fill
+entry's data. The entry's data is zero unless a fill command selects its entry.
+The selects are registered at edge 6, so nothing but the AND-OR level follows
+the macro.
 
 Commands
 --------
@@ -61,7 +61,7 @@ Commands
      - macro write at edge 8
      - returned words
    * - ``PART_LOAD``
-     - read of the four slices, except those taken by the bypass
+     - read of the four slices
      - none
      - from the row
    * - ``PART_STORE``
@@ -96,21 +96,15 @@ store with an empty mask accesses no macro.
 Stores to one partition are issued at least two cycles apart, so the merge
 entry is loaded again no earlier than the edge of the write-back that uses it.
 
-Bypass
-------
+Write-back cycle
+----------------
 
-A load registered one cycle after a store with the same ``cmd_row`` and
-``cmd_addr`` reads the macros before the store's write-back. For each slice that
-the store writes, the load takes the store's merged bytes into its capture
-register at its edge 7, which is the store's edge 8, and it does not read that
-slice. The other slices are read from the macros. The match is made at the
-load's edge 6 against the store's registered row, address and touched slices.
-No other command takes the bypass.
-
-The top never issues a load, a store that reads, or a fill to the same row two
-cycles after a store, since that access would fall in the store's write-back.
-The partition has no arbitration for that case. The write-back drives the row's
-address and write data, so the other access would use the store's address.
+The partition has no store-to-load bypass. The top never issues a load of a
+macro address in the three cycles after a store to it, and never issues a
+load, a store or a fill to the same row two cycles after a store, since that
+access would fall in the store's write-back. The partition has no arbitration
+for that case. The write-back drives the row's address and write data, so the
+other access would use the store's address.
 
 Fill buffer
 -----------

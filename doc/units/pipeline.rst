@@ -57,7 +57,7 @@ Stages
      - PPN select, tag of each way against the page, sector valid, hit and way, the command of each partition
    * - 5
      - miss table, replay queue, store buffer, slot edge 5
-     - actions of the compare register; commands reach the partitions' input registers
+     - actions of the compare register and its return slot; commands reach the partitions' input registers
    * - 6 to 8
      - slot registers
      - the slot travels beside the partition's read, capture and crossbar stages
@@ -71,6 +71,8 @@ partition is registered at edge 4 in a register of its own, so every
 ``cmd_`` pin of a partition is driven from a flip-flop, apart from the store
 bytes, which pass a 4-to-1 choice of the store buffer. A request marked to be
 replayed while it is at edge 3 or 4 (below) sends no command and no return.
+The return slot is formed from the compare register in the cycle after edge 4,
+so the lane results do not follow the tag compare in its cycle.
 
 Issue
 -----
@@ -84,7 +86,9 @@ chosen in this order:
 4. the head of the replay queue,
 5. the coalescer's group.
 
-A synonym probe read shares the slot when its tag bank is free. The coalescer
+A synonym probe read shares the slot when its tag bank is free. The first
+operation of a fill keeps its tag bank from the probe whether it writes or
+not. The coalescer
 group is taken only while the replay queue is empty. Its lines and sectors
 arrive late in the cycle, so ``grp_ready`` is formed from per-bank and
 per-partition hold masks that come from registers, combined with the group's
@@ -126,8 +130,9 @@ Because nothing older is in flight, it is never replayed, and its reply is
 read from ``cfg_read_data``, which holds its value until the next packet.
 
 The store bank hold means that a load never issues in the three slots after a
-store to its tag bank, so the partition's store-to-load bypass is not used by
-this top. A load of another bank is not held.
+store to its tag bank, so a load never reads a macro address that a store
+before it has not yet written back, and the partition needs no store-to-load
+bypass. A load of another bank is not held.
 
 Tag banks
 ---------
@@ -233,10 +238,10 @@ the entry of its line.
    * - ready
      - the line's allocation probe has ended
 
-Waiting requests are held in a pool of 16 records shared by all entries. A
-record holds the miss entry, the sector, the id, the request's lanes of that
-sector and the word of every lane. Each missing sector of a request takes one
-record.
+Waiting requests are held in 8 records for each sector column, 32 in all. A
+record holds the miss entry, the id, the request's lanes of that sector and the
+word of every lane, and its column gives the sector. Each missing sector of a
+request takes one record of its column.
 
 A load sector that misses is taken at edge 4 in this order:
 
@@ -252,10 +257,13 @@ A load sector that misses is taken at edge 4 in this order:
    the sector goes to the replay queue.
 
 A group takes up to four entries and four records in one cycle, one line per
-tag bank. An entry is freed in the cycle after every requested sector's fill is
-done. The fill of a sector is done two slots after its last return issues, so
-a load that read the tag before the fill's tag write still finds the entry and
-replays instead of allocating the line a second time.
+tag bank. The fill of a sector is done two slots after its last return issues,
+and an entry is freed at the edge that marks its last requested sector done.
+In that cycle the compare register holds the fill, so no request meets the
+entry as it is freed. A load that read the tag before the fill's tag write
+still finds the entry and replays instead of allocating the line a second
+time. New entries are taken lowest first, one for each allocating tag bank in
+bank order.
 
 Allocation. The tag word of a newly allocated way is written by the entry's
 first fill operation that is neither stale nor fenced. Until then the old line
@@ -289,9 +297,10 @@ copy of the physical line in the other sets of its group, and it reads:
      - the three other sets
 
 A copy with any valid sector is written with zero. The probe engine runs one
-job at a time, store jobs first, reads one set per slot and hands the job on
-when its last read reaches the compare register. An allocated entry is ready for
-fills when its job ends. A store job holds loads of its bank from the store's
+job at a time, store jobs first, and reads one set per slot. It starts the next
+job in the cycle after the last read of the current one has issued, and a job
+ends when its last read reaches the compare register. An allocated entry is
+ready for fills when its job ends. A store job holds loads of its bank from the store's
 issue until the job ends.
 
 Stores
@@ -301,16 +310,14 @@ Each store sector takes a store buffer slot (4 slots) at issue, which receives
 the group's bytes and mask and feeds the partition command's store data at edge
 4. At edge 4 of the store:
 
-- a translated store records its write (``PA[47:5]``, last group of the request)
-  in its slot, to be sent in order (below);
+- a store translated without fault records its write (``PA[47:5]``) in its
+  slot, to be sent in order (below);
 - a hit sends ``PART_STORE`` to the partition;
 - the entry of the store's physical line, if any, gets the stored sector marked
   stale when the sector is requested, and is fenced when the store missed
   through another set of the group;
 - a miss starts a store probe job when the filter rule asks for reads;
-- a store with a fault entry sends no write, except that the last group of a
-  request sends a write with an empty byte mask, so that ``l1d_shootdown``
-  counts the request as sent;
+- a store with a fault entry sends no write and frees its slot;
 - a store without a translation goes to the replay queue.
 
 Order towards the L2. Reads of the miss table and writes of the store buffer
@@ -337,7 +344,9 @@ its head, one request at a time, keeping it at the head until its compare.
 Requests therefore leave the queue in the order in which they were accepted,
 and no store passes an older load or store that waits, which keeps the memory
 order of the Erne-L1D interface. Four places suffice: the first request and at
-most three younger ones in flight.
+most three younger ones in flight. Every request at the compare stage is
+written into the place that it would take, and only the count and the head
+depend on the replay decision, so the wide write enables do not wait for it.
 
 .. list-table:: Wait of the head
    :header-rows: 1
@@ -360,17 +369,23 @@ Fills
 at the pins. In the next cycle the beat is broadcast to the partition of
 ``fill_sector`` with the lowest free buffer entry of that column, and it is
 recorded as pending with its miss entry. ``FILL_ENTRIES - 1`` entries of each
-column are credited. After the reset clear the top sends three credit pulses
-on each ``fill_credit`` bit, and then one whenever an entry is freed.
+column are credited. After the reset clear the top sends ``FILL_ENTRIES - 1``
+credit pulses on each ``fill_credit`` bit, and then one whenever an entry is
+freed.
 
 A fill operation is chosen from the pending beats, rotating over the columns,
-when its entry is ready and, for a fill that writes, when the slot meets no
-compare-stage write, no write-back reservation of its partition row, and no
-store to the same set and sector at edges 2 to 4. The last rule keeps a store
-that looked up the tag before the fill's tag write from missing its stale mark.
-The first operation writes the tag word (valid bits of the entry plus its
-sector) at edge 3 and sends ``PART_FILL``, or ``PART_FILL_RETURN`` when the
-sector is stale or the entry fenced. The first waiting record is chosen in the
+when its entry is ready and the slot meets no compare-stage write on its tag
+bank, no write-back reservation of its partition row, and no store to the same
+set and sector at edges 2 to 4. The last rule keeps a store that looked up the
+tag before the fill's tag write from missing its stale mark. The rules are
+applied to every fill, also to one that will not write, so that the choice does
+not wait for the stale and fence bits. For the same reason each buffer entry
+keeps the set and way of its miss entry from the beat's arrival, and a copy of
+the miss entry's ready bit that follows it one cycle late. The first operation
+writes the tag word at edge 3 and sends ``PART_FILL``, or ``PART_FILL_RETURN``
+when the sector is stale or the entry fenced. The tag word (the entry's line,
+its valid bits and the fill's sector) is formed from the miss entry after the
+issue register, in the cycle before the write. The first waiting record is chosen in the
 following cycle, so a load that joins in the cycle of the choice is still
 answered. Every further record takes a slot of its own with
 ``PART_FILL_RETURN``. The last use carries ``cmd_release``.
@@ -378,29 +393,7 @@ answered. Every further record takes a slot of its own with
 An entry is freed at edge 6 of its last use, and its credit is registered at
 the same edge. The partition captures the entry at edge 7, and a new beat
 reaches the entry no earlier than two edges after it enters the fill input
-register.
-
-.. list-table:: Credit loop
-   :header-rows: 1
-
-   * - edge
-     - stage
-   * - 0
-     - ``fill_credit`` register carries the credit
-   * - 1
-     - the L2 takes the credit
-   * - 2
-     - the L2 drives the beat
-   * - 3
-     - ``fill_`` input register
-   * - 4
-     - pending beat registered, beat in the partition's fill register
-   * - 5
-     - first fill operation in the issue register (its edge 2)
-   * - 9
-     - its edge 6: entry freed and the next credit registered
-
-L is 9 cycles, so ``4 x (FILL_ENTRIES - 1)`` = 12 >= 9.
+register. The credit loop that results is counted in section Credit loop.
 
 Shootdown walk and fence
 ------------------------
@@ -446,6 +439,18 @@ Clock gating and resets
    * - ``u_gate_fill``
      - fill input
      - ``fill_valid``, a pending beat, a fill sequence, a release or credit in flight
+   * - ``u_gate_coalescer``
+     - coalescer
+     - ``req_valid``, a request accepted at the last edge, a group offered, a store counted, or ``req_ready`` about to change
+   * - ``u_gate_utlb``
+     - micro-TLB
+     - a lookup, miss, ``tlb_`` request or answer, refill or flush, and three cycles after it, or an answer owed from before a flush
+   * - ``u_gate_l2req``
+     - L2 request queue
+     - a push, ``l2req_credit`` now or at the last edge, an entry held, or a transfer
+   * - ``u_gate_return``
+     - ``ret_`` registers
+     - a slot at edge 8 or a beat on ``ret_``
 
 Every enable is also high during reset and for four cycles after its release,
 so that the partitions' own reset registers follow the release. ``test_mode``

@@ -183,13 +183,23 @@ controller is next idle.
 Stores
 ~~~~~~
 
-The controller counts ``store_accepted`` and ``store_sent`` pulses in two eight-bit
-counters. At the start edge it samples the accepted count, including a pulse at
-that edge. The stores are done when the sent count has reached that sample,
-compared as a signed eight-bit difference, so fewer than 128 stores may be
-accepted and not yet sent at any time. The rule needs exactly one ``store_sent``
-pulse for every ``store_accepted`` pulse, with stores sent in the order in which
-they were accepted.
+A store is decided at its edge 4, when its last group leaves the compare
+register with a translation, and stores are decided in the order in which they
+were accepted. A store's writes enter the L2 request queue, and leave on
+``l2req_``, in the order of decision. A store with a fault entry sends no write,
+so the controller counts writes and not stores on ``l2req_``. It keeps four
+eight-bit counters: stores accepted (``store_accepted``), stores decided
+(``store_decided``), writes decided (``write_decided``) and writes sent
+(``write_sent``).
+
+At the start edge it samples the accepted count, including a pulse at that
+edge. Until the decided count reaches that sample, it samples the written count
+in every cycle, including a pulse in that cycle, so that the last sample holds
+every write of every counted store. The stores are done once the sent count
+reaches that last sample, which then stays done until the next start. Counts
+are compared as signed eight-bit differences, which holds because fewer than
+128 stores are accepted and not yet decided, and fewer than 128 writes decided
+and not yet sent, at any time.
 
 Filter and walk
 ~~~~~~~~~~~~~~~
@@ -213,7 +223,7 @@ L2 request queue
 ----------------
 
 The queue is a first-in, first-out buffer of 8 entries. Each entry holds the
-operation, address, mask, data, miss-table entry and a store-last flag. One entry
+operation, address, mask, data and miss-table entry. One entry
 can be pushed in each cycle. A push when the queue is full is ignored, and the
 issue stage must prevent it. ``free_slots`` is a register that holds the number
 of free entries after the most recent edge.
@@ -221,11 +231,10 @@ of free entries after the most recent edge.
 The queue sends one entry in each cycle in which it holds an entry and a credit.
 All ``l2req_`` outputs are registers. ``l2req_valid`` is high for one cycle per
 transfer, and the other outputs carry the entry in that cycle. An entry pushed at
-edge k can be sent at edge k+2 at the earliest. ``store_sent`` is high in the same
-cycle as the transfer of a write whose push carried ``push_store_last``.
+edge k can be sent at edge k+2 at the earliest. ``write_sent`` is high in the same
+cycle as the transfer of every write.
 
 ``l2req_credit`` goes straight into a register, and the credit count takes it one
 edge later, so a credit can be used for a transfer two cycles after it is
-granted. The count is zero after reset. It is five bits wide and so holds up to
-16 credits, while the L2 never has more than 15 credits outstanding toward the
-cache, so it cannot overflow.
+granted. The count is zero after reset. It is five bits wide, and the L2 never
+has more than 16 credits granted and not yet used, so it cannot overflow.
