@@ -25,13 +25,54 @@
   "bench": {
     "top": "erne_l1d_tb",
     "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sram_32x46.sv",
+      "rtl/l1d_clear.sv",
+      "rtl/l1d_coalescer.sv",
+      "rtl/l1d_coalescer_choice.sv",
+      "rtl/l1d_coalescer_group.sv",
+      "rtl/l1d_coalescer_match.sv",
+      "rtl/l1d_compare.sv",
+      "rtl/l1d_config.sv",
+      "rtl/l1d_fill_input.sv",
+      "rtl/l1d_issue.sv",
+      "rtl/l1d_l2req_queue.sv",
+      "rtl/l1d_miss_table.sv",
+      "rtl/l1d_mmu_port.sv",
+      "rtl/l1d_probe.sv",
+      "rtl/l1d_replay_queue.sv",
+      "rtl/l1d_return.sv",
+      "rtl/l1d_return_north.sv",
+      "rtl/l1d_return_slot.sv",
+      "rtl/l1d_shootdown.sv",
+      "rtl/l1d_store_buffer.sv",
+      "rtl/l1d_tag_bank.sv",
+      "rtl/l1d_utlb.sv",
+      "rtl/erne_l1d.sv",
+      "tb/l1d_ref_model.sv",
+      "tb/l1d_l2_model.sv",
+      "tb/l1d_tlb_model.sv",
+      "tb/l1d_mmu_model.sv",
+      "tb/l1d_lsu_driver.sv",
       "tb/erne_l1d_tb.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=misses",
+      "+test=rmw",
+      "+test=credits",
+      "+test=shootdown",
+      "+test=tlb",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_mmu",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +batches=60",
+      "+test=random +seed=3 +batches=60"
     ]
   },
   "spec": "doc/plan.rst",
@@ -43,7 +84,7 @@
   "flow": {
     "config": "flow/erne_l1d_part/config.mk",
     "sdc": [
-      "flow/constraints/erne_l1d_part.func.sdc"
+      "flow/constraints/erne_l1d_part_func.sdc"
     ]
   },
   "goal": {

@@ -72,17 +72,26 @@ Checks
    * - port
      - check
    * - ``ret_``
-     - every beat names an outstanding id and completes only lanes still pending, with the expected kind and data; every active lane of every accepted request is completed exactly once; store done and fault beats carry zero data
+     - every beat names an outstanding id and completes only lanes still pending, with the expected kind and data; every active lane of every accepted request is completed exactly once; store done and fault beats carry zero data, and every beat carries zero on the lanes that it does not complete
    * - ``l2req_``
      - every beat uses a credit granted at an earlier edge; a write matches an expected write, and no write passes an older write to the same bytes; a read has zero mask and data, names a sector that some load used, and no read reuses the entry and sector of a read still waiting for its fill; a write carries entry zero
    * - ``fill_``
-     - a column never holds more than ``FILL_ENTRIES - 1`` credits; no credit comes within 7 edges of the ``clk_core`` reset release, or while the L2 side is in reset
+     - a column never holds more than ``FILL_ENTRIES - 1`` credits; no credit comes within 7 edges of the ``clk_core`` reset release, or while the L2 side is in reset; after each reset of ``test=reset_core`` every column holds ``FILL_ENTRIES - 1`` credits once the cache is idle, and the cache uses every ``l2req_`` credit that the L2 granted
    * - ``tlb_``
      - at most 4 requests outstanding; every request names a page that a request used; no second request for a page while one is outstanding, unless a flush came between them
    * - ``mmu_``
      - ``mmu_ready`` low from the transfer to ``mmu_ack``; ``mmu_ack`` one cycle long and only for a shootdown that waits for it; at ``mmu_ack`` every store accepted before the transfer has been sent
    * - all
      - from the second edge of a reset, ``req_ready``, ``ret_valid``, ``l2req_valid``, ``fill_credit``, ``tlb_req_valid`` and ``tlb_resp_ready`` are low in a ``clk_core`` reset, and ``mmu_ready`` and ``mmu_ack`` in a ``clk_mmu`` reset
+
+Every run starts with the three resets high and drives them low before the
+first clock edge, so that the asynchronous assertion of each reset synchronizer
+acts. A run started with them low would see no falling edge, and the check of
+the idle ports at the second edge would judge flip-flops that no reset had
+reached yet.
+
+A load that names one sector reads each of its eight words in two lanes, so
+every directed load of a single sector checks the whole sector.
 
 A watchdog ends a run that passes 30,000 cycles, or that has requests
 outstanding and neither accepts nor returns anything for 3,000 cycles. The L2
@@ -109,35 +118,35 @@ Runs
      - O3, L1, held fill and late joiner
      -
    * - ``test=rmw``
-     - loads one, two and three cycles after a store hit, in the same line and in another line of the same partition row; a fill into that row released from three cycles before to six cycles after a store; back-to-back partial stores to one slice; a partial and then a full store to one slice, and the reverse, one to three cycles apart; overlapping and empty store lanes; a store to a sector whose fill is in flight
+     - loads one, two and three cycles after a store hit, in the same line and in another line of the same partition row; a fill into that row released from three cycles before to six cycles after a store; back-to-back partial stores to one slice; a partial and then a full store to one slice, and the reverse, one to three cycles apart; byte 0 of a slice and then all eight bytes of it one cycle later, and the reverse, for every slice; overlapping and empty store lanes; a store to a sector whose fill is in flight, with the fill arriving from three cycles before to eight cycles after the store; a store hit to each way of a full set, followed at one to four cycles by loads of whole sectors to the four ways of that set and of two more sets of the same data row, one of them in another tag bank
      - O1, O2, R2, R4, stale fill
      -
    * - ``test=credits``
-     - no ``l2req_`` credit for 400 cycles while misses and stores arrive; a full miss table with one slow credit; stores and fills sharing two credits; seven fills to one column answered at once
+     - no ``l2req_`` credit for 400 cycles while misses and stores arrive; a full miss table with one slow credit; stores and fills sharing two credits; every fill entry holding a beat while store hits stream; both ports out of credits at once, with every fill still taken within 100 cycles while ``l2req_`` has none; seven fills to one column answered at once
      - O4, L2, credit exhaustion with a full miss table
      - ``credit_loop_cycles``, ``single_column_fill_rate_pct``
    * - ``test=shootdown``
-     - shootdowns with misses in flight and their fills held, followed by loads to the old lines through a new mapping of the old page; fills released from 0 to 14 cycles after the transfer; stores to the page waiting for credits at the transfer; an L2 TLB answer outstanding across the flush; a 64 KB and a 2 MB page
+     - shootdowns with misses in flight and their fills held, followed by loads to the old lines through a new mapping of the old page; fills released from 0 to 14 cycles after the transfer; stores to the page waiting for credits at the transfer; a store accepted before the transfer whose translation comes after the walk; a shootdown inside a stream of 400 stores against two slow credits, whose acknowledge must come while the stream still runs; an L2 TLB answer outstanding across the flush; a read in flight when its page is shot down, the page mapped again to the same physical page with new contents, and loads to that line right after the acknowledge while the fenced fill is held; a 64 KB and a 2 MB page
      - L4, R3, request translated before the fence, buffered fill, stores before the acknowledge
      -
    * - ``test=tlb``
-     - 24 pages in turn against the 16-entry micro-TLB; 64 KB and 2 MB pages alone and mixed with 4 KB pages in one request; unmapped and faulting pages, whole and in part, for loads and stores; 16 missing pages in one request against a slow L2 TLB; the store miss through a synonym of the design review; four synonyms of one physical page
-     - L4, R1, synonym invalidation
+     - 24 pages in turn against the 16-entry micro-TLB; 64 KB and 2 MB pages alone and mixed with 4 KB pages in one request; unmapped and faulting pages, whole and in part, for loads and stores; 16 missing pages in one request against a slow L2 TLB; a fault answer still owed at ``TLB_FLUSH``, after which the page is mapped; the store miss through a synonym of the design review (virtual 0x10000 and 0x21000 on physical 0x40000) with loads one to four cycles later and the micro-TLB cold or warm; the same store while the copy waits for a fill of another sector; a load waiting for its translation and a store to the same word one cycle later, and the reverse; the sequences of ``model_stale_fill_row.txt``, ``model_fill_after_probe.txt`` and ``model_empty_tag.txt``; four synonyms of one physical page
+     - L4, R1, synonym invalidation and fence, replay order
      -
    * - ``test=config``
      - ``ID``, ``SCRATCH`` and unused offsets; ``SCRATCH`` in request order among loads and stores; exact hit and miss counts on a quiet cache; ``TLB_FLUSH`` asking the L2 TLB again and ending a fault entry; ``INVALIDATE`` polled until done, then every line missing; both inside traffic
      - configuration packets in request order
      - ``config_latency_cycles``
    * - ``test=reset_core``
-     - ``rst_core_n`` alone with misses waiting for held fills, stores queued and a shootdown between transfer and acknowledge; the L2 side released 4 cycles after and then 4 cycles before the cache; a request held through the reset and taken at the first edge with ``req_ready`` high; a request offered in the first cycle after ``req_ready`` rises
+     - ``rst_core_n`` alone with misses waiting for held fills, stores queued and a shootdown between transfer and acknowledge; the L2 side released 4 cycles after and then 4 cycles before the cache; a request held through the reset and taken at the first edge with ``req_ready`` high; a request offered in the first cycle after ``req_ready`` rises; then nine resets in traffic with L2 TLB answers owed, the L2 side released from 4 cycles before to 4 cycles after the cache, each followed by a check that the cache uses every ``l2req_`` credit granted after the release, that every fill credit is back once idle, and a fill burst over the four columns
      - L3, L6, R5
-     -
+     - ``reset_fill_rate_pct``
    * - ``test=reset_mmu``
-     - ``rst_mmu_n`` alone about 14 cycles into a shootdown of a 64 KB page whose lines fill every set, a new page offered while the reset is released, the old page offered again; a ``clk_mmu`` reset with no shootdown during core traffic
+     - ``rst_mmu_n`` alone about 14 cycles into a shootdown of a 64 KB page whose lines fill every set, a new page offered while the reset is released, the old page offered again; a ``clk_mmu`` reset with no shootdown during core traffic; a ``clk_mmu`` reset after the walk while the acknowledge waits for unsent stores, and again while it waits for an owed L2 TLB answer, neither of which may be acknowledged; the sequences of ``model_mmu_ready.txt`` and ``model_core_busy.txt``
      - L5, L6
      -
-   * - ``test=random +seed=1``
-     - 30 batches of 20 requests: loads of every shape, stores with random masks, configuration packets including ``INVALIDATE`` and ``TLB_FLUSH``, faults, synonyms; random fill latency and order, credit stops and L2 TLB stalls; five shootdowns of pages in use, whose old pages are mapped again afterwards
+   * - ``test=random +seed=1``, ``test=random +seed=2 +batches=60``, ``test=random +seed=3 +batches=60``
+     - 30 batches of 20 requests unless ``+batches`` sets the number: loads of every shape, stores with random masks, configuration packets including ``INVALIDATE`` and ``TLB_FLUSH``, faults, synonyms; random fill latency and order, credit stops and L2 TLB stalls; a shootdown of a page in use every six batches, whose old page is mapped again afterwards
      - every case above, in combination
      -
 
@@ -146,33 +155,195 @@ that accepts a request to the edge at which its last beat is taken, as the
 Erne-L1D interface counts it (section Hit latency), and the figure is the
 largest over the 512 hit loads. The request rate is the number of those loads
 times 100 over the edges from the first acceptance to the last, with
-``req_valid`` held high throughout. The fill rate counts, during the fill
-burst, the cycles in which the L2 has fills waiting for all four columns, and
-the beats sent in those cycles. The single-column rate is 600 over the edges
-between the first and the seventh beat of a column, and it must reach
-``(FILL_ENTRIES - 1) / L`` with L = 9, the credit loop of the specification.
-Since the L2 model sends a beat in the cycle after it sees a credit, one cycle
-sooner than the specification's count assumes, the measured loop is one cycle
-shorter than L.
+``req_valid`` held high throughout. The store rate is counted in the same way
+over the 128 stores. The specification gives no figure for the store rate,
+which is therefore printed and not checked. The fill rate counts, during the fill burst, the
+cycles in which the L2 has fills waiting for all four columns, and the beats
+sent in those cycles. The workload run fails when the hit latency exceeds 10
+cycles or the request or fill rate is below 100. ``reset_fill_rate_pct`` is the least such rate over the
+nine fill bursts of ``test=reset_core``, and it must be 100. The single-column
+rate is 600 over the edges between the first and the seventh beat of a column,
+and it must reach ``(FILL_ENTRIES - 1) / L`` with L = 9, the credit loop of the
+specification. Since the L2 model sends a beat in the cycle after it sees a
+credit, one cycle sooner than the specification's count assumes, the measured
+loop is one cycle shorter than L.
+
+.. list-table:: Figures of the runs on the RTL
+   :header-rows: 1
+
+   * - figure
+     - run
+     - value
+     - limit
+   * - ``hit_latency_cycles``
+     - ``test=workload``
+     - 10
+     - at most 10
+   * - ``request_rate_pct``
+     - ``test=workload``
+     - 100
+     - 100
+   * - ``fill_rate_pct``
+     - ``test=workload``
+     - 100
+     - 100
+   * - ``store_rate_pct``
+     - ``test=workload``
+     - 40
+     - none
+   * - ``credit_loop_cycles``
+     - ``test=credits``
+     - 8
+     - at most ``4 x (FILL_ENTRIES - 1)``
+   * - ``single_column_fill_rate_pct``
+     - ``test=credits``
+     - 37
+     - at least 33
+   * - ``config_latency_cycles``
+     - ``test=config``
+     - 10
+     - 10
+   * - ``reset_fill_rate_pct``
+     - ``test=reset_core``
+     - 100
+     - 100
+
+Model counterexamples
+---------------------
+
+Every fix of the message model and of the pipeline model is switched off in one
+variant of that model (Erne-L1D protocol models, section Planted faults), and
+each variant's case is repeated at the ports by a run. The six counterexamples
+kept in ``tests/cases`` each have a directed sequence of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model fix
+     - case
+     - run
+   * - ``FIX_CREDIT_WAIT``
+     - first credits lost when the L2 ports leave reset apart
+     - ``test=reset_core``
+   * - ``FIX_FENCED_NO_JOIN``
+     - a load after the acknowledge joins a fenced miss
+     - ``test=shootdown``
+   * - ``FIX_DROP_OLD_ANSWERS``
+     - an L2 TLB answer from before a flush is installed
+     - ``test=shootdown``, ``test=tlb``
+   * - ``FIX_ACK_WAITS_STORES``
+     - acknowledge before the stores accepted ahead of the transfer have left, including a store that waits for its translation past the end of the walk
+     - ``test=shootdown``
+   * - ``FIX_DRAIN``
+     - a request translated before the flush reaches the miss table after the fence
+     - ``test=shootdown``
+   * - ``FIX_MMU_READY``, ``FIX_BUSY_WHILE_SEEN``
+     - a ``clk_mmu`` reset during a walk and a new page at once (``model_mmu_ready.txt``, ``model_core_busy.txt``)
+     - ``test=reset_mmu``
+   * - ``FIX_STALE``
+     - a store to a sector whose fill is in flight
+     - ``test=rmw``
+   * - ``FIX_REPLAY_ORDER``
+     - a younger request passes an older one that waits in the replay queue
+     - ``test=tlb``
+   * - ``FIX_REPLAY_QUEUE``
+     - a full miss table holds the pipeline
+     - ``test=misses``, ``test=credits``
+   * - ``FIX_TLB_PORT_RESET``
+     - L2 TLB answers owed at a ``clk_core`` reset
+     - ``test=reset_core``
+   * - ``FIX_ROW_BY_SET``
+     - a data row chosen by the way
+     - ``test=rmw``
+   * - ``FIX_STORE_WRITE_BACK``
+     - a partial store's write-back over a later full-slice store
+     - ``test=rmw``
+   * - ``FIX_RESERVATION``, ``FIX_BYPASS``
+     - a read in a store's write-back cycle, or before it
+     - ``test=rmw``
+   * - ``FIX_STORE_PROBE``, ``FIX_SYNONYM_HOLD``
+     - a store miss through a synonym leaves the copy valid
+     - ``test=tlb``
+   * - ``FIX_PROBE_FENCE``
+     - the copy's fill in flight makes the copy valid again after the store's probe
+     - ``test=tlb``
+   * - ``FIX_FILL_AFTER_STORE``
+     - a fill chosen one cycle after a store to its sector (``model_fill_after_store.txt``)
+     - ``test=rmw``
+   * - ``FIX_FILL_AFTER_PROBE``
+     - a fill written while its allocation probe runs (``model_fill_after_probe.txt``)
+     - ``test=tlb``
+   * - ``FIX_JOIN_CHOSEN``
+     - a load joins a sector whose fill operation is chosen
+     - ``test=misses``
+   * - ``FIX_FENCED_FILL``
+     - a fill read before the shootdown makes its line valid after the acknowledge
+     - ``test=shootdown``
+   * - ``FIX_STALE_NO_ROW``
+     - a stale fill writes the data row of a sector that is valid in the entry's way (``model_stale_fill_row.txt``)
+     - ``test=tlb``
+   * - ``FIX_EMPTY_TAG``
+     - a tag word with no valid sector taken as holding its line (``model_empty_tag.txt``)
+     - ``test=tlb``
+
+.. list-table:: Directed sequences of the counterexamples
+   :header-rows: 1
+
+   * - counterexample
+     - sequence at the ports
+   * - ``model_fill_after_store.txt``
+     - a load misses and its fill is held, a partial store to the same sector is accepted at edge t, and the fill beat is taken from t-3 to t+8; loads after the store must return its bytes
+   * - ``model_stale_fill_row.txt``
+     - sector 0 of a line hits through virtual 0x10000, a load of sector 1 misses, a load through 0x21000 adds sector 0 to the entry and its fill is held, a partial store hits sector 0, and the fill comes after the store's write-back
+   * - ``model_fill_after_probe.txt``
+     - a line cached through 0x10000, a load through 0x21000 allocates in the synonym set with its fill at once, and a partial store through 0x10000 follows the fill beat by 0 to 5 cycles, then loads through both addresses
+   * - ``model_empty_tag.txt``
+     - a load through 0x21000 allocates while the line is cached through 0x10000, a partial store through 0x10000 follows in the next cycle, and the stale fill comes after it; loads, and stores with loads through the other address, follow
+   * - ``model_mmu_ready.txt``
+     - ``rst_mmu_n`` from 0 to 6 ``clk_mmu`` cycles after a transfer, a page with cached lines offered at the first edge with ``mmu_ready``; the first page gets no acknowledge, and the second page's lines return the new contents after its acknowledge
+   * - ``model_core_busy.txt``
+     - a shootdown transferred, then ``rst_core_n``, and ``rst_mmu_n`` 4, 12 and 20 cycles into the tag clear, with a new page offered at once; the same two outcomes
 
 Running
 -------
 
-The bench builds with Verilator 5 (``--binary --timing``) from the package
-``rtl/erne_l1d_pkg.sv``, the other RTL files, the macro and clock gate models,
-and then ``tb/l1d_ref_model.sv``, ``tb/l1d_lsu_driver.sv``,
-``tb/l1d_l2_model.sv``, ``tb/l1d_tlb_model.sv``, ``tb/l1d_mmu_model.sv`` and
-``tb/erne_l1d_tb.sv``, with a timescale of 1ns/1ps. A run takes
-``+test=NAME``, and optionally ``+seed=N``, ``+period_ns=P`` and
-``+watchdog=CYCLES``.
+The bench builds with Verilator 5 (``--binary --timing``) from the design's
+files, the macro and clock gate models, and then ``tb/l1d_ref_model.sv``,
+``tb/l1d_l2_model.sv``, ``tb/l1d_tlb_model.sv``, ``tb/l1d_mmu_model.sv``,
+``tb/l1d_lsu_driver.sv`` and ``tb/erne_l1d_tb.sv``, with a timescale of
+1ns/1ps::
+
+   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+     --top-module erne_l1d_tb -Mdir DIR \
+     $(python3 scripts/design_files.py designs/erne_l1d.json) tb/models/*.sv \
+     tb/l1d_ref_model.sv tb/l1d_l2_model.sv tb/l1d_tlb_model.sv \
+     tb/l1d_mmu_model.sv tb/l1d_lsu_driver.sv tb/erne_l1d_tb.sv \
+     --timescale 1ns/1ps
+   DIR/Verne_l1d_tb +test=NAME +period_ns=1.0
+
+A run takes ``+test=NAME``, and optionally ``+seed=N``, ``+period_ns=P``,
+``+watchdog=CYCLES`` and, for the random mix, ``+batches=N``. Sign-off runs
+every entry of the bench's plusargs in the design description and judges the
+last line of each::
+
+   signoff run signoff/erne_l1d.toml --only lock,design,bench
+
+The twelve runs together take about 2.5 s of simulation. Design failures that a run
+shows are listed in ``tb/pending`` with the run and the cause.
 
 Not checked
 -----------
 
-- Data on the lanes that a load beat does not complete, and lanes 1 to 15 of a
-  configuration reply.
+- ``ret_data`` in cycles without ``ret_valid``, which the interface leaves free.
 - The counters during traffic. Their values are checked only on a quiet cache
   in ``test=config``.
-- The time at which a store-done beat follows the entry of the store's writes
-  into the L2 request queue, which is not visible at the ports.
+- The time at which a store-done beat follows the entry of the store's write
+  into the order towards the L2, which is not visible at the ports.
+- The way that holds a line. ``test=rmw`` fills the four ways of empty sets, so
+  ways 0 and 2 are among those that it stores to and loads from, whatever the
+  order of allocation.
+- The store rate against a limit, since the specification states none.
+- Whether the directed sequences of the model counterexamples reach their
+  exact cycle in the RTL. Each one sweeps the timing that the model found, but
+  the internal slot in which an operation issues is not visible at the ports.
 - Unknown values, which the two-state simulation does not show.

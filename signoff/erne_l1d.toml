@@ -3,17 +3,17 @@ design = "designs/erne_l1d.json"
 patience = 4
 
 [files]
-synth = "build/erne_l1d/synth.v"
-odb = "build/erne_l1d/final.odb"
-gds = "build/erne_l1d/final.gds"
+synth = "build/erne_l1d/results/asap7/erne_l1d/base/1_2_yosys.v"
+odb = "build/erne_l1d/results/asap7/erne_l1d/base/6_final.odb"
+gds = "build/erne_l1d/results/asap7/erne_l1d/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/erne_l1d.func.sdc"]
+sdc = ["flow/constraints/erne_l1d_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/erne_l1d.shift.sdc"]
+sdc = ["flow/constraints/erne_l1d_shift.sdc"]
 
 [[macro]]
 name = "fakeram_32x46"
@@ -25,6 +25,6 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "erne_l1d_part"
-lef = "build/erne_l1d_part/erne_l1d_part.lef"
-gds = "build/erne_l1d_part/final.gds"
-lib = { slow = "build/erne_l1d_part/erne_l1d_part_slow.lib", fast = "build/erne_l1d_part/erne_l1d_part_fast.lib", typical = "build/erne_l1d_part/erne_l1d_part_typical.lib" }
+lef = "build/erne_l1d_part/abstract/erne_l1d_part.lef"
+gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.gds"
+lib = { slow = "build/erne_l1d_part/abstract/erne_l1d_part_slow.lib", fast = "build/erne_l1d_part/abstract/erne_l1d_part_fast.lib", typical = "build/erne_l1d_part/abstract/erne_l1d_part_typical.lib" }

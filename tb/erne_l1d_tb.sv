@@ -190,14 +190,15 @@ module erne_l1d_tb;
   int seed;
   longint watchdog_cycles;
   bit [47:0] spare_next;
+  int fresh_pages;
 
   // clocks and supervision
   initial begin
     clk_core = 0;
     clk_mmu = 0;
-    rst_core_n = 0;
-    rst_mmu_n = 0;
-    rst_l2_n = 0;
+    rst_core_n = 1;
+    rst_mmu_n = 1;
+    rst_l2_n = 1;
     if (!$value$plusargs("period_ns=%f", period)) begin
       period = 1.0;
     end
@@ -222,6 +223,12 @@ module erne_l1d_tb;
       mmu_clock();
       watchdog();
     join_none
+
+    // lower every reset before the first clock edge, so that the synchronizers see a falling edge and assert
+    #(0.05 * period);
+    rst_core_n = 0;
+    rst_mmu_n = 0;
+    rst_l2_n = 0;
     start_up();
     case (test_name)
       "workload": test_workload();
@@ -441,6 +448,9 @@ module erne_l1d_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       sector = list[lane % count];
       word = (lane / count + 3 * lane) % 8;
+      if (count == 1) begin
+        word = (lane + lane / 8) % 8;
+      end
       item.lanes[lane] = 1;
       item.address[lane] = (line & ~48'h7F) + 48'(32 * sector + 4 * word) + 48'(env.random.range(0, 3));
     end
@@ -677,6 +687,15 @@ module erne_l1d_tb;
     cycles(400);
     idle_end = $realtime;
 
+    if (env.board.latency_max > 10) begin
+      env.board.fail($sformatf("hit latency of %0d cycles exceeds the 10 of the specification", env.board.latency_max));
+    end
+    if (request_rate < 100) begin
+      env.board.fail($sformatf("hit loads accepted at %0d%% of cycles, not one per cycle", request_rate));
+    end
+    if (fill_rate < 100) begin
+      env.board.fail($sformatf("fills taken in %0d%% of the cycles with fills waiting for all four columns, not one per cycle", fill_rate));
+    end
     $display("hit latency min %0d max %0d over %0d loads", env.board.latency_min, env.board.latency_max, env.board.latency_count);
     $display("fill burst: %0d beats in %0d cycles with reads waiting in all four columns", env.fill_measure_beats, env.fill_measure_cycles);
     print_figure("hit_latency_cycles", env.board.latency_max);
@@ -807,6 +826,8 @@ module erne_l1d_tb;
     request item;
     longint store_edge;
     longint unsigned sector;
+    int row_sets [3];
+    int store_sector;
 
     base = LARGE_VIRTUAL + 48'h3_0000;
     line_x = base + 4 * 128;
@@ -902,7 +923,81 @@ module erne_l1d_tb;
     push_after(load_line(line_z + 128, 4'b0010), 1);
     push(load_line(line_z, 4'hF));
     wait_idle();
+
+    // byte 0 of a slice, then all eight bytes of it in the next cycle, and the reverse
+    for (int sector_index = 0; sector_index < 4; sector_index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        sector_x = line_y + 48'(32 * sector_index) + 48'(8 * slice);
+        push(store_list('{sector_x}, '{4'b0001}));
+        push_after(store_list('{sector_x, sector_x + 4}, '{4'hF, 4'hF}), 1);
+        push_after(load_line(line_y, 4'(1 << sector_index)), 1);
+        push(store_list('{sector_x, sector_x + 4}, '{4'hF, 4'hF}));
+        push_after(store_list('{sector_x}, '{4'b0001}), 1);
+        push_after(load_line(line_y, 4'(1 << sector_index)), 1);
+        wait_idle();
+      end
+    end
+
+    // a store to a sector whose fill arrives from three cycles before to eight cycles after it
+    env.fill_latency_min = 1;
+    env.fill_latency_max = 1;
+    for (int offset = -3; offset <= 8; offset++) begin
+      line_z = base + 48'h4_0000 + 48'(offset + 3) * 48'h4000 + 13 * 128;
+      sector = sector_address(line_z + 48'h20);
+      hold_fills(400);
+      push(load_line(line_z, 4'b0010));
+      wait_reads(sector, 0);
+      cycles(2);
+      store_edge = env.cycle + 6;
+      store = store_list('{line_z + 48'h24, line_z + 48'h38}, '{4'b0110, 4'hF});
+      push_at(store, store_edge);
+      push_after(load_line(line_z, 4'b0010), 1);
+      env.fill_release_edge = store_edge + offset;
+      wait_idle();
+      push(load_line(line_z, 4'b0010));
+      push(load_line(line_z, 4'b0011));
+      wait_idle();
+    end
+    env.fill_release_edge = 0;
+
+    // store hit to each way, then loads of every way of the same data row
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 10;
+    row_sets = '{40, 42, 44};
+    for (int index = 0; index < 3; index++) begin
+      for (int way = 0; way < 4; way++) begin
+        push(load_line(row_line(row_sets[index], way), 4'hF));
+        wait_idle();
+      end
+    end
+    for (int store_way = 0; store_way < 4; store_way++) begin
+      for (int gap = 1; gap <= 4; gap++) begin
+        store_sector = (store_way + gap) % 4;
+        for (int target = 0; target < 12; target++) begin
+          sector_x = row_line(row_sets[0], store_way) + 48'(32 * store_sector);
+          if (target % 2 == 0) begin
+            push(store_list('{sector_x + 48'(8 * ((target / 2) % 4)), sector_x + 48'(8 * ((target / 2) % 4) + 4)}, '{4'hF, 4'hF}));
+          end else begin
+            push(store_list('{sector_x + 48'(4 * (target % 8)), sector_x + 48'(4 * ((target + 3) % 8))}, '{4'b0110, 4'b1001}));
+          end
+          push_after(load_line(row_line(row_sets[target / 4], target % 4), 4'(1 << store_sector)), gap);
+          wait_idle();
+        end
+      end
+    end
+    for (int index = 0; index < 3; index++) begin
+      for (int way = 0; way < 4; way++) begin
+        push(load_line(row_line(row_sets[index], way), 4'b0011));
+        push(load_line(row_line(row_sets[index], way), 4'b1100));
+      end
+    end
+    wait_idle();
   endtask
+
+  // line of a set and way in the 2 MB page
+  function automatic bit [47:0] row_line(int set, int way);
+    return LARGE_VIRTUAL + 48'h18_0000 + 48'(set) * 128 + 48'(way) * 48'h4000;
+  endfunction
 
   // credit exhaustion, credits at full use, one sector column alone
   task automatic test_credits();
@@ -969,6 +1064,68 @@ module erne_l1d_tb;
     end
     wait_idle();
 
+    // store hits while every fill entry holds a beat
+    env.l2_depth = 8;
+    env.credit_delay_min = 1;
+    env.credit_delay_max = 1;
+    env.fill_latency_min = 0;
+    env.fill_latency_max = 0;
+    env.fill_random_order = 0;
+    for (int round = 0; round < 3; round++) begin
+      hold_fills(400);
+      for (int line = 0; line < MISS_ENTRIES; line++) begin
+        push(load_line(base + 48'h6_0000 + 48'(round) * 48'h1000 + 48'(line) * 128, 4'hF));
+        if (line < 4) begin
+          push(load_line(base + 48'h6_0000 + 48'(round) * 48'h1000 + 48'(line) * 128 + 48'h10, 4'hF));
+        end
+      end
+      wait_pending_fills(4 * MISS_ENTRIES, 400);
+      env.fill_release_edge = env.cycle + 2 + longint'(round);
+      for (int index = 0; index < 16; index++) begin
+        addresses.delete();
+        addresses.push_back(base + 48'(index % 8) * 128 + 48'(32 * (index % 4)) + 48'(8 * (index % 3)));
+        addresses.push_back(base + 48'(index % 8) * 128 + 48'(32 * (index % 4)) + 48'(8 * (index % 3)) + 4);
+        if (index % 2 == 0) begin
+          push(store_list(addresses, '{4'b0110, 4'b1011}));
+        end else begin
+          push(store_list(addresses, '{4'hF, 4'hF}));
+        end
+      end
+      wait_idle();
+      for (int line = 0; line < 8; line++) begin
+        push(load_line(base + 48'(line) * 128, 4'hF));
+        push(load_line(base + 48'h6_0000 + 48'(round) * 48'h1000 + 48'(line) * 128, 4'b0011));
+      end
+      wait_idle();
+    end
+
+    // both L2 ports out of credits
+    for (int round = 0; round < 2; round++) begin
+      hold_fills(400);
+      for (int line = 0; line < MISS_ENTRIES; line++) begin
+        push(load_line(base + 48'h7_0000 + 48'(round) * 48'h2000 + 48'(line) * 128, 4'hF));
+      end
+      wait_pending_fills(4 * MISS_ENTRIES, 400);
+      stop_credits(400);
+      cycles(10);
+      beats_before = env.l2_reads + env.l2_writes;
+      for (int line = 0; line < MISS_ENTRIES; line++) begin
+        push(load_line(base + 48'h7_1000 + 48'(round) * 48'h2000 + 48'(line) * 128, 4'(1 + line % 15)));
+        push(store_span(base + 48'(line) * 128 + 48'(32 * (line % 4)), 4, round == 0));
+      end
+      cycles(20);
+      release_fills();
+      cycles(100);
+      if (env.l2_reads + env.l2_writes - beats_before > env.l2_depth) begin
+        env.board.fail($sformatf("%0d L2 requests sent against %0d credits", env.l2_reads + env.l2_writes - beats_before, env.l2_depth));
+      end
+      if (env.l2_pending_fills > 0) begin
+        env.board.fail($sformatf("%0d fills still waiting in the L2 after 100 cycles without l2req credits", env.l2_pending_fills));
+      end
+      resume_credits();
+      wait_idle();
+    end
+
     // one sector column alone
     env.l2_depth = 8;
     env.credit_delay_min = 1;
@@ -1006,6 +1163,7 @@ module erne_l1d_tb;
   // shootdowns racing misses, buffered fills, unsent stores and a micro-TLB answer
   task automatic test_shootdown();
     shootdown item;
+    request store;
     bit [47:0] page;
     bit [47:0] alias_page;
     longint unsigned sector;
@@ -1127,6 +1285,77 @@ module erne_l1d_tb;
     push(load_line(alias_page + 6 * 128, 4'hF));
     wait_idle();
 
+    // a store accepted before the transfer that waits for its translation past the end of the walk
+    for (int round = 0; round < 2; round++) begin
+      page = small_page(3 + 18 * round);
+      alias_page = small_page(21 - 18 * round);
+      push(load_line(page + 48'(5 + round) * 128, 4'hF));
+      wait_idle();
+      push(config_request(1, 6'h01, 32'h2));
+      wait_idle();
+      env.tlb_slow_vpn = alias_page[47:12];
+      env.tlb_slow_latency = 120;
+      store = store_list('{alias_page + 48'h40}, '{4'hF});
+      push(store);
+      wait_accepted(store);
+      shoot(page, fresh_physical(PAGE_4K), 1, 0, item);
+      wait_ack(item);
+      env.tlb_slow_vpn = '1;
+      push(load_line(alias_page + 48'h40, 4'b0011));
+      wait_idle();
+    end
+
+    // acknowledge inside a long stream of later stores
+    env.l2_depth = 2;
+    env.credit_delay_min = 3;
+    env.credit_delay_max = 5;
+    page = small_page(22);
+    push(load_line(page + 2 * 128, 4'hF));
+    wait_idle();
+    for (int index = 0; index < 400; index++) begin
+      push(store_list('{LARGE_VIRTUAL + 48'h5_0000 + 48'(index % 64) * 128 + 48'(32 * (index % 4))}, '{4'b0110}));
+    end
+    cycles(60);
+    shoot(page, fresh_physical(PAGE_4K), 1, 0, item);
+    while (!item.acknowledged && env.queue.size() > 0) begin
+      step();
+    end
+    if (!item.acknowledged) begin
+      env.board.fail("the acknowledge waited for stores accepted after the shootdown's transfer");
+    end
+    wait_idle();
+    wait_ack(item);
+    env.l2_depth = 8;
+    env.credit_delay_min = 1;
+    env.credit_delay_max = 1;
+
+    // a fenced read, then its page back with new contents
+    page = small_page(24);
+    env.fill_latency_min = 0;
+    env.fill_latency_max = 2;
+    for (int round = 0; round < 3; round++) begin
+      push(load_line(page + 30 * 128, 4'hF));
+      wait_idle();
+      hold_fills(400);
+      push(load_line(page + 48'(10 + round) * 128, 4'hF));
+      wait_pending_fills(4, 300);
+      shoot(page, physical_of(page), 1, 0, item);
+      wait_ack(item);
+      push(load_line(page + 48'(10 + round) * 128, 4'hF));
+      push_after(load_line(page + 48'(10 + round) * 128, 4'b0101), round);
+      push_after(load_line(page + 30 * 128, 4'hF), 1);
+      cycles(40);
+      if (env.fill_release_edge <= env.cycle) begin
+        $display("note: the fenced fill was released before the acknowledge, so no new load met it");
+      end
+      release_fills();
+      wait_idle();
+      push(load_line(page + 48'(10 + round) * 128, 4'hF));
+      wait_idle();
+    end
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 12;
+
     // a 64 KB page and a 2 MB page
     page = medium_page(3);
     alias_page = page + ALIAS_STEP;
@@ -1167,6 +1396,10 @@ module erne_l1d_tb;
 
   // micro-TLB misses, page sizes, faults and synonyms
   task automatic test_tlb();
+    bit [47:0] page;
+    bit [47:0] line;
+    longint fills_before;
+    request other;
     bit [47:0] addresses [$];
     bit [47:0] first_alias;
     bit [47:0] second_alias;
@@ -1236,14 +1469,39 @@ module erne_l1d_tb;
     env.tlb_latency_min = 1;
     env.tlb_latency_max = 16;
 
+    // a fault answer still owed at TLB_FLUSH, after which the page is mapped
+    for (int round = 0; round < 3; round++) begin
+      page = FAULT_VIRTUAL + 48'(9 + round) * 48'h1000;
+      env.tlb_slow_vpn = page[47:12];
+      env.tlb_slow_latency = 40 + 10 * round;
+      push(load_line(page + 48'(round) * 128, 4'hF));
+      while (!env.tlb_requests_for.exists(page[47:12])) begin
+        step();
+      end
+      cycles(2 * round);
+      env.board.remap(-1, page, PAGE_4K, fresh_physical(PAGE_4K), 0);
+      push(config_request(1, 6'h01, 32'h2));
+      push_after(load_line(page + 48'(round) * 128, 4'hF), round);
+      push_after(load_line(page + 48'(round + 1) * 128, 4'b0011), 1);
+      wait_idle();
+      push(load_line(page + 48'(round) * 128, 4'hF));
+      wait_idle();
+    end
+    env.tlb_slow_vpn = '1;
+
     // a store miss through one synonym while the other holds the line
     env.pages.map(48'h1_0000, PAGE_4K, 48'h4_0000, 0);
     env.pages.map(48'h2_1000, PAGE_4K, 48'h4_0000, 0);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        push(load_line(48'h2_1800, 4'b0001));
+      end
       push(load_line(48'h1_0080, 4'hF));
       wait_idle();
       push(store_list('{48'h2_1080, 48'h2_1084, 48'h2_10C0}, '{4'hF, 4'b0011, 4'b1000}));
-      push_after(load_line(48'h1_0080, 4'hF), 1 + round);
+      push_after(load_line(48'h1_0080, 4'b0001), 1 + round);
+      push_after(load_line(48'h1_0080, 4'b0100), 1);
+      push_after(load_line(48'h1_0080, 4'hF), 1);
       push_after(load_line(48'h2_1080, 4'hF), 1);
       push_after(load_line(48'h1_0080, 4'b0011), 1);
       wait_idle();
@@ -1251,6 +1509,138 @@ module erne_l1d_tb;
       push(store_list('{48'h1_0088}, '{4'b0110}));
       push_after(load_line(48'h2_1080, 4'b0001), 1);
       push(load_line(48'h1_0080, 4'b0001));
+      wait_idle();
+    end
+
+    // store miss through a synonym while the copy waits for a fill
+    env.fill_latency_min = 1;
+    env.fill_latency_max = 1;
+    for (int offset = 0; offset <= 12; offset += 3) begin
+      push(load_line(48'h1_0080 + 48'(offset) * 48'h80, 4'b0001));
+      wait_idle();
+      hold_fills(400);
+      push(load_line(48'h1_0080 + 48'(offset) * 48'h80, 4'b0010));
+      wait_reads(sector_address(48'h1_00A0 + 48'(offset) * 48'h80), reads_of(sector_address(48'h1_00A0 + 48'(offset) * 48'h80)));
+      push(store_list('{48'h2_1080 + 48'(offset) * 48'h80, 48'h2_1094 + 48'(offset) * 48'h80}, '{4'hF, 4'b1001}));
+      push_after(load_line(48'h1_0080 + 48'(offset) * 48'h80, 4'b0001), 1);
+      env.fill_release_edge = env.cycle + 4 + longint'(offset);
+      wait_idle();
+      push(load_line(48'h1_0080 + 48'(offset) * 48'h80, 4'b0011));
+      push(load_line(48'h2_1080 + 48'(offset) * 48'h80, 4'b0011));
+      push(load_line(48'h1_0080 + 48'(offset) * 48'h80, 4'b0001));
+      wait_idle();
+    end
+    env.fill_release_edge = 0;
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 16;
+
+    // stale fill of a sector valid in its way
+    env.fill_latency_min = 1;
+    env.fill_latency_max = 1;
+    for (int round = 0; round < 4; round++) begin
+      line = 48'h800 + 48'(round) * 48'h80;
+      push(load_line(48'h1_0000 + line, 4'b0001));
+      wait_idle();
+      push(load_line(48'h1_0000 + line, 4'b0001));
+      wait_idle();
+      hold_fills(400);
+      push(load_line(48'h1_0000 + line, 4'b0010));
+      other = load_line(48'h2_1000 + line, 4'b0001);
+      push(other);
+      wait_accepted(other, 200);
+      cycles(8);
+      item = store_list('{48'h1_0000 + line + 4}, '{4'b0110});
+      push(item);
+      wait_accepted(item, 200);
+      env.fill_release_edge = item.accept_edge + 6 + longint'(2 * round);
+      push_after(load_line(48'h1_0000 + line, 4'b0001), 1);
+      wait_idle();
+      push(load_line(48'h1_0000 + line, 4'b0011));
+      push(load_line(48'h2_1000 + line, 4'b0001));
+      wait_idle();
+    end
+    env.fill_release_edge = 0;
+
+    // store after a synonym allocation's fill
+    env.fill_latency_min = 0;
+    env.fill_latency_max = 0;
+    for (int delay = 0; delay < 6; delay++) begin
+      line = 48'hC00 + 48'(delay) * 48'h80;
+      push(load_line(48'h1_0000 + line, 4'b0001));
+      wait_idle();
+      fills_before = env.l2_fills;
+      push(load_line(48'h2_1000 + line, 4'b0001));
+      while (env.l2_fills == fills_before) begin
+        step();
+      end
+      push_at(store_list('{48'h1_0000 + line + 8}, '{4'b1001}), env.cycle + longint'(delay));
+      push_after(load_line(48'h2_1000 + line, 4'b0001), 1);
+      push_after(load_line(48'h1_0000 + line, 4'b0001), 1);
+      wait_idle();
+      push(load_line(48'h2_1000 + line, 4'b0001));
+      push(load_line(48'h1_0000 + line, 4'b0001));
+      wait_idle();
+    end
+
+    // tag word left with no valid sector
+    env.fill_latency_min = 1;
+    env.fill_latency_max = 1;
+    for (int round = 0; round < 4; round++) begin
+      line = 48'h400 + 48'(round) * 48'h80;
+      push(load_line(48'h1_0000 + line, 4'b0001));
+      wait_idle();
+      hold_fills(400);
+      item = load_line(48'h2_1000 + line, 4'b0001);
+      push(item);
+      push_after(store_list('{48'h1_0000 + line + 12}, '{4'b0011}), 1);
+      wait_accepted(item, 200);
+      env.fill_release_edge = item.accept_edge + 12 + longint'(round);
+      wait_idle();
+      push(load_line(48'h1_0000 + line, 4'b0001));
+      wait_idle();
+      push(load_line(48'h2_1000 + line, 4'b0001));
+      wait_idle();
+      push(store_list('{48'h1_0000 + line + 16}, '{4'b0101}));
+      push_after(load_line(48'h2_1000 + line, 4'b0001), 1);
+      wait_idle();
+      push(store_list('{48'h2_1000 + line + 20}, '{4'b1010}));
+      push_after(load_line(48'h1_0000 + line, 4'b0001), 1);
+      wait_idle();
+      push(load_line(48'h1_0000 + line, 4'b0001));
+      push(load_line(48'h2_1000 + line, 4'b0001));
+      wait_idle();
+    end
+    env.fill_release_edge = 0;
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 16;
+
+    // store misses through a synonym to four cached lines in consecutive cycles
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 4; index++) begin
+        push(load_line(48'h1_0100 + 48'(index) * 48'h80 * 48'(1 + round), 4'b0001));
+      end
+      wait_idle();
+      for (int index = 0; index < 4; index++) begin
+        push(store_list('{48'h2_1100 + 48'(index) * 48'h80 * 48'(1 + round) + 48'(4 * round)}, '{4'b0110}));
+      end
+      for (int index = 0; index < 4; index++) begin
+        push_after(load_line(48'h1_0100 + 48'(index) * 48'h80 * 48'(1 + round), 4'b0001), index % 2);
+      end
+      wait_idle();
+    end
+
+    // a load waiting for its translation, and a store to the same word one cycle later, and the reverse
+    for (int round = 0; round < 4; round++) begin
+      page = small_page(24 + 2 * round);
+      push(load_line(page + 48'(round) * 128, 4'b0001));
+      push_after(store_list('{page + 48'(round) * 128, page + 48'(round) * 128 + 4}, '{4'hF, 4'b0110}), 1);
+      push_after(load_line(page + 48'(round) * 128, 4'b0001), 1);
+      wait_idle();
+      page = small_page(25 + 2 * round);
+      push(store_list('{page + 48'(round) * 128 + 8}, '{4'b1100}));
+      push_after(load_line(page + 48'(round) * 128, 4'b0001), 1);
+      push_after(store_list('{page + 48'(round) * 128 + 8}, '{4'b0011}), 1);
+      push_after(load_line(page + 48'(round) * 128, 4'b0001), 1);
       wait_idle();
     end
 
@@ -1473,6 +1863,9 @@ module erne_l1d_tb;
     request held;
     request late;
     longint start;
+    longint beats_before;
+    longint fill_rate;
+    longint fill_rate_min;
 
     base = LARGE_VIRTUAL + 48'hC_0000;
     env.fill_latency_min = 4;
@@ -1560,7 +1953,97 @@ module erne_l1d_tb;
       push(load_line(base + 48'h2_0000 + 48'(line) * 128, 4'hF));
     end
     wait_idle();
+    unblock_ids();
+
+    // L2 side released 4 cycles before to 4 cycles after the cache
+    fill_rate_min = 100;
+    for (int lag = -4; lag <= 4; lag++) begin
+      env.fill_latency_min = 4;
+      env.fill_latency_max = 30;
+      env.fill_random_order = 1;
+      env.tlb_latency_min = 30;
+      env.tlb_latency_max = 40;
+      hold_fills(400);
+      push(load_line(small_page(10 + lag + 4) + 5 * 128, 4'hF));
+      for (int index = 0; index < 12; index++) begin
+        push(load_line(base + 48'h3_0000 + 48'(lag + 4) * 48'h1000 + 48'(index) * 128, 4'hF));
+        if (index % 3 == 0) begin
+          push(store_span(base + 48'(index % 8) * 128 + 48'h40, 8, 1));
+        end
+      end
+      cycles(12 + 2 * (lag + 4));
+      release_fills();
+      assert_core_reset();
+      env.hold_requests = 1;
+      if (env.offered != null) begin
+        env.queue.push_front(env.offered);
+        env.offered = null;
+      end
+      release_core_reset(lag);
+      start = env.cycle;
+      while (!env.ready_after_reset) begin
+        step();
+        if (env.cycle - start > 600) begin
+          abort("req_ready did not rise after the clk_core reset");
+        end
+      end
+
+      // every granted l2req credit used
+      env.tlb_latency_min = 2;
+      env.tlb_latency_max = 8;
+      stop_credits(300);
+      push(load_line(small_page(10 + lag + 4) + 5 * 128, 4'hF));
+      for (int index = 0; index < 12; index++) begin
+        push(load_line(base + 48'h4_0000 + 48'(lag + 4) * 48'h1000 + 48'(index) * 128, 4'hF));
+      end
+      beats_before = env.l2_reads + env.l2_writes;
+      env.hold_requests = 0;
+      cycles(80);
+      if (env.l2_reads + env.l2_writes - beats_before != env.l2_depth) begin
+        env.board.fail($sformatf("L2 side released %0d cycles after the cache: %0d of %0d l2req credits used", lag, env.l2_reads + env.l2_writes - beats_before, env.l2_depth));
+      end
+      resume_credits();
+      wait_idle();
+      cycles(10);
+      for (int column = 0; column < SECTORS; column++) begin
+        if (u_l2.fill_available[column] != FILL_CREDITS) begin
+          env.board.fail($sformatf("L2 side released %0d cycles after the cache: column %0d holds %0d fill credits when idle, not %0d", lag, column, u_l2.fill_available[column], FILL_CREDITS));
+        end
+      end
+
+      // a fill burst over the four columns
+      env.fill_latency_min = 0;
+      env.fill_latency_max = 0;
+      env.fill_random_order = 0;
+      hold_fills(400);
+      for (int line = 0; line < MISS_ENTRIES; line++) begin
+        push(load_line(base + 48'h5_0000 + 48'(lag + 4) * 48'h1000 + 48'(line) * 128, 4'hF));
+      end
+      wait_pending_fills(4 * MISS_ENTRIES, 400);
+      env.fill_measure_cycles = 0;
+      env.fill_measure_beats = 0;
+      env.fill_measure = 1;
+      release_fills();
+      wait_idle();
+      env.fill_measure = 0;
+      fill_rate = env.fill_measure_cycles > 0 ? 100 * env.fill_measure_beats / env.fill_measure_cycles : 0;
+      $display("L2 side released %0d cycles after the cache: fill burst of %0d beats in %0d cycles with all four columns waiting", lag, env.fill_measure_beats, env.fill_measure_cycles);
+      if (fill_rate < fill_rate_min) begin
+        fill_rate_min = fill_rate;
+      end
+      unblock_ids();
+    end
+    print_figure("reset_fill_rate_pct", fill_rate_min);
+    if (fill_rate_min < 100) begin
+      env.board.fail($sformatf("fill rate after a reset fell to %0d%%", fill_rate_min));
+    end
   endtask
+
+  function automatic void unblock_ids();
+    for (int id = 0; id < 256; id++) begin
+      env.id_blocked[id] = 0;
+    end
+  endfunction
 
   // clk_mmu reset alone during a shootdown walk
   task automatic test_reset_mmu();
@@ -1636,7 +2119,146 @@ module erne_l1d_tb;
     wait_ack(second);
     push(load_line(small_page(9) + ALIAS_STEP, 4'hF));
     wait_idle();
+
+    // reset after the walk, while the acknowledge waits for unsent stores, then for an owed micro-TLB answer
+    for (int round = 0; round < 2; round++) begin
+      first_page = small_page(12 + round);
+      push(load_line(first_page + 3 * 128, 4'hF));
+      wait_idle();
+      if (round == 0) begin
+        stop_credits(400);
+        cycles(20);
+        for (int index = 0; index < 12; index++) begin
+          push(store_list('{LARGE_VIRTUAL + 48'h4_0000 + 48'(index) * 128}, '{4'hF}));
+        end
+        cycles(40);
+      end else begin
+        second_page = small_page(20);
+        env.tlb_slow_vpn = second_page[47:12];
+        env.tlb_slow_latency = 200;
+        push(load_line(second_page + 128, 4'hF));
+        while (!env.tlb_requests_for.exists(second_page[47:12])) begin
+          step();
+        end
+      end
+      shoot(first_page, fresh_physical(PAGE_4K), 0, 0, first);
+      wait_transfer(first);
+      cycles(90);
+      if (first.acknowledged) begin
+        $display("note: the shootdown was acknowledged before the clk_mmu reset");
+      end
+      #(0.43 * period);
+      rst_mmu_n = 0;
+      repeat (3) begin
+        @(posedge clk_mmu);
+      end
+      #(0.7);
+      rst_mmu_n = 1;
+      cycles(30);
+      resume_credits();
+      env.tlb_slow_vpn = '1;
+      wait_idle();
+      cycles(200);
+      if (first.acknowledged) begin
+        env.board.fail("a shootdown abandoned by a clk_mmu reset after its walk was acknowledged");
+      end
+      again = new();
+      again.owner = first.owner;
+      again.ppn = first.ppn;
+      again.size = first.size;
+      again.change_memory = 0;
+      env.shootdowns.push_back(again);
+      wait_ack(again);
+      push(load_line(first_page + 3 * 128, 4'hF));
+      push(load_line(first_page + 4 * 128, 4'hF));
+      wait_idle();
+    end
+
+    // reset from 0 to 6 clk_mmu cycles after a transfer, and a new page at the first edge with mmu_ready
+    for (int delay = 0; delay <= 6; delay++) begin
+      first_page = fresh_page();
+      second_page = fresh_page();
+      push(load_line(first_page + 3 * 128, 4'hF));
+      push(load_line(second_page + 48'(delay) * 128, 4'hF));
+      push(load_line(second_page + 48'h800, 4'hF));
+      wait_idle();
+      shoot(first_page, fresh_physical(PAGE_4K), 0, 0, first);
+      wait_transfer(first);
+      repeat (delay) begin
+        @(posedge clk_mmu);
+      end
+      #(0.1 + 0.3 * real'(delay));
+      rst_mmu_n = 0;
+      repeat (2) begin
+        @(posedge clk_mmu);
+      end
+      shoot(second_page, fresh_physical(PAGE_4K), 1, 0, second);
+      #(0.5);
+      rst_mmu_n = 1;
+      wait_ack(second);
+      push(load_line(second_page + 48'(delay) * 128, 4'hF));
+      push(load_line(second_page + 48'h800, 4'hF));
+      wait_idle();
+      cycles(60);
+      if (first.acknowledged) begin
+        env.board.fail($sformatf("a shootdown abandoned by a clk_mmu reset %0d clk_mmu cycles after its transfer was acknowledged", delay));
+      end
+      again = new();
+      again.owner = first.owner;
+      again.ppn = first.ppn;
+      again.size = first.size;
+      again.change_memory = 0;
+      env.shootdowns.push_back(again);
+      wait_ack(again);
+    end
+
+    // a shootdown pending through a clk_core reset, and a clk_mmu reset during the tag clear that follows
+    for (int delay = 4; delay <= 20; delay += 8) begin
+      first_page = fresh_page();
+      second_page = fresh_page();
+      push(load_line(first_page + 3 * 128, 4'hF));
+      push(load_line(second_page + 3 * 128, 4'hF));
+      wait_idle();
+      shoot(first_page, fresh_physical(PAGE_4K), 0, 0, first);
+      wait_transfer(first);
+      cycles(2);
+      assert_core_reset();
+      release_core_reset(0);
+      cycles(delay);
+      rst_mmu_n = 0;
+      repeat (2) begin
+        @(posedge clk_mmu);
+      end
+      shoot(second_page, fresh_physical(PAGE_4K), 1, 0, second);
+      push(load_line(second_page + 3 * 128, 4'hF));
+      #(0.5);
+      rst_mmu_n = 1;
+      wait_ack(second);
+      push(load_line(second_page + 3 * 128, 4'hF));
+      wait_idle();
+      cycles(60);
+      if (first.acknowledged) begin
+        env.board.fail("a shootdown abandoned by a clk_mmu reset during the tag clear was acknowledged");
+      end
+      again = new();
+      again.owner = first.owner;
+      again.ppn = first.ppn;
+      again.size = first.size;
+      again.change_memory = 0;
+      env.shootdowns.push_back(again);
+      wait_ack(again);
+      unblock_ids();
+    end
   endtask
+
+  // new 4 KB page on a new physical page
+  function automatic bit [47:0] fresh_page();
+    bit [47:0] page;
+    page = SMALL_VIRTUAL + 48'h40_0000 + 48'(fresh_pages) * 48'h1000;
+    fresh_pages++;
+    env.pages.map(page, PAGE_4K, fresh_physical(PAGE_4K), 0);
+    return page;
+  endfunction
 
   // constrained-random mix
   function automatic bit in_remap_window(bit [47:0] virtual_address);
@@ -1661,6 +2283,7 @@ module erne_l1d_tb;
     bit [47:0] aliases [$];
     int choice;
     int lanes;
+    int batches;
     bit blocked;
 
     env.fill_latency_min = 1;
@@ -1684,7 +2307,10 @@ module erne_l1d_tb;
       hot.push_back(SMALL_VIRTUAL + 48'h20_3000 + 48'(index) * 128);
     end
 
-    for (int batch = 0; batch < 30; batch++) begin
+    if (!$value$plusargs("batches=%d", batches)) begin
+      batches = 30;
+    end
+    for (int batch = 0; batch < batches; batch++) begin
       if (env.random.chance(10)) begin
         stop_credits(env.random.range(20, 100));
       end

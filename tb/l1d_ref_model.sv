@@ -541,6 +541,12 @@ package l1d_ref_model;
         fail($sformatf("edge %0d: id %0d beat of kind %0d carries data", at_edge, id, kind));
       end
       for (int lane = 0; lane < LANES; lane++) begin
+        if (!lanes[lane] && data[32*lane +: 32] != 0) begin
+          fail($sformatf("edge %0d: id %0d beat of kind %0d carries data %08h on lane %0d, which it does not complete", at_edge, id, kind, data[32*lane +: 32], lane));
+          break;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
         if (!lanes[lane] || !item.pending[lane]) begin
           continue;
         end
