@@ -1,0 +1,75 @@
+# partitions
+# One abstract, placed in the four corners of the core: R0 on the east and MY on
+# the west, so that the pins on its west edge face the spine. u_part0 is north-west,
+# u_part1 north-east, u_part2 south-west and u_part3 south-east.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+set partition [[ord::get_db] findMaster erne_l1d_part]
+set partition_width [expr {[$partition getWidth] / double($dbu)}]
+set partition_height [expr {[$partition getHeight] / double($dbu)}]
+# Each partition's origin lies on a multiple of 0.192 um, the common pitch of M4
+# and M6, so that its pins land on the top's tracks, and on the site grid across.
+set step 0.192
+set site 0.054
+set west [expr {ceil($core_left / $site - 1e-6) * $site}]
+set east [expr {floor(($core_right - $partition_width) / $site + 1e-6) * $site}]
+set south [expr {ceil($core_bottom / $step - 1e-6) * $step}]
+set north [expr {floor(($core_top - $partition_height) / $step + 1e-6) * $step}]
+
+foreach {name x y orientation} [list \
+  u_part0 $west $north MY \
+  u_part1 $east $north R0 \
+  u_part2 $west $south MY \
+  u_part3 $east $south R0] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# tag banks
+# Two columns of two banks in the spine centre, banks 0 and 1 on the west and 2 and
+# 3 on the east, the lower bank to the south. A bank is four macros stacked by way.
+# The west column is mirrored (MY), so that the pins of both columns face the
+# compare logic and the micro-TLB between them. Each column stands 12 um inside the
+# spine, which leaves a channel beside the partitions' pins.
+set spine_left [expr {$west + $partition_width}]
+set spine_right $east
+set middle [expr {($core_bottom + $core_top) / 2.0}]
+
+set macro_width 6.08
+set column_inset 12.0
+
+# M4 pins of the macros lie on the M4 tracks when a macro starts on a 2.16 um step
+# (the common multiple of the row height and the M4 pitch). Six steps a macro leave
+# 1.76 um between the supply bars of neighbouring macros.
+set step 2.16
+set macro_pitch [expr {6 * $step}]
+set column_bottom [expr {floor(($middle - 4 * $macro_pitch) / $step) * $step}]
+
+set column_left(west) [expr {$spine_left + $column_inset}]
+set column_left(east) [expr {$spine_right - $column_inset - $macro_width}]
+set column_orientation(west) MY
+set column_orientation(east) R0
+
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_32x46"} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp {g_bank\\?\[([0-9])\\?\].*g_way\\?\[([0-9])\\?\]} $name -> bank way]} {
+    utl::error FLW 951 "tag macro $name has no bank and way in its name"
+  }
+  set column [expr {$bank < 2 ? "west" : "east"}]
+  set slot [expr {4 * ($bank % 2) + $way}]
+  set y [expr {$column_bottom + $slot * $macro_pitch}]
+  place_macro -macro_name $name -location [list $column_left($column) $y] -orientation $column_orientation($column)
+  incr placed
+}
+if {$placed != 16} {
+  utl::error FLW 952 "found $placed tag macros, not 16"
+}

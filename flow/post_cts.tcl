@@ -1,0 +1,71 @@
+# SRAM clock pins on the register tree
+# Each SRAM's clock pin joins the leaf net of the nearest register whose clock
+# comes from the SRAM's own clock net, through the tree's buffers.
+set block [ord::get_db_block]
+set leaf_roots [dict create]
+
+proc tree_root {net roots} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] in $roots} {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set roots [dict values $::sram_clocks]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaf_roots [$net getName]]} {
+      dict set leaf_roots [$net getName] [tree_root $net $roots]
+    }
+    lappend flops [list $inst [dict get $leaf_roots [$net getName]] $net]
+  }
+}
+foreach {name root} $::sram_clocks {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best [$block findNet $root]
+  set distance inf
+  foreach flop $flops {
+    lassign $flop flop_inst flop_root flop_net
+    if {$flop_root ne $root} {
+      continue
+    }
+    lassign [$flop_inst getLocation] flop_x flop_y
+    set d [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $flop_net
+    }
+  }
+  [$inst findITerm clk] connect $best
+  puts "cts: $name clock on [$best getName]"
+}
+
+# constraints once the tree is built
+# Port budgets count from the registers' mean clock arrival, which only a built
+# tree gives, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# Every data macro input needs about 50 ps of hold at every corner, so hold repair
+# needs more buffers than the resizer's default share. FLOW_REPAIR_ARGS bounds the
+# effort where setup is known to be far off.
+repair_timing_helper -max_buffer_percent 40 {*}[env_var_or_empty FLOW_REPAIR_ARGS]
+detailed_placement
+global_connect

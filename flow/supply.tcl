@@ -1,0 +1,2 @@
+# Cells added by placement and repair take the supply nets too.
+global_connect
