@@ -1,0 +1,1 @@
+/ret_lane_valid <= '0;/d
