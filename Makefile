@@ -1,0 +1,54 @@
+BUILD ?= build
+NUM_CORES ?= 4
+SIGNOFF ?= signoff
+
+export BUILD NUM_CORES
+
+.PHONY: all test bench mutants early early-part early-top lint model signoff signoff-part signoff-top clean
+
+all: test
+
+include flow/flow.mk
+include scripts/checks.mk
+
+# every landing: the bench, the early checks of both levels and the partition's
+# flow through global placement with its floorplan checks
+test: bench early ci-flow
+
+bench:
+	$(SIGNOFF) run signoff/erne_l1d.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/erne_l1d.toml --only mutants -j $(NUM_CORES) --out $(BUILD)/signoff/mutants
+
+# constraints of each level before routing: the partition as placed by ci-flow,
+# the top on its quick synthesis, which keeps the register names of the full one
+EARLY_PART = $(BUILD)/erne_l1d_part/results/asap7/erne_l1d_part/base/3_3_place_gp.odb
+EARLY_TOP = $(BUILD)/erne_l1d_quick/results/asap7/erne_l1d/base/1_2_yosys.v
+
+early: early-part early-top
+
+early-part: ci-flow
+	$(SIGNOFF) run signoff/erne_l1d_part.toml --early $(EARLY_PART) -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d_part.early
+
+early-top: flow-erne_l1d-synth-quick
+	$(SIGNOFF) run signoff/erne_l1d.toml --early $(EARLY_TOP) -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d.early
+
+# every level from a clean build to GDS, then the sign-off of the partition and
+# of the top, then the project's own checks
+signoff: signoff-top checks
+
+signoff-part: flow-erne_l1d_part-final flow-erne_l1d_part-abstract
+	$(SIGNOFF) run signoff/erne_l1d_part.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d_part
+
+signoff-top: signoff-part flow-erne_l1d-final
+	$(SIGNOFF) run signoff/erne_l1d.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Itb/models $$(python3 scripts/design_files.py designs/erne_l1d.json) tb/models/*.sv --top-module erne_l1d
+
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+clean:
+	rm -rf $(BUILD)/*
