@@ -12,8 +12,20 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # every landing: the bench, the early checks of both levels and the partition's
-# flow through global placement with its floorplan checks
-test: bench early ci-flow
+# flow through global placement with its floorplan checks, in three make
+# processes side by side (ORFS steps of one level must not run under make -j)
+TEST_LOGS = $(BUILD)/test
+test: flow-kit
+	mkdir -p $(TEST_LOGS)
+	status=0; \
+	$(MAKE) bench NUM_CORES=4 >$(TEST_LOGS)/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) early-top NUM_CORES=4 >$(TEST_LOGS)/early_top.log 2>&1 & top=$$!; \
+	$(MAKE) ci-flow early-part NUM_CORES=6 >$(TEST_LOGS)/partition.log 2>&1 & partition=$$!; \
+	wait $$bench || status=1; \
+	wait $$top || status=1; \
+	wait $$partition || status=1; \
+	for log in bench early_top partition; do echo "=== $$log"; tail -n 30 $(TEST_LOGS)/$$log.log; done; \
+	exit $$status
 
 bench:
 	$(SIGNOFF) run signoff/erne_l1d.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/bench
