@@ -28,3 +28,30 @@ name = "erne_l1d_part"
 lef = "build/erne_l1d_part/abstract/erne_l1d_part.lef"
 gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.gds"
 lib = { slow = "build/erne_l1d_part/abstract/erne_l1d_part_slow.lib", fast = "build/erne_l1d_part/abstract/erne_l1d_part_fast.lib", typical = "build/erne_l1d_part/abstract/erne_l1d_part_typical.lib" }
+
+# Scan ports in the functional mode: held by case analysis, budgeted as the
+# L2 ports are.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Clocks, resets and test_mode: the driver only.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Shift mode runs at 100 MHz. Its constraints keep each interface's share of the
+# cycle, so no port has less than 40% of the period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

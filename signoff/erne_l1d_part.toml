@@ -33,3 +33,13 @@ input_ns = [0.04, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Shift mode runs at 100 MHz, and the partition's shift constraints keep the
+# functional split of the cycle: 60% outside on either side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.04, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
