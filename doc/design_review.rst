@@ -38,8 +38,8 @@ model and the pipeline model are run by ``make model``.
    * - O4
      - The credit loop of a fill entry is about ten cycles. With two credited entries per partition the four columns take 0.8 fills per cycle.
      - serious
-     - One merge entry per partition is never credited. With ``FILL_ENTRIES-1`` credited entries the fill rate needs ``4 x (FILL_ENTRIES-1) >= L``, and with L = 9 (to be confirmed against the RTL) ``FILL_ENTRIES`` is at least 4. The single-column rate ``(FILL_ENTRIES-1)/L`` is stated.
-     - ``test=workload`` for the fill rate, ``test=credits`` for the single-column rate
+     - One merge entry per partition is never credited. With ``FILL_ENTRIES-1`` credited entries the fill rate needs ``4 x (FILL_ENTRIES-1) >= L``, and with the RTL's L = 9 ``FILL_ENTRIES`` is at least 4. The single-column rate ``(FILL_ENTRIES-1)/L`` is stated.
+     - ``test=workload`` for the fill rate, ``test=credits`` for the single-column rate and the credit loop, which it measures as 8 because the bench's L2 has no turnaround cycle
    * - O5
      - Counted at the ports, the planned pipeline already takes ten cycles, so the spare stage that the plan counted on does not exist.
      - minor
@@ -119,9 +119,9 @@ model and the pipeline model are run by ``make model``.
      - The issue stage at edge 2 must avoid a row that a store's write-back holds, but a row selected by ``way[0]`` is known only after the compare at edge 4.
      - serious
      - The data row is ``set[0]`` and the macro address ``{set[6:1], way[1:0]}``, both known at issue.
-     - ``test=rmw``, pipeline model
+     - ``test=rmw`` with a store hit to each way of a set followed at one to four cycles by loads of every way of three sets on the same data row, pipeline model
    * - R5
      - The cache and the L2 leave reset in different cycles. Credits sent by the side released first reach the other side while it is still in reset and are lost, and the port stalls.
      - serious
      - The releases of the two sides differ by at most 4 cycles, and each side sends its first credit no earlier than 8 cycles after its own release.
-     - ``test=reset_core`` with the L2 released up to 4 cycles before and after the cache, message model
+     - ``test=reset_core`` with the L2 side released from 4 cycles before to 4 cycles after the cache, every ``l2req_`` credit used and every fill credit returned, message model

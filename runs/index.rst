@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at SS for
+setup and at FF for hold, with the functional constraints, 5% derates and the
+locked uncertainties. Placed figures use parasitics estimated from placement and
+ideal clocks unless the stage is the clock tree. The data macros have a
+typical view only, so every figure through them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 8 10 8 10 8 10 18
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - partition, first placement
+     - 984b053
+     - placed
+     - 0 ps (+63)
+     - 0
+     - +1.5 ps
+     - --
+     - --
+     - 7,852 um2, 57%
+     - part-checks.rst
+   * - first synthesis, both levels
+     - 984b053
+     - synthesized
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top 15,302 um2, partition 7,445 um2
+     - first-synthesis.rst
+   * - partition, clock tree
+     - 18:59 working tree
+     - tree built, repaired
+     - 0 ps (+23.6)
+     - 0
+     - +3.8 ps
+     - --
+     - --
+     - +4.4% (4,741 hold buffers)
+     - partition-route.rst
+   * - partition, global route 1
+     - 18:59 working tree
+     - global route failed
+     - --
+     - --
+     - --
+     - 114
+     - --
+     - 5,119 hold buffers
+     - partition-route.rst
+   * - partition, global route 2
+     - 18:59 working tree
+     - global route failed
+     - --
+     - --
+     - --
+     - 4
+     - --
+     - 3,709 hold buffers
+     - partition-route.rst
+   * - top, first placement
+     - 18:48 working tree
+     - placed
+     - -515 ps
+     - -2,177 ns
+     - +4.9 ps
+     - --
+     - --
+     - 75,450 um2, 85% with the partitions
+     - top-place.rst
