@@ -495,6 +495,8 @@ module erne_l1d
   logic [LANES-1:0]              record_lanes;
   logic [LANES*3-1:0]            record_words;
 
+  logic                          lookup_request;
+  logic [BANKS*VLINE_BITS-1:0]   lookup_line_address;
   logic                          compare_request;
   logic                          compare_squashed;
   logic                          compare_from_replay;
@@ -588,6 +590,8 @@ module erne_l1d
     .record_id(record_id),
     .record_lanes(record_lanes),
     .record_words(record_words),
+    .lookup_request(lookup_request),
+    .lookup_line_address(lookup_line_address),
     .compare_request(compare_request),
     .compare_squashed(compare_squashed),
     .compare_from_replay(compare_from_replay),
@@ -682,6 +686,9 @@ module erne_l1d
   l1d_miss_table u_miss_table (
     .clk(clk_miss),
     .rst_n(rst_n),
+    .lookup_request(lookup_request),
+    .lookup_line_address(lookup_line_address),
+    .lookup_ppn(tlb_ppn),
     .compare_request(compare_request),
     .compare_squashed(compare_squashed),
     .compare_id(compare_id),
@@ -1249,8 +1256,9 @@ module erne_l1d
   // gate enables, opened by reset so that gated registers see their reset
   assign pipeline_enable = gate_reset || grp_valid || replay_pending || fill_op_valid || clear_valid || walk_valid
                         || probe_valid || issue_busy || compare_busy || slot_busy || invalidate_request || request_block;
-  assign miss_enable = gate_reset || miss_busy || probe_busy || replay_pending || compare_request || compare_fill
-                    || fill_op_valid || fence_valid || fence_all || filter_clear || refill_done || read_send;
+  assign miss_enable = gate_reset || miss_busy || probe_busy || replay_pending || lookup_request || compare_request
+                    || compare_fill || fill_op_valid || fence_valid || fence_all || filter_clear || refill_done
+                    || read_send;
   assign store_enable = gate_reset || store_busy || grp_valid || compare_request;
   assign fill_enable = gate_reset || fill_busy;
   assign coalescer_enable = gate_reset || req_valid || accepted_last || grp_valid || store_accepted

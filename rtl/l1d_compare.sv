@@ -64,6 +64,10 @@ module l1d_compare
   input  logic [LANES-1:0]                  record_lanes,
   input  logic [LANES*3-1:0]                record_words,
 
+  // lookup register
+  output logic                              lookup_request,
+  output logic [BANKS*VLINE_BITS-1:0]       lookup_line_address,
+
   // compare register
   output logic                              compare_request,
   output logic                              compare_squashed,
@@ -118,7 +122,6 @@ module l1d_compare
 );
 
   // lookup register
-  logic                        lookup_request;
   logic                        lookup_squashed;
   logic                        lookup_from_replay;
   logic [ID_BITS-1:0]          lookup_id;
@@ -130,7 +133,6 @@ module l1d_compare
   logic [SECTORS-1:0]          lookup_sector_valid;
   logic [SECTORS*2-1:0]        lookup_sector_bank;
   logic [BANKS-1:0]            lookup_line_valid;
-  logic [BANKS*VLINE_BITS-1:0] lookup_line_address;
   logic [1:0]                  lookup_store_slot;
   logic                        lookup_fill;
   logic                        lookup_fill_first;

@@ -9,6 +9,11 @@ module l1d_miss_table
   input  logic                              clk,
   input  logic                              rst_n,
 
+  // lookup register and the micro-TLB's page, for the line match registered at edge 4
+  input  logic                              lookup_request,
+  input  logic [BANKS*VLINE_BITS-1:0]       lookup_line_address,
+  input  logic [BANKS*PPN_BITS-1:0]         lookup_ppn,
+
   // compare register
   input  logic                              compare_request,
   input  logic                              compare_squashed,
@@ -172,6 +177,31 @@ module l1d_miss_table
 
   assign entry_freed = complete != '0;
 
+  // The line and set of each bank are matched against the entries in the lookup cycle, beside the tag compare,
+  // and registered at edge 4. An entry made at that same edge is matched instead against the line of the request
+  // in the compare register that made it.
+  logic [BANKS-1:0][MISS_ENTRIES-1:0] early_line_match;
+  logic [BANKS-1:0][MISS_ENTRIES-1:0] early_set_match;
+  logic [BANKS-1:0]                   early_line_follow;
+  logic [BANKS-1:0]                   early_set_follow;
+  logic [MISS_ENTRIES-1:0]            made;
+  logic [MISS_ENTRIES-1:0][1:0]       made_bank;
+
+  always_ff @(posedge clk) begin
+    if (lookup_request) begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic [LINE_BITS-1:0] lookup_line;
+        lookup_line = {lookup_ppn[b*PPN_BITS +: PPN_BITS], lookup_line_address[b*VLINE_BITS +: 3], 2'(b)};
+        for (int e = 0; e < MISS_ENTRIES; e++) begin
+          early_line_match[b][e] <= line[e] == lookup_line;
+          early_set_match[b][e] <= set[e] == {lookup_line_address[b*VLINE_BITS +: 5], 2'(b)};
+        end
+        early_line_follow[b] <= lookup_line == bank_line[b];
+        early_set_follow[b] <= lookup_line_address[b*VLINE_BITS +: 5] == compare_line_address[b*VLINE_BITS +: 5];
+      end
+    end
+  end
+
   // line match against the table
   logic [BANKS-1:0][MISS_ENTRIES-1:0] line_match;
   logic [BANKS-1:0]                   line_found;
@@ -184,12 +214,19 @@ module l1d_miss_table
       found_entry[b] = '0;
       way_busy[b] = '0;
       for (int e = 0; e < MISS_ENTRIES; e++) begin
-        line_match[b][e] = valid[e] && line[e] == bank_line[b];
+        logic set_match;
+        if (made[e]) begin
+          line_match[b][e] = valid[e] && made_bank[e] == 2'(b) && early_line_follow[b];
+          set_match = valid[e] && made_bank[e] == 2'(b) && early_set_follow[b];
+        end else begin
+          line_match[b][e] = valid[e] && early_line_match[b][e];
+          set_match = valid[e] && early_set_match[b][e];
+        end
         if (line_match[b][e]) begin
           line_found[b] = 1'b1;
           found_entry[b] = 3'(e);
         end
-        if (valid[e] && set[e] == bank_set[b]) begin
+        if (set_match) begin
           way_busy[b][way[e]] = 1'b1;
         end
       end
@@ -209,6 +246,23 @@ module l1d_miss_table
     sets[synonym] = 1'b0;
     return sets;
   endfunction
+
+  // state of the matched entry, selected by the one-hot line match
+  logic [BANKS-1:0][SECTORS-1:0] join_open;
+  logic [BANKS-1:0][SECTORS-1:0] join_requested;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      join_open[b] = '0;
+      join_requested[b] = '0;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        if (line_match[b][e]) begin
+          join_open[b] = join_open[b] | (fenced[e] || dead[e] ? '0 : ~stale[e] & ~issued[e]);
+          join_requested[b] = join_requested[b] | requested[e];
+        end
+      end
+    end
+  end
 
   // load misses: join, allocate or replay, per line of the group
   logic [1:0] victim_pointer;
@@ -257,44 +311,40 @@ module l1d_miss_table
           bank_way[b] = 2'(w);
         end
       end
+      // the place of a new entry does not depend on the line match
+      if (bank_present[b]) begin
+        bank_initial_mask[b] = compare_way_valid[(b*WAYS+int'(bank_way[b]))*SECTORS +: SECTORS];
+      end else begin
+        empty_ways = '0;
+        for (int w = 0; w < WAYS; w++) begin
+          empty_ways[w] = !way_busy[b][w] && compare_way_valid[(b*WAYS+w)*SECTORS +: SECTORS] == '0;
+        end
+        chosen = 1'b0;
+        for (int w = WAYS - 1; w >= 0; w--) begin
+          if (empty_ways[w]) begin
+            chosen = 1'b1;
+            bank_way[b] = 2'(w);
+          end
+        end
+        for (int k = WAYS - 1; k >= 0; k--) begin
+          candidate = victim_pointer + 2'(k);
+          if (!chosen && !way_busy[b][candidate]) begin
+            bank_way[b] = candidate;
+          end
+        end
+        bank_probe[b] = probe_sets(synonym_filter[bank_set[b][4:0]], bank_set[b][6:5], compare_ppn[b*PPN_BITS +: 2]);
+      end
       if (line_found[b]) begin
         for (int p = 0; p < SECTORS; p++) begin
-          if (bank_missing[b][p] && !fenced[found_entry[b]] && !dead[found_entry[b]]
-              && !stale[found_entry[b]][p] && !issued[found_entry[b]][p]) begin
-            bank_take[b][p] = 1'b1;
-            bank_new_read[b][p] = !requested[found_entry[b]][p];
-          end
+          bank_take[b][p] = bank_missing[b][p] && join_open[b][p];
+          bank_new_read[b][p] = bank_take[b][p] && !join_requested[b][p];
         end
       end else if (bank_missing[b] != '0) begin
         if (bank_present[b]) begin
           // the line is present and only sectors miss, unless its way is being replaced
-          if (!way_busy[b][bank_way[b]]) begin
-            bank_allocate[b] = 1'b1;
-            bank_initial_mask[b] = compare_way_valid[(b*WAYS+int'(bank_way[b]))*SECTORS +: SECTORS];
-          end
+          bank_allocate[b] = !way_busy[b][bank_way[b]];
         end else begin
-          empty_ways = '0;
-          for (int w = 0; w < WAYS; w++) begin
-            empty_ways[w] = !way_busy[b][w] && compare_way_valid[(b*WAYS+w)*SECTORS +: SECTORS] == '0;
-          end
-          chosen = 1'b0;
-          for (int w = WAYS - 1; w >= 0; w--) begin
-            if (empty_ways[w]) begin
-              chosen = 1'b1;
-              bank_way[b] = 2'(w);
-            end
-          end
-          for (int k = WAYS - 1; k >= 0; k--) begin
-            candidate = victim_pointer + 2'(k);
-            if (!chosen && !way_busy[b][candidate]) begin
-              bank_way[b] = candidate;
-            end
-          end
-          if (way_busy[b] != '1) begin
-            bank_allocate[b] = 1'b1;
-            bank_probe[b] = probe_sets(synonym_filter[bank_set[b][4:0]], bank_set[b][6:5],
-                                       compare_ppn[b*PPN_BITS +: 2]);
-          end
+          bank_allocate[b] = way_busy[b] != '1;
         end
         if (bank_allocate[b]) begin
           bank_take[b] = bank_missing[b];
@@ -304,15 +354,20 @@ module l1d_miss_table
     end
   end
 
-  // entry assignment: the lowest four free entries are found from the registers alone, and each allocating bank
-  // takes the one of its rank among the allocating banks
+  // Entry assignment: the lowest four free entries are found from the registers alone, and each tag bank with a
+  // missing sector takes the one of its rank among those banks, whether it allocates or not. The data of a new
+  // entry is written into that free entry by every load at the compare, and only the valid bit waits for the
+  // decision.
   logic [BANKS-1:0][2:0]   free_index;
-  logic [BANKS-1:0][1:0]   allocate_rank;
+  logic [BANKS-1:0][1:0]   missing_rank;
+  logic [BANKS-1:0]        missing_short;
   logic [BANKS-1:0][2:0]   new_entry;
+  logic [BANKS-1:0]        new_write;
   logic [SECTORS-1:0][2:0] sector_entry;
 
   always_comb begin
     logic [3:0] rank;
+    logic [3:0] free_count;
     logic [1:0] count;
     rank = '0;
     free_index = '0;
@@ -324,13 +379,16 @@ module l1d_miss_table
       end
       rank = rank + 4'(!valid[e]);
     end
+    free_count = rank;
     count = '0;
     for (int b = 0; b < BANKS; b++) begin
-      allocate_rank[b] = count;
-      count = count + 2'(bank_allocate[b]);
+      missing_rank[b] = count;
+      missing_short[b] = 4'(count) >= free_count;
+      count = count + 2'(bank_missing[b] != '0);
     end
     for (int b = 0; b < BANKS; b++) begin
-      new_entry[b] = free_index[allocate_rank[b]];
+      new_entry[b] = free_index[missing_rank[b]];
+      new_write[b] = compare_request && compare_op == OP_LOAD && bank_missing[b] != '0 && !missing_short[b];
     end
     for (int p = 0; p < SECTORS; p++) begin
       logic [1:0] bank;
@@ -340,17 +398,15 @@ module l1d_miss_table
   end
 
   // resources for the whole group, or the missing lines wait in the replay queue
-  logic [MISS_ENTRIES-1:0] entry_free;
   logic [SECTORS-1:0]      record_free;
   logic [SECTORS-1:0][2:0] new_record;
-  logic [3:0]              free_entries;
+  logic [SECTORS-1:0]      record_write;
   logic [SECTORS-1:0]      need_records;
   logic                    enough;
   logic [BANKS-1:0]        allocate;
   logic [SECTORS-1:0]      take;
 
   always_comb begin
-    entry_free = ~valid;
     for (int p = 0; p < SECTORS; p++) begin
       record_free[p] = record_valid[p] != '1;
       new_record[p] = '0;
@@ -359,15 +415,17 @@ module l1d_miss_table
           new_record[p] = 3'(k);
         end
       end
-    end
-    free_entries = '0;
-    for (int e = 0; e < MISS_ENTRIES; e++) begin
-      free_entries = free_entries + 4'(entry_free[e]);
+      record_write[p] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_missing[b][p]) begin
+          record_write[p] = compare_request && compare_op == OP_LOAD && record_free[p];
+        end
+      end
     end
     enough = 1'b1;
     need_records = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_allocate[b] && 4'(allocate_rank[b]) >= free_entries) begin
+      if (bank_allocate[b] && missing_short[b]) begin
         enough = 1'b0;
       end
       for (int p = 0; p < SECTORS; p++) begin
@@ -425,24 +483,47 @@ module l1d_miss_table
     end
   end
 
-  // replay decision
+  // Replay decision. Whether anything replays is formed flat from the per-bank results, beside the sector mask,
+  // because the squash of younger requests and the replay queue's count wait for it.
+  logic free_any;
+
+  always_comb begin
+    logic missing_any;
+    logic short_any;
+    missing_any = 1'b0;
+    short_any = 1'b0;
+    free_any = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      missing_any = missing_any || bank_missing[b] != '0;
+      short_any = short_any || (bank_allocate[b] && missing_short[b]);
+      for (int p = 0; p < SECTORS; p++) begin
+        free_any = free_any || (bank_missing[b][p] && !bank_take[b][p]);
+        short_any = short_any || (bank_take[b][p] && !record_free[p]);
+      end
+    end
+    free_any = free_any || (missing_any && short_any);
+  end
+
   always_comb begin
     replay_sectors = '0;
     replay_wait_tlb = 1'b0;
     replay_wait_free = 1'b0;
+    replay_valid = 1'b0;
     if (compare_request && compare_squashed) begin
       replay_sectors = compare_sector_valid;
+      replay_valid = compare_sector_valid != '0;
     end else if (act_load) begin
       replay_sectors = tlb_replay | free_replay | compare_fault_replay;
       replay_wait_tlb = tlb_replay != '0;
-      replay_wait_free = free_replay != '0;
+      replay_wait_free = free_any;
+      replay_valid = tlb_replay != '0 || compare_fault_replay != '0 || free_any;
     end else if (act_store) begin
       if (!store_translated) begin
         replay_sectors = compare_sector_valid;
         replay_wait_tlb = 1'b1;
+        replay_valid = compare_sector_valid != '0;
       end
     end
-    replay_valid = replay_sectors != '0;
     squash = act && replay_valid;
   end
 
@@ -480,8 +561,10 @@ module l1d_miss_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
+      made <= '0;
       victim_pointer <= '0;
     end else begin
+      made <= '0;
       for (int e = 0; e < MISS_ENTRIES; e++) begin
         if (complete[e]) begin
           valid[e] <= 1'b0;
@@ -490,6 +573,7 @@ module l1d_miss_table
       for (int b = 0; b < BANKS; b++) begin
         if (allocate[b]) begin
           valid[new_entry[b]] <= 1'b1;
+          made[new_entry[b]] <= 1'b1;
         end
       end
       if (allocate != '0) begin
@@ -528,7 +612,7 @@ module l1d_miss_table
         end
       end
       for (int b = 0; b < BANKS; b++) begin
-        if (act_load && enough && !bank_allocate[b] && line_found[b] && found_entry[b] == 3'(e)) begin
+        if (act_load && enough && line_match[b][e]) begin
           requested[e] <= requested[e] | bank_new_read[b];
           for (int p = 0; p < SECTORS; p++) begin
             if (bank_new_read[b][p]) begin
@@ -539,12 +623,13 @@ module l1d_miss_table
       end
     end
     for (int b = 0; b < BANKS; b++) begin
-      if (allocate[b]) begin
+      if (new_write[b]) begin
         line[new_entry[b]] <= bank_line[b];
+        made_bank[new_entry[b]] <= 2'(b);
         set[new_entry[b]] <= bank_set[b];
         way[new_entry[b]] <= bank_way[b];
-        requested[new_entry[b]] <= bank_new_read[b];
-        pending[new_entry[b]] <= bank_new_read[b];
+        requested[new_entry[b]] <= bank_missing[b];
+        pending[new_entry[b]] <= bank_missing[b];
         issued[new_entry[b]] <= '0;
         done[new_entry[b]] <= '0;
         stale[new_entry[b]] <= '0;
@@ -559,19 +644,28 @@ module l1d_miss_table
   end
 
   // order of each new read behind the writes already waiting; a write that has left is forgotten before its slot
-  // is used again
-  logic [SECTORS-1:0] sector_new_read;
+  // is used again. The record is written for every sector that a read may be added to, since it is read only
+  // while the sector's read is pending.
+  logic [MISS_ENTRIES-1:0][SECTORS-1:0] entry_new_read;
 
   always_comb begin
-    for (int p = 0; p < SECTORS; p++) begin
-      sector_new_read[p] = take[p] && bank_new_read[compare_sector_bank[p*2 +: 2]][p];
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      entry_new_read[e] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (new_write[b] && new_entry[b] == 3'(e)) begin
+          entry_new_read[e] = entry_new_read[e] | bank_missing[b];
+        end
+        if (line_match[b][e]) begin
+          entry_new_read[e] = entry_new_read[e] | (bank_missing[b] & ~requested[e]);
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       for (int p = 0; p < SECTORS; p++) begin
-        if (sector_new_read[p] && sector_entry[p] == 3'(e)) begin
+        if (entry_new_read[e][p]) begin
           read_after[e*SECTORS+p] <= write_pending;
         end else begin
           read_after[e*SECTORS+p] <= read_after[e*SECTORS+p] & write_pending;
@@ -600,7 +694,7 @@ module l1d_miss_table
   always_ff @(posedge clk) begin
     for (int p = 0; p < SECTORS; p++) begin
       for (int k = 0; k < RECORD_SLOTS; k++) begin
-        if (take[p] && new_record[p] == 3'(k)) begin
+        if (record_write[p] && new_record[p] == 3'(k)) begin
           record_miss[p][k] <= sector_entry[p];
           record_request[p][k] <= compare_id;
           record_lane_mask[p][k] <= sector_lanes[p];

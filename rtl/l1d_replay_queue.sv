@@ -55,7 +55,6 @@ module l1d_replay_queue
   logic [DEPTH-1:0][LANES*3-1:0]          entry_lane_word;
   logic [DEPTH-1:0][SECTORS-1:0]          entry_sector_valid;
   logic [DEPTH-1:0][SECTORS*2-1:0]        entry_sector_bank;
-  logic [DEPTH-1:0][BANKS-1:0]            entry_line_valid;
   logic [DEPTH-1:0][BANKS*VLINE_BITS-1:0] entry_line_address;
   logic [DEPTH-1:0][1:0]                  entry_store_slot;
   logic [DEPTH-1:0]                       entry_wait_tlb;
@@ -66,22 +65,6 @@ module l1d_replay_queue
   logic       in_flight;
   logic       refill_seen;
   logic       free_seen;
-
-  // residual lanes of the request
-  logic [LANES-1:0] residual_lanes;
-  logic [BANKS-1:0] residual_banks;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      residual_lanes[l] = compare_lane_valid[l] && replay_sectors[compare_lane_sector[l*2 +: 2]];
-    end
-    residual_banks = '0;
-    for (int p = 0; p < SECTORS; p++) begin
-      if (replay_sectors[p]) begin
-        residual_banks[compare_sector_bank[p*2 +: 2]] = 1'b1;
-      end
-    end
-  end
 
   // the head keeps its place while it is in flight, so stores never pass older loads
   logic       push;
@@ -127,18 +110,18 @@ module l1d_replay_queue
 
   // Every request at the compare stage is written into the place that it would take, so that the wide write
   // enables do not wait for the replay decision. A place written without a push or an update is free or is the
-  // head being removed, and nobody reads it, because a fifth request is never in flight.
+  // head being removed, and nobody reads it, because a fifth request is never in flight. Only the sector mask
+  // waits for the decision, and the remaining lanes and lines are formed from it at the head.
   always_ff @(posedge clk) begin
     if (compare_request) begin
       entry_id[write_index] <= compare_id;
       entry_op[write_index] <= compare_op;
       entry_last[write_index] <= compare_last;
-      entry_lane_valid[write_index] <= residual_lanes;
+      entry_lane_valid[write_index] <= compare_lane_valid;
       entry_lane_sector[write_index] <= compare_lane_sector;
       entry_lane_word[write_index] <= compare_lane_word;
       entry_sector_valid[write_index] <= replay_sectors;
       entry_sector_bank[write_index] <= compare_sector_bank;
-      entry_line_valid[write_index] <= residual_banks;
       entry_line_address[write_index] <= compare_line_address;
       entry_store_slot[write_index] <= compare_store_slot;
       entry_wait_tlb[write_index] <= replay_wait_tlb;
@@ -152,12 +135,21 @@ module l1d_replay_queue
     head_id = entry_id[head];
     head_op = entry_op[head];
     head_last = entry_last[head];
-    head_lane_valid = entry_lane_valid[head];
+    for (int l = 0; l < LANES; l++) begin
+      head_lane_valid[l] = entry_lane_valid[head][l] && entry_sector_valid[head][entry_lane_sector[head][l*2 +: 2]];
+    end
     head_lane_sector = entry_lane_sector[head];
     head_lane_word = entry_lane_word[head];
     head_sector_valid = entry_sector_valid[head];
     head_sector_bank = entry_sector_bank[head];
-    head_line_valid = entry_line_valid[head];
+    for (int b = 0; b < BANKS; b++) begin
+      head_line_valid[b] = 1'b0;
+      for (int p = 0; p < SECTORS; p++) begin
+        if (entry_sector_valid[head][p] && entry_sector_bank[head][p*2 +: 2] == 2'(b)) begin
+          head_line_valid[b] = 1'b1;
+        end
+      end
+    end
     head_line_address = entry_line_address[head];
     head_store_slot = entry_store_slot[head];
   end

@@ -193,6 +193,7 @@ foreach name {mmu_valid mmu_ready mmu_size mmu_ppn mmu_ack} {
 place_edge east $east_pins [edge_slots {M4 M6} [expr {$channel_bottom + $clear}] [expr {$channel_top - $clear}]]
 
 set placed [expr {[llength $south_pins] + [llength $north_pins] + [llength $east_pins]}]
-if {$placed != [llength [$block getBTerms]]} {
-  utl::error FLW 964 "pins.tcl places $placed of [llength [$block getBTerms]] pins"
+set signals [llength [lsearch -all -inline -not -regexp [lmap term [$block getBTerms] {$term getSigType}] {POWER|GROUND}]]
+if {$placed != $signals} {
+  utl::error FLW 964 "pins.tcl places $placed of $signals signal pins"
 }
