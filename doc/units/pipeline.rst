@@ -53,8 +53,8 @@ Stages
      - lookup register, tag macros, micro-TLB match lines
      - tag macros and micro-TLB lookup ports driven from the issue register
    * - 4
-     - compare register, partition command registers
-     - PPN select, tag of each way against the page, sector valid, hit and way, the command of each partition
+     - compare register, partition command registers, miss-table line match
+     - PPN select, tag of each way against the page, sector valid, hit and way, the command of each partition, the line and set of each bank against the miss entries
    * - 5
      - miss table, replay queue, store buffer, slot edge 5
      - actions of the compare register and its return slot; commands reach the partitions' input registers
@@ -254,7 +254,8 @@ A load sector that misses is taken at edge 4 in this order:
 3. If no entry exists and the line is absent, a new entry is allocated in a way
    that no entry holds, an empty way first, else by a round-robin pointer.
 4. Otherwise, or when the group needs more free entries or records than exist,
-   the sector goes to the replay queue.
+   the sector goes to the replay queue. A tag bank with a missing sector counts
+   against the free entries whether it allocates or joins (below).
 
 A group takes up to four entries and four records in one cycle, one line per
 tag bank. The fill of a sector is done two slots after its last return issues,
@@ -262,8 +263,22 @@ and an entry is freed at the edge that marks its last requested sector done.
 In that cycle the compare register holds the fill, so no request meets the
 entry as it is freed. A load that read the tag before the fill's tag write
 still finds the entry and replays instead of allocating the line a second
-time. New entries are taken lowest first, one for each allocating tag bank in
-bank order.
+time.
+
+The line and set of each bank are matched against the entries in the lookup
+cycle, beside the tag compare, and the matches are registered at edge 4. An
+entry made at that edge is matched instead against the line of the request in
+the compare register that made it, so the decision in the cycle after edge 4
+starts from registered matches.
+
+New entries are taken lowest first. Each tag bank with a missing sector takes
+the free entry of its rank among those banks in bank order, whether it
+allocates, joins or replays, so the place of a new entry is known from
+registers. A group replays when an allocating bank's rank reaches the number of
+free entries. Every load at the compare writes the fields of its new entries
+into those free entries, and only the valid bit waits for the decision. The
+waiting records are written in the same way, into the lowest free record of
+each missing sector's column.
 
 Allocation. The tag word of a newly allocated way is written by the entry's
 first fill operation that is neither stale nor fenced. Until then the old line
@@ -345,8 +360,10 @@ Requests therefore leave the queue in the order in which they were accepted,
 and no store passes an older load or store that waits, which keeps the memory
 order of the Erne-L1D interface. Four places suffice: the first request and at
 most three younger ones in flight. Every request at the compare stage is
-written into the place that it would take, and only the count and the head
-depend on the replay decision, so the wide write enables do not wait for it.
+written into the place that it would take, and only the count, the head and
+the place's sector mask depend on the replay decision, so the wide write
+enables do not wait for it. The head's lanes and lines are formed from its
+sector mask as it leaves.
 
 .. list-table:: Wait of the head
    :header-rows: 1
@@ -432,7 +449,7 @@ Clock gating and resets
      - a group, replay head, fill operation, clear, walk or probe read is offered, or an operation is at edges 2 to 8
    * - ``u_gate_miss``
      - miss table, replay queue, probe engine
-     - an entry, record, queued request or probe job exists, or an operation is at edge 4
+     - an entry, record, queued request or probe job exists, a request is at edge 3, or an operation is at edge 4
    * - ``u_gate_store``
      - store buffer
      - a slot is in use, a store group is offered, or a read is pending
