@@ -1,0 +1,92 @@
+# Erne-L1D
+
+Erne-L1D is the 64 KB level-one data cache of a GPU shader core: virtually
+indexed and physically tagged, 128 sets of four 128-byte lines in 32-byte
+sectors, write-through with no allocation on a store miss. It takes one 16-lane
+request per cycle, translates it in a 16-entry micro-TLB, and returns load hits
+in 10 cycles. It is built in SystemVerilog for ASAP7 at 1.0 GHz with
+OpenROAD-flow-scripts, on the memory release without the 256x128 macro: the data
+array is rebanked on 32 `fakeram_256x64` macros in four copies of one hardened
+partition, `erne_l1d_part`, around the top level `erne_l1d`, with 16
+`fakeram_32x46` tag macros in the spine.
+
+![placed top](runs/erne_l1d_placed.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the review table in
+[doc/design_review.rst](doc/design_review.rst), the protocol models in
+[doc/models.rst](doc/models.rst), the testbench in
+[doc/verification.rst](doc/verification.rst) and the hand-off in
+[doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
+
+## Targets
+
+Figures come from the runs named, on the commit named; the runs are recorded in
+[runs/](runs/index.rst). Figures through the data macros rest on their
+typical-only view and are estimates.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| hit latency | at most 10 cycles | 10 cycles | bench `test=workload` under `signoff --only design,bench`, d9f1774 |
+| request rate | one 16-lane load per cycle, sectors in distinct banks | 100% | same run |
+| fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, d9f1774 |
+| setup, partition | met at SS | placed WNS 0 (worst +72 ps); after the tree +23.6 ps; after global route +22.4 ps (flow constraints) | partition flow, RTL unchanged since 6a3e1ce |
+| hold, partition | met at FF | placed -0.8 ps (ideal clocks); after the tree and repair +10 ps; after global route +6.3 ps | same |
+| setup, top | met at SS | placed WNS -515 ps, TNS -2,177 ns | top placement on the netlist of 18:48, before 6a3e1ce ([record](runs/top-place.rst)) |
+| hold, top | met at FF | placed +4.9 ps (ideal clocks) | same |
+| clock skew | at most 100 ps per domain across partitions | not measured at the top; the partition alone spreads 116 ps at SS after its own tree (estimate) | `scripts/clock_skew.tcl` on the partition's tree database |
+| SLVT share | at most 35% of cells | 0.0% (RVT and LVT only) | `scripts/slvt_share.tcl`, synthesized top with four placed partitions |
+| flops behind clock gates | at least 90% | 99.3% (29,775 of 29,985) | `scripts/gated_flops.tcl`, same netlists |
+| idle power | at most 15% of full load | not measured | `scripts/idle_power.sh` cannot run yet |
+| partition starting utilization | 54%, channels at most 12 um | 53.7%; every pair channel within 12 um; top channel 10.0 um | `scripts/check_floorplan.tcl` in `make test` |
+| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | not measured | needs routed levels and `signoff run` |
+| withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database and view of the build | `scripts/check_withdrawn.sh` at every flow stage |
+| size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 100,937 cells, partition 15,513 (about 150,000 in all without mapping buffers) | [first synthesis](runs/first-synthesis.rst), 984b053 |
+
+## Status
+
+Closed:
+- The specification, interface, review table, integration notes and protocol
+  models. Both Murphi models pass under `make model` in about a minute each, and
+  28 planted faults are caught.
+- The full RTL, with `FILL_ENTRIES` = 4 and the data array on 32 `fakeram_256x64`.
+  The twelve bench runs pass on the RTL and on Yosys's reading of it, and the five
+  second-review cases each have a directed test.
+- The constraints of both levels in both modes. `signoff run --early` reaches
+  SIGNOFF PARTIAL on both levels in `make test`.
+- The partition placed within timing at SS, with its tree built and its global
+  route free of overflow.
+
+Open, each listed in `signoff/pending`:
+- The top is placed 515 ps short at SS. The join and allocate decision after the
+  tag compare is the remaining long path, and the RTL changes of 6a3e1ce and
+  d9f1774 are not yet placed.
+- The top's size is 2.8 times the planned 36,000 cells, and the total is about
+  150,000 cells against about 114,000.
+- The mutant bar for control logic: 13 of 20 caught, against 14.
+- No level is routed to GDS yet, so no full `signoff run` has been made and no
+  level is signed off. The partition's detailed route, the top's tree (its tag
+  macros' clocks and the balance against the partitions' latency) and the
+  project's checks on routed views are the next work.
+- The four flops of the reset synchronizers are on no scan chain, and idle power
+  has no figure.
+
+The RTL is not frozen.
+
+## Tools
+
+The project needs, as installed on the build machine: `signoff` (the sign-off
+command; only its SIGNOFF PASS signs a level off), OpenROAD-flow-scripts with
+OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout and
+GNU make. `make model` also needs rumur from Debian (`apt-get install rumur`).
+
+| command | what it does |
+|---|---|
+| `make test` | the test command of every landing: `signoff run --only lock,design,bench` on the top, the partition through global placement with its flow and floorplan checks, and `signoff run --early` on both levels |
+| `make mutants` | the sign-off mutant check of the bench |
+| `make model` | the two Murphi models, outside CI |
+| `make flow-erne_l1d_part-place`, `make flow-erne_l1d-place` | a level through placement; other stages: `-synth`, `-floorplan`, `-global-place`, `-cts`, `-final` |
+| `make signoff` | every level from a clean build to GDS, `signoff run` on the partition and then the top, and the project's own checks (`make checks`) |
+
+`build/` holds every result; each stage restarts only when the content of its
+inputs changed.
