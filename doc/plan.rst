@@ -773,9 +773,13 @@ branches to the skew limit across partitions.
 Floorplan
 ---------
 
-The die is about 280 by 290 um. Two partitions of about 100 by 140 um stand on
-each side of an 80 um spine, and a horizontal channel of 10 um separates the
-north and south partitions on each side.
+The die is 307.5 by 290.2 um. Two partitions of 102.2 by 138.8 um stand on
+each side of a spine of 101 um, and a horizontal channel of 10 um separates the
+north and south partitions on each side. The plan's 80 um spine came from a
+count of 31,000 to 35,000 top cells. The spine is now set by the flow from the
+top's synthesized cell area with scan flops (14,735 um2 at the synthesis of
+commit d9f1774) and the tag macros' keep-outs at 50% starting utilization, and
+the die follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -844,17 +848,17 @@ tracks.
      - pins per track
      - pins per two-track slot
    * - south, spine
-     - 80 um
+     - 101 um
      - 1,913
-     - 5,138
-     - 37%
-     - 74%
+     - about 5,800
+     - 33%
+     - 66%
    * - north, spine
-     - 80 um
+     - 101 um
      - 629
-     - 5,138
-     - 12%
-     - 24%
+     - about 5,800
+     - 11%
+     - 22%
    * - east, channel
      - 10 um
      - 122
@@ -869,8 +873,8 @@ tracks.
      - 46%
 
 The south edge count is 1,371 request pins, 539 return pins, ``req_ready``,
-``clk_core`` and ``rst_core_n``. Each lane has 118 pins in a 5 um share of the
-edge. At 74% of the slots the south edge leaves little room, so the pin script
+``clk_core`` and ``rst_core_n``. Each lane has 118 pins in a 6.3 um share of the
+edge. At 66% of the slots the south edge leaves little room, so the pin script
 places lane pins on every slot of the three layers in lane order and keeps
 supply straps out of the pin rows. The partition edge holds 367 command, 259
 fill, 530 output and 6 clock, reset and scan pins. In two-track slots on M4 and
@@ -909,25 +913,26 @@ The spine offers 4,800 vertical tracks at the cut: 1,884 on M3 beside the two
 6.08 um tag columns (which block M1 to M4), 1,666 on M5 and 1,250 on M7. The
 estimate uses 40% of them before supply straps. M5 and M7 alone would be at 65%,
 so part of the cut runs on M3. Without the north merge the cut would carry about
-2,420 nets.
+2,420 nets. These track counts are for the planned 80 um spine, and the spine of
+101 um adds about a quarter to each.
 
 .. list-table:: Area
    :header-rows: 1
 
    * - item
      - area
-   * - die, 280 by 290 um
-     - 81,200 um2
-   * - partition outline, 100 by 140 um
-     - 14,000 um2
+   * - die, 307.5 by 290.2 um
+     - 89,234 um2
+   * - partition outline, 102.2 by 138.8 um
+     - 14,179 um2
    * - data macros of one partition, 8 of 16.72 by 42 um
      - 5,618 um2, 40% of the outline
-   * - standard cells of one partition at 54% utilization
-     - 1,942 um2
+   * - standard cells of one partition, 53.7% starting utilization
+     - 1,723 um2
    * - macro block, 4 x 16.72 um + 2 x 12 um by 2 x 42 um
      - 90.9 by 84 um
    * - spine and channels
-     - 25,200 um2
+     - 32,517 um2
    * - tag macros, 16 of 6.08 by 11.2 um
      - 1,090 um2
 
