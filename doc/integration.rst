@@ -1,7 +1,7 @@
 Erne-L1D integration notes
 ==========================
 
-Erne-L1D is handed over as a routed block, ``erne_l1d``, of about 280 by 290 um,
+Erne-L1D is handed over as a routed block, ``erne_l1d``, of 307.5 by 290.2 um,
 which contains four copies of one hardened data partition, ``erne_l1d_part``.
 This document gives what the chip integrator needs to place, connect, time,
 power and test it. The ports and their behaviour are given in the Erne-L1D
@@ -165,19 +165,31 @@ after the MMU has offered a shootdown on ``mmu_``.
 Sign-off status
 ---------------
 
-Sign-off of both levels is in progress, and no figure of the layout has been
-measured yet. The following remain to be measured and are added here when
-sign-off reports them:
+No level has been routed to GDS or run through sign-off yet, so no view of this
+release is signed off. The partition is placed within timing at SS and has its
+clock tree; the top is placed with its setup still short. The README's table of
+targets gives each measured figure with the run and commit that made it, and
+the open items are listed with the sign-off configuration. Figures measured so
+far on the RTL:
 
-- setup and hold slack in each mode at the SS and FF corners,
-- clock latency from the clock pins to the port registers, and skew across
-  partitions,
-- static IR drop of each rail at each level,
-- power at full load and idle, and the share of flip-flops behind clock gates,
-- cell count, utilization and SLVT share of each level,
-- hit latency, request rate and fill rate measured by the testbench,
-- the credit loop L of the RTL, which the specification counts as 9 cycles,
-- scan chain lengths.
+.. list-table::
+   :header-rows: 1
 
-Until every level signs off, these views are the best routed state and are not
-signed off.
+   * - figure
+     - value
+     - run
+   * - hit latency
+     - 10 cycles
+     - testbench ``test=workload``
+   * - request rate, fill rate
+     - 100%, 100%
+     - testbench ``test=workload``
+   * - credit loop L
+     - 9 cycles with one cycle of L2 turnaround (8 with the testbench's L2)
+     - testbench ``test=credits``
+   * - scan chains
+     - 8 of 1,319 registers through the partitions, 6,464, 6,464 and 6,463 in the top's ``clk_core`` domain, 48 on ``clk_mmu``
+     - scan shift simulation of the placed top
+
+The four flip-flops of the two reset synchronizers are on no chain, because the
+kit has no scan flip-flop with an asynchronous reset.
