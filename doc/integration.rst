@@ -188,7 +188,7 @@ far on the RTL:
      - 9 cycles with one cycle of L2 turnaround (8 with the testbench's L2)
      - testbench ``test=credits``
    * - scan chains
-     - 8 of 1,319 registers through the partitions, 6,464, 6,464 and 6,463 in the top's ``clk_core`` domain, 48 on ``clk_mmu``
+     - eight chains of 1,319 registers through the partitions, then 6,464, 6,464 and 6,463 registers in the top's ``clk_core`` domain, 48 on ``clk_mmu``
      - scan shift simulation of the placed top
 
 The four flip-flops of the two reset synchronizers are on no chain, because the

@@ -813,6 +813,32 @@ module erne_l1d_tb;
       push(load_line(LARGE_VIRTUAL + 48'h14_0000 + 48'(7 - way) * 48'h4000 + 9 * 128, 4'hF));
     end
     wait_idle();
+
+    // a miss to a line that keeps its way, in each bank with 0 to 7 other entries in flight
+    env.fill_latency_min = 1;
+    env.fill_latency_max = 1;
+    for (int round = 0; round < 32; round++) begin
+      line = LARGE_VIRTUAL + 48'h18_0000 + 48'(round) * 128;
+      for (int way = 0; way < 4; way++) begin
+        push(load_line(line + 48'(way) * 48'h4000, 4'b0010));
+        wait_idle();
+      end
+      hold_fills(400);
+      for (int other = 0; other < round / 4; other++) begin
+        push(load_line(SECOND_LARGE_VIRTUAL + 48'((8 * round + other) / 96) * 48'h4000 + 48'(32 + (8 * round + other) % 96) * 128, 4'b0100));
+      end
+      push(load_line(line + 48'(3 - round % 3) * 48'h4000, 4'b0001));
+      push_after(load_line(line + 48'(3 - round % 3) * 48'h4000, 4'b0001), 1);
+      push_after(load_line(line, 4'b0010), 1);
+      push_after(load_line(line + 48'h2080, 4'b0010), 1);
+      cycles(30);
+      release_fills();
+      wait_idle();
+      for (int way = 0; way < 4; way++) begin
+        push(load_line(line + 48'(way) * 48'h4000, 4'b0011));
+      end
+      wait_idle();
+    end
   endtask
 
   // stores against loads, fills and other stores in one partition row
@@ -1306,6 +1332,12 @@ module erne_l1d_tb;
     end
 
     // acknowledge inside a long stream of later stores
+    // The stream hits, so that it outruns the two credits and some write always waits: an
+    // acknowledge that also waited for later stores would come only once the stream ends.
+    for (int line = 0; line < 64; line++) begin
+      push(load_line(LARGE_VIRTUAL + 48'h5_0000 + 48'(line) * 128, 4'hF));
+    end
+    wait_idle();
     env.l2_depth = 2;
     env.credit_delay_min = 3;
     env.credit_delay_max = 5;
@@ -1356,6 +1388,20 @@ module erne_l1d_tb;
     env.fill_latency_min = 2;
     env.fill_latency_max = 12;
 
+    // a line in every set, then its old physical page with new contents
+    page = medium_page(5);
+    alias_page = page + ALIAS_STEP;
+    for (int set = 0; set < 128; set++) begin
+      push(load_line(page + 48'(set) * 128, 4'(1 << (set % 4))));
+    end
+    wait_idle();
+    shoot(page, fresh_physical(PAGE_64K), 1, alias_page, item);
+    wait_ack(item);
+    for (int set = 0; set < 128; set++) begin
+      push(load_line(alias_page + 48'(set) * 128, 4'(1 << (set % 4))));
+    end
+    wait_idle();
+
     // a 64 KB page and a 2 MB page
     page = medium_page(3);
     alias_page = page + ALIAS_STEP;
@@ -1399,6 +1445,7 @@ module erne_l1d_tb;
     bit [47:0] page;
     bit [47:0] line;
     longint fills_before;
+    longint reads_before;
     request other;
     bit [47:0] addresses [$];
     bit [47:0] first_alias;
@@ -1670,6 +1717,52 @@ module erne_l1d_tb;
           push(store_list('{first_alias + 48'((index + 1) % 4) * 48'h1000 + 9 * 128 + 48'(32 * (index % 4))}, '{4'b0101}));
         end
       end
+      wait_idle();
+    end
+
+    // two store misses to one line through different synonyms, the first where the line holds another sector
+    for (int round = 0; round < 8; round++) begin
+      line = first_alias + 48'(12 + round) * 128;
+      push(load_line(line + 48'h1000, 4'b0010));
+      wait_idle();
+      push(load_line(line + 48'h2000, 4'b0010));
+      wait_idle();
+      push(load_line(line, 4'b0010));
+      wait_idle();
+      if (round >= 4) begin
+        push(store_list('{first_alias + 48'h3000 + 9 * 128 + 64}, '{4'b0011}));
+      end
+      push(store_list('{line}, '{4'hF}));
+      push_after(store_list('{line + 48'h2000 + 36}, '{4'b0110}), 1 + round % 4);
+      push_after(load_line(line, 4'b0010), 1);
+      wait_idle();
+      push(load_line(line + 48'h1000, 4'b0011));
+      push(load_line(line, 4'b0011));
+      wait_idle();
+    end
+
+    // the same, with the first store's own set allocating and its fill released after that store
+    for (int round = 0; round < 8; round++) begin
+      line = first_alias + 48'(20 + round) * 128;
+      push(load_line(line + 48'h2000, 4'b0010));
+      wait_idle();
+      push(load_line(line + 48'h1000, 4'b0010));
+      wait_idle();
+      hold_fills(400);
+      reads_before = reads_of(sector_address(line + 48'h20));
+      push(load_line(line, 4'b0010));
+      wait_reads(sector_address(line + 48'h20), reads_before);
+      push(store_list('{first_alias + 48'h3000 + 9 * 128 + 68}, '{4'b0011}));
+      item = store_list('{line}, '{4'hF});
+      push_after(item, 1);
+      wait_accepted(item, 200);
+      env.fill_release_edge = item.accept_edge + longint'(round % 4);
+      push_at(store_list('{line + 48'h2000 + 36}, '{4'b0110}), item.accept_edge + 4 + longint'(round));
+      push_after(load_line(line, 4'b0010), 1);
+      wait_idle();
+      env.fill_release_edge = 0;
+      push(load_line(line + 48'h1000, 4'b0011));
+      push(load_line(line, 4'b0011));
       wait_idle();
     end
   endtask
