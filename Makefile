@@ -28,7 +28,7 @@ test: flow-kit
 	exit $$status
 
 bench:
-	$(SIGNOFF) run signoff/erne_l1d.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/erne_l1d.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/bench
 
 mutants:
 	$(SIGNOFF) run signoff/erne_l1d.toml --only mutants -j $(NUM_CORES) --out $(BUILD)/signoff/mutants

@@ -114,8 +114,8 @@ Runs
      - O4, O5, B3
      - ``hit_latency_cycles``, ``request_rate_pct``, ``store_rate_pct``, ``fill_rate_pct``, ``active_start_ns``, ``active_end_ns``, ``idle_start_ns``, ``idle_end_ns``
    * - ``test=misses``
-     - misses over the three page sizes; two loads on one missing sector and a third offered from three cycles before to ten cycles after the fill beat; gathers of 16 lines; five and then eight lines of one set
-     - O3, L1, held fill and late joiner
+     - misses over the three page sizes; two loads on one missing sector and a third offered from three cycles before to ten cycles after the fill beat; gathers of 16 lines; five and then eight lines of one set; in each tag bank, a miss to a sector of a line that holds another sector in way 1, 2 or 3, made with 0 to 7 other entries in flight and followed by a hit in way 0 of the same set, then every way of that set read back
+     - O3, L1, held fill and late joiner, way kept by a present line
      -
    * - ``test=rmw``
      - loads one, two and three cycles after a store hit, in the same line and in another line of the same partition row; a fill into that row released from three cycles before to six cycles after a store; back-to-back partial stores to one slice; a partial and then a full store to one slice, and the reverse, one to three cycles apart; byte 0 of a slice and then all eight bytes of it one cycle later, and the reverse, for every slice; overlapping and empty store lanes; a store to a sector whose fill is in flight, with the fill arriving from three cycles before to eight cycles after the store; a store hit to each way of a full set, followed at one to four cycles by loads of whole sectors to the four ways of that set and of two more sets of the same data row, one of them in another tag bank
@@ -126,11 +126,11 @@ Runs
      - O4, L2, credit exhaustion with a full miss table
      - ``credit_loop_cycles``, ``single_column_fill_rate_pct``
    * - ``test=shootdown``
-     - shootdowns with misses in flight and their fills held, followed by loads to the old lines through a new mapping of the old page; fills released from 0 to 14 cycles after the transfer; stores to the page waiting for credits at the transfer; a store accepted before the transfer whose translation comes after the walk; a shootdown inside a stream of 400 stores against two slow credits, whose acknowledge must come while the stream still runs; an L2 TLB answer outstanding across the flush; a read in flight when its page is shot down, the page mapped again to the same physical page with new contents, and loads to that line right after the acknowledge while the fenced fill is held; a 64 KB and a 2 MB page
+     - shootdowns with misses in flight and their fills held, followed by loads to the old lines through a new mapping of the old page; fills released from 0 to 14 cycles after the transfer; stores to the page waiting for credits at the transfer; a store accepted before the transfer whose translation comes after the walk; a shootdown inside a stream of 400 store hits against two slow credits, which outruns the credits so that some write always waits, and whose acknowledge must come while the stream still runs; an L2 TLB answer outstanding across the flush; a read in flight when its page is shot down, the page mapped again to the same physical page with new contents, and loads to that line right after the acknowledge while the fenced fill is held; a 64 KB page with a line in each of the 128 sets, whose old physical page is mapped again with new contents and read in every set after the acknowledge; a 64 KB and a 2 MB page
      - L4, R3, request translated before the fence, buffered fill, stores before the acknowledge
      -
    * - ``test=tlb``
-     - 24 pages in turn against the 16-entry micro-TLB; 64 KB and 2 MB pages alone and mixed with 4 KB pages in one request; unmapped and faulting pages, whole and in part, for loads and stores; 16 missing pages in one request against a slow L2 TLB; a fault answer still owed at ``TLB_FLUSH``, after which the page is mapped; the store miss through a synonym of the design review (virtual 0x10000 and 0x21000 on physical 0x40000) with loads one to four cycles later and the micro-TLB cold or warm; the same store while the copy waits for a fill of another sector; a load waiting for its translation and a store to the same word one cycle later, and the reverse; the sequences of ``model_stale_fill_row.txt``, ``model_fill_after_probe.txt`` and ``model_empty_tag.txt``; four synonyms of one physical page
+     - 24 pages in turn against the 16-entry micro-TLB; 64 KB and 2 MB pages alone and mixed with 4 KB pages in one request; unmapped and faulting pages, whole and in part, for loads and stores; 16 missing pages in one request against a slow L2 TLB; a fault answer still owed at ``TLB_FLUSH``, after which the page is mapped; the store miss through a synonym of the design review (virtual 0x10000 and 0x21000 on physical 0x40000) with loads one to four cycles later and the micro-TLB cold or warm; the same store while the copy waits for a fill of another sector; a load waiting for its translation and a store to the same word one cycle later, and the reverse; the sequences of ``model_stale_fill_row.txt``, ``model_fill_after_probe.txt`` and ``model_empty_tag.txt``; four synonyms of one physical page; two store misses to one line through different synonyms, one to four cycles apart and behind another store's probe, the first through the set that holds another sector of the line or whose allocation waits for its fill, then a load of that sector through the first set
      - L4, R1, synonym invalidation and fence, replay order
      -
    * - ``test=config``
@@ -328,13 +328,66 @@ last line of each::
 
    signoff run signoff/erne_l1d.toml --only lock,design,bench
 
-The twelve runs together take about 2.5 s of simulation. Design failures that a run
-shows are listed in ``tb/pending`` with the run and the cause.
+The twelve runs together take about 4 s of simulation (3.8 s in the sign-off bench run of 22:45 UTC). Design failures that a run
+shows are listed in ``signoff/pending`` with the run and the cause.
+
+Mutants
+-------
+
+The mutants check of sign-off (``signoff run signoff/erne_l1d.toml --only
+mutants -j 4``) runs the twelve runs against each mutant of the RTL as Yosys
+reads it. The first run below used the RTL of 22:02 UTC and the tests before
+those added at 22:45 UTC. The second used the RTL of 22:07 UTC with those
+tests. The miss table changed between the two, so the draw of control mutants
+moved as well: the two miss-table survivors of the first run (``entry_write``
+bits 16 and 24) were not drawn again. Of those two, the miss sweep of
+``test=misses`` was seen to catch bit 24 in a separate run of that mutant, and
+not bit 16. The wall time is that of four workers on a machine shared with
+routing jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tests
+     - all modules
+     - control logic
+     - wall time
+   * - before
+     - 27 of 30
+     - 13 of 20
+     - 14 min 40 s
+   * - after
+     - 27 of 30
+     - 14 of 20
+     - 14 min 16 s
+
+Bars are 26 of 30 and 14 of 20, so both pass in the second run. Its control
+survivors, and why no run shows them, are listed below. None of the reasons
+has been proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - probe ``duplicate`` inverted
+     - not found. The two sequences of ``test=tlb`` that send a second store miss to a line while the first store's probe is queued do not show it, which suggests that the queued job of the first store is gone, or covers the second, in every case that they reach.
+   * - ``clear_busy`` stuck at 1 in the shootdown filter's clear
+     - not found. A set left out of the walk would keep a line of the old page valid, and ``test=shootdown`` reads all 128 sets of a 64 KB page whose old physical page returns with new contents. So the change does not appear to alter the filter's value.
+   * - ``rst_n`` inverted in the shootdown filter's clear
+     - not found, as for ``clear_busy`` above.
+   * - ``stores_done`` no longer held
+     - the sent count is compared with the last sample as a signed eight-bit difference, so without the held flag the stores stop being done only after 128 more writes have been sent while the acknowledge still waits for the walk or for an owed L2 TLB answer. The walk issues ahead of requests, and a store accepted after the flush is translated only after every owed answer, so far fewer writes are sent in that time.
+   * - reset term of the clock gate of fill buffer entry 0 in partition 0
+     - the entry holds fill data, which has no reset, and every fill operation reads an entry only after a beat has been written into it since the reset. The nine resets in traffic of ``test=reset_core`` do not show it.
+   * - ``stage_valid[2]`` stuck at 1 in the return slot's kind
+     - changes ``ret_kind`` only while ``ret_valid`` is low, where the Erne-L1D interface leaves the return fields free.
 
 Not checked
 -----------
 
-- ``ret_data`` in cycles without ``ret_valid``, which the interface leaves free.
+- ``ret_id``, ``ret_kind``, ``ret_lane_valid`` and ``ret_data`` in cycles without ``ret_valid``, which the interface leaves free.
 - The counters during traffic. Their values are checked only on a quiet cache
   in ``test=config``.
 - The time at which a store-done beat follows the entry of the store's write

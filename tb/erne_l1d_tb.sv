@@ -1332,8 +1332,8 @@ module erne_l1d_tb;
     end
 
     // acknowledge inside a long stream of later stores
-    // The stream hits, so that it outruns the two credits and some write always waits: an
-    // acknowledge that also waited for later stores would come only once the stream ends.
+    // The stream hits, so it outruns the two credits and a write is always waiting. An
+    // acknowledge that also waited for later stores would therefore come only after the stream.
     for (int line = 0; line < 64; line++) begin
       push(load_line(LARGE_VIRTUAL + 48'h5_0000 + 48'(line) * 128, 4'hF));
     end

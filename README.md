@@ -50,8 +50,9 @@ Closed:
   models. Both Murphi models pass under `make model` in about a minute each, and
   28 planted faults are caught.
 - The full RTL, with `FILL_ENTRIES` = 4 and the data array on 32 `fakeram_256x64`.
-  The twelve bench runs pass on the RTL and on Yosys's reading of it, and the five
-  second-review cases each have a directed test.
+  The twelve bench runs pass on the RTL and on Yosys's reading of it, the five
+  second-review cases each have a directed test, and the mutant check passes
+  (27 of 30 caught, 14 of 20 in control logic).
 - The constraints of both levels in both modes. `signoff run --early` reaches
   SIGNOFF PARTIAL on both levels in `make test`.
 - The partition placed within timing at SS, with its tree built and its global
@@ -63,7 +64,6 @@ Open, each listed in `signoff/pending`:
   d9f1774 are not yet placed.
 - The top's size is 2.8 times the planned 36,000 cells, and the total is about
   150,000 cells against about 114,000.
-- The mutant bar for control logic: 13 of 20 caught, against 14.
 - No level is routed to GDS yet, so no full `signoff run` has been made and no
   level is signed off. The partition's detailed route, the top's tree (its tag
   macros' clocks and the balance against the partitions' latency) and the
@@ -82,7 +82,7 @@ GNU make. `make model` also needs rumur from Debian (`apt-get install rumur`).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of every landing: `signoff run --only lock,design,bench` on the top, the partition through global placement with its flow and floorplan checks, and `signoff run --early` on both levels |
+| `make test` | the test command of every landing: `signoff run --only lock,design,bench,mutants` on the top, the partition through global placement with its flow and floorplan checks, and `signoff run --early` on both levels |
 | `make mutants` | the sign-off mutant check of the bench |
 | `make model` | the two Murphi models, outside CI |
 | `make flow-erne_l1d_part-place`, `make flow-erne_l1d-place` | a level through placement; other stages: `-synth`, `-floorplan`, `-global-place`, `-cts`, `-final` |
