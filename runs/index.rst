@@ -81,3 +81,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - 75,450 um2, 85% with the partitions
      - top-place.rst
+   * - top, second placement
+     - d9f1774
+     - placed
+     - -308 ps
+     - -1,043 ns
+     - +4.7 ps
+     - --
+     - --
+     - 74,612 um2, 85% with the partitions
+     - top-place-2.rst

@@ -32,8 +32,8 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, d9f1774 |
 | setup, partition | met at SS | placed WNS 0 (worst +72 ps); after the tree +23.6 ps; after global route +22.4 ps (flow constraints) | partition flow, RTL unchanged since 6a3e1ce |
 | hold, partition | met at FF | placed -0.8 ps (ideal clocks); after the tree and repair +10 ps; after global route +6.3 ps | same |
-| setup, top | met at SS | placed WNS -515 ps, TNS -2,177 ns | top placement on the netlist of 18:48, before 6a3e1ce ([record](runs/top-place.rst)) |
-| hold, top | met at FF | placed +4.9 ps (ideal clocks) | same |
+| setup, top | met at SS | placed WNS -308 ps, TNS -1,043 ns, 7,291 endpoints (first placement -515 ps) | `make flow-erne_l1d-report-place`, d9f1774 ([record](runs/top-place-2.rst)) |
+| hold, top | met at FF | placed +4.7 ps (ideal clocks) | same |
 | clock skew | at most 100 ps per domain across partitions | not measured at the top; the partition alone spreads 116 ps at SS after its own tree (estimate) | `scripts/clock_skew.tcl` on the partition's tree database |
 | SLVT share | at most 35% of cells | 0.0% (RVT and LVT only) | `scripts/slvt_share.tcl`, synthesized top with four placed partitions |
 | flops behind clock gates | at least 90% | 99.3% (29,775 of 29,985) | `scripts/gated_flops.tcl`, same netlists |
@@ -41,7 +41,7 @@ typical-only view and are estimates.
 | partition starting utilization | 54%, channels at most 12 um | 53.7%; every pair channel within 12 um; top channel 10.0 um | `scripts/check_floorplan.tcl` in `make test` |
 | static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | not measured | needs routed levels and `signoff run` |
 | withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database and view of the build | `scripts/check_withdrawn.sh` at every flow stage |
-| size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 100,937 cells, partition 15,513 (about 150,000 in all without mapping buffers) | [first synthesis](runs/first-synthesis.rst), 984b053 |
+| size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 97,791 cells (d9f1774; 100,937 at the first synthesis), partition 15,513, about 150,000 in all without mapping buffers | [first synthesis](runs/first-synthesis.rst), 984b053 and d9f1774 |
 
 ## Status
 
@@ -59,9 +59,9 @@ Closed:
   route free of overflow.
 
 Open, each listed in `signoff/pending`:
-- The top is placed 515 ps short at SS. The join and allocate decision after the
-  tag compare is the remaining long path, and the RTL changes of 6a3e1ce and
-  d9f1774 are not yet placed.
+- The top is placed 308 ps short at SS, over broad groups (the partition
+  commands after the tag compare, the probe and miss-table state), about 260 ps
+  of it from wire and placement buffers in an 85% full spine.
 - The top's size is 2.8 times the planned 36,000 cells, and the total is about
   150,000 cells against about 114,000.
 - No level is routed to GDS yet, so no full `signoff run` has been made and no
