@@ -91,3 +91,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - 74,612 um2, 85% with the partitions
      - top-place-2.rst
+   * - partition, global and detailed route
+     - RTL unchanged since 6a3e1ce
+     - detailed route, ended at iteration 46
+     - --
+     - --
+     - --
+     - 0
+     - 4 (M4 spacing)
+     - 221,378 um of wire
+     - partition-route.rst

@@ -45,5 +45,8 @@ global route (``flow/erne_l1d_part/route.tcl``), as the router suggested.
      - 33.4%
      - 286,682 um
 
-The third attempt, with the adjustment at 18%, went on to detailed routing,
-whose result is in the table of runs.
+The third attempt, with the adjustment at 18%, routed globally with no
+overflow. Detailed routing (``make flow-erne_l1d_part-final NUM_CORES=6``) fell
+from 9,787 violations after its first iteration to 4 by the tenth, all of them
+metal spacing on M4, and still held those 4 at its 46th iteration, when the run
+was ended without fill or GDS. The 4 violations have not been located yet.

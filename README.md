@@ -55,8 +55,8 @@ Closed:
   (27 of 30 caught, 14 of 20 in control logic).
 - The constraints of both levels in both modes. `signoff run --early` reaches
   SIGNOFF PARTIAL on both levels in `make test`.
-- The partition placed within timing at SS, with its tree built and its global
-  route free of overflow.
+- The partition placed within timing at SS, with its tree built, its global
+  route free of overflow and its detailed route down to 4 violations.
 
 Open, each listed in `signoff/pending`:
 - The top is placed 308 ps short at SS, over broad groups (the partition
@@ -65,7 +65,7 @@ Open, each listed in `signoff/pending`:
 - The top's size is 2.8 times the planned 36,000 cells, and the total is about
   150,000 cells against about 114,000.
 - No level is routed to GDS yet, so no full `signoff run` has been made and no
-  level is signed off. The partition's detailed route, the top's tree (its tag
+  level is signed off. The partition's last 4 routing violations, the top's tree (its tag
   macros' clocks and the balance against the partitions' latency) and the
   project's checks on routed views are the next work.
 - The four flops of the reset synchronizers are on no scan chain, and idle power
