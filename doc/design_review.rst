@@ -98,7 +98,7 @@ model and the pipeline model are run by ``make model``.
    * - B5
      - With the micro-TLB match, the PPN select and the compare all after the tag read, the cone of edge 4 is about 960 ps in RVT.
      - minor
-     - The match lines are registered at edge 3, so only the PPN select and the compare follow the macro read.
+     - The micro-TLB lookup is registered at edge 3 with its PPN already selected, so only the compare follows the macro read.
      - placed timing of the compare stage
    * - R1
      - Two 4 KB pages map virtual 0x10000 and 0x21000 to physical 0x40000. A load from 0x10080 caches the line in set 1. A store to 0x21080 looks up set 33 and misses. Store misses allocate nothing and synonym sets were probed only on allocation, so set 1 keeps the old data for later loads.

@@ -173,11 +173,11 @@ Edges count ``clk_core`` rising edges from the edge that accepts the request
    * - 3
      - lookup
      - spine centre
-     - tag macros sample the set row, micro-TLB match lines registered
+     - tag macros sample the set row, micro-TLB PPN, hit and fault registered
    * - 4
      - compare
      - spine centre
-     - PPN select, physical tag against four ways, sector valid, hit and way registered
+     - physical tag against four ways, sector valid, hit and way registered
    * - 5
      - command
      - partition input

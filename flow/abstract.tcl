@@ -12,9 +12,14 @@ read_db $::env(ABSTRACT_ODB)
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# clock wires as the tree was built
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# parasitics of the routed database where given, else estimated with the clock
+# wires on the layer of the tree
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # The tree is built, and the view counts its latency from the clock pin.
 set_propagated_clock [all_clocks]

@@ -61,7 +61,7 @@ flow-$(1)-global-place: flow-$(1)-floorplan
 .PHONY: flow-$(1)-place
 flow-$(1)-place: flow-$(1)-global-place
 	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/place \
-	  $$(call flow_stamps,$(1))/global_place -- \
+	  $$(call flow_stamps,$(1))/global_place $$(wildcard flow/$(1)/resize.tcl) -- \
 	  sh -c "$$(call flow_orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  scripts/check_withdrawn.sh $$(FLOW_BUILD)/$(1)"
 
@@ -147,18 +147,25 @@ flow-erne_l1d-synth-quick: flow-kit
 	  scripts/check_withdrawn.sh $(FLOW_BUILD)/erne_l1d_quick"
 
 # partition views for the top, one corner a session
-# FLOW_ABSTRACT_SOURCE names the database that they are written from.
+# FLOW_ABSTRACT_SOURCE names the database that they are written from: the routed
+# one, with its extracted parasitics, or for an early start of the top the
+# database of the tree (4_cts) or of placement (3_place).
 FLOW_ABSTRACT = $(FLOW_BUILD)/erne_l1d_part/abstract
-FLOW_ABSTRACT_SOURCE ?= 4_cts
+FLOW_ABSTRACT_SOURCE ?= 6_final
+flow_abstract_stage_6_final = final
+flow_abstract_stage_4_cts = cts
+flow_abstract_stage_3_place = place
+flow_abstract_spef = $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),$(call flow_results,erne_l1d_part)/6_final.spef)
 flow_abstract = ABSTRACT_VIEWS=$(FLOW_BUILD)/erne_l1d_part/views.txt ABSTRACT_CORNER=$(1) \
   ABSTRACT_ODB=$(call flow_results,erne_l1d_part)/$(FLOW_ABSTRACT_SOURCE).odb \
+  $(if $(flow_abstract_spef),ABSTRACT_SPEF=$(flow_abstract_spef)) \
   ABSTRACT_SDC=flow/constraints/erne_l1d_part_abstract.sdc PLATFORM_DIR=$(FLOW_KIT) \
   ABSTRACT_NAME=erne_l1d_part_$(2) ABSTRACT_LIBERTY=$(FLOW_ABSTRACT)/erne_l1d_part_$(2).lib
 
 .PHONY: flow-erne_l1d_part-abstract
-flow-erne_l1d_part-abstract: $(if $(filter 3_place,$(FLOW_ABSTRACT_SOURCE)),flow-erne_l1d_part-place,flow-erne_l1d_part-cts)
+flow-erne_l1d_part-abstract: flow-erne_l1d_part-$(flow_abstract_stage_$(FLOW_ABSTRACT_SOURCE))
 	$(FLOW_STAGE) $(call flow_stamps,erne_l1d_part)/abstract \
-	  $(call flow_results,erne_l1d_part)/$(FLOW_ABSTRACT_SOURCE).odb flow/abstract.tcl flow/constraints/erne_l1d_part_abstract.sdc -- \
+	  $(call flow_results,erne_l1d_part)/$(FLOW_ABSTRACT_SOURCE).odb $(flow_abstract_spef) flow/abstract.tcl flow/constraints/erne_l1d_part_abstract.sdc -- \
 	  sh -c "mkdir -p $(FLOW_ABSTRACT) && \
 	  $(call flow_abstract,SLOW,slow) ABSTRACT_LEF=$(FLOW_ABSTRACT)/erne_l1d_part.lef \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/abstract.tcl && \
@@ -171,7 +178,7 @@ flow-erne_l1d_part-abstract: $(if $(filter 3_place,$(FLOW_ABSTRACT_SOURCE)),flow
 # its tree and timing repair from the timing views (placement reads the views of
 # its time and is not run again for new ones)
 erne_l1d_floorplan_inputs = $(FLOW_ABSTRACT)/erne_l1d_part.lef
-erne_l1d_cts_inputs = $(FLOW_ABSTRACT)/erne_l1d_part_slow.lib $(FLOW_ABSTRACT)/erne_l1d_part_fast.lib
+erne_l1d_cts_inputs = $(FLOW_ABSTRACT)/erne_l1d_part_slow.lib $(FLOW_ABSTRACT)/erne_l1d_part_fast.lib flow/erne_l1d/post_cts.tcl
 flow-erne_l1d-floorplan: flow-erne_l1d_part-abstract
 
 # each check of the flow on its bad inputs under tests/cases, which it must fail
@@ -212,6 +219,10 @@ flow-checks-bad: flow-erne_l1d_part-global-place
 	$(call flow_bad_case,flow_chain_broken.tcl,chain_broken)
 	$(call flow_expect_fail,floorplan_chain_broken,CHECK_ODB=$(FLOW_BAD)/chain_broken.odb $(flow_check_floorplan),breaks after)
 	$(call flow_expect_fail,withdrawn,scripts/check_withdrawn.sh tests/cases/flow_withdrawn,names fakeram_256x128)
+	mkdir -p $(FLOW_BAD)/withdrawn_stream
+	$${PYTHON_EXE:-python3} -c 'import sys, klayout.db as db; layout = db.Layout(); layout.create_cell("fakeram_256x128"); layout.write(sys.argv[1])' \
+	  $(FLOW_BAD)/withdrawn_stream/layout.gds
+	$(call flow_expect_fail,withdrawn_stream,scripts/check_withdrawn.sh $(FLOW_BAD)/withdrawn_stream,names fakeram_256x128)
 
 # the top's layout takes in the partition's
 erne_l1d_final_inputs = $(call flow_results,erne_l1d_part)/6_final.gds

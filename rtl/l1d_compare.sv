@@ -287,6 +287,7 @@ module l1d_compare
   logic [SECTORS*8-1:0]        next_cmd_addr;
   logic [SECTORS*ENTRY_BITS-1:0] next_cmd_entry;
   logic [SECTORS*LANES-1:0]    next_cmd_lanes;
+  logic [SECTORS-1:0]          next_cmd_lane_gate;
 
   assign record_index = lookup_record;
 
@@ -298,6 +299,7 @@ module l1d_compare
     next_cmd_addr = '0;
     next_cmd_entry = '0;
     next_cmd_lanes = '0;
+    next_cmd_lane_gate = '1;
     for (int p = 0; p < SECTORS; p++) begin
       logic [1:0] bank;
       bank = lookup_sector_bank[p*2 +: 2];
@@ -308,7 +310,8 @@ module l1d_compare
       next_cmd_valid = hit;
       for (int p = 0; p < SECTORS; p++) begin
         next_cmd_op[p*2 +: 2] = lookup_op == OP_STORE ? PART_STORE : PART_LOAD;
-        next_cmd_lanes[p*LANES +: LANES] = (hit[p] && lookup_op == OP_LOAD) ? sector_lanes[p*LANES +: LANES] : '0;
+        next_cmd_lanes[p*LANES +: LANES] = lookup_op == OP_LOAD ? sector_lanes[p*LANES +: LANES] : '0;
+        next_cmd_lane_gate[p] = hit[p];
       end
     end else if (lookup_fill) begin
       // constant selects only, because the synthesis front end wrote a left-hand part-select with a variable base
@@ -335,6 +338,8 @@ module l1d_compare
   logic [1:0]         compare_probe_bank;
   logic               compare_probe_last;
   logic [SECTORS-1:0] compare_cmd_valid;
+  logic [SECTORS*LANES-1:0] cmd_lanes;
+  logic [SECTORS-1:0] cmd_lane_gate;
   logic [ID_BITS-1:0] fill_slot_id;
   logic [LANES-1:0]   fill_slot_lanes;
 
@@ -392,7 +397,8 @@ module l1d_compare
       cmd_row <= next_cmd_row;
       cmd_addr <= next_cmd_addr;
       cmd_entry <= next_cmd_entry;
-      cmd_lane_valid <= next_cmd_lanes;
+      cmd_lanes <= next_cmd_lanes;
+      cmd_lane_gate <= next_cmd_lane_gate;
     end
     if (lookup_walk || lookup_probe) begin
       compare_walk_banks <= lookup_walk_banks;
@@ -408,6 +414,15 @@ module l1d_compare
   assign request_cancel = compare_request && compare_squashed;
   assign cmd_valid = request_cancel ? '0 : compare_cmd_valid;
   assign cmd_lane_word = compare_lane_word;
+
+  // The lanes of a request are registered before its hit is known and masked by
+  // the registered hit on their way to the partition, which keeps the lane
+  // fan-out out of the compare cycle.
+  always_comb begin
+    for (int p = 0; p < SECTORS; p++) begin
+      cmd_lane_valid[p*LANES +: LANES] = cmd_lanes[p*LANES +: LANES] & {LANES{cmd_lane_gate[p]}};
+    end
+  end
 
   // The return slot is formed from the compare register in the cycle after it, beside the partitions' command
   // registers, so that the lane results stay out of the tag compare's cycle. It enters l1d_return_slot at edge 5.

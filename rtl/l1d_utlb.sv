@@ -73,11 +73,6 @@ module l1d_utlb
   logic [1:0]                  answer_size;
   logic                        answer_fault;
 
-  // lookup stage registers
-  logic [TLB_ENTRIES-1:0]      match_line [PORTS];
-  logic [PORTS-1:0]            match_page_64k;
-  logic [PORTS-1:0]            match_page_2m;
-  logic [8:0]                  match_vpn_low [PORTS];
 
   // miss registers
   logic [PORTS-1:0]            miss_taken;
@@ -95,15 +90,24 @@ module l1d_utlb
   assign install = answer_use & ~answer_drop;
   assign pop = answer_use;
 
-  // match lines
+  // match lines and ppn select
+  // The PPN is selected before the lookup register, so that the tag compare after
+  // it starts from a register beside the compare and not from the match lines.
   logic [TLB_ENTRIES-1:0] match_next [PORTS];
-  logic [PORTS-1:0]       page_64k_next;
-  logic [PORTS-1:0]       page_2m_next;
+  logic [PORTS-1:0]       hit_next;
+  logic [PORTS-1:0]       fault_next;
+  logic [PPN_BITS-1:0]    ppn_next [PORTS];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      logic [PPN_BITS-1:0] vpn;
+      logic [PPN_BITS-1:0] selected;
+      logic                page_64k;
+      logic                page_2m;
+
+      vpn = lookup_vpn[p*PPN_BITS +: PPN_BITS];
       for (int e = 0; e < TLB_ENTRIES; e++) begin
-        match_next[p][e] = lookup_valid[p] & entry_valid[e] & page_match(lookup_vpn[p*PPN_BITS +: PPN_BITS], entry_vpn[e], entry_page_64k[e], entry_page_2m[e]);
+        match_next[p][e] = lookup_valid[p] & entry_valid[e] & page_match(vpn, entry_vpn[e], entry_page_64k[e], entry_page_2m[e]);
       end
 
       // an entry that is flushed or replaced at this edge must not be selected
@@ -114,47 +118,35 @@ module l1d_utlb
         match_next[p][replace_index] = 1'b0;
       end
 
-      page_64k_next[p] = |(match_next[p] & entry_page_64k);
-      page_2m_next[p] = |(match_next[p] & entry_page_2m);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++) begin
-        match_line[p] <= '0;
-      end
-      match_page_64k <= '0;
-      match_page_2m <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        match_line[p] <= match_next[p];
-      end
-      match_page_64k <= page_64k_next;
-      match_page_2m <= page_2m_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      match_vpn_low[p] <= lookup_vpn[p*PPN_BITS +: 9];
-    end
-  end
-
-  // ppn select
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      logic [PPN_BITS-1:0] selected;
       selected = '0;
       for (int e = 0; e < TLB_ENTRIES; e++) begin
-        selected = selected | ({PPN_BITS{match_line[p][e]}} & entry_ppn[e]);
+        selected = selected | ({PPN_BITS{match_next[p][e]}} & entry_ppn[e]);
       end
-      selected[3:0] = selected[3:0] | ({4{match_page_64k[p]}} & match_vpn_low[p][3:0]);
-      selected[8:4] = selected[8:4] | ({5{match_page_2m[p]}} & match_vpn_low[p][8:4]);
+      page_64k = |(match_next[p] & entry_page_64k);
+      page_2m = |(match_next[p] & entry_page_2m);
+      selected[3:0] = selected[3:0] | ({4{page_64k}} & vpn[3:0]);
+      selected[8:4] = selected[8:4] | ({5{page_2m}} & vpn[8:4]);
 
-      lookup_hit[p] = |match_line[p];
-      lookup_fault[p] = |(match_line[p] & entry_fault);
-      lookup_ppn[p*PPN_BITS +: PPN_BITS] = selected;
+      hit_next[p] = |match_next[p];
+      fault_next[p] = |(match_next[p] & entry_fault);
+      ppn_next[p] = selected;
+    end
+  end
+
+  // lookup register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_hit <= '0;
+      lookup_fault <= '0;
+    end else begin
+      lookup_hit <= hit_next;
+      lookup_fault <= fault_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      lookup_ppn[p*PPN_BITS +: PPN_BITS] <= ppn_next[p];
     end
   end
 

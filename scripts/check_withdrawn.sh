@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: check_withdrawn.sh FOLDER...
-# Fails when the withdrawn fakeram_256x128 is named in a netlist, a list of views
-# or a database under the folders, or when there is nothing to search.
+# Fails when the withdrawn fakeram_256x128 is named in a netlist, a list of views,
+# a database or a GDS stream under the folders, or when there is nothing to search.
 set -euo pipefail
 
 withdrawn=fakeram_256x128
@@ -20,11 +20,11 @@ for folder in "$@"; do
       found=1
     fi
   done < <(find "$folder" -type f \( -name '*.v' -o -name '*.rtlil' -o -name '*.odb' -o -name '*.def' \
-    -o -name '*.lef' -o -name '*.lib' -o -name 'views.txt' \) -print0)
+    -o -name '*.lef' -o -name '*.lib' -o -name '*.gds' -o -name 'views.txt' \) -print0)
 done
 
 if [ "$searched" -eq 0 ]; then
-  echo "check_withdrawn: no netlist, view list or database under $*" >&2
+  echo "check_withdrawn: no netlist, view list, database or stream under $*" >&2
   exit 1
 fi
 if [ "$found" -ne 0 ]; then

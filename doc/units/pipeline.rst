@@ -50,11 +50,11 @@ Stages
      - issue register
      - one operation chosen for the slot, tag bank rows and write data chosen
    * - 3
-     - lookup register, tag macros, micro-TLB match lines
+     - lookup register, tag macros, micro-TLB PPN, hit and fault
      - tag macros and micro-TLB lookup ports driven from the issue register
    * - 4
      - compare register, partition command registers, miss-table line match
-     - PPN select, tag of each way against the page, sector valid, hit and way, the command of each partition, the line and set of each bank against the miss entries
+     - tag of each way against the page, sector valid, hit and way, the command of each partition, the line and set of each bank against the miss entries
    * - 5
      - miss table, replay queue, store buffer, slot edge 5
      - actions of the compare register and its return slot; commands reach the partitions' input registers

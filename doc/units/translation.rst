@@ -24,14 +24,12 @@ zero. There are four lookup ports, one for each tag bank slot of an issue group.
      - work
    * - cycle 2 to 3
      - ``lookup_valid`` and ``lookup_vpn`` come from the issue register. Each port
-       compares its VPN against the 16 entries as they stand after edge 2.
+       compares its VPN against the 16 entries as they stand after edge 2, and
+       selects the PPN of the matching entry by a one-hot AND-OR, with VPN bits
+       ``[3:0]`` (64 KB) or ``[8:0]`` (2 MB) ORed in
    * - edge 3
-     - the 16 match lines of each port are registered, with one flag each for a
-       match on a 64 KB or larger page and on a 2 MB page, and VPN bits ``[8:0]``
-   * - cycle 3 to 4
-     - ``lookup_hit`` is the OR of the match lines, ``lookup_fault`` the OR of the
-       matching entries' fault bits, and ``lookup_ppn`` a one-hot AND-OR select of
-       the stored PPNs, with VPN bits ``[3:0]`` (64 KB) or ``[8:0]`` (2 MB) ORed in
+     - ``lookup_hit`` (a match), ``lookup_fault`` (the matching entry's fault bit)
+       and ``lookup_ppn`` are registered
    * - edge 4
      - ``miss_valid`` and ``miss_vpn`` are registered for the lookups that missed
    * - cycle 4 to 5
@@ -40,14 +38,15 @@ zero. There are four lookup ports, one for each tag bank slot of an issue group.
    * - edge 5
      - a miss for a page not yet requested takes a request slot
 
-Only the select and the OR of the match lines lie between the match registers and
-the tag compare, so the compare and the hit logic fit in the cycle after the tag
-macro's read. Two entries for the same page can be valid at once. They hold the
-same translation, so the OR of their PPNs is still correct.
+The tag compare after edge 3 starts from the registered PPN, so it fits in the
+cycle after the tag macro's read together with the hit logic. The match and the
+select share the cycle before edge 3, which starts from the issue register. Two
+entries for the same page can be valid at once. They hold the same translation,
+so the OR of their PPNs is still correct.
 
 A lookup that is registered at the edge at which its matching entry is replaced,
-or at which the micro-TLB is flushed, gets no match for that entry. The select
-therefore never reads an entry that changed after the match lines were formed.
+or at which the micro-TLB is flushed, gets no match for that entry, so a
+registered PPN never belongs to an entry that changed at that edge.
 
 Requests to the L2 TLB
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -72,7 +71,7 @@ answer is taken. The answer is registered at the edge at which it is taken (edge
 a), and it is installed or dropped at edge a+1. A fault answer installs a fault
 entry, which hits with ``lookup_fault`` until the next flush. Entries are
 replaced in round-robin order. ``refill_done`` is high in the cycle from edge a+1
-to edge a+2, for every answer installed or dropped. Lookups whose match lines are
+to edge a+2, for every answer installed or dropped. Lookups that are
 registered at edge a+2 or later see the new entry.
 
 Every miss taken at edge 4 is followed by a ``refill_done`` no earlier than the

@@ -4,10 +4,10 @@
 # repair runs last.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/erne_l1d/post_cts.tcl
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/flow/constraints/erne_l1d_flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
-# Setup at placement is about 450 ps short on paths that the RTL has to shorten,
-# so repair after the tree is bounded to the worst paths and 300 iterations.
-export FLOW_REPAIR_ARGS = -repair_tns 0 -max_iterations 300
+# Setup is repaired at placement already, so repair after the tree works on the
+# worst 30% of the violating endpoints.
+export FLOW_REPAIR_ARGS = -repair_tns 30

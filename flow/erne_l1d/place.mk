@@ -8,5 +8,5 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/supply.tcl
 # scan chains 8 to 10 hold the clk_core registers, chain 11 the clk_mmu registers
 export SCAN_CHAINS = clk_core:8,9,10 clk_mmu:11
 
-# resizing and detailed placement
-export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/supply.tcl
+# resizing, setup repair and detailed placement
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/erne_l1d/resize.tcl

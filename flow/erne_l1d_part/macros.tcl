@@ -4,6 +4,9 @@
 # below row 1. The left column of a pair is mirrored (MY), so that the pins of both
 # columns face the 12 um channel between them, where the row muxes and capture
 # registers sit. Slices 0 and 1 form the west pair, 2 and 3 the east pair.
+# Row 1 stands one step above row 0: its lowest output pin lies 48 nm over its
+# bottom edge, and a wire to it abutting row 0's obstruction breaks the M4
+# spacing rule for wide metal.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -19,7 +22,8 @@ set block_left [expr {$core_right - $block_width}]
 # M4 pins of the macros lie on the M4 tracks when the block starts on a 2.16 um
 # step (the common multiple of the row height and the M4 pitch).
 set step 2.16
-set block_bottom [expr {floor(($core_middle - $macro_height) / $step) * $step}]
+set row_pitch [expr {$macro_height + $step}]
+set block_bottom [expr {floor(($core_middle - $row_pitch) / $step) * $step}]
 
 # column of each slice: left edge and orientation
 set column_left(0) $block_left
@@ -41,7 +45,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 901 "data macro $name has no row and slice in its name"
   }
   set x [expr {$column_left($slice)}]
-  set y [expr {$block_bottom + $row * $macro_height}]
+  set y [expr {$block_bottom + $row * $row_pitch}]
   place_macro -macro_name $name -location [list $x $y] -orientation $column_orientation($slice)
   incr placed
 }
