@@ -93,7 +93,7 @@ model and the pipeline model are run by ``make model``.
    * - B4
      - Four 42 um macros do not fit a 145 um edge, and the planned arrangement turned the macro pin edges away from the logic.
      - minor
-     - The macros form a block of two facing column pairs, 90.9 by 84 um, with the row muxes in the 12 um channel of each pair.
+     - The macros form a block of two facing column pairs, 90.9 by 86.2 um, with the row muxes in the 12 um channel of each pair.
      - partition floorplan picture, floorplan check at placement
    * - B5
      - With the micro-TLB match, the PPN select and the compare all after the tag read, the cone of edge 4 is about 960 ps in RVT.

@@ -770,6 +770,29 @@ every gate.
 Idle power rests on these gates, and the clock tree balances the gated and free
 branches to the skew limit across partitions.
 
+Clock trees
+-----------
+
+Each level builds its own tree from its clock pins, with its wires on M5. The
+tree builder would give the SRAMs a tree of their own, clocked well before the
+registers around them, so their clock pins are set aside while the tree is
+built and joined to the register tree afterwards.
+
+In a partition, each data macro's clock comes from a buffer of its own beside
+the pin, fed from the net one level above the leaf of the nearest register. The
+macro then samples about one tree level (about 50 ps at SS) before the
+registers that write its inputs, which covers most of its 50 ps input hold
+without hold buffers, and its read at edge 6 gains the same time for the row
+mux and capture register. With the macros on register leaves, the partition
+needed 4,501 hold buffers after its tree, and global routing left setup at
+-120 ps on the write-back data and hold at -37 ps at the macro inputs.
+
+At the top, each tag macro's clock pin joins the leaf that clocks most of the
+registers behind its address and enable pins, so the macro samples those
+registers with the clock that launched them. A partition's clock pin is a sink
+whose insertion delay is the partition's own tree latency, which its timing
+view gives, so the top's tree reaches it earlier by that latency.
+
 Floorplan
 ---------
 
@@ -799,9 +822,11 @@ the die follows from it.
 
 A partition's pins lie on its spine-facing edge only, on M4 and M6. Return pins
 are at the south end of that edge, fill pins at the north end and command pins
-between them. The eight data macros form a block of 90.9 by 84 um against the
+between them. The eight data macros form a block of 90.9 by 86.2 um against the
 outer edge. It is two facing pairs of columns, and each column is one slice with
-its two rows stacked. The columns of a pair turn their pin edges toward a shared
+its two rows stacked 2.16 um apart. The gap keeps the wire to a row-1 macro's
+lowest output pin, 48 nm above its edge, clear of the wide-metal spacing to the
+row-0 macro's M4 obstruction. The columns of a pair turn their pin edges toward a shared
 12 um channel, which holds the row muxes and capture registers and opens onto
 the logic area. The north pair's returns are merged per lane in the spine beside
 their pins and run south as 512 bits on M5 and M7.
@@ -929,8 +954,8 @@ so part of the cut runs on M3. Without the north merge the cut would carry about
      - 5,618 um2, 40% of the outline
    * - standard cells of one partition, 53.7% starting utilization
      - 1,723 um2
-   * - macro block, 4 x 16.72 um + 2 x 12 um by 2 x 42 um
-     - 90.9 by 84 um
+   * - macro block, 4 x 16.72 um + 2 x 12 um by 2 x 42 um + 2.16 um
+     - 90.9 by 86.2 um
    * - spine and channels
      - 32,517 um2
    * - tag macros, 16 of 6.08 by 11.2 um

@@ -1,6 +1,10 @@
 # SRAM clock pins on the register tree
-# Each SRAM's clock pin joins the leaf net of the nearest register whose clock
-# comes from the SRAM's own clock net, through the tree's buffers.
+# Each SRAM's clock pin is driven by a buffer of its own beside the pin, fed from
+# the net one level above the leaf of the nearest register whose clock comes from
+# the SRAM's own clock net. The macro then samples about one tree level before
+# the registers around it, which gives its inputs' 50 ps of hold without chains
+# of hold buffers and its read path the same time more, and its clock wire is a
+# short one with a sharp edge.
 set block [ord::get_db_block]
 set leaf_roots [dict create]
 
@@ -33,6 +37,7 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst [dict get $leaf_roots [$net getName]] $net]
   }
 }
+set sram_count 0
 foreach {name root} $::sram_clocks {
   set inst [$block findInst $name]
   set box [$inst getBBox]
@@ -52,8 +57,24 @@ foreach {name root} $::sram_clocks {
       set best $flop_net
     }
   }
-  [$inst findITerm clk] connect $best
-  puts "cts: $name clock on [$best getName]"
+  set tap $best
+  set leaf_driver [$best getFirstOutput]
+  if {$leaf_driver ne "NULL"} {
+    set leaf_input [[$leaf_driver getInst] findITerm A]
+    if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
+      set tap [$leaf_input getNet]
+    }
+  }
+  set clock_pin [$inst findITerm clk]
+  $clock_pin connect $tap
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set dbu [$block getDbUnitsPerMicron]
+  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
+  incr sram_count
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk] \
+    -location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name sram_clock_buffer_$sram_count -net_name sram_clock_$sram_count
+  puts "cts: $name clock on a buffer from [$tap getName], one level above [$best getName]"
 }
 
 # constraints once the tree is built

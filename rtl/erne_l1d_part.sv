@@ -121,7 +121,7 @@ module erne_l1d_part
   end
 
   // capture stage registers (edge 7)
-  logic [1:0]               capture_write_back;
+  logic [1:0][SLICES-1:0]   capture_write_back;
   logic [7:0]               capture_address;
   logic [SLICES-1:0]        capture_touched;
   logic [LANES-1:0]         capture_lanes;
@@ -138,11 +138,8 @@ module erne_l1d_part
     assign command_here = command_row == 1'(row);
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-      logic write_back_slice;
-
-      assign write_back_slice = capture_write_back[row] && capture_touched[slice];
-      assign macro_enable[row][slice] = (command_here && (command_read[slice] || command_fill)) || write_back_slice;
-      assign macro_write[row][slice] = (command_here && command_fill) || write_back_slice;
+      assign macro_enable[row][slice] = (command_here && (command_read[slice] || command_fill)) || capture_write_back[row][slice];
+      assign macro_write[row][slice] = (command_here && command_fill) || capture_write_back[row][slice];
     end
   end
 
@@ -184,8 +181,8 @@ module erne_l1d_part
       capture_write_back <= '0;
       capture_lanes <= '0;
     end else begin
-      capture_write_back[0] <= read_store && !read_row;
-      capture_write_back[1] <= read_store && read_row;
+      capture_write_back[0] <= read_store && !read_row ? read_touched : '0;
+      capture_write_back[1] <= read_store && read_row ? read_touched : '0;
       capture_lanes <= read_lanes;
     end
   end

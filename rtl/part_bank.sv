@@ -5,7 +5,7 @@ module part_bank
 
   input  logic [1:0][SLICES-1:0]         enable,
   input  logic [1:0][SLICES-1:0]         write,
-  input  logic [1:0]                     write_back,
+  input  logic [1:0][SLICES-1:0]         write_back,
   input  logic [7:0]                     read_address,
   input  logic [7:0]                     write_address,
   input  logic [SECTOR_BITS-1:0]         fill_data,
@@ -23,21 +23,24 @@ module part_bank
   logic [SLICES-1:0][SLICE_BITS-1:0] capture_next;
 
   // macro rows
+  // A store write-back owns its row for that cycle, and the other row may read or
+  // fill. Each touched slice has a select of its own, which keeps the mux selects
+  // local to the macro's column.
   for (genvar row = 0; row < 2; row++) begin : g_row
-    logic [7:0] address;
-    logic [SECTOR_BITS-1:0] write_data;
-
-    // a store write-back owns its row for that cycle, and the other row may read or fill
-    assign address = write_back[row] ? write_address : read_address;
-    assign write_data = write_back[row] ? merge_data : fill_data;
-
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      logic [7:0]            address;
+      logic [SLICE_BITS-1:0] write_data;
+
+      assign address = write_back[row][slice] ? write_address : read_address;
+      assign write_data = write_back[row][slice] ? merge_data[SLICE_BITS*slice +: SLICE_BITS]
+                                                 : fill_data[SLICE_BITS*slice +: SLICE_BITS];
+
       sram_256x64 u_sram (
         .clk(clk),
         .enable(enable[row][slice]),
         .write(write[row][slice]),
         .address(address),
-        .write_data(write_data[SLICE_BITS*slice +: SLICE_BITS]),
+        .write_data(write_data),
         .read_data(read_data[row][slice])
       );
     end

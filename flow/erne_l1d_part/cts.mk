@@ -7,3 +7,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/flow/constraints/erne_l1d_part_flow.sdc
 export HOLD_SLACK_MARGIN = 10
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
