@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_count 0
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 foreach {name root} $::sram_clocks {
   set inst [$block findInst $name]
   set box [$inst getBBox]
@@ -65,15 +67,18 @@ foreach {name root} $::sram_clocks {
       set tap [$leaf_input getNet]
     }
   }
-  set clock_pin [$inst findITerm clk]
-  $clock_pin connect $tap
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set dbu [$block getDbUnitsPerMicron]
-  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
   incr sram_count
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk] \
-    -location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name sram_clock_buffer_$sram_count -net_name sram_clock_$sram_count
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$sram_count]
+  set net [odb::dbNet_create $block sram_clock_$sram_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  set clock_pin [$inst findITerm clk]
+  $clock_pin connect $net
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x + $side * $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
   puts "cts: $name clock on a buffer from [$tap getName], one level above [$best getName]"
 }
 

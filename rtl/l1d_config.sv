@@ -29,6 +29,8 @@ module l1d_config
   logic        write;
   logic        control_write;
   logic        invalidate_pending;
+  logic [2:0]  hit_count;
+  logic [2:0]  miss_count;
   logic [31:0] load_hits;
   logic [31:0] load_misses;
   logic [31:0] scratch;
@@ -61,21 +63,27 @@ module l1d_config
   end
 
   // counters
-  // A write clears a counter, and the sectors reported in the same cycle count after it.
+  // The sector counts are registered before the adders, so a load reaches its counter one cycle after its compare.
+  // No access can see that cycle, because a configuration access issues only behind an empty pipeline. A write
+  // clears a counter, and the sectors registered in the same cycle count after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      hit_count <= '0;
+      miss_count <= '0;
       load_hits <= '0;
       load_misses <= '0;
     end else begin
+      hit_count <= load_hit_sectors;
+      miss_count <= load_miss_sectors;
       if (write && cfg_offset == REG_LOAD_HITS) begin
-        load_hits <= 32'(load_hit_sectors);
+        load_hits <= 32'(hit_count);
       end else begin
-        load_hits <= load_hits + 32'(load_hit_sectors);
+        load_hits <= load_hits + 32'(hit_count);
       end
       if (write && cfg_offset == REG_LOAD_MISSES) begin
-        load_misses <= 32'(load_miss_sectors);
+        load_misses <= 32'(miss_count);
       end else begin
-        load_misses <= load_misses + 32'(load_miss_sectors);
+        load_misses <= load_misses + 32'(miss_count);
       end
     end
   end

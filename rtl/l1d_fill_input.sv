@@ -126,8 +126,14 @@ module l1d_fill_input
   assign record_query_miss = active_miss;
   assign record_query_sector = active_sector;
 
+  // lowest set bit from a prefix OR rather than an increment, which would map to a carry chain
   function automatic logic [RECORD_SLOTS-1:0] lowest(input logic [RECORD_SLOTS-1:0] mask);
-    return mask & (~mask + RECORD_SLOTS'(1));
+    logic [RECORD_SLOTS-1:0] below;
+    below[0] = 1'b0;
+    for (int r = 1; r < RECORD_SLOTS; r++) begin
+      below[r] = below[r-1] | mask[r-1];
+    end
+    return mask & ~below;
   endfunction
 
   function automatic logic [2:0] index_of(input logic [RECORD_SLOTS-1:0] onehot);

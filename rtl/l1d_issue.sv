@@ -149,6 +149,7 @@ module l1d_issue
   logic [BANKS-1:0]            group_line_valid;
   logic [BANKS*VLINE_BITS-1:0] group_line_address;
   logic [1:0]                  group_store_partition;
+  logic [6:0]                  group_store_set;
 
   always_comb begin
     group_line_valid = '0;
@@ -165,10 +166,14 @@ module l1d_issue
         end
       end
     end
+    // A store group holds one sector and a load group one line per bank, so the set is taken from the sector's own
+    // line rather than from the merged line of its bank.
     group_store_partition = '0;
+    group_store_set = '0;
     for (int p = 0; p < SECTORS; p++) begin
       if (grp_sector_valid[p]) begin
         group_store_partition = 2'(p);
+        group_store_set = {grp_sector_line[p*LINE_BITS+2 +: 5], grp_sector_line[p*LINE_BITS +: 2]};
       end
     end
   end
@@ -188,22 +193,11 @@ module l1d_issue
   logic [BANKS-1:0]     lookup_walk_banks;
   logic                 compare_walk;
 
+  // store hazard values of the issue register, decoded before the edge
   logic                 issue_store;
   logic [1:0]           issue_store_partition;
   logic [6:0]           issue_store_set;
   logic [3:0]           config_spacing;
-
-  always_comb begin
-    issue_store = issue_request && issue_op == OP_STORE;
-    issue_store_partition = '0;
-    issue_store_set = '0;
-    for (int p = 0; p < SECTORS; p++) begin
-      if (issue_sector_valid[p]) begin
-        issue_store_partition = 2'(p);
-        issue_store_set = {issue_line_address[issue_sector_bank[p*2 +: 2]*VLINE_BITS +: 5], issue_sector_bank[p*2 +: 2]};
-      end
-    end
-  end
 
   // bank write-back and compare-stage write reservations
   always_comb begin
@@ -262,12 +256,15 @@ module l1d_issue
   // replay queue head, checked from registers
   logic replay_ok;
   logic [1:0] replay_store_partition;
+  logic [6:0] replay_store_set;
 
   always_comb begin
     replay_store_partition = '0;
+    replay_store_set = '0;
     for (int p = 0; p < SECTORS; p++) begin
       if (replay_sector_valid[p]) begin
         replay_store_partition = 2'(p);
+        replay_store_set = {replay_line_address[replay_sector_bank[p*2 +: 2]*VLINE_BITS +: 5], replay_sector_bank[p*2 +: 2]};
       end
     end
     replay_ok = main_free && replay_valid && (replay_line_valid & request_bank_block) == '0;
@@ -353,6 +350,7 @@ module l1d_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_request <= 1'b0;
+      issue_store <= 1'b0;
       issue_squashed <= 1'b0;
       issue_from_replay <= 1'b0;
       issue_fill <= 1'b0;
@@ -364,6 +362,7 @@ module l1d_issue
       config_spacing <= '0;
     end else begin
       issue_request <= take_group || replay_issue;
+      issue_store <= store_slot_take || (replay_issue && replay_op == OP_STORE);
       issue_squashed <= squash;
       issue_from_replay <= replay_issue;
       issue_fill <= fill_op_valid;
@@ -400,6 +399,8 @@ module l1d_issue
         issue_line_valid <= replay_line_valid;
         issue_line_address <= replay_line_address;
         issue_store_slot <= replay_store_slot;
+        issue_store_partition <= replay_store_partition;
+        issue_store_set <= replay_store_set;
       end else begin
         issue_id <= grp_id;
         issue_op <= grp_op;
@@ -412,6 +413,8 @@ module l1d_issue
         issue_line_valid <= group_line_valid;
         issue_line_address <= group_line_address;
         issue_store_slot <= store_slot_next;
+        issue_store_partition <= group_store_partition;
+        issue_store_set <= group_store_set;
         cfg_offset <= grp_cfg_offset;
         cfg_write_data <= grp_cfg_data;
       end

@@ -179,23 +179,31 @@ module l1d_miss_table
 
   // The line and set of each bank are matched against the entries in the lookup cycle, beside the tag compare,
   // and registered at edge 4. An entry made at that same edge is matched instead against the line of the request
-  // in the compare register that made it.
+  // in the compare register that made it. The ways held in the set are registered as well, from the entries that
+  // stay valid across the edge, and the way of each new entry is kept beside it. They are read only while the
+  // compare register holds a request, which was in the lookup register at that edge.
   logic [BANKS-1:0][MISS_ENTRIES-1:0] early_line_match;
-  logic [BANKS-1:0][MISS_ENTRIES-1:0] early_set_match;
+  logic [BANKS-1:0][WAYS-1:0]         early_way_busy;
   logic [BANKS-1:0]                   early_line_follow;
   logic [BANKS-1:0]                   early_set_follow;
   logic [MISS_ENTRIES-1:0]            made;
+  logic [BANKS-1:0][WAYS-1:0]         made_ways;
   logic [MISS_ENTRIES-1:0][1:0]       made_bank;
 
   always_ff @(posedge clk) begin
     if (lookup_request) begin
       for (int b = 0; b < BANKS; b++) begin
         logic [LINE_BITS-1:0] lookup_line;
+        logic [WAYS-1:0]      held_ways;
         lookup_line = {lookup_ppn[b*PPN_BITS +: PPN_BITS], lookup_line_address[b*VLINE_BITS +: 3], 2'(b)};
+        held_ways = '0;
         for (int e = 0; e < MISS_ENTRIES; e++) begin
           early_line_match[b][e] <= line[e] == lookup_line;
-          early_set_match[b][e] <= set[e] == {lookup_line_address[b*VLINE_BITS +: 5], 2'(b)};
+          if (valid[e] && !complete[e] && set[e] == {lookup_line_address[b*VLINE_BITS +: 5], 2'(b)}) begin
+            held_ways[way[e]] = 1'b1;
+          end
         end
+        early_way_busy[b] <= held_ways;
         early_line_follow[b] <= lookup_line == bank_line[b];
         early_set_follow[b] <= lookup_line_address[b*VLINE_BITS +: 5] == compare_line_address[b*VLINE_BITS +: 5];
       end
@@ -212,22 +220,19 @@ module l1d_miss_table
     for (int b = 0; b < BANKS; b++) begin
       line_found[b] = 1'b0;
       found_entry[b] = '0;
-      way_busy[b] = '0;
+      way_busy[b] = early_way_busy[b];
+      if (early_set_follow[b]) begin
+        way_busy[b] = way_busy[b] | made_ways[b];
+      end
       for (int e = 0; e < MISS_ENTRIES; e++) begin
-        logic set_match;
         if (made[e]) begin
           line_match[b][e] = valid[e] && made_bank[e] == 2'(b) && early_line_follow[b];
-          set_match = valid[e] && made_bank[e] == 2'(b) && early_set_follow[b];
         end else begin
           line_match[b][e] = valid[e] && early_line_match[b][e];
-          set_match = valid[e] && early_set_match[b][e];
         end
         if (line_match[b][e]) begin
           line_found[b] = 1'b1;
           found_entry[b] = 3'(e);
-        end
-        if (set_match) begin
-          way_busy[b][way[e]] = 1'b1;
         end
       end
     end
@@ -357,37 +362,41 @@ module l1d_miss_table
   // Entry assignment: the lowest four free entries are found from the registers alone, and each tag bank with a
   // missing sector takes the one of its rank among those banks, whether it allocates or not. The data of a new
   // entry is written into that free entry by every load at the compare, and only the valid bit waits for the
-  // decision.
-  logic [BANKS-1:0][2:0]   free_index;
-  logic [BANKS-1:0][1:0]   missing_rank;
-  logic [BANKS-1:0]        missing_short;
-  logic [BANKS-1:0][2:0]   new_entry;
-  logic [BANKS-1:0]        new_write;
-  logic [SECTORS-1:0][2:0] sector_entry;
+  // decision. The free entry of each rank is formed as a one-hot mask, so the entry writes decode no index.
+  logic [BANKS-1:0][MISS_ENTRIES-1:0] free_onehot;
+  logic [BANKS-1:0][2:0]              free_index;
+  logic [BANKS-1:0][1:0]              missing_rank;
+  logic [BANKS-1:0]                   missing_short;
+  logic [BANKS-1:0][MISS_ENTRIES-1:0] new_onehot;
+  logic [BANKS-1:0][2:0]              new_entry;
+  logic [BANKS-1:0]                   new_write;
+  logic [SECTORS-1:0][2:0]            sector_entry;
 
   always_comb begin
-    logic [3:0] rank;
-    logic [3:0] free_count;
     logic [1:0] count;
-    rank = '0;
     free_index = '0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
+      logic [3:0] below;
+      below = '0;
+      for (int d = 0; d < e; d++) begin
+        below = below + 4'(!valid[d]);
+      end
       for (int j = 0; j < BANKS; j++) begin
-        if (!valid[e] && rank == 4'(j)) begin
+        free_onehot[j][e] = !valid[e] && below == 4'(j);
+        if (free_onehot[j][e]) begin
           free_index[j] = 3'(e);
         end
       end
-      rank = rank + 4'(!valid[e]);
     end
-    free_count = rank;
     count = '0;
     for (int b = 0; b < BANKS; b++) begin
       missing_rank[b] = count;
-      missing_short[b] = 4'(count) >= free_count;
       count = count + 2'(bank_missing[b] != '0);
     end
     for (int b = 0; b < BANKS; b++) begin
+      new_onehot[b] = free_onehot[missing_rank[b]];
       new_entry[b] = free_index[missing_rank[b]];
+      missing_short[b] = new_onehot[b] == '0;
       new_write[b] = compare_request && compare_op == OP_LOAD && bank_missing[b] != '0 && !missing_short[b];
     end
     for (int p = 0; p < SECTORS; p++) begin
@@ -562,18 +571,26 @@ module l1d_miss_table
     if (!rst_n) begin
       valid <= '0;
       made <= '0;
+      made_ways <= '0;
       victim_pointer <= '0;
     end else begin
       made <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          made_ways[b][w] <= allocate[b] && bank_way[b] == 2'(w);
+        end
+      end
       for (int e = 0; e < MISS_ENTRIES; e++) begin
         if (complete[e]) begin
           valid[e] <= 1'b0;
         end
       end
-      for (int b = 0; b < BANKS; b++) begin
-        if (allocate[b]) begin
-          valid[new_entry[b]] <= 1'b1;
-          made[new_entry[b]] <= 1'b1;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (allocate[b] && new_onehot[b][e]) begin
+            valid[e] <= 1'b1;
+            made[e] <= 1'b1;
+          end
         end
       end
       if (allocate != '0) begin
@@ -622,23 +639,25 @@ module l1d_miss_table
         end
       end
     end
-    for (int b = 0; b < BANKS; b++) begin
-      if (new_write[b]) begin
-        line[new_entry[b]] <= bank_line[b];
-        made_bank[new_entry[b]] <= 2'(b);
-        set[new_entry[b]] <= bank_set[b];
-        way[new_entry[b]] <= bank_way[b];
-        requested[new_entry[b]] <= bank_missing[b];
-        pending[new_entry[b]] <= bank_missing[b];
-        issued[new_entry[b]] <= '0;
-        done[new_entry[b]] <= '0;
-        stale[new_entry[b]] <= '0;
-        valid_mask[new_entry[b]] <= bank_initial_mask[b];
-        probe_mask[new_entry[b]] <= bank_probe[b];
-        fenced[new_entry[b]] <= fence_all || (fence_valid && in_fence(bank_line[b][LINE_BITS-1 -: PPN_BITS], fence_ppn, fence_mask));
-        dead[new_entry[b]] <= 1'b0;
-        job_wait[new_entry[b]] <= !bank_present[b];
-        ready[new_entry[b]] <= bank_present[b];
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (new_write[b] && new_onehot[b][e]) begin
+          line[e] <= bank_line[b];
+          made_bank[e] <= 2'(b);
+          set[e] <= bank_set[b];
+          way[e] <= bank_way[b];
+          requested[e] <= bank_missing[b];
+          pending[e] <= bank_missing[b];
+          issued[e] <= '0;
+          done[e] <= '0;
+          stale[e] <= '0;
+          valid_mask[e] <= bank_initial_mask[b];
+          probe_mask[e] <= bank_probe[b];
+          fenced[e] <= fence_all || (fence_valid && in_fence(bank_line[b][LINE_BITS-1 -: PPN_BITS], fence_ppn, fence_mask));
+          dead[e] <= 1'b0;
+          job_wait[e] <= !bank_present[b];
+          ready[e] <= bank_present[b];
+        end
       end
     end
   end
@@ -652,7 +671,7 @@ module l1d_miss_table
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       entry_new_read[e] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (new_write[b] && new_entry[b] == 3'(e)) begin
+        if (new_write[b] && new_onehot[b][e]) begin
           entry_new_read[e] = entry_new_read[e] | bank_missing[b];
         end
         if (line_match[b][e]) begin

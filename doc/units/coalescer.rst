@@ -153,7 +153,7 @@ a write. ``cfg_read_data`` holds its value until the next configuration group.
    * - ``CONTROL``
      - a write with bit 0 set pulses ``invalidate_request`` for one cycle; a write with bit 1 set pulses ``tlb_flush_request`` for one cycle; bit 0 reads 1 from the edge after the write until ``invalidate_busy`` has been high and falls again; every other bit reads 0
    * - ``LOAD_HITS``, ``LOAD_MISSES``
-     - 32-bit counters that add ``load_hit_sectors`` and ``load_miss_sectors`` (0 to 4) at every edge and wrap; a write sets the counter to that cycle's count, so no reported sector is lost
+     - 32-bit counters that add ``load_hit_sectors`` and ``load_miss_sectors`` (0 to 4) one edge after the compare reports them and wrap; a write sets the counter to the count that it would have added, so no reported sector is lost
    * - ``SCRATCH``
      - 32 bits, written with the write data
 

@@ -125,6 +125,12 @@ banks and rows by a few gates.
      - requests
      - ``INVALIDATE`` is draining the pipeline or clearing
 
+The issue register also holds the store flag, partition and set of the chosen
+request, decoded before edge 2 from the group or the replay head, so the store
+holds of the next slot and the fill choice start from registers. A store group
+holds one sector and a load group one line per tag bank, so a group's set is
+taken from its last sector's own line.
+
 A configuration packet is presented to ``l1d_config`` from the issue register.
 Because nothing older is in flight, it is never replayed, and its reply is
 read from ``cfg_read_data``, which holds its value until the next packet.
@@ -266,10 +272,12 @@ still finds the entry and replays instead of allocating the line a second
 time.
 
 The line and set of each bank are matched against the entries in the lookup
-cycle, beside the tag compare, and the matches are registered at edge 4. An
-entry made at that edge is matched instead against the line of the request in
-the compare register that made it, so the decision in the cycle after edge 4
-starts from registered matches.
+cycle, beside the tag compare, and the matches are registered at edge 4. The
+ways of the set that are held by entries which stay valid across that edge are
+registered beside them. An entry made at that edge is matched instead against
+the line of the request in the compare register that made it, and its way is
+registered with it, so the decision in the cycle after edge 4 starts from
+registered matches.
 
 New entries are taken lowest first. Each tag bank with a missing sector takes
 the free entry of its rank among those banks in bank order, whether it
@@ -277,6 +285,8 @@ allocates, joins or replays, so the place of a new entry is known from
 registers. A group replays when an allocating bank's rank reaches the number of
 free entries. Every load at the compare writes the fields of its new entries
 into those free entries, and only the valid bit waits for the decision. The
+free entries of each rank are formed as one-hot masks from the valid bits, so
+these writes decode no entry number. The
 waiting records are written in the same way, into the lowest free record of
 each missing sector's column.
 
