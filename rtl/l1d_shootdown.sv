@@ -174,14 +174,14 @@ module l1d_shootdown
   // filter
   assign alloc_hash = filter_hash(alloc_ppn);
 
+  // Each set's byte is written as a whole, so its eight bits share one enable that
+  // the page hash does not reach.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SETS; s++) begin
-      for (int b = 0; b < 8; b++) begin
-        if (!rst_n || clear_busy) begin
-          filter[s][b] <= 1'b0;
-        end else if (alloc_valid && alloc_set == 7'(s) && alloc_hash == 3'(b)) begin
-          filter[s][b] <= 1'b1;
-        end
+      if (!rst_n || clear_busy) begin
+        filter[s] <= '0;
+      end else if (alloc_valid && alloc_set == 7'(s)) begin
+        filter[s] <= filter[s] | (8'b1 << alloc_hash);
       end
     end
   end

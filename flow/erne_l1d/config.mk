@@ -7,6 +7,12 @@ export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/erne_l1d_flow.sdc
 # the partition is hardened on its own and placed four times
 export SYNTH_BLACKBOXES = erne_l1d_part
 
+# registers without clock gates
+# The enables of the synonym probe's waiting state and of the probe and walk
+# fields of the issue register come from the issue decision. As gated registers
+# they missed setup at their gates' enables by 67 to 80 ps at placement.
+export SYNTH_LATE_ENABLES = u_probe.wait_* u_probe.active_remaining* issue_probe_* issue_page*
+
 # tag macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_32x46.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib

@@ -55,6 +55,14 @@ techmap -map $::env(LATCH_MAP_FILE)
 # clock gates
 # Registers that share a clock and an enable get one ICG. The inferred gates come
 # with SE tied low and then take test_mode, so that shift clocks every register.
+# Registers named in SYNTH_LATE_ENABLES keep a mux in front of the flop instead:
+# their enables settle late in the cycle, and a gate's enable must settle before
+# the gate's own clock edge, which the tree delivers ahead of the flops'.
+if {[env_var_exists_and_non_empty SYNTH_LATE_ENABLES]} {
+  foreach pattern $::env(SYNTH_LATE_ENABLES) {
+    dffunmap -ce-only c:$pattern
+  }
+}
 set rtl_gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
 set all_gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
