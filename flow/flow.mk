@@ -68,7 +68,7 @@ flow-$(1)-place: flow-$(1)-global-place
 .PHONY: flow-$(1)-cts
 flow-$(1)-cts: flow-$(1)-place
 	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/cts \
-	  $$(call flow_stamps,$(1))/place flow/$(1)/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/constraints/$(1)_flow.sdc $$($(1)_cts_inputs) -- \
+	  $$(call flow_stamps,$(1))/place flow/$(1)/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/constraints/$(1)_flow.sdc $$($(1)_cts_inputs) -- \
 	  sh -c "$$(call flow_orfs,$(1)) do-cts"
 
 .PHONY: flow-$(1)-grt

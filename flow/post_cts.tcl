@@ -8,23 +8,7 @@
 set block [ord::get_db_block]
 set leaf_roots [dict create]
 
-proc tree_root {net roots} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[$net getName] in $roots} {
-      return [$net getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 set roots [dict values $::sram_clocks]
 set flops {}

@@ -42,8 +42,9 @@ proc bus_range {block name low high} {
 }
 
 # slots between two coordinates (dbu) on the given layers, as {position layer}
-# sorted by position
-proc edge_slots {layers low high} {
+# sorted by position; a track is taken unless a supply strap on its layer crosses
+# it within 2 um of the edge at the given coordinate
+proc edge_slots {layers low high edge} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
@@ -55,6 +56,7 @@ proc edge_slots {layers low high} {
     set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
     set keep_out {}
     set clearance [expr {round(0.15 * $dbu)}]
+    set reach [expr {round(2.0 * $dbu)}]
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND}} {
         continue
@@ -65,8 +67,14 @@ proc edge_slots {layers low high} {
             continue
           }
           if {$vertical} {
+            if {[$box yMin] > $edge + $reach || [$box yMax] < $edge - $reach} {
+              continue
+            }
             lappend keep_out [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
           } else {
+            if {[$box xMin] > $edge + $reach || [$box xMax] < $edge - $reach} {
+              continue
+            }
             lappend keep_out [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
           }
         }
@@ -164,7 +172,7 @@ foreach name {ret_valid ret_kind ret_id} {
 for {set lane 8} {$lane < 16} {incr lane} {
   lappend south_pins {*}[lane_pins $block $lane]
 }
-place_edge south $south_pins [edge_slots {M3 M5 M7} [expr {$spine_left + $clear}] [expr {$spine_right - $clear}]]
+place_edge south $south_pins [edge_slots {M3 M5 M7} [expr {$spine_left + $clear}] [expr {$spine_right - $clear}] [[$block getDieArea] yMin]]
 
 # north edge: L2 requests, scan, fill
 set north_pins {}
@@ -178,7 +186,7 @@ foreach input [port_bits $block scan_in] output [port_bits $block scan_out] {
 foreach name {fill_credit fill_valid fill_entry fill_sector fill_data} {
   lappend north_pins {*}[port_bits $block $name]
 }
-place_edge north $north_pins [edge_slots {M3 M5 M7} [expr {$spine_left + $clear}] [expr {$spine_right - $clear}]]
+place_edge north $north_pins [edge_slots {M3 M5 M7} [expr {$spine_left + $clear}] [expr {$spine_right - $clear}] [[$block getDieArea] yMax]]
 
 # east edge: L2 TLB port to the south, shootdown port with its clock and reset to
 # the north
@@ -190,7 +198,7 @@ lappend east_pins rst_mmu_n clk_mmu
 foreach name {mmu_valid mmu_ready mmu_size mmu_ppn mmu_ack} {
   lappend east_pins {*}[port_bits $block $name]
 }
-place_edge east $east_pins [edge_slots {M4 M6} [expr {$channel_bottom + $clear}] [expr {$channel_top - $clear}]]
+place_edge east $east_pins [edge_slots {M4 M6} [expr {$channel_bottom + $clear}] [expr {$channel_top - $clear}] [[$block getDieArea] xMax]]
 
 set placed [expr {[llength $south_pins] + [llength $north_pins] + [llength $east_pins]}]
 set signals [llength [lsearch -all -inline -not -regexp [lmap term [$block getBTerms] {$term getSigType}] {POWER|GROUND}]]

@@ -1,8 +1,12 @@
 # tag macro clock pins on the register tree
 # Each tag macro's clock pin joins the leaf net that clocks most of the registers
-# behind its address and enable pins. The macro then samples them with the clock
-# that launched them, and its hold needs no long chains of buffers.
+# behind its address and enable pins, among the leaves that its own clock net
+# reaches through buffers alone. The macro then samples those registers with the
+# clock that launched them, and its hold needs no long chains of buffers. A leaf
+# behind another clock gate would stop the macro whenever that gate is closed.
 set block [ord::get_db_block]
+
+source [file join [file dirname [info script]] .. clock_tree.tcl]
 
 # leaf nets of the registers in the fan-in cone of the given pins, counted once
 # each, through at most eight cells of logic
@@ -49,9 +53,14 @@ foreach {name root} $::sram_clocks {
       lappend pins $iterm
     }
   }
-  set count [launching_leaves $pins]
+  set count [dict create]
+  dict for {leaf registers} [launching_leaves $pins] {
+    if {[tree_root [$block findNet $leaf] [list $root]] eq $root} {
+      dict set count $leaf $registers
+    }
+  }
   if {[dict size $count] == 0} {
-    utl::error FLW 951 "no register drives the address of $name"
+    utl::error FLW 951 "no register on the clock of $name drives its address"
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
   [$inst findITerm clk] connect [$block findNet $leaf]
