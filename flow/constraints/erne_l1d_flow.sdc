@@ -60,14 +60,21 @@ set_output_delay {*}$mmu_outside -max 1100 $mmu_outputs
 set_output_delay {*}$mmu_outside -min 0 $mmu_outputs
 
 # scan, north
-# scan_en, test_mode and the chains move only in shift, at a tenth of the
-# functional clock. The flow times them at the functional clocks with the whole
-# cycle, which covers the shift clock, and leaves them free so that shift paths
-# get hold repair. Chain 11 holds the clk_mmu registers, every other chain
-# clk_core registers.
-set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+# The chains move only in shift, at a tenth of the functional clock. The flow
+# times them at the functional clocks with the whole cycle, which covers the
+# shift clock, and leaves them free so that shift paths get hold repair. Chain
+# 11 holds the clk_mmu registers, every other chain clk_core registers.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set_input_delay {*}$core_outside -max 0 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+
+# scan_en and test_mode change only between shift and capture with the shift
+# clock at 100 MHz, and their trees reach every flop and clock gate. The flow
+# gives them the shift cycle: they arrive 9 ns before the functional edge. The
+# shift constraints time them at the shift clock itself.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max -9000 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
 set_input_delay {*}$mmu_outside -max 0 [get_ports {scan_in[11]}]
 set_input_delay {*}$mmu_outside -min 0 [get_ports {scan_in[11]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
