@@ -11,9 +11,9 @@ all: test
 include flow/flow.mk
 include scripts/checks.mk
 
-# every landing: the bench, the early checks of both levels and the partition's
-# flow through global placement with its floorplan checks, in three make
-# processes side by side (ORFS steps of one level must not run under make -j)
+# every landing: the bench with its mutants and coverage, the early checks of
+# both levels and the partition's flow through global placement with its
+# floorplan checks, in three make processes side by side (ORFS steps of one level must not run under make -j)
 TEST_LOGS = $(BUILD)/test
 test: flow-kit
 	mkdir -p $(TEST_LOGS)
@@ -28,7 +28,7 @@ test: flow-kit
 	exit $$status
 
 bench:
-	$(SIGNOFF) run signoff/erne_l1d.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/erne_l1d.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/bench
 
 mutants:
 	$(SIGNOFF) run signoff/erne_l1d.toml --only mutants -j $(NUM_CORES) --out $(BUILD)/signoff/mutants
@@ -50,10 +50,10 @@ early-top: flow-erne_l1d-synth-quick
 # of the top, then the project's own checks
 signoff: signoff-top checks
 
-signoff-part: flow-erne_l1d_part-final flow-erne_l1d_part-abstract
+signoff-part: flow-erne_l1d_part-eco flow-erne_l1d_part-abstract
 	$(SIGNOFF) run signoff/erne_l1d_part.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d_part
 
-signoff-top: signoff-part flow-erne_l1d-final
+signoff-top: signoff-part flow-erne_l1d-eco
 	$(SIGNOFF) run signoff/erne_l1d.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d
 
 lint:

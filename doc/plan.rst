@@ -780,12 +780,13 @@ built and joined to the register tree afterwards.
 
 In a partition, each data macro's clock comes from a buffer of its own beside
 the pin, fed from the net one level above the leaf of the nearest register. The
-macro then samples about one tree level (about 50 ps at SS) before the
-registers that write its inputs, which covers most of its 50 ps input hold
-without hold buffers, and its read at edge 6 gains the same time for the row
-mux and capture register. With the macros on register leaves, the partition
-needed 4,501 hold buffers after its tree, and global routing left setup at
--120 ps on the write-back data and hold at -37 ps at the macro inputs.
+macro then samples no later than the registers around it, and its clock wire is
+short, with a sharp edge. In the routed partition the macros' clocks arrive at
+334 to 389 ps at SS, against 321 to 409 ps (mean 357 ps) at the registers. With
+the macros on register leaves instead, the partition needed 4,501 hold buffers
+after its tree, against 1,381 now, and global routing left setup at -120 ps on
+the write-back data, where the hold buffers stood, and hold at -37 ps at the
+macro inputs.
 
 At the top, each tag macro's clock pin joins the leaf that clocks most of the
 registers behind its address and enable pins, so the macro samples those

@@ -13,6 +13,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 include flow/erne_l1d_part/sources.mk
 include flow/erne_l1d/sources.mk
+include flow/erne_l1d_part/eco.mk
+include flow/erne_l1d/eco.mk
 
 # ORFS for level $(1)
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -24,6 +26,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_eco = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
 flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 flow_stamps = $(FLOW_BUILD)/$(1)/stamps
 
@@ -90,6 +93,19 @@ flow-$(1)-final: flow-$(1)-route
 	  sh -c "$$(call flow_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  scripts/check_withdrawn.sh $$(FLOW_BUILD)/$(1)"
 
+# hold and slew repair on the routed database, as the eco variant: its 6_final.*
+# are the level's final views
+.PHONY: flow-$(1)-eco
+flow-$(1)-eco: flow-$(1)-final
+	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/eco \
+	  $$(call flow_stamps,$(1))/final flow/eco.tcl flow/$(1)/eco.mk -- \
+	  sh -c "mkdir -p $$(call flow_eco,$(1)) && \
+	  cp $$(call flow_results,$(1))/6_final.odb $$(call flow_results,$(1))/6_1_fill.sdc $$(call flow_results,$(1))/5_route.sdc $$(call flow_eco,$(1))/ && \
+	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  test -s $$(call flow_eco,$(1))/6_1_fill.odb && \
+	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
+	  scripts/check_withdrawn.sh $$(FLOW_BUILD)/$(1)"
+
 # placed timing at the slow corner (setup) and the fast corner (hold) in the
 # functional mode, and a picture of the placed layout
 .PHONY: flow-$(1)-report-place
@@ -99,7 +115,8 @@ flow-$(1)-report-place: flow-$(1)-place
 	  sh -c "$$(call flow_report,$(1),SLOW) REPORT_IMAGE=$$(FLOW_BUILD)/$(1)/$(1)_placed.png \
 	  openroad -no_init -threads $$(NUM_CORES) -exit flow/report_placed.tcl >$$(FLOW_BUILD)/$(1)/placed_slow.txt && \
 	  $$(call flow_report,$(1),FAST) \
-	  openroad -no_init -threads $$(NUM_CORES) -exit flow/report_placed.tcl >$$(FLOW_BUILD)/$(1)/placed_fast.txt"
+	  openroad -no_init -threads $$(NUM_CORES) -exit flow/report_placed.tcl >$$(FLOW_BUILD)/$(1)/placed_fast.txt && \
+	  convert $$(FLOW_BUILD)/$(1)/$(1)_placed.png -resize 560x560 -colors 32 $$(FLOW_BUILD)/$(1)/$(1)_placed_small.png"
 	grep -E "^(tns|wns|worst slack)" $$(FLOW_BUILD)/$(1)/placed_slow.txt $$(FLOW_BUILD)/$(1)/placed_fast.txt
 
 # checks of the placed database: constraints in every mode, macros and supplies,
@@ -152,12 +169,13 @@ flow-erne_l1d-synth-quick: flow-kit
 # database of the tree (4_cts) or of placement (3_place).
 FLOW_ABSTRACT = $(FLOW_BUILD)/erne_l1d_part/abstract
 FLOW_ABSTRACT_SOURCE ?= 6_final
-flow_abstract_stage_6_final = final
+flow_abstract_stage_6_final = eco
 flow_abstract_stage_4_cts = cts
 flow_abstract_stage_3_place = place
-flow_abstract_spef = $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),$(call flow_results,erne_l1d_part)/6_final.spef)
+flow_abstract_results = $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),$(call flow_eco,erne_l1d_part),$(call flow_results,erne_l1d_part))
+flow_abstract_spef = $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),$(flow_abstract_results)/6_final.spef)
 flow_abstract = ABSTRACT_VIEWS=$(FLOW_BUILD)/erne_l1d_part/views.txt ABSTRACT_CORNER=$(1) \
-  ABSTRACT_ODB=$(call flow_results,erne_l1d_part)/$(FLOW_ABSTRACT_SOURCE).odb \
+  ABSTRACT_ODB=$(flow_abstract_results)/$(FLOW_ABSTRACT_SOURCE).odb \
   $(if $(flow_abstract_spef),ABSTRACT_SPEF=$(flow_abstract_spef)) \
   ABSTRACT_SDC=flow/constraints/erne_l1d_part_abstract.sdc PLATFORM_DIR=$(FLOW_KIT) \
   ABSTRACT_NAME=erne_l1d_part_$(2) ABSTRACT_LIBERTY=$(FLOW_ABSTRACT)/erne_l1d_part_$(2).lib
@@ -165,7 +183,7 @@ flow_abstract = ABSTRACT_VIEWS=$(FLOW_BUILD)/erne_l1d_part/views.txt ABSTRACT_CO
 .PHONY: flow-erne_l1d_part-abstract
 flow-erne_l1d_part-abstract: flow-erne_l1d_part-$(flow_abstract_stage_$(FLOW_ABSTRACT_SOURCE))
 	$(FLOW_STAGE) $(call flow_stamps,erne_l1d_part)/abstract \
-	  $(call flow_results,erne_l1d_part)/$(FLOW_ABSTRACT_SOURCE).odb $(flow_abstract_spef) flow/abstract.tcl flow/constraints/erne_l1d_part_abstract.sdc -- \
+	  $(flow_abstract_results)/$(FLOW_ABSTRACT_SOURCE).odb $(flow_abstract_spef) flow/abstract.tcl flow/constraints/erne_l1d_part_abstract.sdc -- \
 	  sh -c "mkdir -p $(FLOW_ABSTRACT) && \
 	  $(call flow_abstract,SLOW,slow) ABSTRACT_LEF=$(FLOW_ABSTRACT)/erne_l1d_part.lef \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/abstract.tcl && \
@@ -225,5 +243,5 @@ flow-checks-bad: flow-erne_l1d_part-global-place
 	$(call flow_expect_fail,withdrawn_stream,scripts/check_withdrawn.sh $(FLOW_BAD)/withdrawn_stream,names fakeram_256x128)
 
 # the top's layout takes in the partition's
-erne_l1d_final_inputs = $(call flow_results,erne_l1d_part)/6_final.gds
-flow-erne_l1d-final: flow-erne_l1d_part-final
+erne_l1d_final_inputs = $(call flow_eco,erne_l1d_part)/6_final.gds
+flow-erne_l1d-final: flow-erne_l1d_part-eco

@@ -50,7 +50,11 @@ if {[info exists ::env(REPORT_IMAGE)]} {
   puts $script "gui::set_display_controls {Instances/Physical/*} visible false"
   puts $script "gui::set_display_controls {Misc/Instances/Names} visible false"
   puts $script "gui::set_display_controls {Misc/Instances/Pins} visible false"
-  puts $script "save_image -resolution 0.27 $::env(REPORT_IMAGE)"
+  # the whole die, whatever the shape of the offscreen window
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+  puts $script "save_image -area {$area} -resolution 0.27 $::env(REPORT_IMAGE)"
   close $script
   gui::show "source $::env(REPORT_IMAGE).tcl" false
   file delete $::env(REPORT_IMAGE).tcl

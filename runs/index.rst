@@ -101,3 +101,43 @@ typical view only, so every figure through them is an estimate.
      - 4 (M4 spacing)
      - 221,378 um of wire
      - partition-route.rst
+   * - partition, detailed route 2 (rows 2.16 um apart, macros on register leaves)
+     - 6a3e1ce
+     - global route; stopped before detailed route
+     - -120.7 ps (global route)
+     - --
+     - -36.6 ps
+     - 0
+     - --
+     - 4,501 hold buffers
+     - partition-route-2.rst
+   * - partition to GDS (macro clock buffers, write-back select per slice)
+     - eae1a00
+     - GDS
+     - +1.2 ps (flow constraints)
+     - 0
+     - -21.9 ps at SS (sign-off)
+     - 0
+     - 0
+     - 7,956 um2 at the tree, 58%; 1,381 hold buffers
+     - partition-route-2.rst
+   * - top, third placement (repair at placement)
+     - bdf9b8c
+     - placed
+     - -76 ps
+     - -108 ns
+     - +19.8 ps at SS
+     - --
+     - --
+     - 74,692 um2, 85% with the partitions
+     - top-place-3.rst
+   * - top, fourth placement (gate enables, filter by set)
+     - 0fd1aa3
+     - placed
+     - -6.8 ps
+     - -0.04 ns
+     - +5.1 ps at FF
+     - --
+     - --
+     - 74,177 um2, 85% with the partitions
+     - top-place-4.rst

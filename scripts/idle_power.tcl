@@ -16,10 +16,12 @@ foreach netlist $::env(IDLE_NETLISTS) {
   read_verilog $netlist
 }
 link_design $top
-read_spef $signoff/$top/parasitics/$corner.spef
-foreach block $::env(IDLE_BLOCKS) {
-  foreach inst [get_cells -filter "ref_name == $block" *] {
-    read_spef -path [get_full_name $inst] $signoff/$block/parasitics/$corner.spef
+if {$::env(IDLE_PARASITICS) eq "extracted"} {
+  read_spef $signoff/$top/parasitics/$corner.spef
+  foreach block $::env(IDLE_BLOCKS) {
+    foreach inst [get_cells -filter "ref_name == $block" *] {
+      read_spef -path [get_full_name $inst] $signoff/$block/parasitics/$corner.spef
+    }
   }
 }
 
@@ -45,6 +47,32 @@ if {![regexp -line {^vcd\s+(\d+)} $annotation -> annotated] || ![regexp -line {^
 set share [expr {100.0 * $annotated / ($annotated + $missing)}]
 puts [format "idle_power: %s window, activity of %d of %d pins from the simulation (%.1f%%)" $::env(IDLE_WINDOW) \
   $annotated [expr {$annotated + $missing}] $share]
+
+# unannotated pins by level, the top's own cells under the top's name
+with_output_to_variable unannotated {
+  report_activity_annotation -report_unannotated
+}
+set listing [open $::env(IDLE_UNANNOTATED) w]
+puts $listing $unannotated
+close $listing
+set missing_by_level [dict create]
+foreach line [split $unannotated "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match *: $name] || [regexp {^(vcd|unannotated|input|constant|clock)\s} $name]} {
+    continue
+  }
+  set level $top
+  set first [lindex [split $name /] 0]
+  if {[llength [split $name /]] > 2 && [get_cells -quiet $first] ne ""} {
+    set level $first
+  }
+  dict incr missing_by_level $level
+}
+dict for {level count} $missing_by_level {
+  puts [format "idle_power: %s window, %d pins of %s without activity, listed in %s" $::env(IDLE_WINDOW) $count $level \
+    $::env(IDLE_UNANNOTATED)]
+}
+
 if {$share < 95.0} {
   puts "idle_power: the simulation gives the activity of too few pins"
   exit 1

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/erne_l1d/results/asap7/erne_l1d/base/1_2_yosys.v"
-odb = "build/erne_l1d/results/asap7/erne_l1d/base/6_final.odb"
-gds = "build/erne_l1d/results/asap7/erne_l1d/base/6_final.gds"
+odb = "build/erne_l1d/results/asap7/erne_l1d/eco/6_final.odb"
+gds = "build/erne_l1d/results/asap7/erne_l1d/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +14,14 @@ sdc = ["flow/constraints/erne_l1d_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/erne_l1d_shift.sdc"]
+
+# The flow swaps in scan flops and stitches the chains after synthesis. The RTL
+# declares the scan ports and ties scan_out to zero.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis"
 
 [[macro]]
 name = "fakeram_32x46"
@@ -26,7 +34,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "erne_l1d_part"
 lef = "build/erne_l1d_part/abstract/erne_l1d_part.lef"
-gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.gds"
+gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/eco/6_final.gds"
 lib = { slow = "build/erne_l1d_part/abstract/erne_l1d_part_slow.lib", fast = "build/erne_l1d_part/abstract/erne_l1d_part_fast.lib", typical = "build/erne_l1d_part/abstract/erne_l1d_part_typical.lib" }
 
 # Scan ports in the functional mode: held by case analysis, budgeted as the

@@ -3,8 +3,8 @@ design = "designs/erne_l1d_part.json"
 
 [files]
 synth = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/1_2_yosys.v"
-odb = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.odb"
-gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.gds"
+odb = "build/erne_l1d_part/results/asap7/erne_l1d_part/eco/6_final.odb"
+gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +13,14 @@ sdc = ["flow/constraints/erne_l1d_part_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/erne_l1d_part_shift.sdc"]
+
+# The flow swaps in scan flops and stitches the chains after synthesis. The RTL
+# declares the scan ports and ties scan_out to zero.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -27,21 +27,21 @@ typical-only view and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| hit latency | at most 10 cycles | 10 cycles | bench `test=workload` under `signoff --only design,bench`, d9f1774 |
+| hit latency | at most 10 cycles | 10 cycles | bench `test=workload` under `signoff --only design,bench`, 0fd1aa3 |
 | request rate | one 16-lane load per cycle, sectors in distinct banks | 100% | same run |
-| fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, d9f1774 |
-| setup, partition | met at SS | placed WNS 0 (worst +72 ps); after the tree +23.6 ps; after global route +22.4 ps (flow constraints) | partition flow, RTL unchanged since 6a3e1ce |
-| hold, partition | met at FF | placed -0.8 ps (ideal clocks); after the tree and repair +10 ps; after global route +6.3 ps | same |
-| setup, top | met at SS | placed WNS -308 ps, TNS -1,043 ns, 7,291 endpoints (first placement -515 ps) | `make flow-erne_l1d-report-place`, d9f1774 ([record](runs/top-place-2.rst)) |
-| hold, top | met at FF | placed +4.7 ps (ideal clocks) | same |
-| clock skew | at most 100 ps per domain across partitions | not measured at the top; the partition alone spreads 116 ps at SS after its own tree (estimate) | `scripts/clock_skew.tcl` on the partition's tree database |
+| fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
+| setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed +1.2 ps (flow constraints); sign-off setup met in every mode and corner | partition flow and `signoff run`, eae1a00 ([record](runs/partition-route-2.rst)) |
+| hold, partition | met at FF | placed +8.1 ps (ideal clocks); sign-off of the routed layout -21.9 ps at SS, -14.6 ps at FF on 220 input paths, repaired on the routed database (`flow/eco.tcl`) | same |
+| setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns, 21 endpoints (third placement -76 ps, second -308 ps); not routed | `flow/report_placed.tcl` on the placement of 0fd1aa3 ([record](runs/top-place-4.rst)) |
+| hold, top | met at FF | placed +5.1 ps (ideal clocks) | same |
+| clock skew | at most 100 ps per domain across partitions | not measured at the top; the routed partition's registers are clocked at 321 to 409 ps at SS | own script on the routed partition |
 | SLVT share | at most 35% of cells | 0.0% (RVT and LVT only) | `scripts/slvt_share.tcl`, synthesized top with four placed partitions |
-| flops behind clock gates | at least 90% | 99.3% (29,775 of 29,985) | `scripts/gated_flops.tcl`, same netlists |
-| idle power | at most 15% of full load | not measured | `scripts/idle_power.sh` cannot run yet |
+| flops behind clock gates | at least 90% | 99.3% (29,775 of 29,985) | `scripts/gated_flops.tcl`, synthesized top of d9f1774 with four placed partitions |
+| idle power | at most 15% of full load | 39.6% (estimate: synthesized netlists of bdf9b8c, no wires, typical-only SRAM model); the idle power was the 1,199 clock gates' own clock pins, 345 since 0fd1aa3 | `scripts/idle_power.sh` in its trial mode, which cannot pass |
 | partition starting utilization | 54%, channels at most 12 um | 53.7%; every pair channel within 12 um; top channel 10.0 um | `scripts/check_floorplan.tcl` in `make test` |
 | static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | not measured | needs routed levels and `signoff run` |
 | withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database and view of the build | `scripts/check_withdrawn.sh` at every flow stage |
-| size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 97,791 cells (d9f1774; 100,937 at the first synthesis), partition 15,513, about 150,000 in all without mapping buffers | [first synthesis](runs/first-synthesis.rst), 984b053 and d9f1774 |
+| size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 94,701 cells (0fd1aa3; 100,937 at the first synthesis), partition 15,343 (eae1a00) | [first synthesis](runs/first-synthesis.rst), flow synthesis of 0fd1aa3 and eae1a00 |
 
 ## Status
 
