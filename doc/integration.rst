@@ -165,12 +165,12 @@ after the MMU has offered a shootdown on ``mmu_``.
 Sign-off status
 ---------------
 
-No level has been routed to GDS or run through sign-off yet, so no view of this
-release is signed off. The partition is placed within timing at SS and has its
-clock tree; the top is placed with its setup still short. The README's table of
-targets gives each measured figure with the run and commit that made it, and
-the open items are listed with the sign-off configuration. Figures measured so
-far on the RTL:
+No view of this release is signed off yet. The partition is routed to GDS and
+repaired on its routed database, and its sign-off run is the level's record. The
+top is placed within timing at SS on the frozen RTL and not routed, so it has
+no layout views. The README's table of targets gives each measured figure with
+the run and commit that made it, and the open items are listed with the sign-off
+configuration. Figures measured so far on the RTL:
 
 .. list-table::
    :header-rows: 1

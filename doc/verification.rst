@@ -384,6 +384,34 @@ has been proved.
    * - ``stage_valid[2]`` stuck at 1 in the return slot's kind
      - changes ``ret_kind`` only while ``ret_valid`` is low, where the Erne-L1D interface leaves the return fields free.
 
+The RTL of 0fd1aa3, which the flow synthesized for the fourth placement, drew
+another set. Its run caught 27 of 30 in all modules and 15 of 20 in control
+logic. Its control survivors are the probe's ``duplicate``, ``stores_done``,
+the fill buffer gate's reset term, the return slot's ``stage_valid[2]`` and the
+shootdown filter's reset, each for the reason given above. The three survivors
+of the draw over all modules have no test yet that shows them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - status
+   * - bit 0 of the state constant inverted in the tag clear's ``invalidate_busy``
+     - open
+   * - the probe's ``busy`` term ``job_valid != '0`` stuck at 0
+     - open
+   * - bit 3 of a tag macro's enable in bank 3 inverted
+     - open
+
+Coverage
+--------
+
+The coverage check of sign-off (``signoff run signoff/erne_l1d.toml --only
+coverage``) runs the twelve runs with line and branch coverage of the RTL. On
+the RTL of bdf9b8c they reached 100% of the counted lines and branches, in
+120 s. It runs in ``make test`` from the RTL freeze on.
+
 Not checked
 -----------
 

@@ -141,3 +141,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - 74,177 um2, 85% with the partitions
      - top-place-4.rst
+   * - top, trial tree on the third placement
+     - bdf9b8c
+     - clock tree, repair stopped
+     - -477 ps (tree)
+     - -171 ns
+     - -182 ps
+     - --
+     - --
+     - 76,009 um2, 86%
+     - top-cts-trial.rst

@@ -51,27 +51,29 @@ Closed:
   28 planted faults are caught.
 - The full RTL, with `FILL_ENTRIES` = 4 and the data array on 32 `fakeram_256x64`.
   The twelve bench runs pass on the RTL and on Yosys's reading of it, the five
-  second-review cases each have a directed test, and the mutant check passes
-  (27 of 30 caught, 14 of 20 in control logic).
+  second-review cases each have a directed test, the mutant check passes (27 of
+  30 caught, 15 of 20 in control logic) and coverage passes; all of them run in
+  `make test`.
 - The constraints of both levels in both modes. `signoff run --early` reaches
   SIGNOFF PARTIAL on both levels in `make test`.
-- The partition placed within timing at SS, with its tree built, its global
-  route free of overflow and its detailed route down to 4 violations.
+- Both levels placed within 5% of the period at SS: the partition with WNS 0,
+  the top with -6.8 ps ([record](runs/top-place-4.rst)).
+- The partition routed to GDS with no routing violation, repaired on its
+  routed database, and run through `signoff run` in both modes and all corners
+  ([record](runs/partition-route-2.rst)).
 
 Open, each listed in `signoff/pending`:
-- The top is placed 308 ps short at SS, over broad groups (the partition
-  commands after the tag compare, the probe and miss-table state), about 260 ps
-  of it from wire and placement buffers in an 85% full spine.
-- The top's size is 2.8 times the planned 36,000 cells, and the total is about
-  150,000 cells against about 114,000.
-- No level is routed to GDS yet, so no full `signoff run` has been made and no
-  level is signed off. The partition's last 4 routing violations, the top's tree (its tag
-  macros' clocks and the balance against the partitions' latency) and the
-  project's checks on routed views are the next work.
-- The four flops of the reset synchronizers are on no scan chain, and idle power
-  has no figure.
+- The top is not routed on the frozen RTL. A trial tree on an earlier placement
+  left its root clock gates' enables about 500 ps short, because the gates sit
+  at the root and their enables come from leaf registers; the enables are to
+  come from registers of their own.
+- The top's size is 2.6 times the planned 36,000 cells.
+- The partition's `cmd_release` input has no function and is to be removed.
+- The four flops of the reset synchronizers are on no scan chain. Clock skew
+  across the partitions, flat timing and the summed IR drop need the routed top.
+  Idle power has an estimate only (4.3% on the synthesized netlists).
 
-The RTL is not frozen.
+No level is signed off.
 
 ## Tools
 
