@@ -1070,6 +1070,17 @@ The planned size is corrected to about 92,000 cells of the top's own and about
 14,000 per partition (about 16,000 to 19,000 placed, with hold buffers), about
 150,000 in all. The top is far above the count by unit (31,000 to 35,000).
 The run is recorded in the run record First synthesis and the fill buffer size.
+At commit 0fd1aa3, after the retiming for placement, the flow synthesizes the
+top to 94,701 cells with 345 clock gates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0fd1aa3, on which both levels are placed within
+timing at SS. A later change to the RTL needs a reason from a report, a review
+or a failing test, and names it. The first one expected is the root clock
+gates' enables, which the trial clock tree of the top left about 500 ps short
+(run record Top clock tree, trial).
 
 .. include:: units/partition.rst
 

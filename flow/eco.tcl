@@ -30,7 +30,7 @@ proc extracted_timing {} {
 extracted_timing
 
 # slew
-# The resizer sees no extracted parasitics, so the driver of every pin over its
+# The resizer sees no extracted parasitics, so the driver of every pin near its
 # slew limit, as extracted, is swapped for the next larger drive of its kind.
 # Scan flops are kept from the resizer in the flow, and their x1 outputs are
 # most of these.
@@ -47,6 +47,9 @@ proc larger_master {master} {
   return ""
 }
 
+# The routing that follows moves slews by a fifth or so, so pins are taken from
+# ECO_SLEW_LIMIT (ps) on, under the library's limit.
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 with_output_to_variable slews {
   report_check_types -max_slew -violators
 }

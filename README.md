@@ -35,9 +35,9 @@ typical-only view and are estimates.
 | setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns, 21 endpoints (third placement -76 ps, second -308 ps); not routed | `flow/report_placed.tcl` on the placement of 0fd1aa3 ([record](runs/top-place-4.rst)) |
 | hold, top | met at FF | placed +5.1 ps (ideal clocks) | same |
 | clock skew | at most 100 ps per domain across partitions | not measured at the top; the routed partition's registers are clocked at 321 to 409 ps at SS | own script on the routed partition |
-| SLVT share | at most 35% of cells | 0.0% (RVT and LVT only) | `scripts/slvt_share.tcl`, synthesized top with four placed partitions |
-| flops behind clock gates | at least 90% | 99.3% (29,775 of 29,985) | `scripts/gated_flops.tcl`, synthesized top of d9f1774 with four placed partitions |
-| idle power | at most 15% of full load | 39.6% (estimate: synthesized netlists of bdf9b8c, no wires, typical-only SRAM model); the idle power was the 1,199 clock gates' own clock pins, 345 since 0fd1aa3 | `scripts/idle_power.sh` in its trial mode, which cannot pass |
+| SLVT share | at most 35% of cells | 0.0% of 181,802 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, placed top of 0fd1aa3 with four routed partitions of eae1a00 |
+| flops behind clock gates | at least 90% | 99.2% (29,900 of 30,141) | `scripts/gated_flops.tcl`, same databases |
+| idle power | at most 15% of full load | 4.3% (estimate: synthesized netlists of 0fd1aa3 without wires, typical-only SRAM model; 39.6% on bdf9b8c, whose 1,199 clock gates drew most of it) | `scripts/idle_power.sh` in its trial mode, which cannot pass |
 | partition starting utilization | 54%, channels at most 12 um | 53.7%; every pair channel within 12 um; top channel 10.0 um | `scripts/check_floorplan.tcl` in `make test` |
 | static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | not measured | needs routed levels and `signoff run` |
 | withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database and view of the build | `scripts/check_withdrawn.sh` at every flow stage |
@@ -73,7 +73,8 @@ Open, each listed in `signoff/pending`:
   across the partitions, flat timing and the summed IR drop need the routed top.
   Idle power has an estimate only (4.3% on the synthesized netlists).
 
-No level is signed off.
+The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze). No level is signed
+off.
 
 ## Tools
 
