@@ -50,10 +50,10 @@ early-top: flow-erne_l1d-synth-quick
 # of the top, then the project's own checks
 signoff: signoff-top checks
 
-signoff-part: flow-erne_l1d_part-eco flow-erne_l1d_part-abstract
+signoff-part: flow-erne_l1d_part-final flow-erne_l1d_part-abstract
 	$(SIGNOFF) run signoff/erne_l1d_part.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d_part
 
-signoff-top: signoff-part flow-erne_l1d-eco
+signoff-top: signoff-part flow-erne_l1d-final
 	$(SIGNOFF) run signoff/erne_l1d.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d
 
 lint:

@@ -13,6 +13,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 define_process_corner -ext_model_index 0 X
 
@@ -114,5 +115,7 @@ detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $::env(
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extracted_timing
+# The database is written before the extraction, which drops the router's
+# patches (three M2 patches were missing from the stream otherwise).
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+extracted_timing

@@ -93,8 +93,8 @@ flow-$(1)-final: flow-$(1)-route
 	  sh -c "$$(call flow_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  scripts/check_withdrawn.sh $$(FLOW_BUILD)/$(1)"
 
-# hold and slew repair on the routed database, as the eco variant: its 6_final.*
-# are the level's final views
+# hold and slew repair on the routed database, as the eco variant (its views do
+# not pass sign-off yet, so the final views are still those of the route)
 .PHONY: flow-$(1)-eco
 flow-$(1)-eco: flow-$(1)-final
 	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/eco \
@@ -169,10 +169,10 @@ flow-erne_l1d-synth-quick: flow-kit
 # database of the tree (4_cts) or of placement (3_place).
 FLOW_ABSTRACT = $(FLOW_BUILD)/erne_l1d_part/abstract
 FLOW_ABSTRACT_SOURCE ?= 6_final
-flow_abstract_stage_6_final = eco
+flow_abstract_stage_6_final = final
 flow_abstract_stage_4_cts = cts
 flow_abstract_stage_3_place = place
-flow_abstract_results = $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),$(call flow_eco,erne_l1d_part),$(call flow_results,erne_l1d_part))
+flow_abstract_results = $(call flow_results,erne_l1d_part)
 flow_abstract_spef = $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),$(flow_abstract_results)/6_final.spef)
 flow_abstract = ABSTRACT_VIEWS=$(FLOW_BUILD)/erne_l1d_part/views.txt ABSTRACT_CORNER=$(1) \
   ABSTRACT_ODB=$(flow_abstract_results)/$(FLOW_ABSTRACT_SOURCE).odb \
@@ -243,5 +243,5 @@ flow-checks-bad: flow-erne_l1d_part-global-place
 	$(call flow_expect_fail,withdrawn_stream,scripts/check_withdrawn.sh $(FLOW_BAD)/withdrawn_stream,names fakeram_256x128)
 
 # the top's layout takes in the partition's
-erne_l1d_final_inputs = $(call flow_eco,erne_l1d_part)/6_final.gds
-flow-erne_l1d-final: flow-erne_l1d_part-eco
+erne_l1d_final_inputs = $(call flow_results,erne_l1d_part)/6_final.gds
+flow-erne_l1d-final: flow-erne_l1d_part-final

@@ -151,3 +151,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - 76,009 um2, 86%
      - top-cts-trial.rst
+   * - partition, repair on the routed database, second round
+     - eae1a00
+     - GDS
+     - -86.9 ps at SS (sign-off)
+     - -0.49 ns
+     - -10.6 ps at FF (sign-off)
+     - 0
+     - 0 (router); sign-off DRC 10,549 markers, 3 patches missing
+     - 62 slew pins at SS
+     - partition-eco.rst

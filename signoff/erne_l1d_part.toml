@@ -3,8 +3,8 @@ design = "designs/erne_l1d_part.json"
 
 [files]
 synth = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/1_2_yosys.v"
-odb = "build/erne_l1d_part/results/asap7/erne_l1d_part/eco/6_final.odb"
-gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/eco/6_final.gds"
+odb = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.odb"
+gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -30,8 +30,8 @@ typical-only view and are estimates.
 | hit latency | at most 10 cycles | 10 cycles | bench `test=workload` under `signoff --only design,bench`, 0fd1aa3 |
 | request rate | one 16-lane load per cycle, sectors in distinct banks | 100% | same run |
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
-| setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed +1.2 ps (flow constraints); sign-off setup met in every mode and corner | partition flow and `signoff run`, eae1a00 ([record](runs/partition-route-2.rst)) |
-| hold, partition | met at FF | placed +8.1 ps (ideal clocks); sign-off of the routed layout -21.9 ps at SS, -14.6 ps at FF on 220 input paths, repaired on the routed database (`flow/eco.tcl`) | same |
+| setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed, sign-off met in every mode and corner | partition flow and `signoff run`, eae1a00 ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)) |
+| hold, partition | met at FF | placed +8.1 ps (ideal clocks); routed, sign-off -21.9 ps at SS and -14.6 ps at FF on about 220 input paths; the repair on the routed database has not yet given a layout that passes | same |
 | setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns, 21 endpoints (third placement -76 ps, second -308 ps); not routed | `flow/report_placed.tcl` on the placement of 0fd1aa3 ([record](runs/top-place-4.rst)) |
 | hold, top | met at FF | placed +5.1 ps (ideal clocks) | same |
 | clock skew | at most 100 ps per domain across partitions | not measured at the top; the routed partition's registers are clocked at 321 to 409 ps at SS | own script on the routed partition |
@@ -58,9 +58,9 @@ Closed:
   SIGNOFF PARTIAL on both levels in `make test`.
 - Both levels placed within 5% of the period at SS: the partition with WNS 0,
   the top with -6.8 ps ([record](runs/top-place-4.rst)).
-- The partition routed to GDS with no routing violation, repaired on its
-  routed database, and run through `signoff run` in both modes and all corners
-  ([record](runs/partition-route-2.rst)).
+- The partition routed to GDS with no routing violation and run through
+  `signoff run` in both modes and all corners, with a repair stage on its routed
+  database ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)).
 
 Open, each listed in `signoff/pending`:
 - The top is not routed on the frozen RTL. A trial tree on an earlier placement
@@ -68,7 +68,12 @@ Open, each listed in `signoff/pending`:
   at the root and their enables come from leaf registers; the enables are to
   come from registers of their own.
 - The top's size is 2.6 times the planned 36,000 cells.
-- The partition's `cmd_release` input has no function and is to be removed.
+- The partition's sign-off fails on hold (-21.9 ps at SS on about 220 input
+  paths) and 16 slew pins. The repair stage on the routed database ran twice
+  and its layouts missed again after the full reroute, the second with DRC
+  markers where the router's patches were lost; the script is corrected and
+  has not run again. The `cmd_release` input has no function and is to be
+  removed.
 - The four flops of the reset synchronizers are on no scan chain. Clock skew
   across the partitions, flat timing and the summed IR drop need the routed top.
   Idle power has an estimate only (4.3% on the synthesized netlists).
@@ -85,10 +90,10 @@ GNU make. `make model` also needs rumur from Debian (`apt-get install rumur`).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of every landing: `signoff run --only lock,design,bench,mutants` on the top, the partition through global placement with its flow and floorplan checks, and `signoff run --early` on both levels |
+| `make test` | the test command of every landing: `signoff run --only lock,design,bench,mutants,coverage` on the top, the partition through global placement with its flow and floorplan checks, and `signoff run --early` on both levels |
 | `make mutants` | the sign-off mutant check of the bench |
 | `make model` | the two Murphi models, outside CI |
-| `make flow-erne_l1d_part-place`, `make flow-erne_l1d-place` | a level through placement; other stages: `-synth`, `-floorplan`, `-global-place`, `-cts`, `-final` |
+| `make flow-erne_l1d_part-place`, `make flow-erne_l1d-place` | a level through placement; other stages: `-synth`, `-floorplan`, `-global-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` (repair on the routed database, whose views are the final ones) |
 | `make signoff` | every level from a clean build to GDS, `signoff run` on the partition and then the top, and the project's own checks (`make checks`) |
 
 `build/` holds every result; each stage restarts only when the content of its
