@@ -166,9 +166,10 @@ Sign-off status
 ---------------
 
 No view of this release is signed off yet. The partition is routed to GDS and
-repaired on its routed database, and its sign-off run is the level's record. The
-top is placed within timing at SS on the frozen RTL and not routed, so it has
-no layout views. The README's table of targets gives each measured figure with
+its sign-off run fails on hold at inputs and on slew, as listed with the
+sign-off configuration. Its views (LEF, and Liberty at each corner from a
+session of its own) come from that routed database. The top is placed within
+timing at SS on the frozen RTL and not routed, so it has no layout views. The README's table of targets gives each measured figure with
 the run and commit that made it, and the open items are listed with the sign-off
 configuration. Figures measured so far on the RTL:
 

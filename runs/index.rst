@@ -114,12 +114,12 @@ typical view only, so every figure through them is an estimate.
    * - partition to GDS (macro clock buffers, write-back select per slice)
      - eae1a00
      - GDS
-     - +1.2 ps (flow constraints)
+     - +1.2 ps (flow constraints); met at sign-off
      - 0
      - -21.9 ps at SS (sign-off)
      - 0
-     - 0
-     - 7,956 um2 at the tree, 58%; 1,381 hold buffers
+     - 0 (sign-off DRC passes)
+     - 7,956 um2 at the tree, 58%; 1,381 hold buffers; SIGNOFF OPEN
      - partition-route-2.rst
    * - top, third placement (repair at placement)
      - bdf9b8c

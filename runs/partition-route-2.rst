@@ -88,3 +88,19 @@ mutants, and failed on:
 
 The hold and slew misses go to the repair on the routed database
 (``flow/eco.tcl``), and the scan entries to the sign-off configuration.
+
+With the scan entries in the configuration, the same layout ran through
+sign-off again (``signoff run signoff/erne_l1d_part.toml --record``, 04:53 UTC,
+commit 0ac7f2f):
+
+.. code-block:: text
+
+   SIGNOFF OPEN erne_l1d_part (not signed off): 24 passed; open: structure, slack, electrical
+
+Equivalence with the synthesized netlist and with the RTL, DRC, LVS, routing,
+the gate-level bench, coverage, mutants, power (39.9 mW on the workload, an
+estimate with the typical-only macro view) and IR drop (0.46%, 3.2 mV) passed.
+The open items are the unread ``cmd_release``, hold at the inputs and the 16
+slew pins. Its figures are in runs/signoff.csv, which sign-off wrote. The
+project's scan shift simulation shifted 64 bits through both chains of the
+routed netlist (2,635 registers).

@@ -39,8 +39,8 @@ typical-only view and are estimates.
 | flops behind clock gates | at least 90% | 99.2% (29,900 of 30,141) | `scripts/gated_flops.tcl`, same databases |
 | idle power | at most 15% of full load | 4.3% (estimate: synthesized netlists of 0fd1aa3 without wires, typical-only SRAM model; 39.6% on bdf9b8c, whose 1,199 clock gates drew most of it) | `scripts/idle_power.sh` in its trial mode, which cannot pass |
 | partition starting utilization | 54%, channels at most 12 um | 53.7%; every pair channel within 12 um; top channel 10.0 um | `scripts/check_floorplan.tcl` in `make test` |
-| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | not measured | needs routed levels and `signoff run` |
-| withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database and view of the build | `scripts/check_withdrawn.sh` at every flow stage |
+| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.46% (3.2 mV) at the workload's power; top not routed, so no sum | `signoff run signoff/erne_l1d_part.toml`, eae1a00 |
+| withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database, view and stream of the build | `scripts/check_withdrawn.sh` at every flow stage |
 | size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 94,701 cells (0fd1aa3; 100,937 at the first synthesis), partition 15,343 (eae1a00) | [first synthesis](runs/first-synthesis.rst), flow synthesis of 0fd1aa3 and eae1a00 |
 
 ## Status
@@ -58,9 +58,12 @@ Closed:
   SIGNOFF PARTIAL on both levels in `make test`.
 - Both levels placed within 5% of the period at SS: the partition with WNS 0,
   the top with -6.8 ps ([record](runs/top-place-4.rst)).
-- The partition routed to GDS with no routing violation and run through
-  `signoff run` in both modes and all corners, with a repair stage on its routed
-  database ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)).
+- The partition routed to GDS and run through `signoff run` in both modes and
+  all corners: SIGNOFF OPEN, 24 checks passed (DRC, LVS, routing, IR drop,
+  power, equivalence, gate-level bench, coverage, mutants among them), with
+  structure, slack and electrical open ([route](runs/partition-route-2.rst),
+  [repair attempts](runs/partition-eco.rst)). Its scan chains shift through on
+  the routed netlist.
 
 Open, each listed in `signoff/pending`:
 - The top is not routed on the frozen RTL. A trial tree on an earlier placement
