@@ -80,6 +80,9 @@ Open, each listed in `signoff/pending`:
 - The four flops of the reset synchronizers are on no scan chain. Clock skew
   across the partitions, flat timing and the summed IR drop need the routed top.
   Idle power has an estimate only (4.3% on the synthesized netlists).
+- The four-state check fails on the top's synthesized netlist: every control
+  output is unknown from the third cycle after the first request. The cause is
+  not found yet.
 
 The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze). No level is signed
 off.
