@@ -767,6 +767,21 @@ in flight, or while reset is asserted. Inside the partition each buffer entry
 has a gate of its own, enabled while the entry is written. ``test_mode`` opens
 every gate.
 
+The root gates receive the clock several hundred picoseconds ahead of the
+leaves, so their enables must settle that much earlier than a register's data.
+Enables formed by logic in the same cycle missed that time by about 500 ps in
+the trial clock tree of the top (run record Top clock tree, trial). Each
+enable is therefore taken straight from a register on the free clock, and that
+register is loaded one edge ahead. It holds the unit's activity of the
+cycle, which closes the gate one edge late, and the conditions that start the
+unit's activity at the next edge, such as a request at the lookup stage for a
+partition or a taken request for the coalescer. The pins that can change in
+any cycle (``req_valid``, ``fill_valid`` and ``l2req_credit``) are registered on
+the free clock, and the micro-TLB stays enabled while a request to the L2 TLB
+holds a slot, so that its answer finds the clock running. ``rst_core_n`` sets
+the enable registers asynchronously, so that a reset opens every gate before
+its first edge.
+
 Idle power rests on these gates, and the clock tree balances the gated and free
 branches to the skew limit across partitions.
 
@@ -1078,9 +1093,16 @@ RTL freeze
 
 The RTL is frozen at commit 0fd1aa3, on which both levels are placed within
 timing at SS. A later change to the RTL needs a reason from a report, a review
-or a failing test, and names it. The first one expected is the root clock
-gates' enables, which the trial clock tree of the top left about 500 ps short
-(run record Top clock tree, trial).
+or a failing test, and names it.
+
+Changes after the freeze:
+
+- Root clock gate enables taken from registers of their own, loaded one edge
+  ahead, with the pins that can change in any cycle registered on the free
+  clock (Clock gating, above). Reason: the trial clock tree of the top left
+  these enables about 500 ps short of the gates' early clock, and the register
+  behind ``l2req_credit`` 182 ps short of hold (run record Top clock tree,
+  trial). The bench's sequences are unchanged and pass cycle for cycle.
 
 .. include:: units/partition.rst
 

@@ -331,6 +331,19 @@ last line of each::
 The twelve runs together take about 4 s of simulation (3.8 s in the sign-off bench run of 22:45 UTC). Design failures that a run
 shows are listed in ``signoff/pending`` with the run and the cause.
 
+Clock gate enables
+------------------
+
+The top asserts in every cycle after the reset tail that each unit with
+activity has its gate's enable register set (Erne-L1D specification, section
+Clock gating). The assertion is part of the RTL, so every run of the bench
+checks it, and a failure ends the run. It was seen to fail in ``test=workload``
+and ``test=misses`` with ``tests/cases/gate_enable_late.sed`` applied to a copy
+of ``rtl/erne_l1d.sv``, which removes the lookup-stage term from the
+partitions' enable registers, so that a partition's gate opens one edge after
+its command. The mutants check reads the RTL without assertions and does not
+use it.
+
 Mutants
 -------
 

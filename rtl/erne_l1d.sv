@@ -184,6 +184,7 @@ module erne_l1d
 
   l1d_coalescer u_coalescer (
     .clk(clk_coalescer),
+    .clk_core(clk_core),
     .rst_n(rst_n),
     .accept_enable(accept_enable),
     .req_valid(req_valid),
@@ -461,6 +462,7 @@ module erne_l1d
   logic                      tlb_flush_request;
   logic                      shootdown_flush;
   logic                      tlb_answers_pending;
+  logic                      tlb_slots_busy;
 
   assign tlb_flush = shootdown_flush || tlb_flush_request;
 
@@ -477,6 +479,7 @@ module erne_l1d
     .refill_done(refill_done),
     .flush(tlb_flush),
     .answers_pending(tlb_answers_pending),
+    .slots_busy(tlb_slots_busy),
     .tlb_req_valid(tlb_req_valid),
     .tlb_req_ready(tlb_req_ready),
     .tlb_req_vpn(tlb_req_vpn),
@@ -525,6 +528,7 @@ module erne_l1d
   logic                          probe_done;
   logic                          compare_busy;
 
+  logic [SECTORS-1:0]            cmd_possible;
   logic [SECTORS-1:0]            cmd_valid;
   logic [SECTORS*2-1:0]          cmd_op;
   logic [SECTORS-1:0]            cmd_release;
@@ -622,6 +626,7 @@ module erne_l1d
     .clear_row(tag_clear_row),
     .probe_done(probe_done),
     .busy(compare_busy),
+    .cmd_possible(cmd_possible),
     .cmd_valid(cmd_valid),
     .cmd_op(cmd_op),
     .cmd_release(cmd_release),
@@ -889,6 +894,7 @@ module erne_l1d
 
   l1d_l2req_queue u_l2req_queue (
     .clk(clk_l2req),
+    .clk_core(clk_core),
     .rst_n(rst_n),
     .push_valid(push_valid),
     .push_op(push_op),
@@ -916,6 +922,7 @@ module erne_l1d
 
   l1d_fill_input u_fill_input (
     .clk(clk_fill),
+    .clk_core(clk_core),
     .rst_n(rst_n),
     .grant_enable(reset_done),
     .fill_valid(fill_valid),
@@ -1005,6 +1012,7 @@ module erne_l1d
   logic [1:0]          shootdown_size;
   logic                core_acknowledge;
   logic                core_busy;
+  logic                shootdown_busy_next;
 
   l1d_mmu_port u_mmu_port (
     .clk_mmu(clk_mmu),
@@ -1029,6 +1037,7 @@ module erne_l1d
     .shootdown_size(shootdown_size),
     .core_acknowledge(core_acknowledge),
     .core_busy(core_busy),
+    .busy_next(shootdown_busy_next),
     .clear_busy(clear_busy),
     .tlb_flush(shootdown_flush),
     .tlb_answers_pending(tlb_answers_pending),
@@ -1068,8 +1077,21 @@ module erne_l1d
     end
   end
 
+  // A partition's enable register is set one edge ahead from the lookup stage and the fill pins, and holds
+  // through the last edge of part_hold.
+  logic [SECTORS-1:0] part_activity;
+
   for (genvar p = 0; p < SECTORS; p++) begin : g_part_gate
-    assign part_enable[p] = gate_reset || cmd_valid[p] || part_fill_valid[p] || part_hold[p] != '0;
+    assign part_activity[p] = cmd_valid[p] || part_fill_valid[p] || part_hold[p] != '0;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        part_enable[p] <= 1'b1;
+      end else begin
+        part_enable[p] <= gate_reset || cmd_valid[p] || part_fill_valid[p] || part_hold[p][PART_HOLD-2:0] != '0
+                       || cmd_possible[p] || (fill_valid && fill_sector == 2'(p));
+      end
+    end
 
     clock_gate u_gate_part (
       .clk(clk_core),
@@ -1231,14 +1253,14 @@ module erne_l1d
   );
 
   // activity seen at the ports of units whose state is not visible here: the coalescer moves an accepted request
-  // in the cycle after acceptance, the L2 request queue counts a credit in the cycle after it, and the micro-TLB
-  // takes up to three cycles from a miss, an answer or a lookup to its next visible step
+  // in the cycle after acceptance, and the micro-TLB takes up to three cycles from a miss, an answer or a lookup to
+  // its next visible step
   logic       accepted_last;
   logic       credit_last;
   logic [3:0] utlb_window;
-  logic       utlb_activity;
+  logic       utlb_event;
 
-  assign utlb_activity = lookup_valid != '0 || tlb_miss_valid != '0 || tlb_req_valid || tlb_resp_valid || refill_done
+  assign utlb_event = lookup_valid != '0 || tlb_miss_valid != '0 || tlb_req_valid || tlb_resp_valid || refill_done
                       || tlb_flush;
 
   always_ff @(posedge clk_core) begin
@@ -1249,23 +1271,77 @@ module erne_l1d
     end else begin
       accepted_last <= req_valid && req_ready;
       credit_last <= l2req_credit;
-      utlb_window <= {utlb_window[2:0], utlb_activity};
+      utlb_window <= {utlb_window[2:0], utlb_event};
     end
   end
 
-  // gate enables, opened by reset so that gated registers see their reset
-  assign pipeline_enable = gate_reset || grp_valid || replay_pending || fill_op_valid || clear_valid || walk_valid
-                        || probe_valid || issue_busy || compare_busy || slot_busy || invalidate_request || request_block;
-  assign miss_enable = gate_reset || miss_busy || probe_busy || replay_pending || lookup_request || compare_request
-                    || compare_fill || fill_op_valid || fence_valid || fence_all || filter_clear || refill_done
-                    || read_send;
-  assign store_enable = gate_reset || store_busy || grp_valid || compare_request;
-  assign fill_enable = gate_reset || fill_busy;
-  assign coalescer_enable = gate_reset || req_valid || accepted_last || grp_valid || store_accepted
-                         || accept_enable != req_ready;
-  assign utlb_enable = gate_reset || utlb_activity || utlb_window != '0 || tlb_answers_pending || !tlb_resp_ready;
-  assign l2req_enable = gate_reset || push_valid || l2req_credit || credit_last || free_slots != 4'd8 || l2req_valid
-                     || write_sent;
-  assign return_enable = gate_reset || slot_valid || ret_valid;
+  // unit activity in this cycle
+  logic pipeline_activity;
+  logic miss_activity;
+  logic store_activity;
+  logic fill_activity;
+  logic coalescer_activity;
+  logic utlb_activity;
+  logic l2req_activity;
+  logic return_activity;
+
+  assign pipeline_activity = grp_valid || replay_pending || fill_op_valid || clear_valid || walk_valid || probe_valid
+                          || issue_busy || compare_busy || slot_busy || invalidate_request || request_block;
+  assign miss_activity = miss_busy || probe_busy || replay_pending || lookup_request || compare_request || compare_fill
+                      || fill_op_valid || fence_valid || fence_all || filter_clear || refill_done || read_send;
+  assign store_activity = store_busy || grp_valid || compare_request;
+  assign fill_activity = fill_busy;
+  assign coalescer_activity = accepted_last || grp_valid;
+  assign utlb_activity = utlb_event || utlb_window != '0 || tlb_answers_pending || !tlb_resp_ready;
+  assign l2req_activity = push_valid || credit_last || free_slots != 4'd8 || l2req_valid || write_sent;
+  assign return_activity = slot_valid || ret_valid;
+
+  // gate enable registers
+  // A root gate takes the clock ahead of the leaves, so its enable comes straight from a register on the free
+  // clock. The register takes this cycle's activity, which closes the gate one edge late, and the terms that start
+  // the unit's activity at the next edge. The answers of the L2 TLB arrive only while a request holds a slot.
+  // rst_core_n sets the registers at once, so that a reset opens every gate before its first edge. The release
+  // needs no synchronizer here, because gate_reset keeps them set for the cycles after it.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pipeline_enable <= 1'b1;
+      miss_enable <= 1'b1;
+      store_enable <= 1'b1;
+      fill_enable <= 1'b1;
+      coalescer_enable <= 1'b1;
+      utlb_enable <= 1'b1;
+      l2req_enable <= 1'b1;
+      return_enable <= 1'b1;
+    end else begin
+      pipeline_enable <= gate_reset || pipeline_activity || accepted_last || fill_busy || probe_busy
+                      || shootdown_busy_next;
+      miss_enable <= gate_reset || miss_activity || issue_busy || compare_busy || request_block || invalidate_request
+                  || fill_busy || shootdown_busy_next || utlb_window[0];
+      store_enable <= gate_reset || store_activity || accepted_last || issue_busy || compare_busy;
+      fill_enable <= gate_reset || fill_activity || fill_valid || request_block;
+      coalescer_enable <= gate_reset || coalescer_activity || (req_valid && req_ready);
+      utlb_enable <= gate_reset || utlb_activity || tlb_slots_busy || grp_valid || replay_pending || issue_busy
+                  || shootdown_busy_next;
+      l2req_enable <= gate_reset || l2req_activity || l2req_credit || write_pending != '0 || read_sendable != '0
+                   || compare_request || store_done_valid;
+      return_enable <= gate_reset || return_activity || slot_busy;
+    end
+  end
+
+
+  // every cycle with activity has its gate open
+  always_ff @(posedge clk_core) begin
+    if (!gate_reset) begin
+      assert (!pipeline_activity || pipeline_enable);
+      assert (!miss_activity || miss_enable);
+      assert (!store_activity || store_enable);
+      assert (!fill_activity || fill_enable);
+      assert (!coalescer_activity || coalescer_enable);
+      assert (!utlb_activity || utlb_enable);
+      assert (!l2req_activity || l2req_enable);
+      assert (!return_activity || return_enable);
+      assert ((part_activity & ~part_enable) == '0);
+    end
+  end
 
 endmodule

@@ -2,6 +2,7 @@ module l1d_coalescer
   import erne_l1d_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       clk_core,
   input  logic                       rst_n,
   input  logic                       accept_enable,
 
@@ -83,8 +84,9 @@ module l1d_coalescer
   logic [LANES-1:0][LINE_BITS-1:0]      head_line;
 
   // accept stage
-  // The accept register loads from the pins whenever req_ready is high, because
-  // req_ready is only raised when the register is empty or moves on at that edge.
+  // The accept stage runs on the free clock, because a request can arrive in any
+  // cycle in which the coalescer's own clock is stopped. Its register loads only
+  // on a taken request, so that it does not toggle while the port is idle.
   // bits [1:0] of a lane address select a byte of the word, which the cache does not use
   logic [LANES*2-1:0] unused_byte_address;
 
@@ -96,7 +98,7 @@ module l1d_coalescer
   assign accept_taken = req_valid & req_ready;
   assign accept_valid_next = accept_taken | (accept_valid & ~move);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       accept_valid <= 1'b0;
     end else begin
@@ -104,8 +106,8 @@ module l1d_coalescer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_ready) begin
+  always_ff @(posedge clk_core) begin
+    if (accept_taken) begin
       accept_id <= req_id;
       accept_op <= req_op;
       accept_lanes <= req_lane_valid;
@@ -115,7 +117,7 @@ module l1d_coalescer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       store_accepted <= 1'b0;
     end else begin
@@ -215,7 +217,7 @@ module l1d_coalescer
   end
 
   // request port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
     end else begin

@@ -104,6 +104,7 @@ module l1d_compare
   output logic                              busy,
 
   // partition commands
+  output logic [SECTORS-1:0]                cmd_possible,
   output logic [SECTORS-1:0]                cmd_valid,
   output logic [SECTORS*2-1:0]              cmd_op,
   output logic [SECTORS-1:0]                cmd_release,
@@ -412,6 +413,12 @@ module l1d_compare
   logic request_cancel;
 
   assign request_cancel = compare_request && compare_squashed;
+
+  // partitions that the lookup stage may command at the next edge
+  for (genvar p = 0; p < SECTORS; p++) begin : g_possible
+    assign cmd_possible[p] = (lookup_request && lookup_sector_valid[p])
+                          || (lookup_fill && lookup_fill_partition == 2'(p));
+  end
   assign cmd_valid = request_cancel ? '0 : compare_cmd_valid;
   assign cmd_lane_word = compare_lane_word;
 

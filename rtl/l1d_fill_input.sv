@@ -7,6 +7,7 @@ module l1d_fill_input
 )
 (
   input  logic                              clk,
+  input  logic                              clk_core,
   input  logic                              rst_n,
   input  logic                              grant_enable,
 
@@ -68,12 +69,14 @@ module l1d_fill_input
 );
 
   // pin registers
+  // They run on the free clock, because the L2 sends a fill against a credit that it
+  // may have held for any time, also while the unit's own clock is stopped.
   logic                   beat_valid;
   logic [2:0]             beat_miss;
   logic [1:0]             beat_sector;
   logic [SECTOR_BITS-1:0] beat_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
@@ -81,7 +84,7 @@ module l1d_fill_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (fill_valid) begin
       beat_miss <= fill_entry;
       beat_sector <= fill_sector;
@@ -384,7 +387,7 @@ module l1d_fill_input
     end
   end
 
-  assign busy = fill_valid || beat_valid || buffer_pending != '0 || state != SEQUENCE_IDLE || release_valid != '0
+  assign busy = beat_valid || buffer_pending != '0 || state != SEQUENCE_IDLE || release_valid != '0
              || owed != '0 || fill_credit != '0 || (grant_enable && !granted);
 
 endmodule

@@ -2,6 +2,7 @@ module l1d_l2req_queue
   import erne_l1d_pkg::*;
 (
   input  logic         clk,
+  input  logic         clk_core,
   input  logic         rst_n,
 
   input  logic         push_valid,
@@ -68,7 +69,6 @@ module l1d_l2req_queue
       read_index <= '0;
       used_count <= '0;
       free_slots <= 4'(DEPTH);
-      credit_taken <= 1'b0;
       credit_count <= '0;
     end else begin
       if (push) begin
@@ -79,8 +79,17 @@ module l1d_l2req_queue
       end
       used_count <= used_next;
       free_slots <= 4'(DEPTH) - 4'(used_next);
-      credit_taken <= l2req_credit;
       credit_count <= credit_count + CREDIT_BITS'(credit_taken) - CREDIT_BITS'(send);
+    end
+  end
+
+  // The credit pin register runs on the free clock, because the L2 grants credits
+  // in any cycle, also while the queue's own clock is stopped.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      credit_taken <= 1'b0;
+    end else begin
+      credit_taken <= l2req_credit;
     end
   end
 

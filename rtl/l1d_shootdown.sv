@@ -9,6 +9,7 @@ module l1d_shootdown
   input  logic [1:0]          shootdown_size,
   output logic                core_acknowledge,
   output logic                core_busy,
+  output logic                busy_next,
 
   input  logic                clear_busy,
   output logic                tlb_flush,
@@ -243,6 +244,8 @@ module l1d_shootdown
       end
     endcase
   end
+
+  assign busy_next = state_next != IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

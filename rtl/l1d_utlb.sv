@@ -16,6 +16,7 @@ module l1d_utlb
 
   input  logic                      flush,
   output logic                      answers_pending,
+  output logic                      slots_busy,
 
   output logic                      tlb_req_valid,
   input  logic                      tlb_req_ready,
@@ -329,6 +330,9 @@ module l1d_utlb
   end
 
   assign answers_pending = |slot_stale;
+
+  // an answer can arrive only for a request that holds a slot
+  assign slots_busy = |slot_valid;
 
   // answers, registered at the port
   always_ff @(posedge clk) begin

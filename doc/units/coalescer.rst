@@ -33,7 +33,10 @@ Request queue
 
 The coalescer holds up to three requests: the accept register and two match
 entries. The request pins drive the accept register directly, and it is loaded
-in every cycle in which ``req_ready`` is high. In the next cycle the match logic
+at an edge at which a request is taken (``req_valid`` and ``req_ready`` high).
+The accept register, its valid bit, ``req_ready`` and the store count run on
+the free ``clk_core``, because a request can arrive while the coalescer's own
+clock is stopped. In the next cycle the match logic
 compares the accepted lanes, and at the following edge the request and the
 comparison move into an empty match entry. The older of two full entries is the
 head, and only the head offers groups. A request that finds the entries empty

@@ -450,40 +450,62 @@ Clock gating and resets
 
    * - gate
      - clocks
-     - enabled while
+     - active while
+     - enable register also set by
    * - ``u_gate_part`` (one per partition)
      - ``u_part0`` to ``u_part3``
      - a command or fill beat for the partition is presented, and six cycles after it (through edge 11 of a command)
+     - a request or fill at the lookup stage with a sector in the partition, ``fill_valid`` with its ``fill_sector``
    * - ``u_gate_pipeline``
      - issue, tag banks, compare, return slot, tag clear
      - a group, replay head, fill operation, clear, walk or probe read is offered, or an operation is at edges 2 to 8
+     - a request accepted at the last edge, a busy fill input or probe engine, a shootdown in progress next cycle
    * - ``u_gate_miss``
      - miss table, replay queue, probe engine
      - an entry, record, queued request or probe job exists, a request is at edge 3, or an operation is at edge 4
+     - a busy issue or compare stage, a tag clear or ``INVALIDATE``, a busy fill input, a shootdown in progress next
+       cycle, a micro-TLB answer at the last edge
    * - ``u_gate_store``
      - store buffer
      - a slot is in use, a store group is offered, or a read is pending
+     - a request accepted at the last edge, a busy issue or compare stage
    * - ``u_gate_fill``
-     - fill input
-     - ``fill_valid``, a pending beat, a fill sequence, a release or credit in flight
+     - fill input except its pin registers
+     - a beat at the pin registers, a fill sequence, a release or credit in flight
+     - ``fill_valid``, a tag clear
    * - ``u_gate_coalescer``
-     - coalescer
-     - ``req_valid``, a request accepted at the last edge, a group offered, a store counted, or ``req_ready`` about to change
+     - coalescer except the accept stage
+     - a request accepted at the last edge, or a group offered
+     - a request taken at this edge
    * - ``u_gate_utlb``
      - micro-TLB
-     - a lookup, miss, ``tlb_`` request or answer, refill or flush, and three cycles after it, or an answer owed from before a flush
+     - a lookup, miss, ``tlb_`` request or answer, refill or flush, and three cycles after it, or an answer owed from
+       before a flush
+     - a request slot in use, a group or replay head offered, a busy issue stage, a shootdown in progress next cycle
    * - ``u_gate_l2req``
-     - L2 request queue
-     - a push, ``l2req_credit`` now or at the last edge, an entry held, or a transfer
+     - L2 request queue except its credit register
+     - a push, a credit at the last edge, an entry held, or a transfer
+     - ``l2req_credit``, a write waiting or a read sendable in the store buffer, a request or store decided at edge 4
    * - ``u_gate_return``
      - ``ret_`` registers
      - a slot at edge 8 or a beat on ``ret_``
+     - a slot at edges 1 to 7
 
-Every enable is also high during reset and for four cycles after its release,
-so that the partitions' own reset registers follow the release. ``test_mode``
-opens every gate. Registered pulses of a gated unit (``fill_credit``, the
-issue register, the command registers) are cleared by one more edge before its
-clock stops.
+The enable of each gate is a register on the free ``clk_core``. It is loaded
+with the activity of the cycle, which closes the gate one edge after the
+activity ends, and with the conditions in the last column, which raise the
+activity at the next edge. ``tlb_resp_valid`` can arrive only while a request
+holds a slot, and the gate is then open. Pins that can change in any cycle
+(``req_valid``, ``fill_valid`` and ``l2req_credit``) are registered on the
+free clock. An assertion in the top checks in every cycle that a unit with
+activity has its enable register set.
+
+``rst_core_n`` sets every enable register asynchronously, so that the reset
+opens every gate at once, and the enable registers stay set for four cycles
+after the release, so that the partitions' own reset registers follow the
+release. ``test_mode`` opens every gate. Registered pulses of a gated unit
+(``fill_credit``, the issue register, the command registers) are cleared by one
+more edge before its clock stops.
 
 ``rst_core_n`` and ``rst_mmu_n`` each pass one ``reset_sync`` in their domain.
 The ``clk_core`` result resets every control register of the top and is given

@@ -1,0 +1,1 @@
+s/|| cmd_possible\[p\] //

@@ -84,7 +84,8 @@ Open, each listed in `signoff/pending`:
   output is unknown from the third cycle after the first request. The cause is
   not found yet.
 
-The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze). No level is signed
+The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with one later
+change listed there (root clock gate enables). No level is signed
 off.
 
 ## Tools
