@@ -344,6 +344,115 @@ partitions' enable registers, so that a partition's gate opens one edge after
 its command. The mutants check reads the RTL without assertions and does not
 use it.
 
+Four-state simulation
+---------------------
+
+``make check-fourstate`` runs ``scripts/fourstate.sh`` on each level. It
+simulates the level in Icarus from reset with four-valued logic and fails when
+a control output is unknown in any cycle after reset (400 cycles at the top,
+100 in the partition), or when a return beat is missing. The partition is
+simulated as RTL. Icarus cannot read the top's RTL, so the top is simulated as
+its synthesized netlist together with the partition's netlist, the kit's RVT
+cell models and the macro models.
+
+The top's bench, ``tests/fourstate/fourstate_tb.sv``, reads the ID register and
+sends a load on lane 0 that misses in the micro-TLB and in the cache. It
+answers the L2 TLB once and sends the fill. Every payload input is unknown
+while its valid is low, and so are the address, data and mask of the inactive
+lanes.
+
+.. list-table:: Outputs checked by the top's bench
+   :header-rows: 1
+
+   * - outputs
+     - checked
+   * - ``req_ready``, ``ret_valid``, ``l2req_valid``, ``fill_credit``, ``tlb_req_valid``, ``tlb_resp_ready``, ``mmu_ready``, ``mmu_ack``
+     - in every cycle
+   * - ``ret_id``, ``ret_kind``, ``ret_lane_valid``
+     - while ``ret_valid`` is high
+   * - ``l2req_op``, ``l2req_addr``, ``l2req_mask``, ``l2req_entry``
+     - while ``l2req_valid`` is high
+   * - ``tlb_req_vpn``
+     - while ``tlb_req_valid`` is high
+
+Unknowns of the cell models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell models give an unknown output for a cell that takes one unknown signal
+both directly and inverted, even where the output is the same for either value
+(x & ~x). A register without reset can therefore make a control output of the
+netlist unknown although the RTL keeps it known. Whether a netlist shows such
+an unknown depends on the cells that synthesis chooses. Where the four-state
+run of a netlist has unknown samples, the netlist is simulated twice more with
+every flop and latch starting at 0 and then at 1 instead of unknown. The inputs
+are driven as in the four-state run. The netlist passes only if neither run has
+an unknown sample or a missing return beat and both runs give the same outputs
+in every cycle. A register that needs a reset and has none still fails wherever
+its start value changes the outputs. A control output that depends on registers
+without reset only through a function that is the same for all zeros and all
+ones, such as the equality of two of them, is not found.
+
+The top's netlists of 0fd1aa3 and 49766a3 fail the four-state run in this way.
+The unknown comes from bit 0 of ``lookup_store_set`` in the issue stage
+(netlist register ``store_hold_set[7]``), the set of a store in the lookup
+stage. The register has no reset, because it is read only while
+``lookup_store`` is high, and it stays unknown until the first request has
+passed the issue stage. The netlist feeds the bit and its inverse into one
+cell, whose output is 0 for either value. That output turns unknown at
+43.55 ns, when the tag clear ends, and reaches the issue stage's decision at
+46.55 ns, when the coalescer offers the configuration read. At the edge of
+47.5 ns ``issue_request``, ``config_spacing`` and the coalescer's ``head`` and
+``entry_valid[0]`` take unknowns, and every control output follows.
+
+.. list-table:: First unknowns of the top's netlists
+   :header-rows: 1
+
+   * - netlist
+     - cell
+     - inputs
+     - first unknown gate enable
+   * - 0fd1aa3, synthesized at 01:22 UTC
+     - ``OA21x2`` ``_144222_``
+     - A1 the inverted bit, B from ``AO221x1`` ``_144221_`` whose C input is the bit, all other terms 0
+     - ``pipeline_enable`` at 47.55 ns
+   * - 49766a3, synthesized at 05:33 UTC
+     - ``OA31x2`` ``_143603_``
+     - A1 the bit, B1 from ``OR3x1`` ``_143602_`` whose A input is the inverted bit, all other terms 0
+     - ``miss_enable`` at 48.55 ns, ``pipeline_enable`` at 49.55 ns
+
+With the bench's unknown fields driven 0, the netlist of 0fd1aa3 fails in the
+same way (361 unknown samples), so those fields are not the cause. With the 21
+bits of ``store_hold_set`` forced to 0, it passes the four-state run.
+
+.. list-table:: Four-state check of the top's netlists, 21 December
+   :header-rows: 1
+
+   * - netlist
+     - four-state run
+     - every register starting at 0
+     - every register starting at 1
+     - result
+   * - 0fd1aa3
+     - 361 unknown samples, no return beat
+     - 0 unknown samples, 2 return beats
+     - 0 unknown samples, 2 return beats, same outputs
+     - pass
+   * - 49766a3
+     - 361 unknown samples, no return beat
+     - 0 unknown samples, 2 return beats
+     - 0 unknown samples, 2 return beats, same outputs
+     - pass
+
+``make checks-bad-fourstate`` runs the check on two bad inputs and requires
+both to fail. The first is the partition's RTL with
+``tests/cases/fourstate_no_reset.sed``, which removes the reset of its returned
+lane valid bits (one unknown sample). The second is the top's netlist with
+``tests/cases/fourstate_mmu_reset_held.sed``, which holds the ``clk_mmu``
+reset synchronizer released. On the netlist of 49766a3 its run from 0 has 3
+unknown samples of ``mmu_ready``, which fails it. Its run from 1, made alone,
+has no unknown sample but gives outputs that differ from those of the run from
+0 from cycle 42 on.
+
 Mutants
 -------
 
@@ -440,4 +549,5 @@ Not checked
 - Whether the directed sequences of the model counterexamples reach their
   exact cycle in the RTL. Each one sweeps the timing that the model found, but
   the internal slot in which an operation issues is not visible at the ports.
-- Unknown values, which the two-state simulation does not show.
+- Unknown values, which the two-state simulation does not show. The four-state
+  simulation checks only the control outputs in its one sequence.

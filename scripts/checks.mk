@@ -68,12 +68,16 @@ checks-bad: $(CHECKS_BAD)
 checks-bad-dir:
 	mkdir -p $(CHECKS_BAD_DIR)
 
-# the partition's return valid without its reset
+# the partition's return valid without its reset, and the top's netlist with its clk_mmu reset synchronizer held
+# released
 checks-bad-fourstate: checks-bad-dir
 	rm -rf $(CHECKS_BAD_DIR)/rtl
 	cp -r rtl $(CHECKS_BAD_DIR)/rtl
-	sed -i -f tests/fourstate/no_reset.sed $(CHECKS_BAD_DIR)/rtl/erne_l1d_part.sv
+	sed -i -f tests/cases/fourstate_no_reset.sed $(CHECKS_BAD_DIR)/rtl/erne_l1d_part.sv
 	$(call checks_expect_fail,scripts/fourstate.sh erne_l1d_part $(CHECKS_BAD_DIR)/fourstate_run $(CHECKS_BAD_DIR)/rtl,fourstate)
+	sed -f tests/cases/fourstate_mmu_reset_held.sed $(CHECKS_TOP_SYNTH) >$(CHECKS_BAD_DIR)/mmu_reset_held.v
+	$(call checks_expect_fail,scripts/fourstate.sh erne_l1d $(CHECKS_BAD_DIR)/fourstate_netlist_run rtl \
+	  $(CHECKS_BAD_DIR)/mmu_reset_held.v $(CHECKS_PART_SYNTH),fourstate)
 
 # one scan register with its scan enable tied low
 checks-bad-scan-shift: checks-bad-dir

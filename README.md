@@ -64,6 +64,11 @@ Closed:
   structure, slack and electrical open ([route](runs/partition-route-2.rst),
   [repair attempts](runs/partition-eco.rst)). Its scan chains shift through on
   the routed netlist.
+- The four-state check on the top's synthesized netlist of 49766a3. Its
+  four-state run has unknown control outputs from the cell models' handling of
+  a register without reset, and the runs with every register starting at 0 and
+  at 1 have none and agree (Erne-L1D verification, section Four-state
+  simulation).
 
 Open, each listed in `signoff/pending`:
 - The top is not routed on the frozen RTL. A trial tree on an earlier placement
@@ -80,9 +85,6 @@ Open, each listed in `signoff/pending`:
 - The four flops of the reset synchronizers are on no scan chain. Clock skew
   across the partitions, flat timing and the summed IR drop need the routed top.
   Idle power has an estimate only (4.3% on the synthesized netlists).
-- The four-state check fails on the top's synthesized netlist: every control
-  output is unknown from the third cycle after the first request. The cause is
-  not found yet.
 
 The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with one later
 change listed there (root clock gate enables). No level is signed
