@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 
 export BUILD NUM_CORES
 
-.PHONY: all test bench mutants early early-part early-top lint model signoff signoff-part signoff-top clean
+.PHONY: all test proofs bench mutants early early-part early-top lint model signoff signoff-part signoff-top clean
 
 all: test
 
@@ -21,11 +21,21 @@ test: flow-kit
 	$(MAKE) bench NUM_CORES=4 >$(TEST_LOGS)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) early-top NUM_CORES=4 >$(TEST_LOGS)/early_top.log 2>&1 & top=$$!; \
 	$(MAKE) ci-flow early-part NUM_CORES=6 >$(TEST_LOGS)/partition.log 2>&1 & partition=$$!; \
+	$(MAKE) proofs >$(TEST_LOGS)/proofs.log 2>&1 || status=1; \
 	wait $$bench || status=1; \
 	wait $$top || status=1; \
 	wait $$partition || status=1; \
-	for log in bench early_top partition; do echo "=== $$log"; tail -n 30 $(TEST_LOGS)/$$log.log; done; \
+	for log in proofs bench early_top partition; do echo "=== $$log"; tail -n 30 $(TEST_LOGS)/$$log.log; done; \
 	exit $$status
+
+# the return slot's proof, and its bad input, which the proof must not pass
+proofs:
+	tb/proofs/return_slot.sh
+	if tb/proofs/return_slot.sh tests/cases/return_slot_kind_early.sed; then \
+	  echo "proofs: the return slot's proof passed its bad input"; exit 1; \
+	else \
+	  echo "proofs: the return slot's proof failed on its bad input, as it must"; \
+	fi
 
 bench:
 	$(SIGNOFF) run signoff/erne_l1d.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/bench

@@ -27,6 +27,8 @@ Structure
      - L2 TLB: page table with 4 KB, 64 KB and 2 MB pages and faults, answers in request order
    * - ``tb/l1d_mmu_model.sv``
      - MMU on ``clk_mmu``: offers shootdowns, checks the handshake and applies its own follow-up after ``mmu_ack``
+   * - ``tb/proofs/``
+     - Yosys proof that a change of the return slot alters no specified output (section Mutants)
 
 ``clk_core`` runs at the period given by ``+period_ns`` (1.0 ns), and ``clk_mmu``
 at 2.5 ns with an offset of 0.37 ns, so that no edges of the two clocks meet.
@@ -80,7 +82,7 @@ Checks
    * - ``tlb_``
      - at most 4 requests outstanding; every request names a page that a request used; no second request for a page while one is outstanding, unless a flush came between them
    * - ``mmu_``
-     - ``mmu_ready`` low from the transfer to ``mmu_ack``; ``mmu_ack`` one cycle long and only for a shootdown that waits for it; at ``mmu_ack`` every store accepted before the transfer has been sent
+     - ``mmu_ready`` low from the transfer to ``mmu_ack``; ``mmu_ack`` one cycle long and only for a shootdown that waits for it; at ``mmu_ack`` every store accepted before the transfer has been sent, and fewer than 128 writes have left on ``l2req_`` since the transfer (section Mutants)
    * - all
      - from the second edge of a reset, ``req_ready``, ``ret_valid``, ``l2req_valid``, ``fill_credit``, ``tlb_req_valid`` and ``tlb_resp_ready`` are low in a ``clk_core`` reset, and ``mmu_ready`` and ``mmu_ack`` in a ``clk_mmu`` reset
 
@@ -114,8 +116,8 @@ Runs
      - O4, O5, B3
      - ``hit_latency_cycles``, ``request_rate_pct``, ``store_rate_pct``, ``fill_rate_pct``, ``active_start_ns``, ``active_end_ns``, ``idle_start_ns``, ``idle_end_ns``
    * - ``test=misses``
-     - misses over the three page sizes; two loads on one missing sector and a third offered from three cycles before to ten cycles after the fill beat; gathers of 16 lines; five and then eight lines of one set; in each tag bank, a miss to a sector of a line that holds another sector in way 1, 2 or 3, made with 0 to 7 other entries in flight and followed by a hit in way 0 of the same set, then every way of that set read back
-     - O3, L1, held fill and late joiner, way kept by a present line
+     - four lines in one empty set of each tag bank, read again with no L2 read; misses over the three page sizes; two loads on one missing sector and a third offered from three cycles before to ten cycles after the fill beat; gathers of 16 lines; five and then eight lines of one set; in each tag bank, a miss to a sector of a line that holds another sector in way 1, 2 or 3, made with 0 to 7 other entries in flight and followed by a hit in way 0 of the same set, then every way of that set read back
+     - O3, L1, held fill and late joiner, way kept by a present line, every way of every tag bank kept
      -
    * - ``test=rmw``
      - loads one, two and three cycles after a store hit, in the same line and in another line of the same partition row; a fill into that row released from three cycles before to six cycles after a store; back-to-back partial stores to one slice; a partial and then a full store to one slice, and the reverse, one to three cycles apart; byte 0 of a slice and then all eight bytes of it one cycle later, and the reverse, for every slice; overlapping and empty store lanes; a store to a sector whose fill is in flight, with the fill arriving from three cycles before to eight cycles after the store; a store hit to each way of a full set, followed at one to four cycles by loads of whole sectors to the four ways of that set and of two more sets of the same data row, one of them in another tag bank
@@ -126,19 +128,19 @@ Runs
      - O4, L2, credit exhaustion with a full miss table
      - ``credit_loop_cycles``, ``single_column_fill_rate_pct``
    * - ``test=shootdown``
-     - shootdowns with misses in flight and their fills held, followed by loads to the old lines through a new mapping of the old page; fills released from 0 to 14 cycles after the transfer; stores to the page waiting for credits at the transfer; a store accepted before the transfer whose translation comes after the walk; a shootdown inside a stream of 400 store hits against two slow credits, which outruns the credits so that some write always waits, and whose acknowledge must come while the stream still runs; an L2 TLB answer outstanding across the flush; a read in flight when its page is shot down, the page mapped again to the same physical page with new contents, and loads to that line right after the acknowledge while the fenced fill is held; a 64 KB page with a line in each of the 128 sets, whose old physical page is mapped again with new contents and read in every set after the acknowledge; a 64 KB and a 2 MB page
+     - shootdowns with misses in flight and their fills held, followed by loads to the old lines through a new mapping of the old page; fills released from 0 to 14 cycles after the transfer; stores to the page waiting for credits at the transfer; a store accepted before the transfer whose translation comes after the walk; a shootdown inside a stream of 400 store hits against two slow credits, which outruns the credits so that some write always waits, and whose acknowledge must come while the stream still runs; the same at full credit, with a walk that visits tag bank 0 in every row; an L2 TLB answer outstanding across the flush; a read in flight when its page is shot down, the page mapped again to the same physical page with new contents, and loads to that line right after the acknowledge while the fenced fill is held; a 64 KB page with a line in each of the 128 sets, whose old physical page is mapped again with new contents and read in every set after the acknowledge; a 64 KB and a 2 MB page
      - L4, R3, request translated before the fence, buffered fill, stores before the acknowledge
-     -
+     - ``ack_writes_max``
    * - ``test=tlb``
-     - 24 pages in turn against the 16-entry micro-TLB; 64 KB and 2 MB pages alone and mixed with 4 KB pages in one request; unmapped and faulting pages, whole and in part, for loads and stores; 16 missing pages in one request against a slow L2 TLB; a fault answer still owed at ``TLB_FLUSH``, after which the page is mapped; the store miss through a synonym of the design review (virtual 0x10000 and 0x21000 on physical 0x40000) with loads one to four cycles later and the micro-TLB cold or warm; the same store while the copy waits for a fill of another sector; a load waiting for its translation and a store to the same word one cycle later, and the reverse; the sequences of ``model_stale_fill_row.txt``, ``model_fill_after_probe.txt`` and ``model_empty_tag.txt``; four synonyms of one physical page; two store misses to one line through different synonyms, one to four cycles apart and behind another store's probe, the first through the set that holds another sector of the line or whose allocation waits for its fill, then a load of that sector through the first set
-     - L4, R1, synonym invalidation and fence, replay order
+     - 24 pages in turn against the 16-entry micro-TLB; 64 KB and 2 MB pages alone and mixed with 4 KB pages in one request; unmapped and faulting pages, whole and in part, for loads and stores; 16 missing pages in one request against a slow L2 TLB; a fault answer still owed at ``TLB_FLUSH``, after which the page is mapped; the store miss through a synonym of the design review (virtual 0x10000 and 0x21000 on physical 0x40000) with loads one to four cycles later and the micro-TLB cold or warm; the same store while the copy waits for a fill of another sector; a load waiting for its translation and a store to the same word one cycle later, and the reverse; the sequences of ``model_stale_fill_row.txt``, ``model_fill_after_probe.txt`` and ``model_empty_tag.txt``; four synonyms of one physical page; two store misses to one line through different synonyms, one to four cycles apart and behind another store's probe, the first through the set that holds another sector of the line or whose allocation waits for its fill, then a load of that sector through the first set; a store miss whose probe job waits third in the queue, a fill that makes its line valid in that store's set, then a store miss to the filled sector through another set one to three cycles later, with the fill released from two cycles before to five cycles after the first store
+     - L4, R1, synonym invalidation and fence, replay order, queued store probe jobs
      -
    * - ``test=config``
      - ``ID``, ``SCRATCH`` and unused offsets; ``SCRATCH`` in request order among loads and stores; exact hit and miss counts on a quiet cache; ``TLB_FLUSH`` asking the L2 TLB again and ending a fault entry; ``INVALIDATE`` polled until done, then every line missing; both inside traffic
      - configuration packets in request order
      - ``config_latency_cycles``
    * - ``test=reset_core``
-     - ``rst_core_n`` alone with misses waiting for held fills, stores queued and a shootdown between transfer and acknowledge; the L2 side released 4 cycles after and then 4 cycles before the cache; a request held through the reset and taken at the first edge with ``req_ready`` high; a request offered in the first cycle after ``req_ready`` rises; then nine resets in traffic with L2 TLB answers owed, the L2 side released from 4 cycles before to 4 cycles after the cache, each followed by a check that the cache uses every ``l2req_`` credit granted after the release, that every fill credit is back once idle, and a fill burst over the four columns
+     - the L2 gives every page that the cache has read new contents during each reset; ``rst_core_n`` alone with misses waiting for held fills, stores queued and a shootdown between transfer and acknowledge; the L2 side released 4 cycles after and then 4 cycles before the cache; a request held through the reset and taken at the first edge with ``req_ready`` high; a request offered in the first cycle after ``req_ready`` rises; then nine resets in traffic with L2 TLB answers owed, the L2 side released from 4 cycles before to 4 cycles after the cache, each followed by a check that the cache uses every ``l2req_`` credit granted after the release, that every fill credit is back once idle, and a fill burst over the four columns
      - L3, L6, R5
      - ``reset_fill_rate_pct``
    * - ``test=reset_mmu``
@@ -166,7 +168,14 @@ rate is 600 over the edges between the first and the seventh beat of a column,
 and it must reach ``(FILL_ENTRIES - 1) / L`` with L = 9, the credit loop of the
 specification. Since the L2 model sends a beat in the cycle after it sees a
 credit, one cycle sooner than the specification's count assumes, the measured
-loop is one cycle shorter than L.
+loop is one cycle shorter than L. ``ack_writes_max`` is the largest number of
+``l2req_`` writes between a shootdown's transfer and its ``mmu_ack`` over the
+run. Every run fails at 128 or more, which no specification limit sets but
+which the argument for one survivor needs (section Mutants). The check was
+seen to fail in ``test=shootdown`` (384 and 271 writes in its two store
+streams) with ``tests/cases/ack_waits_later_stores.sed`` applied to a copy of
+``rtl/l1d_shootdown.sv``, which makes the acknowledge wait for every store
+accepted until all are decided.
 
 .. list-table:: Figures of the runs on the RTL
    :header-rows: 1
@@ -203,6 +212,10 @@ loop is one cycle shorter than L.
      - ``test=config``
      - 10
      - 10
+   * - ``ack_writes_max``
+     - ``test=shootdown``
+     - 37
+     - below 128
    * - ``reset_fill_rate_pct``
      - ``test=reset_core``
      - 100
@@ -328,8 +341,13 @@ last line of each::
 
    signoff run signoff/erne_l1d.toml --only lock,design,bench
 
-The twelve runs together take about 4 s of simulation (3.8 s in the sign-off bench run of 22:45 UTC). Design failures that a run
-shows are listed in ``signoff/pending`` with the run and the cause.
+The twelve runs together take about 4 s of simulation and 100,338 cycles. In
+the sign-off bench runs on the RTL of 49766a3 they took 4.2 s of processor
+time with the tests of that commit and 4.0 s with the additions for its
+survivors (section Mutants), on a shared machine. The additions lengthen
+``test=misses``, ``test=shootdown`` and ``test=tlb`` by 3,817 cycles in all.
+Design failures that a run shows are listed in ``signoff/pending`` with the
+run and the cause.
 
 Clock gate enables
 ------------------
@@ -457,15 +475,15 @@ Mutants
 -------
 
 The mutants check of sign-off (``signoff run signoff/erne_l1d.toml --only
-mutants -j 4``) runs the twelve runs against each mutant of the RTL as Yosys
-reads it. The first run below used the RTL of 22:02 UTC and the tests before
-those added at 22:45 UTC. The second used the RTL of 22:07 UTC with those
-tests. The miss table changed between the two, so the draw of control mutants
-moved as well: the two miss-table survivors of the first run (``entry_write``
-bits 16 and 24) were not drawn again. Of those two, the miss sweep of
-``test=misses`` was seen to catch bit 24 in a separate run of that mutant, and
-not bit 16. The wall time is that of four workers on a machine shared with
-routing jobs.
+mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
+reads it. The draw follows the text of each expression, so it moves when the
+RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
+
+Draw on 49766a3
+~~~~~~~~~~~~~~~
+
+Both runs below used the RTL of 49766a3 with three workers. The second run
+had the additions for the survivors of the first, which are listed after it.
 
 .. list-table::
    :header-rows: 1
@@ -474,44 +492,60 @@ routing jobs.
      - all modules
      - control logic
      - wall time
-   * - before
-     - 27 of 30
-     - 13 of 20
-     - 14 min 40 s
-   * - after
-     - 27 of 30
-     - 14 of 20
-     - 14 min 16 s
+   * - of 49766a3
+     - 29 of 30
+     - 16 of 20
+     - 13 min 32 s
+   * - with the additions below
+     - 30 of 30
+     - 17 of 20
+     - 12 min 27 s
 
-Bars are 26 of 30 and 14 of 20, so both pass in the second run. Its control
-survivors, and why no run shows them, are listed below. None of the reasons
-has been proved.
-
-.. list-table::
+.. list-table:: Survivors of the first run
    :header-rows: 1
    :widths: 30 70
 
    * - change
-     - reason
-   * - probe ``duplicate`` inverted
-     - not found. The two sequences of ``test=tlb`` that send a second store miss to a line while the first store's probe is queued do not show it, which suggests that the queued job of the first store is gone, or covers the second, in every case that they reach.
-   * - ``clear_busy`` stuck at 1 in the shootdown filter's clear
-     - not found. A set left out of the walk would keep a line of the old page valid, and ``test=shootdown`` reads all 128 sets of a 64 KB page whose old physical page returns with new contents. So the change does not appear to alter the filter's value.
-   * - ``rst_n`` inverted in the shootdown filter's clear
-     - not found, as for ``clear_busy`` above.
+     - outcome
+   * - bit 3 of a tag macro's enable in bank 3 inverted (the macro of way 3 in bank 3 is enabled only in cycles without an access, so no fill writes it)
+     - caught by ``test=misses``. Four lines filled into an empty set of each tag bank must all hit afterwards, and a line of bank 3 misses again (4 L2 reads).
+   * - the probe's ``duplicate`` test inverted for queue place 2
+     - caught by ``test=tlb``. A store miss through set A queues a probe job that reads the other three sets, behind three jobs. A fill then makes the line valid in set A, and a store miss through set B writes that sector. The changed test drops the second job as covered by the first, whose reads leave out set A, so a load through set A returns the fill's data without the second store's bytes.
    * - ``stores_done`` no longer held
-     - the sent count is compared with the last sample as a signed eight-bit difference, so without the held flag the stores stop being done only after 128 more writes have been sent while the acknowledge still waits for the walk or for an owed L2 TLB answer. The walk issues ahead of requests, and a store accepted after the flush is translated only after every owed answer, so far fewer writes are sent in that time.
+     - no change at the ports in any run, not proved for all inputs. The flag then follows a signed eight-bit difference of the sent and target write counts, so it falls again once 128 more writes have left while the acknowledge is still due. Those writes need stores decided in that time. A store issued after the micro-TLB flush is translated only after every L2 TLB answer owed from before the flush, and after the walk the acknowledge waits only for those answers and for the stores accepted before the transfer. The walk itself takes the issue slot ahead of requests. Every run checks at ``mmu_ack`` that fewer than 128 writes have left since the transfer, and the largest count is 37, in the full-credit stream of ``test=shootdown``.
    * - reset term of the clock gate of fill buffer entry 0 in partition 0
-     - the entry holds fill data, which has no reset, and every fill operation reads an entry only after a beat has been written into it since the reset. The nine resets in traffic of ``test=reset_core`` do not show it.
-   * - ``stage_valid[2]`` stuck at 1 in the return slot's kind
-     - changes ``ret_kind`` only while ``ret_valid`` is low, where the Erne-L1D interface leaves the return fields free.
+     - no change at the ports in any run, not proved for all inputs. The entry is then not loaded during a reset, and its data has no reset. A fill operation reads an entry only for a beat written into it after the fill input marked it pending, and the reset clears every pending mark. ``test=reset_core`` gives every page that the cache has read new contents during each reset, so a fill operation that returned an entry's beat from before the reset would fail the data check without the change too. Every reset of that run and of ``test=reset_mmu`` passes.
+   * - ``stage_valid[2]`` stuck at 1 as the load condition of the return slot's last ``stage_kind``
+     - proved to change ``ret_kind`` only in cycles without ``ret_valid``, where the Erne-L1D interface leaves it free. The last stage then loads the kind of a beat that a ``clk_core`` reset dropped from the stage before it. The proof is described below.
 
-The RTL of 0fd1aa3, which the flow synthesized for the fourth placement, drew
-another set. Its run caught 27 of 30 in all modules and 15 of 20 in control
-logic. Its control survivors are the probe's ``duplicate``, ``stores_done``,
-the fill buffer gate's reset term, the return slot's ``stage_valid[2]`` and the
-shootdown filter's reset, each for the reason given above. The three survivors
-of the draw over all modules have no test yet that shows them:
+``tb/proofs/return_slot.sh`` builds a miter of ``l1d_return_slot`` and
+``l1d_return``, once as written and once with ``rtl/l1d_return_slot.sv``
+changed by a sed script (``tb/proofs/return_slot_kind.sed`` by default, which
+reloads the last stage's kind in every cycle). Yosys proves by induction
+(``sat -tempinduct``, both copies from zero, the two units' clocks free and
+independent) that ``ret_valid``, ``ret_lane_valid``, ``ret_data`` and the
+slot's busy output are equal in every cycle, and ``ret_id`` and ``ret_kind`` in
+every cycle with ``ret_valid``. The other slot outputs go to the return
+register alone, so the rest of the top, its clock gate enables included, sees
+no difference. The proof passes in 9 s. It was seen to fail with
+``tests/cases/return_slot_kind_early.sed``, which loads the last stage's kind
+from stage 1, and a step limit reached without a result also ends the script
+with an error::
+
+   tb/proofs/return_slot.sh
+   tb/proofs/return_slot.sh tests/cases/return_slot_kind_early.sed
+
+Earlier draws
+~~~~~~~~~~~~~
+
+Two runs with four workers used the RTL of 22:02 UTC with the tests before
+those added at 22:45 UTC, and the RTL of 22:07 UTC with them. They caught 27 of
+30 in both and 13 and 14 of 20. The miss table changed between the two, so the
+two miss-table survivors of the first run (``entry_write`` bits 16 and 24) were
+not drawn again, and ``test=misses`` was seen to catch bit 24 in a separate run
+and not bit 16. The RTL of 0fd1aa3 drew another set, and its run caught 27 of
+30 and 15 of 20. Survivors of those draws that the draw on 49766a3 did not
+repeat are listed below, and none of them has been run again.
 
 .. list-table::
    :header-rows: 1
@@ -519,11 +553,13 @@ of the draw over all modules have no test yet that shows them:
 
    * - change
      - status
+   * - ``clear_busy`` stuck at 1 in the shootdown filter's clear
+     - not found. A set left out of the walk would keep a line of the old page valid, and ``test=shootdown`` reads all 128 sets of a 64 KB page whose old physical page returns with new contents. So the change does not appear to alter the filter's value. Not proved.
+   * - ``rst_n`` inverted in the shootdown filter's clear
+     - not found, as for ``clear_busy`` above. Not proved.
    * - bit 0 of the state constant inverted in the tag clear's ``invalidate_busy``
      - open
    * - the probe's ``busy`` term ``job_valid != '0`` stuck at 0
-     - open
-   * - bit 3 of a tag macro's enable in bank 3 inverted
      - open
 
 Coverage

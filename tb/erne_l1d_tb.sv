@@ -718,10 +718,29 @@ module erne_l1d_tb;
     bit [47:0] line;
     longint unsigned sector;
     longint release_edge;
+    longint reads_before;
     int choice;
 
     env.fill_latency_min = 3;
     env.fill_latency_max = 40;
+
+    // four lines in one empty set of each tag bank stay cached together
+    for (int way = 0; way < 4; way++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        push(load_line(LARGE_VIRTUAL + 48'h1C_0000 + 48'(100 + bank) * 128 + 48'(way) * 48'h4000, 4'hF));
+      end
+    end
+    wait_idle();
+    reads_before = env.l2_reads;
+    for (int way = 0; way < 4; way++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        push(load_line(LARGE_VIRTUAL + 48'h1C_0000 + 48'(100 + bank) * 128 + 48'(way) * 48'h4000, 4'hF));
+      end
+    end
+    wait_idle();
+    if (env.l2_reads != reads_before) begin
+      env.board.fail($sformatf("%0d L2 reads for four lines of a set that were filled into its four empty ways", env.l2_reads - reads_before));
+    end
 
     // assorted misses over the three page sizes
     for (int index = 0; index < 60; index++) begin
@@ -1361,6 +1380,20 @@ module erne_l1d_tb;
     env.credit_delay_min = 1;
     env.credit_delay_max = 1;
 
+    // the same at full credit, with a walk that visits one tag bank in every row
+    page = medium_page(6);
+    for (int set = 0; set < 128; set += 4) begin
+      push(load_line(page + 48'(set) * 128, 4'b0001));
+    end
+    wait_idle();
+    for (int index = 0; index < 300; index++) begin
+      push(store_list('{LARGE_VIRTUAL + 48'h5_0000 + 48'(4 * (index % 16) + 1 + index % 3) * 128 + 48'(32 * (index % 4))}, '{4'b0110}));
+    end
+    cycles(40);
+    shoot(page, fresh_physical(PAGE_64K), 1, 0, item);
+    wait_ack(item);
+    wait_idle();
+
     // a fenced read, then its page back with new contents
     page = small_page(24);
     env.fill_latency_min = 0;
@@ -1438,6 +1471,7 @@ module erne_l1d_tb;
       push(load_line(alias_page + 48'(line) * 48'h2_1080, 4'hF));
     end
     wait_idle();
+    print_figure("ack_writes_max", env.ack_writes_max);
   endtask
 
   // micro-TLB misses, page sizes, faults and synonyms
@@ -1451,6 +1485,13 @@ module erne_l1d_tb;
     bit [47:0] first_alias;
     bit [47:0] second_alias;
     bit [47:0] physical;
+    bit [47:0] alias_pages [4];
+    bit [47:0] filter_page;
+    bit [47:0] fill_page;
+    bit [47:0] store_page;
+    bit [47:0] home_page;
+    longint store_edge;
+    int own;
     request item;
 
     env.tlb_ready_percent = 60;
@@ -1765,6 +1806,50 @@ module erne_l1d_tb;
       push(load_line(line, 4'b0011));
       wait_idle();
     end
+
+    // A store miss waits for the probe engine behind three other store misses, and a fill then makes its line
+    // valid in the store's own set. A second store miss writes the filled sector through another set, so its probe
+    // alone clears that copy.
+    physical = fresh_physical(PAGE_4K);
+    own = int'(physical[13:12]);
+    for (int index = 0; index < 4; index++) begin
+      alias_pages[index] = SMALL_VIRTUAL + 48'h20_0000 + 48'(index) * 48'h1000;
+      env.pages.map(alias_pages[index], PAGE_4K, physical, 0);
+    end
+    home_page = alias_pages[own];
+    filter_page = alias_pages[(own + 1) % 4];
+    fill_page = alias_pages[(own + 2) % 4];
+    store_page = alias_pages[(own + 3) % 4];
+    env.fill_latency_min = 1;
+    env.fill_latency_max = 1;
+    push(load_line(filter_page + 29 * 128, 4'b1000));
+    push(load_line(filter_page + 30 * 128, 4'b0100));
+    push(load_line(filter_page + 31 * 128, 4'b1000));
+    wait_idle();
+    for (int round = 0; round < 24; round++) begin
+      line = 48'(round) * 128;
+      push(load_line(filter_page + line, 4'b0010));
+      wait_idle();
+      hold_fills(400);
+      reads_before = reads_of(sector_address(fill_page + line + 48'h20));
+      push(load_line(fill_page + line, 4'b0010));
+      wait_reads(sector_address(fill_page + line + 48'h20), reads_before);
+      cycles(12);
+      store_edge = env.cycle + 5;
+      push_at(store_list('{home_page + 29 * 128 + 96}, '{4'b0011}), store_edge - 3);
+      push_at(store_list('{home_page + 30 * 128 + 64}, '{4'b1100}), store_edge - 2);
+      push_at(store_list('{home_page + 31 * 128 + 100}, '{4'b0110}), store_edge - 1);
+      push_at(store_list('{fill_page + line + 4}, '{4'b0110}), store_edge);
+      push_at(store_list('{store_page + line + 48'h28}, '{4'b1001}), store_edge + 1 + longint'(round / 8));
+      push_after(load_line(fill_page + line, 4'b0010), 1);
+      env.fill_release_edge = store_edge + longint'(round % 8) - 2;
+      wait_idle();
+      env.fill_release_edge = 0;
+      push(load_line(fill_page + line, 4'hF));
+      push(load_line(store_page + line, 4'hF));
+      push(load_line(home_page + line, 4'b0011));
+      wait_idle();
+    end
   endtask
 
   // configuration registers during traffic
@@ -1930,9 +2015,22 @@ module erne_l1d_tb;
     rst_core_n = 0;
     rst_l2_n = 0;
     env.board.reset_core();
+    renew_read_pages();
     env.memory.copy_from(env.l2_memory);
     step();
   endtask
+
+  // Every page that the cache has read gets new contents while the cache is in reset, as another agent of the L2
+  // may write it then. A fill entry read after the reset with a beat from before it then fails the data check.
+  function automatic void renew_read_pages();
+    bit renewed [longint unsigned];
+    foreach (env.reads_of[sector]) begin
+      if (!renewed.exists(sector >> 7)) begin
+        renewed[sector >> 7] = 1;
+        env.l2_memory.change_page(48'(sector >> 7) << 12, 4096);
+      end
+    end
+  endfunction
 
   task automatic release_core_reset(int l2_lag);
     cycles(4);

@@ -63,6 +63,7 @@ module l1d_mmu_model
           if (mmu_valid && mmu_ready) begin
             current.transferred = 1;
             current.transfer_time = $realtime;
+            current.transfer_writes = env.l2_writes;
             env.board.flush_events++;
             state = WAIT;
           end
@@ -96,9 +97,20 @@ module l1d_mmu_model
   // the acknowledge: stores sent, then the MMU's own follow-up
   task automatic take_effect();
     int unsent;
+    longint writes;
     unsent = env.board.stores_unsent_before(current.transfer_time);
     if (unsent > 0) begin
       env.board.fail($sformatf("mmu edge %0d: shootdown of page %09h acknowledged with %0d stores accepted before its transfer not yet sent", mmu_edge, current.ppn, unsent));
+    end
+
+    // The acknowledge must come before 128 writes have left since the transfer. An argument in the Erne-L1D
+    // verification, section Mutants, rests on that bound.
+    writes = env.l2_writes - current.transfer_writes;
+    if (writes > env.ack_writes_max) begin
+      env.ack_writes_max = writes;
+    end
+    if (writes >= 128) begin
+      env.board.fail($sformatf("mmu edge %0d: %0d writes left on l2req_ between the transfer and the acknowledge, 128 or more", mmu_edge, writes));
     end
     current.acknowledged = 1;
     current.ack_time = $realtime;

@@ -787,6 +787,7 @@ package l1d_ref_model;
     mapping_change_t after [$];
     realtime transfer_time;
     realtime ack_time;
+    longint transfer_writes;
     bit transferred;
     bit acknowledged;
     bit abandoned;
@@ -846,6 +847,7 @@ package l1d_ref_model;
     shootdown shootdowns [$];
     int acks;
     int owners;
+    longint ack_writes_max;
 
     // reset release
     bit ready_after_reset;
@@ -887,6 +889,7 @@ package l1d_ref_model;
       tlb_requests = 0;
       acks = 0;
       owners = 0;
+      ack_writes_max = 0;
       ready_after_reset = 0;
       first_ready_edge = 0;
       last_accept_edge = 0;
