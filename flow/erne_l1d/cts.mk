@@ -1,13 +1,23 @@
 # clock tree
-# SRAM clock pins are hung on the register tree once it is built, and the port
-# budgets follow the tree, so the constraints are read again after that and
-# repair runs last.
+# SRAM clock pins are hung on the register tree once it is built, each on a
+# buffer of its own, as in the partition, and the port budgets follow the tree,
+# so the constraints are read again after that and repair runs last. Joined to
+# a leaf net directly, all 16 tag macros went onto one leaf (232 fF), whose
+# 1.15 ns slew clocked them 512 ps after the leaf's registers.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/erne_l1d/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/flow/constraints/erne_l1d_flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
-# Setup is repaired at placement already, so repair after the tree works on the
-# worst 30% of the violating endpoints.
-export FLOW_REPAIR_ARGS = -repair_tns 30
+# Setup is repaired at placement already. After the tree, about 6,300 endpoints
+# missed setup, most by the spread of the tree's latencies between the root
+# gates' branches and the inferred clock gates' enables, which resizing cannot
+# recover, and repair moved about 16 endpoints a minute. The repair after the
+# tree is bounded to the worst path's 300 moves, and hold repair follows.
+export FLOW_REPAIR_ARGS = -repair_tns 0 -max_iterations 300
+
+# The stage reports of the top took longer than its tree after the first
+# attempts, and the final report still runs.
+export SKIP_REPORT_METRICS = 1
