@@ -60,7 +60,8 @@ early-top: flow-erne_l1d-synth-quick
 # of the top, then the project's own checks
 signoff: signoff-top checks
 
-signoff-part: flow-erne_l1d_part-final flow-erne_l1d_part-abstract
+# the partition as repaired on its routed database (eco variant)
+signoff-part: flow-erne_l1d_part-eco flow-erne_l1d_part-abstract
 	$(SIGNOFF) run signoff/erne_l1d_part.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d_part
 
 signoff-top: signoff-part flow-erne_l1d-final

@@ -1,83 +1,127 @@
 # hold and slew repair on the routed database
-# The routed level is timed with parasitics extracted from its wires, as at
-# sign-off, repaired, and routed again from a fresh global route. The detailed
-# router, given the old wires of untouched nets, took them for obstacles of every
-# new route (629,658 markers and rising in its first pass), so every signal wire
-# is routed again. The result is the fill stage's database of the eco variant,
-# which the final report and the stream then take as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_1_fill.sdc
+set block [ord::get_db_block]
 
+# sign-off's parasitics
+# The port budgets count from the mean clock arrival, which the constraints
+# measure as they are read, so the parasitics are read before them and again
+# after, as sign-off does.
+proc read_signoff_parasitics {} {
+  foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
+  }
+}
+read_signoff_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
+read_signoff_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
-remove_fillers
-define_process_corner -ext_model_index 0 X
 
-# timing with parasitics extracted from the wires, which the timer takes from a
-# SPEF written and read back
-proc extracted_timing {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-  read_spef $::env(RESULTS_DIR)/6_0_eco.spef
-  report_worst_slack -min
-  report_worst_slack -max
-  report_check_types -max_slew -violators
+# Nets that the repair changes are estimated from placement, and every other
+# net keeps sign-off's parasitics.
+est::set_parasitics_src placement
+
+proc report_eco_timing {stage} {
+  foreach corner {slow fast} {
+    foreach side {min max} {
+      set path [find_timing_paths -path_delay $side -corner $corner]
+      puts [format "eco %s: %s %s slack %.1f ps at %s" $stage $corner $side \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    set short [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    puts "eco $stage: $corner [llength $short] endpoints short of hold"
+  }
+  report_check_types -max_slew -max_capacitance -violators
 }
 
-extracted_timing
+report_eco_timing signoff
+
+# incremental routing
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# With the route's reserve kept on every layer, new nets at the pin edge were
+# routed around it (34 fF where the port's own net had 5 fF), so the repair's
+# nets may use every free track.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ECO_LAYER_ADJUSTMENT)
+global_route -start_incremental
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  dict set pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
 
 # slew
-# The resizer sees no extracted parasitics, so the driver of every pin near its
-# slew limit, as extracted, is swapped for the next larger drive of its kind.
-# Scan flops are kept from the resizer in the flow, and their x1 outputs are
-# most of these.
-proc larger_master {master} {
-  if {![regexp {^(.*x)([0-9]+)(f?_ASAP7_75t_[A-Z]+)$} [$master getName] -> stem drive tail]} {
-    return ""
-  }
-  for {set size [expr {$drive + 1}]} {$size <= 24} {incr size} {
-    set larger [[ord::get_db] findMaster $stem$size$tail]
-    if {$larger ne "NULL"} {
-      return $larger
-    }
-  }
-  return ""
-}
-
-# The routing that follows moves slews by a fifth or so, so pins are taken from
-# ECO_SLEW_LIMIT (ps) on, under the library's limit.
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+# The flow keeps scan flops from the resizer (their x2 to x4 drives are barred
+# with every SDF* cell), and the pins over the limit sit behind x1 scan flops
+# whose QN drives a long net. A buffer at the driver takes the net from the
+# flop, so the flop and its clock wiring stay as routed.
 with_output_to_variable slews {
   report_check_types -max_slew -violators
 }
-set drivers [dict create]
+set slew_nets [dict create]
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
-  set sta_pin [get_pins [string map {\[ \\[ \] \\]} $pin]]
-  if {[get_property $sta_pin direction] eq "output"} {
-    set driver [get_cells -of_objects $sta_pin]
-  } else {
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"]]
+  set net [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $pin]]]
+  if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    dict set slew_nets [get_full_name $net] $net
   }
-  dict set drivers [get_full_name $driver] [sta::sta_to_db_inst $driver]
 }
-dict for {name inst} $drivers {
-  set larger [larger_master [$inst getMaster]]
-  if {$larger eq ""} {
-    puts "eco: no larger drive for $name ([[$inst getMaster] getName])"
-    continue
-  }
-  puts "eco: $name [[$inst getMaster] getName] -> [$larger getName]"
-  $inst swapMaster $larger
+set buffered 0
+dict for {name net} $slew_nets {
+  incr buffered
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  puts "eco: slew buffer $buffered on $name, driven by [get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net \
+    -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
 }
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# hold at the inputs
+# Most misses are paths from inputs to the registers beside the pins. Their
+# delay goes between the port and its input buffer, as a chain beside the pin,
+# so the wires from the input buffers inward keep their routes. A hold buffer
+# placed halfway along such a wire was routed with a fourfold detour through
+# the crowded pin edge, and its path missed setup by 32 ps.
+proc worst_slack_from {port side} {
+  set worst ""
+  foreach path [find_timing_paths -from $port -path_delay $side] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set chained 0
+foreach port [all_inputs -no_clocks] {
+  for {set count 0} {$count < $::env(ECO_PORT_CHAIN)} {incr count} {
+    set hold [worst_slack_from $port min]
+    set setup [worst_slack_from $port max]
+    if {$hold eq "" || $hold >= $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_SETUP_MARGIN)} {
+      break
+    }
+    incr chained
+    set load [lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0]
+    set pin [get_pins [string map {\[ \\[ \] \\]} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects $pin] \
+      -buffer_name eco_port_hold_$chained -net_name eco_port_hold_net_$chained
+  }
+}
+puts "eco: $chained buffers at the inputs"
 
-# The repair leaves a few endpoints short of hold (RSZ-0064). Each gets a buffer
-# at its data pin, for up to three rounds.
+# hold inside
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+# The repair can leave a few endpoints short of hold (RSZ-0064). Each gets a
+# buffer at its data pin, for up to three rounds.
 set added 0
 for {set round 0} {$round < 3} {incr round} {
   set short [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
@@ -91,31 +135,108 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts "eco: $added buffers at data pins short of hold"
-detailed_placement
 
-# every signal net is routed again, with the level's own routing capacity
-set routed 0
+report_eco_timing repaired
+
+# legalization
+# Every cell that was placed before the repair is locked, so only new cells
+# move, into the gaps that the fillers left.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to route again
+# Only nets whose pins changed or moved lose their wires. The router keeps
+# every other wire and its guide.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach net [$block getNets] {
+  set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr routed
+  if {![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]] + [llength [$net getBTerms]]} {
+    dict set touched $name $net
   }
 }
-puts "eco: $routed nets routed again"
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
-global_route -allow_congestion
-detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+destroy_wires [dict values $touched]
+puts "eco: [dict size $touched] nets routed again"
+
+global_route -end_incremental -allow_congestion
+
+# detailed routing
+# On a routed block the router can stop with DRT-1231 (a pin without access
+# point) on nets that the repair did not touch. Those nets lose their wires too
+# and the routing runs again.
+set route_arguments [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+for {set attempt 1} {[catch {tee -variable routing [list detailed_route {*}$route_arguments]}]} {incr attempt} {
+  set refused [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $routing]
+  if {$attempt == 3 || [llength $refused] == 0} {
+    error "eco: detailed routing failed"
+  }
+  set blocked {}
+  foreach word [regexp -all -inline {\S+} [join $refused]] {
+    set word [string map {\[ \\[ \] \\]} [string trim $word {.,:()}]]
+    set pin [get_pins -quiet $word]
+    if {[llength $pin] == 1} {
+      lappend blocked [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    } elseif {[llength [get_nets -quiet $word]] == 1} {
+      lappend blocked [sta::sta_to_db_net [get_nets $word]]
+    }
+  }
+  if {[llength $blocked] == 0} {
+    error "eco: no pin or net found in the router's messages: $refused"
+  }
+  puts "eco: DRT-1231 on [llength $blocked] nets, routed again"
+  destroy_wires $blocked
+}
+if {![design_is_routed -verbose]} {
+  error "eco: the design has unrouted nets"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 
 # The database is written before the extraction, which drops the router's
 # patches (three M2 patches were missing from the stream otherwise).
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-extracted_timing
+
+# the flow's own extraction, written as a SPEF and read back for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+}
+report_eco_timing extracted

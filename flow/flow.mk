@@ -30,6 +30,13 @@ flow_eco = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
 flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 flow_stamps = $(FLOW_BUILD)/$(1)/stamps
 
+# final layout of each level: the partition's is repaired on its routed database
+flow_final_stage_erne_l1d_part = eco
+flow_final_results_erne_l1d_part = $(call flow_eco,erne_l1d_part)
+flow_final_stage_erne_l1d = final
+flow_final_results_erne_l1d = $(call flow_results,erne_l1d)
+flow_signoff_parasitics = $(FLOW_BUILD)/signoff/$(1).route/parasitics
+
 .PHONY: flow-kit
 flow-kit:
 	$(FLOW_STAGE) $(FLOW_BUILD)/kit/stamp flow/kit/make_platform.sh $(FLOW_HOME)/platforms/asap7 -- \
@@ -93,15 +100,25 @@ flow-$(1)-final: flow-$(1)-route
 	  sh -c "$$(call flow_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  scripts/check_withdrawn.sh $$(FLOW_BUILD)/$(1)"
 
-# hold and slew repair on the routed database, as the eco variant (its views do
-# not pass sign-off yet, so the final views are still those of the route)
+# parasitics that sign-off extracts from the routed layout
+.PHONY: flow-$(1)-route-parasitics
+flow-$(1)-route-parasitics: flow-$(1)-final
+	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/route_parasitics \
+	  $$(call flow_stamps,$(1))/final -- \
+	  sh -c "signoff run signoff/$(1).toml -D variant=base --only parasitics -j $$(NUM_CORES) \
+	  --out $$(FLOW_BUILD)/signoff/$(1).route"
+
+# hold and slew repair on the routed database, as the eco variant, timed with
+# the parasitics that sign-off extracted from the route
 .PHONY: flow-$(1)-eco
-flow-$(1)-eco: flow-$(1)-final
+flow-$(1)-eco: flow-$(1)-route-parasitics
 	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/eco \
-	  $$(call flow_stamps,$(1))/final flow/eco.tcl flow/$(1)/eco.mk -- \
-	  sh -c "mkdir -p $$(call flow_eco,$(1)) && \
+	  $$(call flow_stamps,$(1))/final flow/eco.tcl flow/$(1)/eco.mk \
+	  $$(call flow_signoff_parasitics,$(1))/SS.spef $$(call flow_signoff_parasitics,$(1))/FF.spef -- \
+	  sh -c "rm -rf $$(call flow_eco,$(1)) && mkdir -p $$(call flow_eco,$(1)) && \
 	  cp $$(call flow_results,$(1))/6_final.odb $$(call flow_results,$(1))/6_1_fill.sdc $$(call flow_results,$(1))/5_route.sdc $$(call flow_eco,$(1))/ && \
-	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) ECO_PARASITICS=$$(call flow_signoff_parasitics,$(1)) \
+	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  test -s $$(call flow_eco,$(1))/6_1_fill.odb && \
 	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
 	  scripts/check_withdrawn.sh $$(FLOW_BUILD)/$(1)"
@@ -118,6 +135,14 @@ flow-$(1)-report-place: flow-$(1)-place
 	  openroad -no_init -threads $$(NUM_CORES) -exit flow/report_placed.tcl >$$(FLOW_BUILD)/$(1)/placed_fast.txt && \
 	  convert $$(FLOW_BUILD)/$(1)/$(1)_placed.png -resize 560x560 -colors 32 $$(FLOW_BUILD)/$(1)/$(1)_placed_small.png"
 	grep -E "^(tns|wns|worst slack)" $$(FLOW_BUILD)/$(1)/placed_slow.txt $$(FLOW_BUILD)/$(1)/placed_fast.txt
+
+# picture of the level's final layout, small enough to keep with the run records
+.PHONY: flow-$(1)-picture
+flow-$(1)-picture: flow-$(1)-$$(flow_final_stage_$(1))
+	PICTURE_ODB=$$(call flow_final_results_$(1))/6_final.odb PICTURE_PNG=$$(FLOW_BUILD)/$(1)/$(1)_routed.png \
+	  PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.27 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $$(NUM_CORES) -exit flow/picture.tcl
+	convert $$(FLOW_BUILD)/$(1)/$(1)_routed.png -resize 560x560 -colors 32 $$(FLOW_BUILD)/$(1)/$(1)_routed_small.png
 
 # checks of the placed database: constraints in every mode, macros and supplies,
 # then the floorplan and scan targets
@@ -165,14 +190,14 @@ flow-erne_l1d-synth-quick: flow-kit
 
 # partition views for the top, one corner a session
 # FLOW_ABSTRACT_SOURCE names the database that they are written from: the routed
-# one, with its extracted parasitics, or for an early start of the top the
-# database of the tree (4_cts) or of placement (3_place).
+# one as repaired (eco variant), with its extracted parasitics, or for an early
+# start of the top the database of the tree (4_cts) or of placement (3_place).
 FLOW_ABSTRACT = $(FLOW_BUILD)/erne_l1d_part/abstract
 FLOW_ABSTRACT_SOURCE ?= 6_final
-flow_abstract_stage_6_final = final
+flow_abstract_stage_6_final = eco
 flow_abstract_stage_4_cts = cts
 flow_abstract_stage_3_place = place
-flow_abstract_results = $(call flow_results,erne_l1d_part)
+flow_abstract_results = $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),$(call flow_eco,erne_l1d_part),$(call flow_results,erne_l1d_part))
 flow_abstract_spef = $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),$(flow_abstract_results)/6_final.spef)
 flow_abstract = ABSTRACT_VIEWS=$(FLOW_BUILD)/erne_l1d_part/views.txt ABSTRACT_CORNER=$(1) \
   ABSTRACT_ODB=$(flow_abstract_results)/$(FLOW_ABSTRACT_SOURCE).odb \

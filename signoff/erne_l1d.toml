@@ -2,10 +2,13 @@ include = "signoff/erne_l1d.limits.toml"
 design = "designs/erne_l1d.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
 synth = "build/erne_l1d/results/asap7/erne_l1d/base/1_2_yosys.v"
-odb = "build/erne_l1d/results/asap7/erne_l1d/base/6_final.odb"
-gds = "build/erne_l1d/results/asap7/erne_l1d/base/6_final.gds"
+odb = "build/erne_l1d/results/asap7/erne_l1d/$variant/6_final.odb"
+gds = "build/erne_l1d/results/asap7/erne_l1d/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,7 +37,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "erne_l1d_part"
 lef = "build/erne_l1d_part/abstract/erne_l1d_part.lef"
-gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.gds"
+gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/eco/6_final.gds"
 lib = { slow = "build/erne_l1d_part/abstract/erne_l1d_part_slow.lib", fast = "build/erne_l1d_part/abstract/erne_l1d_part_fast.lib", typical = "build/erne_l1d_part/abstract/erne_l1d_part_typical.lib" }
 
 # Scan ports in the functional mode: held by case analysis, budgeted as the

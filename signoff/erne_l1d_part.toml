@@ -1,10 +1,16 @@
 include = "signoff/erne_l1d_part.limits.toml"
 design = "designs/erne_l1d_part.json"
 
+# The final views are those of the repair on the routed database (eco). The
+# route's own (base) is signed off with -D variant=base, whose parasitics the
+# repair reads.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/1_2_yosys.v"
-odb = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.odb"
-gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.gds"
+odb = "build/erne_l1d_part/results/asap7/erne_l1d_part/$variant/6_final.odb"
+gds = "build/erne_l1d_part/results/asap7/erne_l1d_part/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

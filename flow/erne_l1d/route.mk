@@ -6,5 +6,5 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/erne_l1d/final_rc.tcl
 # layout stream
 # The partitions come from their own run. The kit's fakeram macros ship an abstract
 # and no layout.
-export ADDITIONAL_GDS = $(FLOW_BUILD)/erne_l1d_part/results/asap7/erne_l1d_part/base/6_final.gds
+export ADDITIONAL_GDS = $(FLOW_BUILD)/erne_l1d_part/results/asap7/erne_l1d_part/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*

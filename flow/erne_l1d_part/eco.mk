@@ -1,8 +1,11 @@
 # repair on the routed database
-# Sign-off's extraction timed a few inputs of the partition 15 to 22 ps short of
-# hold where the flow's estimates had met its 10 ps margin. The repair is routed
-# again in full afterwards, which moves hold by up to 35 ps and slews by up to a
-# fifth. A 30 ps margin put four hold cells (360 ps) on a command input that then
-# missed setup by 87 ps, so the repair keeps 20 ps, and takes slews from 256 ps,
-# 80% of the limit.
-erne_l1d_part_eco = ECO_HOLD_MARGIN=20 ECO_SLEW_LIMIT=256 ECO_ROUTE_ITERATIONS=30 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
+# Timed with sign-off's own parasitics, the route reads within 1.3 ps of
+# sign-off's hold, against 19 ps with the flow's extraction. New cells' nets
+# are estimated from placement until they are routed, and the router also moves
+# some wires that the repair did not touch (one register path read 12 ps of hold
+# in the repair and 1.5 ps routed), so the repair keeps 8 ps. Hold buffers leave
+# at least 60 ps of setup, because new wires at the pin edge came out up to four
+# times their estimate. The repair's nets get every free track, so that they
+# are not routed around the pin edge.
+erne_l1d_part_eco = ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=60 ECO_PORT_CHAIN=6 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+  ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R ECO_ROUTE_ITERATIONS=30 ECO_LAYER_ADJUSTMENT=0
