@@ -166,12 +166,13 @@ Sign-off status
 ---------------
 
 No view of this release is signed off yet. The partition is routed to GDS and
-its sign-off run fails on hold at inputs and on slew, as listed with the
-sign-off configuration. Its views (LEF, and Liberty at each corner from a
-session of its own) come from that routed database. The top is placed within
-timing at SS on the frozen RTL and not routed, so it has no layout views. The README's table of targets gives each measured figure with
-the run and commit that made it, and the open items are listed with the sign-off
-configuration. Figures measured so far on the RTL:
+repaired on its routed database. Its sign-off run is open on one data macro
+write path 0.2 ps short of setup at SS and on the unread ``cmd_release`` input,
+as listed with the sign-off configuration. Its views (LEF, and Liberty at each
+corner from a session of its own) come from the repaired database. The top has
+its clock tree on the RTL of the root gate change and is not routed, so it has
+no layout views. The README's table of targets gives each measured figure with
+the run and commit that made it. Figures measured so far on the RTL:
 
 .. list-table::
    :header-rows: 1

@@ -161,3 +161,53 @@ typical view only, so every figure through them is an estimate.
      - 0 (router); sign-off DRC 10,549 markers, 3 patches missing
      - 62 slew pins at SS
      - partition-eco.rst
+   * - top, tree with macro clock buffers, bounded repair
+     - 49766a3
+     - clock tree, repaired in part
+     - -288 ps (tree)
+     - -133 ns
+     - -140.8 ps
+     - --
+     - --
+     - +0.6% (5,988 hold buffers)
+     - top-cts.rst
+   * - partition, incremental repair, third round
+     - eae1a00
+     - GDS
+     - -31.6 ps at SS (sign-off)
+     - -0.04 ns
+     - +1.8 ps at FF (sign-off)
+     - --
+     - 0 (router and sign-off)
+     - 8,180 um2, 60%
+     - partition-eco.rst
+   * - partition, incremental repair, fourth round
+     - eae1a00
+     - GDS
+     - -3.8 ps at SS (sign-off)
+     - -0.004 ns
+     - +1.5 ps at FF (sign-off)
+     - --
+     - 0 (router)
+     - 8,180 um2, 60%
+     - partition-eco.rst
+   * - partition, incremental repair, fifth round
+     - eae1a00
+     - GDS
+     - -0.2 ps at SS (sign-off)
+     - -0.0002 ns
+     - +1.5 ps at FF (sign-off)
+     - --
+     - 0 (router and sign-off)
+     - 8,180 um2, 60%
+     - partition-eco.rst
+   * - top, global route on the tree above
+     - 49766a3
+     - global route failed
+     - --
+     - --
+     - --
+     - 22,010 (M2 12,555)
+     - --
+     - routing 61% of the derated tracks
+     - top-grt.rst

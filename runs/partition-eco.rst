@@ -224,13 +224,29 @@ Commands: ``make flow-erne_l1d_part-eco NUM_CORES=4``, then ``signoff run`` on a
 copy of ``signoff/erne_l1d_part.toml`` whose ``[files]`` odb and gds name the
 eco variant's ``6_final`` files, with ``--only slack,electrical`` and ``--only
 drc,lvs,routing``, ``-j 4``. The stage needs sign-off's parasitics of the route
-(``build/signoff/erne_l1d_part/parasitics``), so ``make signoff-part`` runs
-first. No full sign-off run was made on a repaired layout, so equivalence, the
-bench on its netlist, clocks, power and IR drop were not checked there.
+(then ``build/signoff/erne_l1d_part/parasitics``). Those rounds had no full
+sign-off run; the fifth round's layout has one, below.
 
-The fifth round is the stage as it stands, and its layout is not signed off.
-Setup misses by 0.2 ps on one macro path that no edit touched, through wires
-that the router moved, and the register path inside the fill buffer keeps only
-1.5 ps of hold at FF. Sign-off's electrical check fails only on the pending row
-for slews, which has nothing left under it. Until a repaired layout passes, the level's final views
-are those of the route, and the sign-off configuration reads them.
+The fifth round is the stage as it stands. Setup misses by 0.2 ps on one macro
+path that no edit touched, through wires that the router moved, and the
+register path inside the fill buffer keeps only 1.5 ps of hold at FF.
+
+Its layout became the level's final views (eec9e5b): the sign-off
+configuration reads the eco variant, the route's own is signed off with ``-D
+variant=base`` for the parasitics that the repair reads (``make
+flow-erne_l1d_part-route-parasitics``, ``--only parasitics``), and the timing
+views and the top's stream come from the repaired database. The abstract's LEF
+is the same as the route's, byte for byte. The full run, ``signoff run
+signoff/erne_l1d_part.toml -j 6 --record``:
+
+.. code-block:: text
+
+   OPEN  structure    5 of 6 items passed, 34 s
+   OPEN  slack        35 of 36 items passed, 128 s
+   PASS  ir           2 of 2 items passed, 740 s
+   PASS  gatesim      24 of 24 items passed, 825 s
+   PASS  drc          3 of 3 items passed, 855 s
+   SIGNOFF OPEN erne_l1d_part (not signed off): 25 passed; open: structure, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Static IR drop 0.49% (3.4 mV) at 40.7 mW, both estimates through the data
+macros' typical view. The structure item is the unread ``cmd_release`` input.

@@ -1,4 +1,5 @@
 name,figure,value
+erne_l1d_part,bench_ack_writes_max,37
 erne_l1d_part,bench_active_end_ns,1735
 erne_l1d_part,bench_active_start_ns,441
 erne_l1d_part,bench_config_latency_cycles,10
@@ -12,15 +13,15 @@ erne_l1d_part,bench_request_rate_pct,100
 erne_l1d_part,bench_reset_fill_rate_pct,100
 erne_l1d_part,bench_single_column_fill_rate_pct,37
 erne_l1d_part,bench_store_rate_pct,40
-erne_l1d_part,cell_area_um2,2448.05
+erne_l1d_part,cell_area_um2,2483.97
 erne_l1d_part,core_area_um2,13663.1
 erne_l1d_part,die_area_um2,14178.9
 erne_l1d_part,excepted_endpoints,0
 erne_l1d_part,exceptions,2
-erne_l1d_part,hold_slack_ns,-0.021887
+erne_l1d_part,hold_slack_ns,0.001527
 erne_l1d_part,period_ns,1
-erne_l1d_part,power_mw,39.8549
-erne_l1d_part,setup_slack_ns,0.001156
+erne_l1d_part,power_mw,40.7139
+erne_l1d_part,setup_slack_ns,-0.000219
 erne_l1d_part,synth_cells,15343
 erne_l1d_part,timed_endpoints,12792
-erne_l1d_part,wire_length_um,227792
+erne_l1d_part,wire_length_um,231055
