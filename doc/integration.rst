@@ -166,9 +166,8 @@ Sign-off status
 ---------------
 
 No view of this release is signed off yet. The partition is routed to GDS and
-repaired on its routed database. Its sign-off run is open on one data macro
-write path 0.2 ps short of setup at SS and on the unread ``cmd_release`` input,
-as listed with the sign-off configuration. Its views (LEF, and Liberty at each
+repaired on its routed database. Its sign-off run is open only on the unread
+``cmd_release`` input, as listed with the sign-off configuration. Its views (LEF, and Liberty at each
 corner from a session of its own) come from the repaired database. The top has
 its clock tree on the RTL of the root gate change and is not routed, so it has
 no layout views. The README's table of targets gives each measured figure with

@@ -113,13 +113,14 @@ flow-$(1)-route-parasitics: flow-$(1)-final
 .PHONY: flow-$(1)-eco
 flow-$(1)-eco: flow-$(1)-route-parasitics
 	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/eco \
-	  $$(call flow_stamps,$(1))/final flow/eco.tcl flow/$(1)/eco.mk \
+	  $$(call flow_stamps,$(1))/final flow/eco.tcl flow/eco_vt.tcl flow/$(1)/eco.mk \
 	  $$(call flow_signoff_parasitics,$(1))/SS.spef $$(call flow_signoff_parasitics,$(1))/FF.spef -- \
 	  sh -c "rm -rf $$(call flow_eco,$(1)) && mkdir -p $$(call flow_eco,$(1)) && \
 	  cp $$(call flow_results,$(1))/6_final.odb $$(call flow_results,$(1))/6_1_fill.sdc $$(call flow_results,$(1))/5_route.sdc $$(call flow_eco,$(1))/ && \
 	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) ECO_PARASITICS=$$(call flow_signoff_parasitics,$(1)) \
 	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  test -s $$(call flow_eco,$(1))/6_1_fill.odb && \
+	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run && \
 	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
 	  scripts/check_withdrawn.sh $$(FLOW_BUILD)/$(1)"
 

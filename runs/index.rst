@@ -211,3 +211,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - routing 61% of the derated tracks
      - top-grt.rst
+   * - partition, repair with threshold voltage swap, sign-off
+     - eae1a00
+     - GDS, sign-off OPEN (structure)
+     - +37.1 ps at SS (sign-off)
+     - 0
+     - +1.5 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 2,484 um2 of cells
+     - partition-eco.rst

@@ -250,3 +250,42 @@ signoff/erne_l1d_part.toml -j 6 --record``:
 
 Static IR drop 0.49% (3.4 mV) at 40.7 mW, both estimates through the data
 macros' typical view. The structure item is the unread ``cmd_release`` input.
+
+Threshold voltage swap
+----------------------
+
+The path that the fifth round's route left 0.2 ps short has no new cell, so
+the stage ends with a step that moves nothing (``flow/eco_vt.tcl``): timed with
+the flow's extraction of the repaired layout, which read that path at -0.2 ps as
+sign-off did, every RVT cell on a path under 5 ps of setup is swapped to its LVT
+twin, which has the same footprint, and the script stops if a cell moved,
+changed size or appeared, or if hold goes short. The resizer's own swap
+(``repair_timing -setup -sequence vt_swap``) stopped with a segmentation fault
+on this database. On the fifth round's layout:
+
+.. code-block:: text
+
+   eco vt before: slow max slack -0.2 ps at u_bank.g_row[1].g_slice[2].u_sram.u_macro/wd_in[12]
+   eco vt: round 0, 1 paths under the margin, 10 cells swapped
+   eco vt: 10 cells swapped to a lower threshold voltage
+   eco vt after: slow max slack 32.6 ps at ret_data[184]
+   eco vt after: fast min slack 1.1 ps at command_store_data[23]$_DFF_P_/D
+
+The step ran on the fifth round's database, and the stage was then recorded as
+run, since the rest of its command had made that database. The level's views
+were written again from the result, and ``signoff run
+signoff/erne_l1d_part.toml -j 8 --record`` gave:
+
+.. code-block:: text
+
+   OPEN  structure    5 of 6 items passed, 31 s
+   PASS  slack        36 of 36 items passed, 70 s
+   PASS  electrical   13 of 13 items passed, 70 s
+   PASS  lvs          7 of 7 items passed, 112 s
+   PASS  gatesim      24 of 24 items passed, 554 s
+   PASS  drc          3 of 3 items passed, 607 s
+   SIGNOFF OPEN erne_l1d_part (not signed off): 26 passed; open: structure; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup slack +37.1 ps at SS and hold slack +1.5 ps at FF in sign-off's figures,
+static IR drop 0.49% (3.4 mV) at 40.7 mW (estimates through the data macros'
+typical view). The one open item is the unread ``cmd_release`` input.

@@ -21,7 +21,7 @@ erne_l1d_part,exceptions,2
 erne_l1d_part,hold_slack_ns,0.001527
 erne_l1d_part,period_ns,1
 erne_l1d_part,power_mw,40.7139
-erne_l1d_part,setup_slack_ns,-0.000219
+erne_l1d_part,setup_slack_ns,0.037138
 erne_l1d_part,synth_cells,15343
 erne_l1d_part,timed_endpoints,12792
 erne_l1d_part,wire_length_um,231055

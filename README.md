@@ -30,8 +30,8 @@ typical-only view and are estimates.
 | hit latency | at most 10 cycles | 10 cycles | bench `test=workload` under `signoff --only design,bench`, 0fd1aa3 |
 | request rate | one 16-lane load per cycle, sectors in distinct banks | 100% | same run |
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
-| setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed +1.2 ps; repaired on the routed database, sign-off -0.2 ps at SS on one data macro write path (1 of 5,866 endpoints) | partition flow and `signoff run signoff/erne_l1d_part.toml`, RTL eae1a00, flow eec9e5b ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)) |
-| hold, partition | met at FF | placed +8.1 ps (ideal clocks); routed -21.9 ps at SS, -14.6 ps at FF; repaired, sign-off met at every corner, +1.5 ps at FF | same |
+| setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed +1.2 ps; repaired on the routed database, sign-off met, worst +37.1 ps at SS | partition flow and `signoff run signoff/erne_l1d_part.toml --record`, RTL eae1a00, flow of the commit that adds `flow/eco_vt.tcl` ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)) |
+| hold, partition | met at FF | placed +8.1 ps (ideal clocks); routed -21.9 ps at SS, -14.6 ps at FF; repaired, sign-off met at every corner, worst +1.5 ps at FF | same |
 | setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns on 0fd1aa3 ([record](runs/top-place-4.rst)); after the clock tree on 49766a3, -288 ps on 5,942 endpoints, most at inferred clock gates' enables (estimate from placement); not routed, global route overflows | flow of e752863 ([tree](runs/top-cts.rst), [global route](runs/top-grt.rst)) |
 | hold, top | met at FF | placed +5.1 ps (ideal clocks, 0fd1aa3); after the tree and 5,988 hold buffers, -140.8 ps (49766a3) | same |
 | clock skew | at most 100 ps per domain across partitions | not measured at the top; the routed partition's registers are clocked at 321 to 409 ps at SS | own script on the routed partition |
@@ -39,7 +39,7 @@ typical-only view and are estimates.
 | flops behind clock gates | at least 90% | 99.2% (29,900 of 30,141) | `scripts/gated_flops.tcl`, same databases |
 | idle power | at most 15% of full load | 4.3% (estimate: synthesized netlists of 0fd1aa3 without wires, typical-only SRAM model; 39.6% on bdf9b8c, whose 1,199 clock gates drew most of it) | `scripts/idle_power.sh` in its trial mode, which cannot pass |
 | partition starting utilization | 54%, channels at most 12 um | 53.7%; every pair channel within 12 um; top channel 10.0 um | `scripts/check_floorplan.tcl` in `make test` |
-| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.49% (3.4 mV) at the workload's power (40.7 mW, estimate); top not routed, so no sum | `signoff run signoff/erne_l1d_part.toml --record`, RTL eae1a00, flow eec9e5b |
+| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.49% (3.4 mV) at the workload's power (40.7 mW, estimate); top not routed, so no sum | same sign-off run |
 | withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database, view and stream of the build | `scripts/check_withdrawn.sh` at every flow stage |
 | size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 94,415 cells (49766a3; 100,937 at the first synthesis), partition 15,343 (eae1a00) | [first synthesis](runs/first-synthesis.rst), flow synthesis of 49766a3 and eae1a00 |
 
@@ -61,9 +61,9 @@ Closed:
   the top with -6.8 ps on 0fd1aa3 ([record](runs/top-place-4.rst)).
 - The partition routed to GDS, repaired on its routed database by an
   incremental round, and run through `signoff run` in both modes and all
-  corners: SIGNOFF OPEN, 25 checks passed (DRC, LVS, routing, electrical, IR
-  drop, power, equivalence, gate-level bench, coverage, mutants among them),
-  structure and slack open ([repair](runs/partition-eco.rst)). Its scan chains shift through on
+  corners: SIGNOFF OPEN, 26 checks passed (slack, DRC, LVS, routing,
+  electrical, IR drop, power, equivalence, gate-level bench, coverage, mutants
+  among them), with only structure open ([repair](runs/partition-eco.rst)). Its scan chains shift through on
   the repaired netlist.
 - The four-state check on the top's synthesized netlist of 49766a3. Its
   four-state run has unknown control outputs from the cell models' handling of
@@ -80,9 +80,8 @@ Open, each listed in `signoff/pending`:
   over the east partitions, which leave the top no east-west track, and in a
   spine that is 61% used ([record](runs/top-grt.rst)).
 - The top's size is 2.6 times the planned 36,000 cells.
-- The partition's sign-off is open on one data macro write path, 0.2 ps short
-  of setup at SS, and on its unread `cmd_release` input, which is to be
-  removed at both levels.
+- The partition's sign-off is open on its unread `cmd_release` input, which is
+  to be removed at both levels.
 - The four flops of the reset synchronizers are on no scan chain. Clock skew
   across the partitions, flat timing and the summed IR drop need the routed top.
   Idle power has an estimate only (4.3% on the synthesized netlists of
