@@ -30,7 +30,7 @@ typical-only view and are estimates.
 | hit latency | at most 10 cycles | 10 cycles | bench `test=workload` under `signoff --only design,bench`, 0fd1aa3 |
 | request rate | one 16-lane load per cycle, sectors in distinct banks | 100% | same run |
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
-| setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed +1.2 ps; repaired on the routed database, sign-off met, worst +37.1 ps at SS | partition flow and `signoff run signoff/erne_l1d_part.toml --record`, RTL eae1a00, flow of the commit that adds `flow/eco_vt.tcl` ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)) |
+| setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed +1.2 ps; repaired on the routed database, sign-off met, worst +37.1 ps at SS | partition flow and `signoff run signoff/erne_l1d_part.toml --record`, RTL eae1a00, flow 5fe724f ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)) |
 | hold, partition | met at FF | placed +8.1 ps (ideal clocks); routed -21.9 ps at SS, -14.6 ps at FF; repaired, sign-off met at every corner, worst +1.5 ps at FF | same |
 | setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns on 0fd1aa3 ([record](runs/top-place-4.rst)); after the clock tree on 49766a3, -288 ps on 5,942 endpoints, most at inferred clock gates' enables (estimate from placement); not routed, global route overflows | flow of e752863 ([tree](runs/top-cts.rst), [global route](runs/top-grt.rst)) |
 | hold, top | met at FF | placed +5.1 ps (ideal clocks, 0fd1aa3); after the tree and 5,988 hold buffers, -140.8 ps (49766a3) | same |
