@@ -1,7 +1,7 @@
 Erne-L1D integration notes
 ==========================
 
-Erne-L1D is handed over as a routed block, ``erne_l1d``, of 307.5 by 290.2 um,
+Erne-L1D is handed over as a routed block, ``erne_l1d``, of 330.7 by 291.7 um,
 which contains four copies of one hardened data partition, ``erne_l1d_part``.
 This document gives what the chip integrator needs to place, connect, time,
 power and test it. The ports and their behaviour are given in the Erne-L1D

@@ -803,22 +803,27 @@ after its tree, against 1,381 now, and global routing left setup at -120 ps on
 the write-back data, where the hold buffers stood, and hold at -37 ps at the
 macro inputs.
 
-At the top, each tag macro's clock pin joins the leaf that clocks most of the
-registers behind its address and enable pins, so the macro samples those
-registers with the clock that launched them. A partition's clock pin is a sink
-whose insertion delay is the partition's own tree latency, which its timing
-view gives, so the top's tree reaches it earlier by that latency.
+At the top, each tag macro's clock pin is driven by a clock buffer of its own
+beside the pin, fed one level above the leaf of the nearest register on the
+macro's own clock net, so the macro samples about one tree level before the
+registers around it. A partition's clock pin is a sink whose insertion delay is
+the partition's own tree latency, which its timing view gives, so the top's
+tree reaches it earlier by that latency.
 
 Floorplan
 ---------
 
-The die is 307.5 by 290.2 um. Two partitions of 102.2 by 138.8 um stand on
-each side of a spine of 101 um, and a horizontal channel of 10 um separates the
-north and south partitions on each side. The plan's 80 um spine came from a
+The die is 330.7 by 291.7 um. Two partitions of 102.2 by 138.8 um stand on
+each side of a spine of 124.2 um, and a horizontal channel of 11.75 um separates
+the north and south partitions on each side. The plan's 80 um spine came from a
 count of 31,000 to 35,000 top cells. The spine is now set by the flow from the
-top's synthesized cell area with scan flops (14,735 um2 at the synthesis of
-commit d9f1774) and the tag macros' keep-outs at 50% starting utilization, and
-the die follows from it.
+top's synthesized cell area with scan flops (14,343 um2 at the synthesis of
+commit 49766a3) and the tag macros' keep-outs at 42% starting utilization, and
+the die follows from it. At 50% the spine's global route overflowed along the
+partitions' pin edges (runs/top-grt.rst). The channels and 6 um strips of the
+spine along the partitions' pin edges are kept clear of the placer's cells, so
+that the channels carry the east pins' nets and the strips the nets that leave
+the partitions' pins; repair buffers may still stand there.
 
 .. list-table::
    :header-rows: 1
@@ -889,23 +894,23 @@ tracks.
      - pins per track
      - pins per two-track slot
    * - south, spine
-     - 101 um
+     - 124.2 um
      - 1,913
-     - about 5,800
-     - 33%
-     - 66%
+     - about 7,100
+     - 27%
+     - 54%
    * - north, spine
-     - 101 um
+     - 124.2 um
      - 629
-     - about 5,800
-     - 11%
-     - 22%
+     - about 7,100
+     - 9%
+     - 18%
    * - east, channel
-     - 10 um
+     - 11.75 um
      - 122
-     - 364
-     - 34%
-     - 67%
+     - 428
+     - 29%
+     - 57%
    * - partition, spine-facing
      - 140 um
      - 1,162
@@ -955,15 +960,15 @@ The spine offers 4,800 vertical tracks at the cut: 1,884 on M3 beside the two
 estimate uses 40% of them before supply straps. M5 and M7 alone would be at 65%,
 so part of the cut runs on M3. Without the north merge the cut would carry about
 2,420 nets. These track counts are for the planned 80 um spine, and the spine of
-101 um adds about a quarter to each.
+124.2 um adds about half to each.
 
 .. list-table:: Area
    :header-rows: 1
 
    * - item
      - area
-   * - die, 307.5 by 290.2 um
-     - 89,234 um2
+   * - die, 330.7 by 291.7 um
+     - 96,468 um2
    * - partition outline, 102.2 by 138.8 um
      - 14,179 um2
    * - data macros of one partition, 8 of 16.72 by 42 um
@@ -973,7 +978,7 @@ so part of the cut runs on M3. Without the north merge the cut would carry about
    * - macro block, 4 x 16.72 um + 2 x 12 um by 2 x 42 um + 2.16 um
      - 90.9 by 86.2 um
    * - spine and channels
-     - 32,517 um2
+     - 39,755 um2
    * - tag macros, 16 of 6.08 by 11.2 um
      - 1,090 um2
 

@@ -3,8 +3,9 @@
 # buffer of its own, as in the partition, and the port budgets follow the tree,
 # so the constraints are read again after that and repair runs last. Joined to
 # a leaf net directly, all 16 tag macros went onto one leaf (232 fF), whose
-# 1.15 ns slew clocked them 512 ps after the leaf's registers.
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+# 1.15 ns slew clocked them 512 ps after the leaf's registers. The top's own
+# script also gives the root gates a stronger cell.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/erne_l1d/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R

@@ -73,3 +73,43 @@ foreach inst [$block getInsts] {
 if {$placed != 16} {
   utl::error FLW 952 "found $placed tag macros, not 16"
 }
+
+# channels and pin edges
+# The channel between the north and south partitions of a side carries the nets
+# of the east pins: with the placer's cells in it, the global route of 49766a3
+# detoured those nets over the east partitions, which leave the top no
+# east-west track (runs/top-grt.rst). Along each partition's pin edge a strip of
+# the spine is kept for the nets that leave the pins. The global placer keeps
+# its cells out of both (the strips read as full, though they allow 40%). The
+# blockages become soft after placement repair (resize.tcl), so that buffers of
+# the repairs can be legalized there: as hard ones, they left port buffers that
+# the placer had put in the east channel out of the legalizer's reach. Made
+# soft before global placement, they gave a placement whose repair ended 760 ps
+# short, against about 150 ps at the start of repair with hard ones.
+set edge_strip 6.0
+set edge_density 40.0
+set boxes {}
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+  dict set boxes $name [[$block findInst $name] getBBox]
+}
+foreach {north south} {u_part0 u_part2 u_part1 u_part3} {
+  set top [dict get $boxes $north]
+  set bottom [dict get $boxes $south]
+  if {[$top xMin] < [$core xMin] + [$top getDX] / 2} {
+    odb::dbBlockage_create $block [$core xMin] [$bottom yMax] [expr {max([$top xMax], [$bottom xMax])}] [$top yMin]
+  } else {
+    odb::dbBlockage_create $block [expr {min([$top xMin], [$bottom xMin])}] [$bottom yMax] [$core xMax] [$top yMin]
+  }
+}
+set strip [expr {round($edge_strip * $dbu)}]
+foreach name {u_part0 u_part2} {
+  set box [dict get $boxes $name]
+  set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+  $blockage setMaxDensity $edge_density
+}
+foreach name {u_part1 u_part3} {
+  set box [dict get $boxes $name]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
+  $blockage setMaxDensity $edge_density
+}
+puts "macros: channels and pin edge strips of $edge_strip um blocked for the global placer"

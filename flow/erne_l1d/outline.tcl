@@ -4,7 +4,8 @@
 # core with a margin. The spine is as wide as the top's own cells need at the
 # starting utilization below, counted from the synthesized netlist without the
 # buffers that the floorplan removes, with each register grown to its scan flop,
-# and with the tag macros and their keep-outs. The channels count as spine area.
+# and with the tag macros and their keep-outs. The channels between the partitions
+# hold no cells (macros.tcl), so they do not count as spine area.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -15,7 +16,9 @@ if {$partition eq "NULL"} {
 set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
 
-set utilization 0.50
+# At 0.50 the global route of the spine overflowed at the partitions' pin edges
+# (runs/top-grt.rst).
+set utilization 0.42
 set halo 1.0
 set cell_area 0.0
 set macro_area 0.0
@@ -35,14 +38,13 @@ foreach inst [$block getInsts] {
 }
 
 # The floorplan snaps the core to whole rows and the macro script snaps the
-# partitions to the pin tracks, which can take up to 0.5 um from the channel, so
-# the outline allows for that.
-set channel 10.5
+# partitions to the pin tracks, which can take up to 0.4 um from the channel, so
+# the channel stays within the specification's 12 um.
+set channel 12.0
 set margin 1.08
 set die_height [expr {2 * ($margin + $partition_height) + $channel}]
 set core_height [expr {$die_height - 2 * $margin}]
-set channel_area [expr {2 * $partition_width * $channel}]
-set spine_area [expr {$cell_area / $utilization + $macro_area - $channel_area}]
+set spine_area [expr {$cell_area / $utilization + $macro_area}]
 set spine [expr {ceil($spine_area / $core_height / 0.54) * 0.54}]
 set die_width [expr {2 * ($margin + $partition_width) + $spine}]
 

@@ -5,3 +5,20 @@
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -max_utilization 90 -verbose
 global_connect
+
+# channels and pin edge strips
+# The floorplan's blockages kept the global placer's cells out of the channels
+# and the strips along the partitions' pin edges (macros.tcl). From here on
+# they are soft, so that the legalizer and the later repairs may put buffers
+# there.
+set softened 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getInstance] eq "NULL"} {
+    $blockage setSoft
+    incr softened
+  }
+}
+if {$softened != 6} {
+  utl::error FLW 981 "found $softened placement blockages, not 6"
+}
+puts "resize: $softened placement blockages made soft"

@@ -1,3 +1,7 @@
+# global routing
+# A scan chain that ends on a synchronizer's first stage is given another end.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/erne_l1d/route.tcl
+
 # routing and the final report
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # supply analysis on the top's straps there.

@@ -1,0 +1,99 @@
+# before the top's global route
+# A scan chain must not end on a synchronizer's first stage, whose output only
+# the second stage reads. The stitcher swaps the last two registers of a chain
+# that ends on one (flow/scan/stitch.tcl), which leaves the end on a first stage
+# where two of them come last: chain 11 of the clk_mmu registers ended on
+# u_mmu_port.u_busy_sync.meta after u_acknowledge_sync.meta in the placement of
+# this flow. Here the last register of such a chain that is no first stage is
+# moved to its end. Three pins change nets: the scan input of the register
+# after it takes the net of its own scan input, its scan input takes the net
+# that reached the scan output, and the scan output takes the net that left it.
+# The nets keep their buffers; no cell moves.
+set block [ord::get_db_block]
+
+# the scan flop whose scan input a net reaches, through buffers
+proc chain_next {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set next NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
+        return [list $inst $term]
+      }
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return {}
+    }
+    set net $next
+  }
+  utl::error FLW 992 "scan path through more than 64 buffers"
+}
+
+set moved 0
+foreach output [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$output getName] -> chain]} {
+    continue
+  }
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  # the chain in order, with the scan input pin of each register
+  set flops {}
+  set pins {}
+  set net [$input getNet]
+  while {[set found [chain_next $net]] ne ""} {
+    lassign $found flop pin
+    if {$flop in $flops} {
+      utl::error FLW 993 "chain $chain loops at [$flop getName]"
+    }
+    lappend flops $flop
+    lappend pins $pin
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {![llength $flops] || ![string match *meta* [[lindex $flops end] getName]]} {
+    continue
+  }
+  set last -1
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *meta* [[lindex $flops $index] getName]]} {
+      set last $index
+      break
+    }
+  }
+  if {$last < 0} {
+    utl::error FLW 994 "chain $chain holds only synchronizer stages"
+  }
+  # the pin that takes the chain's last bit: the scan output's buffer, or the
+  # scan output itself
+  set port_net [$output getNet]
+  set end_pin NULL
+  set driver [$port_net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set end_pin [[$driver getInst] findITerm A]
+  }
+  set flop [lindex $flops $last]
+  set flop_pin [lindex $pins $last]
+  set after_pin [lindex $pins [expr {$last + 1}]]
+  set net_before [$flop_pin getNet]
+  set net_after [$after_pin getNet]
+  set net_end [expr {$end_pin eq "NULL" ? $port_net : [$end_pin getNet]}]
+  $after_pin disconnect
+  $after_pin connect $net_before
+  $flop_pin disconnect
+  $flop_pin connect $net_end
+  if {$end_pin eq "NULL"} {
+    $output disconnect
+    $output connect $net_after
+  } else {
+    $end_pin disconnect
+    $end_pin connect $net_after
+  }
+  puts "route: chain $chain now ends on [$flop getName], after [[lindex $flops end] getName]"
+  incr moved
+}
+puts "route: $moved scan chains moved off a synchronizer's first stage"
