@@ -4,10 +4,11 @@
 # so the constraints are read again after that and repair runs last. Joined to
 # a leaf net directly, all 16 tag macros went onto one leaf (232 fF), whose
 # 1.15 ns slew clocked them 512 ps after the leaf's registers. The top's own
-# script also gives the root gates a stronger cell.
+# script also gives the root gates a stronger cell, and moves each root gate's
+# tree by an offset of its own, so that the trees' trunks do not share tracks.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/erne_l1d/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/erne_l1d/post_cts.tcl
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/flow/constraints/erne_l1d_flow.sdc
 export HOLD_SLACK_MARGIN = 10

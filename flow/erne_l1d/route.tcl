@@ -97,3 +97,15 @@ foreach output [$block getBTerms] {
   incr moved
 }
 puts "route: $moved scan chains moved off a synchronizer's first stage"
+
+# repair after global route
+# The stock flow repairs setup at every violating endpoint after global route.
+# After the tree, about 6,400 endpoints miss setup by the spread of the tree's
+# latencies, most at the inferred clock gates' enables, which resizing cannot
+# recover, and repair moved about 16 endpoints a minute (top-cts-2.rst). The
+# repair here keeps the tree stage's bound (FLOW_REPAIR_ARGS, cts.mk) and
+# repairs slews, capacitances and hold as the stock flow does.
+rename ::repair_timing_helper ::flow_stock_repair_timing_helper
+proc ::repair_timing_helper {args} {
+  ::flow_stock_repair_timing_helper {*}$args {*}$::env(FLOW_REPAIR_ARGS)
+}

@@ -1,0 +1,81 @@
+# after the top's clock tree
+# The eight spine root gates drive registers spread over the same spine, so the
+# tree builder gives their trees the same branch points: in the tree of 8cabdc0,
+# about 40 third-level buffers of the twelve trees stood within a few microns of
+# (149, 144) um, and global routing left 3,201 of its 4,494 overflows in that
+# one column of cells, all on clock nets. Each tree behind a root gate is moved
+# here as a whole by an offset of its own, from a grid of twelve 1.296 um steps
+# in x and four in y, so that its trunks take their own tracks. A register's
+# clock wire grows by 7.2 um at most, about 1 ps. The placer legalizes the
+# buffers after the repair that follows (flow/post_cts.tcl), which the top shares
+# with the partition.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# the clock buffers and inverters that a net feeds, through buffers and inverters
+proc tree_cells {net} {
+  set cells {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] && ![$term isClocked]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        continue
+      }
+      if {[$inst isFixed]} {
+        continue
+      }
+      lappend cells $inst
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]
+      && ([string match u_gate_* [$inst getName]] || [string match g_part_gate* [$inst getName]])} {
+    lappend gates [$inst getName]
+  }
+}
+if {[llength $gates] != 12} {
+  utl::error FLW 974 "found [llength $gates] root clock gates, not 12"
+}
+
+set step [expr {round(1.296 * $dbu)}]
+set index 0
+set moved 0
+foreach name [lsort $gates] {
+  set gate [$block findInst $name]
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 975 "root clock gate $name drives nothing"
+  }
+  set cells [tree_cells $net]
+  set dx [expr {round(($index - 5.5) * $step)}]
+  set dy [expr {round((($index % 4) - 1.5) * $step)}]
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr {min(max($x + $dx, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y + $dy, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "cts: tree of $name, [llength $cells] buffers moved by [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] um"
+  incr moved [llength $cells]
+  incr index
+}
+puts "cts: $moved clock buffers moved with their root gates' trees"
+
+source [file join $::env(PROJECT_ROOT) flow post_cts.tcl]
