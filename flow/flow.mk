@@ -90,7 +90,7 @@ flow-$(1)-grt: flow-$(1)-cts
 .PHONY: flow-$(1)-route
 flow-$(1)-route: flow-$(1)-grt
 	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/route \
-	  $$(call flow_stamps,$(1))/grt -- \
+	  $$(call flow_stamps,$(1))/grt $$($(1)_route_inputs) -- \
 	  sh -c "$$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 .PHONY: flow-$(1)-final
@@ -193,8 +193,22 @@ flow-erne_l1d-synth-quick: flow-kit
 # FLOW_ABSTRACT_SOURCE names the database that they are written from: the routed
 # one as repaired (eco variant), with its extracted parasitics, or for an early
 # start of the top the database of the tree (4_cts) or of placement (3_place).
-FLOW_ABSTRACT = $(FLOW_BUILD)/erne_l1d_part/abstract
+# The views of an early source go to a folder of their own, so that a top started
+# on them keeps them while the final views are written.
 FLOW_ABSTRACT_SOURCE ?= 6_final
+flow_abstract_suffix = $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),,_$(FLOW_ABSTRACT_SOURCE))
+FLOW_ABSTRACT = $(FLOW_BUILD)/erne_l1d_part/abstract$(flow_abstract_suffix)
+# The top's configuration reads PART_VIEWS, which an early source overrides in every
+# make below this one; the stages' commands stay as they are. The early abstract
+# obstructs less of the partition than the routed one does, so the top's detailed
+# route then first adds the final abstract's obstructions (final_footprint.tcl),
+# and needs the final views written (make flow-erne_l1d_part-abstract).
+ifneq ($(FLOW_ABSTRACT_SOURCE),6_final)
+MAKEOVERRIDES += PART_VIEWS=$(FLOW_ABSTRACT)
+MAKEOVERRIDES += PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/erne_l1d/final_footprint.tcl
+MAKEOVERRIDES += PART_FINAL_LEF=$(FLOW_BUILD)/erne_l1d_part/abstract/erne_l1d_part.lef
+erne_l1d_route_inputs = flow/erne_l1d/final_footprint.tcl $(FLOW_BUILD)/erne_l1d_part/abstract/erne_l1d_part.lef
+endif
 flow_abstract_stage_6_final = eco
 flow_abstract_stage_4_cts = cts
 flow_abstract_stage_3_place = place
@@ -208,7 +222,7 @@ flow_abstract = ABSTRACT_VIEWS=$(FLOW_BUILD)/erne_l1d_part/views.txt ABSTRACT_CO
 
 .PHONY: flow-erne_l1d_part-abstract
 flow-erne_l1d_part-abstract: flow-erne_l1d_part-$(flow_abstract_stage_$(FLOW_ABSTRACT_SOURCE))
-	$(FLOW_STAGE) $(call flow_stamps,erne_l1d_part)/abstract \
+	$(FLOW_STAGE) $(call flow_stamps,erne_l1d_part)/abstract$(flow_abstract_suffix) \
 	  $(flow_abstract_results)/$(FLOW_ABSTRACT_SOURCE).odb $(flow_abstract_spef) flow/abstract.tcl flow/constraints/erne_l1d_part_abstract.sdc -- \
 	  sh -c "mkdir -p $(FLOW_ABSTRACT) && \
 	  $(call flow_abstract,SLOW,slow) ABSTRACT_LEF=$(FLOW_ABSTRACT)/erne_l1d_part.lef \
@@ -222,7 +236,7 @@ flow-erne_l1d_part-abstract: flow-erne_l1d_part-$(flow_abstract_stage_$(FLOW_ABS
 # its tree and timing repair from the timing views (placement reads the views of
 # its time and is not run again for new ones)
 erne_l1d_floorplan_inputs = $(FLOW_ABSTRACT)/erne_l1d_part.lef
-erne_l1d_cts_inputs = $(FLOW_ABSTRACT)/erne_l1d_part_slow.lib $(FLOW_ABSTRACT)/erne_l1d_part_fast.lib flow/erne_l1d/pre_cts.tcl
+erne_l1d_cts_inputs = $(FLOW_ABSTRACT)/erne_l1d_part_slow.lib $(FLOW_ABSTRACT)/erne_l1d_part_fast.lib flow/erne_l1d/pre_cts.tcl flow/erne_l1d/post_cts.tcl
 flow-erne_l1d-floorplan: flow-erne_l1d_part-abstract
 
 # each check of the flow on its bad inputs under tests/cases, which it must fail
@@ -268,6 +282,6 @@ flow-checks-bad: flow-erne_l1d_part-global-place
 	  $(FLOW_BAD)/withdrawn_stream/layout.gds
 	$(call flow_expect_fail,withdrawn_stream,scripts/check_withdrawn.sh $(FLOW_BAD)/withdrawn_stream,names fakeram_256x128)
 
-# the top's layout takes in the partition's
-erne_l1d_final_inputs = $(call flow_results,erne_l1d_part)/6_final.gds
-flow-erne_l1d-final: flow-erne_l1d_part-final
+# the top's layout takes in the partition's, as repaired on its routed database
+erne_l1d_final_inputs = $(call flow_eco,erne_l1d_part)/6_final.gds
+flow-erne_l1d-final: flow-erne_l1d_part-eco
