@@ -810,6 +810,15 @@ registers around it. A partition's clock pin is a sink whose insertion delay is
 the partition's own tree latency, which its timing view gives, so the top's
 tree reaches it earlier by that latency.
 
+The eight spine root gates drive registers spread over the same spine, so the
+tree builder gives their trees the same branch points. In the tree of commit
+8cabdc0 about 40 third-level buffers of these trees stood within a few microns
+of one point, and global routing left 3,201 of its 4,494 overflows in that one
+column of routing cells, all on clock nets. Each root gate's tree is therefore
+moved as a whole by an offset of its own, in steps of 1.296 um (at most 7.1 um
+in x and 1.9 um in y), so that the trees' trunks take tracks of their own; the
+top's global route then ends with no overflow (run record Top route).
+
 Floorplan
 ---------
 
