@@ -64,7 +64,13 @@ signoff: signoff-top checks
 signoff-part: flow-erne_l1d_part-eco flow-erne_l1d_part-abstract
 	$(SIGNOFF) run signoff/erne_l1d_part.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d_part
 
-signoff-top: signoff-part flow-erne_l1d-final
+# The top is placed and its tree built on the partition's tree-stage views
+# (FLOW_ABSTRACT_SOURCE=4_cts), so that it need not wait for the partition's
+# route; it is routed around the final abstract's obstructions and streamed with
+# the partition's repaired GDS (Erne-L1D specification, section Clock trees).
+TOP_ABSTRACT_SOURCE ?= 4_cts
+signoff-top: signoff-part
+	$(MAKE) flow-erne_l1d-final FLOW_ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE)
 	$(SIGNOFF) run signoff/erne_l1d.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d
 
 lint:

@@ -819,6 +819,15 @@ moved as a whole by an offset of its own, in steps of 1.296 um (at most 7.1 um
 in x and 1.9 um in y), so that the trees' trunks take tracks of their own; the
 top's global route then ends with no overflow (run record Top route).
 
+The top is placed and its tree built on the partition's views written from the
+partition's tree database, so that it need not wait for the partition's route.
+Those views obstruct about 1 um less of the partition's edge strips than the
+routed partition's wires do, so the top's detailed route first adds the final
+abstract's obstructions, and the top's stream takes in the partition's repaired
+GDS. The tree-stage views give the partition's clock latency before routing and
+repair; the flat timing of the routed levels shows what that leaves between
+them.
+
 Floorplan
 ---------
 

@@ -208,7 +208,13 @@ MAKEOVERRIDES += PART_VIEWS=$(FLOW_ABSTRACT)
 MAKEOVERRIDES += PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/erne_l1d/final_footprint.tcl
 MAKEOVERRIDES += PART_FINAL_LEF=$(FLOW_BUILD)/erne_l1d_part/abstract/erne_l1d_part.lef
 erne_l1d_route_inputs = flow/erne_l1d/final_footprint.tcl $(FLOW_BUILD)/erne_l1d_part/abstract/erne_l1d_part.lef
+flow-erne_l1d-route: flow-erne_l1d_part-final-views
 endif
+# the partition's final views, written from its repaired routed database whatever
+# source the top started from
+.PHONY: flow-erne_l1d_part-final-views
+flow-erne_l1d_part-final-views:
+	$(MAKE) flow-erne_l1d_part-abstract FLOW_ABSTRACT_SOURCE=6_final
 flow_abstract_stage_6_final = eco
 flow_abstract_stage_4_cts = cts
 flow_abstract_stage_3_place = place
