@@ -211,10 +211,11 @@ erne_l1d_route_inputs = flow/erne_l1d/final_footprint.tcl $(FLOW_BUILD)/erne_l1d
 flow-erne_l1d-route: flow-erne_l1d_part-final-views
 endif
 # the partition's final views, written from its repaired routed database whatever
-# source the top started from
+# source the top started from; the top's hook before detailed route is not the
+# partition's
 .PHONY: flow-erne_l1d_part-final-views
 flow-erne_l1d_part-final-views:
-	$(MAKE) flow-erne_l1d_part-abstract FLOW_ABSTRACT_SOURCE=6_final
+	$(MAKE) flow-erne_l1d_part-abstract FLOW_ABSTRACT_SOURCE=6_final PRE_DETAIL_ROUTE_TCL=
 flow_abstract_stage_6_final = eco
 flow_abstract_stage_4_cts = cts
 flow_abstract_stage_3_place = place
