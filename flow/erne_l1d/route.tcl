@@ -99,13 +99,16 @@ foreach output [$block getBTerms] {
 puts "route: $moved scan chains moved off a synchronizer's first stage"
 
 # repair after global route
-# The stock flow repairs setup at every violating endpoint after global route.
-# After the tree, about 6,400 endpoints miss setup by the spread of the tree's
-# latencies, most at the inferred clock gates' enables, which resizing cannot
-# recover, and repair moved about 16 endpoints a minute (top-cts-2.rst). The
-# repair here keeps the tree stage's bound (FLOW_REPAIR_ARGS, cts.mk) and
-# repairs slews, capacitances and hold as the stock flow does.
-rename ::repair_timing_helper ::flow_stock_repair_timing_helper
+# The stock flow repairs setup and then hold at every violating endpoint after
+# global route. In this flow's run on 49766a3 the setup repair, bounded to 300
+# moves as in the tree stage (FLOW_REPAIR_ARGS, cts.mk), took 15 minutes for
+# 24 ps (-221 to -197 ps), and the hold repair then took one endpoint a pass at
+# about 23 passes a minute against 2,321 endpoints, most of them request-input
+# registers that the tree clocks about 110 ps after the mean arrival that the
+# port budgets count from (runs/top-route.rst). Neither recovers what the tree
+# leaves, so after global route only slews and capacitances are repaired (the
+# stock repair_design); timing stands as the tree stage's repair left it, to be
+# repaired on the routed database.
 proc ::repair_timing_helper {args} {
-  ::flow_stock_repair_timing_helper {*}$args {*}$::env(FLOW_REPAIR_ARGS)
+  puts "route: no timing repair after global route (flow/erne_l1d/route.tcl)"
 }
