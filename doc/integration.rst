@@ -168,10 +168,13 @@ Sign-off status
 No view of this release is signed off yet. The partition is routed to GDS and
 repaired on its routed database. Its sign-off run is open only on the unread
 ``cmd_release`` input, as listed with the sign-off configuration. Its views (LEF, and Liberty at each
-corner from a session of its own) come from the repaired database. The top has
-its clock tree on the RTL of the root gate change and is not routed, so it has
-no layout views. The README's table of targets gives each measured figure with
-the run and commit that made it. Figures measured so far on the RTL:
+corner from a session of its own) come from the repaired database. The top is
+routed to GDS on the RTL of the root gate change, with the partition's
+tree-stage views, the final abstract's obstructions and the partition's
+repaired GDS, and has no complete sign-off run: its setup and hold are open
+from its clock tree (the inferred clock gates' enables, and the request-input
+registers clocked after the mean arrival). The README's table of targets gives
+each measured figure with the run and commit that made it. Figures measured so far on the RTL:
 
 .. list-table::
    :header-rows: 1

@@ -221,3 +221,43 @@ typical view only, so every figure through them is an estimate.
      - 0 (sign-off DRC pass)
      - 2,484 um2 of cells
      - partition-eco.rst
+   * - top, placement on the routing floorplan (spine at 42%, clear channels)
+     - 49766a3
+     - placed
+     - -8.3 ps
+     - -0.97 ns
+     - +5.1 ps
+     - --
+     - --
+     - 74,225 um2, 78% of the cell rows
+     - top-place-5.rst
+   * - top, tree on the routing floorplan (8cabdc0)
+     - 49766a3
+     - tree built, repaired
+     - -163.7 ps (placement parasitics)
+     - -31.0 ns
+     - -119.4 ps (5,240 hold buffers)
+     - 4,494 (3,201 in one column, clock nets)
+     - --
+     - --
+     - top-cts-2.rst, top-route.rst
+   * - partition, rebuilt from a clean build and signed off again
+     - eae1a00
+     - GDS, sign-off OPEN (structure)
+     - +37.1 ps at SS (sign-off)
+     - 0
+     - +1.5 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 2,484 um2 of cells
+     - top-route.rst
+   * - top, root gate trees offset, on the partition's tree-stage views
+     - 49766a3
+     - global route, no timing repair after it
+     - -173.8 ps (tree stage, placement parasitics)
+     - -83.1 ns
+     - -80.6 ps (838 hold buffers)
+     - 0
+     - --
+     - 1,872,047 um of global route
+     - top-route.rst

@@ -1,0 +1,155 @@
+Top route
+=========
+
+The top of RTL 49766a3 went from synthesis to GDS in one flow run on the
+floorplan of top-place-5.rst, with the partition's views written from the
+partition's tree database (``FLOW_ABSTRACT_SOURCE=4_cts``): ``make
+flow-erne_l1d-grt FLOW_ABSTRACT_SOURCE=4_cts NUM_CORES=8`` through the tree
+stage, then ``make flow-erne_l1d-route FLOW_ABSTRACT_SOURCE=4_cts
+NUM_CORES=12`` with the route commit below. The partition was rebuilt from a
+clean build in the same session (``make flow-erne_l1d_part-abstract``, 6
+threads), and its sign-off run repeated the figures of partition-eco.rst
+(SIGNOFF OPEN, 26 passed, only structure open; runs/signoff.csv unchanged).
+
+Placement and tree
+------------------
+
+Placement (3_3 global placement 819 s, repair 677 s) ended at -55.6 ps at SS
+(5,341 endpoints) after repair from -213 ps. The tree stage (987 s, peak
+3.1 GB):
+
+.. code-block:: text
+
+    cts: 12 root clock gates on ICGx4_ASAP7_75t_R
+    cts: 450 clock buffers moved with their root gates' trees
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -462.682 |  -118199.6 |  -710264.6 |   6729 | _162616_/ENA
+    final |       1 |    1263 |       36 |      3 |    24 |    +0.0% | -173.818 |   -83076.3 |  -663826.9 |   6423 | _162570_/ENA
+    [INFO RSZ-0046] Found 2809 endpoints with hold violations.
+    final |       0 |     838 |            0 |    +0.5% | -80.599 | -76389.305 | u_coalescer.accept_data[53]$_DFFE_PP_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The same lines came out of the same stage in an earlier session on the same
+inputs.
+
+Global route: stacked clock trunks
+----------------------------------
+
+On the tree of 8cabdc0 (top-cts-2.rst) global routing overflowed by 4,494, and
+3,201 of them lay in one column of routing cells, all on clock nets: the eight
+spine root gates drive registers spread over the same spine, so the tree
+builder gave their trees the same branch points, and about 40 third-level
+buffers of the eight trees stood within a few microns of one point. A probe of
+global routing on the placement without a tree (3_place) overflowed by only 29
+at the fifth extra iteration. Fix (495148a): each root gate's tree is moved as
+a whole by an offset of its own, in steps of 1.296 um (at most 7.1 um in x and
+1.9 um in y), so that the trunks take tracks of their own (the ``cts: tree of``
+lines above). Global routing then ended with no overflow after 11 extra
+iterations (49 at the fifth):
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              995607        449874           45.19%             0 /  0 /  0
+    M3             1380479        802482           58.13%             0 /  0 /  0
+    M4             1061899        496272           46.73%             0 /  0 /  0
+    M5             1027710        523767           50.96%             0 /  0 /  0
+    M6              711139        327139           46.00%             0 /  0 /  0
+    M7              676063        212520           31.43%             0 /  0 /  0
+    Total          5852897       2812054           48.05%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1872047 um
+    [INFO GRT-0303] Global routing runtime = 00:10:09
+
+Global route: repair
+--------------------
+
+With the stock repair after global route, bounded as in the tree stage, setup
+went from -221.1 to -196.7 ps in 15 minutes, and hold repair then found 2,321
+endpoints and took one a pass at about 23 passes a minute (-153.5 ps at pass
+20, -134.7 ps at pass 350, about 15 minutes in); the run was stopped there.
+A probe of the tree database at FF (placement parasitics, ``report_checks
+-path_delay min``) shows why the hold misses stay:
+
+.. code-block:: text
+
+    Startpoint: req_data[53] (input port clocked by clk_core)
+                      356.8  356.8   clock network delay (propagated)
+                        0.0  356.8 v input external delay
+                 5.6    0.0  358.1 v hold46040/A (BUFx2_ASAP7_75t_R)
+                 5.1    0.0  370.0 v input1617/A (BUFx2_ASAP7_75t_R)
+                 5.4    0.0  381.4 v hold46041/A (BUFx2_ASAP7_75t_R)
+                             393.1   data arrival time
+                      469.8  469.8   clock network delay (propagated)
+                             477.8 ^ u_coalescer.accept_data[53]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                             -88.6   slack (VIOLATED)
+    (the same path at SS: 459.2 ps of setup slack)
+
+Every one of the 20 worst hold endpoints is a request-input register of the
+coalescer (``accept_data``, ``accept_address``), at -87.5 to -89.3 ps. The
+inputs' earliest arrival is counted from the mean clock arrival (356.8 ps at
+FF); the tree clocks these registers 113 ps after it. Each needs about seven
+more buffers of 12 ps, for which its 459 ps of setup slack has room, but the
+repair adds them one endpoint at a time. Timing repair after global route was
+therefore taken out (cc3fc4d); only slews and capacitances are repaired there.
+The cure is in the tree: the port registers are to be clocked within 30 ps of
+the mean arrival, as sign-off's port skew allows.
+
+Detailed route
+--------------
+
+The route commit cc3fc4d took the same global route again (0 overflow, 10:58)
+with only repair_design after it (44 buffers in 33 nets), and added the final
+abstract's obstructions before detailed route (``footprint: 10 obstructions of
+the final abstract added to erne_l1d_part``). Detailed route at 12 threads:
+
+.. code-block:: text
+
+    iteration   violations   elapsed    peak memory
+    0              71,888    00:41:05    42.5 GB
+    1              16,045    00:54:39    46.3 GB
+    2              13,774    00:33:32
+    3                 640    00:19:46
+    4                 109    00:05:13
+    5                   7    00:02:32
+    6, 7           5, 5      00:01:15 each
+
+After the first pass, M2 held 34,862 of the 71,888 violations (16,317 of them
+end-of-line keep-outs) with 13% of the wire (216,683 of 1,629,135 um), and V3
+and V4 most of the cut spacing ones; the second pass left 6,906 on M2 and
+5,273 on M3. The machine has 47 GB: the second pass came within 1 GB of it,
+so a later run takes 8 threads or fewer.
+
+Final stage and layout
+----------------------
+
+``make flow-erne_l1d-final FLOW_ABSTRACT_SOURCE=4_cts NUM_CORES=12`` (about
+6 minutes: fill, final report, stream merged with the partition's repaired GDS)
+and ``make flow-erne_l1d-picture``, whose small copy is erne_l1d_routed.png.
+After detailed route: 1,627,709 um of wire, 1,591,293 vias. The final report's
+cell count:
+
+.. code-block:: text
+
+    Macro                                    20   57805.04
+    Fill cell                            145472   17660.13
+    Tap cell                               5799     169.10
+    Clock buffer                           2855    1143.76
+    Timing Repair Buffer                  24286    2190.73
+    Inverter                               9430     428.26
+    Clock gate cell                         345      91.07
+    Sequential cell                       19608    7147.35
+    Multi-Input combinational cell        56593    6702.81
+    Total                                265500   93466.02
+
+The macros are the four partitions and the 16 tag macros. No timing figure of
+the routed top is given here: the flow's final report leaves slack out, and
+sign-off's own run on the routed top had not ended when this record was
+written (see below).
+
+Next
+----
+
+The port registers are to be clocked within 30 ps of the mean arrival by a tree
+step of the project's own, and the inferred clock gates' enables given the
+slack that their early clock takes (top-clock-gates.rst); the top then needs its
+own repair on the routed database, as the partition has. Detailed route takes
+8 threads or fewer, for memory.

@@ -10,7 +10,7 @@ array is rebanked on 32 `fakeram_256x64` macros in four copies of one hardened
 partition, `erne_l1d_part`, around the top level `erne_l1d`, with 16
 `fakeram_32x46` tag macros in the spine.
 
-![placed top](runs/erne_l1d_placed.png) ![routed partition](runs/erne_l1d_part_routed.png)
+![routed top](runs/erne_l1d_routed.png) ![routed partition](runs/erne_l1d_part_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -32,8 +32,8 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
 | setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed +1.2 ps; repaired on the routed database, sign-off met, worst +37.1 ps at SS | partition flow and `signoff run signoff/erne_l1d_part.toml --record`, RTL eae1a00, flow 5fe724f ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)) |
 | hold, partition | met at FF | placed +8.1 ps (ideal clocks); routed -21.9 ps at SS, -14.6 ps at FF; repaired, sign-off met at every corner, worst +1.5 ps at FF | same |
-| setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns on 0fd1aa3 ([record](runs/top-place-4.rst)); after the clock tree on 49766a3, -288 ps on 5,942 endpoints, most at inferred clock gates' enables (estimate from placement); not routed, global route overflows | flow of e752863 ([tree](runs/top-cts.rst), [global route](runs/top-grt.rst)) |
-| hold, top | met at FF | placed +5.1 ps (ideal clocks, 0fd1aa3); after the tree and 5,988 hold buffers, -140.8 ps (49766a3) | same |
+| setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns on 0fd1aa3 ([record](runs/top-place-4.rst)); on 49766a3 placed -55.6 ps after repair, after the clock tree -173.8 ps on 6,423 endpoints, most at inferred clock gates' enables (placement parasitics, estimate); routed to GDS with no timing repair after global route; no sign-off figure yet | flow of cc3fc4d, top on the partition's tree-stage views ([route](runs/top-route.rst)) |
+| hold, top | met at FF | placed +5.1 ps (ideal clocks, 0fd1aa3); after the tree and 838 hold buffers, -80.6 ps at the request-input registers, which the tree clocks about 110 ps after the mean arrival (49766a3, placement parasitics) | same |
 | clock skew | at most 100 ps per domain across partitions | not measured at the top; the routed partition's registers are clocked at 321 to 409 ps at SS | own script on the routed partition |
 | SLVT share | at most 35% of cells | 0.0% of 181,802 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, placed top of 0fd1aa3 with four routed partitions of eae1a00 |
 | flops behind clock gates | at least 90% | 99.2% (29,900 of 30,141) | `scripts/gated_flops.tcl`, same databases |
@@ -63,7 +63,9 @@ Closed:
   incremental round, and run through `signoff run` in both modes and all
   corners: SIGNOFF OPEN, 26 checks passed (slack, DRC, LVS, routing,
   electrical, IR drop, power, equivalence, gate-level bench, coverage, mutants
-  among them), with only structure open ([repair](runs/partition-eco.rst)). Its scan chains shift through on
+  among them), with only structure open ([repair](runs/partition-eco.rst)). A rebuild from an
+  empty build folder on flow cc3fc4d gave the same sign-off figures
+  ([record](runs/top-route.rst)). Its scan chains shift through on
   the repaired netlist.
 - The four-state check on the top's synthesized netlist of 49766a3. Its
   four-state run has unknown control outputs from the cell models' handling of
@@ -72,18 +74,21 @@ Closed:
   simulation).
 
 Open, each listed in `signoff/pending`:
-- The top is not routed. Its clock tree on 49766a3 leaves setup 288 ps short:
-  the tree balances the top's flops to the partitions' own insertion delay
-  (about 900 ps), and the inferred clock gates get their clock about 300 ps
-  before the flops whose outputs form their enables
-  ([record](runs/top-cts.rst)). Global routing overflows (22,010, mostly on M2)
-  over the east partitions, which leave the top no east-west track, and in a
-  spine that is 61% used ([record](runs/top-grt.rst)).
+- The top is routed to GDS (flow of cc3fc4d on 49766a3: global route with no
+  overflow, detailed route with no violation after 2 h 44 min at 12 threads)
+  but has no complete sign-off run yet. Its timing is open from the tree: setup
+  -173.8 ps at the inferred clock gates' enables, which get their clock before
+  the flops that form the enables, and hold -80.6 ps at the request-input
+  registers, which the tree clocks about 110 ps after the mean arrival that
+  the port budgets count from ([record](runs/top-route.rst)). The top was built
+  on the partition's tree-stage views, routed around the final abstract's
+  obstructions and streamed with the partition's repaired GDS.
 - The top's size is 2.6 times the planned 36,000 cells.
 - The partition's sign-off is open on its unread `cmd_release` input, which is
   to be removed at both levels.
 - The four flops of the reset synchronizers are on no scan chain. Clock skew
-  across the partitions, flat timing and the summed IR drop need the routed top.
+  across the partitions, flat timing and the summed IR drop need the top's
+  sign-off run, and have not been run on the routed top.
   Idle power has an estimate only (4.3% on the synthesized netlists of
   0fd1aa3).
 
