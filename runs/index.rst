@@ -261,3 +261,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - 1,872,047 um of global route
      - top-route.rst
+   * - top, detailed route and GDS (no timing repair after global route)
+     - 49766a3
+     - GDS
+     - --
+     - --
+     - --
+     - 0
+     - 0 (router)
+     - 93,466 um2 with fill, 265,500 instances
+     - top-route.rst
