@@ -66,3 +66,34 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# clock domain crossings and asynchronous inputs (Erne-L1D specification,
+# sections Resets and Shootdown handshake)
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_acknowledge", "core_busy", "shootdown_request"]
+reason = "the shootdown handshake's three levels, each taken by a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.meta", "rst_n"]
+reason = "reset synchronizer of clk_core: asserts at once, releases on the second edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mmu_n"]
+to = ["u_reset_mmu.meta", "mmu_rst_n"]
+reason = "reset synchronizer of clk_mmu: asserts at once, releases on the second edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["pipeline_enable", "miss_enable", "store_enable", "fill_enable", "coalescer_enable", "u_gate_utlb.enable", "l2req_enable", "return_enable", "g_part_gate[0].u_gate_part.enable", "g_part_gate[1].u_gate_part.enable", "g_part_gate[2].u_gate_part.enable", "g_part_gate[3].u_gate_part.enable"]
+reason = "the root clock gates' enable registers are set at once by the raw reset, so that every gate is open before its first edge; gate_reset holds their inputs at 1 for the cycles after the release, so the release changes none of them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["shootdown_ppn", "shootdown_size"]
+to = ["fence_ppn", "fence_size", "u_shootdown.page_ppn"]
+reason = "the page and size are held while shootdown_request is high, and clk_core takes them on the rise of the synchronized request"
