@@ -97,3 +97,11 @@ scheme = "qualified"
 from = ["shootdown_ppn", "shootdown_size"]
 to = ["fence_ppn", "fence_size", "u_shootdown.page_ppn"]
 reason = "the page and size are held while shootdown_request is high, and clk_core takes them on the rise of the synchronized request"
+
+# Each lane reads or writes the aligned 32-bit word that holds its address
+# (Erne-L1D interface, section Requests and returns), so the two low bits of every
+# lane's address are not read.
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[48]", "req_addr[49]", "req_addr[96]", "req_addr[97]", "req_addr[144]", "req_addr[145]", "req_addr[192]", "req_addr[193]", "req_addr[240]", "req_addr[241]", "req_addr[288]", "req_addr[289]", "req_addr[336]", "req_addr[337]", "req_addr[384]", "req_addr[385]", "req_addr[432]", "req_addr[433]", "req_addr[480]", "req_addr[481]", "req_addr[528]", "req_addr[529]", "req_addr[576]", "req_addr[577]", "req_addr[624]", "req_addr[625]", "req_addr[672]", "req_addr[673]", "req_addr[720]", "req_addr[721]"]
+reason = "byte offset within the lane's aligned 32-bit word, which the interface does not use"
