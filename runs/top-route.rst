@@ -140,10 +140,57 @@ cell count:
     Multi-Input combinational cell        56593    6702.81
     Total                                265500   93466.02
 
-The macros are the four partitions and the 16 tag macros. No timing figure of
-the routed top is given here: the flow's final report leaves slack out, and
-sign-off's own run on the routed top had not ended when this record was
-written (see below).
+The macros are the four partitions and the 16 tag macros.
+
+Sign-off
+--------
+
+``signoff run signoff/erne_l1d.toml -j 10 --out build/signoff/erne_l1d`` on
+the routed top, with the partition's final views. The checks that had ended
+when this record was written (the run goes on with drc, lvs, routing, ir,
+power, clocks and the constraint checks):
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  size         1 of 2 items passed, 31 s
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  design       14 of 14 items passed, 76 s
+    FAIL  structure    5 of 6 items passed, 95 s
+    PASS  grid         7 of 7 items passed, 138 s
+    PASS  coverage     3 of 3 items passed, 139 s
+    PASS  bench        16 of 16 items passed, 139 s
+    FAIL  crossings    1 of 2 items passed, 148 s
+    PASS  equiv        6 of 6 items passed, 229 s
+    PASS  gatesim      24 of 24 items passed, 516 s
+    PASS  parasitics   3 of 3 items passed, 565 s
+    FAIL  electrical   7 of 13 items passed, 565 s
+    FAIL  macros       10 of 11 items passed, 566 s
+    FAIL  slack        34 of 42 items passed, 574 s
+    PASS  corners      11 of 11 items passed, 575 s
+
+    fail setup/func/SS: -0.25136 ns (at least 0), entry_valid[4]$_SDFFE_PN0P_/QN to u_l2req_queue.queue_mask[5][14]$_DFFE_PP_/D; 7072 of 42807 endpoints miss, by 977.1 ns in all
+    fail output_setup/func/SS: -0.085527 ns (at least 0), ret_data[336]$_DFF_P_/QN to ret_data[336]; 5 of 932 endpoints miss, by 0.22 ns in all
+    fail hold/func/SS: -0.11828 ns (at least 0), req_data[55] to u_coalescer.accept_data[55]$_DFFE_PP_/D; 1555 of 42766 endpoints miss, by 95.6 ns in all
+    fail hold/func/FF: -0.10188 ns (at least 0), req_data[55] to u_coalescer.accept_data[55]$_DFFE_PP_/D; 2280 of 42766 endpoints miss, by 100.9 ns in all
+    fail hold/shift/SS: -0.65943 ns (at least 0), shootdown_ppn[31]$_DFFE_PP_/QN to fence_ppn[31]$_DFFE_PP_/D; 1045 of 42804 endpoints miss, by 52.02 ns in all
+    fail slew/func/SS: 163 pins over; worst _139082_/B 0.4091 ns (at most 0.32), _136214_/B 0.4087 ns (at most 0.32)
+    fail lef/erne_l1d_part: 10 differences from the LEF that the layout was made with: the obstructions on M6, the obstructions on M5, ...
+    fail cells: 85976 cells (at most 54000), buffers and ties aside; 36000 planned
+
+Structure failed on 32 unread inputs, the two low bits of each lane's
+``req_addr``, which the interface leaves unused (a lane takes the aligned
+32-bit word that holds its address), and crossings on 57 crossings that the
+configuration did not list. Both were listed in signoff/erne_l1d.toml (the
+handshake's synchronizers, both reset synchronizers, the qualified page and
+size, and the root gate enable registers that the raw reset sets, taken on
+their reason), and ``--only structure`` and ``--only crossings`` in folders of
+their own then passed 7 of 7 each.
+
+Sign-off's hold at the request inputs (-101.9 ps at FF) is 13 ps worse than
+the tree stage's estimate (-88.6 ps at the same registers), and its setup
+(-251.4 ps) 78 ps worse than the tree stage's (-173.8 ps), with no repair after
+global route.
 
 Next
 ----

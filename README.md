@@ -32,8 +32,8 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
 | setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed +1.2 ps; repaired on the routed database, sign-off met, worst +37.1 ps at SS | partition flow and `signoff run signoff/erne_l1d_part.toml --record`, RTL eae1a00, flow 5fe724f ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)) |
 | hold, partition | met at FF | placed +8.1 ps (ideal clocks); routed -21.9 ps at SS, -14.6 ps at FF; repaired, sign-off met at every corner, worst +1.5 ps at FF | same |
-| setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns on 0fd1aa3 ([record](runs/top-place-4.rst)); on 49766a3 placed -55.6 ps after repair, after the clock tree -173.8 ps on 6,423 endpoints, most at inferred clock gates' enables (placement parasitics, estimate); routed to GDS with no timing repair after global route; no sign-off figure yet | flow of cc3fc4d, top on the partition's tree-stage views ([route](runs/top-route.rst)) |
-| hold, top | met at FF | placed +5.1 ps (ideal clocks, 0fd1aa3); after the tree and 838 hold buffers, -80.6 ps at the request-input registers, which the tree clocks about 110 ps after the mean arrival (49766a3, placement parasitics) | same |
+| setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns on 0fd1aa3 ([record](runs/top-place-4.rst)); on 49766a3 after the clock tree -173.8 ps (placement parasitics); routed, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most behind the inferred clock gates | flow of cc3fc4d on the partition's tree-stage views, `signoff run signoff/erne_l1d.toml` ([route](runs/top-route.rst)) |
+| hold, top | met at FF | placed +5.1 ps (ideal clocks, 0fd1aa3); routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, which the tree clocks about 110 ps after the mean arrival; -659.4 ps at SS in shift on the shootdown page crossing (49766a3) | same |
 | clock skew | at most 100 ps per domain across partitions | not measured at the top; the routed partition's registers are clocked at 321 to 409 ps at SS | own script on the routed partition |
 | SLVT share | at most 35% of cells | 0.0% of 181,802 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, placed top of 0fd1aa3 with four routed partitions of eae1a00 |
 | flops behind clock gates | at least 90% | 99.2% (29,900 of 30,141) | `scripts/gated_flops.tcl`, same databases |
@@ -76,11 +76,17 @@ Closed:
 Open, each listed in `signoff/pending`:
 - The top is routed to GDS (flow of cc3fc4d on 49766a3: global route with no
   overflow, detailed route with no violation after 2 h 44 min at 12 threads)
-  but has no complete sign-off run yet. Its timing is open from the tree: setup
-  -173.8 ps at the inferred clock gates' enables, which get their clock before
-  the flops that form the enables, and hold -80.6 ps at the request-input
-  registers, which the tree clocks about 110 ps after the mean arrival that
-  the port budgets count from ([record](runs/top-route.rst)). The top was built
+  and its sign-off run had not ended at this hand-off. Of the checks that had
+  ended, lock, design, bench, coverage, equivalence, gate-level bench,
+  placement, grid, parasitics and corners pass, and after two configuration
+  entries (the domain crossings, the unread low address bits) crossings and
+  structure pass; slack, electrical (slew), macros (the abstract that the
+  layout was made with) and size fail. Its timing is open from the tree:
+  setup -251.4 ps at SS, most behind the inferred clock gates, which get their
+  clock before the flops that form their enables, and hold -101.9 ps at FF at
+  the request-input registers, which the tree clocks about 110 ps after the
+  mean arrival that the port budgets count from
+  ([record](runs/top-route.rst)). The top was built
   on the partition's tree-stage views, routed around the final abstract's
   obstructions and streamed with the partition's repaired GDS.
 - The top's size is 2.6 times the planned 36,000 cells.
