@@ -263,10 +263,10 @@ typical view only, so every figure through them is an estimate.
      - top-route.rst
    * - top, detailed route and GDS (no timing repair after global route)
      - 49766a3
-     - GDS
-     - --
-     - --
-     - --
+     - GDS, sign-off run not ended (slack, electrical, macros, size fail so far)
+     - -251.4 ps at SS (sign-off)
+     - -977.1 ns
+     - -101.9 ps at FF (sign-off)
      - 0
      - 0 (router)
      - 93,466 um2 with fill, 265,500 instances
