@@ -34,12 +34,12 @@ typical-only view and are estimates.
 | hold, partition | met at FF | placed +8.1 ps (ideal clocks); routed -21.9 ps at SS, -14.6 ps at FF; repaired, sign-off met at every corner, worst +1.5 ps at FF | same |
 | setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns on 0fd1aa3 ([record](runs/top-place-4.rst)); on 49766a3 after the clock tree -173.8 ps (placement parasitics); routed, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most behind the inferred clock gates | flow of cc3fc4d on the partition's tree-stage views, `signoff run signoff/erne_l1d.toml` ([route](runs/top-route.rst)) |
 | hold, top | met at FF | placed +5.1 ps (ideal clocks, 0fd1aa3); routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, which the tree clocks about 110 ps after the mean arrival; -659.4 ps at SS in shift on the shootdown page crossing (49766a3) | same |
-| clock skew | at most 100 ps per domain across partitions | not measured at the top; the routed partition's registers are clocked at 321 to 409 ps at SS | own script on the routed partition |
-| SLVT share | at most 35% of cells | 0.0% of 181,802 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, placed top of 0fd1aa3 with four routed partitions of eae1a00 |
-| flops behind clock gates | at least 90% | 99.2% (29,900 of 30,141) | `scripts/gated_flops.tcl`, same databases |
+| clock skew | at most 100 ps per domain across partitions | routed levels, flat: clk_core 282.3 ps at SS, 201.2 ps at FF (top registers 630 to 816 ps, partitions 782 to 912 ps at SS); clk_mmu 9.8 ps | `scripts/clock_skew.tcl` on the sign-off parasitics of both routed levels, flow cc3fc4d |
+| SLVT share | at most 35% of cells | 0.0% of 192,605 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top with four repaired partitions, flow cc3fc4d |
+| flops behind clock gates | at least 90% | 99.2% (29,895 of 30,148) | `scripts/gated_flops.tcl`, same databases |
 | idle power | at most 15% of full load | 4.3% (estimate: synthesized netlists of 0fd1aa3 without wires, typical-only SRAM model; 39.6% on bdf9b8c, whose 1,199 clock gates drew most of it) | `scripts/idle_power.sh` in its trial mode, which cannot pass |
 | partition starting utilization | 54%, channels at most 12 um | 53.7%; every pair channel within 12 um; top channel 10.0 um | `scripts/check_floorplan.tcl` in `make test` |
-| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.49% (3.4 mV) at the workload's power (40.7 mW, estimate); top not routed, so no sum | same sign-off run |
+| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.49% (3.4 mV) at the workload's power (40.7 mW, estimate); routed top 7.59% on VDD, 6.53% on VSS at a tag macro (estimate), so the sum is over | same sign-off run; top: `signoff run signoff/erne_l1d.toml`, flow cc3fc4d |
 | withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database, view and stream of the build | `scripts/check_withdrawn.sh` at every flow stage |
 | size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 94,415 cells (49766a3; 100,937 at the first synthesis), partition 15,343 (eae1a00) | [first synthesis](runs/first-synthesis.rst), flow synthesis of 49766a3 and eae1a00 |
 
@@ -80,8 +80,10 @@ Open, each listed in `signoff/pending`:
   ended, lock, design, bench, coverage, equivalence, gate-level bench,
   placement, grid, parasitics and corners pass, and after two configuration
   entries (the domain crossings, the unread low address bits) crossings and
-  structure pass; slack, electrical (slew), macros (the abstract that the
-  layout was made with) and size fail. Its timing is open from the tree:
+  structure pass, power passes; slack, electrical (slew), macros (the
+  abstract that the layout was made with), LVS (one short of VSS into a
+  partition), IR drop (7.59% on VDD against 2.2%) and size fail; drc, routing
+  and clocks had not ended. Its timing is open from the tree:
   setup -251.4 ps at SS, most behind the inferred clock gates, which get their
   clock before the flops that form their enables, and hold -101.9 ps at FF at
   the request-input registers, which the tree clocks about 110 ps after the
@@ -92,9 +94,13 @@ Open, each listed in `signoff/pending`:
 - The top's size is 2.6 times the planned 36,000 cells.
 - The partition's sign-off is open on its unread `cmd_release` input, which is
   to be removed at both levels.
-- The four flops of the reset synchronizers are on no scan chain. Clock skew
-  across the partitions, flat timing and the summed IR drop need the top's
-  sign-off run, and have not been run on the routed top.
+- The project's own checks on the routed levels (flow cc3fc4d): scan shift
+  passes on the partition and fails on the top only on its 16 registers with
+  an asynchronous set or reset, which are on no chain (the 12 chains shift
+  30,132 registers through); four-state, SLVT share, gated flops and withdrawn
+  shape pass; clock skew across the partitions fails (282.3 ps at SS); flat
+  timing gives the top's misses again (setup -251.4 ps at SS, hold -93.5 ps at
+  FF). The summed IR drop needs the top's finished sign-off report.
   Idle power has an estimate only (4.3% on the synthesized netlists of
   0fd1aa3).
 
