@@ -171,9 +171,11 @@ repaired on its routed database. Its sign-off run is open only on the unread
 corner from a session of its own) come from the repaired database. The top is
 routed to GDS on the RTL of the root gate change, with the partition's
 tree-stage views, the final abstract's obstructions and the partition's
-repaired GDS, and has no complete sign-off run: its setup and hold are open
-from its clock tree (the inferred clock gates' enables, and the request-input
-registers clocked after the mean arrival). The README's table of targets gives
+repaired GDS, and has no complete sign-off run. Of its checks that have ended,
+slack, slew, the partition's abstract, LVS (one short), IR drop and size
+fail; its setup and hold are open from its clock tree (the inferred clock
+gates' enables, and the request-input registers clocked after the mean
+arrival), and its clock skew across the partitions is 282.3 ps at SS. The README's table of targets gives
 each measured figure with the run and commit that made it. Figures measured so far on the RTL:
 
 .. list-table::
