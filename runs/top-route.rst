@@ -187,6 +187,34 @@ size, and the root gate enable registers that the raw reset sets, taken on
 their reason), and ``--only structure`` and ``--only crossings`` in folders of
 their own then passed 7 of 7 each.
 
+Later in the same run:
+
+.. code-block:: text
+
+    PASS  power        4 of 4 items passed, 738 s
+    FAIL  lvs          6 of 7 items passed, 796 s
+            fail shorts: 1 shorts: VSS to the inside of u_part2
+    FAIL  ir           0 of 2 items passed, 1114 s
+            fail drop/VSS: 6.5266 % (at most 2.2), 45.7 mV at g_bank[1].u_tag_bank.g_way[1].u_macro.u_macro (118.288, 163.104)
+            fail drop/VDD: 7.5907 % (at most 2.2), 53.1 mV at g_bank[1].u_tag_bank.g_way[1].u_macro.u_macro (118.288, 163.104)
+    PASS  mutants      2 of 2 items passed, 1180 s
+    FAIL  routing      5 of 6 items passed, 1969 s
+            fail shorts: 2 shorts: VSS to the obstruction of u_part2 on M6 at 1.380 1.708 um, VSS to the obstruction of u_part3 on M6 at 229.880 1.708 um
+
+drc, rtl, clocks, sdc, constrained and exceptions had not ended at 33 minutes.
+The VSS shorts lie in the partitions' bottom strip on M6, which the final
+abstract obstructs and the tree-stage abstract did not; the top's grid is made
+at the floorplan from the latter, so the footprint added before detailed route
+does not keep the grid off them. This was read from the reports only and not
+yet checked in the layout.
+
+The project's own checks on the routed levels: clock skew (``make
+check-clock-skew``) FAIL, clk_core 282.3 ps at SS (top registers 630.1 to
+816.2 ps, partitions 781.8 to 912.4 ps) and 201.2 ps at FF; flat timing FAIL,
+func setup -251.4 ps at SS and hold -93.5 ps at FF, shift hold -608.3 ps at
+SS; scan shift, four-state, SLVT share (0.0% of 192,605 cells), gated flops
+(99.2%) and withdrawn shape as listed in signoff/pending and the README.
+
 Sign-off's hold at the request inputs (-101.9 ps at FF) is 13 ps worse than
 the tree stage's estimate (-88.6 ps at the same registers), and its setup
 (-251.4 ps) 78 ps worse than the tree stage's (-173.8 ps), with no repair after

@@ -82,8 +82,9 @@ Open, each listed in `signoff/pending`:
   entries (the domain crossings, the unread low address bits) crossings and
   structure pass, power passes; slack, electrical (slew), macros (the
   abstract that the layout was made with), LVS (one short of VSS into a
-  partition), IR drop (7.59% on VDD against 2.2%) and size fail; drc, routing
-  and clocks had not ended. Its timing is open from the tree:
+  partition), routing (two shorts of VSS on partition obstructions on M6), IR
+  drop (7.59% on VDD against 2.2%) and size fail; drc, rtl, clocks and the
+  constraint checks had not ended. Its timing is open from the tree:
   setup -251.4 ps at SS, most behind the inferred clock gates, which get their
   clock before the flops that form their enables, and hold -101.9 ps at FF at
   the request-input registers, which the tree clocks about 110 ps after the
@@ -100,7 +101,7 @@ Open, each listed in `signoff/pending`:
   30,132 registers through); four-state, SLVT share, gated flops and withdrawn
   shape pass; clock skew across the partitions fails (282.3 ps at SS); flat
   timing gives the top's misses again (setup -251.4 ps at SS, hold -93.5 ps at
-  FF). The summed IR drop needs the top's finished sign-off report.
+  FF in func, -608.3 ps at SS in shift). The summed IR drop needs the top's finished sign-off report.
   Idle power has an estimate only (4.3% on the synthesized netlists of
   0fd1aa3).
 
