@@ -93,13 +93,15 @@ set_output_delay {*}$mmu_outside -min 0 [get_ports {scan_out[11]}]
 # clk_mmu and clk_core are asynchronous. The handshake crosses through sync_2ff and
 # the page and size cross as data held stable behind the synchronized request, so
 # every path between the domains is bounded to one core cycle and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_mmu] -to [get_clocks clk_core]
+# The core side includes the copy of clk_core behind the clock gates, which clocks
+# the registers that take the page and size.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_mmu] -to [get_clocks {clk_core clk_core_gated}]
 # No hold check from clk_mmu to clk_core: the domains are asynchronous.
-set_false_path -hold -from [get_clocks clk_mmu] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_mmu] -to [get_clocks {clk_core clk_core_gated}]
 # Bounded like the opposite direction: the acknowledge and busy levels cross through sync_2ff.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mmu]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core clk_core_gated}] -to [get_clocks clk_mmu]
 # No hold check from clk_core to clk_mmu: the domains are asynchronous.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mmu]
+set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to [get_clocks clk_mmu]
 
 # resets
 # rst_core_n asserts asynchronously and is released through reset_sync in clk_core,
