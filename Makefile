@@ -64,11 +64,11 @@ signoff: signoff-top checks
 signoff-part: flow-erne_l1d_part-eco flow-erne_l1d_part-abstract
 	$(SIGNOFF) run signoff/erne_l1d_part.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d_part
 
-# The top is placed and its tree built on the partition's tree-stage views
-# (FLOW_ABSTRACT_SOURCE=4_cts), so that it need not wait for the partition's
-# route; it is routed around the final abstract's obstructions and streamed with
-# the partition's repaired GDS (Erne-L1D specification, section Clock trees).
-TOP_ABSTRACT_SOURCE ?= 4_cts
+# The top is built on the partition's final views, written from its repaired
+# routed database. An early start on the tree-stage views (TOP_ABSTRACT_SOURCE=4_cts)
+# left the top's grid short of the final obstructions and its tree balanced to
+# latencies about 100 ps off the routed partition's.
+TOP_ABSTRACT_SOURCE ?= 6_final
 signoff-top: signoff-part
 	$(MAKE) flow-erne_l1d-final FLOW_ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE)
 	$(SIGNOFF) run signoff/erne_l1d.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d
