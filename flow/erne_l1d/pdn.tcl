@@ -8,14 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 follow the rows. M5 and M6 straps feed the spine's cells, M7
 # straps cross the partitions and meet their M6 supply pins, and M8 and M9 carry
 # supply only. M9 pairs are 50 um apart, the bump pitch, so that every feed point
-# lands on a strap.
+# lands on a strap. With M5 pairs every 5.4 um and M6 and M7 pairs every 10.8 um,
+# each column of tag macros drew about 4.5 mA through single M5 to M6 via stacks
+# and the routed top dropped 7.6% at a tag macro; M5 to M8 now have twice the
+# straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -34,7 +37,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
 
 # tag macros
 # Their supply pins are M4 bars across their full width, taken up by the M5 straps,
-# whose 5.4 um pitch puts a pair over every 6.08 um macro.
+# whose 2.7 um pitch puts two pairs over every 6.08 um macro.
 define_pdn_grid -name tags -voltage_domains CORE -macro -cells fakeram_32x46 -orient {R0 MY} \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tags -layers {M4 M5}
