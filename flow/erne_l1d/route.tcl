@@ -112,3 +112,11 @@ puts "route: $moved scan chains moved off a synchronizer's first stage"
 proc ::repair_timing_helper {args} {
   puts "route: no timing repair after global route (flow/erne_l1d/route.tcl)"
 }
+
+# clock wires
+# The tree and its repair time the clock wires as M5 (set_wire_rc -clock), but the
+# router put 58% of the routed top's clock wire on M2 and M3. The coalescer's
+# request registers, 27 ps after the mean arrival in the tree stage's timing at
+# the slow corner, were 58 ps after it at SS and 93 ps at FF in sign-off's timing
+# of the routed top. Clock nets are kept on M4 to M7.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
