@@ -1126,6 +1126,13 @@ Changes after the freeze:
   these enables about 500 ps short of the gates' early clock, and the register
   behind ``l2req_credit`` 182 ps short of hold (run record Top clock tree,
   trial). The bench's sequences are unchanged and pass cycle for cycle.
+- The store buffer registers its choice of the next push towards the L2
+  request queue, and the queue takes the push one edge later (Top pipeline,
+  section Stores). Reason: sign-off of the routed top missed setup by 251 ps
+  at SS, and 2,525 endpoints of the queue's places missed by more than 50 ps,
+  on the path from the miss table's entry valid bits through the choice and its
+  broadcast to the push selects (run record Top route). Reads and writes reach
+  ``l2req_`` one cycle later, in the same order.
 
 .. include:: units/partition.rst
 

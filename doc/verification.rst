@@ -341,7 +341,7 @@ last line of each::
 
    signoff run signoff/erne_l1d.toml --only lock,design,bench
 
-The twelve runs together take about 4 s of simulation and 100,338 cycles. In
+The twelve runs together take about 4 s of simulation and 99,910 cycles. In
 the sign-off bench runs on the RTL of 49766a3 they took 4.2 s of processor
 time with the tests of that commit and 4.0 s with the additions for its
 survivors (section Mutants), on a shared machine. The additions lengthen

@@ -82,12 +82,22 @@ module l1d_store_buffer
   logic [1:0]       write_index;
   logic             read_go;
   logic [4:0]       read_index;
+  logic             room;
+
+  // push decision registered ahead of the queue's slot write
+  logic             push_staged;
+  logic             push_staged_write;
+  logic [1:0]       push_staged_slot;
+  logic [4:0]       push_staged_read;
+
+  // the staged push holds a queue place that free_slots does not count yet
+  assign room = free_slots > 4'(push_staged);
 
   always_comb begin
     for (int w = 0; w < SLOTS; w++) begin
       write_ready[w] = waiting[w] && (after_writes[w] & waiting) == '0 && (after_reads[w] & read_pending) == '0;
     end
-    write_go = write_ready != '0 && free_slots != '0;
+    write_go = write_ready != '0 && room;
     write_index = '0;
     for (int w = SLOTS - 1; w >= 0; w--) begin
       if (write_ready[w]) begin
@@ -100,21 +110,38 @@ module l1d_store_buffer
         read_index = 5'(r);
       end
     end
-    read_go = !write_go && read_sendable != '0 && free_slots != '0;
+    read_go = !write_go && read_sendable != '0 && room;
   end
 
   assign read_send = read_go;
   assign read_send_index = read_index;
   assign write_pending = waiting;
 
+  // The queue takes the push one edge after the decision, through selects from these registers. The slot's bytes
+  // and the entry's line hold for that cycle, because a freed slot is written again at that edge at the earliest
+  // and an entry lives until its fill.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_staged <= 1'b0;
+      push_staged_write <= 1'b0;
+      push_staged_slot <= '0;
+      push_staged_read <= '0;
+    end else begin
+      push_staged <= write_go || read_go;
+      push_staged_write <= write_go;
+      push_staged_slot <= write_index;
+      push_staged_read <= read_index;
+    end
+  end
+
   always_comb begin
-    push_valid = write_go || read_go;
-    push_op = write_go ? L2_WRITE : L2_READ;
-    push_addr = write_go ? address[write_index]
-                         : {entry_line[read_index[4:2]*LINE_BITS +: LINE_BITS], read_index[1:0]};
-    push_mask = write_go ? mask[write_index] : '0;
-    push_data = write_go ? data[write_index] : '0;
-    push_entry = write_go ? 3'd0 : read_index[4:2];
+    push_valid = push_staged;
+    push_op = push_staged_write ? L2_WRITE : L2_READ;
+    push_addr = push_staged_write ? address[push_staged_slot]
+                                  : {entry_line[push_staged_read[4:2]*LINE_BITS +: LINE_BITS], push_staged_read[1:0]};
+    push_mask = push_staged_write ? mask[push_staged_slot] : '0;
+    push_data = push_staged_write ? data[push_staged_slot] : '0;
+    push_entry = push_staged_write ? 3'd0 : push_staged_read[4:2];
   end
 
   always_ff @(posedge clk) begin
@@ -152,6 +179,6 @@ module l1d_store_buffer
     end
   end
 
-  assign busy = allocated != '0 || grp_store || read_pending != '0;
+  assign busy = allocated != '0 || grp_store || read_pending != '0 || push_staged;
 
 endmodule

@@ -355,6 +355,16 @@ pending. A write that is ready goes first, and reads go in entry order. A read
 or write that leaves is removed from every such record before its place can be
 used again.
 
+The choice of the push is registered, and the queue takes the push at the next
+edge through selects driven from that register, so the choice, which depends on
+the miss table's entry state, does not reach the queue's 8 places. A write or
+read therefore enters the queue one cycle after it leaves the store buffer's
+records, in the same order. The registered push holds a place that
+``free_slots`` does not count yet, so a push is chosen only while ``free_slots``
+exceeds the number of registered pushes (0 or 1). The slot's bytes and the
+entry's line stay unchanged in that cycle, because a freed slot is written
+again at that edge at the earliest and an entry is freed only after its fill.
+
 Replay queue
 ------------
 
@@ -467,7 +477,7 @@ Clock gating and resets
        cycle, a micro-TLB answer at the last edge
    * - ``u_gate_store``
      - store buffer
-     - a slot is in use, a store group is offered, or a read is pending
+     - a slot is in use, a store group is offered, a read is pending, or a push is registered
      - a request accepted at the last edge, a busy issue or compare stage
    * - ``u_gate_fill``
      - fill input except its pin registers
@@ -504,8 +514,8 @@ activity has its enable register set.
 opens every gate at once, and the enable registers stay set for four cycles
 after the release, so that the partitions' own reset registers follow the
 release. ``test_mode`` opens every gate. Registered pulses of a gated unit
-(``fill_credit``, the issue register, the command registers) are cleared by one
-more edge before its clock stops.
+(``fill_credit``, the issue register, the command registers, the store buffer's
+registered push) are cleared by one more edge before its clock stops.
 
 ``rst_core_n`` and ``rst_mmu_n`` each pass one ``reset_sync`` in their domain.
 The ``clk_core`` result resets every control register of the top and is given

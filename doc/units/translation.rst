@@ -224,7 +224,7 @@ L2 request queue
 The queue is a first-in, first-out buffer of 8 entries. Each entry holds the
 operation, address, mask, data and miss-table entry. One entry
 can be pushed in each cycle. A push when the queue is full is ignored, and the
-issue stage must prevent it. ``free_slots`` is a register that holds the number
+store buffer must prevent it. ``free_slots`` is a register that holds the number
 of free entries after the most recent edge.
 
 The queue sends one entry in each cycle in which it holds an entry and a credit.
