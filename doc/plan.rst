@@ -1133,6 +1133,12 @@ Changes after the freeze:
   on the path from the miss table's entry valid bits through the choice and its
   broadcast to the push selects (run record Top route). Reads and writes reach
   ``l2req_`` one cycle later, in the same order.
+- The store buffer registers the offered group's bytes and mask at issue and
+  writes them into the taken store's slot one edge later, at edge 3 (Top
+  pipeline, section Stores). Reason: in the same sign-off, the slots' 1,152
+  bytes and mask bits missed by up to 221 ps on the path from the coalescer's
+  head select through the byte merge to the slot write. The slot is read first
+  at edge 4, so no figure changes.
 
 .. include:: units/partition.rst
 

@@ -55,7 +55,7 @@ module l1d_store_buffer
   logic [SLOTS-1:0][SLOTS-1:0]         after_writes;
   logic [SLOTS-1:0][READS-1:0]         after_reads;
 
-  // lowest free slot takes the offered bytes, which stay if the group is not taken
+  // a taken store gets the lowest free slot
   always_comb begin
     slot_free = allocated != '1;
     slot_next = '0;
@@ -66,10 +66,32 @@ module l1d_store_buffer
     end
   end
 
+  // The offered bytes are registered at issue and written into the slot one edge later, at edge 3, from
+  // registers alone, because the coalescer's head select reaches them late. The slot is read first at edge 4.
+  logic                     group_staged;
+  logic [1:0]               group_staged_slot;
+  logic [SECTOR_BITS-1:0]   group_staged_data;
+  logic [SECTOR_BITS/8-1:0] group_staged_mask;
+
   always_ff @(posedge clk) begin
-    if (grp_store && slot_free) begin
-      data[slot_next] <= grp_store_data;
-      mask[slot_next] <= grp_store_mask;
+    if (!rst_n) begin
+      group_staged <= 1'b0;
+      group_staged_slot <= '0;
+    end else begin
+      group_staged <= slot_take;
+      group_staged_slot <= slot_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_staged_data <= grp_store_data;
+    group_staged_mask <= grp_store_mask;
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_staged) begin
+      data[group_staged_slot] <= group_staged_data;
+      mask[group_staged_slot] <= group_staged_mask;
     end
   end
 
@@ -179,6 +201,6 @@ module l1d_store_buffer
     end
   end
 
-  assign busy = allocated != '0 || grp_store || read_pending != '0 || push_staged;
+  assign busy = allocated != '0 || grp_store || read_pending != '0 || push_staged || group_staged;
 
 endmodule

@@ -333,7 +333,9 @@ Stores
 
 Each store sector takes a store buffer slot (4 slots) at issue, which receives
 the group's bytes and mask and feeds the partition command's store data at edge
-4. At edge 4 of the store:
+4. The bytes and mask are registered at issue and written into the slot at
+edge 3, so the slot's write enable comes from registers and not from the
+coalescer's head select. At edge 4 of the store:
 
 - a store translated without fault records its write (``PA[47:5]``) in its
   slot, to be sent in order (below);
@@ -477,7 +479,7 @@ Clock gating and resets
        cycle, a micro-TLB answer at the last edge
    * - ``u_gate_store``
      - store buffer
-     - a slot is in use, a store group is offered, a read is pending, or a push is registered
+     - a slot is in use, a store group is offered, a read is pending, or a push or a taken store's bytes are registered
      - a request accepted at the last edge, a busy issue or compare stage
    * - ``u_gate_fill``
      - fill input except its pin registers
