@@ -1139,6 +1139,13 @@ Changes after the freeze:
   bytes and mask bits missed by up to 221 ps on the path from the coalescer's
   head select through the byte merge to the slot write. The slot is read first
   at edge 4, so no figure changes.
+- The shootdown filter takes an allocation's bit one edge later, from a
+  register that the walk reads beside the filter (Translation, shootdown and
+  L2 requests, section Filter and walk). Reason: in the same sign-off, the
+  filter's 1,024 bits missed by up to 218 ps on the path from the miss table's
+  entry valid bits through the probe engine's allocation choice to the set
+  enables. The walk sees the same filter in every cycle, so the shootdown
+  behaves as before.
 
 .. include:: units/partition.rst
 

@@ -84,7 +84,9 @@ module l1d_shootdown
   logic              stores_done;
 
   logic [7:0]        filter [SETS];
-  logic [2:0]        alloc_hash;
+  logic              alloc_staged;
+  logic [6:0]        alloc_staged_set;
+  logic [2:0]        alloc_staged_hash;
   logic [4:0]        scan_row;
   logic              scan_active;
   logic [3:0]        row_banks;
@@ -173,7 +175,22 @@ module l1d_shootdown
   end
 
   // filter
-  assign alloc_hash = filter_hash(alloc_ppn);
+  // An allocation is written into the filter one edge late, from this register, because alloc_ settles late and
+  // would reach the enable of every set. The walk also reads the registered bit, so it sees each allocation at the
+  // same edge as before, and a clear drops it as it would drop a direct write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_staged <= 1'b0;
+      alloc_staged_set <= '0;
+      alloc_staged_hash <= '0;
+    end else begin
+      alloc_staged <= alloc_valid && !clear_busy;
+      if (alloc_valid) begin
+        alloc_staged_set <= alloc_set;
+        alloc_staged_hash <= filter_hash(alloc_ppn);
+      end
+    end
+  end
 
   // Each set's byte is written as a whole, so its eight bits share one enable that
   // the page hash does not reach.
@@ -181,15 +198,16 @@ module l1d_shootdown
     for (int s = 0; s < SETS; s++) begin
       if (!rst_n || clear_busy) begin
         filter[s] <= '0;
-      end else if (alloc_valid && alloc_set == 7'(s)) begin
-        filter[s] <= filter[s] | (8'b1 << alloc_hash);
+      end else if (alloc_staged && alloc_staged_set == 7'(s)) begin
+        filter[s] <= filter[s] | (8'b1 << alloc_staged_hash);
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      row_banks[b] = filter[{scan_row, 2'(b)}][page_hash];
+      row_banks[b] = filter[{scan_row, 2'(b)}][page_hash]
+                  || (alloc_staged && alloc_staged_set == {scan_row, 2'(b)} && alloc_staged_hash == page_hash);
     end
   end
 

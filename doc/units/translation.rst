@@ -210,6 +210,12 @@ PA[47:21] XOR-folded to three bits (bit ``k`` of ``h`` is the XOR of PA bits
 therefore share one filter bit. Every bit is cleared in reset and in every cycle
 in which ``clear_busy`` is high. A walk does not clear filter bits.
 
+The allocation's set and hash are registered at that edge, and the filter
+itself takes the bit one edge later from that register, so ``alloc_valid`` does
+not reach the 128 set enables. The walk reads the filter bit and the registered
+bit together, and a clear drops the registered bit, so the walk sees in every
+cycle the same filter as one written directly.
+
 The walk reads rows 0 to 31. Row ``r`` covers sets ``4r+b`` for banks ``b`` = 0 to 3.
 ``walk_banks`` bit ``b`` is the page's filter bit of set ``4r+b``. A row with no
 bit set is skipped and takes one cycle with no operation. ``walk_valid``,
