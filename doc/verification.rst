@@ -479,6 +479,31 @@ mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
 reads it. The draw follows the text of each expression, so it moves when the
 RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
+Draw on 19e19dd
+~~~~~~~~~~~~~~~
+
+The RTL of 19e19dd registers the store buffer's push and store bytes and the
+shootdown filter's allocation. With three workers the run took 11 min 21 s and
+caught 29 of 30 over all modules and 17 of 20 in control logic, with one more
+mutant of each draw proved equivalent by the check (``gate_reset`` stuck at 0
+in the return gate's enable, and ``lookup_request`` stuck at 1 in the miss
+table's early line match).
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - status
+   * - bit 0 of the state constant inverted in the tag clear's ``invalidate_busy``
+     - open, as in the earlier draws below; the check's proof of equivalence did not end within its limit of 49 s
+   * - ``stores_done`` no longer held
+     - as in the draw on 49766a3 below
+   * - reset term of the clock gate of fill buffer entry 0 in partition 0
+     - as in the draw on 49766a3 below
+   * - ``stage_valid[2]`` stuck at 1 as the load condition of the return slot's last ``stage_kind``
+     - proved by ``tb/proofs/return_slot.sh``, as in the draw on 49766a3 below
+
 Draw on 49766a3
 ~~~~~~~~~~~~~~~
 
