@@ -15,12 +15,39 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # clock gates
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift
-# the output of every clock gate carries a copy of its clock. The clk_mmu domain
-# has no clock gate.
-set gate_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == output"]
-create_generated_clock -name clk_core_gated -source [get_ports clk_core] -combinational $gate_outputs
+# the output of every clock gate carries a copy of its clock. Synthesis also
+# gates enabled registers of clk_mmu, so each gate's clock port is found by
+# walking up its clock pin through buffers and other gates.
+proc gate_clock_port {gate} {
+  set pin [get_pins -of_objects $gate -filter "direction == input && name == CLK"]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -of_objects $pin]
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $ports]} {
+      return [get_name [lindex $ports 0]]
+    }
+    set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set pin [get_pins -of_objects $cell -filter "direction == input && (name == A || name == CLK)"]
+  }
+  error "no clock port above [get_full_name $gate]"
+}
+
+set core_gate_outputs {}
+set mmu_gate_outputs {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  if {[gate_clock_port $gate] eq "clk_mmu"} {
+    lappend mmu_gate_outputs $output
+  } else {
+    lappend core_gate_outputs $output
+  }
+}
+create_generated_clock -name clk_core_gated -source [get_ports clk_core] -combinational $core_gate_outputs
 set_clock_uncertainty -setup 30 [get_clocks clk_core_gated]
 set_clock_uncertainty -hold 8 [get_clocks clk_core_gated]
+create_generated_clock -name clk_mmu_gated -source [get_ports clk_mmu] -combinational $mmu_gate_outputs
+set_clock_uncertainty -setup 30 [get_clocks clk_mmu_gated]
+set_clock_uncertainty -hold 8 [get_clocks clk_mmu_gated]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -93,15 +120,14 @@ set_output_delay {*}$mmu_outside -min 0 [get_ports {scan_out[11]}]
 # clk_mmu and clk_core are asynchronous. The handshake crosses through sync_2ff and
 # the page and size cross as data held stable behind the synchronized request, so
 # every path between the domains is bounded to one core cycle and has no hold check.
-# The core side includes the copy of clk_core behind the clock gates, which clocks
-# the registers that take the page and size.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_mmu] -to [get_clocks {clk_core clk_core_gated}]
+# Each side includes the copy of its clock behind the clock gates.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_mmu clk_mmu_gated}] -to [get_clocks {clk_core clk_core_gated}]
 # No hold check from clk_mmu to clk_core: the domains are asynchronous.
-set_false_path -hold -from [get_clocks clk_mmu] -to [get_clocks {clk_core clk_core_gated}]
+set_false_path -hold -from [get_clocks {clk_mmu clk_mmu_gated}] -to [get_clocks {clk_core clk_core_gated}]
 # Bounded like the opposite direction: the acknowledge and busy levels cross through sync_2ff.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core clk_core_gated}] -to [get_clocks clk_mmu]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core clk_core_gated}] -to [get_clocks {clk_mmu clk_mmu_gated}]
 # No hold check from clk_core to clk_mmu: the domains are asynchronous.
-set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to [get_clocks clk_mmu]
+set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to [get_clocks {clk_mmu clk_mmu_gated}]
 
 # resets
 # rst_core_n asserts asynchronously and is released through reset_sync in clk_core,
