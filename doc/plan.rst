@@ -819,14 +819,28 @@ moved as a whole by an offset of its own, in steps of 1.296 um (at most 7.1 um
 in x and 1.9 um in y), so that the trees' trunks take tracks of their own; the
 top's global route then ends with no overflow (run record Top route).
 
-The top is placed and its tree built on the partition's views written from the
-partition's tree database, so that it need not wait for the partition's route.
-Those views obstruct about 1 um less of the partition's edge strips than the
-routed partition's wires do, so the top's detailed route first adds the final
-abstract's obstructions, and the top's stream takes in the partition's repaired
-GDS. The tree-stage views give the partition's clock latency before routing and
-repair; the flat timing of the routed levels shows what that leaves between
-them.
+The top is built on the partition's final views, written from its repaired
+routed database. Built on the views of the partition's tree database, so that it
+need not wait for the partition's route, the top's grid was made around an
+abstract that obstructs about 1 um less of the partition's edge strips than the
+routed partition does, which left two shorts of VSS on the partitions' M6
+obstructions, and its tree was balanced to a partition latency short of the
+routed one. The top registers' mean clock arrival after the tree stage is
+844.4 ps at the slow corner on the final views, against 719.5 ps on the
+tree-stage views (run record Top sign-off).
+
+Synthesis gives each register enable one inferred clock gate, up to 1,442
+registers, which the tree builder hangs four levels above its registers, about
+350 ps before the mean arrival. A gate whose enable comes from the request
+inputs, which arrive 450 ps into the cycle, then misses its setup, and its
+registers are clocked late for the request inputs' hold. Before the tree, each
+inferred gate with more than 24 registers is split into copies on the same
+clock, enable and test inputs, one for each group of at most 24 registers by
+location, at the group's centre. After the tree, an inferred gate whose
+registers are nine tenths port registers is hung higher on its chain of delay
+buffers, by as many as bring its port registers back to the mean arrival.
+Clock nets are routed on M4 to M7, because the tree is timed with M5 wires and
+the router otherwise put 58% of the clock wire on M2 and M3.
 
 Floorplan
 ---------
@@ -892,7 +906,10 @@ their pins and run south as 512 bits on M5 and M7.
 Power. Partitions carry supply straps on M5 and M6 and have their supply pins on
 M6. The top routes supply on M7 down to the partitions and uses M8 and M9 for
 supply only, with feed points on M9 at a 50 um bump pitch, which sign-off takes
-as the power sources.
+as the power sources. The top's strap pairs stand every 2.7 um on M5, every
+5.4 um on M6 and M7 and every 12.5 um on M8. At half that density each column
+of four tag macros drew about 4.5 mA through single M5 to M6 via stacks, and
+the routed top dropped 7.6% at a tag macro.
 
 Sizes and margins
 -----------------
