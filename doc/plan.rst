@@ -1148,7 +1148,7 @@ Changes after the freeze:
   section Stores). Reason: sign-off of the routed top missed setup by 251 ps
   at SS, and 2,525 endpoints of the queue's places missed by more than 50 ps,
   on the path from the miss table's entry valid bits through the choice and its
-  broadcast to the push selects (run record Top route). Reads and writes reach
+  broadcast to the push selects (run record Top sign-off). Reads and writes reach
   ``l2req_`` one cycle later, in the same order.
 - The store buffer registers the offered group's bytes and mask at issue and
   writes them into the taken store's slot one edge later, at edge 3 (Top

@@ -479,10 +479,10 @@ mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
 reads it. The draw follows the text of each expression, so it moves when the
 RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
-Draw on 19e19dd
+Draw on 894282f
 ~~~~~~~~~~~~~~~
 
-The RTL of 19e19dd registers the store buffer's push and store bytes and the
+The RTL of 894282f registers the store buffer's push and store bytes and the
 shootdown filter's allocation. With three workers the run took 11 min 21 s and
 caught 29 of 30 over all modules and 17 of 20 in control logic, with one more
 mutant of each draw proved equivalent by the check (``gate_reset`` stuck at 0

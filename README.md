@@ -32,14 +32,14 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
 | setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed +1.2 ps; repaired on the routed database, sign-off met, worst +37.1 ps at SS | partition flow and `signoff run signoff/erne_l1d_part.toml --record`, RTL eae1a00, flow 5fe724f ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)) |
 | hold, partition | met at FF | placed +8.1 ps (ideal clocks); routed -21.9 ps at SS, -14.6 ps at FF; repaired, sign-off met at every corner, worst +1.5 ps at FF | same |
-| setup, top | met at SS | placed WNS -6.8 ps, TNS -0.04 ns on 0fd1aa3 ([record](runs/top-place-4.rst)); on 49766a3 after the clock tree -173.8 ps (placement parasitics); routed, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most behind the inferred clock gates | flow of cc3fc4d on the partition's tree-stage views, `signoff run signoff/erne_l1d.toml` ([route](runs/top-route.rst)) |
-| hold, top | met at FF | placed +5.1 ps (ideal clocks, 0fd1aa3); routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, which the tree clocks about 110 ps after the mean arrival; -659.4 ps at SS in shift on the shootdown page crossing (49766a3) | same |
+| setup, top | met at SS | routed top of 49766a3, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most in three broadcast cones now registered in the RTL (9702440, 1c015a6, 894282f); on the final views, after the clock tree (placement parasitics) -151.5 ps on 49766a3 | full `signoff run signoff/erne_l1d.toml` on the flow of cc3fc4d ([sign-off](runs/top-signoff.rst)); tree stage of fe4ce66 ([sign-off](runs/top-signoff.rst)) |
+| hold, top | met at FF | routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, clocked 93 ps (FF) after the mean arrival; in shift -88.5 ps at SS with the corrected shift constraints (-659.4 ps before); on the final views after the tree -39.6 ps (placement parasitics) | same runs; shift: `signoff run --only exceptions,slack,clocks` on ce65c24 |
 | clock skew | at most 100 ps per domain across partitions | routed levels, flat: clk_core 282.3 ps at SS, 201.2 ps at FF (top registers 630 to 816 ps, partitions 782 to 912 ps at SS); clk_mmu 9.8 ps | `scripts/clock_skew.tcl` on the sign-off parasitics of both routed levels, flow cc3fc4d |
 | SLVT share | at most 35% of cells | 0.0% of 192,605 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top with four repaired partitions, flow cc3fc4d |
 | flops behind clock gates | at least 90% | 99.2% (29,895 of 30,148) | `scripts/gated_flops.tcl`, same databases |
-| idle power | at most 15% of full load | 4.3% (estimate: synthesized netlists of 0fd1aa3 without wires, typical-only SRAM model; 39.6% on bdf9b8c, whose 1,199 clock gates drew most of it) | `scripts/idle_power.sh` in its trial mode, which cannot pass |
+| idle power | at most 15% of full load | 6.3% (2.959 mW idle against 47.044 mW at full load, standard cells, routed netlists of both levels with typical parasitics; 36.2% with the partitions' root gates held open) | `scripts/idle_power.sh` on the sign-off netlists of the routed top of cc3fc4d and the partition |
 | partition starting utilization | 54%, channels at most 12 um | 53.7%; every pair channel within 12 um; top channel 10.0 um | `scripts/check_floorplan.tcl` in `make test` |
-| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.49% (3.4 mV) at the workload's power (40.7 mW, estimate); routed top 7.59% on VDD, 6.53% on VSS at a tag macro (estimate), so the sum is over | same sign-off run; top: `signoff run signoff/erne_l1d.toml`, flow cc3fc4d |
+| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.49% (3.4 mV) at the workload's power (40.6 mW, estimate); routed top 7.59% on VDD, 6.53% on VSS at a tag macro (estimate); summed 8.05% on VDD | partition sign-off; top: full `signoff run`, flow cc3fc4d; `make check-ir-sum` |
 | withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database, view and stream of the build | `scripts/check_withdrawn.sh` at every flow stage |
 | size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 94,415 cells (49766a3; 100,937 at the first synthesis), partition 15,343 (eae1a00) | [first synthesis](runs/first-synthesis.rst), flow synthesis of 49766a3 and eae1a00 |
 
@@ -51,8 +51,8 @@ Closed:
   28 planted faults are caught.
 - The full RTL, with `FILL_ENTRIES` = 4 and the data array on 32 `fakeram_256x64`.
   The twelve bench runs pass on the RTL and on Yosys's reading of it, the five
-  second-review cases each have a directed test, the mutant check passes (30 of
-  30 caught, 17 of 20 in control logic, on 49766a3) and coverage passes; all of
+  second-review cases each have a directed test, the mutant check passes (29 of
+  30 caught, 17 of 20 in control logic, on 894282f) and coverage passes; all of
   them, and the induction proof of the return slot's survivor, run in
   `make test`.
 - The constraints of both levels in both modes. `signoff run --early` reaches
@@ -74,40 +74,40 @@ Closed:
   simulation).
 
 Open, each listed in `signoff/pending`:
-- The top is routed to GDS (flow of cc3fc4d on 49766a3: global route with no
-  overflow, detailed route with no violation after 2 h 44 min at 12 threads)
-  and its sign-off run had not ended at this hand-off. Of the checks that had
-  ended, lock, design, bench, coverage, equivalence, gate-level bench,
-  placement, grid, parasitics and corners pass, and after two configuration
-  entries (the domain crossings, the unread low address bits) crossings and
-  structure pass, power passes; slack, electrical (slew), macros (the
-  abstract that the layout was made with), LVS (one short of VSS into a
-  partition), routing (two shorts of VSS on partition obstructions on M6), IR
-  drop (7.59% on VDD against 2.2%) and size fail; drc, rtl, clocks and the
-  constraint checks had not ended. Its timing is open from the tree:
-  setup -251.4 ps at SS, most behind the inferred clock gates, which get their
-  clock before the flops that form their enables, and hold -101.9 ps at FF at
-  the request-input registers, which the tree clocks about 110 ps after the
-  mean arrival that the port budgets count from
-  ([record](runs/top-route.rst)). The top was built
-  on the partition's tree-stage views, routed around the final abstract's
-  obstructions and streamed with the partition's repaired GDS.
+- The top is routed to GDS (flow of cc3fc4d on 49766a3, built on the
+  partition's tree-stage views) and its full sign-off run ended with SIGNOFF
+  FAIL ([record](runs/top-signoff.rst)). Passed: lock, design, bench,
+  coverage, mutants, equivalence, gate-level bench, structure, crossings,
+  placement, grid, parasitics, corners, power, DRC, constrained and sdc.
+  Failed or open: slack (setup -251.4 ps at SS, hold -101.9 ps at FF),
+  electrical (163 pins over the slew limit), clocks (port skew 89.0 ps at SS
+  against 50), rtl (registers that synthesis merged stay unpaired, and 5,326 of
+  18,699 are not proved), exceptions, levels (the partition is open),
+  macros, routing and LVS (two and one shorts of VSS on the partitions' M6
+  obstructions, from the grid made around the tree-stage abstract), IR drop
+  (7.59% on VDD at the tag macros) and size.
+- Since that layout: the three setup cones are registered in the RTL, the
+  shift constraints give clk_mmu's clock gate its own generated clock, and the
+  flow builds the top on the final views, splits the inferred clock gates by
+  location, hangs the port registers' gates higher, routes the clock on M4 to
+  M7 and doubles the M5 to M8 straps. None of this is laid out to GDS yet; the
+  tree stage on the final views (before the RTL and gate split) gave setup
+  -151.5 ps and hold -39.6 ps with placement parasitics.
 - The top's size is 2.6 times the planned 36,000 cells.
 - The partition's sign-off is open on its unread `cmd_release` input, which is
   to be removed at both levels.
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
   passes on the partition and fails on the top only on its 16 registers with
   an asynchronous set or reset, which are on no chain (the 12 chains shift
-  30,132 registers through); four-state, SLVT share, gated flops and withdrawn
-  shape pass; clock skew across the partitions fails (282.3 ps at SS); flat
-  timing gives the top's misses again (setup -251.4 ps at SS, hold -93.5 ps at
-  FF in func, -608.3 ps at SS in shift). The summed IR drop needs the top's finished sign-off report.
-  Idle power has an estimate only (4.3% on the synthesized netlists of
-  0fd1aa3).
+  30,132 registers through); four-state, SLVT share, gated flops, withdrawn
+  shape and idle power (6.3%) pass; clock skew across the partitions fails
+  (282.3 ps at SS); flat timing gives the top's misses again (setup -251.4 ps
+  at SS, hold -93.5 ps at FF in func); the summed IR drop fails (8.05%).
 
-The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with one later
-change listed there (root clock gate enables). No level is signed
-off.
+The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with four later
+changes listed there with their reasons: the root clock gate enables (49766a3)
+and the three registered setup cones of the routed top's sign-off (9702440,
+1c015a6, 894282f). No level is signed off.
 
 ## Tools
 
