@@ -836,9 +836,12 @@ inputs, which arrive 450 ps into the cycle, then misses its setup, and its
 registers are clocked late for the request inputs' hold. Before the tree, each
 inferred gate with more than 24 registers is split into copies on the same
 clock, enable and test inputs, one for each group of at most 24 registers by
-location, at the group's centre. After the tree, an inferred gate whose
-registers are nine tenths port registers is hung higher on its chain of delay
-buffers, by as many as bring its port registers back to the mean arrival.
+location, at the group's centre. The tree builder takes a gate's clock pin as
+a sink and does not balance the gate's registers against the rest, so after the
+tree each inferred gate whose registers' mean arrival is more than 15 ps off the
+mean arrival is moved to the net of its own root's tree whose arrival brings
+them closest to it, counting 1 ps for each micron between the gate and that
+net's driver.
 Clock nets are routed on M4 to M7, because the tree is timed with M5 wires and
 the router otherwise put 58% of the clock wire on M2 and M3.
 

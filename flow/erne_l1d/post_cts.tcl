@@ -78,13 +78,13 @@ foreach name [lsort $gates] {
 }
 puts "cts: $moved clock buffers moved with their root gates' trees"
 
-# port registers
+# inferred clock gates
 # The shared script below reads the constraints with the tree built and then
-# repairs. The port registers must be back on the mean arrival before that
-# repair, so the repair is wrapped to run port_clocks.tcl first.
+# repairs. The inferred gates must be on the mean arrival before that repair, so
+# the repair is wrapped to run gate_clocks.tcl first.
 rename ::repair_timing_helper ::repair_timing_helper_stock
 proc ::repair_timing_helper {args} {
-  source [file join $::env(PROJECT_ROOT) flow erne_l1d port_clocks.tcl]
+  source [file join $::env(PROJECT_ROOT) flow erne_l1d gate_clocks.tcl]
   estimate_parasitics -placement
   ::repair_timing_helper_stock {*}$args
 }

@@ -101,3 +101,10 @@ foreach inst [$block getInsts] {
   incr split_gates
 }
 puts "cts: $split_gates inferred clock gates split into $copies more copies of at most $cluster_size registers"
+
+# The copies' enable nets now reach up to 60 gates across the spine. Left to the
+# timing repair after the tree, one such net started it at -882 ps, so they are
+# buffered here as the placement's repair buffered every other net.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
