@@ -271,3 +271,33 @@ typical view only, so every figure through them is an estimate.
      - 0 (router)
      - 93,466 um2 with fill, 265,500 instances
      - top-route.rst
+   * - top, full sign-off run of the routed top
+     - 49766a3
+     - sign-off FAIL (rtl, clocks, exceptions, levels); open: size, macros, routing, ir, lvs, slack, electrical
+     - -251.4 ps at SS (sign-off)
+     - -977.1 ns
+     - -101.9 ps at FF; shift -88.5 ps at SS with corrected constraints
+     - 0
+     - 0 (sign-off DRC pass)
+     - 93,466 um2 with fill
+     - top-signoff.rst
+   * - top, tree on the partition's final views
+     - 49766a3
+     - global route, denser grid, clock on M4 to M7
+     - -151.5 ps (tree stage, placement parasitics)
+     - -27.5 ns
+     - -39.6 ps (4,799 hold buffers)
+     - 0 (35 min)
+     - --
+     - 1,948,125 um of global route
+     - top-tree-final-views.rst
+   * - top, registered cones, split gates, gates moved to the mean
+     - 894282f
+     - tree built, repaired
+     - -254.8 ps (tree stage, placement parasitics)
+     - -69.7 ns
+     - -90.4 ps (7,699 hold buffers)
+     - --
+     - --
+     - --
+     - top-tree-final-views.rst

@@ -89,10 +89,14 @@ Open, each listed in `signoff/pending`:
 - Since that layout: the three setup cones are registered in the RTL, the
   shift constraints give clk_mmu's clock gate its own generated clock, and the
   flow builds the top on the final views, splits the inferred clock gates by
-  location, hangs the port registers' gates higher, routes the clock on M4 to
-  M7 and doubles the M5 to M8 straps. None of this is laid out to GDS yet; the
-  tree stage on the final views (before the RTL and gate split) gave setup
-  -151.5 ps and hold -39.6 ps with placement parasitics.
+  location and moves each onto the tree net that brings its registers to the
+  mean arrival, routes the clock on M4 to M7 and doubles the M5 to M8 straps.
+  None of this is laid out to GDS yet. At the tree stage with placement
+  parasitics, the final views gave setup -151.5 ps and hold -39.6 ps on
+  49766a3, and the registered cones with the split gates -254.8 ps and
+  -90.4 ps on 894282f, whose placement came out 181 ps worse; the remaining
+  misses are in the coalescer's lane grouping and head select and at the
+  request-input registers ([record](runs/top-tree-final-views.rst)).
 - The top's size is 2.6 times the planned 36,000 cells.
 - The partition's sign-off is open on its unread `cmd_release` input, which is
   to be removed at both levels.
