@@ -8,40 +8,30 @@ create_clock -name clk_mmu -period 10000 [get_ports clk_mmu]
 set_clock_uncertainty -setup 30 [get_clocks clk_mmu]
 set_clock_uncertainty -hold 8 [get_clocks clk_mmu]
 
-# shift mode
-# Both clock ports carry the scan clock, every register shifts and test_mode holds
-# every clock gate open.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-
 # clock gates
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift
 # the output of every clock gate carries a copy of its clock. Synthesis also
-# gates enabled registers of clk_mmu, so each gate's clock port is found by
-# walking up its clock pin through buffers and other gates.
-proc gate_clock_port {gate} {
-  set pin [get_pins -of_objects $gate -filter "direction == input && name == CLK"]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [get_nets -of_objects $pin]
-    set ports [get_ports -quiet -of_objects $net]
-    if {[llength $ports]} {
-      return [get_name [lindex $ports 0]]
-    }
-    set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    set pin [get_pins -of_objects $cell -filter "direction == input && (name == A || name == CLK)"]
-  }
-  error "no clock port above [get_full_name $gate]"
-}
-
+# gates enabled registers of clk_mmu, so each gate takes the copy of the clock
+# that reaches its clock pin, read before test_mode is held.
 set core_gate_outputs {}
 set mmu_gate_outputs {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set clock_pin [get_pins -of_objects $gate -filter "direction == input && name == CLK"]
+  set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
   set output [get_pins -of_objects $gate -filter "direction == output"]
-  if {[gate_clock_port $gate] eq "clk_mmu"} {
+  if {"clk_mmu" in $clocks} {
     lappend mmu_gate_outputs $output
   } else {
     lappend core_gate_outputs $output
   }
 }
+
+# shift mode
+# Both clock ports carry the scan clock, every register shifts and test_mode holds
+# every clock gate open.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# copies of the clocks behind the gates
 create_generated_clock -name clk_core_gated -source [get_ports clk_core] -combinational $core_gate_outputs
 set_clock_uncertainty -setup 30 [get_clocks clk_core_gated]
 set_clock_uncertainty -hold 8 [get_clocks clk_core_gated]
