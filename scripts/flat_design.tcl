@@ -121,6 +121,24 @@ proc flat_load {} {
   foreach sdc $::env(FLAT_SDC) {
     read_sdc $sdc
   }
+
+  # clock gates held open by SE
+  # OpenSTA passes no clock edge through a gate whose SE is held at 1, which left
+  # the generated copies of the clocks behind the gates in shift without source
+  # latency (hold -608 ps here against -88.5 ps in sign-off). Such gates get SE at
+  # 0 instead, so that the clock passes, and their enables are not checked.
+  set held_gates {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set enable_pin [get_pins -of_objects $gate -filter "direction == input && name == SE"]
+    if {[sta::pin_sim_logic_value $enable_pin] eq "1"} {
+      lappend held_gates $gate
+      set_case_analysis 0 $enable_pin
+    }
+  }
+  if {[llength $held_gates]} {
+    set_disable_timing -from CLK -to ENA $held_gates
+    puts "flat_timing: [llength $held_gates] clock gates held open by SE are timed as passing the clock"
+  }
   set_propagated_clock [all_clocks]
 
   # The data macros of a partition have a typical view only, as in the partition's own constraints.
