@@ -117,3 +117,34 @@ with 36.2%.
     ir_sum: VDD erne_l1d_part 0.45% + erne_l1d 7.59% = 8.05%
     ir_sum: VSS erne_l1d_part 0.49% + erne_l1d 6.53% = 7.02%
     ir_sum: FAIL worst rail VDD 8.05% of the supply, partition and top added (limit 3%)
+
+Shift constraints, run again
+----------------------------
+
+In shift, synthesis's one gate of clk_mmu registers (``_162556_``, in front of
+``shootdown_ppn`` and ``shootdown_size``) had been given ``clk_core_gated``,
+so the page crossing's registers on both sides were timed on one clock. The
+shift constraints now give each gate the copy of the clock that reaches its
+clock pin (``clk_core_gated`` or ``clk_mmu_gated``, 344 and 1 gates) and name
+both copies in the crossing's exceptions (ce65c24, 7cadad4). ``signoff run
+--only exceptions,slack,clocks`` on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift, SS
+     - before
+     - after
+   * - hold
+     - -659.4 ps (1,045 endpoints)
+     - -88.5 ps (1,006), ``probe_page`` to ``issue_page``
+   * - setup
+     - met
+     - met
+
+The project's flat timing read -608.3 ps of shift hold at SS before and after
+the change: plain OpenSTA passes no clock edge through a clock gate whose SE is
+held at 1, so the gated copies of the clocks had no source latency there. The
+flat script now times such gates with SE at 0 and no enable check (35cf3db),
+and reads -88.5 ps at SS and -93.5 ps at FF, as sign-off does. Its bad input
+was not run again after that change.

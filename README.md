@@ -106,7 +106,7 @@ Open, each listed in `signoff/pending`:
   30,132 registers through); four-state, SLVT share, gated flops, withdrawn
   shape and idle power (6.3%) pass; clock skew across the partitions fails
   (282.3 ps at SS); flat timing gives the top's misses again (setup -251.4 ps
-  at SS, hold -93.5 ps at FF in func); the summed IR drop fails (8.05%).
+  at SS, hold -93.5 ps at FF in func and shift); the summed IR drop fails (8.05%).
 
 The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with four later
 changes listed there with their reasons: the root clock gate enables (49766a3)
