@@ -1166,6 +1166,14 @@ Changes after the freeze:
   entry valid bits through the probe engine's allocation choice to the set
   enables. The walk sees the same filter in every cycle, so the shootdown
   behaves as before.
+- The miss table writes the line of a new entry one edge after its other
+  fields, from the bank lines registered at the compare, and its readers take
+  the line from those registers in the cycle between (Top pipeline, section
+  Miss table). Reason: at the top's tree stage on the final views of 894282f,
+  ``entry_line`` had 298 endpoints below -50 ps, on the path from the miss
+  table's entry valid bits through the choice of free entries to the line's
+  write enable (run record Top tree on the final views). Every reader sees the
+  same line in every cycle as before, so nothing changes at the ports.
 
 .. include:: units/partition.rst
 

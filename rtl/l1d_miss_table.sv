@@ -129,6 +129,13 @@ module l1d_miss_table
   logic [MISS_ENTRIES-1:0]              ready;
   logic [MISS_ENTRIES*SECTORS-1:0][3:0] read_after;
 
+  // The line of a new entry is written one edge after its other fields, from bank lines registered at the compare,
+  // because its write enable settles late. Readers take line_view, which already holds the new line in the cycle
+  // between, so they see the line as if it had been written with the other fields.
+  logic [BANKS-1:0][LINE_BITS-1:0]        staged_line;
+  logic [MISS_ENTRIES-1:0][BANKS-1:0]     staged_write;
+  logic [MISS_ENTRIES-1:0][LINE_BITS-1:0] line_view;
+
   // waiting requests, eight records for each sector column
   logic [SECTORS-1:0][RECORD_SLOTS-1:0]              record_valid;
   logic [SECTORS-1:0][RECORD_SLOTS-1:0][2:0]         record_miss;
@@ -198,7 +205,7 @@ module l1d_miss_table
         lookup_line = {lookup_ppn[b*PPN_BITS +: PPN_BITS], lookup_line_address[b*VLINE_BITS +: 3], 2'(b)};
         held_ways = '0;
         for (int e = 0; e < MISS_ENTRIES; e++) begin
-          early_line_match[b][e] <= line[e] == lookup_line;
+          early_line_match[b][e] <= line_view[e] == lookup_line;
           if (valid[e] && !complete[e] && set[e] == {lookup_line_address[b*VLINE_BITS +: 5], 2'(b)}) begin
             held_ways[way[e]] = 1'b1;
           end
@@ -613,7 +620,7 @@ module l1d_miss_table
       if (compare_fill && compare_fill_last && compare_fill_miss == 3'(e)) begin
         done[e][compare_fill_partition] <= 1'b1;
       end
-      if ((fence_valid && in_fence(line[e][LINE_BITS-1 -: PPN_BITS], fence_ppn, fence_mask)) || fence_all) begin
+      if ((fence_valid && in_fence(line_view[e][LINE_BITS-1 -: PPN_BITS], fence_ppn, fence_mask)) || fence_all) begin
         fenced[e] <= 1'b1;
       end
       if (job_take && job_take_entry == 3'(e)) begin
@@ -642,7 +649,6 @@ module l1d_miss_table
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
         if (new_write[b] && new_onehot[b][e]) begin
-          line[e] <= bank_line[b];
           made_bank[e] <= 2'(b);
           set[e] <= bank_set[b];
           way[e] <= bank_way[b];
@@ -658,6 +664,44 @@ module l1d_miss_table
           job_wait[e] <= !bank_present[b];
           ready[e] <= bank_present[b];
         end
+      end
+    end
+  end
+
+  // line write, one edge late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_write <= '0;
+    end else begin
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          staged_write[e][b] <= new_write[b] && new_onehot[b][e];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_request && compare_op == OP_LOAD) begin
+      staged_line <= bank_line;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      line_view[e] = line[e];
+      for (int b = 0; b < BANKS; b++) begin
+        if (staged_write[e][b]) begin
+          line_view[e] = staged_line[b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (staged_write[e] != '0) begin
+        line[e] <= line_view[e];
       end
     end
   end
@@ -746,7 +790,7 @@ module l1d_miss_table
       job_mask[e*SECTORS +: SECTORS] = probe_mask[e];
       entry_valid[e] = valid[e];
       entry_ready[e] = ready[e];
-      entry_line[e*LINE_BITS +: LINE_BITS] = line[e];
+      entry_line[e*LINE_BITS +: LINE_BITS] = line_view[e];
       entry_set[e*7 +: 7] = set[e];
       entry_way[e*2 +: 2] = way[e];
       entry_valid_mask[e*SECTORS +: SECTORS] = valid_mask[e];
@@ -757,7 +801,7 @@ module l1d_miss_table
         read_sendable[e*SECTORS+p] = valid[e] && pending[e][p] && (read_after[e*SECTORS+p] & write_pending) == '0;
       end
     end
-    busy = valid != '0 || record_valid != '0 || compare_request || compare_fill;
+    busy = valid != '0 || record_valid != '0 || staged_write != '0 || compare_request || compare_fill;
   end
 
 endmodule

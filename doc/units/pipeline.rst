@@ -286,7 +286,11 @@ registers. A group replays when an allocating bank's rank reaches the number of
 free entries. Every load at the compare writes the fields of its new entries
 into those free entries, and only the valid bit waits for the decision. The
 free entries of each rank are formed as one-hot masks from the valid bits, so
-these writes decode no entry number. The
+these writes decode no entry number. The line is written one edge after the
+other fields, from the four bank lines registered at the compare, because its
+write enable settles late in the cycle. In the cycle between, the table's
+outputs and its own line matches take the line from those registers, so every
+reader sees it as if it had been written with the other fields. The
 waiting records are written in the same way, into the lowest free record of
 each missing sector's column.
 
