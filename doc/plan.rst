@@ -1174,6 +1174,15 @@ Changes after the freeze:
   table's entry valid bits through the choice of free entries to the line's
   write enable (run record Top tree on the final views). Every reader sees the
   same line in every cycle as before, so nothing changes at the ports.
+- The coalescer merges the offered group's lines and store bytes over the lanes
+  of both match entries, with the head pointer as a term of each lane's select,
+  in place of first selecting the head entry's addresses and data (Coalescer,
+  section Group choice). Reason: at the same tree stage, the head pointer still
+  reached ``u_store_buffer.group_staged_data`` (239 endpoints below -50 ps) and
+  ``issue_line_address`` through its select of every address and data bit of
+  the entries (run record Top tree on the final views). Every output is the
+  same function of the same registers as before. The top's quick synthesis
+  grows by 426 um2 of cell area (3%).
 
 .. include:: units/partition.rst
 

@@ -75,13 +75,16 @@ module l1d_coalescer
   logic [1:0][SECTORS-1:0]              current_sectors;
   logic [1:0][LANES-1:0]                later_group;
 
-  logic [SECTORS-1:0][LANES-1:0]        head_select;
   logic [LANES-1:0]                     head_group;
   logic [LANES-1:0][45:0]               head_address;
-  logic [LANES-1:0][3:0]                head_win;
-  logic [LANES-1:0][31:0]               head_data;
   logic [LANES-1:0][2:0]                head_word;
-  logic [LANES-1:0][LINE_BITS-1:0]      head_line;
+
+  logic [SECTORS-1:0][2*LANES-1:0]      offer_select;
+  logic [2*LANES-1:0]                   offer_lanes;
+  logic [2*LANES-1:0][2:0]              offer_word;
+  logic [2*LANES-1:0][LINE_BITS-1:0]    offer_line;
+  logic [2*LANES-1:0][3:0]              offer_win;
+  logic [2*LANES-1:0][31:0]             offer_data;
 
   // accept stage
   // The accept stage runs on the free clock, because a request can arrive in any
@@ -226,25 +229,39 @@ module l1d_coalescer
   end
 
   // offered group
-  assign head_select = head ? current_select[1] : current_select[0];
   assign head_group = head ? current_group[1] : current_group[0];
   assign head_address = head ? entry_address[1] : entry_address[0];
-  assign head_win = head ? entry_win[1] : entry_win[0];
-  assign head_data = head ? entry_data[1] : entry_data[0];
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    assign head_line[i] = head_address[i][45:5];
     assign head_word[i] = head_address[i][2:0];
     assign grp_lane_sector[2*i +: 2] = head_address[i][4:3];
   end
 
-  l1d_coalescer_group u_group (
-    .select      (head_select),
-    .lanes       (head_group),
-    .word        (head_word),
-    .line        (head_line),
-    .win         (head_win),
-    .data        (head_data),
+  // The lines and store bytes are merged over the lanes of both entries, with the head taken into each lane's
+  // select. The head register then drives a few hundred selects instead of every address and data bit of the
+  // entries, which it reached too late for the issue register and the store buffer.
+  for (genvar k = 0; k < 2; k++) begin : g_offer
+    for (genvar i = 0; i < LANES; i++) begin : g_lane
+      for (genvar p = 0; p < SECTORS; p++) begin : g_partition
+        assign offer_select[p][k*LANES+i] = (head == 1'(k)) & current_select[k][p][i];
+      end
+      assign offer_lanes[k*LANES+i] = (head == 1'(k)) & current_group[k][i];
+      assign offer_word[k*LANES+i] = entry_address[k][i][2:0];
+      assign offer_line[k*LANES+i] = entry_address[k][i][45:5];
+      assign offer_win[k*LANES+i] = entry_win[k][i];
+      assign offer_data[k*LANES+i] = entry_data[k][i];
+    end
+  end
+
+  l1d_coalescer_group #(
+    .SOURCES (2 * LANES)
+  ) u_group (
+    .select      (offer_select),
+    .lanes       (offer_lanes),
+    .word        (offer_word),
+    .line        (offer_line),
+    .win         (offer_win),
+    .data        (offer_data),
     .sector_line (grp_sector_line),
     .store_data  (grp_store_data),
     .store_mask  (grp_store_mask)
@@ -258,6 +275,6 @@ module l1d_coalescer
   assign grp_lane_word = head_word;
   assign grp_sector_valid = head ? current_sectors[1] : current_sectors[0];
   assign grp_cfg_offset = head_address[0][5:0];
-  assign grp_cfg_data = head_data[0];
+  assign grp_cfg_data = head ? entry_data[1][0] : entry_data[0][0];
 
 endmodule

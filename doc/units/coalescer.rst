@@ -102,6 +102,12 @@ group stays unchanged. The offered group is therefore decoded from registers
 alone, and ``grp_ready`` steers only the entry flags, the head pointer, one
 flag per entry that marks a taken group, and ``req_ready``.
 
+The lines of the partitions and the store bytes are merged over the lanes of
+both entries, and the head pointer enters only as a term of each lane's
+select. The head register therefore drives a few hundred selects and not every
+address and data bit of the two entries, which it reached too late for the
+issue register and the store buffer.
+
 .. list-table:: Group outputs
    :header-rows: 1
 
