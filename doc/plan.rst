@@ -1183,6 +1183,15 @@ Changes after the freeze:
   the entries (run record Top tree on the final views). Every output is the
   same function of the same registers as before. The top's quick synthesis
   grows by 426 um2 of cell area (3%).
+- The probe engine registers a new store job before it compares it with the
+  queued jobs, and starts the job from that register when the queue is empty
+  (Top pipeline, section Miss table). Reason: at the same tree stage,
+  ``u_probe.queue_line`` had 123 endpoints below -50 ps, on the path from the
+  compare register's sector valid bits through the store's line and the check
+  for a queued job of the same line to the queue's write enables (run record
+  Top tree on the final views). A job starts in the same cycle as before and
+  holds the same loads. The check now sees the queue one cycle later, so a job
+  whose covering job has just left the queue is kept and reads its sets again.
 
 .. include:: units/partition.rst
 

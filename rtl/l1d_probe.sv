@@ -57,21 +57,45 @@ module l1d_probe
   end
 
   // store jobs
+  // A new store job is registered first and checked against the queue in the next cycle, because it comes late
+  // from the compare. It takes a place of the queue while registered, and starts from the register when the queue
+  // is empty.
+  logic                            staged_valid;
+  logic [LINE_BITS-1:0]            staged_line;
+  logic [SECTORS-1:0]              staged_mask;
   logic [QUEUE-1:0]                queue_valid;
   logic [QUEUE-1:0][LINE_BITS-1:0] queue_line;
   logic [QUEUE-1:0][SECTORS-1:0]   queue_mask;
   logic                            queue_push;
   logic                            queue_pop;
   logic                            duplicate;
+  logic                            take_store;
+  logic                            take_staged;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= store_job_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_job_valid) begin
+      staged_line <= store_job_line;
+      staged_mask <= store_job_mask;
+    end
+  end
 
   always_comb begin
     duplicate = 1'b0;
     for (int q = 0; q < QUEUE; q++) begin
-      if (queue_valid[q] && queue_line[q] == store_job_line && (store_job_mask & ~queue_mask[q]) == '0) begin
+      if (queue_valid[q] && queue_line[q] == staged_line && (staged_mask & ~queue_mask[q]) == '0) begin
         duplicate = 1'b1;
       end
     end
-    queue_push = store_job_valid && !duplicate;
+    take_staged = take_store && !queue_valid[0];
+    queue_push = staged_valid && !duplicate && !take_staged;
   end
 
   // active job
@@ -104,15 +128,14 @@ module l1d_probe
   end
 
   // a store job goes first because loads of its bank wait for it
-  logic take_store;
   logic take_alloc;
   logic wait_full;
 
   always_comb begin
     wait_full = wait_valid[WAITING-1];
-    take_store = !active_valid && queue_valid[0] && !wait_full;
-    take_alloc = !active_valid && !queue_valid[0] && alloc_pick && !wait_full && !probe_done;
-    queue_pop = take_store;
+    take_store = !active_valid && (queue_valid[0] || staged_valid) && !wait_full;
+    take_alloc = !active_valid && !queue_valid[0] && !staged_valid && alloc_pick && !wait_full && !probe_done;
+    queue_pop = take_store && queue_valid[0];
     job_take = take_alloc;
     job_take_entry = alloc_entry;
     alloc_valid = take_alloc;
@@ -205,24 +228,33 @@ module l1d_probe
       end
       for (int q = 0; q < QUEUE; q++) begin
         if (queue_push && !valid_next[q] && (q == 0 || valid_next[q-1])) begin
-          line_next[q] = store_job_line;
-          mask_next[q] = store_job_mask;
+          line_next[q] = staged_line;
+          mask_next[q] = staged_mask;
         end
       end
       queue_line <= line_next;
       queue_mask <= mask_next;
     end
-    if (take_store) begin
+    if (take_staged) begin
+      active_store <= 1'b1;
+      active_line <= staged_line;
+    end else if (take_store) begin
       active_store <= 1'b1;
       active_line <= queue_line[0];
-      active_remaining <= queue_mask[0];
     end else if (take_alloc) begin
       active_store <= 1'b0;
       active_entry <= alloc_entry;
       active_line <= entry_line[alloc_entry*LINE_BITS +: LINE_BITS];
-      active_remaining <= alloc_mask;
-    end else if (probe_take) begin
+    end
+    // probe_take comes late and only while a job runs, when no job is taken
+    if (probe_take) begin
       active_remaining <= active_remaining & ~read_onehot;
+    end else if (take_staged) begin
+      active_remaining <= staged_mask;
+    end else if (take_store) begin
+      active_remaining <= queue_mask[0];
+    end else if (take_alloc) begin
+      active_remaining <= alloc_mask;
     end
     begin
       logic [WAITING-1:0]      valid_next;
@@ -257,6 +289,9 @@ module l1d_probe
   // loads of a bank wait while a store job of that bank is queued, running or in the pipeline
   always_comb begin
     store_job_busy = '0;
+    if (staged_valid) begin
+      store_job_busy[staged_line[1:0]] = 1'b1;
+    end
     for (int q = 0; q < QUEUE; q++) begin
       if (queue_valid[q]) begin
         store_job_busy[queue_line[q][1:0]] = 1'b1;
@@ -270,12 +305,12 @@ module l1d_probe
         store_job_busy[wait_bank[w]] = 1'b1;
       end
     end
-    store_job_free = 3'(QUEUE);
+    store_job_free = 3'(QUEUE) - 3'(staged_valid);
     for (int q = 0; q < QUEUE; q++) begin
       store_job_free = store_job_free - 3'(queue_valid[q]);
     end
   end
 
-  assign busy = queue_valid != '0 || active_valid || wait_valid != '0 || job_valid != '0 || store_job_valid;
+  assign busy = staged_valid || queue_valid != '0 || active_valid || wait_valid != '0 || job_valid != '0 || store_job_valid;
 
 endmodule

@@ -332,6 +332,13 @@ ends when its last read reaches the compare register. An allocated entry is
 ready for fills when its job ends. A store job holds loads of its bank from the store's
 issue until the job ends.
 
+A store job is registered at edge 5 and compared with the queued jobs in the
+next cycle, because the store's line comes late from the compare register. It
+starts from that register when no job runs and the queue is empty, and
+otherwise joins the queue unless a queued job of the same line already covers
+its sets. While registered it counts as a queued job, for the hold of loads in
+its bank and for the free places that a store needs at issue.
+
 Stores
 ------
 
