@@ -1192,6 +1192,14 @@ Changes after the freeze:
   Top tree on the final views). A job starts in the same cycle as before and
   holds the same loads. The check now sees the queue one cycle later, so a job
   whose covering job has just left the queue is kept and reads its sets again.
+- The miss table writes the miss entry of a new waiting record one edge after
+  the record's other fields, and the fill's record match takes it from
+  registers loaded at the compare in the cycle between (Top pipeline, section
+  Miss table). Reason: at the same tree stage, 72 bits of
+  ``u_miss_table.record_miss`` missed by more than 50 ps on the path from the
+  compare register's way valid bits through the allocation decision to the
+  records (run record Top tree on the final views). The match sees the same
+  entry in every cycle as before, so nothing changes at the ports.
 
 .. include:: units/partition.rst
 

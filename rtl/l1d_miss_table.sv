@@ -143,6 +143,13 @@ module l1d_miss_table
   logic [SECTORS-1:0][RECORD_SLOTS-1:0][LANES-1:0]   record_lane_mask;
   logic [SECTORS-1:0][RECORD_SLOTS-1:0][LANES*3-1:0] record_word_select;
 
+  // The miss entry of a new record is written one edge after its other fields, from registers loaded at the
+  // compare, because it waits for the allocation decision. record_entry_view holds the new entry in the cycle
+  // between, so the fill's record match sees it as if it had been written with the other fields.
+  logic [SECTORS-1:0][2:0]                           staged_record_entry;
+  logic [SECTORS-1:0][RECORD_SLOTS-1:0]              staged_record_write;
+  logic [SECTORS-1:0][RECORD_SLOTS-1:0][2:0]         record_entry_view;
+
   // action of the compare register in cycle 4 to 5
   logic                          act;
   logic                          act_load;
@@ -758,10 +765,46 @@ module l1d_miss_table
     for (int p = 0; p < SECTORS; p++) begin
       for (int k = 0; k < RECORD_SLOTS; k++) begin
         if (record_write[p] && new_record[p] == 3'(k)) begin
-          record_miss[p][k] <= sector_entry[p];
           record_request[p][k] <= compare_id;
           record_lane_mask[p][k] <= sector_lanes[p];
           record_word_select[p][k] <= compare_lane_word;
+        end
+      end
+    end
+  end
+
+  // record entry write, one edge late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_record_write <= '0;
+    end else begin
+      for (int p = 0; p < SECTORS; p++) begin
+        for (int k = 0; k < RECORD_SLOTS; k++) begin
+          staged_record_write[p][k] <= record_write[p] && new_record[p] == 3'(k);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_request && compare_op == OP_LOAD) begin
+      staged_record_entry <= sector_entry;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < SECTORS; p++) begin
+      for (int k = 0; k < RECORD_SLOTS; k++) begin
+        record_entry_view[p][k] = staged_record_write[p][k] ? staged_record_entry[p] : record_miss[p][k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < SECTORS; p++) begin
+      for (int k = 0; k < RECORD_SLOTS; k++) begin
+        if (staged_record_write[p][k]) begin
+          record_miss[p][k] <= record_entry_view[p][k];
         end
       end
     end
@@ -773,7 +816,8 @@ module l1d_miss_table
 
   always_comb begin
     for (int k = 0; k < RECORD_SLOTS; k++) begin
-      record_match[k] = record_valid[record_query_sector][k] && record_miss[record_query_sector][k] == record_query_miss;
+      record_match[k] = record_valid[record_query_sector][k]
+                    && record_entry_view[record_query_sector][k] == record_query_miss;
     end
   end
 
@@ -801,7 +845,8 @@ module l1d_miss_table
         read_sendable[e*SECTORS+p] = valid[e] && pending[e][p] && (read_after[e*SECTORS+p] & write_pending) == '0;
       end
     end
-    busy = valid != '0 || record_valid != '0 || staged_write != '0 || compare_request || compare_fill;
+    busy = valid != '0 || record_valid != '0 || staged_write != '0 || staged_record_write != '0 || compare_request
+        || compare_fill;
   end
 
 endmodule

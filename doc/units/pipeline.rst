@@ -247,7 +247,11 @@ the entry of its line.
 Waiting requests are held in 8 records for each sector column, 32 in all. A
 record holds the miss entry, the id, the request's lanes of that sector and the
 word of every lane, and its column gives the sector. Each missing sector of a
-request takes one record of its column.
+request takes one record of its column. The record's miss entry is written one
+edge after its other fields, from registers loaded at the compare, because it
+waits for the allocation decision. In the cycle between, the fill's record match
+takes it from those registers, so the match sees the record as if it had been
+written whole.
 
 A load sector that misses is taken at edge 4 in this order:
 
