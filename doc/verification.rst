@@ -341,7 +341,7 @@ last line of each::
 
    signoff run signoff/erne_l1d.toml --only lock,design,bench
 
-The twelve runs together take about 4 s of simulation and 99,910 cycles. In
+The twelve runs together take about 4 s of simulation and 99,066 cycles. In
 the sign-off bench runs on the RTL of 49766a3 they took 4.2 s of processor
 time with the tests of that commit and 4.0 s with the additions for its
 survivors (section Mutants), on a shared machine. The additions lengthen
@@ -478,6 +478,36 @@ The mutants check of sign-off (``signoff run signoff/erne_l1d.toml --only
 mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
 reads it. The draw follows the text of each expression, so it moves when the
 RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
+
+Draw on 7f2addd
+~~~~~~~~~~~~~~~
+
+The RTL of 7f2addd also writes the miss table's new lines and record entries
+one edge late, merges the coalescer's offered group over both match entries and
+registers the probe engine's new store jobs. With three workers the run took
+15 min 9 s and caught 29 of 30 over all modules and 16 of 20 in control logic,
+with one more mutant of each draw proved equivalent by the check (``gate_reset``
+stuck at 0 in the return gate's enable, and ``lookup_request`` stuck at 1 in
+the miss table's early line match). Coverage stayed at 100% of 2,004 lines and
+711 branches.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - status
+   * - bit 0 of the state constant inverted in the tag clear's ``invalidate_busy``
+     - open, as in the draws below
+   * - ``gate_reset`` stuck at 1 in the fill input's gate enable
+     - no change at the ports in any run, not proved for all inputs. The enable register is then always set, so the
+       fill input's gate passes every edge.
+   * - ``stores_done`` no longer held
+     - as in the draw on 49766a3 below
+   * - reset term of the clock gate of fill buffer entry 0 in partition 0
+     - as in the draw on 49766a3 below
+   * - ``stage_valid[2]`` stuck at 1 as the load condition of the return slot's last ``stage_kind``
+     - proved by ``tb/proofs/return_slot.sh``, as in the draw on 49766a3 below
 
 Draw on 894282f
 ~~~~~~~~~~~~~~~
