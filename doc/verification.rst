@@ -479,10 +479,10 @@ mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
 reads it. The draw follows the text of each expression, so it moves when the
 RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
-Draw on 7f2addd
+Draw on 5b41d46
 ~~~~~~~~~~~~~~~
 
-The RTL of 7f2addd also writes the miss table's new lines and record entries
+The RTL of 5b41d46 also writes the miss table's new lines and record entries
 one edge late, merges the coalescer's offered group over both match entries and
 registers the probe engine's new store jobs. With three workers the run took
 15 min 9 s and caught 29 of 30 over all modules and 16 of 20 in control logic,

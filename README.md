@@ -52,7 +52,7 @@ Closed:
 - The full RTL, with `FILL_ENTRIES` = 4 and the data array on 32 `fakeram_256x64`.
   The twelve bench runs pass on the RTL and on Yosys's reading of it, the five
   second-review cases each have a directed test, the mutant check passes (29 of
-  30 caught, 17 of 20 in control logic, on 894282f) and coverage passes; all of
+  30 caught, 16 of 20 in control logic, on 5b41d46) and coverage passes; all of
   them, and the induction proof of the return slot's survivor, run in
   `make test`.
 - The constraints of both levels in both modes. `signoff run --early` reaches
@@ -96,7 +96,10 @@ Open, each listed in `signoff/pending`:
   49766a3, and the registered cones with the split gates -254.8 ps and
   -90.4 ps on 894282f, whose placement came out 181 ps worse; the remaining
   misses are in the coalescer's lane grouping and head select and at the
-  request-input registers ([record](runs/top-tree-final-views.rst)).
+  request-input registers ([record](runs/top-tree-final-views.rst)). Four
+  further RTL changes for those misses (miss table line and record writes,
+  coalescer group merge, probe store jobs) pass the bench, mutants and coverage
+  and have not been through the flow.
 - The top's size is 2.6 times the planned 36,000 cells.
 - The partition's sign-off is open on its unread `cmd_release` input, which is
   to be removed at both levels.
@@ -108,10 +111,12 @@ Open, each listed in `signoff/pending`:
   (282.3 ps at SS); flat timing gives the top's misses again (setup -251.4 ps
   at SS, hold -93.5 ps at FF in func and shift); the summed IR drop fails (8.05%).
 
-The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with four later
-changes listed there with their reasons: the root clock gate enables (49766a3)
-and the three registered setup cones of the routed top's sign-off (9702440,
-1c015a6, 894282f). No level is signed off.
+The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with eight later
+changes listed there with their reasons: the root clock gate enables (49766a3),
+the three registered setup cones of the routed top's sign-off (9702440,
+1c015a6, 894282f) and four changes for the misses of the top's tree stage on
+the final views (efd7afe, 893a21a, 04267ef, 5b41d46), none of them laid out
+yet. No level is signed off.
 
 ## Tools
 
