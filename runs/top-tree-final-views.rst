@@ -127,6 +127,16 @@ registers and 259 ``part_fill_data``.
      - -90.4 ps
      - 7,699
 
+Global routing of this last tree (``make flow-erne_l1d-grt NUM_CORES=8``, on a
+machine shared with sign-off and test runs) had not removed its overflow after
+27 of its 30 extra iterations and about two hours at this hand-off; its
+outcome is not known.
+
+Four further RTL changes for these misses (efd7afe, 893a21a, 04267ef, 5b41d46:
+the miss table's line and record writes one edge late behind a bypass, the
+coalescer's group merge over both entries, the probe engine's registered store
+job) pass the bench, mutants and coverage and have not been through the flow.
+
 Not settled: the setup figures mix the new placement with the tree changes, and
 no run separates them. The next steps are placement bounds that keep the
 request-input and return registers by their pins, the coalescer's lane
