@@ -569,10 +569,6 @@ and takes 600 ps of a partition output.
      - in
      - 2
      - 0 load, 1 store, 2 fill, 3 fill return
-   * - ``cmd_release``
-     - in
-     - 1
-     - the command is the last use of fill buffer entry ``cmd_entry``
    * - ``cmd_row``
      - in
      - 1

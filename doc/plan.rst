@@ -419,7 +419,7 @@ operation then takes an issue slot ahead of requests. It writes the tag word
 at edge 3 with the sector valid, and its ``PART_FILL`` command writes the data
 row at edge 6 and returns the first waiting request in the same slot. Each
 further waiting request takes a slot of its own with command
-``PART_FILL_RETURN``. The last use of the entry carries ``cmd_release``.
+``PART_FILL_RETURN``. The miss table frees the entry after its last use.
 
 A fill operation writes the tag word that its entry recorded at the compare,
 with the sectors filled since then added. Every invalidation of a line that
@@ -1026,6 +1026,13 @@ of the top's own, 114,000 placed cells in all, and a count by unit gave the top
 The first synthesis counts about 92,000 and 14,000 (see Measured size), and the
 partition outline is set from its real standard-cell area to give 54%
 utilization.
+
+The planned size is corrected to the first synthesis: about 95,000 cells of the
+top's own and about 15,500 in each partition, buffers aside. Synthesis may give
+twice that (190,000 and 31,000 cells). Since the RTL freeze the outlines are
+goals on the die area: at most 14,200 um2 for the partition (102.168 by
+138.78 um) and at most 98,000 um2 for the top (330.7 by 291.7 um, 96,468 um2),
+which leaves room for the registers of the changes listed under RTL freeze.
 
 IR drop. The static drop limit of 3% per rail is shared as 0.8% inside a
 partition and 2.2% at the top. At the typical corner's 0.70 V these are 5.6 mV

@@ -531,7 +531,6 @@ module erne_l1d
   logic [SECTORS-1:0]            cmd_possible;
   logic [SECTORS-1:0]            cmd_valid;
   logic [SECTORS*2-1:0]          cmd_op;
-  logic [SECTORS-1:0]            cmd_release;
   logic [SECTORS-1:0]            cmd_row;
   logic [SECTORS*8-1:0]          cmd_addr;
   logic [SECTORS*ENTRY_BITS-1:0] cmd_entry;
@@ -629,7 +628,6 @@ module erne_l1d
     .cmd_possible(cmd_possible),
     .cmd_valid(cmd_valid),
     .cmd_op(cmd_op),
-    .cmd_release(cmd_release),
     .cmd_row(cmd_row),
     .cmd_addr(cmd_addr),
     .cmd_entry(cmd_entry),
@@ -1110,7 +1108,6 @@ module erne_l1d
     .scan_out(scan_out[1:0]),
     .cmd_valid(cmd_valid[0]),
     .cmd_op(cmd_op[1:0]),
-    .cmd_release(cmd_release[0]),
     .cmd_row(cmd_row[0]),
     .cmd_addr(cmd_addr[7:0]),
     .cmd_entry(cmd_entry[0*ENTRY_BITS +: ENTRY_BITS]),
@@ -1134,7 +1131,6 @@ module erne_l1d
     .scan_out(scan_out[3:2]),
     .cmd_valid(cmd_valid[1]),
     .cmd_op(cmd_op[3:2]),
-    .cmd_release(cmd_release[1]),
     .cmd_row(cmd_row[1]),
     .cmd_addr(cmd_addr[15:8]),
     .cmd_entry(cmd_entry[1*ENTRY_BITS +: ENTRY_BITS]),
@@ -1158,7 +1154,6 @@ module erne_l1d
     .scan_out(scan_out[5:4]),
     .cmd_valid(cmd_valid[2]),
     .cmd_op(cmd_op[5:4]),
-    .cmd_release(cmd_release[2]),
     .cmd_row(cmd_row[2]),
     .cmd_addr(cmd_addr[23:16]),
     .cmd_entry(cmd_entry[2*ENTRY_BITS +: ENTRY_BITS]),
@@ -1182,7 +1177,6 @@ module erne_l1d
     .scan_out(scan_out[7:6]),
     .cmd_valid(cmd_valid[3]),
     .cmd_op(cmd_op[7:6]),
-    .cmd_release(cmd_release[3]),
     .cmd_row(cmd_row[3]),
     .cmd_addr(cmd_addr[31:24]),
     .cmd_entry(cmd_entry[3*ENTRY_BITS +: ENTRY_BITS]),

@@ -15,7 +15,6 @@ module erne_l1d_part
   input  logic                       cmd_valid,
   input  logic [1:0]                 cmd_op,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic                       cmd_release,
   // verilator lint_on UNUSEDSIGNAL
   input  logic                       cmd_row,
   input  logic [7:0]                 cmd_addr,

@@ -107,7 +107,6 @@ module l1d_compare
   output logic [SECTORS-1:0]                cmd_possible,
   output logic [SECTORS-1:0]                cmd_valid,
   output logic [SECTORS*2-1:0]              cmd_op,
-  output logic [SECTORS-1:0]                cmd_release,
   output logic [SECTORS-1:0]                cmd_row,
   output logic [SECTORS*8-1:0]              cmd_addr,
   output logic [SECTORS*ENTRY_BITS-1:0]     cmd_entry,
@@ -283,7 +282,6 @@ module l1d_compare
   // partition commands
   logic [SECTORS-1:0]          next_cmd_valid;
   logic [SECTORS*2-1:0]        next_cmd_op;
-  logic [SECTORS-1:0]          next_cmd_release;
   logic [SECTORS-1:0]          next_cmd_row;
   logic [SECTORS*8-1:0]        next_cmd_addr;
   logic [SECTORS*ENTRY_BITS-1:0] next_cmd_entry;
@@ -295,7 +293,6 @@ module l1d_compare
   always_comb begin
     next_cmd_valid = '0;
     next_cmd_op = '0;
-    next_cmd_release = '0;
     next_cmd_row = '0;
     next_cmd_addr = '0;
     next_cmd_entry = '0;
@@ -321,7 +318,6 @@ module l1d_compare
         if (lookup_fill_partition == 2'(p)) begin
           next_cmd_valid[p] = 1'b1;
           next_cmd_op[p*2 +: 2] = (lookup_fill_first && lookup_fill_write) ? PART_FILL : PART_FILL_RETURN;
-          next_cmd_release[p] = lookup_release;
           next_cmd_row[p] = lookup_fill_set[0];
           next_cmd_addr[p*8 +: 8] = {lookup_fill_set[6:1], lookup_fill_way};
           next_cmd_entry[p*ENTRY_BITS +: ENTRY_BITS] = lookup_fill_buffer;
@@ -394,7 +390,6 @@ module l1d_compare
     if (lookup_request || lookup_fill) begin
       compare_lane_word <= lookup_fill ? record_words : lookup_lane_word;
       cmd_op <= next_cmd_op;
-      cmd_release <= next_cmd_release;
       cmd_row <= next_cmd_row;
       cmd_addr <= next_cmd_addr;
       cmd_entry <= next_cmd_entry;

@@ -38,8 +38,7 @@ module l1d_l2req_queue
 
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
-  logic [INDEX_BITS:0]   used_count;
-  logic [INDEX_BITS:0]   used_next;
+  logic [3:0]            free_next;
 
   // credits
   logic                  credit_taken;
@@ -48,9 +47,9 @@ module l1d_l2req_queue
   logic                  push;
   logic                  send;
 
-  assign push = push_valid & (used_count != (INDEX_BITS + 1)'(DEPTH));
-  assign send = (used_count != '0) & (credit_count != '0);
-  assign used_next = used_count + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(send);
+  assign push = push_valid & (free_slots != '0);
+  assign send = (free_slots != 4'(DEPTH)) & (credit_count != '0);
+  assign free_next = free_slots - 4'(push) + 4'(send);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -67,7 +66,6 @@ module l1d_l2req_queue
     if (!rst_n) begin
       write_index <= '0;
       read_index <= '0;
-      used_count <= '0;
       free_slots <= 4'(DEPTH);
       credit_count <= '0;
     end else begin
@@ -77,8 +75,7 @@ module l1d_l2req_queue
       if (send) begin
         read_index <= read_index + 1'b1;
       end
-      used_count <= used_next;
-      free_slots <= 4'(DEPTH) - 4'(used_next);
+      free_slots <= free_next;
       credit_count <= credit_count + CREDIT_BITS'(credit_taken) - CREDIT_BITS'(send);
     end
   end

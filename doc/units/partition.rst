@@ -121,8 +121,8 @@ top.
 - A fill beat into an entry is presented at least one cycle after the command
   that releases the entry.
 
-``cmd_release`` is not used inside the partition, because the top keeps the
-free list of the fill entries.
+The partition has no release input, because the top keeps the free list of
+the fill entries.
 
 Each fill entry and the merge entry is clocked through its own ``clock_gate``,
 which is enabled in the cycle in which the entry is written, or while reset is

@@ -442,7 +442,7 @@ its valid bits and the fill's sector) is formed from the miss entry after the
 issue register, in the cycle before the write. The first waiting record is chosen in the
 following cycle, so a load that joins in the cycle of the choice is still
 answered. Every further record takes a slot of its own with
-``PART_FILL_RETURN``. The last use carries ``cmd_release``.
+``PART_FILL_RETURN``. The miss table frees the entry after its last use.
 
 An entry is freed at edge 6 of its last use, and its credit is registered at
 the same edge. The partition captures the entry at edge 7, and a new beat

@@ -37,7 +37,7 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
 # command port
-set command_inputs [get_ports {cmd_valid cmd_op* cmd_release cmd_row cmd_addr* cmd_entry* cmd_lane_valid* cmd_lane_word* cmd_store_data* cmd_store_mask*}]
+set command_inputs [get_ports {cmd_valid cmd_op* cmd_row cmd_addr* cmd_entry* cmd_lane_valid* cmd_lane_word* cmd_store_data* cmd_store_mask*}]
 set_input_delay {*}$core_outside -max 6000 $command_inputs
 set_input_delay {*}$core_outside -min 40 $command_inputs
 

@@ -37,7 +37,7 @@ for {set lane 0} {$lane < [llength $lane_valid]} {incr lane} {
 
 # command port, with clock, reset and test in the middle
 set command_pins {}
-foreach name {cmd_valid cmd_op cmd_release cmd_row cmd_addr cmd_entry cmd_lane_valid cmd_lane_word} {
+foreach name {cmd_valid cmd_op cmd_row cmd_addr cmd_entry cmd_lane_valid cmd_lane_word} {
   lappend command_pins {*}[port_bits $block $name]
 }
 foreach name {clk_core rst_core_n scan_en test_mode} {

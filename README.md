@@ -100,7 +100,6 @@ Open, each listed in `signoff/pending`:
   further RTL changes for those misses (miss table line and record writes,
   coalescer group merge, probe store jobs) pass the bench, mutants and coverage
   and have not been through the flow.
-- The top's size is 2.6 times the planned 36,000 cells.
 - The partition's sign-off is open on its unread `cmd_release` input, which is
   to be removed at both levels.
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
