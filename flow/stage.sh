@@ -27,9 +27,9 @@ hash=$(
         exit 1
       fi
     done
-    # The thread or core count changes how fast a stage runs, not what it reads, so it
-    # is left out.
-    printf '%s\n' "${command[@]}" | sed -E 's/NUM_CORES=[0-9]+//g; s/-threads [0-9]+//g; s/ -j [0-9]+//g'
+    # The thread or core count changes how fast a stage runs, not what it reads, and the
+    # checkout's own path only where it runs, so both are left out.
+    printf '%s\n' "${command[@]}" | sed -E "s|$PWD/|./|g; s/NUM_CORES=[0-9]+//g; s/-threads [0-9]+//g; s/ -j [0-9]+//g"
   } | sha256sum | cut -d' ' -f1
 )
 
