@@ -65,7 +65,7 @@ flow-$(1)-floorplan: flow-$(1)-synth
 .PHONY: flow-$(1)-global-place
 flow-$(1)-global-place: flow-$(1)-floorplan
 	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/global_place \
-	  $$(call flow_stamps,$(1))/floorplan flow/$(1)/place.mk flow/scan/stitch.tcl flow/supply.tcl -- \
+	  $$(call flow_stamps,$(1))/floorplan flow/$(1)/place.mk flow/scan/stitch.tcl flow/supply.tcl $$(wildcard flow/$(1)/global_place.tcl) -- \
 	  sh -c "$$(call flow_orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
 
 .PHONY: flow-$(1)-place
@@ -242,7 +242,7 @@ flow-erne_l1d_part-abstract: flow-erne_l1d_part-$(flow_abstract_stage_$(FLOW_ABS
 # the top starts from the partition's views: its floorplan from the abstract, and
 # its tree and timing repair from the timing views (placement reads the views of
 # its time and is not run again for new ones)
-erne_l1d_floorplan_inputs = $(FLOW_ABSTRACT)/erne_l1d_part.lef
+erne_l1d_floorplan_inputs = $(FLOW_ABSTRACT)/erne_l1d_part.lef flow/erne_l1d/port_regions.tcl flow/port_registers.tcl
 erne_l1d_cts_inputs = $(FLOW_ABSTRACT)/erne_l1d_part_slow.lib $(FLOW_ABSTRACT)/erne_l1d_part_fast.lib flow/erne_l1d/pre_cts.tcl flow/erne_l1d/post_cts.tcl flow/erne_l1d/gate_clocks.tcl
 flow-erne_l1d-floorplan: flow-erne_l1d_part-abstract
 

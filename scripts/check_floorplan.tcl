@@ -35,6 +35,8 @@ switch $design {
     set top_routing_layer M7
     set top_supply_layer M9
     set chains {8 clk_core 9 clk_core 10 clk_core 11 clk_mmu}
+    set port_patterns {req_* ret_* l2req_* fill_* tlb_* mmu_*}
+    set port_distance 30.0
   }
   default {
     utl::error FLW 931 "check_floorplan has no targets for $design"
@@ -526,6 +528,41 @@ if {$design eq "erne_l1d"} {
       lappend failures "chain $chain does not pass through [$partition getName] chain $local"
     }
   }
+}
+
+# port registers
+# In the top every register that takes or drives a signal pin stands within the
+# distance of that pin, from the pin's centre to the register's (Manhattan). The
+# partition's command, fill and return registers stand beside the data macros
+# that they address or read, and are not bounded.
+if {[info exists port_patterns]} {
+  source [file join [file dirname [file normalize [info script]]] .. flow port_registers.tcl]
+  set port_registers [port_registers $block $port_patterns]
+  if {![llength $port_registers]} {
+    lappend failures "no port register found"
+  }
+  set far 0
+  set farthest 0.0
+  foreach found $port_registers {
+    lassign $found register term
+    lassign [pin_centre $term] pin_x pin_y
+    set box [$register getBBox]
+    set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $port_distance} {
+      if {$far < 5} {
+        lappend failures [format "port register %s stands %.1f um from its pin %s" [$register getName] $distance [$term getName]]
+      }
+      incr far
+    }
+  }
+  puts [format "check_floorplan: %d port registers, farthest %.1f um from its pin (at most %.0f um)" \
+    [llength $port_registers] $farthest $port_distance]
+  if {$far > 5} {
+    lappend failures "[expr {$far - 5}] more port registers beyond $port_distance um"
+  }
+} else {
+  puts "check_floorplan: port registers of $design not bounded"
 }
 
 foreach failure $failures {

@@ -205,3 +205,5 @@ set signals [llength [lsearch -all -inline -not -regexp [lmap term [$block getBT
 if {$placed != $signals} {
   utl::error FLW 964 "pins.tcl places $placed of $signals signal pins"
 }
+
+source [file join [file dirname [info script]] port_regions.tcl]
