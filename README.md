@@ -16,8 +16,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst), the testbench in
-[doc/verification.rst](doc/verification.rst) and the hand-off in
-[doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
+[doc/verification.rst](doc/verification.rst), the hand-off in
+[doc/integration.rst](doc/integration.rst) and the rebank on the new memory
+release in [doc/rebank.rst](doc/rebank.rst). Runs are recorded in [runs/](runs/index.rst).
 
 ## Targets
 
