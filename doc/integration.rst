@@ -1,12 +1,21 @@
 Erne-L1D integration notes
 ==========================
 
-Erne-L1D is handed over as a routed block, ``erne_l1d``, of 330.7 by 291.7 um,
-which contains four copies of one hardened data partition, ``erne_l1d_part``.
-This document gives what the chip integrator needs to place, connect, time,
-power and test it. The ports and their behaviour are given in the Erne-L1D
-interface, and the design, floorplan and clocking in the Erne-L1D
-specification.
+Erne-L1D is the 64 KB level-one data cache of one shader core. It is handed
+over as a routed block, ``erne_l1d``, of 330.7 by 291.7 um, which contains four
+copies of one hardened data partition, ``erne_l1d_part``, and 16 tag macros. It
+runs on ``clk_core`` at 1.0 GHz, with a 400 MHz ``clk_mmu`` for the shootdown
+port. The ports and their behaviour are given in the Erne-L1D interface, and the
+design, floorplan and clocking in the Erne-L1D specification.
+
+No level is signed off. The figures of the top come from the routed top of RTL
+49766a3 (flow cc3fc4d), which is being rebuilt, and those of the partition from
+its repaired layout of RTL eae1a00. The runs are listed in the section Runs,
+and the tables name them by the short names given there. A path through a data
+or tag macro is timed with the macros' typical-only Liberty view, and the top's
+sign-off times each partition by its Liberty model and checks its layout through
+its abstract. Figures that rest on either are estimates, and so is every power
+and IR drop figure.
 
 Views
 -----
@@ -17,31 +26,219 @@ Views
    * - view
      - level
      - contents
+     - made by
    * - abstract LEF
      - partition
      - outline, pins on the spine-facing edge, obstructions on M1 to M6, supply pins on M6
+     - ``make flow-erne_l1d_part-abstract``
    * - Liberty
      - partition
      - one timing model for each of the SS, TT and FF corners
+     - ``make flow-erne_l1d_part-abstract``
    * - routed database
      - top
      - the placed and routed top with its partitions
+     - ``make flow-erne_l1d-final``
    * - GDS
      - top
      - the full layout, partitions included
+     - ``make flow-erne_l1d-final``
    * - netlist
      - top and partition
      - the final netlists, with scan
+     - ``make flow-erne_l1d-final``, ``make flow-erne_l1d_part-eco``
    * - SPEF
      - top and partition
      - extracted parasitics for each corner
+     - sign-off's extraction in ``make signoff``
    * - SDC
      - top and partition
      - one constraint set for each mode, ``func`` and ``shift``
+     - ``flow/constraints``
 
 The Makefile builds every view from the repository's own checkout. The data
 macros have only a typical Liberty view, so every partition arc that passes
 through a macro is an estimate at the SS and FF corners.
+
+The partition views of eae1a00 still carry the input ``cmd_release``, which
+the RTL of e74bdf1 removes at both levels. Views made from that RTL will not
+have it.
+
+Outline
+-------
+
+.. list-table:: Floorplan of the routed top (top layout run)
+   :header-rows: 1
+
+   * - item
+     - place
+     - size
+   * - die
+     - origin at (0, 0)
+     - 330.696 by 291.72 um, 96,471 um2
+   * - ``u_part0``, north-west, MY
+     - (1.080, 151.680) um
+     - 102.168 by 138.78 um
+   * - ``u_part1``, north-east, R0
+     - (227.448, 151.680) um
+     - 102.168 by 138.78 um
+   * - ``u_part2``, south-west, MY
+     - (1.080, 1.152) um
+     - 102.168 by 138.78 um
+   * - ``u_part3``, south-east, R0
+     - (227.448, 1.152) um
+     - 102.168 by 138.78 um
+   * - spine
+     - x = 103.248 to 227.448 um
+     - 124.2 um wide
+   * - channel between the north and south partitions, each side
+     - y = 139.932 to 151.680 um
+     - 11.75 um high
+   * - tag macros, banks 0 and 1 (MY)
+     - x = 115.248 um, y = 92.88 to 194.80 um
+     - 8 of 6.08 by 11.2 um
+   * - tag macros, banks 2 and 3 (R0)
+     - x = 209.368 um, y = 92.88 to 194.80 um
+     - 8 of 6.08 by 11.2 um
+
+Each partition keeps its eight data macros in a block of 90.9 by 86.2 um
+against its outer edge, and its pins face the spine (Erne-L1D rebank note,
+section Placement). The outline is a goal of at most 98,000 um2 for the top
+and 14,200 um2 for the partition. The flow sets the spine's width from the
+top's synthesized area, so the rebuilt top can differ from the table.
+
+Pins
+----
+
+Signal pins lie on the south and north edges of the spine and on the east edge
+at the channel between the east partitions. The west edge and the partitions'
+outer edges have none. Each pin is a shape 0.2 um deep at the die edge, of its
+layer's wire width. ``VDD`` and ``VSS`` have no edge pins and are fed from M9
+(section Supply).
+
+.. list-table:: Pins by edge and layer (top layout run)
+   :header-rows: 1
+
+   * - edge
+     - span
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - pins
+   * - south
+     - x = 103.80 to 226.92 um
+     - 865
+     -
+     - 591
+     -
+     - 457
+     - 1,913
+   * - north
+     - x = 103.84 to 226.84 um
+     - 259
+     -
+     - 197
+     -
+     - 173
+     - 629
+   * - east
+     - y = 140.41 to 151.18 um
+     -
+     - 69
+     -
+     - 53
+     -
+     - 122
+
+Each edge offers every second track of its layers, less the tracks beside the
+supply straps, and the pins of an edge are spread over those slots in the order
+below. Consecutive pins change layer, so the layer of a single bit follows from
+the final DEF and not from a rule.
+
+.. list-table:: Pin order along each edge
+   :header-rows: 1
+
+   * - edge
+     - order, from west to east or from south to north
+   * - south
+     - lanes 0 to 7, then ``req_valid``, ``req_op``, ``req_id``, ``req_ready``, ``clk_core``, ``rst_core_n``, ``ret_valid``, ``ret_kind``, ``ret_id``, then lanes 8 to 15
+   * - north
+     - ``l2req_credit``, ``l2req_valid``, ``l2req_op``, ``l2req_entry``, ``l2req_addr``, ``l2req_mask``, ``l2req_data``, ``scan_en``, ``test_mode``, ``scan_in[i]`` and ``scan_out[i]`` in pairs, ``fill_credit``, ``fill_valid``, ``fill_entry``, ``fill_sector``, ``fill_data``
+   * - east
+     - ``tlb_req_valid``, ``tlb_req_ready``, ``tlb_req_vpn``, ``tlb_resp_valid``, ``tlb_resp_ready``, ``tlb_resp_ppn``, ``tlb_resp_size``, ``tlb_resp_fault``, ``rst_mmu_n``, ``clk_mmu``, ``mmu_valid``, ``mmu_ready``, ``mmu_size``, ``mmu_ppn``, ``mmu_ack``
+
+A lane's 118 pins are grouped in this order: ``req_lane_valid``, 48 bits of
+``req_addr``, 32 of ``req_data``, 4 of ``req_mask``, ``ret_lane_valid`` and 32
+of ``ret_data``, each bus from bit 0 up.
+
+.. list-table:: Lane pins on the south edge (top layout run)
+   :header-rows: 1
+
+   * - lane
+     - x
+     - lane
+     - x
+   * - 0
+     - 103.80 to 111.43 um
+     - 8
+     - 166.29 to 173.56 um
+   * - 1
+     - 111.50 to 118.81 um
+     - 9
+     - 173.63 to 181.56 um
+   * - 2
+     - 118.84 to 126.61 um
+     - 10
+     - 181.63 to 188.90 um
+   * - 3
+     - 126.62 to 134.16 um
+     - 11
+     - 188.97 to 196.67 um
+   * - 4
+     - 134.18 to 141.47 um
+     - 12
+     - 196.75 to 204.25 um
+   * - 5
+     - 141.56 to 149.52 um
+     - 13
+     - 204.30 to 211.60 um
+   * - 6
+     - 149.53 to 156.83 um
+     - 14
+     - 211.64 to 219.57 um
+   * - 7
+     - 156.92 to 164.62 um
+     - 15
+     - 219.61 to 226.92 um
+
+.. list-table:: Clock and reset pins (top layout run)
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - place
+     - layer
+   * - ``clk_core``
+     - south
+     - x = 165.564 um
+     - M5
+   * - ``rst_core_n``
+     - south
+     - x = 165.573 um
+     - M3
+   * - ``clk_mmu``
+     - east
+     - y = 147.516 um
+     - M4
+   * - ``rst_mmu_n``
+     - east
+     - y = 147.472 um
+     - M6
+
+Signals use M1 to M7 inside the block. M8 and M9 carry only supply, and the
+block offers nothing above M7 for routing across it.
 
 Clocks and resets
 -----------------
@@ -77,75 +274,463 @@ the other, and is synchronized inside the block. The clock of a domain must run
 while its reset is released, because the release and the tag clear that follows
 it are clocked.
 
+Clock latency
+~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's port
+registers, which is the block's insertion delay as seen from its clock pins.
+
+.. list-table:: Clock arrival at the port registers, functional mode (top sign-off run)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, mean
+     - 727.3 ps
+     - 534.5 ps
+     - 422.9 ps
+   * - ``clk_core``, latest port register (``ret_data[483]``)
+     - 816.2 ps
+     - 617.0 ps
+     - 499.0 ps
+   * - ``clk_core``, port skew (limit 50 ps)
+     - 89.0 ps
+     - 82.5 ps
+     - 76.1 ps
+   * - ``clk_mmu``, mean
+     - 319.2 ps
+     - 223.5 ps
+     - 169.8 ps
+   * - ``clk_mmu``, port skew (limit 125 ps)
+     - 6.7 ps
+     - 5.6 ps
+     - 6.1 ps
+
+In ``shift`` at SS the mean arrival is 783.8 ps for the ``clk_core`` port
+registers outside the clock gates, 725.3 ps behind them and 322.8 ps on
+``clk_mmu``. The rebuilt top's tree is not routed yet. At its tree stage, with
+placement parasitics, the mean arrival of the top's registers was 844.4 ps at
+SS on RTL 49766a3 and 768.4 ps on RTL 894282f with the split clock gates
+(top tree run).
+
+Inside a partition the registers are clocked at a mean of 330.8 ps (SS),
+238.9 ps (TT) and 186.7 ps (FF) after its clock pin, and its port registers lie
+within 47.6 ps of that mean at SS (partition sign-off run). The partition's
+Liberty models carry that latency as clock tree paths.
+
+.. list-table:: Clock arrival by level, flat timing of both routed levels (own checks run)
+   :header-rows: 1
+
+   * - registers
+     - SS
+     - TT
+     - FF
+   * - top, ``clk_core``
+     - 630.1 to 816.2 ps
+     - 457.2 to 617.0 ps
+     - 359.2 to 499.0 ps
+   * - ``u_part0``
+     - 781.8 to 861.5 ps
+     - 560.7 to 638.7 ps
+     - 434.5 to 510.4 ps
+   * - ``u_part1``
+     - 787.3 to 866.9 ps
+     - 564.1 to 642.2 ps
+     - 437.2 to 513.0 ps
+   * - ``u_part2``
+     - 797.7 to 877.3 ps
+     - 585.0 to 663.1 ps
+     - 461.3 to 537.2 ps
+   * - ``u_part3``
+     - 832.8 to 912.4 ps
+     - 612.2 to 690.5 ps
+     - 484.1 to 560.3 ps
+   * - ``clk_core`` skew across the partitions and the top (limit 100 ps)
+     - 282.3 ps
+     - 233.2 ps
+     - 201.2 ps
+   * - top, ``clk_mmu``
+     - 317.7 to 327.5 ps
+     - 221.5 to 230.7 ps
+     - 168.1 to 177.2 ps
+   * - ``clk_mmu`` skew
+     - 9.8 ps
+     - 9.2 ps
+     - 9.2 ps
+
+The top's tree of that layout was balanced to the partition's tree-stage views,
+whose latency is short of the routed partition's, so the partitions are clocked
+later than the top's registers.
+
+Reset release
+~~~~~~~~~~~~~
+
+Each reset passes through one ``reset_sync`` in its own domain, which asserts
+at once and releases on the second edge. The two resets need no order between
+them. After ``rst_core_n`` is released the top clears the 32 rows of its four
+tag banks in parallel, and only then raises ``req_ready`` and grants the first
+fill credits. ``mmu_ready`` rises once the ``clk_mmu`` side is idle and the core
+side has ended its tag clear. A shootdown that was pending during a
+``clk_core`` reset is acknowledged after the tag clear. The Erne-L1D interface
+(section Resets) gives what a reset of one domain alone does.
+
+.. list-table:: First cycles after a release of both resets at one ``clk_core`` edge (four-state run)
+   :header-rows: 1
+
+   * - event
+     - edge after the release
+   * - ``req_ready`` high, first request taken
+     - 36th ``clk_core`` edge
+   * - ``fill_credit`` high on all four columns, three cycles each
+     - 36th to 38th ``clk_core`` edges, taken by the L2
+   * - ``mmu_ready`` high
+     - 17th ``clk_mmu`` edge
+
+The release of the L2 side of both L2 ports is given in the section L2 ports.
+The testbench checks that no fill credit comes within 7 edges of the cache's
+release.
+
+Sixteen registers of the top are set or reset asynchronously and are on no
+scan chain: the four flip-flops of the two reset synchronizers, and the twelve
+enable registers of the root clock gates, which ``rst_core_n`` sets so that a
+reset opens every gate before its first edge.
+
+Credits after reset
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - after a ``clk_core`` reset
+   * - ``l2req_credit``
+     - the cache holds no credit and sends nothing until the L2 grants one, at most 16 granted and not yet used
+   * - ``fill_credit[s]``
+     - the cache grants ``FILL_ENTRIES - 1`` = 3 credits to each column after its tag clear, and one more whenever a fill buffer entry of that column is freed
+   * - ``tlb_``
+     - the L2 TLB side is reset with ``rst_core_n``, so no answer to a request from before the reset arrives after it
+
+In ``test=reset_core`` the least fill rate over its nine fill bursts after
+resets is 100% (``reset_fill_rate_pct``, top sign-off run).
+
 Port budgets
 ------------
 
 A budget is the part of the cycle that the outside uses, counted from the mean
 clock arrival at the block's port registers. The outside drives each input
-through a ``BUFx2_ASAP7_75t_R`` and loads each output with 5 fF.
+through a ``BUFx2_ASAP7_75t_R`` and loads each output with 5 fF. The minimum
+input and output delays are 0 ps from that mean arrival in both modes.
 
-.. list-table::
+.. list-table:: Budgets by mode
    :header-rows: 1
 
    * - edge
      - ports
      - clock
-     - input budget
-     - output budget
+     - ``func`` input
+     - ``func`` output
+     - ``shift`` input
+     - ``shift`` output
    * - south
      - ``req_``
      - ``clk_core``
      - 450 ps
      - 500 ps (``req_ready``)
+     - 4.5 ns
+     - 5.0 ns
    * - south
      - ``ret_``
      - ``clk_core``
      -
      - 500 ps
+     -
+     - 5.0 ns
    * - north
      - ``l2req_``, ``fill_``
      - ``clk_core``
      - 400 ps
      - 400 ps
+     - 4.0 ns
+     - 4.0 ns
    * - east
      - ``tlb_``
      - ``clk_core``
      - 400 ps
      - 400 ps
+     - 4.0 ns
+     - 4.0 ns
    * - east
      - ``mmu_``
      - ``clk_mmu``
      - 1.1 ns
      - 1.1 ns
+     - 4.4 ns
+     - 4.4 ns
+   * - north
+     - ``scan_en``, ``test_mode``, chains 0 to 10
+     - ``clk_core``
+     - 400 ps
+     - 400 ps
+     - 4.0 ns
+     - 4.0 ns
+   * - north
+     - chain 11
+     - ``clk_mmu``
+     - 1.0 ns
+     - 1.0 ns
+     - 4.0 ns
+     - 4.0 ns
 
-Pins and power
---------------
+Shift runs both clocks at 10 ns and keeps each port's functional share of the
+cycle. ``rst_core_n`` and ``rst_mmu_n`` have no budget. Their paths are
+bounded to one ``clk_core`` cycle, because they are released through the
+synchronizers.
 
-Pin sides and layers are those of the specification (section Floorplan). Lane
-``i``'s request and return pins are grouped together in lane order, lane 0 at
-the west. ``clk_core`` and ``rst_core_n`` enter the south edge at the centre
-line, ``clk_mmu`` and ``rst_mmu_n`` the east edge beside the ``mmu_`` pins, and
-the scan ports the north edge.
+Inside the top, a partition input is given 600 ps of the cycle and a
+partition output 600 ps (6.0 ns in ``shift``), with the earliest partition
+input 40 ps after the partition's mean clock arrival.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only supply, and the
-block offers nothing above M7 for routing across it. ``VDD`` and ``VSS`` are
-fed from M9 at a 50 um bump pitch, which is where the chip's supply must reach
-the block.
+.. list-table:: Port timing of the routed top against the budgets (top sign-off run)
+   :header-rows: 1
 
-The block's static IR drop, from its M9 feed points to the cells, is at most 3%
-per rail, shared as 2.2% in the top and 0.8% in each partition. The drop of the
-chip's grid and package up to those feed points adds to it and is the chip's
-own budget.
+   * - check
+     - SS
+     - TT
+     - FF
+   * - output setup, functional
+     - -85.5 ps on 5 of 932 outputs (``ret_data[336]``)
+     - +94.8 ps
+     - +193.0 ps
+   * - input hold, functional, at the request-input registers (``req_data[55]``)
+     - -118.3 ps
+     - -110.7 ps
+     - -101.9 ps
+   * - output hold, functional
+     - +121.7 ps
+     - +74.7 ps
+     - +46.0 ps
 
-Scan
-----
+The input hold misses because the request-input registers sit behind the
+deepest inferred clock gates and are clocked 58 ps (SS) to 93 ps (FF) after the
+mean arrival. The rebuilt top splits those gates.
 
-The block has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``, shifted at
-100 MHz with ``scan_en`` and ``test_mode`` at 1. Chain ``2p+c`` is chain ``c`` of
-partition ``u_part<p>``, chains 8 to 10 the top's ``clk_core`` registers and chain 11
-the ``clk_mmu`` registers. No chain mixes clocks. ``test_mode`` opens every
-clock gate, and in ``func`` mode both ``scan_en`` and ``test_mode`` must be held
-at 0. The chain order and length are those of the final netlist.
+Scan and test modes
+-------------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` 1.0 GHz, ``clk_mmu`` 400 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - 100 MHz scan clock on both clock ports, resets held high
+
+These are the only modes that are constrained and timed. ``test_mode`` opens
+every clock gate. A capture cycle at speed is not constrained, and no capture
+is simulated.
+
+The block has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chain
+``2p+c`` is chain ``c`` of partition ``u_part<p>``, chains 8 to 10 hold the
+top's ``clk_core`` registers and chain 11 the ``clk_mmu`` registers. No chain
+mixes clocks, and the chains have no lock-up latches. The flow orders each
+clock's scan flops by the clock net that reaches them and then by place, so a
+chain crosses between a gate's registers and others only a few times. Each
+such step is a hold path like any other, which the flow's hold repair covers.
+No chain ends on the first stage of a synchronizer.
+
+.. list-table:: Chains of the routed top (own checks run)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 4, 6 (chain 0 of each partition)
+     - ``clk_core``
+     - 1,318
+     - same value
+   * - 1, 3, 5, 7 (chain 1 of each partition)
+     - ``clk_core``
+     - 1,317
+     - inverted
+   * - 8, 9
+     - ``clk_core``
+     - 6,515
+     - inverted
+   * - 10
+     - ``clk_core``
+     - 6,514
+     - same value
+   * - 11
+     - ``clk_mmu``
+     - 48
+     - same value
+
+The scan flops (``SDFH``) have only an inverted output, so a bit leaves a chain
+inverted when the chain holds an odd number of inversions. The chains hold
+30,132 registers. A full load of the longest chain takes 6,515 shift cycles,
+65.2 us at 100 MHz. The project's scan shift simulation shifted 64 bits through
+every chain of the routed netlists and read them back without error.
+
+.. list-table:: Shift timing
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - run
+   * - partition
+     - +3.64 ns
+     - +9.7 ps
+     - +1.5 ps
+     - partition sign-off
+   * - top, shift constraints of the run
+     - +753.8 ps
+     - -659.4 ps
+     - -384.1 ps
+     - top sign-off
+   * - top, corrected shift constraints
+     - met
+     - -88.5 ps (``probe_page`` to ``issue_page``)
+     - -93.5 ps
+     - top shift constraints
+
+Supply
+------
+
+``VDD`` and ``VSS`` are fed from M9. Each net has vertical M9 straps 1.6 um
+wide every 50 um, the bump pitch, and the two nets alternate 25 um apart. The
+straps run from y = 1.07 to 290.53 um.
+
+.. list-table:: M9 straps of the routed top (top layout run)
+   :header-rows: 1
+
+   * - net
+     - strap centres
+   * - ``VSS``
+     - x = 13.08, 63.08, 113.08, 163.08, 213.08, 263.08, 313.08 um
+   * - ``VDD``
+     - x = 38.08, 88.08, 138.08, 188.08, 238.08, 288.08 um
+
+The chip's bumps must land on these straps. Sign-off takes each whole M9 strap
+as an ideal source, so the drop along a strap from a bump to the strap's ends
+is the chip's, as is the drop of the chip's grid and package up to the straps.
+
+.. list-table:: Grid of the top
+   :header-rows: 1
+
+   * - layer
+     - strap pairs, routed top of 49766a3
+     - strap pairs, flow since 6f78983
+   * - M1, M2
+     - rails on every row, 0.54 um
+     - the same
+   * - M5
+     - every 5.4 um
+     - every 2.7 um
+   * - M6
+     - every 10.8 um
+     - every 5.4 um
+   * - M7
+     - every 10.8 um, down to the partitions' M6 pins
+     - every 5.4 um
+   * - M8
+     - every 25 um
+     - every 12.5 um
+   * - M9
+     - every 50 um
+     - the same
+
+Each partition has rails on M1 and M2, M5 straps every 5.4 um across its
+macros and M6 straps every 5.4 um, which are its supply pins and which the
+top's M7 straps meet. The tag and data macros take their M4 supply bars from
+the M5 straps.
+
+.. list-table:: Static IR drop, workload power at TT (estimates)
+   :header-rows: 1
+
+   * - level
+     - limit
+     - ``VDD``
+     - ``VSS``
+     - worst place
+     - run
+   * - partition, from its M6 pins
+     - 0.8%
+     - 0.45% (3.16 mV)
+     - 0.49% (3.41 mV)
+     - clock buffer ``clkbuf_3_6__f_clk_core_regs``
+     - partition sign-off
+   * - top, from its M9 straps
+     - 2.2%
+     - 7.59% (53.1 mV)
+     - 6.53% (45.7 mV)
+     - tag macro ``g_bank[1].u_tag_bank.g_way[1]`` at (118.3, 163.1) um
+     - top sign-off
+   * - sum of both levels
+     - 3%
+     - 8.05%
+     - 7.02%
+     -
+     - ``make check-ir-sum`` in the own checks run
+
+The drop is taken at 0.70 V. In the top, 188 of 265,500 instances exceed 2.2%,
+16 of them the tag macros, and the average drop is 0.64%. Each column of four
+tag macros drew about 4.5 mA through single M5 to M6 via stacks, which the
+doubled straps of the flow since 6f78983 address. That grid is not laid out
+yet.
+
+Power
+-----
+
+.. list-table:: Power of one core's cache, workload and idle at TT
+   :header-rows: 1
+
+   * - figure
+     - one core
+     - 144 parked cores
+     - run
+   * - full load, workload, macros as configured (estimate)
+     - 242.1 mW
+     -
+     - top sign-off
+   * - full load, standard cells only
+     - 47.044 mW
+     -
+     - idle power
+   * - idle, standard cells only (limit 15% of full load)
+     - 2.959 mW, 6.3%
+     - 426.1 mW
+     - idle power
+   * - full load, macros from their typical views only (estimate)
+     - 148 mW
+     -
+     - idle power
+   * - idle, macros from their typical views only (estimate)
+     - 9.20 mW, of which 6.19 mW macro leakage
+     - 1,324.8 mW
+     - idle power
+
+The idle window is 400 cycles of the workload run with the clocks running and
+no request, so the root clock gates are closed. The full-load window is the
+workload's active part. Sign-off's full-load figure counts each partition at
+its own run's 40.71 mW and each macro as its Liberty view gives it plus the
+power that the configuration names (3.0 mW for a data macro, 1.2 mW for a tag
+macro). The power of 144 parked cores is the idle figure of one core times 144,
+and no figure of a parked core with its clocks stopped was measured. With the
+partitions' root gates held open the idle standard cells take 36.2% of full
+load, which is the check's bad input.
 
 L2 ports
 --------
@@ -165,20 +750,30 @@ after the MMU has offered a shootdown on ``mmu_``.
 Sign-off status
 ---------------
 
-No view of this release is signed off yet. The partition is routed to GDS and
-repaired on its routed database. Its sign-off run is open only on the unread
-``cmd_release`` input, as listed with the sign-off configuration. Its views (LEF, and Liberty at each
-corner from a session of its own) come from the repaired database. The top is
-routed to GDS on the RTL of the root gate change, with the partition's
-tree-stage views, the final abstract's obstructions and the partition's
-repaired GDS, and has no complete sign-off run. Of its checks that have ended,
-slack, slew, the partition's abstract, LVS (one short), IR drop and size
-fail; its setup and hold are open from its clock tree (the inferred clock
-gates' enables, and the request-input registers clocked after the mean
-arrival), and its clock skew across the partitions is 282.3 ps at SS. The README's table of targets gives
-each measured figure with the run and commit that made it. Figures measured so far on the RTL:
+The partition was routed to GDS on RTL eae1a00 and repaired on its routed
+database, and its views (LEF, and Liberty at each corner) come from the
+repaired database. Its sign-off, run again after the store buffer and shootdown
+changes of 9702440 to 894282f, is OPEN with 26 checks passed. The only open
+item is structure, on the unread input ``cmd_release``. That input was removed
+at both levels in commit e74bdf1, from which no layout has been made yet.
 
-.. list-table::
+The top's figures come from the routed top of RTL 49766a3 (flow cc3fc4d), which
+was built on the partition's tree-stage views and is being rebuilt. Its full
+sign-off run ended with SIGNOFF FAIL. Lock, design, bench, coverage, mutants,
+equivalence, gate-level bench, structure, crossings, placement, grid,
+parasitics, corners, power, DRC, constrained, sdc and goals passed. Rtl,
+clocks, exceptions and levels failed, and size, macros, routing, IR drop, LVS,
+slack and electrical stayed open. With the corrected planned size of e74bdf1
+the size check passes on the current synthesis (95,705 cells), and its pending
+item was removed. The rebuilt top is made on the partition's final views, with
+the three registered setup cones, split clock gates, clock nets on M4 to M7 and
+the doubled straps. At its tree stage, with placement
+parasitics, it gave setup -151.5 ps and hold -39.6 ps on 49766a3, and
+-254.8 ps and -90.4 ps on 894282f with the split gates. The global route of the
+last had not converged at hand-off, and four later RTL changes (efd7afe,
+893a21a, 04267ef, 5b41d46) have not been through the flow.
+
+.. list-table:: Figures measured so far
    :header-rows: 1
 
    * - figure
@@ -186,16 +781,114 @@ each measured figure with the run and commit that made it. Figures measured so f
      - run
    * - hit latency
      - 10 cycles
-     - testbench ``test=workload``
+     - testbench ``test=workload``, top sign-off
    * - request rate, fill rate
      - 100%, 100%
-     - testbench ``test=workload``
+     - testbench ``test=workload``, top sign-off
    * - credit loop L
-     - 9 cycles with one cycle of L2 turnaround (8 with the testbench's L2)
-     - testbench ``test=credits``
+     - 8 cycles with the testbench's L2, which sends a beat in the cycle after a credit (9 with one cycle of L2 turnaround, by the specification's count)
+     - testbench ``test=credits``, top sign-off
+   * - single-column fill rate
+     - 37% (at least 33%)
+     - testbench ``test=credits``, top sign-off
    * - scan chains
-     - eight chains of 1,319 registers through the partitions, then 6,464, 6,464 and 6,463 registers in the top's ``clk_core`` domain, 48 on ``clk_mmu``
-     - scan shift simulation of the placed top
+     - 12 chains, 30,132 registers, 64 bits shifted through each
+     - scan shift simulation of the routed levels, own checks
 
-The four flip-flops of the two reset synchronizers are on no chain, because the
-kit has no scan flip-flop with an asynchronous reset.
+Open items
+~~~~~~~~~~
+
+Each item below is listed in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - figure
+   * - ``erne_l1d:slack``
+     - Setup -251.4 ps at SS on 7,072 of 42,807 endpoints, most of them in three broadcast cones that the RTL now registers. Hold -118.3 ps at SS and -101.9 ps at FF at the request-input registers. Shift hold -88.5 ps at SS and -93.5 ps at FF with the corrected shift constraints (-659.4 ps before). Five outputs 85.5 ps late.
+   * - ``erne_l1d:electrical``
+     - 163 pins over the 320 ps slew limit at SS (worst 409 ps), 16 at TT and 14 at FF.
+   * - ``erne_l1d:clocks``
+     - Port skew of ``clk_core`` 89.0 ps at SS, 82.5 ps at TT and 76.1 ps at FF (at most 50 ps). 1,703 of 2,617 port registers are over at SS.
+   * - ``erne_l1d:exceptions``
+     - 8 of 26 exceptions matched no path in the full run, whose shift constraints were edited while it ran. With the constraints of ce65c24 every exception matches a path. The reasons item is still to be run on a checkout that does not change.
+   * - ``erne_l1d:rtl``
+     - 5,326 of 18,699 registers and 112 of 3,400 tag macro inputs are not proved equal to the RTL, and 68 of the registers are proved different, all in the fill input's credit and buffer logic. At least one unpaired register is a merge by synthesis, which e74bdf1 removes from the L2 request queue.
+   * - ``erne_l1d:levels``
+     - The partition's own sign-off is OPEN on structure (``cmd_release``).
+   * - ``erne_l1d:macros``
+     - The partition abstract that the top was made with differs from the final one in 10 obstruction shapes on M2 to M6.
+   * - ``erne_l1d:lvs``
+     - One short of ``VSS`` to the inside of ``u_part2``.
+   * - ``erne_l1d:routing``
+     - Two shorts of ``VSS`` to the M6 obstructions of ``u_part2`` and ``u_part3``.
+   * - ``erne_l1d:ir``
+     - Static drop 7.59% on ``VDD`` and 6.53% on ``VSS`` at a tag macro (at most 2.2%).
+   * - ``erne_l1d_part:structure:unread_input``
+     - ``cmd_release`` reaches the partition and nothing reads it. The RTL of e74bdf1 removes it, which is not yet laid out or signed off.
+   * - ``scan_shift``
+     - 16 registers of the top with an asynchronous set or reset are on no chain. The 12 chains shift 30,132 registers through.
+   * - ``clock_skew``
+     - ``clk_core`` skew across the partitions 282.3 ps at SS and 201.2 ps at FF (at most 100 ps). ``clk_mmu`` 9.8 ps.
+   * - ``flat_timing``
+     - Functional setup -251.4 ps at SS and hold -93.5 ps at FF. Shift hold -88.5 ps at SS and -93.5 ps at FF.
+   * - ``ir_sum``
+     - ``VDD`` 0.45% + 7.59% = 8.05% and ``VSS`` 0.49% + 6.53% = 7.02% (at most 3%).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - record
+     - commit
+   * - top layout
+     - flow of the top to GDS, read from its final DEF
+     - Top route
+     - RTL 49766a3, flow cc3fc4d
+   * - top sign-off
+     - ``signoff run signoff/erne_l1d.toml`` on the routed top, full run
+     - Top sign-off
+     - RTL 49766a3, flow cc3fc4d, figures recorded at 79f4551
+   * - top shift constraints
+     - ``signoff run --only exceptions,slack,clocks`` on the same layout with the corrected shift constraints
+     - Top sign-off
+     - ce65c24
+   * - top tree
+     - the top's flow on the partition's final views, through the tree stage and global route
+     - Top tree on the final views
+     - 49766a3 and 894282f
+   * - partition sign-off
+     - ``signoff run signoff/erne_l1d_part.toml`` on the repaired layout, run again after 894282f
+     - Partition repair on the routed database
+     - RTL eae1a00, flow 5fe724f, figures recorded at 79f4551
+   * - own checks
+     - ``make checks`` on the sign-off views of both routed levels: clock skew, flat timing, scan shift, withdrawn shape, IR sum
+     - Top route, Top sign-off
+     - flow cc3fc4d
+   * - idle power
+     - ``scripts/idle_power.sh`` on the sign-off netlists of both routed levels with typical parasitics
+     - Top sign-off, section Own checks
+     - RTL 49766a3, flow cc3fc4d
+   * - four-state
+     - ``make check-fourstate``, run with every register starting at 0, on the synthesized top
+     - Erne-L1D verification, section Four-state simulation
+     - RTL 49766a3
+
+Not measured
+------------
+
+- The clock latency, skew, port timing, IR drop and power of the rebuilt top.
+- The power of a parked core with its clocks stopped, and the macros' power at
+  the SS and FF corners, which their views do not give.
+- The drop along the M9 straps and at individual bump points, since sign-off
+  feeds each strap whole.
+- Capture at speed in test mode, and any figure of a test mode other than
+  ``shift``.
+- The reset release of the routed netlists, which the four-state run did not
+  simulate. Its cycle counts come from the synthesized netlist.
