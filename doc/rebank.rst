@@ -360,7 +360,7 @@ Area, macro count and power
      - partition sign-off
 
 Sign-off counts each data macro as its typical Liberty view gives it (about
-1.59 mW on the workload, 1.45 mW of it at the clock pin) plus the 3.0 mW that
+1.59 mW on the workload, 1.45 mW of it internal power) plus the 3.0 mW that
 the configuration names for an active ``fakeram_256x64``. Both figures are
 estimates. The old organization was never synthesized or laid out, so no
 power was measured for it. The kit's typical views give both shapes the same

@@ -101,8 +101,8 @@ Open, each listed in `signoff/pending`:
   further RTL changes for those misses (miss table line and record writes,
   coalescer group merge, probe store jobs) pass the bench, mutants and coverage
   and have not been through the flow.
-- The partition's sign-off is open on its unread `cmd_release` input, which is
-  to be removed at both levels.
+- The partition's sign-off is open on its unread `cmd_release` input, which
+  e74bdf1 removes at both levels; no layout has been made from it yet.
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
   passes on the partition and fails on the top only on its 16 registers with
   an asynchronous set or reset, which are on no chain (the 12 chains shift
