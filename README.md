@@ -16,8 +16,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst), the testbench in
-[doc/verification.rst](doc/verification.rst) and the hand-off in
-[doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
+[doc/verification.rst](doc/verification.rst), the hand-off in
+[doc/integration.rst](doc/integration.rst) and the rebank on the new memory
+release in [doc/rebank.rst](doc/rebank.rst). Runs are recorded in [runs/](runs/index.rst).
 
 ## Targets
 
@@ -100,8 +101,8 @@ Open, each listed in `signoff/pending`:
   further RTL changes for those misses (miss table line and record writes,
   coalescer group merge, probe store jobs) pass the bench, mutants and coverage
   and have not been through the flow.
-- The partition's sign-off is open on its unread `cmd_release` input, which is
-  to be removed at both levels.
+- The partition's sign-off is open on its unread `cmd_release` input, which
+  e74bdf1 removes at both levels; no layout has been made from it yet.
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
   passes on the partition and fails on the top only on its 16 registers with
   an asynchronous set or reset, which are on no chain (the 12 chains shift
