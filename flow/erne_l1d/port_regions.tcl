@@ -32,9 +32,19 @@ set channel_top [tcl::mathfunc::max {*}[lmap box $east_boxes {$box yMin}]]
 
 # registers by edge and bin
 # The last bin of a strip runs to the spine's edge.
+# The hook is sourced inside a procedure, so the values that the procedures
+# below share live in a namespace of their own.
 set bin_count [expr {max(1, ($spine_right - $spine_left - 2 * $clearance) / $bin_width)}]
-proc bin_span {bin} {
-  global spine_left spine_right clearance bin_width bin_count
+namespace eval ::port_regions {}
+foreach name {block core spine_left spine_right clearance bin_width bin_count channel_bottom channel_top} {
+  set ::port_regions::$name [set $name]
+}
+proc ::port_regions::bin_span {bin} {
+  variable spine_left
+  variable spine_right
+  variable clearance
+  variable bin_width
+  variable bin_count
   set left [expr {$spine_left + $clearance + $bin * $bin_width}]
   set right [expr {$bin == $bin_count - 1 ? $spine_right - $clearance : $left + $bin_width}]
   return [list $left $right]
@@ -69,8 +79,9 @@ foreach inst [$block getInsts] {
     dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
-proc free_span {y left right} {
-  global fixed_spans
+set ::port_regions::fixed_spans $fixed_spans
+proc ::port_regions::free_span {y left right} {
+  variable fixed_spans
   if {![dict exists $fixed_spans $y]} {
     return 1
   }
@@ -86,14 +97,18 @@ proc free_span {y left right} {
 # rows of a bin from the edge inward, with the bin's span on each
 # The east registers share the channel's rows, each row taking a span at the
 # core's east edge long enough for its share at every second slot.
-proc bin_rows {edge bin registers} {
-  global block core channel_bottom channel_top clearance
+proc ::port_regions::bin_rows {edge bin registers} {
+  variable block
+  variable core
+  variable channel_bottom
+  variable channel_top
+  variable clearance
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     switch $edge {
       south - north {
-        lassign [bin_span $bin] left right
+        lassign [::port_regions::bin_span $bin] left right
         set left [expr {max($left, [$box xMin])}]
         set right [expr {min($right, [$box xMax])}]
         if {$right <= $left} {
@@ -113,7 +128,7 @@ proc bin_rows {edge bin registers} {
     lappend rows [list $distance [$box yMin] [$box xMin] $left $right [$row getOrient]]
   }
   if {$edge eq "east"} {
-    global east_length
+    variable east_length
     set width [tcl::mathop::+ 0 {*}[lmap register $registers {[$register getMaster] getWidth}]]
     set east_length [expr {round(2.5 * $width / max(1, [llength $rows]))}]
     set rows [lmap row $rows {lreplace $row 3 3 [expr {[lindex $row 4] - $east_length}]}]
@@ -126,7 +141,7 @@ set deepest [dict create south 0 north 0]
 dict for {key members} $bins {
   lassign $key edge bin
   set registers [lmap member [lsort -integer -index 0 $members] {lindex $member 1}]
-  set rows [bin_rows $edge $bin $registers]
+  set rows [::port_regions::bin_rows $edge $bin $registers]
   set index 0
   foreach row $rows {
     if {$index >= [llength $registers]} {
@@ -141,7 +156,7 @@ dict for {key members} $bins {
       if {$x + $width > $right} {
         break
       }
-      if {$skip || ![free_span $y $x [expr {$x + $width}]]} {
+      if {$skip || ![::port_regions::free_span $y $x [expr {$x + $width}]]} {
         set x [expr {$x + ($skip ? $width : $site_width)}]
         set skip 0
         continue
@@ -172,6 +187,7 @@ dict for {edge distance} $deepest {
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$blockage getInstance] eq "NULL" && [$box xMax] == [$core xMax] && [$box yMin] < $channel_top && [$box yMax] > $channel_bottom} {
+    set east_length $::port_regions::east_length
     odb::dbBlockage_create $block [$box xMin] [$box yMin] [expr {[$box xMax] - $east_length}] [$box yMax]
     odb::dbBlockage_destroy $blockage
     puts [format "port registers: the east channel's blockage ends %.2f um from the core's edge" [expr {$east_length / double($dbu)}]]
