@@ -42,6 +42,11 @@ module l1d_coalescer
   logic [LANES-1:0][45:0]               accept_address;
   logic [LANES-1:0][31:0]               accept_data;
   logic [LANES-1:0][3:0]                accept_mask;
+  logic [LANES*(LANES-1)/2-1:0]         request_line_pairs;
+  logic [LANES*(LANES-1)/2-1:0]         request_sector_pairs;
+  logic [LANES*(LANES-1)/2-1:0]         accept_line_pairs;
+  logic [LANES*(LANES-1)/2-1:0]         accept_sector_pairs;
+  logic [LANES-1:0][6:0]                accept_low_address;
 
   logic [LANES-1:0][LANES-1:0]          match_conflict;
   logic [LANES-1:0][3:0]                match_win;
@@ -62,6 +67,9 @@ module l1d_coalescer
   logic [1:0][LANES-1:0]                entry_remaining;
   logic [1:0][LANES-1:0]                entry_group;
   logic [1:0][LANES-1:0]                entry_after;
+  logic [1:0][SECTORS-1:0]              entry_after_sectors;
+  logic [1:0][SECTORS-1:0][1:0]         entry_after_banks;
+  logic [1:0]                           entry_after_last;
   logic [1:0][LANES-1:0][LANES-1:0]     entry_conflict;
   logic [1:0][LANES-1:0][45:0]          entry_address;
   logic [1:0][LANES-1:0][3:0]           entry_win;
@@ -72,19 +80,38 @@ module l1d_coalescer
   logic [1:0]                           current_last;
   logic [1:0]                           entry_access;
   logic [1:0][SECTORS-1:0][LANES-1:0]   current_select;
+  logic [1:0][SECTORS-1:0]              held_sectors;
+  logic [1:0][SECTORS-1:0][1:0]         held_banks;
+  logic [1:0]                           held_last;
   logic [1:0][SECTORS-1:0]              current_sectors;
+  logic [1:0][SECTORS-1:0][1:0]         current_banks;
   logic [1:0][LANES-1:0]                later_group;
+  logic [1:0][SECTORS-1:0]              later_sectors;
+  logic [1:0][SECTORS-1:0][1:0]         later_banks;
+  logic [1:0]                           later_last;
 
   logic [LANES-1:0]                     head_group;
   logic [LANES-1:0][45:0]               head_address;
   logic [LANES-1:0][2:0]                head_word;
 
-  logic [SECTORS-1:0][2*LANES-1:0]      offer_select;
-  logic [2*LANES-1:0]                   offer_lanes;
-  logic [2*LANES-1:0][2:0]              offer_word;
-  logic [2*LANES-1:0][LINE_BITS-1:0]    offer_line;
-  logic [2*LANES-1:0][3:0]              offer_win;
-  logic [2*LANES-1:0][31:0]             offer_data;
+  logic [1:0][SECTORS-1:0][LINE_BITS-3:0] offer_line;
+  logic [1:0][SECTOR_BITS-1:0]          offer_data;
+  logic [1:0][SECTOR_BITS/8-1:0]        offer_mask;
+
+  // partitions that a group of lanes reads or writes, and the tag bank of each
+  function automatic logic [SECTORS-1:0] group_sectors(logic [LANES-1:0] group, logic [LANES-1:0][45:0] address);
+    group_sectors = '0;
+    for (int i = 0; i < LANES; i++) begin
+      group_sectors[address[i][4:3]] |= group[i];
+    end
+  endfunction
+
+  function automatic logic [SECTORS-1:0][1:0] group_banks(logic [LANES-1:0] group, logic [LANES-1:0][45:0] address);
+    group_banks = '0;
+    for (int i = 0; i < LANES; i++) begin
+      group_banks[address[i][4:3]] |= group[i] ? address[i][6:5] : 2'b00;
+    end
+  endfunction
 
   // accept stage
   // The accept stage runs on the free clock, because a request can arrive in any
@@ -96,6 +123,17 @@ module l1d_coalescer
   for (genvar i = 0; i < LANES; i++) begin : g_request
     assign request_address[i] = req_addr[ADDR_BITS*i+2 +: 46];
     assign unused_byte_address[2*i +: 2] = req_addr[ADDR_BITS*i +: 2];
+  end
+
+  // lane pairs on one line or sector
+  // The 41-bit compares of the 120 lane pairs run in the request's own cycle, from
+  // the pins, and are registered with the request, because the match stage has no
+  // time for them ahead of the group choice.
+  for (genvar i = 1; i < LANES; i++) begin : g_pair_row
+    for (genvar j = 0; j < i; j++) begin : g_pair
+      assign request_line_pairs[i * (i - 1) / 2 + j] = request_address[i][45:5] == request_address[j][45:5];
+      assign request_sector_pairs[i * (i - 1) / 2 + j] = request_address[i][45:3] == request_address[j][45:3];
+    end
   end
 
   assign accept_taken = req_valid & req_ready;
@@ -117,6 +155,8 @@ module l1d_coalescer
       accept_address <= request_address;
       accept_data <= req_data;
       accept_mask <= req_mask;
+      accept_line_pairs <= request_line_pairs;
+      accept_sector_pairs <= request_sector_pairs;
     end
   end
 
@@ -129,10 +169,16 @@ module l1d_coalescer
   end
 
   // match stage
+  for (genvar i = 0; i < LANES; i++) begin : g_low_address
+    assign accept_low_address[i] = accept_address[i][6:0];
+  end
+
   l1d_coalescer_match u_match (
     .op           (accept_op),
     .lanes        (accept_lanes),
-    .word_address (accept_address),
+    .line_pairs   (accept_line_pairs),
+    .sector_pairs (accept_sector_pairs),
+    .low_address  (accept_low_address),
     .mask         (accept_mask),
     .conflict     (match_conflict),
     .win          (match_win)
@@ -175,6 +221,10 @@ module l1d_coalescer
   // A taken group that is not the last sets entry_step, and in the next cycle the
   // entry offers the group that it chose a cycle ahead in entry_after. grp_ready thus
   // steers only the entry flags, the head, entry_step and req_ready.
+  // The partitions, tag banks and last flag of the following group are registered
+  // with it, and those of the held group are decoded from entry_group alone, so that
+  // entry_step only selects between the two at the end of the path into the issue
+  // decision. Only the crossbar, the lines and the store bytes need the lanes.
   for (genvar k = 0; k < 2; k++) begin : g_entry
     always_ff @(posedge clk) begin
       if (load[k]) begin
@@ -190,13 +240,22 @@ module l1d_coalescer
     assign entry_access[k] = (entry_op[k] == OP_LOAD) | (entry_op[k] == OP_STORE);
     assign current_remaining[k] = entry_step[k] ? entry_remaining[k] & ~entry_group[k] : entry_remaining[k];
     assign current_group[k] = entry_step[k] ? entry_after[k] : entry_group[k];
-    assign current_last[k] = ~|(current_remaining[k] & ~current_group[k]);
+    assign held_sectors[k] = entry_access[k] ? group_sectors(entry_group[k], entry_address[k]) : '0;
+    assign held_banks[k] = entry_access[k] ? group_banks(entry_group[k], entry_address[k]) : '0;
+    assign held_last[k] = ~|(entry_remaining[k] & ~entry_group[k]);
+    assign current_sectors[k] = entry_step[k] ? entry_after_sectors[k] : held_sectors[k];
+    assign current_banks[k] = entry_step[k] ? entry_after_banks[k] : held_banks[k];
+    assign current_last[k] = entry_step[k] ? entry_after_last[k] : held_last[k];
 
     l1d_coalescer_choice u_later_choice (
       .remaining (current_remaining[k] & ~current_group[k]),
       .conflict  (entry_conflict[k]),
       .lanes     (later_group[k])
     );
+
+    assign later_sectors[k] = entry_access[k] ? group_sectors(later_group[k], entry_address[k]) : '0;
+    assign later_banks[k] = entry_access[k] ? group_banks(later_group[k], entry_address[k]) : '0;
+    assign later_last[k] = ~|(current_remaining[k] & ~current_group[k] & ~later_group[k]);
 
     always_ff @(posedge clk) begin
       if (load[k]) begin
@@ -207,6 +266,9 @@ module l1d_coalescer
         entry_group[k] <= current_group[k];
       end
       entry_after[k] <= later_group[k];
+      entry_after_sectors[k] <= later_sectors[k];
+      entry_after_banks[k] <= later_banks[k];
+      entry_after_last[k] <= later_last[k];
       entry_step[k] <= grp_ready & entry_valid[k] & (head == 1'(k)) & ~current_last[k];
     end
 
@@ -215,7 +277,6 @@ module l1d_coalescer
       for (genvar i = 0; i < LANES; i++) begin : g_lane
         assign current_select[k][p][i] = current_group[k][i] & (entry_address[k][i][4:3] == 2'(p)) & entry_access[k];
       end
-      assign current_sectors[k][p] = |current_select[k][p];
     end
   end
 
@@ -237,35 +298,39 @@ module l1d_coalescer
     assign grp_lane_sector[2*i +: 2] = head_address[i][4:3];
   end
 
-  // The lines and store bytes are merged over the lanes of both entries, with the head taken into each lane's
-  // select. The head register then drives a few hundred selects instead of every address and data bit of the
-  // entries, which it reached too late for the issue register and the store buffer.
+  // The lines and store bytes are merged in each entry and the head selects the
+  // merged fields last, so that the head register drives one select per output bit
+  // at the end of the path.
   for (genvar k = 0; k < 2; k++) begin : g_offer
+    logic [LANES-1:0][2:0]           word;
+    logic [LANES-1:0][LINE_BITS-3:0] line;
+
     for (genvar i = 0; i < LANES; i++) begin : g_lane
-      for (genvar p = 0; p < SECTORS; p++) begin : g_partition
-        assign offer_select[p][k*LANES+i] = (head == 1'(k)) & current_select[k][p][i];
-      end
-      assign offer_lanes[k*LANES+i] = (head == 1'(k)) & current_group[k][i];
-      assign offer_word[k*LANES+i] = entry_address[k][i][2:0];
-      assign offer_line[k*LANES+i] = entry_address[k][i][45:5];
-      assign offer_win[k*LANES+i] = entry_win[k][i];
-      assign offer_data[k*LANES+i] = entry_data[k][i];
+      assign word[i] = entry_address[k][i][2:0];
+      assign line[i] = entry_address[k][i][45:7];
     end
+
+    l1d_coalescer_group #(
+      .LINE_WIDTH (LINE_BITS - 2)
+    ) u_group (
+      .select      (current_select[k]),
+      .lanes       (current_group[k]),
+      .word        (word),
+      .line        (line),
+      .win         (entry_win[k]),
+      .data        (entry_data[k]),
+      .sector_line (offer_line[k]),
+      .store_data  (offer_data[k]),
+      .store_mask  (offer_mask[k])
+    );
   end
 
-  l1d_coalescer_group #(
-    .SOURCES (2 * LANES)
-  ) u_group (
-    .select      (offer_select),
-    .lanes       (offer_lanes),
-    .word        (offer_word),
-    .line        (offer_line),
-    .win         (offer_win),
-    .data        (offer_data),
-    .sector_line (grp_sector_line),
-    .store_data  (grp_store_data),
-    .store_mask  (grp_store_mask)
-  );
+  for (genvar p = 0; p < SECTORS; p++) begin : g_line
+    assign grp_sector_line[p*LINE_BITS+2 +: LINE_BITS-2] = head ? offer_line[1][p] : offer_line[0][p];
+    assign grp_sector_line[p*LINE_BITS +: 2] = head ? current_banks[1][p] : current_banks[0][p];
+  end
+  assign grp_store_data = head ? offer_data[1] : offer_data[0];
+  assign grp_store_mask = head ? offer_mask[1] : offer_mask[0];
 
   assign grp_valid = head_valid;
   assign grp_id = head ? entry_id[1] : entry_id[0];
