@@ -479,6 +479,25 @@ mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
 reads it. The draw follows the text of each expression, so it moves when the
 RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
+Draw on e1f3cc0
+~~~~~~~~~~~~~~~
+
+The RTL of e1f3cc0 registers the coalescer's lane-pair compares with the request,
+registers the decision of each entry's following group and merges the offered
+group in each entry before the head pointer's select. With four workers the
+run took 13 min 25 s and caught 30 of 30 over all modules and 16 of 20 in
+control logic, with two more mutants of the first draw and one of the second
+proved equivalent by the check (the tag clear's ``invalidate_busy`` constant
+and ``gate_reset`` stuck at 0 in the return gate's enable, and
+``lookup_request`` stuck at 1 in the miss table's early line match). The four
+survivors of the control draw are ``stores_done`` no longer held, the reset
+term of the clock gate of fill buffer entry 0 in partition 0 and
+``stage_valid[2]`` stuck at 1 in the return slot, as in the draw on 49766a3
+below, and ``gate_reset`` stuck at 1 in the fill input's gate enable, as in the
+draw on 5b41d46. Coverage stayed at 100%, now of 2,024 lines and 733 branches.
+The bench gave the same figures as before, with a hit latency of 10 cycles and
+request and fill rates of 100%.
+
 Draw on 5b41d46
 ~~~~~~~~~~~~~~~
 

@@ -2,8 +2,9 @@ Coalescer, configuration registers and return merge
 ====================================================
 
 The coalescer (``l1d_coalescer``) sits in the spine south beside the lane pins.
-It accepts a request at edge 0, compares the lanes' addresses at edge 1 and
-offers the issue stage one group of lanes at a time in the cycle before edge 2.
+It accepts a request at edge 0 together with the compares of its lanes'
+addresses, chooses the first group at edge 1 and offers the issue stage one
+group of lanes at a time in the cycle before edge 2.
 The configuration registers (``l1d_config``) answer configuration packets, and
 the return merge (``l1d_return``) loads the return port's output registers at
 edge 9.
@@ -14,13 +15,13 @@ edge 9.
    * - module
      - function
    * - ``l1d_coalescer``
-     - accept register, two match entries, group offer, ``req_ready``
+     - accept register with the lane-pair compares, two match entries, group offer, ``req_ready``
    * - ``l1d_coalescer_match``
-     - pairwise compare of the 16 lanes and the byte winners of a store
+     - sector leaders, conflicts and the byte winners of a store, from the registered lane-pair compares
    * - ``l1d_coalescer_choice``
      - lanes of the next group from the remaining lanes and the conflicts
    * - ``l1d_coalescer_group``
-     - line of each partition's sector, store bytes and mask of the group
+     - line of each partition's sector above its tag bank bits, store bytes and mask of one entry's group
    * - ``l1d_config``
      - configuration registers and counters
    * - ``l1d_return_north``
@@ -34,6 +35,8 @@ Request queue
 The coalescer holds up to three requests: the accept register and two match
 entries. The request pins drive the accept register directly, and it is loaded
 at an edge at which a request is taken (``req_valid`` and ``req_ready`` high).
+The pins also drive the address compares of the 120 lane pairs, whose results
+are loaded into the accept register with the request (see Match stage).
 The accept register, its valid bit, ``req_ready`` and the store count run on
 the free ``clk_core``, because a request can arrive while the coalescer's own
 clock is stopped. In the next cycle the match logic
@@ -62,15 +65,19 @@ already in the queue are not affected by it and are issued as usual.
 Match stage
 -----------
 
-The match logic compares every pair of the 16 lanes. Two lanes are in the same
-line when bits ``[47:7]`` of their virtual addresses are equal, in the same
-sector when bits ``[47:5]`` are equal, and on the same word when bits ``[47:2]``
-are equal. Each sector has a leader, its lowest-numbered active lane. Two
-different sectors conflict in a load when they share a partition (bits
-``[6:5]``), or when they share a tag bank (bits ``[8:7]``) but not a line. In a
-store any two different sectors conflict. For every lane the match logic
-records which leaders below its own sector's leader conflict with it, so that
-all lanes of one sector always issue together.
+Every pair of the 16 lanes is compared in the request's own cycle, from the
+pins, and the accept register keeps two bits per pair. Two lanes are in the
+same line when bits ``[47:7]`` of their virtual addresses are equal, and in the
+same sector when bits ``[47:5]`` are equal. The compares take about a
+third of the cycle, which the match cycle cannot spare ahead of the group
+choice. In the match cycle the match logic works from these registered bits and
+from bits ``[8:2]`` of each lane's address. Two lanes are on the same word when
+they share a sector and bits ``[4:2]``. Each sector has a leader, its
+lowest-numbered active lane. Two different sectors conflict in a load when they
+share a partition (bits ``[6:5]``), or when they share a tag bank (bits
+``[8:7]``) but not a line. In a store any two different sectors conflict. For
+every lane the match logic records which leaders below its own sector's leader
+conflict with it, so that all lanes of one sector always issue together.
 
 For a store the match logic also resolves the bytes that two lanes on the same
 word both enable. Each lane keeps only the enabled bytes that no higher-numbered
@@ -102,11 +109,18 @@ group stays unchanged. The offered group is therefore decoded from registers
 alone, and ``grp_ready`` steers only the entry flags, the head pointer, one
 flag per entry that marks a taken group, and ``req_ready``.
 
-The lines of the partitions and the store bytes are merged over the lanes of
-both entries, and the head pointer enters only as a term of each lane's
-select. The head register therefore drives a few hundred selects and not every
-address and data bit of the two entries, which it reached too late for the
-issue register and the store buffer.
+The lines of the partitions and the store bytes are merged in each entry, and
+the head pointer selects one of the two merged results last. The head register
+therefore drives one select per output bit at the end of the path, and neither
+the lane selects nor the address and data bits of the entries.
+
+The issue decision reads the partitions of the offered group, the tag bank of
+each (bits ``[1:0]`` of ``grp_sector_line``) and whether the group is the last.
+For the group that an entry holds in ``entry_group`` these are decoded from that
+register alone. For the following group they are registered with it when the
+entry chooses it. ``entry_step`` then only selects between two ready values,
+and only the crossbar's lanes, the lines above the tag bank bits and the store
+bytes are decoded from the offered group's lanes.
 
 .. list-table:: Group outputs
    :header-rows: 1
@@ -142,6 +156,67 @@ are accepted at one request per cycle. A request that needs ``n`` groups holds
 the queue for ``n`` cycles. A store takes one group per sector that it touches,
 so a coalesced 64-byte store takes two cycles. The issue stage can hold a group
 with ``grp_ready`` for any number of cycles.
+
+Logic depth
+-----------
+
+The table gives the worst path of each stage in the top's synthesis (``make
+flow-erne_l1d-synth``) on e74bdf1 and on e1f3cc0, timed by OpenSTA at SS without
+wires, with the functional constraints and ideal clocks. Levels count the cells
+after the launching register or pin, and the arrival includes the register's
+clock-to-output delay or the request inputs' 450 ps. A register's required
+time is about 940 ps. ABC maps the top for a 1,000 ps target and spends the
+slack of shorter paths on area, so the figures give the depth that the flow
+builds and not the least that the logic allows. No path in the table passes
+through a macro or the partition's model.
+
+.. list-table:: Worst paths at SS without wires
+   :header-rows: 1
+
+   * - edge
+     - path
+     - e74bdf1
+     - e1f3cc0
+   * - 0
+     - request pins to the accept register
+     - 3 levels, 528 ps
+     - 8 levels, 790 ps (pair compares)
+   * - 1
+     - accept register to ``entry_group``
+     - 17 levels, 803 ps
+     - 15 levels, 722 ps
+   * - 1
+     - accept register to ``entry_conflict``
+     - 15 levels, 726 ps
+     - 11 levels, 599 ps
+   * - 1
+     - accept register to ``entry_win``
+     - 15 levels, 652 ps
+     - 9 levels, 483 ps
+   * - 2
+     - coalescer registers to the following group (``entry_after`` and its decision)
+     - 9 levels, 460 ps
+     - 13 levels, 702 ps
+   * - 2
+     - coalescer registers through ``grp_ready`` to ``head``, ``entry_valid`` and ``entry_step``
+     - 18 levels, 817 ps
+     - 15 levels, 775 ps
+   * - 2
+     - coalescer registers to the issue registers
+     - 17 levels, 789 ps
+     - 14 levels, 717 ps
+   * - 2
+     - coalescer registers through the issue decision to the store buffer's slot allocation
+     - 20 levels, 870 ps
+     - 17 levels, 802 ps
+   * - 2
+     - ``head`` to the store buffer
+     - 19 levels, 847 ps
+     - 16 levels, 689 ps
+   * - 2
+     - coalescer registers to the store buffer's registered group bytes
+     - 15 levels, 710 ps
+     - 13 levels, 601 ps
 
 Configuration registers
 -----------------------
