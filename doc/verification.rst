@@ -498,6 +498,24 @@ draw on 5b41d46. Coverage stayed at 100%, now of 2,024 lines and 733 branches.
 The bench gave the same figures as before, with a hit latency of 10 cycles and
 request and fill rates of 100%.
 
+Yosys also proved the coalescer of e1f3cc0 equal to that of e74bdf1, as for the
+group merge of 893a21a, with scripts that were run once and are not kept as a
+check. Two invariants of the new coalescer were proved first by induction
+(``sat -tempinduct`` from zero): the pair registers of a held request equal the
+compares of its addresses, and in a valid entry that steps, the registered
+partitions, tag banks and last flag of the following group equal their decode
+from ``entry_after``. With both registers read as those decodes,
+``equiv_make``, ``equiv_simple`` and ``equiv_induct`` proved all 9,600 matched
+signals equal, every output and register of the old coalescer among them. Both
+steps take every register as clocked at every edge, and a stopped coalescer
+clock holds every register that an invariant reads. The invariants leave
+``grp_last``, ``grp_sector_valid`` and the tag bank bits of
+``grp_sector_line`` free only without ``grp_valid``, in the first cycle of a
+``clk_core`` reset that stops a stepping entry. The scripts were seen to fail
+on two changed copies: the following group's last flag computed without the
+held group's lanes (invariant proof), and the conflict's mask of lower lanes one
+lane short (equivalence, 360 signals unproved).
+
 Draw on 5b41d46
 ~~~~~~~~~~~~~~~
 
