@@ -126,7 +126,7 @@ module l1d_coalescer
   end
 
   // lane pairs on one line or sector
-  // The 41-bit compares of the 120 lane pairs run in the request's own cycle, from
+  // The address compares of the 120 lane pairs run in the request's own cycle, from
   // the pins, and are registered with the request, because the match stage has no
   // time for them ahead of the group choice.
   for (genvar i = 1; i < LANES; i++) begin : g_pair_row
