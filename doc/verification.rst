@@ -508,13 +508,15 @@ from ``entry_after``. With both registers read as those decodes,
 ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` proved all 9,600 matched
 signals equal, every output and register of the old coalescer among them. Both
 steps take every register as clocked at every edge, and a stopped coalescer
-clock holds every register that an invariant reads. The invariants leave
+clock holds every register that an invariant reads. The second invariant holds
+in valid entries only, so the new coalescer can differ from the old one only in
 ``grp_last``, ``grp_sector_valid`` and the tag bank bits of
-``grp_sector_line`` free only without ``grp_valid``, in the first cycle of a
-``clk_core`` reset that stops a stepping entry. The scripts were seen to fail
-on two changed copies: the following group's last flag computed without the
-held group's lanes (invariant proof), and the conflict's mask of lower lanes one
-lane short (equivalence, 360 signals unproved).
+``grp_sector_line``, in the first cycle of a ``clk_core`` reset that stops a
+stepping entry, while ``grp_valid`` is low and nothing takes the group. The
+scripts were seen to fail on two changed copies: the following group's last
+flag computed without the held group's lanes (invariant proof), and the
+conflict's mask of lower lanes one lane short (equivalence, 360 signals
+unproved).
 
 Draw on 5b41d46
 ~~~~~~~~~~~~~~~
