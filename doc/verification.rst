@@ -479,6 +479,45 @@ mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
 reads it. The draw follows the text of each expression, so it moves when the
 RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
+Draw on e1f3cc0
+~~~~~~~~~~~~~~~
+
+The RTL of e1f3cc0 registers the coalescer's lane-pair compares with the request,
+registers the decision of each entry's following group and merges the offered
+group in each entry before the head pointer's select. With four workers the
+run took 13 min 25 s and caught 30 of 30 over all modules and 16 of 20 in
+control logic, with two more mutants of the first draw and one of the second
+proved equivalent by the check (the tag clear's ``invalidate_busy`` constant
+and ``gate_reset`` stuck at 0 in the return gate's enable, and
+``lookup_request`` stuck at 1 in the miss table's early line match). The four
+survivors of the control draw are ``stores_done`` no longer held, the reset
+term of the clock gate of fill buffer entry 0 in partition 0 and
+``stage_valid[2]`` stuck at 1 in the return slot, as in the draw on 49766a3
+below, and ``gate_reset`` stuck at 1 in the fill input's gate enable, as in the
+draw on 5b41d46. Coverage stayed at 100%, now of 2,024 lines and 733 branches.
+The bench gave the same figures as before, with a hit latency of 10 cycles and
+request and fill rates of 100%.
+
+Yosys also proved the coalescer of e1f3cc0 equal to that of e74bdf1, as for the
+group merge of 893a21a, with scripts that were run once and are not kept as a
+check. Two invariants of the new coalescer were proved first by induction
+(``sat -tempinduct`` from zero): the pair registers of a held request equal the
+compares of its addresses, and in a valid entry that steps, the registered
+partitions, tag banks and last flag of the following group equal their decode
+from ``entry_after``. With both registers read as those decodes,
+``equiv_make``, ``equiv_simple`` and ``equiv_induct`` proved all 9,600 matched
+signals equal, every output and register of the old coalescer among them. Both
+steps take every register as clocked at every edge, and a stopped coalescer
+clock holds every register that an invariant reads. The second invariant holds
+in valid entries only, so the new coalescer can differ from the old one only in
+``grp_last``, ``grp_sector_valid`` and the tag bank bits of
+``grp_sector_line``, in the first cycle of a ``clk_core`` reset that stops a
+stepping entry, while ``grp_valid`` is low and nothing takes the group. The
+scripts were seen to fail on two changed copies: the following group's last
+flag computed without the held group's lanes (invariant proof), and the
+conflict's mask of lower lanes one lane short (equivalence, 360 signals
+unproved).
+
 Draw on 5b41d46
 ~~~~~~~~~~~~~~~
 
