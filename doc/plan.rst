@@ -1207,6 +1207,29 @@ Changes after the freeze:
   compare register's way valid bits through the allocation decision to the
   records (run record Top tree on the final views). The match sees the same
   entry in every cycle as before, so nothing changes at the ports.
+- The partition's unread ``cmd_release`` input is removed at both levels, and
+  the L2 request queue keeps its fill count only as ``free_slots``. Reason:
+  the partition's sign-off found the input unread (structure), and the rtl
+  check of the routed top found ``used_count`` and ``free_slots`` merged by
+  synthesis into one register that it could not pair. Nothing changes at the
+  top's ports.
+- The coalescer compares the 120 lane pairs in the request's own cycle, from
+  the pins, and loads the 240 line and sector results into the accept register
+  with the request. The match stage forms leaders, conflicts and byte winners
+  from those registers. Each match entry registers the partitions, tag banks
+  and last flag of its following group, decodes those of its held group from
+  ``entry_group`` alone, and merges its lines and store bytes before the head
+  pointer's select (Coalescer, sections Match stage and Group choice). Reason:
+  in the routed top's sign-off, the lane grouping from ``accept_address`` to
+  ``entry_group``, ``entry_win`` and ``entry_conflict`` was about 1.0 ns of
+  logic at SS (-247.6 ps at ``u_coalescer.entry_group[28]``), and at the tree
+  stage the head select still reached the store buffer (run record Top tree on
+  the final views). No cycle is added, so the hit latency stays 10 cycles, and
+  a Yosys proof finds every output and register equal to those before. In the
+  top's synthesis at SS without wires, the grouping goes from 803 to 722 ps
+  and the worst path from the coalescer into the store buffer from 870 to
+  802 ps (Coalescer, section Logic depth), for 266 more registers and 1.1% more
+  cell area.
 
 .. include:: units/partition.rst
 
