@@ -23,6 +23,13 @@ const
   FIX_REPLAY_QUEUE: true;
   FIX_TLB_PORT_RESET: true;
 
+  -- The clk_mmu side as the RTL builds it: its synchronizers run through both resets, mmu_ready follows the
+  -- synchronized levels alone, and core_busy follows the core's sequence alone. The RTL then rests on time:
+  -- after each fall of the request the core sees the fall, and the clk_mmu side samples both levels again,
+  -- before the request can rise (FALL_SEEN).
+  RTL_HANDSHAKE: false;
+  FALL_SEEN: true;
+
 type
   Page: 0..1;
   Id: 1..IDS;
@@ -152,6 +159,7 @@ var
   view_ack: boolean;
   fresh_busy: boolean;
   fresh_ack: boolean;
+  settling: boolean;
 
   -- clk_core side of the shootdown
   core_state: CoreState;
@@ -172,7 +180,7 @@ function core_busy(): boolean;
 begin
   if in_reset then
     return true;
-  elsif FIX_BUSY_WHILE_SEEN then
+  elsif FIX_BUSY_WHILE_SEEN & !RTL_HANDSHAKE then
     return core_state != CORE_IDLE | view_request;
   else
     return core_state != CORE_IDLE;
@@ -186,7 +194,9 @@ end;
 
 function mmu_ready(): boolean;
 begin
-  if FIX_MMU_READY then
+  if RTL_HANDSHAKE then
+    return mmu_state = MMU_IDLE & !view_busy & !view_ack & !settling;
+  elsif FIX_MMU_READY then
     return mmu_state = MMU_IDLE & !view_busy & !view_ack & fresh_busy & fresh_ack;
   else
     return mmu_state = MMU_IDLE & !view_busy & !view_ack;
@@ -518,6 +528,7 @@ begin
   view_ack := false;
   fresh_busy := true;
   fresh_ack := true;
+  settling := false;
   undefine acked_page;
   view_request := false;
 
@@ -884,7 +895,7 @@ begin
   shootdowns_left := shootdowns_left - 1;
   if scenario != HANDSHAKE then
     view_request := true;
-  elsif FIX_MMU_READY then
+  elsif FIX_MMU_READY & !RTL_HANDSHAKE then
     fresh_busy := false;
     fresh_ack := false;
   end;
@@ -911,7 +922,9 @@ rule "mmu acknowledge"
 ==>
 begin
   mmu_takes_acknowledge();
-  if FIX_MMU_READY then
+  if RTL_HANDSHAKE then
+    settling := FALL_SEEN;
+  elsif FIX_MMU_READY then
     fresh_busy := false;
     fresh_ack := false;
   end;
@@ -923,14 +936,25 @@ rule "mmu reset"
 begin
   mmu_resets_left := 0;
   mmu_state := MMU_IDLE;
-  page_register := 0;
-  if FIX_MMU_READY then
-    fresh_busy := false;
-    fresh_ack := false;
+  if RTL_HANDSHAKE then
+    settling := FALL_SEEN;
   else
-    view_busy := false;
-    view_ack := false;
+    page_register := 0;
+    if FIX_MMU_READY then
+      fresh_busy := false;
+      fresh_ack := false;
+    else
+      view_busy := false;
+      view_ack := false;
+    end;
   end;
+end;
+
+rule "mmu sees the fall settle"
+  settling & !view_request & view_busy = core_busy() & view_ack = core_ack()
+==>
+begin
+  settling := false;
 end;
 
 -- the page's new owner writes it once its shootdown is acknowledged, after every store of the cache reached the L2
@@ -952,8 +976,9 @@ end;
 
 -- clk_core side of the shootdown
 
+-- the RTL's synchronizer also runs while the core is in reset
 rule "core samples request"
-  scenario = HANDSHAKE & !in_reset & view_request != (mmu_state = MMU_REQUEST)
+  scenario = HANDSHAKE & (!in_reset | RTL_HANDSHAKE) & view_request != (mmu_state = MMU_REQUEST)
 ==>
 begin
   view_request := mmu_state = MMU_REQUEST;

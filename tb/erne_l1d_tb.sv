@@ -2032,9 +2032,9 @@ module erne_l1d_tb;
     end
   endfunction
 
-  task automatic release_core_reset(int l2_lag);
+  task automatic release_core_reset(int l2_lag, real at = 0.35);
     cycles(4);
-    #(0.35 * period);
+    #(at * period);
     if (l2_lag >= 0) begin
       rst_core_n = 1;
       cycles(l2_lag);
@@ -2053,6 +2053,8 @@ module erne_l1d_tb;
     shootdown item;
     request held;
     request late;
+    request first;
+    longint release_edge;
     longint start;
     longint beats_before;
     longint fill_rate;
@@ -2142,6 +2144,58 @@ module erne_l1d_tb;
     for (int line = 0; line < 8; line++) begin
       push(load_line(base + 48'(line) * 128, 4'hF));
       push(load_line(base + 48'h2_0000 + 48'(line) * 128, 4'hF));
+    end
+    wait_idle();
+    unblock_ids();
+
+    // in mid-traffic again, with a load offered from the first cycle after the release, then a store and a load
+    // of the same line
+    page = small_page(7);
+    push(load_line(page + 2 * 128, 4'hF));
+    wait_idle();
+    hold_fills(400);
+    env.tlb_slow_vpn = 36'(small_page(8) >> 12);
+    env.tlb_slow_latency = 60;
+    push(load_line(small_page(8) + 128, 4'hF));
+    for (int index = 0; index < 24; index++) begin
+      if (index % 3 == 1) begin
+        push(store_span(base + 48'(index % 8) * 128 + 48'h20, 6, 1));
+      end else begin
+        push(load_line(base + 48'h6_0000 + 48'(index) * 128, 4'hF));
+      end
+    end
+    cycles(20);
+    shoot(page, fresh_physical(PAGE_4K), 1, page + ALIAS_STEP, item);
+    wait_transfer(item);
+    cycles(6);
+    release_fills();
+    assert_core_reset();
+    env.hold_requests = 1;
+    if (env.offered != null) begin
+      env.queue.push_front(env.offered);
+      env.offered = null;
+    end
+    first = load_line(base + 6 * 128, 4'hF);
+    env.queue.push_front(load_line(base + 6 * 128, 4'hF));
+    env.queue.push_front(store_span(base + 6 * 128 + 48'h8, 5, 1));
+    env.queue.push_front(first);
+    release_core_reset(0, 0.0);
+    release_edge = env.cycle;
+    env.hold_requests = 0;
+    env.tlb_slow_vpn = '1;
+    wait_accepted(first, 600);
+    if (first.offer_edge != release_edge + 1) begin
+      env.board.fail($sformatf("load meant for the first cycle after the clk_core reset (edge %0d) was offered at edge %0d", release_edge + 1, first.offer_edge));
+    end
+    if (first.accept_edge != env.first_ready_edge) begin
+      env.board.fail($sformatf("load offered from the first cycle after the clk_core reset was taken at edge %0d, req_ready first high at edge %0d", first.accept_edge, env.first_ready_edge));
+    end
+    wait_ack(item, 1000);
+    wait_idle();
+    push(load_line(page + ALIAS_STEP + 2 * 128, 4'hF));
+    push(load_line(small_page(8) + 128, 4'hF));
+    for (int line = 0; line < 8; line++) begin
+      push(load_line(base + 48'(line) * 128, 4'hF));
     end
     wait_idle();
     unblock_ids();
@@ -2244,6 +2298,9 @@ module erne_l1d_tb;
     shootdown first;
     shootdown second;
     shootdown again;
+    request probe;
+    realtime release_time;
+    longint release_edge;
     longint start;
 
     env.fill_latency_min = 0;
@@ -2440,7 +2497,91 @@ module erne_l1d_tb;
       wait_ack(again);
       unblock_ids();
     end
+
+    // rst_mmu_n alone in mid-traffic, with a new page offered from the first clk_mmu cycle after the release and
+    // a load offered from the first clk_core cycle after it
+    env.fill_latency_min = 10;
+    env.fill_latency_max = 40;
+    for (int point = 0; point < 3; point++) begin
+      first_page = fresh_page();
+      second_page = fresh_page();
+      alias_page = second_page + ALIAS_STEP;
+      push(load_line(first_page + 3 * 128, 4'hF));
+      push(load_line(second_page + 5 * 128, 4'hF));
+      wait_idle();
+      for (int index = 0; index < 48; index++) begin
+        if (index % 4 == 1) begin
+          push(store_span(LARGE_VIRTUAL + 48'h6_0000 + 48'((index / 4) % 8) * 128 + 48'h10, 6, 1));
+        end else begin
+          push(load_line(LARGE_VIRTUAL + 48'h7_0000 + 48'(point) * 48'h2000 + 48'(index) * 128, 4'hF));
+        end
+      end
+      cycles(8);
+      shoot(first_page, fresh_physical(PAGE_4K), 0, 0, first);
+      wait_transfer(first);
+      cycles(2 + 12 * point);
+      #(0.43 * period);
+      rst_mmu_n = 0;
+      if (first.acknowledged) begin
+        $display("note: the shootdown was acknowledged before the clk_mmu reset");
+      end
+      shoot(second_page, fresh_physical(PAGE_4K), 1, alias_page, second);
+      env.hold_requests = 1;
+      repeat (3) begin
+        @(posedge clk_mmu);
+      end
+
+      // release 0.1 of a clk_core period after an edge, less than 0.2 of a clk_mmu period after a clk_mmu edge
+      start = env.cycle;
+      do begin
+        step();
+        if (env.cycle - start > 100) begin
+          abort("no release point for the clk_mmu reset");
+        end
+      end while (env.offered != null || !just_after_mmu_edge());
+      probe = load_line(LARGE_VIRTUAL + 48'h6_0000 + 2 * 128, 4'hF);
+      env.queue.push_front(probe);
+      rst_mmu_n = 1;
+      release_time = $realtime;
+      release_edge = env.cycle;
+      env.hold_requests = 0;
+      wait_accepted(probe, 600);
+      if (probe.offer_edge != release_edge + 1) begin
+        env.board.fail($sformatf("load meant for the first clk_core cycle after the clk_mmu reset (edge %0d) was offered at edge %0d", release_edge + 1, probe.offer_edge));
+      end
+      wait_ack(second, 3000);
+      if (second.offer_time < release_time || second.offer_time > release_time + 0.2 * env.mmu_period) begin
+        env.board.fail($sformatf("page meant for the first clk_mmu cycle after the clk_mmu reset at %0.3f ns was offered at %0.3f ns", release_time, second.offer_time));
+      end
+      for (int line = 0; line < 8; line++) begin
+        push(load_line(alias_page + 48'(line) * 128, 4'hF));
+        push(load_line(LARGE_VIRTUAL + 48'h6_0000 + 48'(line) * 128, 4'hF));
+      end
+      push(load_line(second_page + 5 * 128, 4'hF));
+      wait_idle();
+      cycles(60);
+      if (first.acknowledged) begin
+        env.board.fail($sformatf("a shootdown abandoned by a clk_mmu reset in mid-traffic, %0d cycles after its transfer, was acknowledged", 2 + 12 * point));
+      end
+      again = new();
+      again.owner = first.owner;
+      again.ppn = first.ppn;
+      again.size = first.size;
+      again.change_memory = 0;
+      env.shootdowns.push_back(again);
+      wait_ack(again);
+      push(load_line(first_page + 3 * 128, 4'hF));
+      wait_idle();
+    end
   endtask
+
+  // true within the first 0.2 of a clk_mmu period after its edge, before the MMU drives for the next one
+  function automatic bit just_after_mmu_edge();
+    real since;
+    since = $realtime - MMU_OFFSET;
+    since = since - env.mmu_period * $floor(since / env.mmu_period);
+    return since < 0.2 * env.mmu_period;
+  endfunction
 
   // new 4 KB page on a new physical page
   function automatic bit [47:0] fresh_page();

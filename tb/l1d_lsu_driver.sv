@@ -91,6 +91,7 @@ module l1d_lsu_driver
         if (env.offered.id < 0) begin
           env.offered = null;
         end else begin
+          env.offered.offer_edge = env.cycle + 1;
           void'(env.queue.pop_front());
         end
       end

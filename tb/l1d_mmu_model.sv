@@ -85,6 +85,7 @@ module l1d_mmu_model
     #(0.2 * env.mmu_period);
     if (rst_mmu_n && state == IDLE && env.shootdowns.size() > 0) begin
       current = env.shootdowns.pop_front();
+      current.offer_time = $realtime;
       state = OFFER;
     end
     mmu_valid = rst_mmu_n && state == OFFER;
