@@ -28,13 +28,25 @@ test: flow-kit
 	for log in proofs bench early_top partition; do echo "=== $$log"; tail -n 30 $(TEST_LOGS)/$$log.log; done; \
 	exit $$status
 
-# the return slot's proof, and its bad input, which the proof must not pass
+# the proofs for three survivors of the mutants check, and their bad inputs, which the proofs must not pass
 proofs:
 	tb/proofs/return_slot.sh
 	if tb/proofs/return_slot.sh tests/cases/return_slot_kind_early.sed; then \
 	  echo "proofs: the return slot's proof passed its bad input"; exit 1; \
 	else \
 	  echo "proofs: the return slot's proof failed on its bad input, as it must"; \
+	fi
+	tb/proofs/clear_status.sh
+	if tb/proofs/clear_status.sh tests/cases/clear_reset_busy.sed; then \
+	  echo "proofs: the tag clear's proof passed its bad input"; exit 1; \
+	else \
+	  echo "proofs: the tag clear's proof failed on its bad input, as it must"; \
+	fi
+	tb/proofs/fill_gate.sh
+	if tb/proofs/fill_gate.sh tests/cases/fill_gate_rotate_free.sed; then \
+	  echo "proofs: the fill input's proof passed its bad input"; exit 1; \
+	else \
+	  echo "proofs: the fill input's proof failed on its bad input, as it must"; \
 	fi
 
 bench:
