@@ -22,9 +22,9 @@ Running
    * - command
      - work
    * - ``make model``
-     - builds and runs both models, and fails on any error, on a run past 300 s and on a log without a verdict
+     - builds and runs both models and the message model with the RTL's handshake rule (section Handshake rule of the RTL), and fails on any error, on a run past 300 s and on a log without a verdict
    * - ``make -C model faults``
-     - builds every variant with one fix switched off, and fails unless each variant reports an error
+     - builds every variant with one fix switched off, and the RTL's handshake rule without ``FALL_SEEN``, and fails unless each variant reports an error
    * - ``make -C model fault-pipeline-FIX_STALE``
      - one such variant, named by model and switch
 
@@ -192,9 +192,16 @@ Results
      - 745,374
      - 41 to 51 s
      - no error
+   * - message, RTL's handshake rule
+     - 2,076,232
+     - 6,906,399
+     - 37 s
+     - no error
 
 Each run is under the 300 s limit, and ``make model`` takes about 2.7 minutes
-with the compilation. The state counts are the same on every run, and the
+with the compilation of the first two models. The third row is from one run
+of ``make -C model run-messages_rtl`` on commit 594f51d, in which the first two
+models gave the state counts above again. The state counts are the same on every run, and the
 times vary with the load of the machine. No model had to be cut down for time.
 
 Planted faults
@@ -204,7 +211,9 @@ Every fix that a model holds is a constant ``FIX_...`` in the model, and
 ``make -C model faults`` builds one variant per constant with that fix
 switched off. Each of the 28 variants was seen to fail, with the first error
 below, in one run of ``make -k -j3 -C model faults`` (6.4 minutes, three
-variants at a time with one thread each).
+variants at a time with one thread each). On commit 594f51d the same command
+caught all 28 again with the same first errors, and also the RTL's handshake
+rule without ``FALL_SEEN`` (section Handshake rule of the RTL).
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +400,44 @@ leaves a choice, or where it changed while the models were written.
   the store at the earliest, later than the model. Loads of the bank wait for
   the probe's end in both, and the later start was not checked.
 
+Handshake rule of the RTL
+-------------------------
+
+The RTL reaches the outcome of ``FIX_MMU_READY`` and ``FIX_BUSY_WHILE_SEEN``
+by another rule. Its ``clk_mmu`` side keeps both synchronizers running through
+``rst_mmu_n`` and raises ``mmu_ready`` whenever it is idle and both synchronized
+levels are low, with no fresh sample. After ``mmu_ack`` it waits in a release
+state until both levels are low. Its ``core_busy`` follows the core's sequence
+and the tag clear, not the synchronized request. The core side marks a walk as
+abandoned when it sees the request fall, and starts only on a request that it
+has seen low since its last start.
+
+The constant ``RTL_HANDSHAKE`` switches the message model to this rule, and
+``make model`` runs it as the configuration ``messages_rtl``. The core's
+synchronizer then also runs while the core is in reset. Because each
+synchronizer sample is a move of its own, either side can lag the other
+without bound in the model, and the rule alone fails. With ``FALL_SEEN`` off
+the model finds the case of ``model_core_busy.txt`` again: the core sees the
+request and starts, ``rst_mmu_n`` drops the request, and the ``clk_mmu`` side,
+whose copy of ``core_busy`` is still low, takes a new page before the core has
+seen the fall, so that the old walk's acknowledge is taken for the new page.
+
+The RTL rests on the clock ratio at this point. After ``mmu_ack`` the next
+rise is at least two ``clk_mmu`` cycles (5 ns) away, through the release state
+and the registered ``mmu_ready``. After ``rst_mmu_n`` the reset synchronizer
+lets ``mmu_ready`` rise at the fourth ``clk_mmu`` edge after the fall at the
+earliest, from a copy of ``core_busy`` taken at least 5 ns after the request
+rose. The core sees a fall within three ``clk_core`` cycles (3 ns), and a walk
+started on a rise has raised ``core_busy`` within 3 ns of it. ``FALL_SEEN``
+states this in the model: after each fall the core sees the fall and the
+``clk_mmu`` side samples both levels before the request can rise again. With
+it the RTL's rule passes.
+
+The model's own rule is kept as its main configuration, since it needs no
+assumption on the clock ratio. The RTL's rule is run beside it, and the
+time that it rests on is exercised at the ports by the testbench at the
+specified clocks (Erne-L1D verification, section Model counterexamples).
+
 Coverage of the ordering cases
 ------------------------------
 
@@ -466,7 +513,8 @@ left to the testbench.
   page sizes and fault answers, the filter and the walk's rows, configuration
   packets and ``INVALIDATE``, the clock ratio of ``clk_core`` to ``clk_mmu``
   (every order of synchronizer samples is allowed, which is stricter than the
-  hardware), and a ``clk_mmu`` reset during traffic.
+  hardware, and the RTL's handshake rule needs ``FALL_SEEN`` in its place), the
+  tag clear after ``rst_core_n``, and a ``clk_mmu`` reset during traffic.
 - Pipeline model: the coalescer and request splitting, the micro-TLB (a
   request translated after the flush no longer addresses the page), the L2
   (a read is answered in any later cycle, and a write takes effect at the

@@ -28,7 +28,7 @@ Structure
    * - ``tb/l1d_mmu_model.sv``
      - MMU on ``clk_mmu``: offers shootdowns, checks the handshake and applies its own follow-up after ``mmu_ack``
    * - ``tb/proofs/``
-     - Yosys proof that a change of the return slot alters no specified output (section Mutants)
+     - Yosys proofs that a change of the return slot, of the tag clear's status or of the fill input's clock gate alters no specified output (section Mutants)
 
 ``clk_core`` runs at the period given by ``+period_ns`` (1.0 ns), and ``clk_mmu``
 at 2.5 ns with an offset of 0.37 ns, so that no edges of the two clocks meet.
@@ -95,6 +95,16 @@ reached yet.
 A load that names one sector reads each of its eight words in two lanes, so
 every directed load of a single sector checks the whole sector.
 
+The access in the first cycle after a reset is checked as any other: the
+reference model checks its data and every later beat. The run also fails
+when the access was not offered at the first edge after the reset input rose,
+when a load offered then after ``rst_core_n`` is taken later than the first
+edge with ``req_ready`` high, when the page offered after ``rst_mmu_n`` was not
+offered within the first ``clk_mmu`` cycle or is not acknowledged, and when the
+page abandoned by ``rst_mmu_n`` is acknowledged. After the acknowledge, loads
+through the new page's alias must return the contents that the MMU wrote into
+its old physical page.
+
 A watchdog ends a run that passes 30,000 cycles, or that has requests
 outstanding and neither accepts nor returns anything for 3,000 cycles. The L2
 holds fills and credits only for a bounded time, and never waits for an action
@@ -140,12 +150,12 @@ Runs
      - configuration packets in request order
      - ``config_latency_cycles``
    * - ``test=reset_core``
-     - the L2 gives every page that the cache has read new contents during each reset; ``rst_core_n`` alone with misses waiting for held fills, stores queued and a shootdown between transfer and acknowledge; the L2 side released 4 cycles after and then 4 cycles before the cache; a request held through the reset and taken at the first edge with ``req_ready`` high; a request offered in the first cycle after ``req_ready`` rises; then nine resets in traffic with L2 TLB answers owed, the L2 side released from 4 cycles before to 4 cycles after the cache, each followed by a check that the cache uses every ``l2req_`` credit granted after the release, that every fill credit is back once idle, and a fill burst over the four columns
-     - L3, L6, R5
+     - the L2 gives every page that the cache has read new contents during each reset; ``rst_core_n`` alone with misses waiting for held fills, stores queued and a shootdown between transfer and acknowledge; the L2 side released 4 cycles after and then 4 cycles before the cache; a request held through the reset and taken at the first edge with ``req_ready`` high; a request offered in the first cycle after ``req_ready`` rises; ``rst_core_n`` alone again in mid-traffic (misses with held fills, stores, a shootdown between transfer and acknowledge, an L2 TLB answer owed), the cache and the L2 side released together, a load offered from the first cycle after the release and then a store and a load of the same line, the shootdown's old page read through its new alias after the acknowledge; then nine resets in traffic with L2 TLB answers owed, the L2 side released from 4 cycles before to 4 cycles after the cache, each followed by a check that the cache uses every ``l2req_`` credit granted after the release, that every fill credit is back once idle, and a fill burst over the four columns
+     - L3, L6, R5, each reset alone in mid-traffic with an access in the first cycle after it
      - ``reset_fill_rate_pct``
    * - ``test=reset_mmu``
-     - ``rst_mmu_n`` alone about 14 cycles into a shootdown of a 64 KB page whose lines fill every set, a new page offered while the reset is released, the old page offered again; a ``clk_mmu`` reset with no shootdown during core traffic; a ``clk_mmu`` reset after the walk while the acknowledge waits for unsent stores, and again while it waits for an owed L2 TLB answer, neither of which may be acknowledged; the sequences of ``model_mmu_ready.txt`` and ``model_core_busy.txt``
-     - L5, L6
+     - ``rst_mmu_n`` alone about 14 cycles into a shootdown of a 64 KB page whose lines fill every set, a new page offered while the reset is released, the old page offered again; a ``clk_mmu`` reset with no shootdown during core traffic; a ``clk_mmu`` reset after the walk while the acknowledge waits for unsent stores, and again while it waits for an owed L2 TLB answer, neither of which may be acknowledged; the sequences of ``model_mmu_ready.txt`` and ``model_core_busy.txt``; ``rst_mmu_n`` alone 2, 14 and 26 cycles after a transfer while loads and stores stream and fills are in flight, released less than 0.2 of a ``clk_mmu`` period after its edge, with a new page offered from the first ``clk_mmu`` cycle after the release and a load offered from the first ``clk_core`` cycle after it
+     - L5, L6, each reset alone in mid-traffic with an access in the first cycle after it
      -
    * - ``test=random +seed=1``, ``test=random +seed=2 +batches=60``, ``test=random +seed=3 +batches=60``
      - 30 batches of 20 requests unless ``+batches`` sets the number: loads of every shape, stores with random masks, configuration packets including ``INVALIDATE`` and ``TLB_FLUSH``, faults, synonyms; random fill latency and order, credit stops and L2 TLB stalls; a shootdown of a page in use every six batches, whose old page is mapped again afterwards
@@ -299,6 +309,14 @@ kept in ``tests/cases`` each have a directed sequence of their own.
      - a tag word with no valid sector taken as holding its line (``model_empty_tag.txt``)
      - ``test=tlb``
 
+The RTL's ``mmu_ready`` follows another rule than the message model's
+``FIX_MMU_READY`` and ``FIX_BUSY_WHILE_SEEN``, and rests on the clock ratio
+instead. The message model also runs with the RTL's rule, and passes only with
+the time that the clock ratio gives between a fall of the request and its next
+rise (Erne-L1D protocol models, section Handshake rule of the RTL). At the
+ports, ``test=reset_mmu`` exercises those windows at the specified clocks
+through the sequences below and the reset in mid-traffic.
+
 .. list-table:: Directed sequences of the counterexamples
    :header-rows: 1
 
@@ -341,11 +359,14 @@ last line of each::
 
    signoff run signoff/erne_l1d.toml --only lock,design,bench
 
-The twelve runs together take about 4 s of simulation and 99,066 cycles. In
-the sign-off bench runs on the RTL of 49766a3 they took 4.2 s of processor
-time with the tests of that commit and 4.0 s with the additions for its
-survivors (section Mutants), on a shared machine. The additions lengthen
-``test=misses``, ``test=shootdown`` and ``test=tlb`` by 3,817 cycles in all.
+The twelve runs together take 101,789 cycles and 2.3 s of processor time (2.9 s
+of wall time), in the sign-off run of ``--only
+lock,design,bench,mutants,coverage`` on the RTL of e74bdf1 with the bench of
+594f51d, on a shared machine. The phases added in 594f51d for a reset in
+mid-traffic lengthen ``test=reset_core`` by 395 cycles and ``test=reset_mmu``
+by 2,328, from 99,066 cycles in all before. In the sign-off bench runs on the
+RTL of 49766a3 the runs took 4.2 s of processor time with the tests of that
+commit and 4.0 s with the additions for its survivors (section Mutants).
 Design failures that a run shows are listed in ``signoff/pending`` with the
 run and the cause.
 
@@ -479,6 +500,82 @@ mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
 reads it. The draw follows the text of each expression, so it moves when the
 RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
+Draw on e74bdf1
+~~~~~~~~~~~~~~~
+
+The RTL of e74bdf1, the lock of the RTL freeze, differs from 5b41d46 in the L2
+request queue's fill count, the compare stage and the partition input that was
+removed at both levels, and it gives the same draw. Two runs with four workers
+caught 29 of 30 over all modules and 16 of 20 in control logic, with the same
+two mutants proved equivalent by the check as on 5b41d46.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - bench
+     - mutants
+     - coverage
+   * - ``signoff run signoff/erne_l1d.toml --only lock,design,bench,mutants -j 4``
+     - of e74bdf1
+     - 29 of 30, 16 of 20, 644 s
+     - not run
+   * - ``signoff run signoff/erne_l1d.toml --only lock,design,bench,mutants,coverage -j 4``
+     - of 594f51d
+     - 29 of 30, 16 of 20, 783 s
+     - 100% of 1,999 lines and 711 branches, 139 s
+
+Both runs passed the bench (16 of 16 items, the twelve runs among them). The
+five survivors are those of the draw on 5b41d46. None of them changes a port in
+a way that the Erne-L1D interface specifies, so none can be caught by a test.
+Three are proved to change no output of their unit in any cycle, and two rest
+on the written arguments below.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - outcome
+   * - bit 0 of the state constant inverted in the tag clear's ``invalidate_busy``, so that ``CLEAR_DRAIN`` is compared as ``CLEAR_ROWS`` and the bit is low during the drain
+     - proved by ``tb/proofs/clear_status.sh`` to change no output of the tag clear or of the configuration registers in any cycle. ``CONTROL`` reads ``invalidate_busy`` or the pending bit that the ``INVALIDATE`` write sets and the first cycle of ``invalidate_busy`` clears. With the change the pending bit is cleared in the first cycle of the row writes instead of the drain and covers the drain, so ``CONTROL`` reads the same in every cycle. No other unit reads ``invalidate_busy``.
+   * - ``stores_done`` no longer held
+     - written argument, as in the draw on 49766a3 below. The largest ``ack_writes_max`` is still 37, in ``test=shootdown``. The bound of fewer than 128 writes between a transfer and its acknowledge is measured in every run and not proved.
+   * - reset term of the clock gate of fill buffer entry 0 in partition 0
+     - written argument. The entry's data has no reset, and with the change it keeps its value through a reset instead of loading the partition's fill input register. The L2 sends a fill beat only against a credit that the cache granted after the tag clear that follows the reset (Erne-L1D interface, section L2 ports), and a beat is written into its buffer entry before any fill operation can read that entry, so every read after a reset finds a beat written after the reset, with or without the change. ``test=reset_core`` gives every page that the cache has read new contents during each reset, so a fill operation that returned a beat from before the reset would fail its data check. Not proved, because a proof needs the partition and the top's fill input together.
+   * - ``stage_valid[2]`` stuck at 1 as the load condition of the return slot's last ``stage_kind``
+     - proved by ``tb/proofs/return_slot.sh`` to change ``ret_id`` and ``ret_kind`` only in cycles without ``ret_valid`` (draw on 49766a3 below). On e74bdf1 the proof passes in about 40 s and fails on its bad input, in ``make proofs``.
+   * - ``gate_reset`` stuck at 1 in the fill input's gate enable, so that the gate passes every edge
+     - proved by ``tb/proofs/fill_gate.sh`` to change no output of the fill input in any cycle. While the gate is closed the unit is idle, and an extra edge then loads only the release stages that are not valid and the ready copies of buffer entries that hold no beat, which nothing reads until they are loaded again.
+
+``tb/proofs/clear_status.sh`` builds a miter of ``l1d_clear`` and
+``l1d_config``, once as written and once with ``rtl/l1d_clear.sv`` changed by a
+sed script (``tb/proofs/clear_drain_busy.sed`` by default), with every input
+free. Yosys proves by induction, both copies from zero, that every output of
+both units is equal in every cycle, with the claim strengthened by the shared
+state and by the pending bit of the changed copy, which is set whenever that of
+the written copy is and during the drain. The proof passes in under a second.
+It was seen to fail with ``tests/cases/clear_reset_busy.sed``, which compares
+``CLEAR_DRAIN`` as ``CLEAR_RESET``, so that ``CONTROL`` reads 1 during the tag
+clear after a reset.
+
+``tb/proofs/fill_gate.sh`` changes the gated clock of ``l1d_fill_input`` into
+a clock enable on ``clk_core`` (``tb/proofs/fill_gate_enabled.sed``), which is
+what a clock gate gives whose enable comes from a ``clk_core`` register. The
+miter holds the tag clear, which gives the credit grant and keeps the gate
+open while it runs, the gate's enable register as the top writes it, with the
+reset tail as a free input, and two copies of the fill input, one behind the
+enable and one with it always open. Every other input is free. Yosys proves by
+induction, both copies from zero, that every output is equal in every cycle,
+and that the unit is idle whenever the gate is closed. The proof passes in 7 s.
+It was seen to fail with ``tests/cases/fill_gate_rotate_free.sed``, which also
+advances the column rotation at every idle edge.
+
+``make proofs`` runs the three proofs and their bad inputs, and fails when a
+proof fails or a bad input passes. On commit e50315d it passed in 49 s::
+
+   make proofs
+
 Draw on 5b41d46
 ~~~~~~~~~~~~~~~
 
@@ -498,10 +595,10 @@ the miss table's early line match). Coverage stayed at 100% of 2,004 lines and
    * - change
      - status
    * - bit 0 of the state constant inverted in the tag clear's ``invalidate_busy``
-     - open, as in the draws below
+     - open at the time, proved in the draw on e74bdf1 above
    * - ``gate_reset`` stuck at 1 in the fill input's gate enable
-     - no change at the ports in any run, not proved for all inputs. The enable register is then always set, so the
-       fill input's gate passes every edge.
+     - no change at the ports in any run, not proved for all inputs at the time. The enable register is then always set, so the
+       fill input's gate passes every edge. Proved in the draw on e74bdf1 above.
    * - ``stores_done`` no longer held
      - as in the draw on 49766a3 below
    * - reset term of the clock gate of fill buffer entry 0 in partition 0
@@ -526,7 +623,7 @@ table's early line match).
    * - change
      - status
    * - bit 0 of the state constant inverted in the tag clear's ``invalidate_busy``
-     - open, as in the earlier draws below; the check's proof of equivalence did not end within its limit of 49 s
+     - open at the time; the check's proof of equivalence did not end within its limit of 49 s. Proved in the draw on e74bdf1 above.
    * - ``stores_done`` no longer held
      - as in the draw on 49766a3 below
    * - reset term of the clock gate of fill buffer entry 0 in partition 0
@@ -613,7 +710,7 @@ repeat are listed below, and none of them has been run again.
    * - ``rst_n`` inverted in the shootdown filter's clear
      - not found, as for ``clear_busy`` above. Not proved.
    * - bit 0 of the state constant inverted in the tag clear's ``invalidate_busy``
-     - open
+     - open at the time, proved in the draw on e74bdf1 above
    * - the probe's ``busy`` term ``job_valid != '0`` stuck at 0
      - open
 
@@ -623,7 +720,8 @@ Coverage
 The coverage check of sign-off (``signoff run signoff/erne_l1d.toml --only
 coverage``) runs the twelve runs with line and branch coverage of the RTL. On
 the RTL of bdf9b8c they reached 100% of the counted lines and branches, in
-120 s. It runs in ``make test`` from the RTL freeze on.
+120 s, and on the RTL of e74bdf1 with the bench of 594f51d 100% of 1,999 lines
+and 711 branches, in 139 s. It runs in ``make test`` from the RTL freeze on.
 
 Not checked
 -----------
@@ -642,3 +740,5 @@ Not checked
   the internal slot in which an operation issues is not visible at the ports.
 - Unknown values, which the two-state simulation does not show. The four-state
   simulation checks only the control outputs in its one sequence.
+- The shootdown handshake at clock ratios other than the specified 1.0 GHz
+  and 400 MHz, on which the RTL's rule for ``mmu_ready`` rests.
