@@ -195,13 +195,12 @@ Results
    * - message, RTL's handshake rule
      - 2,076,232
      - 6,906,399
-     - 37 s
+     - 36 s
      - no error
 
-Each run is under the 300 s limit, and ``make model`` takes about 2.7 minutes
-with the compilation of the first two models. The third row is from one run
-of ``make -C model run-messages_rtl`` on commit 594f51d, in which the first two
-models gave the state counts above again. The state counts are the same on every run, and the
+Each run is under the 300 s limit. ``make model`` took about 2.7 minutes with
+the compilation of the first two models, and 2 min 16 s with all three on
+commit 9cb8610, where the first two gave the state counts above again. The state counts are the same on every run, and the
 times vary with the load of the machine. No model had to be cut down for time.
 
 Planted faults

@@ -544,7 +544,7 @@ on the written arguments below.
    * - reset term of the clock gate of fill buffer entry 0 in partition 0
      - written argument. The entry's data has no reset, and with the change it keeps its value through a reset instead of loading the partition's fill input register. The L2 sends a fill beat only against a credit that the cache granted after the tag clear that follows the reset (Erne-L1D interface, section L2 ports), and a beat is written into its buffer entry before any fill operation can read that entry, so every read after a reset finds a beat written after the reset, with or without the change. ``test=reset_core`` gives every page that the cache has read new contents during each reset, so a fill operation that returned a beat from before the reset would fail its data check. Not proved, because a proof needs the partition and the top's fill input together.
    * - ``stage_valid[2]`` stuck at 1 as the load condition of the return slot's last ``stage_kind``
-     - proved by ``tb/proofs/return_slot.sh`` to change ``ret_id`` and ``ret_kind`` only in cycles without ``ret_valid`` (draw on 49766a3 below). On e74bdf1 the proof passes in about 40 s and fails on its bad input, in ``make proofs``.
+     - proved by ``tb/proofs/return_slot.sh`` to change ``ret_id`` and ``ret_kind`` only in cycles without ``ret_valid`` (draw on 49766a3 below). On e74bdf1 the proof passes in 3 s, and fails on its bad input with a counterexample after 37 s, in ``make proofs``.
    * - ``gate_reset`` stuck at 1 in the fill input's gate enable, so that the gate passes every edge
      - proved by ``tb/proofs/fill_gate.sh`` to change no output of the fill input in any cycle. While the gate is closed the unit is idle, and an extra edge then loads only the release stages that are not valid and the ready copies of buffer entries that hold no beat, which nothing reads until they are loaded again.
 
