@@ -1394,6 +1394,36 @@ module erne_l1d_tb;
     wait_ack(item);
     wait_idle();
 
+    // the most writes that can leave before an acknowledge: a walk through all four tag banks of every row,
+    // store hits of sixteen sectors at full credit, and held fills released during the walk
+    page = medium_page(7);
+    for (int set = 0; set < 128; set++) begin
+      push(load_line(page + 48'(set) * 128, 4'b0001));
+    end
+    wait_idle();
+    hold_fills(400);
+    for (int line = 0; line < MISS_ENTRIES; line++) begin
+      push(load_line(LARGE_VIRTUAL + 48'h9_0000 + 48'(line) * 128, 4'hF));
+    end
+    wait_pending_fills(4 * MISS_ENTRIES, 300);
+    for (int index = 0; index < 120; index++) begin
+      bit [47:0] addresses [$];
+      bit [3:0] masks [$];
+      for (int lane = 0; lane < 16; lane++) begin
+        addresses.push_back(LARGE_VIRTUAL + 48'h5_0000 + 48'((4 * index + lane / 4) % 64) * 128 + 48'(32 * (lane % 4)));
+        masks.push_back(4'hF);
+      end
+      push(store_list(addresses, masks));
+    end
+    cycles(30);
+    shoot(page, fresh_physical(PAGE_64K), 1, 0, item);
+    wait_transfer(item);
+    cycles(20);
+    release_fills();
+    wait_ack(item);
+    $display("%0d writes between the transfer and the acknowledge of the walk through every row", item.ack_writes);
+    wait_idle();
+
     // a fenced read, then its page back with new contents
     page = small_page(24);
     env.fill_latency_min = 0;

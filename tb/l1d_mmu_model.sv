@@ -107,6 +107,7 @@ module l1d_mmu_model
     // The acknowledge must come before 128 writes have left since the transfer. An argument in the Erne-L1D
     // verification, section Mutants, rests on that bound.
     writes = env.l2_writes - current.transfer_writes;
+    current.ack_writes = writes;
     if (writes > env.ack_writes_max) begin
       env.ack_writes_max = writes;
     end

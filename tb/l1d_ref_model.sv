@@ -790,6 +790,7 @@ package l1d_ref_model;
     realtime transfer_time;
     realtime ack_time;
     longint transfer_writes;
+    longint ack_writes;
     bit transferred;
     bit acknowledged;
     bit abandoned;
