@@ -138,7 +138,7 @@ Runs
      - O4, L2, credit exhaustion with a full miss table
      - ``credit_loop_cycles``, ``single_column_fill_rate_pct``
    * - ``test=shootdown``
-     - shootdowns with misses in flight and their fills held, followed by loads to the old lines through a new mapping of the old page; fills released from 0 to 14 cycles after the transfer; stores to the page waiting for credits at the transfer; a store accepted before the transfer whose translation comes after the walk; a shootdown inside a stream of 400 store hits against two slow credits, which outruns the credits so that some write always waits, and whose acknowledge must come while the stream still runs; the same at full credit, with a walk that visits tag bank 0 in every row; an L2 TLB answer outstanding across the flush; a read in flight when its page is shot down, the page mapped again to the same physical page with new contents, and loads to that line right after the acknowledge while the fenced fill is held; a 64 KB page with a line in each of the 128 sets, whose old physical page is mapped again with new contents and read in every set after the acknowledge; a 64 KB and a 2 MB page
+     - shootdowns with misses in flight and their fills held, followed by loads to the old lines through a new mapping of the old page; fills released from 0 to 14 cycles after the transfer; stores to the page waiting for credits at the transfer; a store accepted before the transfer whose translation comes after the walk; a shootdown inside a stream of 400 store hits against two slow credits, which outruns the credits so that some write always waits, and whose acknowledge must come while the stream still runs; the same at full credit, with a walk that visits tag bank 0 in every row; a walk through all four tag banks of every row against store hits of sixteen sectors at full credit, with held fills released during the walk, which keeps ``l2req_`` busy with writes from the transfer to the acknowledge; an L2 TLB answer outstanding across the flush; a read in flight when its page is shot down, the page mapped again to the same physical page with new contents, and loads to that line right after the acknowledge while the fenced fill is held; a 64 KB page with a line in each of the 128 sets, whose old physical page is mapped again with new contents and read in every set after the acknowledge; a 64 KB and a 2 MB page
      - L4, R3, request translated before the fence, buffered fill, stores before the acknowledge
      - ``ack_writes_max``
    * - ``test=tlb``
@@ -224,7 +224,7 @@ accepted until all are decided.
      - 10
    * - ``ack_writes_max``
      - ``test=shootdown``
-     - 37
+     - 53
      - below 128
    * - ``reset_fill_rate_pct``
      - ``test=reset_core``
@@ -359,12 +359,13 @@ last line of each::
 
    signoff run signoff/erne_l1d.toml --only lock,design,bench
 
-The twelve runs together take 101,789 cycles and 2.3 s of processor time (2.9 s
+The twelve runs together take 104,801 cycles and 2.6 s of processor time (3.0 s
 of wall time), in the sign-off run of ``--only
 lock,design,bench,mutants,coverage`` on the RTL of e74bdf1 with the bench of
-594f51d, on a shared machine. The phases added in 594f51d for a reset in
+f9237cd, on a shared machine. The phases added in 594f51d for a reset in
 mid-traffic lengthen ``test=reset_core`` by 395 cycles and ``test=reset_mmu``
-by 2,328, from 99,066 cycles in all before. In the sign-off bench runs on the
+by 2,328, and the walk through every row added in f9237cd lengthens
+``test=shootdown`` by 3,012, from 99,066 cycles in all before. In the sign-off bench runs on the
 RTL of 49766a3 the runs took 4.2 s of processor time with the tests of that
 commit and 4.0 s with the additions for its survivors (section Mutants).
 Design failures that a run shows are listed in ``signoff/pending`` with the
@@ -505,9 +506,9 @@ Draw on e74bdf1
 
 The RTL of e74bdf1, the lock of the RTL freeze, differs from 5b41d46 in the L2
 request queue's fill count, the compare stage and the partition input that was
-removed at both levels, and it gives the same draw. Two runs with four workers
-caught 29 of 30 over all modules and 16 of 20 in control logic, with the same
-two mutants proved equivalent by the check as on 5b41d46.
+removed at both levels, and it gives the same draw. Three runs with four
+workers caught 29 of 30 over all modules and 16 of 20 in control logic, with
+the same two mutants proved equivalent by the check as on 5b41d46.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +525,12 @@ two mutants proved equivalent by the check as on 5b41d46.
      - of 594f51d
      - 29 of 30, 16 of 20, 783 s
      - 100% of 1,999 lines and 711 branches, 139 s
+   * - the same
+     - of f9237cd
+     - 29 of 30, 16 of 20, 760 s
+     - 100% of 1,999 lines and 711 branches, 168 s
 
-Both runs passed the bench (16 of 16 items, the twelve runs among them). The
+Every run passed the bench (16 of 16 items, the twelve runs among them). The
 five survivors are those of the draw on 5b41d46. None of them changes a port in
 a way that the Erne-L1D interface specifies, so none can be caught by a test.
 Three are proved to change no output of their unit in any cycle, and two rest
@@ -540,7 +545,7 @@ on the written arguments below.
    * - bit 0 of the state constant inverted in the tag clear's ``invalidate_busy``, so that ``CLEAR_DRAIN`` is compared as ``CLEAR_ROWS`` and the bit is low during the drain
      - proved by ``tb/proofs/clear_status.sh`` to change no output of the tag clear or of the configuration registers in any cycle. ``CONTROL`` reads ``invalidate_busy`` or the pending bit that the ``INVALIDATE`` write sets and the first cycle of ``invalidate_busy`` clears. With the change the pending bit is cleared in the first cycle of the row writes instead of the drain and covers the drain, so ``CONTROL`` reads the same in every cycle. No other unit reads ``invalidate_busy``.
    * - ``stores_done`` no longer held
-     - written argument, as in the draw on 49766a3 below. The largest ``ack_writes_max`` is still 37, in ``test=shootdown``. The bound of fewer than 128 writes between a transfer and its acknowledge is measured in every run and not proved.
+     - written argument, as in the draw on 49766a3 below. Writes leave one per cycle at most, so the writes between a transfer and its acknowledge are bounded by the cycles between them, which the walk sets once no L2 TLB answer is owed. ``test=shootdown`` of f9237cd keeps ``l2req_`` busy with writes through the longest walk, through all four tag banks of every row with held fills released during it, and reaches 53 writes (``ack_writes_max``, 37 before). The bound of fewer than 128 writes is measured in every run and not proved.
    * - reset term of the clock gate of fill buffer entry 0 in partition 0
      - written argument. The entry's data has no reset, and with the change it keeps its value through a reset instead of loading the partition's fill input register. The L2 sends a fill beat only against a credit that the cache granted after the tag clear that follows the reset (Erne-L1D interface, section L2 ports), and a beat is written into its buffer entry before any fill operation can read that entry, so every read after a reset finds a beat written after the reset, with or without the change. ``test=reset_core`` gives every page that the cache has read new contents during each reset, so a fill operation that returned a beat from before the reset would fail its data check. Not proved, because a proof needs the partition and the top's fill input together.
    * - ``stage_valid[2]`` stuck at 1 as the load condition of the return slot's last ``stage_kind``
@@ -720,8 +725,8 @@ Coverage
 The coverage check of sign-off (``signoff run signoff/erne_l1d.toml --only
 coverage``) runs the twelve runs with line and branch coverage of the RTL. On
 the RTL of bdf9b8c they reached 100% of the counted lines and branches, in
-120 s, and on the RTL of e74bdf1 with the bench of 594f51d 100% of 1,999 lines
-and 711 branches, in 139 s. It runs in ``make test`` from the RTL freeze on.
+120 s, and on the RTL of e74bdf1 with the bench of f9237cd 100% of 1,999 lines
+and 711 branches, in 168 s. It runs in ``make test`` from the RTL freeze on.
 
 Not checked
 -----------
