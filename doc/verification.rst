@@ -531,10 +531,10 @@ the same two mutants proved equivalent by the check as on 5b41d46.
      - 100% of 1,999 lines and 711 branches, 168 s
 
 Every run passed the bench (16 of 16 items, the twelve runs among them). The
-five survivors are those of the draw on 5b41d46. None of them changes a port in
-a way that the Erne-L1D interface specifies, so none can be caught by a test.
-Three are proved to change no output of their unit in any cycle, and two rest
-on the written arguments below.
+five survivors are those of the draw on 5b41d46, and no test was found that
+could catch one of them. Three are proved to change no output of their unit in
+any cycle that the Erne-L1D interface specifies, and two rest on the written
+arguments below, which say why no port can show them.
 
 .. list-table:: Survivors
    :header-rows: 1
