@@ -85,6 +85,7 @@ module l1d_mmu_model
     #(0.2 * env.mmu_period);
     if (rst_mmu_n && state == IDLE && env.shootdowns.size() > 0) begin
       current = env.shootdowns.pop_front();
+      current.offer_time = $realtime;
       state = OFFER;
     end
     mmu_valid = rst_mmu_n && state == OFFER;
@@ -106,6 +107,7 @@ module l1d_mmu_model
     // The acknowledge must come before 128 writes have left since the transfer. An argument in the Erne-L1D
     // verification, section Mutants, rests on that bound.
     writes = env.l2_writes - current.transfer_writes;
+    current.ack_writes = writes;
     if (writes > env.ack_writes_max) begin
       env.ack_writes_max = writes;
     end
