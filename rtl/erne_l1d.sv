@@ -308,12 +308,15 @@ module erne_l1d
   logic                         cfg_write;
   logic [5:0]                   cfg_offset;
   logic [31:0]                  cfg_write_data;
-  logic [BANKS-1:0]             bank_reserved;
-  logic [SECTORS-1:0]           writeback_valid;
-  logic [SECTORS-1:0]           writeback_row;
-  logic [2:0]                   store_hold_valid;
-  logic [3*7-1:0]               store_hold_set;
-  logic [3*2-1:0]               store_hold_sector;
+  logic [BANKS-1:0]             bank_reserved_next;
+  logic                         issue_store;
+  logic [1:0]                   issue_store_partition;
+  logic                         issue_store_row;
+  logic                         lookup_store;
+  logic [1:0]                   lookup_store_partition;
+  logic [6:0]                   lookup_store_set;
+  logic [1:0]                   offered_store_partition;
+  logic [6:0]                   offered_store_set;
   logic                         request_busy;
   logic                         issue_busy;
 
@@ -421,12 +424,15 @@ module erne_l1d
     .cfg_write(cfg_write),
     .cfg_offset(cfg_offset),
     .cfg_write_data(cfg_write_data),
-    .bank_reserved(bank_reserved),
-    .writeback_valid(writeback_valid),
-    .writeback_row(writeback_row),
-    .store_hold_valid(store_hold_valid),
-    .store_hold_set(store_hold_set),
-    .store_hold_sector(store_hold_sector),
+    .bank_reserved_next(bank_reserved_next),
+    .issue_store(issue_store),
+    .issue_store_partition(issue_store_partition),
+    .issue_store_row(issue_store_row),
+    .lookup_store(lookup_store),
+    .lookup_store_partition(lookup_store_partition),
+    .lookup_store_set(lookup_store_set),
+    .offered_store_partition(offered_store_partition),
+    .offered_store_set(offered_store_set),
     .request_busy(request_busy),
     .busy(issue_busy)
   );
@@ -942,12 +948,15 @@ module erne_l1d
     .record_query_miss(record_query_miss),
     .record_query_sector(record_query_sector),
     .record_match(record_match),
-    .bank_reserved(bank_reserved),
-    .writeback_valid(writeback_valid),
-    .writeback_row(writeback_row),
-    .store_hold_valid(store_hold_valid),
-    .store_hold_set(store_hold_set),
-    .store_hold_sector(store_hold_sector),
+    .bank_reserved_next(bank_reserved_next),
+    .issue_store(issue_store),
+    .issue_store_partition(issue_store_partition),
+    .issue_store_row(issue_store_row),
+    .lookup_store(lookup_store),
+    .lookup_store_partition(lookup_store_partition),
+    .lookup_store_set(lookup_store_set),
+    .offered_store_partition(offered_store_partition),
+    .offered_store_set(offered_store_set),
     .fill_op_valid(fill_op_valid),
     .fill_op_first(fill_op_first),
     .fill_op_write(fill_op_write),
@@ -1279,10 +1288,17 @@ module erne_l1d
   logic l2req_activity;
   logic return_activity;
 
-  assign pipeline_activity = grp_valid || replay_pending || fill_op_valid || clear_valid || walk_valid || probe_valid
-                          || issue_busy || compare_busy || slot_busy || invalidate_request || request_block;
-  assign miss_activity = miss_busy || probe_busy || replay_pending || lookup_request || compare_request || compare_fill
-                      || fill_op_valid || fence_valid || fence_all || filter_clear || refill_done || read_send;
+  // A fill operation is offered only while the fill input is busy, so the enables take fill_busy in place of the
+  // late fill_op_valid.
+  logic pipeline_work;
+  logic miss_work;
+
+  assign pipeline_work = grp_valid || replay_pending || clear_valid || walk_valid || probe_valid
+                      || issue_busy || compare_busy || slot_busy || invalidate_request || request_block;
+  assign miss_work = miss_busy || probe_busy || replay_pending || lookup_request || compare_request || compare_fill
+                  || fence_valid || fence_all || filter_clear || refill_done || read_send;
+  assign pipeline_activity = pipeline_work || fill_op_valid;
+  assign miss_activity = miss_work || fill_op_valid;
   assign store_activity = store_busy || grp_valid || compare_request;
   assign fill_activity = fill_busy;
   assign coalescer_activity = accepted_last || grp_valid;
@@ -1307,9 +1323,9 @@ module erne_l1d
       l2req_enable <= 1'b1;
       return_enable <= 1'b1;
     end else begin
-      pipeline_enable <= gate_reset || pipeline_activity || accepted_last || fill_busy || probe_busy
+      pipeline_enable <= gate_reset || pipeline_work || accepted_last || fill_busy || probe_busy
                       || shootdown_busy_next;
-      miss_enable <= gate_reset || miss_activity || issue_busy || compare_busy || request_block || invalidate_request
+      miss_enable <= gate_reset || miss_work || issue_busy || compare_busy || request_block || invalidate_request
                   || fill_busy || shootdown_busy_next || utlb_window[0];
       store_enable <= gate_reset || store_activity || accepted_last || issue_busy || compare_busy;
       fill_enable <= gate_reset || fill_activity || fill_valid || request_block;

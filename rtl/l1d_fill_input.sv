@@ -36,13 +36,16 @@ module l1d_fill_input
   output logic [1:0]                        record_query_sector,
   input  logic [RECORD_SLOTS-1:0]           record_match,
 
-  // hazards of the issue stage
-  input  logic [3:0]                        bank_reserved,
-  input  logic [SECTORS-1:0]                writeback_valid,
-  input  logic [SECTORS-1:0]                writeback_row,
-  input  logic [2:0]                        store_hold_valid,
-  input  logic [3*7-1:0]                    store_hold_set,
-  input  logic [3*2-1:0]                    store_hold_sector,
+  // hazards of the issue stage for the next slot
+  input  logic [3:0]                        bank_reserved_next,
+  input  logic                              issue_store,
+  input  logic [1:0]                        issue_store_partition,
+  input  logic                              issue_store_row,
+  input  logic                              lookup_store,
+  input  logic [1:0]                        lookup_store_partition,
+  input  logic [6:0]                        lookup_store_set,
+  input  logic [1:0]                        offered_store_partition,
+  input  logic [6:0]                        offered_store_set,
 
   // fill operation for the issue stage
   output logic                              fill_op_valid,
@@ -175,19 +178,47 @@ module l1d_fill_input
   logic [SECTORS-1:0][CREDITED-1:0]      buffer_write;
   logic [SECTORS-1:0][CREDITED-1:0]      eligible;
 
+  // The slot holds are registered one edge ahead, against the set that each buffer will hold: the compare-stage
+  // write and write-back reservations, the store then at edge 4, and the store then at edge 3, whose write-back
+  // hold covers its set. The store that enters the issue register at that edge is matched from the offered
+  // group or replay head, and its match counts only while that store is in the issue register.
+  logic [SECTORS-1:0][CREDITED-1:0]      slot_hold;
+  logic [SECTORS-1:0][CREDITED-1:0]      offered_match;
+  logic [SECTORS-1:0][CREDITED-1:0]      slot_hold_next;
+  logic [SECTORS-1:0][CREDITED-1:0]      offered_match_next;
+
   always_comb begin
     for (int s = 0; s < SECTORS; s++) begin
       for (int k = 0; k < CREDITED; k++) begin
         logic [6:0] set;
         set = buffer_set[s][k];
-        buffer_write[s][k] = !entry_stale[buffer_miss[s][k]*SECTORS+s] && !entry_fenced[buffer_miss[s][k]];
-        eligible[s][k] = buffer_pending[s][k] && buffer_ready[s][k] && !bank_reserved[set[1:0]]
-                      && !(writeback_valid[s] && writeback_row[s] == set[0]);
-        for (int h = 0; h < 3; h++) begin
-          if (store_hold_valid[h] && store_hold_set[h*7 +: 7] == set && store_hold_sector[h*2 +: 2] == 2'(s)) begin
-            eligible[s][k] = 1'b0;
-          end
+        if (beat_valid && beat_sector == 2'(s) && beat_buffer == ENTRY_BITS'(k)) begin
+          set = entry_set[beat_miss*7 +: 7];
         end
+        slot_hold_next[s][k] = bank_reserved_next[set[1:0]]
+                            || (issue_store && issue_store_partition == 2'(s) && issue_store_row == set[0])
+                            || (lookup_store && lookup_store_partition == 2'(s) && lookup_store_set == set);
+        offered_match_next[s][k] = offered_store_partition == 2'(s) && offered_store_set == set;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_hold <= '0;
+      offered_match <= '0;
+    end else begin
+      slot_hold <= slot_hold_next;
+      offered_match <= offered_match_next;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SECTORS; s++) begin
+      for (int k = 0; k < CREDITED; k++) begin
+        buffer_write[s][k] = !entry_stale[buffer_miss[s][k]*SECTORS+s] && !entry_fenced[buffer_miss[s][k]];
+        eligible[s][k] = buffer_pending[s][k] && buffer_ready[s][k] && !slot_hold[s][k]
+                      && !(issue_store && offered_match[s][k]);
       end
     end
   end

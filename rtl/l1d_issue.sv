@@ -132,13 +132,16 @@ module l1d_issue
   output logic [5:0]                        cfg_offset,
   output logic [31:0]                       cfg_write_data,
 
-  // hazards seen by the fill selection
-  output logic [BANKS-1:0]                  bank_reserved,
-  output logic [SECTORS-1:0]                writeback_valid,
-  output logic [SECTORS-1:0]                writeback_row,
-  output logic [2:0]                        store_hold_valid,
-  output logic [3*7-1:0]                    store_hold_set,
-  output logic [3*2-1:0]                    store_hold_sector,
+  // hazards of the next slot for the fill selection, which registers them
+  output logic [BANKS-1:0]                  bank_reserved_next,
+  output logic                              issue_store,
+  output logic [1:0]                        issue_store_partition,
+  output logic                              issue_store_row,
+  output logic                              lookup_store,
+  output logic [1:0]                        lookup_store_partition,
+  output logic [6:0]                        lookup_store_set,
+  output logic [1:0]                        offered_store_partition,
+  output logic [6:0]                        offered_store_set,
 
   output logic                              request_busy,
   output logic                              busy
@@ -181,12 +184,8 @@ module l1d_issue
   // history of issued operations
   logic                 lookup_request;
   logic                 compare_request;
-  logic                 lookup_store;
   logic                 compare_store;
-  logic [1:0]           lookup_store_partition;
-  logic [1:0]           compare_store_partition;
-  logic [6:0]           lookup_store_set;
-  logic [6:0]           compare_store_set;
+  logic [1:0]           compare_store_bank;
   logic                 lookup_probe_last;
   logic [1:0]           lookup_probe_bank;
   logic                 lookup_walk;
@@ -194,12 +193,14 @@ module l1d_issue
   logic                 compare_walk;
 
   // store hazard values of the issue register, decoded before the edge
-  logic                 issue_store;
-  logic [1:0]           issue_store_partition;
   logic [6:0]           issue_store_set;
   logic [3:0]           config_spacing;
 
   // bank write-back and compare-stage write reservations
+  logic [BANKS-1:0]   bank_reserved;
+  logic [SECTORS-1:0] writeback_valid;
+  logic [SECTORS-1:0] writeback_row;
+
   always_comb begin
     bank_reserved = '0;
     if (lookup_probe_last) begin
@@ -214,10 +215,22 @@ module l1d_issue
       writeback_valid[lookup_store_partition] = 1'b1;
       writeback_row[lookup_store_partition] = lookup_store_set[0];
     end
-    store_hold_valid = {compare_store, lookup_store, issue_store};
-    store_hold_set = {compare_store_set, lookup_store_set, issue_store_set};
-    store_hold_sector = {compare_store_partition, lookup_store_partition, issue_store_partition};
   end
+
+  // The fill selection holds a fill while a store to its set and sector is at edges 2 to 4, and keeps the
+  // reservations above. It registers them against the history of the next slot, and matches the store that
+  // enters the issue register at the edge from the offered group or replay head.
+  always_comb begin
+    bank_reserved_next = '0;
+    if (issue_probe && issue_probe_last) begin
+      bank_reserved_next[issue_probe_bank] = 1'b1;
+    end
+    if (issue_walk) begin
+      bank_reserved_next = bank_reserved_next | issue_walk_banks;
+    end
+  end
+
+  assign issue_store_row = issue_store_set[0];
 
   // loads wait behind a store in their bank until its synonym probe is done
   logic [BANKS-1:0] load_bank_block;
@@ -232,7 +245,7 @@ module l1d_issue
       load_bank_block[lookup_store_set[1:0]] = 1'b1;
     end
     if (compare_store) begin
-      load_bank_block[compare_store_set[1:0]] = 1'b1;
+      load_bank_block[compare_store_bank] = 1'b1;
     end
     stores_in_flight = 3'(issue_store) + 3'(lookup_store) + 3'(compare_store);
   end
@@ -287,6 +300,8 @@ module l1d_issue
   end
 
   assign replay_issue = replay_ok;
+  assign offered_store_partition = replay_valid ? replay_store_partition : group_store_partition;
+  assign offered_store_set = replay_valid ? replay_store_set : group_store_set;
 
   // coalescer group, whose lines arrive late in the cycle
   logic group_base_ok;
@@ -495,8 +510,7 @@ module l1d_issue
   always_ff @(posedge clk) begin
     lookup_store_partition <= issue_store_partition;
     lookup_store_set <= issue_store_set;
-    compare_store_partition <= lookup_store_partition;
-    compare_store_set <= lookup_store_set;
+    compare_store_bank <= lookup_store_set[1:0];
     lookup_probe_bank <= issue_probe_bank;
     lookup_walk_banks <= issue_walk_banks;
   end

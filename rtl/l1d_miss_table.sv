@@ -292,6 +292,7 @@ module l1d_miss_table
   logic [BANKS-1:0]              bank_allocate;
   logic [BANKS-1:0]              bank_present;
   logic [BANKS-1:0][1:0]         bank_way;
+  logic [BANKS-1:0][1:0]         present_way;
   logic [BANKS-1:0][SECTORS-1:0] bank_initial_mask;
   logic [BANKS-1:0][SECTORS-1:0] bank_probe;
   logic [SECTORS-1:0]            tlb_replay;
@@ -324,15 +325,18 @@ module l1d_miss_table
           end
         end
       end
+      // the way of a present line stays apart from the victim choice, which the allocation decision never needs
+      present_way[b] = '0;
       for (int w = 0; w < WAYS; w++) begin
         if (compare_way_equal[b*WAYS+w] && compare_way_valid[(b*WAYS+w)*SECTORS +: SECTORS] != '0) begin
           bank_present[b] = 1'b1;
-          bank_way[b] = 2'(w);
+          present_way[b] = 2'(w);
         end
       end
       // the place of a new entry does not depend on the line match
       if (bank_present[b]) begin
-        bank_initial_mask[b] = compare_way_valid[(b*WAYS+int'(bank_way[b]))*SECTORS +: SECTORS];
+        bank_way[b] = present_way[b];
+        bank_initial_mask[b] = compare_way_valid[(b*WAYS+int'(present_way[b]))*SECTORS +: SECTORS];
       end else begin
         empty_ways = '0;
         for (int w = 0; w < WAYS; w++) begin
@@ -361,7 +365,7 @@ module l1d_miss_table
       end else if (bank_missing[b] != '0) begin
         if (bank_present[b]) begin
           // the line is present and only sectors miss, unless its way is being replaced
-          bank_allocate[b] = !way_busy[b][bank_way[b]];
+          bank_allocate[b] = !way_busy[b][present_way[b]];
         end else begin
           bank_allocate[b] = way_busy[b] != '1;
         end

@@ -435,9 +435,21 @@ tag before the fill's tag write from missing its stale mark. The rules are
 applied to every fill, also to one that will not write, so that the choice does
 not wait for the stale and fence bits. For the same reason each buffer entry
 keeps the set and way of its miss entry from the beat's arrival, and a copy of
-the miss entry's ready bit that follows it one cycle late. The first operation
-writes the tag word at edge 3 and sends ``PART_FILL``, or ``PART_FILL_RETURN``
-when the sector is stale or the entry fenced. The tag word (the entry's line,
+the miss entry's ready bit that follows it one cycle late.
+
+The holds of each buffer entry are registered one edge ahead, against the set
+that the entry holds after that edge, so that the choice starts from a hold bit
+per entry and not from a compare of sets. The registered hold covers the
+compare-stage write and the write-back reservation of the next slot and the
+store that will then be at edge 4. A store at edge 3 needs no set compare,
+because its write-back reservation already holds every fill of its partition
+row. A store that enters the issue register at the edge is matched from the
+offered group or replay head, whichever the issue register loads, and that
+match counts only while ``issue_store`` is set. The fill choice therefore holds
+the same slots as a compare in the cycle of the choice.
+
+The first operation writes the tag word at edge 3 and sends ``PART_FILL``, or
+``PART_FILL_RETURN`` when the sector is stale or the entry fenced. The tag word (the entry's line,
 its valid bits and the fill's sector) is formed from the miss entry after the
 issue register, in the cycle before the write. The first waiting record is chosen in the
 following cycle, so a load that joins in the cycle of the choice is still
@@ -521,8 +533,11 @@ Clock gating and resets
 The enable of each gate is a register on the free ``clk_core``. It is loaded
 with the activity of the cycle, which closes the gate one edge after the
 activity ends, and with the conditions in the last column, which raise the
-activity at the next edge. ``tlb_resp_valid`` can arrive only while a request
-holds a slot, and the gate is then open. Pins that can change in any cycle
+activity at the next edge. A fill operation is offered only while the fill
+input is busy, so the enable registers of ``u_gate_pipeline`` and
+``u_gate_miss`` take the busy fill input in place of the offered operation,
+which settles late. ``tlb_resp_valid`` can arrive only while a request holds a
+slot, and the gate is then open. Pins that can change in any cycle
 (``req_valid``, ``fill_valid`` and ``l2req_credit``) are registered on the
 free clock. An assertion in the top checks in every cycle that a unit with
 activity has its enable register set.
