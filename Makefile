@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 
 export BUILD NUM_CORES
 
-.PHONY: all test proofs bench mutants early early-part early-top lint model signoff signoff-part signoff-top clean
+.PHONY: all test proofs proof-unchanged-ports bench mutants early early-part early-top lint model signoff signoff-part signoff-top clean
 
 all: test
 
@@ -35,6 +35,17 @@ proofs:
 	  echo "proofs: the return slot's proof passed its bad input"; exit 1; \
 	else \
 	  echo "proofs: the return slot's proof failed on its bad input, as it must"; \
+	fi
+
+# the issue stage, fill input and miss table against the RTL before their timing
+# restructure, and its bad input, which the proof must not pass; not part of test,
+# since it names the commit before the restructure
+proof-unchanged-ports:
+	tb/proofs/unchanged_ports.sh
+	if tb/proofs/unchanged_ports.sh tests/cases/fill_hold_offered_ignored.sed; then \
+	  echo "proofs: the unchanged-ports proof passed its bad input"; exit 1; \
+	else \
+	  echo "proofs: the unchanged-ports proof failed on its bad input, as it must"; \
 	fi
 
 bench:

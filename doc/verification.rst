@@ -28,7 +28,9 @@ Structure
    * - ``tb/l1d_mmu_model.sv``
      - MMU on ``clk_mmu``: offers shootdowns, checks the handshake and applies its own follow-up after ``mmu_ack``
    * - ``tb/proofs/``
-     - Yosys proof that a change of the return slot alters no specified output (section Mutants)
+     - Yosys proofs that a change of the return slot alters no specified output (section Mutants), and that the
+       timing restructure of the issue stage, fill input and miss table alters none of their outputs (section
+       Equivalence of restructured units)
 
 ``clk_core`` runs at the period given by ``+period_ns`` (1.0 ns), and ``clk_mmu``
 at 2.5 ns with an offset of 0.37 ns, so that no edges of the two clocks meet.
@@ -479,6 +481,38 @@ mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
 reads it. The draw follows the text of each expression, so it moves when the
 RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
+Draw on 453bf24
+~~~~~~~~~~~~~~~
+
+The RTL of 453bf24 registers the fill input's slot holds one edge ahead, keeps
+the miss table's present way apart from its victim choice and takes the fill
+input's busy into the pipeline and miss gate enables in place of the offered
+fill operation. With four workers the run took 12 min 48 s and caught 29 of 30
+over all modules and 16 of 20 in control logic, with one more mutant of the
+control draw proved equivalent by the check (``lookup_request`` stuck at 1 in
+the miss table's early line match) and one of the draw over all modules set
+aside by the check's rule (bit 0 of the state constant inverted in the tag
+clear's ``invalidate_busy``). Coverage stayed at 100%, now of 2,017 lines and
+721 branches.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - status
+   * - ``gate_reset || pipeline_work`` stuck at 1 in the pipeline gate's enable
+     - no change at the ports in any run, not proved for all inputs. The enable register is then always set, so the
+       pipeline gate passes every edge.
+   * - ``gate_reset`` stuck at 1 in the fill input's gate enable
+     - as in the draw on 5b41d46 below
+   * - ``stores_done`` no longer held
+     - as in the draw on 49766a3 below
+   * - reset term of the clock gate of fill buffer entry 0 in partition 0
+     - as in the draw on 49766a3 below
+   * - ``stage_valid[2]`` stuck at 1 as the load condition of the return slot's last ``stage_kind``
+     - proved by ``tb/proofs/return_slot.sh``, as in the draw on 49766a3 below
+
 Draw on 5b41d46
 ~~~~~~~~~~~~~~~
 
@@ -624,6 +658,27 @@ The coverage check of sign-off (``signoff run signoff/erne_l1d.toml --only
 coverage``) runs the twelve runs with line and branch coverage of the RTL. On
 the RTL of bdf9b8c they reached 100% of the counted lines and branches, in
 120 s. It runs in ``make test`` from the RTL freeze on.
+
+Equivalence of restructured units
+---------------------------------
+
+``tb/proofs/unchanged_ports.sh`` checks the timing restructure of 453bf24
+against the RTL of 2ae7595. It elaborates the top from both commits, cuts the
+issue stage, the fill input and the miss table out of each with the nets
+between them (Yosys ``submod``), and proves the two cuts equal at every port
+with ``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct -seq 2``
+(11,657 ``$equiv`` cells, about one minute). The proof steps every register at
+every edge, so the clocks of the pipeline, fill and miss gates count as one.
+The real gates stay inside that case: the fill gate is open at the edge before
+every cycle with a pending fill, and the pipeline gate closes only after the
+issue register's pulses have cleared (Erne-L1D top pipeline, section Clock
+gating and resets). A second proof (``sat``, any register state) shows that
+``fill_op_valid`` implies the fill input's ``busy``, which the pipeline and miss
+gate enables now take in its place. With
+``tests/cases/fill_hold_offered_ignored.sed``, which drops the match of the
+store that enters the issue register, 12 ``$equiv`` cells stay unproven and the
+script fails. ``make proof-unchanged-ports`` runs both, outside ``make test``,
+because the proof names the commit before the restructure.
 
 Not checked
 -----------

@@ -301,3 +301,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-tree-final-views.rst
+   * - top synthesis, fill holds registered, victim cone split
+     - 453bf24
+     - synthesized, timed without wires
+     - +136.3 ps at SS (+49.0 ps on 2ae7595)
+     - 0
+     - --
+     - --
+     - --
+     - 14,604 um2 of standard cells, 103,290 cells
+     - top-fill-hold.rst
