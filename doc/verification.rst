@@ -463,6 +463,11 @@ bits of ``store_hold_set`` forced to 0, it passes the four-state run.
      - 0 unknown samples, 2 return beats, same outputs
      - pass
 
+The top's netlist of 453bf24, whose issue history no longer keeps the set of
+a store at edge 4, gives the same result as that of 49766a3: 361 unknown
+samples and no return beat in the four-state run, and no unknown sample, two
+return beats and the same outputs from 0 and from 1, so it passes.
+
 ``make checks-bad-fourstate`` runs the check on two bad inputs and requires
 both to fail. The first is the partition's RTL with
 ``tests/cases/fourstate_no_reset.sed``, which removes the reset of its returned
