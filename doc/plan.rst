@@ -1230,6 +1230,22 @@ Changes after the freeze:
   and the worst path from the coalescer into the store buffer from 870 to
   802 ps (Coalescer, section Logic depth), for 266 more registers and 1.1% more
   cell area.
+- The fill input registers the slot holds of each buffer entry one edge
+  ahead, against the set that the entry holds after that edge. The holds cover
+  the compare-stage write and write-back reservations of the next slot and the
+  store then at edge 4. A store entering the issue register is matched from the
+  offered group or replay head. The miss table keeps the way of a present line
+  apart from its victim choice. The pipeline and miss gate enables take the
+  busy fill input in place of the offered fill operation (Top pipeline,
+  sections Fills and Clock gating and resets). Reason: the top's placement on
+  4ba9bd8 missed setup by up to 71.5 ps on about 200 endpoints, on the path
+  from the issue history's store sets through the fill's store hold and the
+  fill choice into the issue decision (about 22 levels), and by up to 28 ps on
+  about 90 endpoints from ``u_miss_table.victim_pointer`` to the miss table's
+  records and the synonym filter. In the synthesized top without wires these
+  cones gain 127 to 147 ps (run record Top fill choice and victim cone,
+  synthesized). The three units are proved equal at their ports to the RTL
+  before the change, so nothing changes at the ports.
 
 .. include:: units/partition.rst
 

@@ -111,13 +111,14 @@ Open, each listed in `signoff/pending`:
   (282.3 ps at SS); flat timing gives the top's misses again (setup -251.4 ps
   at SS, hold -93.5 ps at FF in func and shift); the summed IR drop fails (8.05%).
 
-The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with ten later
+The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with eleven later
 changes listed there with their reasons: the root clock gate enables (49766a3),
 the three registered setup cones of the routed top's sign-off (9702440,
 1c015a6, 894282f), four changes for the misses of the top's tree stage on
 the final views (efd7afe, 893a21a, 04267ef, 5b41d46), the removal of the
 partition's unread input and of a duplicate register (e74bdf1), and the
-coalescer's lane grouping from registered pair compares (e1f3cc0). None of the
+coalescer's lane grouping from registered pair compares (e1f3cc0) and the fill
+choice's registered slot holds (453bf24). None of the
 top's changes since 49766a3 is routed yet. No level is signed off.
 
 ## Tools
