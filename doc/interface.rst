@@ -76,7 +76,7 @@ Clocks, resets and test
    * - ``test_mode``
      - in
      - 1
-     - forces every clock gate open, 0 in functional mode
+     - forces every clock gate open and gives each reset port in place of its synchronizer's output, 0 in functional mode
    * - ``scan_in``
      - in
      - 12
@@ -523,8 +523,11 @@ gets no acknowledge. The cache side finishes any walk in progress, and
 ``mmu_ready`` rises only once that walk is finished, so that the next
 shootdown starts a walk of its own.
 
-In shift mode both resets are held high, because the reset synchronizers
-assert asynchronously.
+In shift mode both resets are held high, because the registers of the reset
+synchronizers and the enable registers of the root clock gates are on the
+chains and are reset or set asynchronously. While ``test_mode`` is 1, each reset
+port takes the place of its synchronizer's output, so that a test resets the
+domain from the port.
 
 No port takes a transfer while the logic behind it is in reset. From the
 second rising edge of its clock after a reset is asserted, ``req_ready``,

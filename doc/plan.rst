@@ -668,7 +668,8 @@ Resets
 ``rst_core_n`` and ``rst_mmu_n`` each pass through one ``reset_sync`` in their own
 domain, which asserts at once and releases on the second edge. Its output is the
 synchronous reset of the domain's registers, because ASAP7 has no scan
-flip-flop with an asynchronous reset. The top passes the core reset to each
+flip-flop with an asynchronous reset. While ``test_mode`` is 1 the output is the
+reset port itself, so that the reset is controlled from the port in test. The top passes the core reset to each
 partition's ``rst_core_n``, and the partition registers it once beside its pin.
 Wide data registers have no reset.
 
@@ -1207,6 +1208,14 @@ Changes after the freeze:
   compare register's way valid bits through the allocation decision to the
   records (run record Top tree on the final views). The match sees the same
   entry in every cycle as before, so nothing changes at the ports.
+- Each reset synchronizer gives its reset port in place of its output while
+  ``test_mode`` is 1 (Clocks, resets and modes, section Resets). Reason: the
+  scan shift simulation of the routed top found the synchronizers' four
+  registers and the root gates' twelve enable registers on no chain, because
+  the kit has no scan flip-flop with an asynchronous pin. They now shift
+  through a mux that the flow adds (Scan), and the bypass keeps the domain's
+  reset under the port's control in test, where the synchronizer's stages hold
+  scan data. ``test_mode`` is 0 in functional mode, so nothing changes there.
 
 .. include:: units/partition.rst
 

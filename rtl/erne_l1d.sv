@@ -67,12 +67,14 @@ module erne_l1d
   reset_sync u_reset_core (
     .clk(clk_core),
     .arst_n(rst_core_n),
+    .test_mode(test_mode),
     .rst_n(rst_n)
   );
 
   reset_sync u_reset_mmu (
     .clk(clk_mmu),
     .arst_n(rst_mmu_n),
+    .test_mode(test_mode),
     .rst_n(mmu_rst_n)
   );
 

@@ -30,6 +30,9 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 # Both clock ports carry the scan clock, every register shifts and test_mode holds
 # every clock gate open.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The resets are held released, so that the registers with an asynchronous set or
+# reset shift. In test_mode each port also stands in for its synchronized reset.
+set_case_analysis 1 [get_ports {rst_core_n rst_mmu_n}]
 
 # copies of the clocks behind the gates
 create_generated_clock -name clk_core_gated -source [get_ports clk_core] -combinational $core_gate_outputs
@@ -118,14 +121,3 @@ set_false_path -hold -from [get_clocks {clk_mmu clk_mmu_gated}] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core clk_core_gated}] -to [get_clocks {clk_mmu clk_mmu_gated}]
 # No hold check from clk_core to clk_mmu: the domains are asynchronous.
 set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to [get_clocks {clk_mmu clk_mmu_gated}]
-
-# resets
-# rst_core_n asserts asynchronously and is released through reset_sync in clk_core,
-# so its paths are bounded to one core cycle and have no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
-# No hold check on rst_core_n: it is asynchronous to every clock.
-set_false_path -hold -from [get_ports rst_core_n]
-# rst_mmu_n asserts asynchronously and is released through reset_sync in clk_mmu.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_mmu_n]
-# No hold check on rst_mmu_n: it is asynchronous to every clock.
-set_false_path -hold -from [get_ports rst_mmu_n]
