@@ -669,9 +669,9 @@ Resets
 domain, which asserts at once and releases on the second edge. Its output is the
 synchronous reset of the domain's registers, because ASAP7 has no scan
 flip-flop with an asynchronous reset. While ``test_mode`` is 1 the output is the
-reset port itself, so that the reset is controlled from the port in test. The top passes the core reset to each
-partition's ``rst_core_n``, and the partition registers it once beside its pin.
-Wide data registers have no reset.
+reset port itself, so that the reset is controlled from the port in test. The
+top passes the core reset to each partition's ``rst_core_n``, and the partition
+registers it once beside its pin. Wide data registers have no reset.
 
 After the core reset is released, the top clears the 32 rows of the four tag
 banks in parallel, then raises ``req_ready`` and grants the first fill credits.
@@ -753,6 +753,13 @@ Chains do not mix clocks. In the RTL each partition ties its ``scan_out`` to
 zero and the top ties ``scan_out[11:8]`` to zero. The flow swaps in scan
 flip-flops and stitches the chains by location, and no chain ends on the first
 stage of a synchronizer.
+
+The kit has no scan flip-flop with an asynchronous set or reset. The 16 registers
+of the top that have one, the four stages of the two reset synchronizers and
+the twelve enable registers of the root clock gates, keep their flip-flop
+(``DFFASRHQNx1``), and the flow puts a mux in front of its data input that takes
+the scan input while ``scan_en`` is 1. Their set and reset pins come from the
+reset ports, which are held high in shift.
 
 Clock gating
 ------------

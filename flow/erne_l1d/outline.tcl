@@ -3,8 +3,8 @@
 # between them. The partitions sit in the corners of the core, and the die is the
 # core with a margin. The spine is as wide as the top's own cells need at the
 # starting utilization below, counted from the synthesized netlist without the
-# buffers that the floorplan removes, with each register grown to its scan flop,
-# and with the tag macros and their keep-outs. The channels between the partitions
+# buffers that the floorplan removes, with each register grown to its scan flop
+# or given its scan mux, and with the tag macros and their keep-outs. The channels between the partitions
 # hold no cells (macros.tcl), so they do not count as spine area.
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -32,6 +32,10 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $name -> drive threshold]} {
     set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
     set cell_area [expr {$cell_area + [$scan getWidth] * [$scan getHeight] / double($dbu) / $dbu}]
+  } elseif {[regexp {^DFFASRHQNx[0-9]_ASAP7_75t_([A-Z]+)$} $name -> threshold]} {
+    foreach part [list $master [$db findMaster AO22x1_ASAP7_75t_$threshold] [$db findMaster INVx1_ASAP7_75t_$threshold]] {
+      set cell_area [expr {$cell_area + [$part getWidth] * [$part getHeight] / double($dbu) / $dbu}]
+    }
   } elseif {![string match BUF* $name]} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   }

@@ -11,7 +11,28 @@
 # The nets keep their buffers; no cell moves.
 set block [ord::get_db_block]
 
-# the scan flop whose scan input a net reaches, through buffers
+# register with an asynchronous pin behind a scan mux's output, through
+# buffers, or NULL
+proc muxed_flop {inst} {
+  set net [[$inst findITerm Y] getNet]
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      if {[string match DFFASR* [$master getName]] && [[$term getMTerm] getName] eq "D"} {
+        return [$term getInst]
+      }
+      if {[$term isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
+        set next [[[$term getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
+# the scan flop whose scan input a net reaches, through buffers; a register with
+# an asynchronous pin takes it on the B pair of its mux (flow/scan/swap.tcl)
 proc chain_next {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set next NULL
@@ -21,8 +42,12 @@ proc chain_next {net} {
       }
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
+      set pin [[$term getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
         return [list $inst $term]
+      }
+      if {[string match AO22* $master] && $pin in {B1 B2} && [set flop [muxed_flop $inst]] ne "NULL"} {
+        return [list $flop $term]
       }
       if {[string match BUF* $master] || [string match HB* $master]} {
         set next [[$inst findITerm Y] getNet]

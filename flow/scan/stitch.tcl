@@ -8,7 +8,9 @@
 # and each such step is a hold risk. Groups follow each other from the south, and
 # within a group the flops are taken along bands 10 um high, west to east and east
 # to west in turn. The order is cut into chains of equal length. SDFH has only QN,
-# so each stage inverts the shifted bit.
+# so each stage inverts the shifted bit. A register with an asynchronous set or
+# reset shifts through the mux that swap.tcl put in front of it, and also has
+# only QN.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -38,11 +40,29 @@ proc clock_root {iterm} {
   utl::error FLW 922 "no clock port reaches [[$iterm getInst] getName]/CLK"
 }
 
+# scan input of a scan flop, or of the mux in front of a register with an
+# asynchronous pin
+proc scan_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    return [$inst findITerm SI]
+  }
+  if {![string match DFFASR* $master]} {
+    return NULL
+  }
+  set data [[$inst findITerm D] getNet]
+  set driver [expr {$data eq "NULL" ? "NULL" : [$data getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match AO22* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 925 "[$inst getName] has an asynchronous pin and no scan mux"
+  }
+  return [[$driver getInst] findITerm B1]
+}
+
 # scan flops by clock port and clock net
 set band [expr {10.0 * $dbu}]
 set groups [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {[scan_input $inst] eq "NULL"} {
     continue
   }
   lassign [$inst getLocation] x y
@@ -107,7 +127,7 @@ dict for {chain members} $chain_flops {
     $input_term connect $previous
   }
   foreach flop $members {
-    [$flop findITerm SI] connect $previous
+    [scan_input $flop] connect $previous
     set previous [[$flop findITerm QN] getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "[$flop getName]_scan"]
