@@ -31,34 +31,34 @@ proc muxed_flop {inst} {
   return NULL
 }
 
-# the scan flop whose scan input a net reaches, through buffers; a register with
-# an asynchronous pin takes it on the B pair of its mux (flow/scan/swap.tcl)
-proc chain_next {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set next NULL
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        continue
-      }
-      set inst [$term getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$term getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        return [list $inst $term]
-      }
-      if {[string match AO22* $master] && $pin in {B1 B2} && [set flop [muxed_flop $inst]] ne "NULL"} {
-        return [list $flop $term]
-      }
-      if {[string match BUF* $master] || [string match HB* $master]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    if {$next eq "NULL"} {
-      return {}
-    }
-    set net $next
+# the scan flop whose scan input a net reaches, through every branch of its
+# buffers; a register with an asynchronous pin takes it on the B pair of its mux
+# (flow/scan/swap.tcl)
+proc chain_next {net {depth 0}} {
+  if {$depth > 64} {
+    utl::error FLW 992 "scan path through more than 64 buffers"
   }
-  utl::error FLW 992 "scan path through more than 64 buffers"
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$term getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      return [list $inst $term]
+    }
+    if {[string match AO22* $master] && $pin in {B1 B2} && [set flop [muxed_flop $inst]] ne "NULL"} {
+      return [list $flop $term]
+    }
+    if {[regexp {^(BUF|HB)} $master] && [set output [[$inst findITerm Y] getNet]] ne "NULL"} {
+      set found [chain_next $output [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return {}
 }
 
 set moved 0
