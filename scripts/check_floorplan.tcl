@@ -345,7 +345,8 @@ foreach net [$block getNets] {
 # Each chain is traced from its scan_in pin through SI and QN to its scan_out pin,
 # through the buffers that placement and repair put on the way. Every scan flop
 # must be on exactly one chain of its own clock and shift on scan_en. Registers
-# with an asynchronous set or reset have no scan twin in the kit and are listed.
+# with an asynchronous set or reset have no scan twin in the kit and shift
+# through a mux (an AO22) in front of D, whose B pair takes SI and scan_en.
 # In the top, chains 2p and 2p+1 pass through partition p.
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
@@ -373,6 +374,18 @@ proc loads {net} {
     lappend found $term
   }
   return $found
+}
+
+# register with an asynchronous pin that a scan mux feeds, through buffers, or
+# NULL
+proc muxed_flop {mux} {
+  foreach load [loads [[$mux findITerm Y] getNet]] {
+    if {[string match *ITerm* $load] && [[$load getMTerm] getName] eq "D"
+        && [string match DFFASR* [[[$load getInst] getMaster] getName]]} {
+      return [$load getInst]
+    }
+  }
+  return NULL
 }
 
 proc source_port {net} {
@@ -418,37 +431,46 @@ proc clock_root {iterm} {
 
 set scan_flops 0
 set plain_flops {}
-set reset_flops {}
 set enable_sources [dict create]
+set muxes [dict create]
+foreach inst [$block getInsts] {
+  if {[string match AO22* [[$inst getMaster] getName]] && [set flop [muxed_flop $inst]] ne "NULL"} {
+    dict set muxes $flop $inst
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   if {[string match SDFH* $master_name]} {
-    incr scan_flops
-    set enable [[$inst findITerm SE] getNet]
+    set enables [list [[$inst findITerm SE] getNet]]
+  } elseif {[string match DFF* $master_name] && [dict exists $muxes $inst]} {
+    set mux [dict get $muxes $inst]
+    set enables [list [[$mux findITerm B1] getNet] [[$mux findITerm B2] getNet]]
+  } elseif {[string match DFF* $master_name]} {
+    lappend plain_flops [$inst getName]
+    continue
+  } else {
+    continue
+  }
+  incr scan_flops
+  set shifts 0
+  foreach enable $enables {
     if {$enable eq "NULL"} {
-      lappend failures "scan flop [$inst getName] has no scan enable"
       continue
     }
     if {![dict exists $enable_sources $enable]} {
       dict set enable_sources $enable [source_port $enable]
     }
-    if {[dict get $enable_sources $enable] ne "scan_en"} {
-      lappend failures "scan flop [$inst getName] does not shift on scan_en"
+    if {[dict get $enable_sources $enable] eq "scan_en"} {
+      set shifts 1
     }
-  } elseif {[string match DFF* $master_name]} {
-    if {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} {
-      lappend reset_flops [$inst getName]
-    } else {
-      lappend plain_flops [$inst getName]
-    }
+  }
+  if {!$shifts} {
+    lappend failures "scan flop [$inst getName] does not shift on scan_en"
   }
 }
 if {[llength $plain_flops]} {
   lappend failures "[llength $plain_flops] registers have no scan, first [lindex $plain_flops 0]"
-}
-foreach name $reset_flops {
-  puts "check_floorplan: $name has an asynchronous reset and no scan"
 }
 
 set chained 0
@@ -471,6 +493,12 @@ dict for {chain clock} $chains {
         set ended 1
       } elseif {[string match *ITerm* $load] && [[$load getMTerm] getName] eq "SI"} {
         lappend next [$load getInst]
+      } elseif {[string match *ITerm* $load] && [[$load getMTerm] getName] in {B1 B2}
+          && [string match AO22* [[[$load getInst] getMaster] getName]]} {
+        set flop [muxed_flop [$load getInst]]
+        if {$flop ne "NULL"} {
+          lappend next $flop
+        }
       }
     }
     if {$ended || [llength $next] != 1} {

@@ -80,10 +80,13 @@ checks-bad-fourstate: checks-bad-dir
 	$(call checks_expect_fail,scripts/fourstate.sh erne_l1d $(CHECKS_BAD_DIR)/fourstate_netlist_run rtl \
 	  $(CHECKS_BAD_DIR)/mmu_reset_held.v $(CHECKS_PART_SYNTH),fourstate)
 
-# one scan register with its scan enable tied low
+# one scan register with its scan enable tied low, and the scan mux of one of the top's registers with an
+# asynchronous pin with its scan enable tied low
 checks-bad-scan-shift: checks-bad-dir
 	GOOD_ODB=$(CHECKS_PART_ODB) BAD_ODB=$(CHECKS_BAD_DIR)/scan_enable.odb BREAK=enable $(CHECKS_OPENROAD) tests/scan/break_chain.tcl
 	$(call checks_expect_fail,scripts/scan_shift.sh $(CHECKS_BAD_DIR)/scan_shift_run $(CHECKS_BAD_DIR)/scan_enable.odb,scan_shift)
+	GOOD_ODB=$(CHECKS_TOP_ODB) BAD_ODB=$(CHECKS_BAD_DIR)/scan_mux.odb BREAK=mux $(CHECKS_OPENROAD) tests/scan/break_chain.tcl
+	$(call checks_expect_fail,scripts/scan_shift.sh $(CHECKS_BAD_DIR)/scan_mux_run $(CHECKS_BAD_DIR)/scan_mux.odb $(CHECKS_PART_ODB),scan_shift)
 
 # every cell of both levels swapped to SLVT
 checks-bad-slvt-share: checks-bad-dir

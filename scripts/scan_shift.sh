@@ -41,7 +41,27 @@ foreach file $::env(SCAN_BLOCKS) {
   close $channel
 }
 
+# register with an asynchronous pin that a scan mux (an AO22) feeds, through buffers, or NULL
+proc muxed_flop {mux} {
+  set net [[$mux findITerm Y] getNet]
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match DFFASR* [$master getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        return [$iterm getInst]
+      }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
 # scan stages that a net reaches through buffers and inverters: {kind inverted object chain}
+# A register with an asynchronous pin takes its scan input on the B pair of its mux.
 proc stages {net inverted} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -53,6 +73,8 @@ proc stages {net inverted} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend found [list flop $inverted $inst]
+    } elseif {[string match AO22* $master] && $pin in {B1 B2} && [set flop [muxed_flop $inst]] ne "NULL"} {
+      lappend found [list flop $inverted $flop]
     } elseif {[regexp {^(BUF|HB|INV)} $master -> kind] && $pin eq "A"} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
@@ -135,7 +157,12 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* $master]} {
     incr scan_flops
   } elseif {[string match DFF* $master]} {
-    lappend plain_flops [$inst getName]
+    # a register with an asynchronous pin counts as scanned once a chain reaches it through its mux
+    if {[info exists seen($inst)]} {
+      incr scan_flops
+    } else {
+      lappend plain_flops [$inst getName]
+    }
   }
 }
 set stitched [array size seen]

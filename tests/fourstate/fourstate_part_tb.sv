@@ -12,7 +12,6 @@ module fourstate_part_tb;
 
   logic                     cmd_valid = 1'b0;
   logic [1:0]               cmd_op = 'x;
-  logic                     cmd_release = 'x;
   logic                     cmd_row = 'x;
   logic [7:0]               cmd_addr = 'x;
   logic [ENTRY_BITS-1:0]    cmd_entry = 'x;
@@ -40,7 +39,6 @@ module fourstate_part_tb;
     .scan_out(scan_out),
     .cmd_valid(cmd_valid),
     .cmd_op(cmd_op),
-    .cmd_release(cmd_release),
     .cmd_row(cmd_row),
     .cmd_addr(cmd_addr),
     .cmd_entry(cmd_entry),
@@ -61,7 +59,6 @@ module fourstate_part_tb;
     @(negedge clk_core);
     cmd_valid = 1'b1;
     cmd_op = op;
-    cmd_release = 1'b0;
     cmd_row = row;
     cmd_addr = address;
     cmd_entry = '0;
@@ -70,7 +67,7 @@ module fourstate_part_tb;
     cmd_store_mask = mask;
     @(negedge clk_core);
     cmd_valid = 1'b0;
-    {cmd_op, cmd_release, cmd_row, cmd_addr, cmd_entry, cmd_lane_valid, cmd_lane_word, cmd_store_mask} = 'x;
+    {cmd_op, cmd_row, cmd_addr, cmd_entry, cmd_lane_valid, cmd_lane_word, cmd_store_mask} = 'x;
   endtask
 
   // stimulus: a load, a partial store to another row, and a load bypassing that store

@@ -18,7 +18,6 @@ module scan_part_tb;
     .scan_out(scan_out),
     .cmd_valid('0),
     .cmd_op('0),
-    .cmd_release('0),
     .cmd_row('0),
     .cmd_addr('0),
     .cmd_entry('0),
