@@ -145,7 +145,11 @@ The block has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``, shifted at
 partition ``u_part<p>``, chains 8 to 10 the top's ``clk_core`` registers and chain 11
 the ``clk_mmu`` registers. No chain mixes clocks. ``test_mode`` opens every
 clock gate, and in ``func`` mode both ``scan_en`` and ``test_mode`` must be held
-at 0. The chain order and length are those of the final netlist.
+at 0. Both reset ports must be held at 1 while the chains shift, because the
+reset synchronizers and the root clock gates' enable registers are on the
+chains and are reset or set asynchronously. With ``test_mode`` at 1 each reset
+port resets its domain in place of its synchronizer. The chain order and length
+are those of the final netlist.
 
 L2 ports
 --------
@@ -194,8 +198,5 @@ each measured figure with the run and commit that made it. Figures measured so f
      - 9 cycles with one cycle of L2 turnaround (8 with the testbench's L2)
      - testbench ``test=credits``
    * - scan chains
-     - eight chains of 1,319 registers through the partitions, then 6,464, 6,464 and 6,463 registers in the top's ``clk_core`` domain, 48 on ``clk_mmu``
-     - scan shift simulation of the placed top
-
-The four flip-flops of the two reset synchronizers are on no chain, because the
-kit has no scan flip-flop with an asynchronous reset.
+     - eight chains of 1,318 and 1,317 registers through the partitions, then 6,727, 6,727 and 6,726 registers in the top's ``clk_core`` domain and 50 on ``clk_mmu``, 30,770 in all
+     - scan shift simulation of the top placed globally on 575e0e9, with the partition of eae1a00

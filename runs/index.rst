@@ -301,3 +301,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-tree-final-views.rst
+   * - top, scan muxes for the registers with an asynchronous pin
+     - 575e0e9
+     - global placement, scan shift PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - die 338.256 x 291.72 um
+     - top-scan.rst
