@@ -73,7 +73,12 @@ Chain 8 holds 14 of the 16, chain 11 the two stages of the ``clk_mmu``
 synchronizer. The bad input that ties low the scan enable of one mux fails
 with 36 wrong bits on chain 8. The floorplan check passes on the placed top,
 the four-state check passes on both levels' synthesized netlists, and the
-bench passes 16 of 16.
+bench passes 16 of 16. On the placed database, ``signoff run --early`` passes
+sdc, constrained and exceptions in both modes, and ``signoff run --only
+crossings`` (the database given as the variant's final one) passes 7 of 7
+items, with the reset synchronizers' new stage names in ``func``. Sign-off
+searches no crossing in ``shift``, which only shifts the chains, so an entry
+for ``shift`` alone matched nothing and failed, and was dropped.
 
 The outline script gave a spine of 131.76 um and a die of 338.256 by 291.72 um
 (98,676 um2), above the 98,000 um2 goal of the RTL freeze. The 32 mux cells
@@ -81,5 +86,5 @@ add 2.8 um2 of the 15,272 um2 of cells and do not change the spine; the growth
 since 49766a3 (14,475 um2, spine 125.28 um) comes from the registers of the
 later RTL changes.
 
-Not run: the tree, routing and sign-off of this layout, the crossings check
-on it, and the scan shift simulation of a routed top.
+Not run: the tree, routing and full sign-off of this layout, and the scan
+shift simulation of a routed top.

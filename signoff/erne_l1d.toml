@@ -74,6 +74,10 @@ scheme = "synchroniser"
 from = ["core_acknowledge", "core_busy", "shootdown_request"]
 reason = "the shootdown handshake's three levels, each taken by a two-stage synchronizer in the other domain"
 
+# The reset synchronizers are checked in func only: test_mode passes each reset
+# port past its synchronizer. Shift holds both ports released and is not searched
+# (it only shifts the chains), and the design has no capture mode, so no test
+# mode needs an entry of its own.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
@@ -87,14 +91,6 @@ from = ["rst_mmu_n"]
 to = ["u_reset_mmu.meta", "u_reset_mmu.synchronized"]
 modes = ["func"]
 reason = "reset synchronizer of clk_mmu: asserts at once, releases on the second edge; test_mode, held at 0 in func, passes the port past it in test only"
-
-# In test_mode each reset synchronizer's output is its port, so that the reset is
-# controlled from the port; the shift constraints hold both ports released.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_mmu_n"]
-modes = ["shift"]
-reason = "in shift both reset ports are held released and test_mode passes each past its synchronizer to the registers it resets; the reset is a constant there, and its asynchronous assertion and synchronized release are checked in func"
 
 [[crossing]]
 scheme = "other"
