@@ -379,7 +379,11 @@ proc loads {net} {
 # register with an asynchronous pin that a scan mux feeds, through buffers, or
 # NULL
 proc muxed_flop {mux} {
-  foreach load [loads [[$mux findITerm Y] getNet]] {
+  set output [[$mux findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return NULL
+  }
+  foreach load [loads $output] {
     if {[string match *ITerm* $load] && [[$load getMTerm] getName] eq "D"
         && [string match DFFASR* [[[$load getInst] getMaster] getName]]} {
       return [$load getInst]
