@@ -107,17 +107,19 @@ Open, each listed in `signoff/pending`:
   an asynchronous set or reset, which are on no chain (the 12 chains shift
   30,132 registers through). Since 575e0e9 these shift through scan muxes,
   and the top placed globally on that flow shifts all 30,770 registers of its
-  12 chains ([record](runs/top-scan.rst)); four-state, SLVT share, gated flops, withdrawn
-  shape and idle power (6.3%) pass; clock skew across the partitions fails
-  (282.3 ps at SS); flat timing gives the top's misses again (setup -251.4 ps
-  at SS, hold -93.5 ps at FF in func and shift); the summed IR drop fails (8.05%).
+  12 chains ([record](runs/top-scan.rst)); four-state, SLVT share, gated
+  flops, withdrawn shape and idle power (6.3%) pass; clock skew across the
+  partitions fails (282.3 ps at SS); flat timing gives the top's misses again
+  (setup -251.4 ps at SS, hold -93.5 ps at FF in func and shift); the summed
+  IR drop fails (8.05%).
 
 The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with nine later
 changes listed there with their reasons: the root clock gate enables (49766a3),
 the three registered setup cones of the routed top's sign-off (9702440,
 1c015a6, 894282f), four changes for the misses of the top's tree stage on
 the final views (efd7afe, 893a21a, 04267ef, 5b41d46) and the reset
-synchronizers' test bypass (99c6159), none of them laid out yet. No level is signed off.
+synchronizers' test bypass (99c6159), none of them laid out yet. No level is
+signed off.
 
 ## Tools
 
