@@ -78,7 +78,12 @@ sdc, constrained and exceptions in both modes, and ``signoff run --only
 crossings`` (the database given as the variant's final one) passes 7 of 7
 items, with the reset synchronizers' new stage names in ``func``. Sign-off
 searches no crossing in ``shift``, which only shifts the chains, so an entry
-for ``shift`` alone matched nothing and failed, and was dropped.
+for ``shift`` alone matched nothing and failed, and was dropped. Coverage
+passes (lines 100%, branches 99.86%, the ``test_mode`` arm of the bypass among
+the branches not reached, since the bench holds it at 0), and so do the
+mutants (one survivor of 30 over all modules, four of 20 in control logic).
+The one mutant drawn in ``reset_sync``, the port inverted in the bypass, shows
+only with ``test_mode`` at 1 and was set aside by rule and drawn again.
 
 The outline script gave a spine of 131.76 um and a die of 338.256 by 291.72 um
 (98,676 um2), above the 98,000 um2 goal of the RTL freeze. The 32 mux cells
