@@ -83,7 +83,17 @@ passes (lines 100%, branches 99.86%, the ``test_mode`` arm of the bypass among
 the branches not reached, since the bench holds it at 0), and so do the
 mutants (one survivor of 30 over all modules, four of 20 in control logic).
 The one mutant drawn in ``reset_sync``, the port inverted in the bypass, shows
-only with ``test_mode`` at 1 and was set aside by rule and drawn again.
+only with ``test_mode`` at 1 and was set aside by rule and drawn again. The
+gate-level bench (``signoff run --only gatesim``, the placed database given as
+the variant's final one) passes 24 of 24 runs on the synthesized and the
+placed netlist, with ``scan_en`` and ``test_mode`` held at 0. The structure
+check on the placed netlist fails only on the partitions' ``cmd_release``
+pins, which the abstract of eae1a00 still has and the RTL no longer drives. The
+equivalence check of the placed netlist against the synthesized one passes
+6 of 6 items, compared with ``scan_en`` and ``test_mode`` at 0, and the
+check against the RTL passes 6 of its 7 items, every register's next state
+among them; its seventh fails only because the pending row of the routed top's
+rtl check then has nothing under it.
 
 The outline script gave a spine of 131.76 um and a die of 338.256 by 291.72 um
 (98,676 um2), above the 98,000 um2 goal of the RTL freeze. The 32 mux cells
