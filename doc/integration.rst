@@ -537,7 +537,10 @@ Scan and test modes
 
 These are the only modes that are constrained and timed. ``test_mode`` opens
 every clock gate. A capture cycle at speed is not constrained, and no capture
-is simulated.
+is simulated. Both reset ports must be held at 1 while the chains shift,
+because the reset synchronizers and the root clock gates' enable registers are
+on the chains and are reset or set asynchronously. With ``test_mode`` at 1 each
+reset port resets its domain in place of its synchronizer.
 
 The block has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chain
 ``2p+c`` is chain ``c`` of partition ``u_part<p>``, chains 8 to 10 hold the
@@ -547,6 +550,15 @@ clock's scan flops by the clock net that reaches them and then by place, so a
 chain crosses between a gate's registers and others only a few times. Each
 such step is a hold path like any other, which the flow's hold repair covers.
 No chain ends on the first stage of a synchronizer.
+
+The kit has no scan flip-flop with an asynchronous pin, so the 16 registers
+with one (the reset synchronizers' stages and the root gates' enable
+registers) shift through a mux in front of their D pin that the flow adds.
+The table gives the chains of the routed top of 49766a3, on which those 16
+were on no chain. On the top of 575e0e9, placed globally, the chains hold
+6,727, 6,727 and 6,726 registers on ``clk_core`` and 50 on ``clk_mmu``,
+30,770 in all with every register on a chain, and the scan shift simulation
+passes (run record Top scan with muxed registers).
 
 .. list-table:: Chains of the routed top (own checks run)
    :header-rows: 1

@@ -74,17 +74,23 @@ scheme = "synchroniser"
 from = ["core_acknowledge", "core_busy", "shootdown_request"]
 reason = "the shootdown handshake's three levels, each taken by a two-stage synchronizer in the other domain"
 
+# The reset synchronizers are checked in func only: test_mode passes each reset
+# port past its synchronizer. Shift holds both ports released and is not searched
+# (it only shifts the chains), and the design has no capture mode, so no test
+# mode needs an entry of its own.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_reset_core.meta", "rst_n"]
-reason = "reset synchronizer of clk_core: asserts at once, releases on the second edge"
+to = ["u_reset_core.meta", "u_reset_core.synchronized"]
+modes = ["func"]
+reason = "reset synchronizer of clk_core: asserts at once, releases on the second edge; test_mode, held at 0 in func, passes the port past it in test only"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_mmu_n"]
-to = ["u_reset_mmu.meta", "mmu_rst_n"]
-reason = "reset synchronizer of clk_mmu: asserts at once, releases on the second edge"
+to = ["u_reset_mmu.meta", "u_reset_mmu.synchronized"]
+modes = ["func"]
+reason = "reset synchronizer of clk_mmu: asserts at once, releases on the second edge; test_mode, held at 0 in func, passes the port past it in test only"
 
 [[crossing]]
 scheme = "other"
