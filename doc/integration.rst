@@ -558,7 +558,7 @@ The table gives the chains of the routed top of 49766a3, on which those 16
 were on no chain. On the top of 575e0e9, placed globally, the chains hold
 6,727, 6,727 and 6,726 registers on ``clk_core`` and 50 on ``clk_mmu``,
 30,770 in all with every register on a chain, and the scan shift simulation
-passes (run record Top scan with muxed registers).
+passes (run record Top scan: registers with an asynchronous pin).
 
 .. list-table:: Chains of the routed top (own checks run)
    :header-rows: 1
