@@ -50,6 +50,17 @@ set die_height [expr {2 * ($margin + $partition_height) + $channel}]
 set core_height [expr {$die_height - 2 * $margin}]
 set spine_area [expr {$cell_area / $utilization + $macro_area}]
 set spine [expr {ceil($spine_area / $core_height / 0.54) * 0.54}]
+
+# The specification's outline goal (at most 98,000 um2 since the RTL freeze)
+# bounds the spine, which then runs above the starting utilization above. The
+# RTL changes listed since the freeze took the spine's cells from 14,475 to
+# about 15,700 um2.
+set area_goal 98000.0
+set widest [expr {floor(($area_goal / $die_height - 2 * ($margin + $partition_width)) / 0.54) * 0.54}]
+if {$spine > $widest} {
+  puts [format "outline: spine %.2f um at %.0f%%, cut to %.2f um for the outline goal" $spine [expr {100 * $utilization}] $widest]
+  set spine $widest
+}
 set die_width [expr {2 * ($margin + $partition_width) + $spine}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
