@@ -908,11 +908,15 @@ their pins and run south as 512 bits on M5 and M7.
 
 Power. Partitions carry supply straps on M5 and M6 and have their supply pins on
 M6. The top routes supply on M7 down to the partitions and uses M8 and M9 for
-supply only, with feed points on M9 at a 50 um bump pitch, which sign-off takes
-as the power sources. The top's strap pairs stand every 2.7 um on M5, every
-5.4 um on M6 and M7 and every 12.5 um on M8. At half that density each column
-of four tag macros drew about 4.5 mA through single M5 to M6 via stacks, and
-the routed top dropped 7.6% at a tag macro.
+supply only. Its M9 straps stand 50 um apart, the bump pitch, and sign-off
+feeds each rail over its M9 straps. The spine's strap pairs stand every 5.4 um
+on M5 and every 10.8 um on M6 and M7, M7 straps stand every 5.4 um over the
+partitions, and M8 pairs of 1.8 um every 6.25 um. Each tag macro draws about
+5 mA and has a grid of its own: a pair on M5 and a pair on M7 over its middle,
+joined by M6 pads in stacks of square cut arrays, with M7 meeting every M8
+strap that crosses the macro. On the routed top's layout, the spine's straps
+alone over the tag macros gave 7.6% of drop at a tag macro and this grid gives
+1.6% (run record Top IR drop).
 
 Sizes and margins
 -----------------
