@@ -43,11 +43,12 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 # 5 mA, and sign-off feeds it at the middle of its bars. A VDD and VSS pair on M5
 # and one on M7 stand side by side over the middle of the macro, clear of the
 # signal pins at its edge, and two M6 pads per supply join them in stacks of
-# square cut arrays; M7 meets the M8 straps every 6.25 um. The spine's M5, M6
-# and M7 straps stop at the macros.
+# square cut arrays; M7 meets the M8 straps every 6.25 um. The M5 straps stay
+# under the DRC deck's widest M5 of 0.48 um. The spine's M5, M6 and M7 straps
+# stop at the macros.
 define_pdn_grid -name tags -voltage_domains CORE -macro -cells fakeram_32x46 -orient {R0 MY} \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid tags -layer M5 -width 0.504 -spacing 0.072 -pitch 6.08 -offset 2.5
+add_pdn_stripe -grid tags -layer M5 -width 0.408 -spacing 0.072 -pitch 6.08 -offset 2.596
 add_pdn_stripe -grid tags -layer M6 -width 0.544 -spacing 0.072 -pitch 5.6 -offset 2.2
 add_pdn_stripe -grid tags -layer M7 -width 0.544 -spacing 0.072 -pitch 6.08 -offset 2.46
 add_pdn_connect -grid tags -layers {M4 M5}
