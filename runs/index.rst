@@ -321,3 +321,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - die 338.256 x 291.72 um
      - top-scan.rst
+   * - top, grid of the tag macros on the routed database
+     - 49766a3
+     - grid rebuilt on the routed layout, sign-off ir check passed (1.56% VDD, 1.37% VSS, estimate)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top-ir.rst
