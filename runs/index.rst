@@ -331,3 +331,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-ir.rst
+   * - top, port registers in strips beside their pins, trial on 4ba9bd8
+     - 4ba9bd8
+     - placement, tree rebuilt without repair
+     - -106.3 ps at placement; -255 ps after the tree (repair stopped)
+     - -26.3 ns at placement
+     - -134.6 ps at FF before repair
+     - --
+     - --
+     - die 331.776 x 291.72 um
+     - top-port-registers.rst

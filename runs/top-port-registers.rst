@@ -1,0 +1,107 @@
+Top port registers beside their pins
+====================================
+
+These runs placed the top's port registers in strips beside their pins and
+moved the clock of the root gates and port registers towards the mean arrival.
+The placement is a trial of RTL 4ba9bd8 (before the coalescer, fill choice and
+scan changes) on the partition's views of eae1a00, built with
+``make -o flow-erne_l1d_part-abstract flow-erne_l1d-cts NUM_CORES=6`` in a
+build folder of its own. Its tree was rebuilt in a separate OpenROAD session
+from the same placement, without timing repair, for the clock figures below.
+Nothing of it was routed.
+
+Placement
+---------
+
+In the routed top of 49766a3 the floorplan check finds 990 of 2,596 port
+registers more than 30 um from their pins, the farthest 181.5 um
+(``fill_credit`` registers about 135 um from the north edge). Fences for the
+global placer were tried first and made it diverge:
+
+.. code-block:: text
+
+    [INFO GPL-0015] Region area:                    49.680 um^2
+    [INFO GPL-0017] Fixed instances area:         4323.961 um^2
+    [INFO GPL-0019] Utilization:                    -0.122 %
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The placer counts the design's fixed cells into every fence. The flow now
+places every port register itself (``flow/erne_l1d/port_regions.tcl``): the
+south and north strips of the spine are cut into 8 um bins along the edge, each
+register takes every second free slot of its bin's rows from the edge inward,
+and the east registers stand at the east end of the channel, whose placement
+blockage stops short of them. The registers stay FIRM through global placement
+and are released for legalization. A global placement of the floorplan of
+894282f with these positions legalized 878 of 2,596 registers by at most
+17.1 um. On 4ba9bd8 the strips are 11.07 um deep on the south and 3.78 um on
+the north.
+
+Placement with setup repair ended at -106.3 ps (746 endpoints, TNS -26.3 ns),
+against -182.3 ps on 894282f without the strips. The misses were RTL cones
+that the strips do not touch:
+
+.. code-block:: text
+
+    36   -51.9  store_hold_set -> issue_page
+    33   -39.5  u_coalescer.entry_step -> issue_line_address
+    28   -21.4  u_miss_table.victim_pointer -> u_miss_table.record_valid
+    12   -71.0  store_hold_set -> u_probe.wait_entry
+     4   -96.4  u_coalescer.entry_step -> u_store_buffer.allocated
+     1  -105.6  u_coalescer.entry_step -> req_ready
+
+The fill cones and the victim cone were then restructured (453bf24, run record
+Top fill choice and victim cone, synthesized).
+
+Tree
+----
+
+The tree builder balances the root gates' trees against the partitions' clock
+pins with chains of delay buffers above the gates: the return gate's registers
+sat 22 buffers below the clock pin, 16 of them a chain of BUFx24 cells 3.5 um
+apart, and the mean arrival of the top's registers came to 862 ps at SS. The
+trial flow's timing repair after the tree started at -255 ps of setup and
+-141.9 ps of hold (TNS -198.4 ns) and was stopped.
+
+On the rebuilt tree, port register arrivals at SS (late, with derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - port registers
+     - all top registers
+     - more than 50 ps from the port registers' mean
+   * - 894282f, no strips, split gates moved to the mean
+     - 710.0 to 906.2 ps
+     - 710.0 to 925.8 ps
+     - 898
+   * - 4ba9bd8, strips, split gates moved to the mean
+     - 902.2 to 1,008.4 ps
+     - 862.7 to 1,011.8 ps
+     - 74
+   * - the same, root gates and port registers moved (8538c04)
+     - 886.4 to 994.2 ps, mean 934.8 ps
+     - 854.6 to 1,013.5 ps, mean 924.7 ps
+     - 4
+
+With the root gates moved, only the return gate more than 15 ps late (539
+registers at +69.7 ps) took its clock from higher on its chain, and the port
+registers sit from -38 to +70 ps around the mean of all registers, the four
+``fill_credit`` registers latest. The port registers were moved onto tree nets
+within 30 um in 55 cases. Hold at FF before repair still missed on the
+request and fill inputs:
+
+.. code-block:: text
+
+      736  -134.6  req_addr -> u_coalescer.accept_address
+      512  -132.5  req_data -> u_coalescer.accept_data
+      256  -111.6  fill_data -> part_fill_data
+       36  -128.9  tlb_resp_ppn -> u_utlb.answer_ppn
+
+These inputs have a minimum delay of 0 ps after the mean arrival, and their
+registers' clocks arrive later than the mean at FF. Clock skew over the top's
+registers is 159 ps at SS, above the specification's 100 ps across the levels,
+before the partitions are counted.
+
+Not run: the timing repair after the tree to its end, global routing, and any
+check of the rebuilt tree at FF beyond the hold groups above.
