@@ -69,8 +69,10 @@ signoff-part: flow-erne_l1d_part-eco flow-erne_l1d_part-abstract
 # left the top's grid short of the final obstructions and its tree balanced to
 # latencies about 100 ps off the routed partition's.
 TOP_ABSTRACT_SOURCE ?= 6_final
+# The top is then repaired on its routed database, as the partition is, and
+# signed off as the eco variant.
 signoff-top: signoff-part
-	$(MAKE) flow-erne_l1d-final FLOW_ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE)
+	$(MAKE) flow-erne_l1d-eco FLOW_ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE)
 	$(SIGNOFF) run signoff/erne_l1d.toml -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d
 
 lint:

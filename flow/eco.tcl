@@ -23,10 +23,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 # net keeps sign-off's parasitics.
 est::set_parasitics_src placement
 
+# worst path over the path groups (one for each clock)
+proc worst_path {side corner} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -corner $corner] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 proc report_eco_timing {stage} {
   foreach corner {slow fast} {
     foreach side {min max} {
-      set path [find_timing_paths -path_delay $side -corner $corner]
+      set path [worst_path $side $corner]
       puts [format "eco %s: %s %s slack %.1f ps at %s" $stage $corner $side \
         [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
@@ -78,8 +89,13 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-
 set buffered 0
 dict for {name net} $slew_nets {
   incr buffered
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  puts "eco: slew buffer $buffered on $name, driven by [get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver]} {
+    set source "[get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
+  } else {
+    set source "input [get_full_name [get_ports -of_objects $net]]"
+  }
+  puts "eco: slew buffer $buffered on $name, driven by $source"
   insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net \
     -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
 }
@@ -90,9 +106,9 @@ dict for {name net} $slew_nets {
 # so the wires from the input buffers inward keep their routes. A hold buffer
 # placed halfway along such a wire was routed with a fourfold detour through
 # the crowded pin edge, and its path missed setup by 32 ps.
-proc worst_slack_from {port side} {
+proc worst_slack_from {port side args} {
   set worst ""
-  foreach path [find_timing_paths -from $port -path_delay $side] {
+  foreach path [find_timing_paths -from $port -path_delay $side {*}$args] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -100,19 +116,62 @@ proc worst_slack_from {port side} {
   }
   return $worst
 }
+proc insert_port_buffer {port} {
+  global block chained
+  incr chained
+  set load [lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0]
+  set pin [get_pins [string map {\[ \\[ \] \\]} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+  insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects $pin] \
+    -buffer_name eco_port_hold_$chained -net_name eco_port_hold_net_$chained
+}
 set chained 0
+
+# Where ECO_PORT_DELAY_SLOW and _FAST give one buffer's hold delay at each
+# corner, each port first gets the chain that its slack at both corners asks
+# for, all at once, since timing again after every buffer took too long at the
+# top. The setup room allows for the late derate.
+set first_chains [dict create]
+if {[env_var_exists_and_non_empty ECO_PORT_DELAY_FAST]} {
+  set delays [dict create slow $::env(ECO_PORT_DELAY_SLOW) fast $::env(ECO_PORT_DELAY_FAST)]
+  foreach port [all_inputs -no_clocks] {
+    set setup [worst_slack_from $port max -corner slow]
+    if {$setup eq ""} {
+      continue
+    }
+    set count 0
+    dict for {corner delay} $delays {
+      set hold [worst_slack_from $port min -corner $corner]
+      if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
+        set count [expr {max($count, int(ceil(($::env(ECO_HOLD_MARGIN) - $hold) / $delay)))}]
+      }
+    }
+    set room [expr {int(floor(($setup - $::env(ECO_SETUP_MARGIN)) / ([dict get $delays slow] * 1.1)))}]
+    set count [expr {min($count, $room, $::env(ECO_PORT_CHAIN))}]
+    if {$count > 0} {
+      dict set first_chains [get_full_name $port] $count
+    }
+  }
+  dict for {name count} $first_chains {
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_port_buffer [get_ports [string map {\[ \\[ \] \\]} $name]]
+    }
+  }
+  puts "eco: $chained buffers at [dict size $first_chains] inputs in the first chains"
+}
+
+# chains grown one buffer at a time
 foreach port [all_inputs -no_clocks] {
-  for {set count 0} {$count < $::env(ECO_PORT_CHAIN)} {incr count} {
+  set start 0
+  if {[dict exists $first_chains [get_full_name $port]]} {
+    set start [dict get $first_chains [get_full_name $port]]
+  }
+  for {set count $start} {$count < $::env(ECO_PORT_CHAIN)} {incr count} {
     set hold [worst_slack_from $port min]
     set setup [worst_slack_from $port max]
     if {$hold eq "" || $hold >= $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_SETUP_MARGIN)} {
       break
     }
-    incr chained
-    set load [lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0]
-    set pin [get_pins [string map {\[ \\[ \] \\]} [[$load getInst] getName]]/[[$load getMTerm] getName]]
-    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects $pin] \
-      -buffer_name eco_port_hold_$chained -net_name eco_port_hold_net_$chained
+    insert_port_buffer $port
   }
 }
 puts "eco: $chained buffers at the inputs"

@@ -33,8 +33,8 @@ flow_stamps = $(FLOW_BUILD)/$(1)/stamps
 # final layout of each level: the partition's is repaired on its routed database
 flow_final_stage_erne_l1d_part = eco
 flow_final_results_erne_l1d_part = $(call flow_eco,erne_l1d_part)
-flow_final_stage_erne_l1d = final
-flow_final_results_erne_l1d = $(call flow_results,erne_l1d)
+flow_final_stage_erne_l1d = eco
+flow_final_results_erne_l1d = $(call flow_eco,erne_l1d)
 flow_signoff_parasitics = $(FLOW_BUILD)/signoff/$(1).route/parasitics
 
 .PHONY: flow-kit
@@ -109,7 +109,8 @@ flow-$(1)-route-parasitics: flow-$(1)-final
 	  --out $$(FLOW_BUILD)/signoff/$(1).route"
 
 # hold and slew repair on the routed database, as the eco variant, timed with
-# the parasitics that sign-off extracted from the route
+# the parasitics that sign-off extracted from the route; the threshold voltage
+# swap runs where the level's settings give its margin
 .PHONY: flow-$(1)-eco
 flow-$(1)-eco: flow-$(1)-route-parasitics
 	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/eco \
@@ -120,7 +121,7 @@ flow-$(1)-eco: flow-$(1)-route-parasitics
 	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) ECO_PARASITICS=$$(call flow_signoff_parasitics,$(1)) \
 	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  test -s $$(call flow_eco,$(1))/6_1_fill.odb && \
-	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run && \
+	  $$(if $$(filter ECO_VT_MARGIN=%,$$($(1)_eco)),$$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run &&) \
 	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
 	  scripts/check_withdrawn.sh $$(FLOW_BUILD)/$(1)"
 

@@ -2,8 +2,11 @@ include = "signoff/erne_l1d.limits.toml"
 design = "designs/erne_l1d.json"
 patience = 4
 
+# The final layout is that of the repair on the routed database (eco). The
+# route's own (base) is signed off with -D variant=base, whose parasitics the
+# repair reads.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/erne_l1d/results/asap7/erne_l1d/base/1_2_yosys.v"

@@ -1,5 +1,13 @@
 # repair on the routed database
-# The hold margin is the partition's, so that flat timing, which reads a few
-# picoseconds worse than the levels apart, keeps some.
-erne_l1d_eco = ECO_VT_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=60 ECO_PORT_CHAIN=6 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
-  ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R ECO_ROUTE_ITERATIONS=30 ECO_LAYER_ADJUSTMENT=0
+# The request-input registers are clocked up to 93 ps (FF) after the mean
+# arrival that the port budgets count from, so their ports need chains of up to
+# ten BUFx2, at about 11 ps each at FF and 28 ps at SS. Several thousand
+# endpoints miss hold inside as well, many of them on paths that miss setup
+# too, so hold buffers may take setup down to 20 ps. The slews over the limit
+# are on long nets behind x2 to x5 drivers, so the buffer at the driver is a
+# BUFx12f. Setup is not repaired here: its misses are in logic that the RTL has
+# since registered, so the threshold voltage swap is left out.
+# The repair is timed on the partition's final views, as sign-off is, also where
+# the top was started on early ones.
+erne_l1d_eco = PART_VIEWS=$(FLOW_BUILD)/erne_l1d_part/abstract ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=20 ECO_PORT_CHAIN=12 ECO_PORT_DELAY_SLOW=28 ECO_PORT_DELAY_FAST=11 \
+  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R ECO_ROUTE_ITERATIONS=30 ECO_LAYER_ADJUSTMENT=0
