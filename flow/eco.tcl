@@ -127,51 +127,56 @@ proc insert_port_buffer {port} {
 set chained 0
 
 # Where ECO_PORT_DELAY_SLOW and _FAST give one buffer's hold delay at each
-# corner, each port first gets the chain that its slack at both corners asks
-# for, all at once, since timing again after every buffer took too long at the
-# top. The setup room allows for the late derate.
-set first_chains [dict create]
+# corner, the chains grow in rounds, each port by the buffers that its slack
+# asks for at the fast corner, where a buffer adds least. Timing each port
+# again after every buffer took too long at the top. The slacks are those of
+# the port over every corner, and the setup room allows for the late derate.
+set chain_length [dict create]
 if {[env_var_exists_and_non_empty ECO_PORT_DELAY_FAST]} {
-  set delays [dict create slow $::env(ECO_PORT_DELAY_SLOW) fast $::env(ECO_PORT_DELAY_FAST)]
-  foreach port [all_inputs -no_clocks] {
-    set setup [worst_slack_from $port max -corner slow]
-    if {$setup eq ""} {
-      continue
-    }
-    set count 0
-    dict for {corner delay} $delays {
-      set hold [worst_slack_from $port min -corner $corner]
-      if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
-        set count [expr {max($count, int(ceil(($::env(ECO_HOLD_MARGIN) - $hold) / $delay)))}]
+  set setup_step [expr {$::env(ECO_PORT_DELAY_SLOW) * 1.1}]
+  for {set round 1} {$round <= 3} {incr round} {
+    set wanted [dict create]
+    foreach port [all_inputs -no_clocks] {
+      set name [get_full_name $port]
+      set hold [get_property $port slack_min]
+      set setup [get_property $port slack_max]
+      if {![string is double -strict $hold] || ![string is double -strict $setup] || $hold >= $::env(ECO_HOLD_MARGIN)} {
+        continue
+      }
+      set have [expr {[dict exists $chain_length $name] ? [dict get $chain_length $name] : 0}]
+      set count [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $hold) / $::env(ECO_PORT_DELAY_FAST)))}]
+      set count [expr {min($count, $::env(ECO_PORT_CHAIN) - $have)}]
+      if {$setup < 1e6} {
+        set count [expr {min($count, int(floor(($setup - $::env(ECO_SETUP_MARGIN)) / $setup_step)))}]
+      }
+      if {$count > 0} {
+        dict set wanted $name [list $port $count]
+        dict set chain_length $name [expr {$have + $count}]
       }
     }
-    set room [expr {int(floor(($setup - $::env(ECO_SETUP_MARGIN)) / ([dict get $delays slow] * 1.1)))}]
-    set count [expr {min($count, $room, $::env(ECO_PORT_CHAIN))}]
-    if {$count > 0} {
-      dict set first_chains [get_full_name $port] $count
-    }
-  }
-  dict for {name count} $first_chains {
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      insert_port_buffer [get_ports [string map {\[ \\[ \] \\]} $name]]
-    }
-  }
-  puts "eco: $chained buffers at [dict size $first_chains] inputs in the first chains"
-}
-
-# chains grown one buffer at a time
-foreach port [all_inputs -no_clocks] {
-  set start 0
-  if {[dict exists $first_chains [get_full_name $port]]} {
-    set start [dict get $first_chains [get_full_name $port]]
-  }
-  for {set count $start} {$count < $::env(ECO_PORT_CHAIN)} {incr count} {
-    set hold [worst_slack_from $port min]
-    set setup [worst_slack_from $port max]
-    if {$hold eq "" || $hold >= $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_SETUP_MARGIN)} {
+    if {[dict size $wanted] == 0} {
       break
     }
-    insert_port_buffer $port
+    set before $chained
+    dict for {name chain} $wanted {
+      lassign $chain port count
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        insert_port_buffer $port
+      }
+    }
+    puts "eco: round $round of the chains, [expr {$chained - $before}] buffers at [dict size $wanted] inputs"
+  }
+} else {
+  # chains grown one buffer at a time
+  foreach port [all_inputs -no_clocks] {
+    for {set count 0} {$count < $::env(ECO_PORT_CHAIN)} {incr count} {
+      set hold [worst_slack_from $port min]
+      set setup [worst_slack_from $port max]
+      if {$hold eq "" || $hold >= $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_SETUP_MARGIN)} {
+        break
+      }
+      insert_port_buffer $port
+    }
   }
 }
 puts "eco: $chained buffers at the inputs"
@@ -209,7 +214,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# At the top, 245 of the 11,758 chain buffers found no free site within the
+# legalizer's default reach (27 um) of the crowded pin edge.
+if {[env_var_exists_and_non_empty ECO_PLACE_DISPLACEMENT]} {
+  detailed_placement -max_displacement $::env(ECO_PLACE_DISPLACEMENT)
+} else {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
