@@ -23,10 +23,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 # net keeps sign-off's parasitics.
 est::set_parasitics_src placement
 
+# worst path over the path groups (one for each clock)
+proc worst_path {side corner} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -corner $corner] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 proc report_eco_timing {stage} {
   foreach corner {slow fast} {
     foreach side {min max} {
-      set path [find_timing_paths -path_delay $side -corner $corner]
+      set path [worst_path $side $corner]
       puts [format "eco %s: %s %s slack %.1f ps at %s" $stage $corner $side \
         [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
@@ -78,8 +89,13 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-
 set buffered 0
 dict for {name net} $slew_nets {
   incr buffered
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  puts "eco: slew buffer $buffered on $name, driven by [get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver]} {
+    set source "[get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
+  } else {
+    set source "input [get_full_name [get_ports -of_objects $net]]"
+  }
+  puts "eco: slew buffer $buffered on $name, driven by $source"
   insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net \
     -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
 }
@@ -90,9 +106,9 @@ dict for {name net} $slew_nets {
 # so the wires from the input buffers inward keep their routes. A hold buffer
 # placed halfway along such a wire was routed with a fourfold detour through
 # the crowded pin edge, and its path missed setup by 32 ps.
-proc worst_slack_from {port side} {
+proc worst_slack_from {port side args} {
   set worst ""
-  foreach path [find_timing_paths -from $port -path_delay $side] {
+  foreach path [find_timing_paths -from $port -path_delay $side {*}$args] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -100,19 +116,67 @@ proc worst_slack_from {port side} {
   }
   return $worst
 }
+proc insert_port_buffer {port} {
+  global block chained
+  incr chained
+  set load [lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0]
+  set pin [get_pins [string map {\[ \\[ \] \\]} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+  insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects $pin] \
+    -buffer_name eco_port_hold_$chained -net_name eco_port_hold_net_$chained
+}
 set chained 0
-foreach port [all_inputs -no_clocks] {
-  for {set count 0} {$count < $::env(ECO_PORT_CHAIN)} {incr count} {
-    set hold [worst_slack_from $port min]
-    set setup [worst_slack_from $port max]
-    if {$hold eq "" || $hold >= $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_SETUP_MARGIN)} {
+
+# Where ECO_PORT_DELAY_SLOW and _FAST give one buffer's hold delay at each
+# corner, the chains grow in rounds, each port by the buffers that its slack
+# asks for at the fast corner, where a buffer adds least. Timing each port
+# again after every buffer took too long at the top. The slacks are those of
+# the port over every corner, and the setup room allows for the late derate.
+set chain_length [dict create]
+if {[env_var_exists_and_non_empty ECO_PORT_DELAY_FAST]} {
+  set setup_step [expr {$::env(ECO_PORT_DELAY_SLOW) * 1.1}]
+  for {set round 1} {$round <= 3} {incr round} {
+    set wanted [dict create]
+    foreach port [all_inputs -no_clocks] {
+      set name [get_full_name $port]
+      set hold [get_property $port slack_min]
+      set setup [get_property $port slack_max]
+      if {![string is double -strict $hold] || ![string is double -strict $setup] || $hold >= $::env(ECO_HOLD_MARGIN)} {
+        continue
+      }
+      set have [expr {[dict exists $chain_length $name] ? [dict get $chain_length $name] : 0}]
+      set count [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $hold) / $::env(ECO_PORT_DELAY_FAST)))}]
+      set count [expr {min($count, $::env(ECO_PORT_CHAIN) - $have)}]
+      if {$setup < 1e6} {
+        set count [expr {min($count, int(floor(($setup - $::env(ECO_SETUP_MARGIN)) / $setup_step)))}]
+      }
+      if {$count > 0} {
+        dict set wanted $name [list $port $count]
+        dict set chain_length $name [expr {$have + $count}]
+      }
+    }
+    if {[dict size $wanted] == 0} {
       break
     }
-    incr chained
-    set load [lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0]
-    set pin [get_pins [string map {\[ \\[ \] \\]} [[$load getInst] getName]]/[[$load getMTerm] getName]]
-    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects $pin] \
-      -buffer_name eco_port_hold_$chained -net_name eco_port_hold_net_$chained
+    set before $chained
+    dict for {name chain} $wanted {
+      lassign $chain port count
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        insert_port_buffer $port
+      }
+    }
+    puts "eco: round $round of the chains, [expr {$chained - $before}] buffers at [dict size $wanted] inputs"
+  }
+} else {
+  # chains grown one buffer at a time
+  foreach port [all_inputs -no_clocks] {
+    for {set count 0} {$count < $::env(ECO_PORT_CHAIN)} {incr count} {
+      set hold [worst_slack_from $port min]
+      set setup [worst_slack_from $port max]
+      if {$hold eq "" || $hold >= $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_SETUP_MARGIN)} {
+        break
+      }
+      insert_port_buffer $port
+    }
   }
 }
 puts "eco: $chained buffers at the inputs"
@@ -150,7 +214,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# At the top, 245 of the 11,758 chain buffers found no free site within the
+# legalizer's default reach (27 um) of the crowded pin edge.
+if {[env_var_exists_and_non_empty ECO_PLACE_DISPLACEMENT]} {
+  detailed_placement -max_displacement $::env(ECO_PLACE_DISPLACEMENT)
+} else {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
