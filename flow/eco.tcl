@@ -75,7 +75,12 @@ foreach net [$block getNets] {
 # The flow keeps scan flops from the resizer (their x2 to x4 drives are barred
 # with every SDF* cell), and the pins over the limit sit behind x1 scan flops
 # whose QN drives a long net. A buffer at the driver takes the net from the
-# flop, so the flop and its clock wiring stay as routed.
+# flop, so the flop and its clock wiring stay as routed. ECO_SLEW_LIMIT repairs
+# below the library's limit, since the routed partition of e74bdf1 left two
+# scan enable pins 0.2 ps over it.
+if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+}
 with_output_to_variable slews {
   report_check_types -max_slew -violators
 }
