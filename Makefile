@@ -9,6 +9,7 @@ export BUILD NUM_CORES
 all: test
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # every landing: the bench with its mutants and coverage, the early checks of
@@ -57,8 +58,8 @@ early-top: flow-erne_l1d-synth-quick
 	$(SIGNOFF) run signoff/erne_l1d.toml --early $(EARLY_TOP) -j $(NUM_CORES) --out $(BUILD)/signoff/erne_l1d.early
 
 # every level from a clean build to GDS, then the sign-off of the partition and
-# of the top, then the project's own checks
-signoff: signoff-top checks
+# of the top, the hand-off views and the project's own checks
+signoff: signoff-top views checks
 
 # the partition as repaired on its routed database (eco variant)
 signoff-part: flow-erne_l1d_part-eco flow-erne_l1d_part-abstract

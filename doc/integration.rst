@@ -11,37 +11,42 @@ specification.
 Views
 -----
 
+``make views`` writes the hand-off views of both levels from their final
+databases into ``build/views/erne_l1d_part`` and ``build/views/erne_l1d``, and
+``make signoff`` writes them after the sign-off runs. Every file is named after
+its level.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - level
+   * - file
      - contents
-   * - abstract LEF
-     - partition
-     - outline, pins on the spine-facing edge, obstructions on M1 to M6, supply pins on M6
-   * - Liberty
-     - partition
-     - one timing model for each of the SS, TT and FF corners
-   * - routed database
-     - top
-     - the placed and routed top with its partitions
-   * - GDS
-     - top
-     - the full layout, partitions included
-   * - netlist
-     - top and partition
-     - the final netlists, with scan
-   * - SPEF
-     - top and partition
+   * - ``LEVEL.gds``
+     - the final layout; the top's contains the partition's
+   * - ``LEVEL.lef``
+     - abstract: outline, pins and obstructions (partition M1 to M6, top M1 to M7), supply pins
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF, each written in a session of its own from the level's clocks alone; the top's contains the partition's model of the same corner
+   * - ``LEVEL.v``
+     - the final netlist, with scan
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - extracted parasitics for each corner
-   * - SDC
-     - top and partition
-     - one constraint set for each mode, ``func`` and ``shift``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as read on the final database at SS, with the port budgets resolved against the register nearest the mean clock arrival
 
-The Makefile builds every view from the repository's own checkout. The data
-macros have only a typical Liberty view, so every partition arc that passes
-through a macro is an estimate at the SS and FF corners.
+The netlist and the parasitics are those that sign-off exports and extracts
+from the final database: those of the level's full sign-off run where that run
+read the same database, else a ``signoff run --only parasitics`` of their own.
+The flow extracts only the repaired partition, and the slack that sign-off
+reports rests on sign-off's extraction. ASAP7 has one set of extraction rules,
+so the three SPEF files of a level hold the same parasitics.
+
+The timing models carry no derate, no driver and no load, so that the
+integrator's own apply to their arcs. The data macros have only a typical
+Liberty view, so every partition arc that passes through a macro is an
+estimate at the SS and FF corners. ``make check-views`` times the top with the
+partition's model and flat, with the partition's netlist and parasitics, and
+compares the worst setup and hold slack at every partition port.
 
 Clocks and resets
 -----------------
