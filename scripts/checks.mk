@@ -19,7 +19,7 @@ export CHECK_THREADS = $(NUM_CORES)
 export FLOW_HOME
 
 CHECKS = check-fourstate check-scan-shift check-slvt-share check-gated-flops check-withdrawn check-flat-timing \
-  check-clock-skew check-idle-power check-ir-sum
+  check-clock-skew check-idle-power check-ir-sum check-views
 CHECKS_BAD = $(patsubst check-%,checks-bad-%,$(filter-out check-withdrawn,$(CHECKS)))
 
 .PHONY: checks $(CHECKS) checks-bad checks-bad-dir $(CHECKS_BAD)
@@ -55,6 +55,10 @@ check-idle-power:
 
 check-ir-sum:
 	python3 scripts/ir_sum.py $(CHECKS_SIGNOFF)/erne_l1d_part/report.json $(CHECKS_SIGNOFF)/erne_l1d/report.json
+
+# the top timed with the partition's Liberty view against flat, from the hand-off views (make views)
+check-views:
+	VIEWS_DIR=$(VIEWS) VIEWS_OUT=$(CHECKS_DIR)/views $(CHECKS_STA) scripts/check_views.tcl
 
 # bad inputs
 # Each check must fail on a bad input for its own reason: with a FAIL line of its figure, and not
@@ -122,3 +126,9 @@ checks-bad-idle-power: checks-bad-dir
 # a partition drop of 0.9% and a top drop of 2.4% on VDD
 checks-bad-ir-sum: checks-bad-dir
 	$(call checks_expect_fail,python3 scripts/ir_sum.py tests/cases/ir_partition.json tests/cases/ir_top.json,ir_sum)
+
+# the partition's fast Liberty view in place of its slow one
+checks-bad-views: checks-bad-dir
+	tests/cases/views_wrong_corner.sh $(VIEWS) $(CHECKS_BAD_DIR)/wrong_corner_views
+	$(call checks_expect_fail,VIEWS_DIR=$(CHECKS_BAD_DIR)/wrong_corner_views VIEWS_CORNERS=SS VIEWS_MODES=func \
+	  VIEWS_OUT=$(CHECKS_BAD_DIR)/views_run $(CHECKS_STA) scripts/check_views.tcl,views)

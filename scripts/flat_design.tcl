@@ -86,18 +86,9 @@ proc flat_session {check script mode corner sdc_files log} {
 
 # inside a session: the flat design at one corner in one mode, with propagated clocks
 proc flat_load {} {
-  global flat_top flat_blocks flat_signoff flat_platform
-  set mode $::env(FLAT_MODE)
+  global flat_top flat_blocks flat_signoff
   set corner $::env(FLAT_CORNER)
-
-  # the Liberty files that sign-off reads, in every flavor, and the kit's macros
-  foreach flavor {RVT LVT SLVT} {
-    foreach {part date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-      read_liberty $flat_platform/lib/NLDM/asap7sc7p5t_${part}_${flavor}_${corner}_nldm_$date
-    }
-  }
-  read_liberty $flat_platform/lib/NLDM/fakeram_256x64.lib
-  read_liberty $flat_platform/lib/NLDM/fakeram_32x46.lib
+  flat_libraries $corner
 
   foreach level [concat $flat_blocks $flat_top] {
     read_verilog $flat_signoff/$level/layout/final.v
@@ -113,12 +104,28 @@ proc flat_load {} {
       read_spef -path [get_full_name $inst] $flat_signoff/$block/parasitics/$corner.spef
     }
   }
+  flat_constraints flat_timing $::env(FLAT_SDC)
+}
 
+# the Liberty files that sign-off reads at one corner, in every flavor, and the kit's macros
+proc flat_libraries {corner} {
+  global flat_platform
+  foreach flavor {RVT LVT SLVT} {
+    foreach {part date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      read_liberty $flat_platform/lib/NLDM/asap7sc7p5t_${part}_${flavor}_${corner}_nldm_$date
+    }
+  }
+  read_liberty $flat_platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $flat_platform/lib/NLDM/fakeram_32x46.lib
+}
+
+# the mode's constraints on the linked design, as sign-off reads them after the tree
+proc flat_constraints {check sdc_files} {
   set ::clock_tree_built 1
-  set ::env(SIGNOFF_MODE) $mode
-  set ::env(SIGNOFF_CORNER) $corner
-  set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
-  foreach sdc $::env(FLAT_SDC) {
+  set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
+  set ::env(SIGNOFF_CORNER) $::env(FLAT_CORNER)
+  set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $::env(FLAT_CORNER)]
+  foreach sdc $sdc_files {
     read_sdc $sdc
   }
 
@@ -137,7 +144,7 @@ proc flat_load {} {
   }
   if {[llength $held_gates]} {
     set_disable_timing -from CLK -to ENA $held_gates
-    puts "flat_timing: [llength $held_gates] clock gates held open by SE are timed as passing the clock"
+    puts "$check: [llength $held_gates] clock gates held open by SE are timed as passing the clock"
   }
   set_propagated_clock [all_clocks]
 

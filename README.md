@@ -130,7 +130,9 @@ GNU make. `make model` also needs rumur from Debian (`apt-get install rumur`).
 | `make mutants` | the sign-off mutant check of the bench |
 | `make model` | the two Murphi models, outside CI |
 | `make flow-erne_l1d_part-place`, `make flow-erne_l1d-place` | a level through placement; other stages: `-synth`, `-floorplan`, `-global-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` (repair on the routed database, whose views are the final ones) |
-| `make signoff` | every level from a clean build to GDS, `signoff run` on the partition and then the top, and the project's own checks (`make checks`) |
+| `make views` | the hand-off views of both levels from their final databases, in `build/views` (doc/integration.rst, section Views) |
+| `make check-views` | the top timed with the partition's Liberty view against flat, at every partition port |
+| `make signoff` | every level from a clean build to GDS, `signoff run` on the partition and then the top, the hand-off views and the project's own checks (`make checks`) |
 
 `build/` holds every result; each stage restarts only when the content of its
 inputs changed.
