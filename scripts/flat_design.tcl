@@ -134,15 +134,19 @@ proc flat_constraints {check sdc_files} {
   # the generated copies of the clocks behind the gates in shift without source
   # latency (hold -608 ps here against -88.5 ps in sign-off). Such gates get SE at
   # 0 instead, so that the clock passes, and their enables are not checked.
+  # All are found before any is set, because each value read after a change
+  # propagates the constants afresh (minutes in shift).
   set held_gates {}
+  set held_pins {}
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set enable_pin [get_pins -of_objects $gate -filter "direction == input && name == SE"]
     if {[sta::pin_sim_logic_value $enable_pin] eq "1"} {
       lappend held_gates $gate
-      set_case_analysis 0 $enable_pin
+      lappend held_pins $enable_pin
     }
   }
   if {[llength $held_gates]} {
+    set_case_analysis 0 $held_pins
     set_disable_timing -from CLK -to ENA $held_gates
     puts "$check: [llength $held_gates] clock gates held open by SE are timed as passing the clock"
   }
