@@ -46,7 +46,12 @@ integrator's own apply to their arcs. The data macros have only a typical
 Liberty view, so every partition arc that passes through a macro is an
 estimate at the SS and FF corners. ``make check-views`` times the top with the
 partition's model and flat, with the partition's netlist and parasitics, and
-compares the worst setup and hold slack at every partition port.
+compares the worst setup and hold slack at every partition port. On the routed
+top of 49766a3 the model reads setup a median 35 ps better than flat at SS and
+up to 125 ps better where the top drives a partition pin with a slow edge, and
+its worst hold slack at FF 14 to 23 ps better at the command and fill inputs, because its constraints are taken at sharp edges
+and it carries no derate (run record Hand-off views and their check). Slack at
+the partition ports is therefore to be judged flat.
 
 Clocks and resets
 -----------------

@@ -301,3 +301,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-tree-final-views.rst
+   * - hand-off views of both levels, partition model against flat
+     - 49766a3 (top), eae1a00 (partition)
+     - views written; check-views FAIL (up to +124.9 ps, model minus flat)
+     - -129.6 ps at SS at the partition ports, flat (model -68.2 ps)
+     - --
+     - -53.3 ps at FF at the partition ports, flat (model -30.7 ps)
+     - --
+     - --
+     - --
+     - views.rst

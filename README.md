@@ -109,6 +109,14 @@ Open, each listed in `signoff/pending`:
   shape and idle power (6.3%) pass; clock skew across the partitions fails
   (282.3 ps at SS); flat timing gives the top's misses again (setup -251.4 ps
   at SS, hold -93.5 ps at FF in func and shift); the summed IR drop fails (8.05%).
+- The hand-off views of both levels are written by `make views` from the routed
+  partition and the routed top of 49766a3. Timed with the partition's Liberty
+  view, the top reads setup a median 35 ps better than flat at SS at the
+  partition ports (up to 124.9 ps) and hides hold misses at FF (-30.7 ps
+  against -53.3 ps flat), because the view holds constraints taken at sharp
+  edges and no derate, while the top gives the partition pins slews up to
+  1,020 ps ([record](runs/views.rst)); figures of the top's sign-off at those
+  ports are estimates until it is timed flat.
 
 The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with eight later
 changes listed there with their reasons: the root clock gate enables (49766a3),
