@@ -232,7 +232,7 @@ Bad input
 
 ``make checks-bad-views NUM_CORES=2`` links the views with the partition's fast
 Liberty view standing as its slow one, and runs the check in func at SS. It
-failed as it must, in 3 min 24 s:
+failed as it must, in 2 min 57 s:
 
 .. code-block:: text
 
@@ -245,8 +245,10 @@ failed as it must, in 3 min 24 s:
 Not run
 -------
 
-The views were not written on a database that sign-off had not read, so the
-branch that runs ``signoff run --only parasitics`` of its own was not exercised.
+The branch that runs a ``signoff run --only parasitics`` of its own was run
+once on the partition, with the folder of sign-off runs pointed at an empty one
+(``make views-erne_l1d_part VIEWS_SIGNOFF=...``): 2 min 27 s, and every view the
+same as from the full run, SPEF aside from its date. It was not run on the top.
 TT was not compared. The views were not written with slews at the ports and at
 the clock pin, and the top has not been timed flat for its own sign-off of the
 partition ports.

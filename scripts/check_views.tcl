@@ -123,7 +123,7 @@ foreach level [list $block $flat_top] {
     lappend files ${level}_$mode.sdc
   }
   foreach file $files {
-    if {![file size [file join $views $level $file]]} {
+    if {![file exists [file join $views $level $file]] || ![file size [file join $views $level $file]]} {
       cannot_run views "$views/$level/$file is missing or empty"
     }
   }
