@@ -242,6 +242,15 @@ failed as it must, in 2 min 57 s:
     difference (model minus flat) +400.2 ps (u_part3/ret_data[174], setup in func at SS),
     8467 of 9136 port checks over 10 ps
 
+Flat timing
+-----------
+
+The check shares its loading of the flat design with ``scripts/flat_timing.tcl``.
+``make check-flat-timing NUM_CORES=2`` on 788ce79 gave the figures listed with
+the sign-off configuration again (func setup -251.4 ps at SS, hold -89.6,
+-93.2 and -93.5 ps at SS, TT and FF; shift hold -88.5, -93.2 and -93.5 ps) in
+13 min 19 s.
+
 Not run
 -------
 
