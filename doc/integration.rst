@@ -20,45 +20,47 @@ and IR drop figure.
 Views
 -----
 
+``make views`` writes the hand-off views of both levels from their final
+databases into ``build/views/erne_l1d_part`` and ``build/views/erne_l1d``, and
+``make signoff`` writes them after the sign-off runs. Every file is named after
+its level.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - level
+   * - file
      - contents
-     - made by
-   * - abstract LEF
-     - partition
-     - outline, pins on the spine-facing edge, obstructions on M1 to M6, supply pins on M6
-     - ``make flow-erne_l1d_part-abstract``
-   * - Liberty
-     - partition
-     - one timing model for each of the SS, TT and FF corners
-     - ``make flow-erne_l1d_part-abstract``
-   * - routed database
-     - top
-     - the placed and routed top with its partitions
-     - ``make flow-erne_l1d-final``
-   * - GDS
-     - top
-     - the full layout, partitions included
-     - ``make flow-erne_l1d-final``
-   * - netlist
-     - top and partition
-     - the final netlists, with scan
-     - ``make flow-erne_l1d-final``, ``make flow-erne_l1d_part-eco``
-   * - SPEF
-     - top and partition
+   * - ``LEVEL.gds``
+     - the final layout; the top's contains the partition's
+   * - ``LEVEL.lef``
+     - abstract: outline, pins and obstructions (partition M1 to M6, top M1 to M7), supply pins
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF, each written in a session of its own from the level's clocks alone; the top's contains the partition's model of the same corner
+   * - ``LEVEL.v``
+     - the final netlist, with scan
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - extracted parasitics for each corner
-     - sign-off's extraction in ``make signoff``
-   * - SDC
-     - top and partition
-     - one constraint set for each mode, ``func`` and ``shift``
-     - ``flow/constraints``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as read on the final database at SS, with the port budgets resolved against the register nearest the mean clock arrival
 
-The Makefile builds every view from the repository's own checkout. The data
-macros have only a typical Liberty view, so every partition arc that passes
-through a macro is an estimate at the SS and FF corners.
+The netlist and the parasitics are those that sign-off exports and extracts
+from the final database: those of the level's full sign-off run where that run
+read the same database, else a ``signoff run --only parasitics`` of their own.
+The flow extracts only the repaired partition, and the slack that sign-off
+reports rests on sign-off's extraction. ASAP7 has one set of extraction rules,
+so the three SPEF files of a level hold the same parasitics.
+
+The timing models carry no derate, no driver and no load, so that the
+integrator's own apply to their arcs. The data macros have only a typical
+Liberty view, so every partition arc that passes through a macro is an
+estimate at the SS and FF corners. ``make check-views`` times the top with the
+partition's model and flat, with the partition's netlist and parasitics, and
+compares the worst setup and hold slack at every partition port. On the routed
+top of 49766a3 the model reads setup a median 35 ps better than flat at SS and
+up to 125 ps better where the top drives a partition pin with a slow edge, and
+its worst hold slack at FF 14 to 23 ps better at the command and fill inputs, because its constraints are taken at sharp edges
+and it carries no derate (run record Hand-off views and their check). Slack at
+the partition ports is therefore to be judged flat.
 
 The partition views of eae1a00 still carry the input ``cmd_release``, which
 the RTL of e74bdf1 removes at both levels. Views made from that RTL will not

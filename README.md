@@ -115,6 +115,14 @@ Open, each listed in `signoff/pending`:
   partitions fails (282.3 ps at SS); flat timing gives the top's misses again
   (setup -251.4 ps at SS, hold -93.5 ps at FF in func and shift); the summed
   IR drop fails (8.05%).
+- The hand-off views of both levels are written by `make views` from the routed
+  partition and the routed top of 49766a3. Timed with the partition's Liberty
+  view, the top reads setup a median 35 ps better than flat at SS at the
+  partition ports (up to 124.9 ps) and hides hold misses at FF (-30.7 ps
+  against -53.3 ps flat), because the view holds constraints taken at sharp
+  edges and no derate, while the top gives the partition pins slews up to
+  1,020 ps ([record](runs/views.rst)); figures of the top's sign-off at those
+  ports are estimates until it is timed flat.
 
 The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with twelve later
 changes listed there with their reasons: the root clock gate enables (49766a3),
@@ -140,7 +148,9 @@ GNU make. `make model` also needs rumur from Debian (`apt-get install rumur`).
 | `make mutants` | the sign-off mutant check of the bench |
 | `make model` | the two Murphi models, outside CI |
 | `make flow-erne_l1d_part-place`, `make flow-erne_l1d-place` | a level through placement; other stages: `-synth`, `-floorplan`, `-global-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` (repair on the routed database, whose views are the final ones) |
-| `make signoff` | every level from a clean build to GDS, `signoff run` on the partition and then the top, and the project's own checks (`make checks`) |
+| `make views` | the hand-off views of both levels from their final databases, in `build/views` (doc/integration.rst, section Views) |
+| `make check-views` | the top timed with the partition's Liberty view against flat, at every partition port |
+| `make signoff` | every level from a clean build to GDS, `signoff run` on the partition and then the top, the hand-off views and the project's own checks (`make checks`) |
 
 `build/` holds every result; each stage restarts only when the content of its
 inputs changed.
