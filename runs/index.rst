@@ -303,7 +303,7 @@ typical view only, so every figure through them is an estimate.
      - top-tree-final-views.rst
    * - top, grid of the tag macros on the routed database
      - 49766a3
-     - grid rebuilt on the routed layout, sign-off ir check passed (1.56% VDD, 1.37% VSS, estimate)
+     - grid rebuilt on the routed layout, sign-off ir check passed (1.57% VDD, 1.32% VSS, estimate)
      - --
      - --
      - --

@@ -39,7 +39,7 @@ typical-only view and are estimates.
 | flops behind clock gates | at least 90% | 99.2% (29,895 of 30,148) | `scripts/gated_flops.tcl`, same databases |
 | idle power | at most 15% of full load | 6.3% (2.959 mW idle against 47.044 mW at full load, standard cells, routed netlists of both levels with typical parasitics; 36.2% with the partitions' root gates held open) | `scripts/idle_power.sh` on the sign-off netlists of the routed top of cc3fc4d and the partition |
 | partition starting utilization | 54%, channels at most 12 um | 53.7%; every pair channel within 12 um; top channel 10.0 um | `scripts/check_floorplan.tcl` in `make test` |
-| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.49% (3.4 mV) at the workload's power (40.6 mW, estimate); routed top 7.59% on VDD, 6.53% on VSS at a tag macro (estimate); summed 8.05% on VDD; the same layout with the grid of 4a59d06 1.56% on VDD, 1.37% on VSS (estimate) | partition sign-off; top: full `signoff run`, flow cc3fc4d; `make check-ir-sum`; grid: `signoff run --only ir` on the rebuilt grid ([IR](runs/top-ir.rst)) |
+| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.49% (3.4 mV) at the workload's power (40.6 mW, estimate); routed top 7.59% on VDD, 6.53% on VSS at a tag macro (estimate); summed 8.05% on VDD; the same layout with the grid of 79a27a8 1.57% on VDD, 1.32% on VSS (estimate) | partition sign-off; top: full `signoff run`, flow cc3fc4d; `make check-ir-sum`; grid: `signoff run --only ir` on the rebuilt grid ([IR](runs/top-ir.rst)) |
 | withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database, view and stream of the build | `scripts/check_withdrawn.sh` at every flow stage |
 | size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 94,415 cells (49766a3; 100,937 at the first synthesis), partition 15,343 (eae1a00) | [first synthesis](runs/first-synthesis.rst), flow synthesis of 49766a3 and eae1a00 |
 
@@ -92,7 +92,7 @@ Open, each listed in `signoff/pending`:
   location and moves each onto the tree net that brings its registers to the
   mean arrival, routes the clock on M4 to M7 and gives the tag macros a grid
   of their own, with denser M8 straps and M7 over the partitions and the
-  spine's other straps as routed (4a59d06, which replaces the doubled straps
+  spine's other straps as routed (79a27a8, which replaces the doubled straps
   of 6f78983). None of this is laid out to GDS yet. At the tree stage with placement
   parasitics, the final views gave setup -151.5 ps and hold -39.6 ps on
   49766a3, and the registered cones with the split gates -254.8 ps and
