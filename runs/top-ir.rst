@@ -351,6 +351,8 @@ Not checked
   it, and the stream above holds no signal wire or cell.
 - No drop was measured on the current RTL. The figures above hold the routed
   top's placement and power, not those of the RTL changes since 49766a3.
-- Sign-off feeds the rails over the whole M9 straps. The specification's
-  feed points at a 50 um bump pitch, given as point sources, would add drop on
-  M9, which was not measured.
+- Sign-off feeds the rails over the whole M9 straps, and the bump map is not
+  given to it. Fed only at pads of 16 um on each M9 strap every 50 um (centred
+  on the die's height, which is a guess at the bump map), the same analysis of
+  79a27a8 gives 1.82% on VDD and 1.85% on VSS, at the same two tag macros; no
+  sign-off run was made that way.
