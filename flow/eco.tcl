@@ -75,9 +75,11 @@ foreach net [$block getNets] {
 # The flow keeps scan flops from the resizer (their x2 to x4 drives are barred
 # with every SDF* cell), and the pins over the limit sit behind x1 scan flops
 # whose QN drives a long net. A buffer at the driver takes the net from the
-# flop, so the flop and its clock wiring stay as routed. ECO_SLEW_LIMIT repairs
-# below the library's limit, since the routed partition of e74bdf1 left two
-# scan enable pins 0.2 ps over it.
+# flop, so the flop and its clock wiring stay as routed. A net that a buffer
+# drives already gets a stronger driver (ECO_SLEW_DRIVER) instead: a BUFx4 put
+# after the partition's BUFx5 on a scan enable net took its pins from 320 to
+# 345 ps. ECO_SLEW_LIMIT repairs below the library's limit, since the routed
+# partition of e74bdf1 left two scan enable pins 0.2 ps over it.
 if {[info exists ::env(ECO_SLEW_LIMIT)]} {
   set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 }
@@ -99,6 +101,12 @@ dict for {name net} $slew_nets {
     set source "[get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
   } else {
     set source "input [get_full_name [get_ports -of_objects $net]]"
+  }
+  set driver_cell [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(.)$} $driver_cell -> threshold] && [info exists ::env(ECO_SLEW_DRIVER)]} {
+    puts "eco: slew driver $buffered on $name, $source resized to $::env(ECO_SLEW_DRIVER)"
+    replace_cell [get_cells -of_objects $driver] $::env(ECO_SLEW_DRIVER)
+    continue
   }
   puts "eco: slew buffer $buffered on $name, driven by $source"
   insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net \
