@@ -29,7 +29,7 @@ hash=$(
     done
     # The thread or core count changes how fast a stage runs, not what it reads, and the
     # checkout's own path only where it runs, so both are left out.
-    printf '%s\n' "${command[@]}" | sed -E "s|$PWD/|./|g; s/NUM_CORES=[0-9]+//g; s/-threads [0-9]+//g; s/ -j [0-9]+//g"
+    printf '%s\n' "${command[@]}" | sed -E "s#$PWD(/|\b)#.\1#g; s/NUM_CORES=[0-9]+//g; s/-threads [0-9]+//g; s/ -j [0-9]+//g"
   } | sha256sum | cut -d' ' -f1
 )
 
