@@ -351,3 +351,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - views.rst
+   * - partition, full sign-off after the removal of cmd_release and the slew repair
+     - fa8628b
+     - SIGNOFF PASS, 28 checks
+     - +40.4 ps at SS (sign-off)
+     - 0
+     - +2.2 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 14,179 um2 die, 2,488 um2 of cells
+     - partition-signoff.rst

@@ -26,7 +26,7 @@ erne_l1d,setup_slack_ns,-0.251363
 erne_l1d,synth_cells,94395
 erne_l1d,timed_endpoints,87510
 erne_l1d,wire_length_um,1.62771e+06
-erne_l1d_part,bench_ack_writes_max,37
+erne_l1d_part,bench_ack_writes_max,53
 erne_l1d_part,bench_active_end_ns,1748
 erne_l1d_part,bench_active_start_ns,446
 erne_l1d_part,bench_config_latency_cycles,10
@@ -40,15 +40,15 @@ erne_l1d_part,bench_request_rate_pct,100
 erne_l1d_part,bench_reset_fill_rate_pct,100
 erne_l1d_part,bench_single_column_fill_rate_pct,37
 erne_l1d_part,bench_store_rate_pct,40
-erne_l1d_part,cell_area_um2,2483.97
+erne_l1d_part,cell_area_um2,2487.63
 erne_l1d_part,core_area_um2,13663.1
 erne_l1d_part,die_area_um2,14178.9
 erne_l1d_part,excepted_endpoints,0
 erne_l1d_part,exceptions,2
-erne_l1d_part,hold_slack_ns,0.001527
+erne_l1d_part,hold_slack_ns,0.002246
 erne_l1d_part,period_ns,1
-erne_l1d_part,power_mw,40.617
-erne_l1d_part,setup_slack_ns,0.037138
+erne_l1d_part,power_mw,40.6716
+erne_l1d_part,setup_slack_ns,0.040434
 erne_l1d_part,synth_cells,15343
 erne_l1d_part,timed_endpoints,12792
-erne_l1d_part,wire_length_um,231055
+erne_l1d_part,wire_length_um,234741

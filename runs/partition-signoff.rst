@@ -1,0 +1,76 @@
+Partition sign-off on fa8628b
+=============================
+
+The partition was signed off after the removal of its unread ``cmd_release``
+input (e74bdf1) and a change to the repair on its routed database. The run
+was made in a clean worktree of commit fa8628b:
+
+.. code-block:: text
+
+    signoff run signoff/erne_l1d_part.toml -j 4 --record --out build/signoff/erne_l1d_part
+    SIGNOFF PASS erne_l1d_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its layout is the partition of e74bdf1 (flow through detailed route,
+``make signoff-part NUM_CORES=6``), repaired by the eco stage of ccfa415.
+
+Slew
+----
+
+The first sign-off of e74bdf1's layout failed on two items besides the
+``cmd_release`` row, which was then removed:
+
+.. code-block:: text
+
+    fail slew/func/SS: 2 pins over; worst ret_data[115]$_SDFF_PN0_/SE 0.3202 ns (at most 0.32)
+
+The repair on the routed database buffers only the nets that its own timing
+finds over the library's 320 ps, and the router then moved these two scan
+enable pins 0.2 ps over it. The repair was given a limit of 300 ps
+(``ECO_SLEW_LIMIT``). Its first run put a BUFx4 after the BUFx5 that drives
+the scan enable net, and sign-off then found 21 pins over, the worst at
+344.7 ps. A net that a buffer drives now gets a stronger driver instead
+(``ECO_SLEW_DRIVER``, BUFx12f), and the run above passed electrical, 13 of 13
+items.
+
+The other item was ``record``: the bench's ``ack_writes_max`` figure was 53
+against the 37 recorded, after the shootdown test was lengthened (Erne-L1D
+verification, section Mutants). The run above recorded the new figures.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eae1a00, flow 5fe724f
+     - fa8628b
+   * - verdict
+     - OPEN (structure)
+     - PASS, 28 checks
+   * - setup at SS
+     - +37.1 ps
+     - +40.4 ps
+   * - hold at FF
+     - +1.5 ps
+     - +2.2 ps
+   * - pins over the slew limit at SS
+     - 0 (before e74bdf1's route)
+     - 0
+   * - static IR drop
+     - 0.49%
+     - 0.32% (2.26 mV, estimate)
+   * - power
+     - 40.6 mW
+     - 40.67 mW (estimate)
+   * - cells (synthesis)
+     - 15,343
+     - 15,343
+
+The data macros have a typical view only, so every path and power figure
+through them is an estimate. The stages from the floorplan to the route were
+run again on fa8628b's scan scripts and gave byte-identical databases up to
+global placement (the same SHA-1 in every stage log), and their stamps were
+then recorded; a second worktree rebuilt the partition's stages up to global
+route at eight threads before the stage hashes were made independent of the
+checkout's path (fa8628b), and those files are not read by sign-off.
