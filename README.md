@@ -31,8 +31,8 @@ typical-only view and are estimates.
 | hit latency | at most 10 cycles | 10 cycles | bench `test=workload` under `signoff --only design,bench`, 0fd1aa3 |
 | request rate | one 16-lane load per cycle, sectors in distinct banks | 100% | same run |
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
-| setup, partition | met at SS | placed WNS 0 (worst +76.5 ps); routed +1.2 ps; repaired on the routed database, sign-off met, worst +37.1 ps at SS | partition flow and `signoff run signoff/erne_l1d_part.toml --record`, RTL eae1a00, flow 5fe724f ([route](runs/partition-route-2.rst), [repair](runs/partition-eco.rst)) |
-| hold, partition | met at FF | placed +8.1 ps (ideal clocks); routed -21.9 ps at SS, -14.6 ps at FF; repaired, sign-off met at every corner, worst +1.5 ps at FF | same |
+| setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 4 --record`, SIGNOFF PASS, commit fa8628b ([record](runs/partition-signoff.rst)) |
+| hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
 | setup, top | met at SS | routed top of 49766a3, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most in three broadcast cones now registered in the RTL (9702440, 1c015a6, 894282f); on the final views, after the clock tree (placement parasitics) -151.5 ps on 49766a3 | full `signoff run signoff/erne_l1d.toml` on the flow of cc3fc4d ([sign-off](runs/top-signoff.rst)); tree stage of fe4ce66 ([sign-off](runs/top-signoff.rst)) |
 | hold, top | met at FF | routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, clocked 93 ps (FF) after the mean arrival; in shift -88.5 ps at SS with the corrected shift constraints (-659.4 ps before); on the final views after the tree -39.6 ps (placement parasitics) | same runs; shift: `signoff run --only exceptions,slack,clocks` on ce65c24 |
 | clock skew | at most 100 ps per domain across partitions | routed levels, flat: clk_core 282.3 ps at SS, 201.2 ps at FF (top registers 630 to 816 ps, partitions 782 to 912 ps at SS); clk_mmu 9.8 ps | `scripts/clock_skew.tcl` on the sign-off parasitics of both routed levels, flow cc3fc4d |
@@ -60,14 +60,13 @@ Closed:
   SIGNOFF PARTIAL on both levels in `make test`.
 - Both levels placed within 5% of the period at SS: the partition with WNS 0,
   the top with -6.8 ps on 0fd1aa3 ([record](runs/top-place-4.rst)).
-- The partition routed to GDS, repaired on its routed database by an
-  incremental round, and run through `signoff run` in both modes and all
-  corners: SIGNOFF OPEN, 26 checks passed (slack, DRC, LVS, routing,
-  electrical, IR drop, power, equivalence, gate-level bench, coverage, mutants
-  among them), with only structure open ([repair](runs/partition-eco.rst)). A rebuild from an
-  empty build folder on flow cc3fc4d gave the same sign-off figures
-  ([record](runs/top-route.rst)). Its scan chains shift through on
-  the repaired netlist.
+- The partition is signed off: routed to GDS, repaired on its routed
+  database by an incremental round, and run through `signoff run` in both
+  modes and all corners on commit fa8628b with SIGNOFF PASS, 28 checks (slack
+  +40.4 ps at SS and +2.2 ps at FF, DRC, LVS, routing, electrical, IR drop
+  0.32%, power, equivalence, rtl, gate-level bench, coverage, mutants among
+  them) ([record](runs/partition-signoff.rst)). Its scan chains shift through
+  on the repaired netlist of eae1a00.
 - The four-state check on the top's synthesized netlist of 49766a3. Its
   four-state run has unknown control outputs from the cell models' handling of
   a register without reset, and the runs with every register starting at 0 and
@@ -103,8 +102,6 @@ Open, each listed in `signoff/pending`:
   further RTL changes for those misses (miss table line and record writes,
   coalescer group merge, probe store jobs) pass the bench, mutants and coverage
   and have not been through the flow.
-- The partition's sign-off is open on its unread `cmd_release` input, which
-  e74bdf1 removes at both levels; no layout has been made from it yet.
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
   passes on the partition and fails on the top only on its 16 registers with
   an asynchronous set or reset, which are on no chain (the 12 chains shift
