@@ -290,6 +290,15 @@ flow-checks-bad: flow-erne_l1d_part-global-place
 	  $(FLOW_BAD)/withdrawn_stream/layout.gds
 	$(call flow_expect_fail,withdrawn_stream,scripts/check_withdrawn.sh $(FLOW_BAD)/withdrawn_stream,names fakeram_256x128)
 
+# the top's own bad input: a port register far from its pin, made from the top's
+# placed database
+.PHONY: flow-checks-bad-top
+flow-checks-bad-top: flow-erne_l1d-place
+	mkdir -p $(FLOW_BAD)
+	CASE_ODB=$(call flow_results,erne_l1d)/3_place.odb CASE_OUT=$(FLOW_BAD)/port_register_far.odb \
+	  openroad -no_init -threads $(NUM_CORES) -exit tests/cases/flow_port_register_far.tcl >$(FLOW_BAD)/port_register_far_make.log 2>&1
+	$(call flow_expect_fail,floorplan_port_register_far,CHECK_ODB=$(FLOW_BAD)/port_register_far.odb openroad -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl,from its pin req_addr)
+
 # the top's layout takes in the partition's, as repaired on its routed database
 erne_l1d_final_inputs = $(call flow_eco,erne_l1d_part)/6_final.gds
 flow-erne_l1d-final: flow-erne_l1d_part-eco
