@@ -1059,6 +1059,12 @@ and a ``ret_`` output keeps 470 ps from the clock to its pin. The ``l2req_``,
 ``fill_`` and ``tlb_`` ports keep 570 ps, and the ``mmu_`` port keeps 1,370 ps of
 its 2.5 ns period.
 
+Every register of the top that takes an input pin or drives an output pin
+stands within 30 um of that pin. The flow places these registers before global
+placement in strips of the spine along the south and north edges, cut into
+8 um bins in pin order, and at the east end of the channel, and the floorplan
+check holds them to the distance after placement.
+
 Partition split. The top gives a partition input 600 ps of the cycle and takes
 600 ps of a partition output. Inside the partition 370 ps remain on either side,
 which a register beside the pin needs only a small part of. The top's 600 ps
