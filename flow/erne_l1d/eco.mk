@@ -1,11 +1,11 @@
 # repair on the routed database
 # The request-input registers are clocked up to 93 ps (FF) after the mean
 # arrival that the port budgets count from, so their ports need chains of up to
-# ten BUFx2, at about 11 ps each at FF and 28 ps at SS. Several thousand
-# endpoints miss hold inside as well, many of them on paths that miss setup
-# too, so hold buffers may take setup down to 20 ps. The slews over the limit
-# are on long nets behind x2 to x5 drivers, so the buffer at the driver is a
-# BUFx12f. Setup is not repaired here: its misses are in logic that the RTL has
+# ten BUFx2, at about 11 ps each at FF and 28 ps at SS. About 1,050
+# endpoints inside miss hold as well, and their buffers may take setup down to
+# 20 ps. The chain buffers needed up to 37 um to find free sites. The slews
+# over the limit are on long nets behind x2 to x6 drivers, so the buffer at the
+# driver is a BUFx12f. Setup is not repaired here: its misses are in logic that the RTL has
 # since registered, so the threshold voltage swap is left out.
 # The repair is timed on the partition's final views, as sign-off is, also where
 # the top was started on early ones.

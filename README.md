@@ -100,6 +100,13 @@ Open, each listed in `signoff/pending`:
   further RTL changes for those misses (miss table line and record writes,
   coalescer group merge, probe store jobs) pass the bench, mutants and coverage
   and have not been through the flow.
+- The top's final layout is now its repair on the routed database (eco
+  variant, as at the partition). On the routed top of 49766a3 the repair met
+  hold at SS and FF in the flow's timing with sign-off's parasitics (new nets
+  estimated), with 11,758 buffers in chains at 1,628 inputs and 2,254 inside,
+  and BUFx12f drivers on the 115 nets over the slew limit; its incremental
+  global route had not ended at this hand-off, so it has no sign-off figures
+  ([record](runs/top-eco.rst)).
 - The partition's sign-off is open on its unread `cmd_release` input, which is
   to be removed at both levels.
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
