@@ -72,6 +72,11 @@ Edits
     eco repaired: fast min slack 8.0 ps at u_coalescer.accept_data[275]$_DFFE_PP_/D
     eco repaired: fast 0 endpoints short of hold
 
+Earlier starts of the stage stopped at its first report, which took the
+single path of the partition's one clock and got one for each of the top's
+two, at a slew net that an input drives, and in the path searches of the
+chains; each is mended in the script.
+
 With every placed cell locked, the legalizer found no site within its default
 reach (27 um) for 245 chain buffers at the pin edge, and stopped
 (``DPL-0036``). The top's stage gives it 100 um, and the 15,301 new cells then
@@ -161,7 +166,11 @@ repair time the new nets from placement before legalization, at their
 drivers' places, so they leave out the chains' wires after the legalizer
 spread them (up to 36.5 um).
 
-Not checked: the repaired layout's route, DRC, LVS and every sign-off item,
+Every new net is routed anew, so the repaired layout needs sign-off's
+routing, DRC and LVS as well as ``--only parasitics,slack,electrical`` (in the
+full run of top-signoff.rst on 8 threads, routing took 34 minutes, DRC 46 and
+LVS 13, and parasitics with slack about 9 each). Not checked: the repaired
+layout's route, DRC, LVS and every sign-off item,
 the shift constraints in the repair itself, setup and slews after the edits,
 and the setting ``PART_VIEWS`` of the stage for a top started on early
 partition views. The partition's stage is unchanged where
