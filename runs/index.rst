@@ -303,7 +303,7 @@ typical view only, so every figure through them is an estimate.
      - top-tree-final-views.rst
    * - top, repair on the routed database (slew buffers, port chains, hold repair)
      - 49766a3
-     - repaired and legalized; incremental global route not ended at hand-off
+     - repaired, global route congested (95 min); detailed route not ended at hand-off
      - -251.4 ps (flow, sign-off's parasitics)
      - --
      - +8.0 ps at FF (flow, new nets estimated; 14,127 cells added)

@@ -87,13 +87,18 @@ Route
 -----
 
 ``global_route -end_incremental`` (congestion allowed, no layer reserve, as in
-the partition's stage) had not ended 83 minutes later, at this
-record's hand-off, still in FastRoute's maze routing on one thread
-(``mazeRouteMSMD`` under ``GlobalRouter::updateDirtyRoutes``, 7.5 GB).
-Detailed routing, the flow's extraction, the final report and the stream were
-not reached, so the repaired layout has no sign-off figures. The whole
-partition stage took 35 to 44 minutes. At the top the router's pin access
-alone took 5 minutes on 12 threads in the route of top-route.rst.
+the partition's stage) took about 95 minutes on one thread, in FastRoute's
+maze routing, and ended with congestion:
+
+.. code-block:: text
+
+    eco: 19643 nets routed again
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Detailed routing started at 07:31 and was in its pin access at this record's
+hand-off, so the flow's extraction, the final report and the stream were not
+reached and the repaired layout has no sign-off figures. The whole partition
+stage took 35 to 44 minutes.
 
 Step times, 4 threads under ``nice -n 10``, on a machine shared with other
 flow runs:
@@ -114,7 +119,9 @@ flow runs:
    * - legalization, nets to route again
      - 2.5 min
    * - ``global_route -end_incremental``
-     - over 83 min, not ended
+     - about 95 min
+   * - ``detailed_route``
+     - not ended at hand-off
 
 .. list-table::
    :header-rows: 1

@@ -105,7 +105,8 @@ Open, each listed in `signoff/pending`:
   hold at SS and FF in the flow's timing with sign-off's parasitics (new nets
   estimated), with 11,758 buffers in chains at 1,628 inputs and 2,254 inside,
   and BUFx12f drivers on the 115 nets over the slew limit; its incremental
-  global route had not ended at this hand-off, so it has no sign-off figures
+  global route took about 95 minutes and ended congested, and its detailed
+  route had not ended at this hand-off, so it has no sign-off figures
   ([record](runs/top-eco.rst)).
 - The partition's sign-off is open on its unread `cmd_release` input, which is
   to be removed at both levels.
