@@ -79,8 +79,8 @@ chains; each is mended in the script.
 
 With every placed cell locked, the legalizer found no site within its default
 reach (27 um) for 245 chain buffers at the pin edge, and stopped
-(``DPL-0036``). The top's stage gives it 100 um, and the 15,301 new cells then
-moved 36.5 um at most, with the half-perimeter wire length up 10%
+(``DPL-0036``). The top's stage gives it 100 um, and the 15,301 cells left
+unlocked (14,127 of them new) then moved 36.5 um at most, with the half-perimeter wire length up 10%
 (1,416,261 to 1,551,641 um). 19,643 nets lost their wires.
 
 Route
@@ -156,11 +156,11 @@ flow runs:
      - not run
    * - slew pins over 320 ps, SS
      - 163 (worst 409 ps)
-     - not timed after the edits
+     - 0 (``report_check_types -violators`` empty)
      - not run
    * - capacitance pins over, SS
      - 0
-     - not timed after the edits
+     - 0
      - not run
    * - cells added
      - --
@@ -177,15 +177,16 @@ Every new net is routed anew, so the repaired layout needs sign-off's
 routing, DRC and LVS as well as ``--only parasitics,slack,electrical`` (in the
 full run of top-signoff.rst on 8 threads, routing took 34 minutes, DRC 46 and
 LVS 13, and parasitics with slack about 9 each). Not checked: the repaired
-layout's route, DRC, LVS and every sign-off item,
-the shift constraints in the repair itself, setup and slews after the edits,
+layout's route, DRC, LVS and every sign-off item, the shift constraints in the
+repair itself, the 1,174 unlocked cells that are not new (the script locks only
+cells placed as PLACED),
 and the setting ``PART_VIEWS`` of the stage for a top started on early
 partition views. The partition's stage is unchanged where
 ``ECO_PORT_DELAY_FAST`` is unset, but its inputs changed, so make will run it
 again.
 
 Eleven thousand chain buffers come from clocking the request-input registers
-late against the mean. The flow since b71531d splits the inferred gates and
-moves each onto the tree net that brings its registers to the mean arrival,
-and on the final views at the tree stage that left hold at -39.6 ps
-(top-tree-final-views.rst), so a top laid out by it should need far fewer.
+late against the mean. At the tree stage with placement parasitics, a top built
+on the partition's final views had hold at -39.6 ps on 49766a3, against
+-80.6 ps on the tree-stage views (top-tree-final-views.rst, top-route.rst), so a
+top laid out on the final views should need far fewer.
