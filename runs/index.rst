@@ -361,3 +361,13 @@ typical view only, so every figure through them is an estimate.
      - 0 (sign-off DRC pass)
      - 14,179 um2 die, 2,488 um2 of cells
      - partition-signoff.rst
+   * - top, repair on the routed database (slew buffers, port chains, hold repair)
+     - 49766a3
+     - repaired, global route congested (95 min); detailed route not ended at hand-off
+     - -251.4 ps (flow, sign-off's parasitics)
+     - --
+     - +8.0 ps at FF (flow, new nets estimated; 14,127 cells added)
+     - --
+     - --
+     - --
+     - top-eco.rst
