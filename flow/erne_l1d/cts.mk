@@ -19,6 +19,12 @@ export HOLD_SLACK_MARGIN = 10
 # recover, and repair moved about 16 endpoints a minute. The repair after the
 # tree is bounded to the worst path's 300 moves, and hold repair follows.
 export FLOW_REPAIR_ARGS = -repair_tns 0 -max_iterations 300
+# Hold repair after the tree runs in a call of its own, unbounded, with the
+# hold buffers allowed (flow/erne_l1d/post_cts.tcl). Every data macro input
+# needs about 50 ps of hold at every corner, so it may take more buffers than
+# the resizer's default share.
+export FLOW_HOLD_REPAIR_ARGS = -max_buffer_percent 40
+export HOLD_BUFFER_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The stage reports of the top took longer than its tree after the first
 # attempts, and the final report still runs.

@@ -82,11 +82,30 @@ puts "cts: $moved clock buffers moved with their root gates' trees"
 # The shared script below reads the constraints with the tree built and then
 # repairs. The inferred gates must be on the mean arrival before that repair, so
 # the repair is wrapped to run gate_clocks.tcl first.
+#
+# Setup and hold are repaired in two calls. Setup repair is bounded by
+# FLOW_REPAIR_ARGS (cts.mk); in one call the same bound of 300 iterations ended
+# hold repair too: on the tree of fa8628b it stopped after 332 buffers with hold
+# at -167.7 ps. Hold repair runs unbounded, with the library's hold buffers
+# (HB2xp67 to HB4xp67) allowed for it alone: at FF an HB4xp67 delays about
+# 38 ps for 0.102 um2, a BUFx2 about 17 ps for 0.073 um2, so the request
+# inputs' chains take about a third of the cells. The platform's ban on the
+# fractional drive cells stands for every other step.
 rename ::repair_timing_helper ::repair_timing_helper_stock
 proc ::repair_timing_helper {args} {
   source [file join $::env(PROJECT_ROOT) flow erne_l1d gate_clocks.tcl]
   estimate_parasitics -placement
-  ::repair_timing_helper_stock {*}$args
+  ::repair_timing_helper_stock -setup {*}$args
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+  ::repair_timing_helper_stock -hold {*}$::env(FLOW_HOLD_REPAIR_ARGS)
+  set_dont_use $::env(HOLD_BUFFER_CELLS)
+  set hold_buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+    }
+  }
+  puts "cts: $hold_buffers hold buffers after the tree"
 }
 
 source [file join $::env(PROJECT_ROOT) flow post_cts.tcl]
