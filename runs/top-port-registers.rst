@@ -105,3 +105,60 @@ before the partitions are counted.
 
 Not run: the timing repair after the tree to its end, global routing, and any
 check of the rebuilt tree at FF beyond the hold groups above.
+
+Placement and tree of fa8628b
+-----------------------------
+
+The RTL with every listed change (coalescer pair compares registered, fill
+slot holds registered, victim cone split, scan muxes for the registers with an
+asynchronous pin, ``cmd_release`` removed) was laid out in a clean worktree of
+fa8628b on the partition's final views of the same commit, with
+``make flow-erne_l1d-grt NUM_CORES=8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - synthesis
+     - 103,822 cells
+   * - placement, ideal clocks, SS
+     - worst setup +4.5 ps (met; -106.3 ps on 4ba9bd8, -182.3 ps on 894282f)
+   * - port registers
+     - farthest 26.2 um from its pin (floorplan check, 30 um)
+   * - tree, SS
+     - mean arrival 806.9 ps; the fill root gate and 261 inferred gates moved
+       towards the mean
+   * - timing repair after the tree
+     - setup -96.2 ps (TNS -93 ns, 1,303 endpoints, worst at an inferred
+       gate's enable), hold -167.7 ps after 332 hold buffers
+
+After the tree (placement parasitics) the port registers sat from 827.8 to
+933.8 ps at SS against the mean of all registers, 865.3 ps (-37 to +68 ps),
+and from 452 to 514 ps at FF against 482.1 ps (within 50 ps). The top's
+registers spread from 815.5 to 954.0 ps at SS and from 445 to 545 ps at FF.
+Hold at FF before global route still missed by about 110 ps at the inputs
+(req_addr 730 endpoints, req_data 512, fill_data 256, tlb_resp_ppn 36): their
+minimum delay is 0 ps after the reference register's clock, which is taken
+early, while the register's own clock is taken late (10% of the diverged
+latency), and the request registers' gates add two buffer levels. The setup
+groups after the repair:
+
+.. code-block:: text
+
+    -65.7  req_addr -> u_coalescer.accept_sector_pairs
+    -73.4  issue_request -> tlb_ppn
+    -83.3  compare_store_slot -> u_part3/cmd_store_data
+    -88.5  u_coalescer.entry_group -> issue_line_address
+    -90.2  u_coalescer.entry_step -> issue_line_address
+
+The floorplan check on the placed database failed only on scan chain 11
+ending on the synchronizer stage ``u_mmu_port.u_busy_sync.meta``, which the
+route stage's chain walk (flow/erne_l1d/route.tcl) mends before global route.
+
+The setup repair's bound (``-max_iterations 300``) ended the hold repair in the
+same call, which explains the 332 buffers. The tree stage now repairs hold in a
+call of its own, unbounded, with the library's hold buffers allowed for it
+alone (a23eae3). The machine of that run was replaced while its global route
+was in its second round of extra iterations, so its overflow and time are not
+known; the database was lost with it.
