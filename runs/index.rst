@@ -371,3 +371,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-eco.rst
+   * - top, tree with hold repaired in a call of its own (hold buffers allowed)
+     - fa8628b RTL, flow a23eae3
+     - tree built and repaired; global route not ended
+     - -96.2 ps after the tree (placement parasitics; +4.5 ps placed)
+     - -93.2 ns
+     - -119.0 ps (worst of the flow's corners) after 5,512 hold buffers (TNS -1.9 ns; 332 buffers and -167.7 ps on fa8628b)
+     - not known
+     - --
+     - --
+     - top-port-registers.rst

@@ -74,3 +74,19 @@ global placement (the same SHA-1 in every stage log), and their stamps were
 then recorded; a second worktree rebuilt the partition's stages up to global
 route at eight threads before the stage hashes were made independent of the
 checkout's path (fa8628b), and those files are not read by sign-off.
+
+Run again on a23eae3
+--------------------
+
+After the build machine was replaced, the partition was rebuilt from an empty
+build folder in a clean worktree (``make flow-erne_l1d_part-abstract
+NUM_CORES=8``, synthesis to abstract in about 90 minutes) and
+``signoff run signoff/erne_l1d_part.toml -j 4 --record`` was run on commit
+a23eae3, whose partition files are those of fa8628b:
+
+.. code-block:: text
+
+    SIGNOFF PASS erne_l1d_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 26 recorded figures are the same as on fa8628b (setup +40.4 ps at SS, hold
++2.2 ps at FF, power 40.672 mW), so runs/signoff.csv is unchanged.

@@ -162,3 +162,35 @@ call of its own, unbounded, with the library's hold buffers allowed for it
 alone (a23eae3). The machine of that run was replaced while its global route
 was in its second round of extra iterations, so its overflow and time are not
 known; the database was lost with it.
+
+Tree of a23eae3: hold repaired in a call of its own
+---------------------------------------------------
+
+The top was rebuilt from an empty build folder in a clean worktree of a23eae3
+(``make flow-erne_l1d-grt NUM_CORES=8``; synthesis and placement as on
+fa8628b, same figures), with hold repaired after the setup repair in a call of
+its own, unbounded, with HB2xp67 to HB4xp67 allowed for it alone. From the
+tree stage's log:
+
+.. code-block:: text
+
+    gate clocks: clk_core mean arrival 806.9 ps at slow
+    gate clocks: root gate u_gate_fill.u_icg, 258 registers at +18.5 ps, moved to delaynet_48_clk_core
+    gate clocks: 261 inferred gates moved, 488 left where they were
+    [INFO RSZ-0094] Found 1853 endpoints with setup violations.
+        0* | ... | -230.610 | ... | 1853 | _179400__split1/ENA
+     final | ... |  -96.210 | ... | 1303 | _179260_/ENA
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 3819 endpoints with hold violations.
+        0 | ... | -192.324 | -202994.172 | part_fill_data[26]$_DFFE_PP_/D
+    final | ... | -119.013 |   -1915.261 | u_coalescer.accept_address[204]$_DFFE_PP_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    cts: 5512 hold buffers after the tree
+
+Hold TNS fell from -203.0 ns to -1.9 ns with 5,512 hold buffers, against 332
+buffers and -167.7 ps on fa8628b. The endpoints left are request-address
+registers whose inputs also feed the registered pair compares, whose setup
+misses (-65.7 ps on fa8628b) leave the hold repair no room. Setup is
+unchanged by the split (-96.2 ps, 1,303 endpoints). Global route of this tree
+was in its extra iterations (9 of 30, congestion) when this record was
+written, and the session ended before it finished; its overflow is not known.

@@ -110,6 +110,12 @@ Open, each listed in `signoff/pending`:
   global route took about 95 minutes and ended congested, and its detailed
   route had not ended at this hand-off, so it has no sign-off figures
   ([record](runs/top-eco.rst)).
+- The top of fa8628b's RTL, placed at +4.5 ps (ideal clocks), misses after its
+  tree: setup -96.2 ps (placement parasitics). With hold repaired in a call of
+  its own (a23eae3), hold TNS fell from -203.0 ns to -1.9 ns with 5,512 hold
+  buffers, worst -119.0 ps at request-address registers whose setup also
+  misses; its global route was congested and had not ended when this session
+  stopped ([record](runs/top-port-registers.rst)).
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
   passes on the partition and fails on the top only on its 16 registers with
   an asynchronous set or reset, which are on no chain (the 12 chains shift
@@ -137,8 +143,9 @@ the final views (efd7afe, 893a21a, 04267ef, 5b41d46), the removal of the
 partition's unread input and of a duplicate register (e74bdf1), the reset
 synchronizers' test bypass (99c6159), the coalescer's lane grouping from
 registered pair compares (e1f3cc0) and the fill choice's registered slot holds
-(453bf24). None of the top's changes since 49766a3 is routed yet. No level is
-signed off.
+(453bf24). None of the top's changes since 49766a3 is routed yet. The partition is
+signed off (SIGNOFF PASS on fa8628b, and again on a23eae3 after a rebuild
+from an empty build folder); the top is not.
 
 ## Tools
 
