@@ -3,7 +3,26 @@
 # spine, so setup is repaired once before the tree, where moves are cheap. The
 # constraints are those of the floorplan, with ideal clocks.
 estimate_parasitics -placement
+
+# inferred clock gates ahead of their registers
+# After the tree an inferred gate drives its registers directly, so its clock
+# pin is reached one gate delay before them: an ICGx1 into 24 registers takes
+# about 140 ps at SS. With ideal clocks the enables met setup at placement
+# (+4.5 ps on fa8628b) and then missed by up to 230 ps at the gates after the
+# tree. The gates' clock pins are taken 100 ps early for this repair alone.
+set gate_clock_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $cell]
+  if {![string match u_gate_* $name] && ![string match g_part_gate* $name]} {
+    lappend gate_clock_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+}
+set_clock_latency 0 [all_registers -clock_pins]
+set_clock_latency -100 $gate_clock_pins
+puts "resize: [llength $gate_clock_pins] inferred clock gates clocked 100 ps early"
 repair_timing -setup -setup_margin 20 -max_utilization 90 -verbose
+unset_clock_latency $gate_clock_pins
+unset_clock_latency [all_registers -clock_pins]
 global_connect
 
 # channels and pin edge strips
