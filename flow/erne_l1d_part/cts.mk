@@ -7,10 +7,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/flow/constraints/erne_l1d_part_flow.sdc
 export HOLD_SLACK_MARGIN = 10
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-
-# The tree builder picked BUFx24 of the first threshold voltage (RVT). At SS the
-# LVT buffer drives the same load about 23% faster (52 against 68 ps into 60 fF),
-# and the derates take a share of every diverged clock path, so the tree is built
-# of LVT buffers. About 2,000 of them add some 30 uW of leakage at TT.
-export CTS_BUF_LIST = BUFx24_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
