@@ -198,60 +198,77 @@ if {$moved_roots} {
 }
 
 # arrival at each net of every root's tree, taken at its driver's output
-set trees [dict create]
+# The estimate of a move leaves out the load that it adds: in the tree of
+# 13a18b4 eleven gates went onto one chain's last net (17 loads, 59 fF), and
+# registers of the request inputs behind them came out 150 ps after the mean.
+# A net therefore takes moved gates only up to 12 loads, and the gates are
+# placed twice, the second time from the arrivals that the first gave.
+set max_net_loads 12
 set moved 0
-set kept 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [root_gate $inst]} {
-    continue
-  }
-  set registers [lmap name [gate_registers $inst] { expr {[dict exists $offsets $name] ? [dict get $offsets $name] : [continue]} }]
-  if {[llength $registers] == 0} {
-    continue
-  }
-  set offset [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-  if {abs($offset) <= 15e-12} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set root [clock_root $clock_pin]
-  if {$root eq ""} {
-    incr kept
-    continue
-  }
-  if {![dict exists $trees [$root getName]]} {
-    set candidates {}
-    foreach net [tree_nets $root] {
-      set driver [[$net getFirstOutput] getInst]
-      lassign [$driver getLocation] x y
-      lappend candidates [list $net [pin_arrival [plain_name $driver]/Y $corner] $x $y]
+foreach pass {1 2} {
+  set trees [dict create]
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [root_gate $inst]} {
+      continue
     }
-    dict set trees [$root getName] $candidates
-  }
-  set now [pin_arrival [plain_name $inst]/CLK $corner]
-  set target [expr {$now - $offset}]
-  lassign [$inst getLocation] gate_x gate_y
-  set best ""
-  set best_cost inf
-  foreach candidate [dict get $trees [$root getName]] {
-    lassign $candidate net arrival x y
-    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-    set cost [expr {abs($arrival + $distance * 1e-12 - $target) + $distance * 1e-12}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $candidate
+    set registers [lmap name [gate_registers $inst] { expr {[dict exists $offsets $name] ? [dict get $offsets $name] : [continue]} }]
+    if {[llength $registers] == 0} {
+      continue
     }
+    set offset [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    if {abs($offset) <= 15e-12} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set root [clock_root $clock_pin]
+    if {$root eq ""} {
+      incr kept
+      continue
+    }
+    if {![dict exists $trees [$root getName]]} {
+      set candidates {}
+      foreach net [tree_nets $root] {
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        lappend candidates [list $net [pin_arrival [plain_name $driver]/Y $corner] $x $y]
+      }
+      dict set trees [$root getName] $candidates
+    }
+    set now [pin_arrival [plain_name $inst]/CLK $corner]
+    set target [expr {$now - $offset}]
+    lassign [$inst getLocation] gate_x gate_y
+    set best ""
+    set best_cost inf
+    foreach candidate [dict get $trees [$root getName]] {
+      lassign $candidate net arrival x y
+      if {$net ne [$clock_pin getNet] && [llength [$net getITerms]] > $max_net_loads} {
+        continue
+      }
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      set cost [expr {abs($arrival + $distance * 1e-12 - $target) + $distance * 1e-12}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $candidate
+      }
+    }
+    if {$best eq ""} {
+      incr kept
+      continue
+    }
+    lassign $best net arrival
+    if {$net eq [$clock_pin getNet] || abs($arrival - $target) >= abs($offset) - 10e-12} {
+      incr kept
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr moved
+    puts [format "gate clocks: pass %d, %s, %d registers at %+.1f ps, moved to %s, about %+.1f ps" $pass [plain_name $inst] \
+      [llength $registers] [expr {$offset * 1e12}] [$net getName] [expr {($offset + $arrival - $now) * 1e12}]]
   }
-  lassign $best net arrival
-  if {$net eq [$clock_pin getNet] || abs($arrival - $target) >= abs($offset) - 10e-12} {
-    incr kept
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $net
-  incr moved
-  puts [format "gate clocks: %s, %d registers at %+.1f ps, moved to %s, about %+.1f ps" [plain_name $inst] \
-    [llength $registers] [expr {$offset * 1e12}] [$net getName] [expr {($offset + $arrival - $now) * 1e12}]]
+  estimate_parasitics -placement
+  register_offsets
 }
 puts "gate clocks: $moved inferred gates moved, $kept left where they were"
 
