@@ -5,7 +5,7 @@
 # its D pin, or drives an output pin, is placed here in a strip beside its pin:
 # on the south and north edges the spine's strip is cut into bins along the
 # edge, and the east pins' registers stand at the east end of the channel. In a
-# bin the registers take every second free slot of the rows from the edge
+# bin the registers take every third free slot of the rows from the edge
 # inward, in the order of their pins, and stay FIRM through global placement
 # (released in global_place.tcl). Fences were tried first: the global placer
 # counts the design's fixed cells into each fence and diverged (GPL-0304).
@@ -96,7 +96,7 @@ proc ::port_regions::free_span {y left right} {
 
 # rows of a bin from the edge inward, with the bin's span on each
 # The east registers share the channel's rows, each row taking a span at the
-# core's east edge long enough for its share at every second slot.
+# core's east edge long enough for its share at its slot spacing.
 proc ::port_regions::bin_rows {edge bin registers} {
   variable block
   variable core
@@ -130,12 +130,18 @@ proc ::port_regions::bin_rows {edge bin registers} {
   if {$edge eq "east"} {
     variable east_length
     set width [tcl::mathop::+ 0 {*}[lmap register $registers {[$register getMaster] getWidth}]]
-    set east_length [expr {round(2.5 * $width / max(1, [llength $rows]))}]
+    set east_length [expr {round(($::port_regions::spacing + 1.5) * $width / max(1, [llength $rows]))}]
     set rows [lmap row $rows {lreplace $row 3 3 [expr {[lindex $row 4] - $east_length}]}]
   }
   return [lsort -integer -index 0 $rows]
 }
 
+# Filled at every second slot, the south strip was 11 um deep, and after the
+# tree its first 10 um held 88% of cells (registers, their clock gates and
+# hold buffers). Global routing then overflowed there, mostly on vertical
+# layers. At every third slot the strip is about 17 um deep, still within the
+# specification's 30 um of the pins.
+set ::port_regions::spacing 2
 set placed 0
 set deepest [dict create south 0 north 0]
 dict for {key members} $bins {
@@ -158,7 +164,7 @@ dict for {key members} $bins {
       }
       if {$skip || ![::port_regions::free_span $y $x [expr {$x + $width}]]} {
         set x [expr {$x + ($skip ? $width : $site_width)}]
-        set skip 0
+        set skip [expr {max(0, $skip - 1)}]
         continue
       }
       $register setOrient $orient
@@ -168,7 +174,7 @@ dict for {key members} $bins {
         dict set deepest $edge [expr {max([dict get $deepest $edge], $distance + [[$register getMaster] getHeight])}]
       }
       set x [expr {$x + $width}]
-      set skip 1
+      set skip $::port_regions::spacing
       incr index
       incr placed
     }

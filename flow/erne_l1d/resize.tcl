@@ -20,7 +20,10 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 set_clock_latency 0 [all_registers -clock_pins]
 set_clock_latency -100 $gate_clock_pins
 puts "resize: [llength $gate_clock_pins] inferred clock gates clocked 100 ps early"
-repair_timing -setup -setup_margin 20 -max_utilization 90 -verbose
+# The tree's skew and derates cost the placed paths up to about 100 ps: on
+# 71cbef7, placed with a margin of 20 ps, 1,169 endpoints missed after the tree
+# (worst -172 ps) and 998 were left after its repair (-84.5 ps).
+repair_timing -setup -setup_margin 80 -max_utilization 90 -verbose
 unset_clock_latency $gate_clock_pins
 unset_clock_latency [all_registers -clock_pins]
 global_connect
