@@ -13,12 +13,11 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/flow/constraints/erne_l1d_flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
-# Setup is repaired at placement already. After the tree, about 6,300 endpoints
-# missed setup, most by the spread of the tree's latencies between the root
-# gates' branches and the inferred clock gates' enables, which resizing cannot
-# recover, and repair moved about 16 endpoints a minute. The repair after the
-# tree is bounded to the worst path's 300 moves, and hold repair follows.
-export FLOW_REPAIR_ARGS = -repair_tns 0 -max_iterations 300
+# Setup after the tree is repaired over every failing endpoint, with no bound.
+# Placed to a margin of 80 ps, 964 endpoints missed after the tree of 84e62d6;
+# the repair took 27 minutes and left 368 (TNS -6.8 ns), where the earlier bound
+# of the worst path's 300 moves left 998 (TNS -31 ns) in two minutes.
+export FLOW_REPAIR_ARGS =
 # Hold repair after the tree runs in a call of its own, unbounded, with the
 # hold buffers allowed (flow/erne_l1d/post_cts.tcl). Every data macro input
 # needs about 50 ps of hold at every corner, so it may take more buffers than
