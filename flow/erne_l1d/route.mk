@@ -2,6 +2,12 @@
 # A scan chain that ends on a synchronizer's first stage is given another end.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/erne_l1d/route.tcl
 
+# With the port registers at every third slot of the south strip, the overflow
+# above the south pins fell from about 5,100 to 680 after 15 extra iterations
+# and then stayed there through 30. The router goes on to detailed routing
+# after 15, which resolves or reports what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # routing and the final report
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # supply analysis on the top's straps there.
