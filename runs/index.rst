@@ -381,3 +381,53 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-port-registers.rst
+   * - partition, rebuilt from an empty build folder and signed off again
+     - 71cbef7
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +40.4 ps
+     - 0
+     - +2.2 ps (1,738 hold buffers after the tree)
+     - 0
+     - 0
+     - 14,179 um2 die
+     - partition-signoff.rst
+   * - partition, tree on LVT buffers (trial)
+     - 5e1dbb3
+     - tree built and repaired
+     - +52.1 ps after the tree (+101.3 ps on RVT buffers)
+     - 0
+     - 3,312 hold buffers (1,738 on RVT buffers)
+     - --
+     - --
+     - --
+     - top-tree-lvt.rst
+   * - top, LVT tree, clock gates taken 100 ps early at placement
+     - 71cbef7
+     - global route stopped in its second round of extra iterations
+     - -84.5 ps after the tree (998 endpoints)
+     - -30.4 ns
+     - -154.1 ps (TNS -1.5 ns), 5,019 hold buffers
+     - 5,179 after 15 extra iterations, above the south pins
+     - --
+     - --
+     - top-tree-lvt.rst
+   * - top, port registers at every third slot, placement margin 80 ps
+     - 9907c0d, global route 9125321
+     - global route with 15 extra iterations a round; detailed route started
+     - -84.8 ps after the tree (567 endpoints)
+     - -15.9 ns
+     - -119.7 ps (TNS -2.5 ns), 4,737 hold buffers
+     - 678 after 15 extra iterations
+     - --
+     - --
+     - top-tree-lvt.rst
+   * - top, input buffers and unbounded setup repair after the tree (trial)
+     - 0c604a3
+     - tree built and repaired
+     - -45.3 ps after the tree (363 endpoints); -104.7 ps at the inputs after hold repair
+     - -6.3 ns
+     - -137.1 ps (TNS -0.9 ns), 4,703 hold buffers
+     - not run
+     - --
+     - --
+     - top-tree-lvt.rst

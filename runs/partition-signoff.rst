@@ -90,3 +90,23 @@ a23eae3, whose partition files are those of fa8628b:
 
 The 26 recorded figures are the same as on fa8628b (setup +40.4 ps at SS, hold
 +2.2 ps at FF, power 40.672 mW), so runs/signoff.csv is unchanged.
+
+Run again on 71cbef7
+--------------------
+
+The build machine was replaced again. The partition was rebuilt from an empty
+build folder in a clean worktree of 71cbef7 (``make
+flow-erne_l1d_part-abstract NUM_CORES=8``, synthesis to abstract in 50
+minutes, detailed route 16 of them), and ``signoff run
+signoff/erne_l1d_part.toml -j 4`` was run in a second clean worktree of the same
+commit on that build (17 minutes):
+
+.. code-block:: text
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS erne_l1d_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of fa8628b and a23eae3 (setup +40.4 ps at SS, hold
++2.2 ps at FF, power 40.672 mW, 12,792 timed endpoints), so runs/signoff.csv
+is unchanged. A trial of this commit's parent with the tree on LVT buffers
+(5e1dbb3) is in the top's record of the same day (runs/top-tree-lvt.rst).

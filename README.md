@@ -31,7 +31,7 @@ typical-only view and are estimates.
 | hit latency | at most 10 cycles | 10 cycles | bench `test=workload` under `signoff --only design,bench`, 0fd1aa3 |
 | request rate | one 16-lane load per cycle, sectors in distinct banks | 100% | same run |
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
-| setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 4 --record`, SIGNOFF PASS, commit fa8628b ([record](runs/partition-signoff.rst)) |
+| setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 4 --record`, SIGNOFF PASS, commit fa8628b; the same figures on 71cbef7 ([record](runs/partition-signoff.rst)) |
 | hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
 | setup, top | met at SS | routed top of 49766a3, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most in three broadcast cones now registered in the RTL (9702440, 1c015a6, 894282f); on the final views, after the clock tree (placement parasitics) -151.5 ps on 49766a3 | full `signoff run signoff/erne_l1d.toml` on the flow of cc3fc4d ([sign-off](runs/top-signoff.rst)); tree stage of fe4ce66 ([sign-off](runs/top-signoff.rst)) |
 | hold, top | met at FF | routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, clocked 93 ps (FF) after the mean arrival; in shift -88.5 ps at SS with the corrected shift constraints (-659.4 ps before); on the final views after the tree -39.6 ps (placement parasitics) | same runs; shift: `signoff run --only exceptions,slack,clocks` on ce65c24 |
@@ -116,6 +116,15 @@ Open, each listed in `signoff/pending`:
   buffers, worst -119.0 ps at request-address registers whose setup also
   misses; its global route was congested and had not ended when this session
   stopped ([record](runs/top-port-registers.rst)).
+- The top's tree on LVT buffers (71cbef7) brought the mean clock arrival from
+  806.9 to 719.8 ps at SS and setup after the tree to -84.5 ps; its global route
+  overflowed by about 5,100 above the south pins, where cells covered 88% of the
+  first 10 um. With the port registers at every third slot of a 16.7 um strip
+  (9907c0d) the overflow fell to 678, and a trial with input buffers, a
+  placement margin of 80 ps and an unbounded setup repair after the tree
+  (0c604a3) reached -45.3 ps before hold repair, the request inputs' setup then
+  falling to -104.7 ps under the hold buffers. None of these is routed in
+  detail ([record](runs/top-tree-lvt.rst)).
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
   passes on the partition and fails on the top only on its 16 registers with
   an asynchronous set or reset, which are on no chain (the 12 chains shift
@@ -144,8 +153,8 @@ partition's unread input and of a duplicate register (e74bdf1), the reset
 synchronizers' test bypass (99c6159), the coalescer's lane grouping from
 registered pair compares (e1f3cc0) and the fill choice's registered slot holds
 (453bf24). None of the top's changes since 49766a3 is routed yet. The partition is
-signed off (SIGNOFF PASS on fa8628b, and again on a23eae3 after a rebuild
-from an empty build folder); the top is not.
+signed off (SIGNOFF PASS on fa8628b, and again on a23eae3 and on 71cbef7,
+each after a rebuild from an empty build folder); the top is not.
 
 ## Tools
 
