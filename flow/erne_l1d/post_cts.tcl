@@ -91,12 +91,44 @@ puts "cts: $moved clock buffers moved with their root gates' trees"
 # 38 ps for 0.102 um2, a BUFx2 about 17 ps for 0.073 um2, so the request
 # inputs' chains take about a third of the cells. The platform's ban on the
 # fractional drive cells stands for every other step.
+# hold at the input registers
+# An address bit feeds its register and the lane-pair compares. Left to the
+# resizer, the hold delay went on the shared net and took the compares' setup
+# from -45 to -105 ps at SS on the trial of 0c604a3. Each input register that
+# misses hold gets its delay cells at its own data pin instead, one HB4xp67 a
+# round (about 38 ps at FF), while its own setup keeps 20 ps.
+proc ::port_hold_chains {} {
+  set chained 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set setup [get_property $pin slack_max]
+      if {[string is double -strict $setup] && $setup > 20} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      incr chained
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name hold_port_$chained -net_name hold_port_net_$chained
+    }
+    estimate_parasitics -placement
+    puts "cts: round $round of the input chains, [llength $pins] delay cells"
+  }
+}
+
 rename ::repair_timing_helper ::repair_timing_helper_stock
 proc ::repair_timing_helper {args} {
   source [file join $::env(PROJECT_ROOT) flow erne_l1d gate_clocks.tcl]
   estimate_parasitics -placement
   ::repair_timing_helper_stock -setup {*}$args
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
+  port_hold_chains
   ::repair_timing_helper_stock -hold {*}$::env(FLOW_HOLD_REPAIR_ARGS)
   set_dont_use $::env(HOLD_BUFFER_CELLS)
   set hold_buffers 0
