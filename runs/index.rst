@@ -413,7 +413,7 @@ typical view only, so every figure through them is an estimate.
      - top-tree-lvt.rst
    * - top, port registers at every third slot, placement margin 80 ps
      - 9907c0d, global route 9125321
-     - global route with 15 extra iterations a round; detailed route started
+     - global route stopped in its fourth round of 15 extra iterations (congestion allowed); no detailed route
      - -84.8 ps after the tree (567 endpoints)
      - -15.9 ns
      - -119.7 ps (TNS -2.5 ns), 4,737 hold buffers

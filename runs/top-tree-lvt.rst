@@ -203,10 +203,22 @@ iterations:
      - 694
 
 What is left lies in the first 10 um above the south pins, now mostly on
-horizontal layers. Since 15 more iterations gained nothing, global route now
-stops after 15 and hands what overflow is left to detailed routing (9125321);
-the router still disabled the non-default rules of clock nets and ran further
-rounds of 15 iterations.
+horizontal layers. Since 15 more iterations gained nothing, global route was
+set to stop after 15 and hand what overflow is left to detailed routing
+(9125321, ``-allow_congestion``). The router still went on: after each round
+of 15 it took the non-default rule (double spacing) off one clock net and began
+another, and the overflow stayed between 678 and 756:
+
+.. code-block:: text
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__096119__split33
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__096119__split96
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__096119__split26
+
+Every net that it picked is a root net of a copy of the request-address
+registers' inferred gate in the south strip. The run was stopped in its
+fourth round, after about 45 minutes, and detailed routing was not reached.
+The clock nets' double spacing in the strip is the next cause to look at.
 
 Trial of 0c604a3: input buffers and the unbounded repair
 ---------------------------------------------------------
