@@ -4,8 +4,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/erne_l1d/route.tcl
 
 # With the port registers at every third slot of the south strip, the overflow
 # above the south pins fell from about 5,100 to 680 after 15 extra iterations
-# and then stayed there through 30. The router goes on to detailed routing
-# after 15, which resolves or reports what is left.
+# and then stayed there through 30. The router is let go on to detailed
+# routing with what is left, but on 9907c0d it still ran further rounds of 15,
+# each after taking the double spacing off one clock net in the strip.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # routing and the final report
