@@ -145,3 +145,41 @@ proc ::repair_timing_helper {args} {
 # the slow corner, were 58 ps after it at SS and 93 ps at FF in sign-off's timing
 # of the routed top. Clock nets are kept on M4 to M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
+
+# clock nets below the inferred gates
+# Each copy of an inferred gate drives at most 24 registers, and the tree
+# builder gives the first net below it double spacing. In the south strip those
+# nets crowd M4 beside the pins: with congestion allowed on 9907c0d, global
+# route took the rule off one of them after each round of 15 iterations, every
+# one below a copy of the request-address registers' gate, and the overflow
+# stayed near 700. These nets are a few microns long, so they lose the rule
+# here; the trunks above the gates keep it.
+proc below_inferred_gate {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [expr {![string match u_gate_* [$inst getName]] && ![string match g_part_gate* [$inst getName]]}]
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+set plain_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [below_inferred_gate $net]} {
+    $net setNonDefaultRule NULL
+    incr plain_nets
+  }
+}
+puts "route: $plain_nets clock nets below inferred gates without the double spacing rule"
