@@ -100,10 +100,10 @@ puts "cts: $moved clock buffers moved with their root gates' trees"
 proc ::port_hold_chains {} {
   set chained 0
   for {set round 1} {$round <= 4} {incr round} {
+    set ends [lmap path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+                          -group_path_count 100000 -endpoint_path_count 1] {get_property $path endpoint}]
     set pins {}
-    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
+    foreach pin $ends {
       set setup [get_property $pin slack_max]
       if {[string is double -strict $setup] && $setup > 20} {
         lappend pins $pin
