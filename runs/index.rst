@@ -431,3 +431,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-tree-lvt.rst
+   * - top, clock nets below the inferred gates without double spacing (global route trial on the 0c604a3 trial's tree)
+     - 84ec566
+     - global route, stopped in its second round
+     - --
+     - --
+     - --
+     - 6,015 after 10 extra iterations (818 on 9907c0d)
+     - --
+     - --
+     - top-tree-lvt.rst

@@ -258,6 +258,51 @@ hold buffers belong on the register's own branch, after the input buffer, as
 the repair on the routed database places its chains; that is not yet in the
 tree stage.
 
+Input chains at the registers' pins
+-----------------------------------
+
+The tree stage now gives each input register that misses hold its own chain of
+HB4xp67 cells at its data pin before the resizer's hold repair (ac3efc3). Its
+first run crashed after the setup repair (signal 11 in
+``sta::Properties::getProperty``), because the script asked a register's setup
+slack while it still walked the failing paths, and the timing update freed
+them; 81662a3 takes the endpoints first. The corrected chains were run once in
+a separate session on the tree of the 0c604a3 trial, after its own hold
+repair, at SS: 17 delay cells in two rounds took the worst input hold from
+-120.4 ps to +12.7 ps. Their effect on a tree before the resizer's repair is
+not yet measured.
+
+Clock nets' spacing in the strip
+--------------------------------
+
+Global route of the 0c604a3 trial's tree was run as a trial with the clock
+nets below the inferred gates taken off the double spacing rule (84ec566,
+2,172 nets, 110 keep the rule), by ORFS's own ``do-5_1_grt`` in the trial's
+build folder. The overflow rose instead of falling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extra iterations
+     - 9907c0d
+     - 0c604a3 trial with 84ec566
+   * - 5
+     - 1,458
+     - 7,072
+   * - 10
+     - 818
+     - 6,015
+
+The two differ in more than the rule: the trial's placement has the 538 input
+buffers, which the resizer put among their loads in the strip, and the
+unbounded setup repair's cells. Cells cover about the same share of the first
+10 um above the south pins (86% on 9907c0d, 87% on the trial) and more of the
+next 10 um (68% against 73%), and the input buffers add a wire from each pin
+to its buffer up to 22 um inward. Which of them raised the overflow was not
+separated; the input buffers are the likelier cause, and their place (at the
+pin, or no buffer and a stronger repair) is the next thing to judge at global
+route. The trial was stopped in its second round.
+
 Comparison
 ----------
 
