@@ -69,6 +69,17 @@ proc tree_nets {root} {
   return [lrange $nets 1 end]
 }
 
+# nets of a root's tree with their arrival and their driver's location
+proc tree_candidates {root corner} {
+  set candidates {}
+  foreach net [tree_nets $root] {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    lappend candidates [list $net [pin_arrival [plain_name $driver]/Y $corner] $x $y]
+  }
+  return $candidates
+}
+
 # registers below a gate, through buffers
 proc gate_registers {gate} {
   set registers {}
@@ -227,13 +238,7 @@ foreach pass {1 2} {
       continue
     }
     if {![dict exists $trees [$root getName]]} {
-      set candidates {}
-      foreach net [tree_nets $root] {
-        set driver [[$net getFirstOutput] getInst]
-        lassign [$driver getLocation] x y
-        lappend candidates [list $net [pin_arrival [plain_name $driver]/Y $corner] $x $y]
-      }
-      dict set trees [$root getName] $candidates
+      dict set trees [$root getName] [tree_candidates $root $corner]
     }
     set now [pin_arrival [plain_name $inst]/CLK $corner]
     set target [expr {$now - $offset}]
@@ -297,13 +302,7 @@ foreach found [port_registers $block {req_* ret_* l2req_* fill_* tlb_*}] {
     continue
   }
   if {![dict exists $trees [$root getName]]} {
-    set candidates {}
-    foreach net [tree_nets $root] {
-      set driver [[$net getFirstOutput] getInst]
-      lassign [$driver getLocation] x y
-      lappend candidates [list $net [pin_arrival [plain_name $driver]/Y $corner] $x $y]
-    }
-    dict set trees [$root getName] $candidates
+    dict set trees [$root getName] [tree_candidates $root $corner]
   }
   set now [pin_arrival [string map {[ \\[ ] \\]} $name]/CLK $corner]
   set target [expr {$now - $offset}]
