@@ -441,3 +441,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-tree-lvt.rst
+   * - top, input registers' hold chains at their own pins (trial)
+     - 81662a3
+     - tree built and repaired
+     - -45.3 ps before the chains; -118.4 ps at the inputs after them (SS)
+     - -6.3 ns
+     - +10.0 ps in the flow, -4.1 ps at FF alone; 3,579 delay cells in the chains, 5,143 hold cells
+     - not run
+     - --
+     - --
+     - top-tree-lvt.rst

@@ -269,8 +269,41 @@ slack while it still walked the failing paths, and the timing update freed
 them; 81662a3 takes the endpoints first. The corrected chains were run once in
 a separate session on the tree of the 0c604a3 trial, after its own hold
 repair, at SS: 17 delay cells in two rounds took the worst input hold from
--120.4 ps to +12.7 ps. Their effect on a tree before the resizer's repair is
-not yet measured.
+-120.4 ps to +12.7 ps.
+
+The tree stage of 81662a3 was then run as a trial on the 0c604a3 trial's
+placement (``make flow-erne_l1d-cts NUM_CORES=4``):
+
+.. code-block:: text
+
+    final | ... | -45.261 | -53280.4 | -6267.2 | 363 | u_coalescer.accept_sector_pairs\[108\]$_DFFE_PP_/D
+    cts: round 1 of the input chains, 1724 delay cells
+    cts: round 2 of the input chains, 1225 delay cells
+    cts: round 3 of the input chains, 630 delay cells
+    [INFO RSZ-0046] Found 1484 endpoints with hold violations.
+    final | ... |  10.022 |   0.000 | u_store_buffer.data[933]$_DFFE_PP_/SI
+    cts: 5143 hold buffers after the tree
+
+Hold is met in the flow's timing, and in separate sessions +27.1 ps at SS and
+-4.1 ps at FF on one request-address register. Setup at the inputs fell
+instead, at SS:
+
+.. code-block:: text
+
+    setup, SS   count    worst   startpoint -> endpoint
+                  117   -118.4   req_addr -> u_coalescer.accept_sector_pairs
+                   41   -104.4   req_data -> u_coalescer.accept_data
+                   29   -101.6   req_addr -> u_coalescer.accept_address
+                   86    -97.5   req_addr -> u_coalescer.accept_line_pairs
+                    2    -51.8   tlb_req_ready -> an inferred gate's ENA
+
+The chains keep 20 ps of setup as they are built, but each HB4xp67 that adds
+about 38 ps at FF adds 100 to 230 ps at SS, so the input registers' window
+(hold at FF against setup at SS, both counted from the mean arrival) does not
+hold three of them. The input registers need less hold delay (their clocks on
+the mean, less diverged latency) or delay with a smaller spread between the
+corners (the eco stage's BUFx2 chains, about 11 ps at FF and 28 ps at SS);
+neither is done.
 
 Clock nets' spacing in the strip
 --------------------------------
@@ -343,6 +376,11 @@ Comparison
      - -45.3 ps, -6.3 ns, 363
      - -137.1 ps, -0.9 ns
      - 4,703
+     - 6,015 after 10 (with 84ec566)
+   * - 81662a3 trial (input chains at the registers' pins)
+     - -45.3 ps, -6.3 ns, 363 (-118.4 ps at the inputs after the chains)
+     - +10.0 ps, 0 (flow); -4.1 ps at FF
+     - 5,143
      - not run
 
 Not run: the tree stage of 0c604a3 in the flow's own build (its trial is the

@@ -123,8 +123,10 @@ Open, each listed in `signoff/pending`:
   (9907c0d) the overflow fell to 678, and a trial with input buffers, a
   placement margin of 80 ps and an unbounded setup repair after the tree
   (0c604a3) reached -45.3 ps before hold repair, the request inputs' setup then
-  falling to -104.7 ps under the hold buffers; the flow now gives those
-  registers delay cells at their own pins. The same trial's global route
+  falling to -104.7 ps under the hold buffers. With delay cells at the input
+  registers' own pins (81662a3) hold is met after the tree and the inputs'
+  setup falls to -118.4 ps at SS, the delay cells being three to six times
+  slower at SS than at FF. The 0c604a3 trial's global route
   overflowed by 6,015 after 10 iterations with its input buffers in the strip.
   None of these is routed in detail ([record](runs/top-tree-lvt.rst)).
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
