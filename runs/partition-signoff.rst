@@ -96,8 +96,9 @@ Run again on 71cbef7
 
 The build machine was replaced again. The partition was rebuilt from an empty
 build folder in a clean worktree of 71cbef7 (``make
-flow-erne_l1d_part-abstract NUM_CORES=8``, synthesis to abstract in 50
-minutes, detailed route 16 of them), and ``signoff run
+flow-erne_l1d_part-abstract NUM_CORES=8``, synthesis to abstract in about
+50 minutes with the tree stage run again after the LVT trial, detailed route
+16 of them), and ``signoff run
 signoff/erne_l1d_part.toml -j 4`` was run in a second clean worktree of the same
 commit on that build (17 minutes):
 
