@@ -139,9 +139,10 @@ proc ::port_regions::bin_rows {edge bin registers} {
 # Filled at every second slot, the south strip was 11 um deep, and after the
 # tree its first 10 um held 88% of cells (registers, their clock gates and
 # hold buffers). Global routing then overflowed there, mostly on vertical
-# layers. At every third slot the strip is about 17 um deep, still within the
-# specification's 30 um of the pins.
-set ::port_regions::spacing 2
+# layers. At every third slot the strip was 16.7 um deep and the overflow 678
+# after 15 iterations, still in the first 10 um (9907c0d). At every fourth slot
+# it is about 22 um deep, within the specification's 30 um of the pins.
+set ::port_regions::spacing 3
 set placed 0
 set deepest [dict create south 0 north 0]
 dict for {key members} $bins {

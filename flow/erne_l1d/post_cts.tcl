@@ -96,7 +96,11 @@ puts "cts: $moved clock buffers moved with their root gates' trees"
 # resizer, the hold delay went on the shared net and took the compares' setup
 # from -45 to -105 ps at SS on the trial of 0c604a3. Each input register that
 # misses hold gets its delay cells at its own data pin instead, one HB4xp67 a
-# round (about 38 ps at FF), while its own setup keeps 20 ps.
+# round. An HB4xp67 adds 50 to 62 ps at FF and 140 to 168 ps at SS in these
+# chains (81662a3), and with a guard of 20 ps of setup taken before the cell
+# the third round took accept_data[385] from hold +56 ps at FF (two cells) to
+# +117 ps and its setup to -94 ps at SS. A cell is therefore added only where
+# setup keeps 20 ps after it, counted as 180 ps at SS.
 proc ::port_hold_chains {} {
   set chained 0
   for {set round 1} {$round <= 4} {incr round} {
@@ -105,7 +109,7 @@ proc ::port_hold_chains {} {
     set pins {}
     foreach pin $ends {
       set setup [get_property $pin slack_max]
-      if {[string is double -strict $setup] && $setup > 20} {
+      if {[string is double -strict $setup] && $setup > 200} {
         lappend pins $pin
       }
     }

@@ -6,24 +6,12 @@ estimate_parasitics -placement
 
 # request inputs with several loads
 # An address bit drives its register and the lane-pair compares, 16 pins and
-# about 39 fF, which the port's BUFx2 drove with 306 ps of slew and 131 ps of
-# delay at SS on the tree of 71cbef7. Such an input gets a buffer of its own,
-# which the resizer places among the loads.
-set port_buffers 0
-foreach term [[ord::get_db_block] getBTerms] {
-  set net [$term getNet]
-  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [string match clk_* [$term getName]] || [llength [$net getITerms]] <= 4} {
-    continue
-  }
-  set loads [lmap load [$net getITerms] {
-    get_pins [string map {\[ \\[ \] \\]} [string map {\\ {}} [[$load getInst] getName]]]/[[$load getMTerm] getName]
-  }]
-  incr port_buffers
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
-    -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
-}
-puts "resize: $port_buffers inputs buffered"
-estimate_parasitics -placement
+# about 39 fF, from the specification's BUFx2 driver. A BUFx4 of its own for
+# each such input, placed by the resizer among its loads (0c604a3), gained 9 ps
+# of setup after the tree and put 538 cells and their wires into the south
+# strip, where global routing then overflowed by 6,015 after 10 iterations
+# against 818 without them. The inputs are left to the port's driver; their
+# hold delay goes on the registers' own pins (post_cts.tcl).
 
 # inferred clock gates ahead of their registers
 # After the tree an inferred gate drives its registers directly, so its clock
