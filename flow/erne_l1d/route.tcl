@@ -146,40 +146,106 @@ proc ::repair_timing_helper {args} {
 # of the routed top. Clock nets are kept on M4 to M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 
-# clock nets below the inferred gates
-# Each copy of an inferred gate drives at most 24 registers, and the tree
-# builder gives the first net below it double spacing. In the south strip those
-# nets crowd M4 beside the pins: with congestion allowed on 9907c0d, global
-# route took the rule off one of them after each round of 15 iterations, every
-# one below a copy of the request-address registers' gate, and the overflow
-# stayed near 700. These nets are a few microns long, so they lose the rule
-# here; the trunks above the gates keep it.
-proc below_inferred_gate {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
+# clock nets without the double spacing rule
+# The tree builder gives the first nets below its buffers and gates double
+# spacing. With congestion left after its iterations, global route takes the
+# rule off one net and runs all its iterations again: on 9907c0d each such
+# round took one clock net of the request-address gate copies in the south
+# strip, and on 04753aa, with the nets below the inferred gates already plain,
+# it started on the trunks (clknet_0_clk_return) at about 30 minutes a round
+# for the 110 nets left. Every clock net is therefore routed without the rule;
+# the clock wires stay on M4 to M7.
+set plain_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr plain_nets
+  }
+}
+puts "route: $plain_nets nets without the double spacing rule"
+
+# input delay cells after legalization
+# The tree stage gives each input register that misses hold HB4xp67 cells at
+# its data pin, a round at a time, before the final legalization
+# (post_cts.tcl). In the tree of 04753aa (3,323 cells, placement parasitics)
+# accept_address missed setup by up to 127 ps at SS, some of them with one cell
+# and 97 ps of hold at FF and 267 ps at SS. Before the route, each register
+# that misses setup loses the cell next to its pin where hold still keeps
+# HOLD_SLACK_MARGIN at both corners without it; where it does not, the cell is
+# put back as it was. Fewer cells also crowd the south strip less. On a routed
+# database (the repair's session) nothing is removed here.
+proc routed {block} {
+  set seen 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
     }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [expr {![string match u_gate_* [$inst getName]] && ![string match g_part_gate* [$inst getName]]}]
+    if {[$net getWire] ne "NULL"} {
+      return 1
     }
-    if {![string match BUF* $master]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
+    if {[incr seen] >= 2000} {
       return 0
     }
   }
   return 0
 }
-set plain_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [below_inferred_gate $net]} {
-    $net setNonDefaultRule NULL
-    incr plain_nets
+proc hold_at {pin} {
+  set worst inf
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -to $pin -path_delay min -corner $corner] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
   }
+  return $worst
 }
-puts "route: $plain_nets clock nets below inferred gates without the double spacing rule"
+if {![routed $block]} {
+  estimate_parasitics -placement
+  set last_cells {}
+  foreach inst [$block getInsts] {
+    if {![string match hold_port_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] == 1 && ![string match hold_port_* [[[lindex $loads 0] getInst] getName]]} {
+      lappend last_cells [list $inst [lindex $loads 0]]
+    }
+  }
+  set trimmed 0
+  set kept 0
+  foreach found $last_cells {
+    lassign $found cell load
+    set pin [get_pins [string map {\[ \\[ \] \\]} [string map {\\ {}} [[$load getInst] getName]]]/[[$load getMTerm] getName]]
+    while {$cell ne "NULL" && [string match hold_port_* [$cell getName]]} {
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup >= 0} {
+        break
+      }
+      set input [[$cell findITerm A] getNet]
+      set output [[$cell findITerm Y] getNet]
+      set saved [list [$cell getName] [$cell getMaster] [$cell getLocation] [$cell getOrient] [$output getName]]
+      $load disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      $load connect $input
+      if {[hold_at $pin] < $::env(HOLD_SLACK_MARGIN)} {
+        lassign $saved name master location orient net_name
+        set cell [odb::dbInst_create $block $master $name]
+        $cell setOrient $orient
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $net_name]
+        [$cell findITerm A] connect $input
+        [$cell findITerm Y] connect $output
+        $load disconnect
+        $load connect $output
+        incr kept
+        break
+      }
+      incr trimmed
+      set driver [$input getFirstOutput]
+      set cell [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    }
+  }
+  puts "route: $trimmed input delay cells removed where setup missed, $kept kept for hold"
+}
