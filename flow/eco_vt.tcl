@@ -27,6 +27,10 @@ proc report_vt_timing {stage} {
 }
 
 report_vt_timing before
+set hold_before [dict create]
+foreach corner {slow fast} {
+  dict set hold_before $corner [get_property [find_timing_paths -path_delay min -corner $corner] slack]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -41,12 +45,15 @@ proc barred {name} {
   return 0
 }
 
-# Each cell on a path under the margin is swapped from RVT to its LVT twin, up
-# to five rounds. The resizer's own swap (repair_timing -sequence vt_swap)
-# stopped with a segmentation fault on this database.
-for {set round 0} {$round < 5} {incr round} {
+# Each cell on a path under the margin is swapped from RVT to its LVT twin, for
+# ECO_VT_PATHS paths a round (default 100) and up to ECO_VT_ROUNDS rounds
+# (default 5). The resizer's own swap (repair_timing -sequence vt_swap) stopped
+# with a segmentation fault on the partition's database.
+set path_count [expr {[info exists ::env(ECO_VT_PATHS)] ? $::env(ECO_VT_PATHS) : 100}]
+set rounds [expr {[info exists ::env(ECO_VT_ROUNDS)] ? $::env(ECO_VT_ROUNDS) : 5}]
+for {set round 0} {$round < $rounds} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_VT_MARGIN) \
-    -group_path_count 100 -endpoint_path_count 1]
+    -group_path_count $path_count -endpoint_path_count 1]
   set changed 0
   foreach path $paths {
     foreach point [get_property $path points] {
@@ -99,11 +106,12 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 puts "eco vt: $swapped cells swapped to a lower threshold voltage"
 report_vt_timing after
 
-# The faster cells must keep hold at both corners.
+# The faster cells must keep hold at both corners: no miss where hold was met,
+# and no worse miss where it was not.
 foreach corner {slow fast} {
   set path [find_timing_paths -path_delay min -corner $corner]
-  if {[get_property $path slack] < 0} {
-    error "eco vt: hold missed at the $corner corner after the swap"
+  if {[get_property $path slack] < min(0.0, [dict get $hold_before $corner])} {
+    error "eco vt: hold at the $corner corner [get_property $path slack] after the swap, [dict get $hold_before $corner] before"
   }
 }
 

@@ -5,10 +5,13 @@
 # endpoints inside miss hold as well, and their buffers may take setup down to
 # 20 ps. The chain buffers needed up to 37 um to find free sites. The slews
 # over the limit are on long nets behind x2 to x6 drivers, so the buffer at the
-# driver is a BUFx12f. Setup is not repaired here: its misses are in logic that the RTL has
-# since registered, so the threshold voltage swap is left out.
+# driver is a BUFx12f. Setup is not repaired here by new cells: after the repair's
+# route, the cells of the paths under 5 ps of setup are swapped from RVT to LVT
+# of the same footprint (flow/eco_vt.tcl), 2,000 paths a round for up to eight
+# rounds, since the top's tree stage leaves a few hundred endpoints short (363
+# on the trial of 0c604a3) where the partition had one path.
 # The repair is timed on the partition's final views, as sign-off is, also where
 # the top was started on early ones.
-erne_l1d_eco = PART_VIEWS=$(FLOW_BUILD)/erne_l1d_part/abstract ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=20 ECO_PORT_CHAIN=12 ECO_PORT_DELAY_SLOW=28 ECO_PORT_DELAY_FAST=11 \
+erne_l1d_eco = PART_VIEWS=$(FLOW_BUILD)/erne_l1d_part/abstract ECO_VT_MARGIN=5 ECO_VT_PATHS=2000 ECO_VT_ROUNDS=8 ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=20 ECO_PORT_CHAIN=12 ECO_PORT_DELAY_SLOW=28 ECO_PORT_DELAY_FAST=11 \
   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R ECO_ROUTE_ITERATIONS=30 ECO_LAYER_ADJUSTMENT=0 \
   ECO_PLACE_DISPLACEMENT='100 100'
