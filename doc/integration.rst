@@ -764,12 +764,14 @@ after the MMU has offered a shootdown on ``mmu_``.
 Sign-off status
 ---------------
 
-The partition was routed to GDS on RTL eae1a00 and repaired on its routed
-database, and its views (LEF, and Liberty at each corner) come from the
-repaired database. Its sign-off, run again after the store buffer and shootdown
-changes of 9702440 to 894282f, is OPEN with 26 checks passed. The only open
-item is structure, on the unread input ``cmd_release``. That input was removed
-at both levels in commit e74bdf1, from which no layout has been made yet.
+The partition is signed off. It was routed to GDS on the frozen RTL (with
+``cmd_release`` removed) and repaired on its routed database, and its views
+(LEF, and Liberty at each corner, each written in a session of its own) come
+from the repaired database. ``signoff run signoff/erne_l1d_part.toml`` gave
+SIGNOFF PASS on fa8628b, and again on 71cbef7 with the same figures: setup
++40.4 ps at SS, hold +2.2 ps at FF, 40.672 mW (an estimate, since the data
+macros have a typical view only), 29 checks passed (record Partition
+sign-off).
 
 The top's figures come from the routed top of RTL 49766a3 (flow cc3fc4d), which
 was built on the partition's tree-stage views and is being rebuilt. Its full
@@ -783,9 +785,12 @@ item was removed. The rebuilt top is made on the partition's final views, with
 the three registered setup cones, split clock gates, clock nets on M4 to M7 and
 the doubled straps. At its tree stage, with placement
 parasitics, it gave setup -151.5 ps and hold -39.6 ps on 49766a3, and
--254.8 ps and -90.4 ps on 894282f with the split gates. The global route of the
-last had not converged at hand-off, and four later RTL changes (efd7afe,
-893a21a, 04267ef, 5b41d46) have not been through the flow.
+-254.8 ps and -90.4 ps on 894282f with the split gates. The frozen RTL, with
+every listed change, has since been laid out through the tree stage and global
+route (records Top tree on LVT buffers and Top input window): after the tree
+of 04753aa setup is -127.4 ps at SS, all at the request inputs, and hold
+-0.5 ps at FF (placement parasitics), and global route leaves an overflow of
+2,485 above the south pins. It has not been routed in detail.
 
 .. list-table:: Figures measured so far
    :header-rows: 1
@@ -831,7 +836,7 @@ Each item below is listed in ``signoff/pending`` with its figure.
    * - ``erne_l1d:rtl``
      - 5,326 of 18,699 registers and 112 of 3,400 tag macro inputs are not proved equal to the RTL, and 68 of the registers are proved different, all in the fill input's credit and buffer logic. At least one unpaired register is a merge by synthesis, which e74bdf1 removes from the L2 request queue.
    * - ``erne_l1d:levels``
-     - The partition's own sign-off is OPEN on structure (``cmd_release``).
+     - The partition passes its own sign-off (71cbef7); the level check waits for a full sign-off run of a routed top of the frozen RTL.
    * - ``erne_l1d:macros``
      - The partition abstract that the top was made with differs from the final one in 10 obstruction shapes on M2 to M6.
    * - ``erne_l1d:lvs``
@@ -840,8 +845,6 @@ Each item below is listed in ``signoff/pending`` with its figure.
      - Two shorts of ``VSS`` to the M6 obstructions of ``u_part2`` and ``u_part3``.
    * - ``erne_l1d:ir``
      - Static drop 7.59% on ``VDD`` and 6.53% on ``VSS`` at a tag macro (at most 2.2%).
-   * - ``erne_l1d_part:structure:unread_input``
-     - ``cmd_release`` reaches the partition and nothing reads it. The RTL of e74bdf1 removes it, which is not yet laid out or signed off.
    * - ``scan_shift``
      - 16 registers of the top with an asynchronous set or reset are on no chain. The 12 chains shift 30,132 registers through.
    * - ``clock_skew``

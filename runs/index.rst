@@ -451,3 +451,53 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-tree-lvt.rst
+   * - top, no input buffers, input chain cells only with 20 ps of setup after them, port registers at every fourth slot
+     - 04753aa
+     - global route stopped in its second round (the router took the double spacing off a clock trunk)
+     - -64.5 ps after the tree in the flow (163 endpoints); -127.4 ps at SS alone, at the request inputs
+     - -2.6 ns (flow), -8.7 ns (SS alone)
+     - -3.7 ps in the flow, -0.5 ps at FF alone; 3,323 chain cells, 5,410 hold cells
+     - 3,390 and 2,642 after 5 and 10 extra iterations
+     - --
+     - --
+     - top-input-window.rst
+   * - top, every clock net without double spacing, chain cells trimmed before the route (global route on the tree of 04753aa)
+     - 58cf3b3
+     - global route ended with congestion; the stage's repair_design stopped (EST-0104)
+     - --
+     - --
+     - --
+     - 2,306 after 15 extra iterations
+     - --
+     - --
+     - top-input-window.rst
+   * - top, input registers' gates 25 ps before the mean (trial on the placement of 04753aa)
+     - 58cf3b3 and a local change
+     - tree built and repaired
+     - -81.1 ps after the tree in the flow (236 endpoints); -131.1 ps at SS alone, at the pair compares
+     - -4.1 ns (flow), -7.5 ns (SS alone)
+     - -1.9 ps in the flow, -1.0 ps at FF alone; 2,865 chain cells, 4,721 hold cells
+     - not run
+     - --
+     - --
+     - top-input-window.rst
+   * - top, global route of 0e4a3af on the tree of 04753aa (no clock net with double spacing, no trim)
+     - 0e4a3af
+     - global route ended with congestion; its incremental route after repair_design stopped after 17 minutes
+     - --
+     - --
+     - --
+     - 2,485 after 15 extra iterations
+     - --
+     - --
+     - top-input-window.rst
+   * - top, gates split by register kind, inputs 25 ps before the mean, pair compares 25 ps after (trial on the placement of 04753aa)
+     - 0e4a3af and a local change
+     - tree built and repaired
+     - -56.3 ps after the tree in the flow (168 endpoints); -113.7 ps at SS alone, at the pair compares
+     - -3.1 ns (flow), -6.4 ns (SS alone)
+     - -19.3 ps in the flow, -24.4 ps at FF alone; 2,741 chain cells, 4,753 hold cells
+     - not run
+     - --
+     - --
+     - top-input-window.rst

@@ -33,8 +33,8 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
 | setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 4 --record`, SIGNOFF PASS, commit fa8628b; the same figures on 71cbef7 ([record](runs/partition-signoff.rst)) |
 | hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
-| setup, top | met at SS | routed top of 49766a3, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most in three broadcast cones now registered in the RTL (9702440, 1c015a6, 894282f); on the final views, after the clock tree (placement parasitics) -151.5 ps on 49766a3 | full `signoff run signoff/erne_l1d.toml` on the flow of cc3fc4d ([sign-off](runs/top-signoff.rst)); tree stage of fe4ce66 ([sign-off](runs/top-signoff.rst)) |
-| hold, top | met at FF | routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, clocked 93 ps (FF) after the mean arrival; in shift -88.5 ps at SS with the corrected shift constraints (-659.4 ps before); on the final views after the tree -39.6 ps (placement parasitics) | same runs; shift: `signoff run --only exceptions,slack,clocks` on ce65c24 |
+| setup, top | met at SS | routed top of 49766a3, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most in three broadcast cones now registered in the RTL (9702440, 1c015a6, 894282f); on the final views, after the clock tree (placement parasitics) -151.5 ps on 49766a3; frozen RTL after the tree -127.4 ps at SS, all at the request inputs, register-to-register within -31.6 ps (04753aa, not routed) | full `signoff run signoff/erne_l1d.toml` on the flow of cc3fc4d ([sign-off](runs/top-signoff.rst)); tree stage of fe4ce66 ([sign-off](runs/top-signoff.rst)); tree stage of 04753aa ([record](runs/top-input-window.rst)) |
+| hold, top | met at FF | routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, clocked 93 ps (FF) after the mean arrival; in shift -88.5 ps at SS with the corrected shift constraints (-659.4 ps before); on the final views after the tree -39.6 ps (placement parasitics); frozen RTL after the tree -0.5 ps at FF with 3,323 input delay cells (04753aa, not routed) | same runs; tree stage of 04753aa; shift: `signoff run --only exceptions,slack,clocks` on ce65c24 |
 | clock skew | at most 100 ps per domain across partitions | routed levels, flat: clk_core 282.3 ps at SS, 201.2 ps at FF (top registers 630 to 816 ps, partitions 782 to 912 ps at SS); clk_mmu 9.8 ps | `scripts/clock_skew.tcl` on the sign-off parasitics of both routed levels, flow cc3fc4d |
 | SLVT share | at most 35% of cells | 0.0% of 192,605 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top with four repaired partitions, flow cc3fc4d |
 | flops behind clock gates | at least 90% | 99.2% (29,895 of 30,148) | `scripts/gated_flops.tcl`, same databases |
@@ -129,6 +129,18 @@ Open, each listed in `signoff/pending`:
   slower at SS than at FF. The 0c604a3 trial's global route
   overflowed by 6,015 after 10 iterations with its input buffers in the strip.
   None of these is routed in detail ([record](runs/top-tree-lvt.rst)).
+- Without the input buffers, with the input delay cells added only where
+  setup keeps 20 ps after them and the port registers at every fourth slot
+  (04753aa), the tree met hold (-0.5 ps at FF) and left setup at -127.4 ps at
+  SS, all at the request inputs: the derates take 5% of both clock latencies
+  of an input path, so an input register needs about 66 ps of hold delay at
+  FF, which costs 140 to 340 ps at SS in delay cells, and the lane-pair
+  compares run six gates from a 16-load address net. Global route with no
+  clock net on double spacing (0e4a3af) ended with an overflow of 2,485 in
+  the first 20 um above the south pins; no detailed route was started. Trials
+  with the input registers' gates before the mean, and with gates split by
+  register kind, gave -131.1 and -113.7 ps at SS
+  ([record](runs/top-input-window.rst)).
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
   passes on the partition and fails on the top only on its 16 registers with
   an asynchronous set or reset, which are on no chain (the 12 chains shift
