@@ -234,3 +234,28 @@ SS); the capturing register stands at the mean, and without that buffer the
 path would have about 57 ps to spare. The chain rounds leave an input register
 to the resizer where its setup is under 200 ps before the cell, and the
 resizer puts the delay on the shared net.
+
+South strip kept free during global placement (trial)
+-----------------------------------------------------
+
+On 0e4a3af with a local change, the floorplan put a placement blockage over
+the spine's south strip (20.79 um deep, the port registers FIRM in it), and
+the global placement hook removed it afterwards, so that the global placer put
+no other cell there and the legalizer and the repairs could. After placement
+repair (margin 80 ps, ideal clocks), between x = 100 and 230 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after placement repair
+     - 04753aa
+     - strip kept free (trial)
+   * - cells in the first 10 um above the south pins
+     - 826.7 um2 (64%)
+     - 481.0 um2 (37%)
+   * - cells in the next 10 um
+     - 703.2 um2 (54%)
+     - 392.9 um2 (30%)
+   * - repair's worst slack, endpoints under the margin
+     - +15.6 ps, 894
+     - +29.3 ps, 439
