@@ -259,3 +259,18 @@ repair (margin 80 ps, ideal clocks), between x = 100 and 230 um:
    * - repair's worst slack, endpoints under the margin
      - +15.6 ps, 894
      - +29.3 ps, 439
+
+Buffers at the request pins (trial)
+-----------------------------------
+
+On the global placement of 04753aa with 0e4a3af and a local change, each
+input with more than four loads got a BUFx4 at its pin, 1 um inside the core
+(540 inputs), before the placement repair, and the tree stage's hold repair
+was to leave the nets that these buffers drive alone (dont_touch) so that
+hold delay stays on the registers' own pins. Placement repair (margin 80 ps,
+ideal clocks) ended at +36.0 ps with 548 endpoints under the margin (+15.6 ps
+and 894 on 04753aa). After the tree the setup repair's worst endpoint was a
+register-to-register path (``u_fill_input.offered_match``, then
+``req_ready``) rather than an input, at about -56 ps with all 1,140 failing
+endpoints still open after 3,200 moves; the stage had not ended when these
+records were written, so no tree-stage figure of this trial is given.
