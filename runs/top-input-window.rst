@@ -274,3 +274,10 @@ register-to-register path (``u_fill_input.offered_match``, then
 ``req_ready``) rather than an input, at about -56 ps with all 1,140 failing
 endpoints still open after 3,200 moves; the stage had not ended when these
 records were written, so no tree-stage figure of this trial is given.
+
+The tree stage of the strip trial was started on its placement. After the
+tree the mean arrival was 715.7 ps at SS (705.7 ps on 04753aa), and 1,009
+endpoints missed setup before the repair, worst -238.6 ps at a copy of the
+request registers' gate (1,179 and -180.1 ps on 04753aa), with StTNS -66.9 ns
+against -75.1 ns. Its setup repair had not ended when these records were
+written, and its global route was not run.
