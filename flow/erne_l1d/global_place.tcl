@@ -10,4 +10,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "port registers: $released released after global placement"
 
+# the south strip's blockage (port_regions.tcl), the one that starts at the
+# core's south edge and spans the spine
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getInstance] eq "NULL" && [$box yMin] == [$core yMin] && [$box getDX] > 50 * $dbu} {
+    odb::dbBlockage_destroy $blockage
+    puts "port registers: the south strip's blockage removed after global placement"
+  }
+}
+
 source [file join $::env(PROJECT_ROOT) flow supply.tcl]

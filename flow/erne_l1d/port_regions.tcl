@@ -200,3 +200,13 @@ foreach blockage [$block getBlockages] {
     puts [format "port registers: the east channel's blockage ends %.2f um from the core's edge" [expr {$east_length / double($dbu)}]]
   }
 }
+
+# the south strip kept for the port registers during global placement
+# After the tree of 04753aa, cells covered 86% of the first 10 um above the
+# south pins and 71% of the next 10 um (port registers, the pair compares,
+# chain and hold cells, clock cells), and global route overflowed there. The
+# global placer puts no other cell in the spine's south strip; the blockage
+# is taken away after global placement (global_place.tcl), and the
+# legalizer, the repairs and the tree may then use the strip.
+odb::dbBlockage_create $block $spine_left [$core yMin] $spine_right [expr {[$core yMin] + [dict get $deepest south]}]
+puts [format "port registers: south strip blocked for the global placer, %.2f um deep" [expr {[dict get $deepest south] / double($dbu)}]]

@@ -133,7 +133,16 @@ proc ::repair_timing_helper {args} {
   ::repair_timing_helper_stock -setup {*}$args
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
   port_hold_chains
+  # The nets that the pin buffers drive reach the pair compares too, so the
+  # hold repair leaves them alone.
+  set shared [get_nets -quiet port_buffer_net_*]
+  if {[llength $shared]} {
+    set_dont_touch $shared
+  }
   ::repair_timing_helper_stock -hold {*}$::env(FLOW_HOLD_REPAIR_ARGS)
+  if {[llength $shared]} {
+    unset_dont_touch $shared
+  }
   set_dont_use $::env(HOLD_BUFFER_CELLS)
   set hold_buffers 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -6,12 +6,35 @@ estimate_parasitics -placement
 
 # request inputs with several loads
 # An address bit drives its register and the lane-pair compares, 16 pins and
-# about 39 fF, from the specification's BUFx2 driver. A BUFx4 of its own for
-# each such input, placed by the resizer among its loads (0c604a3), gained 9 ps
-# of setup after the tree and put 538 cells and their wires into the south
-# strip, where global routing then overflowed by 6,015 after 10 iterations
-# against 818 without them. The inputs are left to the port's driver; their
-# hold delay goes on the registers' own pins (post_cts.tcl).
+# about 40 fF, from the specification's BUFx2 driver: 125 ps and a 317 ps slew
+# at SS on the trial of 58cf3b3, ahead of six gates of compare. Each such input
+# gets a BUFx4 at its pin, 1 um inside the core, so that its wires stay those
+# of the pin's net. (Placed among the loads on 0c604a3, such buffers added a
+# wire from each pin up to 22 um into the strip.)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [string match clk_* [$term getName]] || [llength [$net getITerms]] <= 4} {
+    continue
+  }
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+  set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+  set loads [lmap load [$net getITerms] {
+    get_pins [string map {\[ \\[ \] \\]} [string map {\\ {}} [[$load getInst] getName]]]/[[$load getMTerm] getName]
+  }]
+  incr port_buffers
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+}
+puts "resize: $port_buffers inputs buffered at their pins"
+estimate_parasitics -placement
 
 # inferred clock gates ahead of their registers
 # After the tree an inferred gate drives its registers directly, so its clock
