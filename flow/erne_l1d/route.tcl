@@ -138,6 +138,25 @@ proc ::repair_timing_helper {args} {
   puts "route: no timing repair after global route (flow/erne_l1d/route.tcl)"
 }
 
+# incremental routes keep the congestion allowance
+# The stage's repair_design and power recovery end with incremental routes
+# (global_route -end_incremental) to which the stage script gives no
+# -allow_congestion, and the router then takes on the overflow that the first
+# route left: on c2b306e, with 51 overflows left after its iterations, the
+# incremental route after repair_design (45 buffers) ran 20 minutes on one
+# thread in maze routing and was stopped, and on 0e4a3af one was stopped after
+# 17 minutes. The incremental routes are given the first route's allowance;
+# detailed routing takes the overflow that is left, as it does after the first.
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+}
+proc ::global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  ::global_route_stock {*}$args
+}
+
 # clock wires
 # The tree and its repair time the clock wires as M5 (set_wire_rc -clock), but the
 # router put 58% of the routed top's clock wire on M2 and M3. The coalescer's
