@@ -19,3 +19,11 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/erne_l1d/final_rc.tcl
 # and no layout.
 export ADDITIONAL_GDS = $(FLOW_BUILD)/erne_l1d_part/results/asap7/erne_l1d_part/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# no antenna repair after global route
+# The kit has no antenna rules and no diode cell, and sign-off's antenna check
+# does not apply to it. On 768cbad, with 51 overflows left after global route,
+# the parasitics estimate after the stage's antenna repair and check stopped
+# with EST-0005 (no global routes), after an estimate after the incremental
+# routes had passed.
+export SKIP_ANTENNA_REPAIR = 1
