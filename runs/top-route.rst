@@ -123,7 +123,7 @@ Final stage and layout
 
 ``make flow-erne_l1d-final FLOW_ABSTRACT_SOURCE=4_cts NUM_CORES=12`` (about
 6 minutes: fill, final report, stream merged with the partition's repaired GDS)
-and ``make flow-erne_l1d-picture``, whose small copy is erne_l1d_routed.png.
+and ``make flow-erne_l1d-picture``; its small copy was erne_l1d_routed.png until the route of c2b306e replaced it (runs record Top of c2b306e).
 After detailed route: 1,627,709 um of wire, 1,591,293 vias. The final report's
 cell count:
 

@@ -12,6 +12,9 @@ partition, `erne_l1d_part`, around the top level `erne_l1d`, with 16
 
 ![routed top](runs/erne_l1d_routed.png) ![routed partition](runs/erne_l1d_part_routed.png)
 
+The top as routed on c2b306e (global route 1c713a7, before its repair stage;
+[record](runs/top-route-2.rst)) and the signed-off partition.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
@@ -33,8 +36,8 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
 | setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 4 --record`, SIGNOFF PASS, commit fa8628b; the same figures on 71cbef7 ([record](runs/partition-signoff.rst)) |
 | hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
-| setup, top | met at SS | routed top of 49766a3, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most in three broadcast cones now registered in the RTL (9702440, 1c015a6, 894282f); on the final views, after the clock tree (placement parasitics) -151.5 ps on 49766a3; frozen RTL after the tree -127.4 ps at SS, all at the request inputs, register-to-register within -31.6 ps (04753aa, not routed) | full `signoff run signoff/erne_l1d.toml` on the flow of cc3fc4d ([sign-off](runs/top-signoff.rst)); tree stage of fe4ce66 ([sign-off](runs/top-signoff.rst)); tree stage of 04753aa ([record](runs/top-input-window.rst)) |
-| hold, top | met at FF | routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, clocked 93 ps (FF) after the mean arrival; in shift -88.5 ps at SS with the corrected shift constraints (-659.4 ps before); on the final views after the tree -39.6 ps (placement parasitics); frozen RTL after the tree -0.5 ps at FF with 3,323 input delay cells (04753aa, not routed) | same runs; tree stage of 04753aa; shift: `signoff run --only exceptions,slack,clocks` on ce65c24 |
+| setup, top | met at SS | routed top of 49766a3, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most in three broadcast cones now registered in the RTL (9702440, 1c015a6, 894282f); on the final views, after the clock tree (placement parasitics) -151.5 ps on 49766a3; frozen RTL after the tree -127.4 ps at SS, all at the request inputs, register-to-register within -31.6 ps (04753aa, not routed); with the south strip kept free in global placement and buffers at the request pins, after the tree -41.9 ps at SS (TNS -1.4 ns), all at the request inputs, register-to-register within -1.3 ps (c2b306e, not routed) | full `signoff run signoff/erne_l1d.toml` on the flow of cc3fc4d ([sign-off](runs/top-signoff.rst)); tree stage of fe4ce66 ([sign-off](runs/top-signoff.rst)); tree stage of 04753aa ([record](runs/top-input-window.rst)); tree stage of c2b306e, one corner a session ([record](runs/top-route-2.rst)) |
+| hold, top | met at FF | routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, clocked 93 ps (FF) after the mean arrival; in shift -88.5 ps at SS with the corrected shift constraints (-659.4 ps before); on the final views after the tree -39.6 ps (placement parasitics); frozen RTL after the tree -0.5 ps at FF with 3,323 input delay cells (04753aa, not routed), -3.6 ps at FF with 3,674 (c2b306e, not routed) | same runs; tree stages of 04753aa and c2b306e; shift: `signoff run --only exceptions,slack,clocks` on ce65c24 |
 | clock skew | at most 100 ps per domain across partitions | routed levels, flat: clk_core 282.3 ps at SS, 201.2 ps at FF (top registers 630 to 816 ps, partitions 782 to 912 ps at SS); clk_mmu 9.8 ps | `scripts/clock_skew.tcl` on the sign-off parasitics of both routed levels, flow cc3fc4d |
 | SLVT share | at most 35% of cells | 0.0% of 192,605 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top with four repaired partitions, flow cc3fc4d |
 | flops behind clock gates | at least 90% | 99.2% (29,895 of 30,148) | `scripts/gated_flops.tcl`, same databases |
@@ -141,6 +144,14 @@ Open, each listed in `signoff/pending`:
   with the input registers' gates before the mean, and with gates split by
   register kind, gave -131.1 and -113.7 ps at SS
   ([record](runs/top-input-window.rst)).
+- With the south strip kept free of other cells during global placement and
+  a BUFx4 at each request pin with more than four loads (c2b306e), the tree
+  left setup at -41.9 ps at SS (TNS -1.4 ns), all at the request inputs (the
+  lane-pair compares and the request registers' gate enable),
+  register-to-register within -1.3 ps, and hold at -3.6 ps at FF (one corner
+  a session, placement parasitics); global route left 51 overflows in the
+  middle of the core and none in the strip (2,485 there on 0e4a3af). Detailed route ended with no violation in 1 h 42 min at 12 threads (a first start at 12 threads ran out of the 47 GB of memory in its second pass; the second had swap). With sign-off's extraction and the functional constraints, one corner a session, the routed layout before its repair stage misses setup by 299.4 ps at SS (TNS -59.6 ns; the store data into the partitions, the uTLB's ppn, the pair compares at -139.3 ps) and hold by 117.9 ps at FF: the flow's estimates give a 230 um net to the partitions half the capacitance and a fifth of the wire delay that the extraction gives, so no repair put repeaters on it. The repair stage and `signoff run` were not run on it
+  ([record](runs/top-route-2.rst)).
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
   passes on the partition and fails on the top only on its 16 registers with
   an asynchronous set or reset, which are on no chain (the 12 chains shift
@@ -168,7 +179,7 @@ the final views (efd7afe, 893a21a, 04267ef, 5b41d46), the removal of the
 partition's unread input and of a duplicate register (e74bdf1), the reset
 synchronizers' test bypass (99c6159), the coalescer's lane grouping from
 registered pair compares (e1f3cc0) and the fill choice's registered slot holds
-(453bf24). None of the top's changes since 49766a3 is routed yet. The partition is
+(453bf24). The frozen RTL's top is routed in detail on c2b306e (global route 1c713a7) and has not been through its repair stage or sign-off. The partition is
 signed off (SIGNOFF PASS on fa8628b, and again on a23eae3 and on 71cbef7,
 each after a rebuild from an empty build folder); the top is not.
 
