@@ -87,8 +87,15 @@ with_output_to_variable slews {
   report_check_types -max_slew -violators
 }
 set slew_nets [dict create]
+# A violator is an instance pin or, where the port's own net is over the limit
+# (tlb_resp_valid on the routed top of c2b306e), a port.
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
-  set net [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $pin]]]
+  set object [get_pins -quiet [string map {\[ \\[ \] \\]} $pin]]
+  if {[llength $object]} {
+    set net [get_nets -of_objects $object]
+  } else {
+    set net [get_nets [string map {\[ \\[ \] \\]} [[[$block findBTerm $pin] getNet] getName]]]
+  }
   if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
     dict set slew_nets [get_full_name $net] $net
   }
