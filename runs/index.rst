@@ -503,7 +503,7 @@ typical view only, so every figure through them is an estimate.
      - top-input-window.rst
    * - top, south strip kept free during global placement, a BUFx4 at each request pin with more than four loads
      - c2b306e (from global route 1c713a7)
-     - routed, 0 violations (detailed route 1 h 42 min at 12 threads); repair stage not finished
+     - routed, 0 violations (detailed route 1 h 42 min at 12 threads); repair stage stopped at its slew list (fixed in 2c633fd), not run again to its end
      - -40.2 ps after the tree in the flow (52 endpoints); -41.9 ps at SS alone, at the request inputs
      - -0.8 ns (flow), -1.4 ns (SS alone)
      - +3.2 ps in the flow, -3.6 ps at FF alone; 3,674 chain cells, 5,949 hold cells

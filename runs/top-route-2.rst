@@ -235,3 +235,21 @@ repeaters on such nets, and run the top again from placement.
 The picture erne_l1d_routed.png is this run's routed database before the
 repair stage (flow/picture.tcl, as ``make flow-erne_l1d-picture`` makes it,
 from the base variant's 6_final.odb).
+
+Repair stage
+------------
+
+The repair stage (``make flow-erne_l1d-eco NUM_CORES=12``) read sign-off's
+parasitics and stopped at its slew list:
+
+.. code-block:: text
+
+    [WARNING STA-0363] pin 'tlb_resp_valid' not found.
+    Error: eco.tcl, 95 TypeError in method 'sta_to_db_net', argument 1 of type 'Net *'
+
+The port ``tlb_resp_valid`` was over the slew limit and was looked up as an
+instance pin. From 2c633fd a port violator is taken by its net; the list's
+code, run on this routed database with sign-off's SS parasitics, found 193
+nets over the limit, the port's net among them. The stage was started again
+on 2c633fd (the partition's repair first, whose inputs include the changed
+script) and had not ended when these records were written.

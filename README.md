@@ -150,7 +150,7 @@ Open, each listed in `signoff/pending`:
   lane-pair compares and the request registers' gate enable),
   register-to-register within -1.3 ps, and hold at -3.6 ps at FF (one corner
   a session, placement parasitics); global route left 51 overflows in the
-  middle of the core and none in the strip (2,485 there on 0e4a3af). Detailed route ended with no violation in 1 h 42 min at 12 threads (a first start at 12 threads ran out of the 47 GB of memory in its second pass; the second had swap). With sign-off's extraction and the functional constraints, one corner a session, the routed layout before its repair stage misses setup by 299.4 ps at SS (TNS -59.6 ns; the store data into the partitions, the uTLB's ppn, the pair compares at -139.3 ps) and hold by 117.9 ps at FF: the flow's estimates give a 230 um net to the partitions half the capacitance and a fifth of the wire delay that the extraction gives, so no repair put repeaters on it. The repair stage and `signoff run` were not run on it
+  middle of the core and none in the strip (2,485 there on 0e4a3af). Detailed route ended with no violation in 1 h 42 min at 12 threads (a first start at 12 threads ran out of the 47 GB of memory in its second pass; the second had swap). With sign-off's extraction and the functional constraints, one corner a session, the routed layout before its repair stage misses setup by 299.4 ps at SS (TNS -59.6 ns; the store data into the partitions, the uTLB's ppn, the pair compares at -139.3 ps) and hold by 117.9 ps at FF: the flow's estimates give a 230 um net to the partitions half the capacitance and a fifth of the wire delay that the extraction gives, so no repair put repeaters on it. Its repair stage stopped at its slew list on a port over the limit (fixed in 2c633fd) and has not run to its end; `signoff run` was not run on it
   ([record](runs/top-route-2.rst)).
 - The project's own checks on the routed levels (flow cc3fc4d): scan shift
   passes on the partition and fails on the top only on its 16 registers with
