@@ -36,8 +36,8 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
 | setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 4 --record`, SIGNOFF PASS, commit fa8628b; the same figures on 71cbef7 ([record](runs/partition-signoff.rst)) |
 | hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
-| setup, top | met at SS | routed top of 49766a3, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most in three broadcast cones now registered in the RTL (9702440, 1c015a6, 894282f); on the final views, after the clock tree (placement parasitics) -151.5 ps on 49766a3; frozen RTL after the tree -127.4 ps at SS, all at the request inputs, register-to-register within -31.6 ps (04753aa, not routed); with the south strip kept free in global placement and buffers at the request pins, after the tree -41.9 ps at SS (TNS -1.4 ns), all at the request inputs, register-to-register within -1.3 ps (c2b306e, not routed) | full `signoff run signoff/erne_l1d.toml` on the flow of cc3fc4d ([sign-off](runs/top-signoff.rst)); tree stage of fe4ce66 ([sign-off](runs/top-signoff.rst)); tree stage of 04753aa ([record](runs/top-input-window.rst)); tree stage of c2b306e, one corner a session ([record](runs/top-route-2.rst)) |
-| hold, top | met at FF | routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, clocked 93 ps (FF) after the mean arrival; in shift -88.5 ps at SS with the corrected shift constraints (-659.4 ps before); on the final views after the tree -39.6 ps (placement parasitics); frozen RTL after the tree -0.5 ps at FF with 3,323 input delay cells (04753aa, not routed), -3.6 ps at FF with 3,674 (c2b306e, not routed) | same runs; tree stages of 04753aa and c2b306e; shift: `signoff run --only exceptions,slack,clocks` on ce65c24 |
+| setup, top | met at SS | routed top of 49766a3, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most in three broadcast cones now registered in the RTL (9702440, 1c015a6, 894282f); on the final views, after the clock tree (placement parasitics) -151.5 ps on 49766a3; frozen RTL after the tree -127.4 ps at SS, all at the request inputs, register-to-register within -31.6 ps (04753aa, not routed); with the south strip kept free in global placement and buffers at the request pins, after the tree -41.9 ps at SS (TNS -1.4 ns), all at the request inputs, register-to-register within -1.3 ps (c2b306e); that layout routed, before its repair stage, with sign-off's extraction: -299.4 ps at SS (TNS -59.6 ns), long nets to the partitions and in the uTLB unbuffered | full `signoff run signoff/erne_l1d.toml` on the flow of cc3fc4d ([sign-off](runs/top-signoff.rst)); tree stage of fe4ce66 ([sign-off](runs/top-signoff.rst)); tree stage of 04753aa ([record](runs/top-input-window.rst)); tree stage and route of c2b306e, one corner a session ([record](runs/top-route-2.rst)) |
+| hold, top | met at FF | routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, clocked 93 ps (FF) after the mean arrival; in shift -88.5 ps at SS with the corrected shift constraints (-659.4 ps before); on the final views after the tree -39.6 ps (placement parasitics); frozen RTL after the tree -0.5 ps at FF with 3,323 input delay cells (04753aa, not routed), -3.6 ps at FF with 3,674 (c2b306e), and routed before its repair stage -117.9 ps at FF with sign-off's extraction | same runs; tree stages of 04753aa and c2b306e; shift: `signoff run --only exceptions,slack,clocks` on ce65c24 |
 | clock skew | at most 100 ps per domain across partitions | routed levels, flat: clk_core 282.3 ps at SS, 201.2 ps at FF (top registers 630 to 816 ps, partitions 782 to 912 ps at SS); clk_mmu 9.8 ps | `scripts/clock_skew.tcl` on the sign-off parasitics of both routed levels, flow cc3fc4d |
 | SLVT share | at most 35% of cells | 0.0% of 192,605 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top with four repaired partitions, flow cc3fc4d |
 | flops behind clock gates | at least 90% | 99.2% (29,895 of 30,148) | `scripts/gated_flops.tcl`, same databases |
