@@ -251,5 +251,10 @@ The port ``tlb_resp_valid`` was over the slew limit and was looked up as an
 instance pin. From 2c633fd a port violator is taken by its net; the list's
 code, run on this routed database with sign-off's SS parasitics, found 193
 nets over the limit, the port's net among them. The stage was started again
-on 2c633fd (the partition's repair first, whose inputs include the changed
-script) and had not ended when these records were written.
+on 2c633fd. The partition's repair ran first, since its inputs include the
+changed script (13 slew repairs, as before); its abstract was rebuilt, and the
+top's floorplan and tree stages, whose inputs include the partition's LEF and
+Liberty views, stayed up to date, so those views came out the same. The top's
+final stage ran again on the partition's new stream, and the top's repair
+stage had not ended when these records were written. The partition was not
+signed off again on 2c633fd.
