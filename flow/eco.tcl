@@ -141,8 +141,15 @@ proc insert_port_buffer {port} {
   incr chained
   set load [lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0]
   set pin [get_pins [string map {\[ \\[ \] \\]} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+  # The top keeps its ports' own nets from the repairs (dont_touch, set at
+  # placement); a chain buffer goes onto such a net here, and the port still
+  # drives a buffer.
+  set port_net [[$block findBTerm [get_full_name $port]] getNet]
+  set kept [$port_net isDoNotTouch]
+  $port_net setDoNotTouch 0
   insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects $pin] \
     -buffer_name eco_port_hold_$chained -net_name eco_port_hold_net_$chained
+  [[$block findBTerm [get_full_name $port]] getNet] setDoNotTouch $kept
 }
 set chained 0
 

@@ -71,7 +71,7 @@ flow-$(1)-global-place: flow-$(1)-floorplan
 .PHONY: flow-$(1)-place
 flow-$(1)-place: flow-$(1)-global-place
 	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/place \
-	  $$(call flow_stamps,$(1))/global_place $$(wildcard flow/$(1)/resize.tcl) -- \
+	  $$(call flow_stamps,$(1))/global_place $$(wildcard flow/$(1)/resize.tcl flow/$(1)/port_nets.tcl) -- \
 	  sh -c "$$(call flow_orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  scripts/check_withdrawn.sh $$(FLOW_BUILD)/$(1)"
 
@@ -84,7 +84,7 @@ flow-$(1)-cts: flow-$(1)-place
 .PHONY: flow-$(1)-grt
 flow-$(1)-grt: flow-$(1)-cts
 	$$(FLOW_STAGE) $$(call flow_stamps,$(1))/grt \
-	  $$(call flow_stamps,$(1))/cts $$(wildcard flow/$(1)/route.mk flow/$(1)/route.tcl) -- \
+	  $$(call flow_stamps,$(1))/cts $$(wildcard flow/$(1)/route.mk flow/$(1)/route.tcl flow/$(1)/port_nets.tcl) -- \
 	  sh -c "$$(call flow_orfs,$(1)) do-5_1_grt"
 
 .PHONY: flow-$(1)-route
@@ -244,7 +244,7 @@ flow-erne_l1d_part-abstract: flow-erne_l1d_part-$(flow_abstract_stage_$(FLOW_ABS
 # its tree and timing repair from the timing views (placement reads the views of
 # its time and is not run again for new ones)
 erne_l1d_floorplan_inputs = $(FLOW_ABSTRACT)/erne_l1d_part.lef flow/erne_l1d/port_regions.tcl flow/port_registers.tcl
-erne_l1d_cts_inputs = $(FLOW_ABSTRACT)/erne_l1d_part_slow.lib $(FLOW_ABSTRACT)/erne_l1d_part_fast.lib flow/erne_l1d/pre_cts.tcl flow/erne_l1d/post_cts.tcl flow/erne_l1d/gate_clocks.tcl
+erne_l1d_cts_inputs = $(FLOW_ABSTRACT)/erne_l1d_part_slow.lib $(FLOW_ABSTRACT)/erne_l1d_part_fast.lib flow/erne_l1d/pre_cts.tcl flow/erne_l1d/post_cts.tcl flow/erne_l1d/gate_clocks.tcl flow/erne_l1d/port_nets.tcl
 flow-erne_l1d-floorplan: flow-erne_l1d_part-abstract
 
 # each check of the flow on its bad inputs under tests/cases, which it must fail

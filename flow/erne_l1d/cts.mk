@@ -34,3 +34,17 @@ export SKIP_REPORT_METRICS = 1
 # and the derates take a share of every diverged clock path, so the tree is built
 # of LVT buffers. About 2,000 of them add some 30 uW of leakage at TT.
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_L
+
+# tree shape
+# On the routed top of c2b306e the tree builder's H-tree for the registers on
+# no inferred gate (clk_core_regs) stopped at ten sink clusters a region of
+# 69 x 71 um and joined them from one BUFx24 over a 292.7 um route: the far
+# leaf's input came 156.3 ps after the driver in sign-off's extraction against
+# 43.4 ps estimated, and u_config's registers 190 ps late, which gave hold
+# -117.9 ps at FF, port skew 112.5 ps at SS and a 94 ps clock slew at TT
+# (runs/top-signoff-2.rst). Smaller sink clusters make more of the H-tree's
+# levels, and buffers along its wires every 40 um keep each net short. (A
+# trial with clusters of at most ten sinks within 20 um stopped in its setup
+# repair on a port net kept dont_touch, and was not repeated.)
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_BUF_DISTANCE = 40

@@ -151,6 +151,8 @@ proc ::repair_timing_helper {args} {
     }
   }
   puts "cts: $hold_buffers hold buffers after the tree"
+  source [file join $::env(PROJECT_ROOT) flow erne_l1d port_nets.tcl]
+  port_nets_check cts 0
 }
 
 source [file join $::env(PROJECT_ROOT) flow post_cts.tcl]

@@ -27,3 +27,9 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # with EST-0005 (no global routes), after an estimate after the incremental
 # routes had passed.
 export SKIP_ANTENNA_REPAIR = 1
+
+# timing repair after global route (flow/erne_l1d/route.tcl)
+# Setup over every failing endpoint, to no margin. On the global route of
+# c2b306e, with this bound given, the repair ran to its own end in 19 minutes
+# (1,779 passes in its log) and left 229 of 969 endpoints (TNS -2.9 ns).
+export ROUTE_SETUP_ARGS = -setup_margin 0 -repair_tns 100 -max_iterations 1000

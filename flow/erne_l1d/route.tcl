@@ -123,6 +123,19 @@ foreach output [$block getBTerms] {
 }
 puts "route: $moved scan chains moved off a synchronizer's first stage"
 
+# slew at every pin
+# The library's limit (320 ps) binds only the standard cells' pins. The
+# partitions' timing views carry no limit, so nothing repaired the long nets to
+# their pins: on the routed top of c2b306e one BUFx6f drove cmd_store_data[7]
+# of u_part2 and u_part3 over a 414 um route (230 um between its pins, 39.8 fF
+# estimated at placement, 83.0 fF extracted), with 1,450 ps of slew and 484 ps
+# of wire delay at the partition's pin, and setup missed by 299.4 ps at SS. The
+# global route's parasitics gave 1,405 ps and -274.9 ps on the same path, so the
+# limit is set on every pin before the stage's repair_design, which then buffers
+# such nets by the global route's wires. The stage writes the limit into the
+# constraints that detailed route and the final report read.
+set_max_transition 320 [current_design]
+
 # repair after global route
 # The stock flow repairs setup and then hold at every violating endpoint after
 # global route. In this flow's run on 49766a3 the setup repair, bounded to 300
@@ -130,12 +143,26 @@ puts "route: $moved scan chains moved off a synchronizer's first stage"
 # 24 ps (-221 to -197 ps), and the hold repair then took one endpoint a pass at
 # about 23 passes a minute against 2,321 endpoints, most of them request-input
 # registers that the tree clocks about 110 ps after the mean arrival that the
-# port budgets count from (runs/top-route.rst). Neither recovers what the tree
-# leaves, so after global route only slews and capacitances are repaired (the
-# stock repair_design); timing stands as the tree stage's repair left it, to be
-# repaired on the routed database.
+# port budgets count from (runs/top-route.rst). Since then the tree stage meets
+# setup within -41.9 ps and hold within -3.6 ps (c2b306e), and what the global
+# route adds comes from the wires that it routes longer than placement
+# estimated: with its parasitics, setup on c2b306e was -274.9 ps at SS (TNS
+# -30.2 ns), the partitions' store data, the uTLB and the pair compares, as in
+# sign-off's timing of the routed layout (-299.4 ps). On that global route,
+# repaired again in a session of its own, the slew limit above took setup to
+# -191.8 ps (953 buffers), and setup repair over every failing endpoint to
+# -73.3 ps in 19 minutes (229 of 969 endpoints left, TNS -28.4 to -2.9 ns),
+# the pair compares left worst; hold repair then ran 11 minutes over 815 endpoints and
+# left hold at -80.7 ps with one buffer. Setup is therefore repaired here on
+# the global route's parasitics over every failing endpoint (ROUTE_SETUP_ARGS,
+# route.mk), and hold is left to the repair on the routed database.
 proc ::repair_timing_helper {args} {
-  puts "route: no timing repair after global route (flow/erne_l1d/route.tcl)"
+  set start [clock seconds]
+  puts "route: before repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+  repair_timing -setup -verbose {*}$::env(ROUTE_SETUP_ARGS)
+  puts "route: after setup repair ([expr {[clock seconds] - $start}] s), setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+  source [file join $::env(PROJECT_ROOT) flow erne_l1d port_nets.tcl]
+  port_nets_check route 0
 }
 
 # incremental routes keep the congestion allowance
