@@ -511,3 +511,13 @@ typical view only, so every figure through them is an estimate.
      - 0 (router)
      - 73,508 um2, 76%
      - top-route-2.rst
+   * - top, sign-off of the routed layout of c2b306e before its repair stage (signoff run -D variant=base)
+     - c2b306e (route 1c713a7, worktree of 2c633fd)
+     - signed off as routed: SIGNOFF FAIL, 19 passed; rtl, macros, routing, LVS, IR (1.58%) and exceptions pass; open slack, clocks, electrical, levels
+     - -299.4 ps at SS (sign-off)
+     - -59.6 ns
+     - -117.9 ps at FF (sign-off)
+     - 51 (global route)
+     - pass (sign-off drc)
+     - 97,888 um2 die, 20,089 um2 cells
+     - top-signoff-2.rst

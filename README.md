@@ -36,14 +36,14 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
 | setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 4 --record`, SIGNOFF PASS, commit fa8628b; the same figures on 71cbef7 ([record](runs/partition-signoff.rst)) |
 | hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
-| setup, top | met at SS | routed top of 49766a3, sign-off -251.4 ps at SS on 7,072 of 42,807 endpoints, most in three broadcast cones now registered in the RTL (9702440, 1c015a6, 894282f); on the final views, after the clock tree (placement parasitics) -151.5 ps on 49766a3; frozen RTL after the tree -127.4 ps at SS, all at the request inputs, register-to-register within -31.6 ps (04753aa, not routed); with the south strip kept free in global placement and buffers at the request pins, after the tree -41.9 ps at SS (TNS -1.4 ns), all at the request inputs, register-to-register within -1.3 ps (c2b306e); that layout routed, before its repair stage, with sign-off's extraction: -299.4 ps at SS (TNS -59.6 ns), long nets to the partitions and in the uTLB unbuffered | full `signoff run signoff/erne_l1d.toml` on the flow of cc3fc4d ([sign-off](runs/top-signoff.rst)); tree stage of fe4ce66 ([sign-off](runs/top-signoff.rst)); tree stage of 04753aa ([record](runs/top-input-window.rst)); tree stage and route of c2b306e, one corner a session ([record](runs/top-route-2.rst)) |
-| hold, top | met at FF | routed, sign-off -101.9 ps at FF and -118.3 ps at SS in func at the request-input registers, clocked 93 ps (FF) after the mean arrival; in shift -88.5 ps at SS with the corrected shift constraints (-659.4 ps before); on the final views after the tree -39.6 ps (placement parasitics); frozen RTL after the tree -0.5 ps at FF with 3,323 input delay cells (04753aa, not routed), -3.6 ps at FF with 3,674 (c2b306e), and routed before its repair stage -117.9 ps at FF with sign-off's extraction | same runs; tree stages of 04753aa and c2b306e; shift: `signoff run --only exceptions,slack,clocks` on ce65c24 |
-| clock skew | at most 100 ps per domain across partitions | routed levels, flat: clk_core 282.3 ps at SS, 201.2 ps at FF (top registers 630 to 816 ps, partitions 782 to 912 ps at SS); clk_mmu 9.8 ps | `scripts/clock_skew.tcl` on the sign-off parasitics of both routed levels, flow cc3fc4d |
-| SLVT share | at most 35% of cells | 0.0% of 192,605 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top with four repaired partitions, flow cc3fc4d |
-| flops behind clock gates | at least 90% | 99.2% (29,895 of 30,148) | `scripts/gated_flops.tcl`, same databases |
+| setup, top | met at SS | routed top of c2b306e before its repair stage, sign-off -299.4 ps at SS on 1,539 of 45,396 endpoints (TNS -59.6 ns): long nets into the partitions with no slew limit at their pins, the uTLB, the request inputs to the pair compares; after its tree -41.9 ps (placement parasitics); on its global route in a session of its own, a slew limit on every pin and setup repair took the global route's -274.9 ps to -73.3 ps | `signoff run signoff/erne_l1d.toml -D variant=base` on the layout of c2b306e ([sign-off](runs/top-signoff-2.rst)); tree stage ([record](runs/top-route-2.rst)) |
+| hold, top | met at FF | same layout, sign-off -117.9 ps at FF on 520 endpoints (u_config, whose registers a long net of the tree clocks 190 ps later than estimated), -70.0 ps at SS; after the tree -3.6 ps at FF with 3,674 chain cells | same runs |
+| clock skew | at most 100 ps per domain across partitions | flat, routed top of c2b306e: clk_core 316.4 ps at SS, 252.6 ps at FF (top registers 727.5 to 956.0 ps, partitions 639.6 to 809.4 ps at SS); clk_mmu 15.7 ps; sign-off's port skew 112.5 ps at SS (limit 50) | `scripts/clock_skew.tcl` on that sign-off run ([record](runs/top-signoff-2.rst)) |
+| SLVT share | at most 35% of cells | 0.0% of 199,852 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top of c2b306e with four repaired partitions |
+| flops behind clock gates | at least 90% | 99.1% (30,789 of 31,053) | `scripts/gated_flops.tcl`, same databases |
 | idle power | at most 15% of full load | 6.3% (2.959 mW idle against 47.044 mW at full load, standard cells, routed netlists of both levels with typical parasitics; 36.2% with the partitions' root gates held open) | `scripts/idle_power.sh` on the sign-off netlists of the routed top of cc3fc4d and the partition |
 | partition starting utilization | 54%, channels at most 12 um | 53.7%; every pair channel within 12 um; top channel 10.0 um | `scripts/check_floorplan.tcl` in `make test` |
-| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.49% (3.4 mV) at the workload's power (40.6 mW, estimate); routed top 7.59% on VDD, 6.53% on VSS at a tag macro (estimate); summed 8.05% on VDD; the same layout with the grid of 79a27a8 1.57% on VDD, 1.32% on VSS (estimate) | partition sign-off; top: full `signoff run`, flow cc3fc4d; `make check-ir-sum`; grid: `signoff run --only ir` on the rebuilt grid ([IR](runs/top-ir.rst)) |
+| static IR drop | at most 3% per rail (0.8% partition, 2.2% top) | partition 0.29% on VDD, 0.32% on VSS at the workload's power (40.7 mW, estimate); routed top of c2b306e 1.58% on VDD, 1.32% on VSS (estimate); summed 1.87% on VDD, 1.65% on VSS | partition sign-off; top: `signoff run -D variant=base` on c2b306e; `scripts/ir_sum.py` ([record](runs/top-signoff-2.rst)) |
 | withdrawn shape | zero `fakeram_256x128` | 0 in every netlist, database, view and stream of the build | `scripts/check_withdrawn.sh` at every flow stage |
 | size | about 114,000 placed cells, 48 macros | 48 macros; synthesized top 94,415 cells (49766a3; 100,937 at the first synthesis), partition 15,343 (eae1a00) | [first synthesis](runs/first-synthesis.rst), flow synthesis of 49766a3 and eae1a00 |
 
@@ -77,18 +77,28 @@ Closed:
   simulation).
 
 Open, each listed in `signoff/pending`:
-- The top is routed to GDS (flow of cc3fc4d on 49766a3, built on the
-  partition's tree-stage views) and its full sign-off run ended with SIGNOFF
-  FAIL ([record](runs/top-signoff.rst)). Passed: lock, design, bench,
-  coverage, mutants, equivalence, gate-level bench, structure, crossings,
-  placement, grid, parasitics, corners, power, DRC, constrained and sdc.
-  Failed or open: slack (setup -251.4 ps at SS, hold -101.9 ps at FF),
-  electrical (163 pins over the slew limit), clocks (port skew 89.0 ps at SS
-  against 50), rtl (registers that synthesis merged stay unpaired, and 5,326 of
-  18,699 are not proved), exceptions, levels (the partition is open),
-  macros, routing and LVS (two and one shorts of VSS on the partitions' M6
-  obstructions, from the grid made around the tree-stage abstract), IR drop
-  (7.59% on VDD at the tag macros) and size.
+- The top of c2b306e, routed with no violation, was signed off as routed,
+  before its repair stage, with SIGNOFF FAIL, 19 passed
+  ([record](runs/top-signoff-2.rst)). rtl (every register proved), macros,
+  routing, LVS, IR drop (1.58% on VDD, 1.32% on VSS) and exceptions pass on it,
+  with DRC, equivalence, the gate-level bench, coverage, mutants, crossings,
+  grid, power, constrained and sdc. Open: slack (setup -299.4 ps at SS, hold
+  -117.9 ps at FF), clocks (port skew 112.5 ps at SS, a 94 ps clock slew at
+  TT), electrical (299 pins over the slew limit at SS, 160 ports with no
+  buffer) and levels (the partition's regenerated GDS not yet judged with the
+  top). The project's own checks on it: IR sum (1.87%), scan shift (12 chains,
+  31,053 registers), SLVT share and gated flops pass; clock skew (316.4 ps)
+  and flat timing (setup -518.7 ps at SS, into u_part2 through a 1,450 ps
+  slew) fail.
+- Since that layout the flow buffers every port at its pin and keeps the
+  buffers from the repairs, sets the 320 ps slew limit on every pin before the
+  global route's repair (the partitions' views carry none), repairs setup on
+  the global route's parasitics, and builds the tree with smaller sink
+  clusters and buffers every 40 um. The layout of this flow had not finished
+  its tree stage when these figures were written.
+- Earlier layouts, for their history: the top of 49766a3 (flow cc3fc4d, built
+  on the partition's tree-stage views) was signed off with SIGNOFF FAIL
+  ([record](runs/top-signoff.rst)).
 - Since that layout: the three setup cones are registered in the RTL, the
   shift constraints give clk_mmu's clock gate its own generated clock, and the
   flow builds the top on the final views, splits the inferred clock gates by
@@ -179,7 +189,7 @@ the final views (efd7afe, 893a21a, 04267ef, 5b41d46), the removal of the
 partition's unread input and of a duplicate register (e74bdf1), the reset
 synchronizers' test bypass (99c6159), the coalescer's lane grouping from
 registered pair compares (e1f3cc0) and the fill choice's registered slot holds
-(453bf24). The frozen RTL's top is routed in detail on c2b306e (global route 1c713a7) and has not been through its repair stage or sign-off. The partition is
+(453bf24). The frozen RTL's top is routed in detail on c2b306e (global route 1c713a7) and signed off as routed, with SIGNOFF FAIL, before its repair stage. The partition is
 signed off (SIGNOFF PASS on fa8628b, and again on a23eae3 and on 71cbef7,
 each after a rebuild from an empty build folder); the top is not.
 
