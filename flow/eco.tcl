@@ -141,9 +141,9 @@ proc insert_port_buffer {port} {
   incr chained
   set load [lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0]
   set pin [get_pins [string map {\[ \\[ \] \\]} [[$load getInst] getName]]/[[$load getMTerm] getName]]
-  # The top keeps its ports' own nets from the repairs (dont_touch, set at
-  # placement); a chain buffer goes onto such a net here, and the port still
-  # drives a buffer.
+  # A port net kept from the repairs (dont_touch) takes the chain buffer all
+  # the same, and keeps its flag; the port still meets a buffer. (The top's
+  # placement keeps its port buffers, not their nets.)
   set port_net [[$block findBTerm [get_full_name $port]] getNet]
   set kept [$port_net isDoNotTouch]
   $port_net setDoNotTouch 0
