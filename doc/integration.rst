@@ -8,9 +8,11 @@ runs on ``clk_core`` at 1.0 GHz, with a 400 MHz ``clk_mmu`` for the shootdown
 port. The ports and their behaviour are given in the Erne-L1D interface, and the
 design, floorplan and clocking in the Erne-L1D specification.
 
-No level is signed off. The figures of the top come from the routed top of RTL
-49766a3 (flow cc3fc4d), which is being rebuilt, and those of the partition from
-its repaired layout of RTL eae1a00. The runs are listed in the section Runs,
+No level is signed off. The clock, IR drop and open-item figures of the top
+come from the routed top of c2b306e before its repair stage (top sign-off of
+c2b306e), other figures of the top from the routed top of RTL 49766a3 (flow
+cc3fc4d) where the tables say so, and those of the partition from its repaired
+layout of RTL eae1a00. The runs are listed in the section Runs,
 and the tables name them by the short names given there. A path through a data
 or tag macro is timed with the macros' typical-only Liberty view, and the top's
 sign-off times each partition by its Liberty model and checks its layout through
@@ -312,7 +314,7 @@ registers, which is the block's insertion delay as seen from its clock pins.
 
 In ``shift`` at SS the mean arrival is 783.8 ps for the ``clk_core`` port
 registers outside the clock gates, 725.3 ps behind them and 322.8 ps on
-``clk_mmu``. The rebuilt top's tree is not routed yet. At its tree stage, with
+``clk_mmu`` (routed top of 49766a3). At its tree stage, with
 placement parasitics, the mean arrival of the top's registers was 844.4 ps at
 SS on RTL 49766a3 and 768.4 ps on RTL 894282f with the split clock gates
 (top tree run).
@@ -322,7 +324,7 @@ Inside a partition the registers are clocked at a mean of 330.8 ps (SS),
 within 47.6 ps of that mean at SS (partition sign-off run). The partition's
 Liberty models carry that latency as clock tree paths.
 
-.. list-table:: Clock arrival by level, flat timing of both routed levels (own checks run)
+.. list-table:: Clock arrival by level, flat timing of both routed levels (own checks of c2b306e)
    :header-rows: 1
 
    * - registers
@@ -330,41 +332,41 @@ Liberty models carry that latency as clock tree paths.
      - TT
      - FF
    * - top, ``clk_core``
-     - 630.1 to 816.2 ps
-     - 457.2 to 617.0 ps
-     - 359.2 to 499.0 ps
+     - 727.5 to 956.0 ps
+     - 533.0 to 735.6 ps
+     - 427.8 to 616.7 ps
    * - ``u_part0``
-     - 781.8 to 861.5 ps
-     - 560.7 to 638.7 ps
-     - 434.5 to 510.4 ps
+     - 699.6 to 809.4 ps
+     - 507.8 to 608.2 ps
+     - 402.9 to 495.7 ps
    * - ``u_part1``
-     - 787.3 to 866.9 ps
-     - 564.1 to 642.2 ps
-     - 437.2 to 513.0 ps
+     - 639.6 to 749.1 ps
+     - 460.5 to 560.6 ps
+     - 364.0 to 456.3 ps
    * - ``u_part2``
-     - 797.7 to 877.3 ps
-     - 585.0 to 663.1 ps
-     - 461.3 to 537.2 ps
+     - 676.1 to 785.5 ps
+     - 485.0 to 585.1 ps
+     - 382.5 to 474.8 ps
    * - ``u_part3``
-     - 832.8 to 912.4 ps
-     - 612.2 to 690.5 ps
-     - 484.1 to 560.3 ps
+     - 677.2 to 786.7 ps
+     - 493.0 to 593.3 ps
+     - 392.9 to 485.2 ps
    * - ``clk_core`` skew across the partitions and the top (limit 100 ps)
-     - 282.3 ps
-     - 233.2 ps
-     - 201.2 ps
+     - 316.4 ps
+     - 275.2 ps
+     - 252.6 ps
    * - top, ``clk_mmu``
-     - 317.7 to 327.5 ps
-     - 221.5 to 230.7 ps
-     - 168.1 to 177.2 ps
+     - 152.2 to 168.0 ps
+     - 111.8 to 120.5 ps
+     - 89.3 to 94.4 ps
    * - ``clk_mmu`` skew
-     - 9.8 ps
-     - 9.2 ps
-     - 9.2 ps
+     - 15.7 ps
+     - 8.7 ps
+     - 5.1 ps
 
-The top's tree of that layout was balanced to the partition's tree-stage views,
-whose latency is short of the routed partition's, so the partitions are clocked
-later than the top's registers.
+On that layout the top's own registers spread over 228.5 ps at SS and are
+clocked latest at SS and TT. Each partition spreads about 110 ps at SS, and
+``u_part1`` is clocked earliest at every corner.
 
 Reset release
 ~~~~~~~~~~~~~
@@ -682,28 +684,29 @@ the M5 straps.
      - run
    * - partition, from its M6 pins
      - 0.8%
-     - 0.45% (3.16 mV)
-     - 0.49% (3.41 mV)
-     - clock buffer ``clkbuf_3_6__f_clk_core_regs``
-     - partition sign-off
+     - 0.29% (2.06 mV)
+     - 0.32% (2.26 mV)
+     - clock buffers ``clkbuf_0_clk_core_regs`` (``VDD``) and ``clkbuf_leaf_59_clk_core_regs`` (``VSS``)
+     - partition sign-off of c2b306e
    * - top, from its M9 straps
      - 2.2%
-     - 7.59% (53.1 mV)
-     - 6.53% (45.7 mV)
-     - tag macro ``g_bank[1].u_tag_bank.g_way[1]`` at (118.3, 163.1) um
-     - top sign-off
+     - 1.58% (11.0 mV)
+     - 1.32% (9.28 mV)
+     - tag macros ``g_bank[3].u_tag_bank.g_way[3]`` at (217.3, 189.0) um (``VDD``) and ``g_bank[1].u_tag_bank.g_way[0]`` at (118.3, 150.1) um (``VSS``)
+     - top sign-off of c2b306e
    * - sum of both levels
      - 3%
-     - 8.05%
-     - 7.02%
+     - 1.87%
+     - 1.65%
      -
-     - ``make check-ir-sum`` in the own checks run
+     - ``make check-ir-sum`` in the own checks of c2b306e
 
-The drop is taken at 0.70 V. In the top, 188 of 265,500 instances exceed 2.2%,
-16 of them the tag macros, and the average drop is 0.64%. Each column of four
-tag macros drew about 4.5 mA through single M5 to M6 via stacks, which the
-doubled straps of the flow since 6f78983 address. That grid is not laid out
-yet.
+The drop is taken at 0.70 V. No instance of the top exceeds 2.2% on either
+rail, and the average drop is 0.23% on ``VDD`` and 0.18% on ``VSS``. The tag
+macros still take the largest drops, 1.31% to 1.58% on ``VDD`` and 0.89% to
+1.32% on ``VSS``. No standard cell drops more than 1.34%, which is reached at the
+clock buffer ``clkbuf_leaf_4_clk_core_regs`` at the south end of the west tag
+column. The tag macros' own M5 straps of 79a27a8 are laid out in this layout.
 
 Power
 -----
@@ -790,7 +793,10 @@ every listed change, has since been laid out through the tree stage and global
 route (records Top tree on LVT buffers and Top input window): after the tree
 of 04753aa setup is -127.4 ps at SS, all at the request inputs, and hold
 -0.5 ps at FF (placement parasitics), and global route leaves an overflow of
-2,485 above the south pins. It has not been routed in detail.
+2,485 above the south pins. The top of c2b306e was routed in detail and
+signed off before its repair stage (top sign-off of c2b306e): SIGNOFF FAIL, 19
+checks passed, rtl, macros, routing, LVS, IR drop and exceptions among them,
+and slack, clocks, electrical and levels open.
 
 .. list-table:: Figures measured so far
    :header-rows: 1
@@ -817,42 +823,40 @@ of 04753aa setup is -127.4 ps at SS, all at the request inputs, and hold
 Open items
 ~~~~~~~~~~
 
-Each item below is listed in ``signoff/pending`` with its figure.
+Each item below is listed in ``signoff/pending`` with its figure. Figures of
+paths through a data macro or a partition's timing model are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 64 18
 
    * - item
      - figure
+     - run
    * - ``erne_l1d:slack``
-     - Setup -251.4 ps at SS on 7,072 of 42,807 endpoints, most of them in three broadcast cones that the RTL now registers. Hold -118.3 ps at SS and -101.9 ps at FF at the request-input registers. Shift hold -88.5 ps at SS and -93.5 ps at FF with the corrected shift constraints (-659.4 ps before). Five outputs 85.5 ps late.
+     - Setup -299.4 ps at SS on 1,539 of 45,396 endpoints (TNS -59.6 ns) and -63.3 ps at TT. The worst path runs from ``compare_store_slot`` to ``cmd_store_data`` of ``u_part2``, where one BUFx6f drives the pins of ``u_part2`` and ``u_part3`` over a 414 um route with 1,450 ps of slew at the pin. Hold -117.9 ps at FF on 520 endpoints (``cfg_offset`` into ``u_config``) and -70.0 ps at SS inside the uTLB, with the same worst figures in shift. Shift output hold -27.1 ps at FF at ``tlb_req_vpn[14]``. The repair stage on the routed database has not run on this layout.
+     - top sign-off of c2b306e
    * - ``erne_l1d:electrical``
-     - 163 pins over the 320 ps slew limit at SS (worst 409 ps), 16 at TT and 14 at FF.
+     - 299 pins over the 320 ps slew limit at SS, 85 at TT and 82 at FF, the worst 492 ps at SS at the leaf buffers below the clock net ``clknet_1_0_0_clk_core_regs``. 160 ports meet logic with no buffer between.
+     - top sign-off of c2b306e
    * - ``erne_l1d:clocks``
-     - Port skew of ``clk_core`` 89.0 ps at SS, 82.5 ps at TT and 76.1 ps at FF (at most 50 ps). 1,703 of 2,617 port registers are over at SS.
-   * - ``erne_l1d:exceptions``
-     - 8 of 26 exceptions matched no path in the full run, whose shift constraints were edited while it ran. With the constraints of ce65c24 every exception matches a path. The reasons item is still to be run on a checkout that does not change.
-   * - ``erne_l1d:rtl``
-     - 5,326 of 18,699 registers and 112 of 3,400 tag macro inputs are not proved equal to the RTL, and 68 of the registers are proved different, all in the fill input's credit and buffer logic. At least one unpaired register is a merge by synthesis, which e74bdf1 removes from the L2 request queue.
+     - Port skew of ``clk_core`` 112.5 ps at SS, 117.0 ps at TT and 122.3 ps at FF (at most 50 ps), with 34 of 2,859 port registers over, the worst ``u_utlb.slot_stale[3]``. Clock pin slew 94.2 ps at TT at ``u_config.miss_count[2]`` (at most 60 ps) on 3 pins.
+     - top sign-off of c2b306e
    * - ``erne_l1d:levels``
-     - The partition passes its own sign-off (71cbef7); the level check waits for a full sign-off run of a routed top of the frozen RTL.
-   * - ``erne_l1d:macros``
-     - The partition abstract that the top was made with differs from the final one in 10 obstruction shapes on M2 to M6.
-   * - ``erne_l1d:lvs``
-     - One short of ``VSS`` to the inside of ``u_part2``.
-   * - ``erne_l1d:routing``
-     - Two shorts of ``VSS`` to the M6 obstructions of ``u_part2`` and ``u_part3``.
-   * - ``erne_l1d:ir``
-     - Static drop 7.59% on ``VDD`` and 6.53% on ``VSS`` at a tag macro (at most 2.2%).
+     - No run of the partition's own had judged its GDS, which its repair stage wrote again on 2c633fd. The partition's sign-off on that GDS has passed since (29 checks), and the level check waits for the next routed top.
+     - top sign-off of c2b306e
    * - ``scan_shift``
-     - 16 registers of the top with an asynchronous set or reset are on no chain. The 12 chains shift 30,132 registers through.
+     - Passes. The 12 chains shift 31,053 registers through with 64 bits each, and every scan register of the top is on a chain. The row stays until the check runs on the layout that is signed off.
+     - own checks of c2b306e
    * - ``clock_skew``
-     - ``clk_core`` skew across the partitions 282.3 ps at SS and 201.2 ps at FF (at most 100 ps). ``clk_mmu`` 9.8 ps.
+     - ``clk_core`` skew across the partitions and the top 316.4 ps at SS, 275.2 ps at TT and 252.6 ps at FF (at most 100 ps). At SS the top's registers are clocked at 727.5 to 956.0 ps and the partitions' at 639.6 to 809.4 ps. ``clk_mmu`` 15.7 ps.
+     - own checks of c2b306e
    * - ``flat_timing``
-     - Functional setup -251.4 ps at SS and hold -93.5 ps at FF. Shift hold -88.5 ps at SS and -93.5 ps at FF.
-   * - ``ir_sum``
-     - ``VDD`` 0.45% + 7.59% = 8.05% and ``VSS`` 0.49% + 6.53% = 7.02% (at most 3%).
+     - Functional setup -518.7 ps at SS, -246.5 ps at TT and -73.5 ps at FF, and hold -70.0 ps at SS, -89.8 ps at TT and -117.9 ps at FF. Shift setup is met, and shift hold has the same worst figures as functional hold. The worst setup path ends at the ``command_store_data`` register of ``u_part2``, whose first cell, a hold buffer, takes 717.6 ps with the 1,450 ps slew at its pin, which the partition's timing model does not show.
+     - own checks of c2b306e
+   * - ``views``
+     - The top timed with the partition's Liberty model differs from flat by up to +124.9 ps (setup at ``u_part3/fill_data[31]`` at SS), and 25,609 of 36,544 port checks differ by more than 10 ps. The check has not been run on the routed top of c2b306e.
+     - views check
 
 Runs
 ----
@@ -880,14 +884,30 @@ Runs
      - the top's flow on the partition's final views, through the tree stage and global route
      - Top tree on the final views
      - 49766a3 and 894282f
+   * - top sign-off of c2b306e
+     - ``signoff run signoff/erne_l1d.toml -D variant=base -j 6`` on the routed top before its repair stage, full run
+     - Sign-off of the routed top of c2b306e before its repair stage
+     - RTL c2b306e, route settings of 1c713a7, run in a worktree of 2c633fd
    * - partition sign-off
      - ``signoff run signoff/erne_l1d_part.toml`` on the repaired layout, run again after 894282f
      - Partition repair on the routed database
      - RTL eae1a00, flow 5fe724f, figures recorded at 79f4551
+   * - partition sign-off of c2b306e
+     - ``signoff run signoff/erne_l1d_part.toml -j 4`` on the partition's final layout
+     - Top of c2b306e: south strip kept free, buffers at the request pins, section The partition on c2b306e
+     - c2b306e
    * - own checks
      - ``make checks`` on the sign-off views of both routed levels: clock skew, flat timing, scan shift, withdrawn shape, IR sum
      - Top route, Top sign-off
      - flow cc3fc4d
+   * - own checks of c2b306e
+     - ``make -f scripts/checks.mk`` on the top sign-off of c2b306e and the partition sign-off of c2b306e: IR sum, clock skew, flat timing, SLVT share, gated flops, scan shift
+     - Sign-off of the routed top of c2b306e before its repair stage, section The project's own checks
+     - c2b306e
+   * - views check
+     - ``make check-views`` on the hand-off views of the repaired partition and the routed top, the top timed with the partition's Liberty model and flat
+     - Hand-off views and their check
+     - partition RTL eae1a00, top RTL 49766a3 (flow cc3fc4d)
    * - idle power
      - ``scripts/idle_power.sh`` on the sign-off netlists of both routed levels with typical parasitics
      - Top sign-off, section Own checks
@@ -900,7 +920,7 @@ Runs
 Not measured
 ------------
 
-- The clock latency, skew, port timing, IR drop and power of the rebuilt top.
+- The port timing and power of the top after its repair stage.
 - The power of a parked core with its clocks stopped, and the macros' power at
   the SS and FF corners, which their views do not give.
 - The drop along the M9 straps and at individual bump points, since sign-off
