@@ -134,12 +134,22 @@ proc ::repair_timing_helper {args} {
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
   port_hold_chains
   # The nets that the pin buffers drive reach the pair compares too, so the
-  # hold repair leaves them alone.
+  # hold repair leaves them alone. It leaves the ports' own nets alone as
+  # well: each meets only its port buffer, which is kept, and on the tree of
+  # 5c3570a the repair stopped on the first of them with RSZ-3009 (no load to
+  # buffer on l2req_credit).
   set shared [get_nets -quiet port_buffer_net_*]
+  foreach port [all_inputs -no_clocks] {
+    lappend shared {*}[get_nets -quiet -of_objects $port]
+  }
   if {[llength $shared]} {
     set_dont_touch $shared
   }
-  ::repair_timing_helper_stock -hold {*}$::env(FLOW_HOLD_REPAIR_ARGS)
+  # Should the repair still stop on such a net, the stage goes on with the
+  # hold that is left, for the repair on the routed database, and says so.
+  if {[catch {::repair_timing_helper_stock -hold {*}$::env(FLOW_HOLD_REPAIR_ARGS)} message]} {
+    puts "cts: hold repair stopped, hold left at [format %.1f [worst_slack -min]] ps: $message"
+  }
   if {[llength $shared]} {
     unset_dont_touch $shared
   }
