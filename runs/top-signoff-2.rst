@@ -198,3 +198,31 @@ c2b306e:
 The partition's sign-off was run again on its GDS of 2c633fd, in the worktree
 of the next top (``signoff run signoff/erne_l1d_part.toml -j 3``): SIGNOFF
 PASS, 29 passed, setup +40.4 ps at SS, hold +2.2 ps at FF, 40.672 mW (estimate), the figures of its run on c2b306e.
+
+Hand-off views
+--------------
+
+``make views`` wrote both levels' views from the repaired partition and this
+layout, with this run's parasitics, and ``make -f scripts/checks.mk
+check-views`` timed the top with the partition's Liberty view against flat
+timing with its netlist and parasitics. Its first run stopped in its own
+summary on a port timed in one session only (the largest difference was kept
+as text and then compared as a number); the script now keeps the size apart,
+and the second run gave:
+
+.. code-block:: text
+
+    views: func SS cmd setup: worst slack model -299.4 ps, flat -518.7 ps; largest difference
+      +219.3 ps at u_part2/cmd_store_data[7]; 1430 of 1464 ports over 10 ps
+    views: func SS fill setup: worst slack model +94.6 ps, flat -33.7 ps; largest difference
+      +194.4 ps at u_part3/fill_data[95]; 1031 of 1036 ports over 10 ps
+    views: func FF cmd hold: worst slack model +44.8 ps, flat +29.3 ps; largest difference
+      -65.2 ps at u_part2/cmd_store_data[7]; 900 of 1464 ports over 10 ps
+    views: func FF fill hold: worst slack model +65.0 ps, flat +48.9 ps; largest difference
+      -67.0 ps at u_part3/fill_data[100]; 722 of 1036 ports over 10 ps
+    views: FAIL erne_l1d with the Liberty view of erne_l1d_part against flat, largest difference
+      (model minus flat) timed in one session only ps (u_part0/scan_out[1], setup in func at SS),
+      25489 of 36528 port checks over 10 ps
+
+The largest differences are at the pins whose nets the top left with the
+slews of the slack row, beyond the range of the view's tables.

@@ -149,6 +149,7 @@ proc read_table {file} {
 set compared 0
 set over 0
 set largest 0.0
+set largest_size 0.0
 set largest_at ""
 foreach mode $modes {
   foreach corner $corners {
@@ -197,7 +198,8 @@ foreach mode $modes {
           dict incr groups $key,over
           incr over
         }
-        if {$size > abs($largest)} {
+        if {$size > $largest_size} {
+          set largest_size $size
           set largest $difference
           set largest_at "$pin, $side in $mode at $corner"
         }
