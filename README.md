@@ -172,14 +172,13 @@ Open, each listed in `signoff/pending`:
   partitions fails (282.3 ps at SS); flat timing gives the top's misses again
   (setup -251.4 ps at SS, hold -93.5 ps at FF in func and shift); the summed
   IR drop fails (8.05%).
-- The hand-off views of both levels are written by `make views` from the routed
-  partition and the routed top of 49766a3. Timed with the partition's Liberty
-  view, the top reads setup a median 35 ps better than flat at SS at the
-  partition ports (up to 124.9 ps) and hides hold misses at FF (-30.7 ps
-  against -53.3 ps flat), because the view holds constraints taken at sharp
-  edges and no derate, while the top gives the partition pins slews up to
-  1,020 ps ([record](runs/views.rst)); figures of the top's sign-off at those
-  ports are estimates until it is timed flat.
+- The hand-off views of both levels are written by `make views` from the
+  repaired partition and the routed top of c2b306e. Timed with the
+  partition's Liberty view, the top differs from flat timing by more than
+  10 ps at 25,489 of 36,528 port checks, by up to +219.3 ps at the store data
+  pin whose net gives the partition a 1,450 ps slew, and the view reads hold
+  at FF up to 67 ps better than flat ([record](runs/top-signoff-2.rst)); figures
+  of the top's sign-off at those ports are estimates until it is timed flat.
 
 The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with twelve later
 changes listed there with their reasons: the root clock gate enables (49766a3),
