@@ -139,8 +139,16 @@ proc ::repair_timing_helper {args} {
   # 5c3570a the repair stopped on the first of them with RSZ-3009 (no load to
   # buffer on l2req_credit).
   set shared [get_nets -quiet port_buffer_net_*]
-  foreach port [all_inputs -no_clocks] {
-    lappend shared {*}[get_nets -quiet -of_objects $port]
+  # (A port's net is found from its buffer's pin: get_nets -of_objects takes
+  # no port, STA-0100.)
+  foreach term [[ord::get_db_block] getBTerms] {
+    set port_net [$term getNet]
+    if {$port_net eq "NULL" || [$term getIoType] ne "INPUT" || [string match clk_* [$term getName]]} {
+      continue
+    }
+    foreach iterm [$port_net getITerms] {
+      lappend shared [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} [string map {\\ {}} [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]]
+    }
   }
   if {[llength $shared]} {
     set_dont_touch $shared
