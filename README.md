@@ -94,8 +94,10 @@ Open, each listed in `signoff/pending`:
   buffers from the repairs, sets the 320 ps slew limit on every pin before the
   global route's repair (the partitions' views carry none), repairs setup on
   the global route's parasitics, and builds the tree with smaller sink
-  clusters and buffers every 40 um. The layout of this flow had not finished
-  its tree stage when these figures were written.
+  clusters and buffers every 40 um. Its tree stage repaired setup to
+  -41.5 ps (34 endpoints, flow's corners) and then stopped three times on
+  faults of the new port handling, each fixed; no layout of it has reached
+  global route ([record](runs/top-route-3.rst)).
 - Earlier layouts, for their history: the top of 49766a3 (flow cc3fc4d, built
   on the partition's tree-stage views) was signed off with SIGNOFF FAIL
   ([record](runs/top-signoff.rst)).
