@@ -522,7 +522,7 @@ typical view only, so every figure through them is an estimate.
      - 97,888 um2 die, 20,089 um2 cells
      - top-signoff-2.rst
    * - top, a kept buffer at every port, slew limit and setup repair at global route, tree of 30 um clusters with buffers every 40 um
-     - e28e50d to 2307d14
+     - e28e50d to 2307d14 (fixed in ae7bd42)
      - tree stage: setup repaired, stopped before its hold repair (three faults of the new port handling, each fixed)
      - -41.5 ps after the tree's setup repair in the flow (34 endpoints)
      - -0.44 ns (flow)

@@ -43,7 +43,7 @@ Attempts and what stopped them
      - before the hold repair: STA-0100, get_nets -of_objects given a port
      - the nets are found from the buffers' pins, checked in a session of its
        own on the placed database (3,396 nets found and kept, then freed)
-       (the commit after 2307d14)
+       (ae7bd42)
 
 Tree stage figures before the stop
 ----------------------------------
