@@ -123,6 +123,39 @@ foreach output [$block getBTerms] {
 }
 puts "route: $moved scan chains moved off a synchronizer's first stage"
 
+# supply pins of the kept cells
+# global_connect skips a cell marked dont_touch (ODB-0383). The port buffers
+# are marked as they are inserted at placement (resize.tcl), ahead of that
+# stage's global_connect, so the tree stage of fc89dbc left all 2,623 of them
+# with no supply net on their VDD and VSS pins. Their marks are lifted for one
+# global_connect here, and every cell must then have both supply pins joined.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+set unjoined 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      incr unjoined
+      if {$unjoined <= 5} {
+        puts "route: [$inst getName] has no net on [[$term getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$unjoined} {
+  utl::error FLW 995 "$unjoined supply pins joined to no net"
+}
+puts "route: supply pins joined, [llength $kept] kept cells among them"
+
 # slew at every pin
 # The library's limit (320 ps) binds only the standard cells' pins. The
 # partitions' timing views carry no limit, so nothing repaired the long nets to
