@@ -531,3 +531,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-route-3.rst
+   * - top, the same flow routed, global route joining the kept buffers' supply pins
+     - 575c1ac (tree stage fc89dbc)
+     - routed, no violation; sign-off's layout checks before the repair stage (--only, no sign-off)
+     - -140.2 ps at SS (sign-off's timing, 1,064 endpoints); -90.0 ps after the global route's repair (flow)
+     - -30.6 ns
+     - -90.4 ps at FF (257 endpoints)
+     - 51 (global route)
+     - 0 (detailed route); sign-off drc not run
+     - 97,888 um2 die
+     - top-route-4.rst

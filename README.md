@@ -12,8 +12,8 @@ partition, `erne_l1d_part`, around the top level `erne_l1d`, with 16
 
 ![routed top](runs/erne_l1d_routed.png) ![routed partition](runs/erne_l1d_part_routed.png)
 
-The top as routed on c2b306e (global route 1c713a7, before its repair stage;
-[record](runs/top-route-2.rst)) and the signed-off partition.
+The top as routed on 575c1ac, before its repair stage
+([record](runs/top-route-4.rst)), and the signed-off partition.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -36,8 +36,8 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
 | setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 4 --record`, SIGNOFF PASS, commit fa8628b; the same figures on 71cbef7 ([record](runs/partition-signoff.rst)) |
 | hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
-| setup, top | met at SS | routed top of c2b306e before its repair stage, sign-off -299.4 ps at SS on 1,539 of 45,396 endpoints (TNS -59.6 ns): long nets into the partitions with no slew limit at their pins, the uTLB, the request inputs to the pair compares; after its tree -41.9 ps (placement parasitics); on its global route in a session of its own, a slew limit on every pin and setup repair took the global route's -274.9 ps to -73.3 ps | `signoff run signoff/erne_l1d.toml -D variant=base` on the layout of c2b306e ([sign-off](runs/top-signoff-2.rst)); tree stage ([record](runs/top-route-2.rst)) |
-| hold, top | met at FF | same layout, sign-off -117.9 ps at FF on 520 endpoints (u_config, whose registers a long net of the tree clocks 190 ps later than estimated), -70.0 ps at SS; after the tree -3.6 ps at FF with 3,674 chain cells | same runs |
+| setup, top | met at SS | routed top of 575c1ac before its repair stage, sign-off's timing -140.2 ps at SS on 1,064 of 45,396 endpoints (TNS -30.6 ns), met at TT: the request inputs to the pair compares and the store buffer's staged groups; the partitions' store data -41.5 ps (-299.4 ps on c2b306e); after its global route's repair -90.0 ps (flow) | `signoff run signoff/erne_l1d.toml -D variant=base --only` with the layout's checks, no sign-off, on the layout of 575c1ac ([record](runs/top-route-4.rst)); c2b306e's full sign-off ([record](runs/top-signoff-2.rst)) |
+| hold, top | met at FF | same run, -90.4 ps at FF on 257 endpoints (TNS -9.1 ns), -11.5 ps at SS, inside the uTLB; no hold repair after the tree on this layout (left to the repair stage); c2b306e -117.9 ps | same runs |
 | clock skew | at most 100 ps per domain across partitions | flat, routed top of c2b306e: clk_core 316.4 ps at SS, 252.6 ps at FF (top registers 727.5 to 956.0 ps, partitions 639.6 to 809.4 ps at SS); clk_mmu 15.7 ps; sign-off's port skew 112.5 ps at SS (limit 50) | `scripts/clock_skew.tcl` on that sign-off run ([record](runs/top-signoff-2.rst)) |
 | SLVT share | at most 35% of cells | 0.0% of 199,852 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top of c2b306e with four repaired partitions |
 | flops behind clock gates | at least 90% | 99.1% (30,789 of 31,053) | `scripts/gated_flops.tcl`, same databases |
@@ -90,14 +90,19 @@ Open, each listed in `signoff/pending`:
   31,053 registers), SLVT share and gated flops pass; clock skew (316.4 ps)
   and flat timing (setup -518.7 ps at SS, into u_part2 through a 1,450 ps
   slew) fail.
-- Since that layout the flow buffers every port at its pin and keeps the
-  buffers from the repairs, sets the 320 ps slew limit on every pin before the
-  global route's repair (the partitions' views carry none), repairs setup on
-  the global route's parasitics, and builds the tree with smaller sink
-  clusters and buffers every 40 um. Its tree stage repaired setup to
-  -41.5 ps (34 endpoints, flow's corners) and then stopped three times on
-  faults of the new port handling, each fixed; no layout of it has reached
-  global route ([record](runs/top-route-3.rst)).
+- The top of 575c1ac, routed with the flow that buffers every port at its pin
+  and keeps the buffers, sets the 320 ps slew limit on every pin before the
+  global route's repair and repairs setup on its parasitics: detailed route
+  ended with no violation in 2 h 00 min at 12 threads. Judged as routed,
+  before its repair stage, by `signoff run -D variant=base --only` with the
+  layout's checks (no sign-off): LVS, IR drop (1.58% on VDD, 1.32% on VSS),
+  macros, grid, power, parasitics, corners, equivalence, structure and
+  crossings pass; setup -140.2 ps at SS (1,064 endpoints), hold -90.4 ps at
+  FF (257), 124 pins over the slew limit at SS, and every port meets a
+  buffer ([record](runs/top-route-4.rst)). The tree stage's global_connect
+  had left the kept port buffers with no supply nets; the global route stage
+  joins them since 575c1ac. The 30 um clusters and buffers every 40 um left
+  the tree's long nets as they were (47 clock nets over 60 um).
 - Earlier layouts, for their history: the top of 49766a3 (flow cc3fc4d, built
   on the partition's tree-stage views) was signed off with SIGNOFF FAIL
   ([record](runs/top-signoff.rst)).
