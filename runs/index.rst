@@ -541,3 +541,13 @@ typical view only, so every figure through them is an estimate.
      - 0 (detailed route); sign-off drc not run
      - 97,888 um2 die
      - top-route-4.rst
+   * - partition, rebuilt from an empty build folder and signed off again
+     - ff991aa
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +40.4 ps
+     - 0
+     - +2.2 ps (1,738 hold buffers after the tree)
+     - 0
+     - 0
+     - 14,179 um2 die
+     - partition-signoff.rst

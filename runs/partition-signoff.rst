@@ -111,3 +111,24 @@ Its figures are those of fa8628b and a23eae3 (setup +40.4 ps at SS, hold
 +2.2 ps at FF, power 40.672 mW, 12,792 timed endpoints), so runs/signoff.csv
 is unchanged. A trial of this commit's parent with the tree on LVT buffers
 (5e1dbb3) is in the top's record of the same day (runs/top-tree-lvt.rst).
+
+Run again on ff991aa
+--------------------
+
+The build machine was replaced again, with an empty build folder. The
+partition was rebuilt in the main checkout at commit ff991aa (``make
+flow-erne_l1d_part-abstract NUM_CORES=10``, synthesis to abstract in 38
+minutes: detailed route 15 minutes, one violation left after its first
+iterations and none at its end; 1,738 hold buffers after the tree) and
+``signoff run signoff/erne_l1d_part.toml -j 4 --out build/signoff/erne_l1d_part``
+was run in the same clean checkout (771 s):
+
+.. code-block:: text
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS erne_l1d_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of fa8628b, a23eae3 and 71cbef7 (setup +40.4 ps at SS,
+hold +2.2 ps at FF, power 40.672 mW, 12,792 timed endpoints, die 14,179 um2),
+so runs/signoff.csv is unchanged; the partition's flow and RTL files are those
+of 2c633fd.
