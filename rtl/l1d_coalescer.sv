@@ -42,8 +42,8 @@ module l1d_coalescer
   logic [LANES-1:0][45:0]               accept_address;
   logic [LANES-1:0][31:0]               accept_data;
   logic [LANES-1:0][3:0]                accept_mask;
-  logic [LANES*(LANES-1)/2-1:0]         request_line_pairs;
-  logic [LANES*(LANES-1)/2-1:0]         request_sector_pairs;
+  logic [3:0][LANES*(LANES-1)/2-1:0]    request_pair_parts;
+  logic [3:0][LANES*(LANES-1)/2-1:0]    accept_pair_parts;
   logic [LANES*(LANES-1)/2-1:0]         accept_line_pairs;
   logic [LANES*(LANES-1)/2-1:0]         accept_sector_pairs;
   logic [LANES-1:0][6:0]                accept_low_address;
@@ -128,13 +128,21 @@ module l1d_coalescer
   // lane pairs on one line or sector
   // The address compares of the 120 lane pairs run in the request's own cycle, from
   // the pins, and are registered with the request, because the match stage has no
-  // time for them ahead of the group choice.
+  // time for them ahead of the group choice. Each compare is registered in four
+  // parts, the line address bits [45:32], [31:18] and [17:5] and the sector bits
+  // [4:3], so that the input cycle holds an XNOR and two levels of AND behind the
+  // pins' fan-out, and the match stage joins the parts with one AND.
   for (genvar i = 1; i < LANES; i++) begin : g_pair_row
     for (genvar j = 0; j < i; j++) begin : g_pair
-      assign request_line_pairs[i * (i - 1) / 2 + j] = request_address[i][45:5] == request_address[j][45:5];
-      assign request_sector_pairs[i * (i - 1) / 2 + j] = request_address[i][45:3] == request_address[j][45:3];
+      assign request_pair_parts[0][i * (i - 1) / 2 + j] = request_address[i][45:32] == request_address[j][45:32];
+      assign request_pair_parts[1][i * (i - 1) / 2 + j] = request_address[i][31:18] == request_address[j][31:18];
+      assign request_pair_parts[2][i * (i - 1) / 2 + j] = request_address[i][17:5] == request_address[j][17:5];
+      assign request_pair_parts[3][i * (i - 1) / 2 + j] = request_address[i][4:3] == request_address[j][4:3];
     end
   end
+
+  assign accept_line_pairs = accept_pair_parts[0] & accept_pair_parts[1] & accept_pair_parts[2];
+  assign accept_sector_pairs = accept_line_pairs & accept_pair_parts[3];
 
   assign accept_taken = req_valid & req_ready;
   assign accept_valid_next = accept_taken | (accept_valid & ~move);
@@ -155,8 +163,7 @@ module l1d_coalescer
       accept_address <= request_address;
       accept_data <= req_data;
       accept_mask <= req_mask;
-      accept_line_pairs <= request_line_pairs;
-      accept_sector_pairs <= request_sector_pairs;
+      accept_pair_parts <= request_pair_parts;
     end
   end
 
