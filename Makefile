@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 
 export BUILD NUM_CORES
 
-.PHONY: all test proofs proof-unchanged-ports bench mutants early early-part early-top lint model signoff signoff-part signoff-top clean
+.PHONY: all test proofs proof-unchanged-ports proof-pair-parts bench mutants early early-part early-top lint model signoff signoff-part signoff-top clean
 
 all: test
 
@@ -59,6 +59,17 @@ proof-unchanged-ports:
 	  echo "proofs: the unchanged-ports proof passed its bad input"; exit 1; \
 	else \
 	  echo "proofs: the unchanged-ports proof failed on its bad input, as it must"; \
+	fi
+
+# the coalescer with its lane-pair compares in four parts against the RTL before
+# that change, and its bad input, which the proof must not pass; not part of test,
+# since it names the commit before the change
+proof-pair-parts:
+	tb/proofs/pair_parts.sh
+	if tb/proofs/pair_parts.sh tests/cases/pair_parts_bit_lost.sed; then \
+	  echo "proofs: the pair-parts proof passed its bad input"; exit 1; \
+	else \
+	  echo "proofs: the pair-parts proof failed on its bad input, as it must"; \
 	fi
 
 bench:
