@@ -1264,6 +1264,22 @@ Changes after the freeze:
   cones gain 127 to 147 ps (run record Top fill choice and victim cone,
   synthesized). The three units are proved equal at their ports to the RTL
   before the change, so nothing changes at the ports.
+- The coalescer registers each lane pair's compare in four parts, bits
+  ``[47:34]``, ``[33:20]`` and ``[19:7]`` of the two virtual addresses and
+  bits ``[6:5]``, and the match stage joins them: the line bit is the AND of the
+  first three, the sector bit the AND of all four (Coalescer, section Match
+  stage). Reason: on the routed top of 575c1ac the request inputs to the pair
+  compares missed setup by up to 119.2 ps at SS (``accept_sector_pairs``, 120
+  endpoints, and ``accept_line_pairs``, 115), and at the tree stage of ff991aa
+  the flow's setup repair ended on ``accept_sector_pairs[110]`` at -41.5 ps
+  after 94 minutes; the compare of 43 bits took six levels, 281 to 289 ps at
+  SS, behind 170 ps of the pins' fan-out (run record Top tree shape and the
+  request inputs). In the top's synthesis at SS without wires the input stage
+  goes from 789.7 to 705.6 ps and the match stage's worst, to ``entry_group``,
+  from 668.1 to 676.0 ps. No cycle is added, so the hit latency stays 10
+  cycles; a Yosys proof finds every output of the coalescer equal to that of
+  ff991aa in every cycle (``make proof-pair-parts``), for 240 more registers
+  (0.65% more cell area in the top's synthesis).
 - Each reset synchronizer gives its reset port in place of its output while
   ``test_mode`` is 1 (Clocks, resets and modes, section Resets). Reason: the
   scan shift simulation of the routed top found the synchronizers' four

@@ -508,6 +508,37 @@ mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
 reads it. The draw follows the text of each expression, so it moves when the
 RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
+Draw on 4741a91
+~~~~~~~~~~~~~~~
+
+The RTL of 4741a91 registers the coalescer's lane-pair compares in four parts.
+``make bench NUM_CORES=3`` (lock, design, bench, coverage and mutants) passed
+on it: the twelve runs with the bench's figures unchanged (hit latency 10
+cycles), coverage 100%, and the mutants check in 15 min 4 s at three workers,
+28 of 30 over all modules (one set aside by the check's rule) and 16 of 20 in
+control logic (one more proved equivalent). The draw over all modules moved
+with the RTL; its survivors are two that earlier draws found, and the
+control draw's four are those of the draw on 453bf24.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - status
+   * - bit 0 of the state constant inverted in the tag clear's ``invalidate_busy``
+     - proved by ``tb/proofs/clear_status.sh``, as in the draw on 5b41d46 below
+   * - ``gate_reset || pipeline_work`` stuck at 1 in the pipeline gate's enable
+     - as in the draw on 453bf24 below: no change at the ports in any run, not proved for all inputs
+   * - ``stores_done`` no longer held
+     - as in the draw on 49766a3 below
+   * - reset term of the clock gate of fill buffer entry 0 in partition 0
+     - as in the draw on 49766a3 below
+   * - ``stage_valid[2]`` stuck at 1 as the load condition of the return slot's last ``stage_kind``
+     - proved by ``tb/proofs/return_slot.sh``, as in the draw on 49766a3 below
+   * - ``gate_reset`` stuck at 1 in the fill input's gate enable
+     - proved by ``tb/proofs/fill_gate.sh``, as in the draw on e74bdf1 below
+
 Draw on 453bf24
 ~~~~~~~~~~~~~~~
 

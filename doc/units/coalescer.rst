@@ -66,11 +66,15 @@ Match stage
 -----------
 
 Every pair of the 16 lanes is compared in the request's own cycle, from the
-pins, and the accept register keeps two bits per pair. Two lanes are in the
-same line when bits ``[47:7]`` of their virtual addresses are equal, and in the
-same sector when bits ``[47:5]`` are equal. The compares take about a
-third of the cycle, which the match cycle cannot spare ahead of the group
-choice. In the match cycle the match logic works from these registered bits and
+pins, and the accept register keeps four bits per pair: the compares of bits
+``[47:34]``, ``[33:20]`` and ``[19:7]`` of the two virtual addresses and of
+bits ``[6:5]``. Two lanes are in the same line when bits ``[47:7]`` of their
+virtual addresses are equal, the AND of the first three bits, and in the same
+sector when bits ``[47:5]`` are equal, the AND of all four. The compares take
+about a quarter of the cycle behind the pins' fan-out, which the match cycle
+cannot spare ahead of the group choice. In four parts, the input cycle holds
+an XNOR and a 14-input AND for each part (three levels of AND in the top's
+synthesis of 4741a91), and the match cycle one AND. In the match cycle the match logic works from these registered bits and
 from bits ``[8:2]`` of each lane's address. Two lanes are on the same word when
 they share a sector and bits ``[4:2]``. Each sector has a leader, its
 lowest-numbered active lane. Two different sectors conflict in a load when they
@@ -217,6 +221,16 @@ through a macro or the partition's model.
      - coalescer registers to the store buffer's registered group bytes
      - 15 levels, 710 ps
      - 13 levels, 601 ps
+
+The compares in four parts (4741a91, the RTL since) were timed the same way
+in the top's synthesis of that commit, against that of ff991aa with one line
+and one sector bit a pair: the request pins to the accept register go from 8
+levels and 789.7 ps to 6 levels and 705.6 ps, the accept register to
+``entry_group`` from 14 levels and 668.1 ps to 15 levels and 676.0 ps, to
+``entry_conflict`` from 12 levels and 562.8 ps to 12 levels and 609.4 ps, and
+to ``entry_win`` from 9 levels and 415.4 ps to 12 levels and 535.7 ps (levels
+count the cells after the launching register or pin;
+``scripts/logic_depth.tcl`` in OpenROAD on each commit's ``1_synth.odb``).
 
 Configuration registers
 -----------------------
