@@ -29,48 +29,32 @@ test: flow-kit
 	for log in proofs bench early_top partition; do echo "=== $$log"; tail -n 30 $(TEST_LOGS)/$$log.log; done; \
 	exit $$status
 
-# the proofs for three survivors of the mutants check, and their bad inputs, which the proofs must not pass
+# a proof script $(1), run as it is and then on its bad input $(2), which it must
+# not pass; $(3) names the proof in the messages
+define proof_and_bad_input
+	$(1)
+	if $(1) $(2); then \
+	  echo "proofs: $(3) passed its bad input"; exit 1; \
+	else \
+	  echo "proofs: $(3) failed on its bad input, as it must"; \
+	fi
+endef
+
+# the proofs for three survivors of the mutants check
 proofs:
-	tb/proofs/return_slot.sh
-	if tb/proofs/return_slot.sh tests/cases/return_slot_kind_early.sed; then \
-	  echo "proofs: the return slot's proof passed its bad input"; exit 1; \
-	else \
-	  echo "proofs: the return slot's proof failed on its bad input, as it must"; \
-	fi
-	tb/proofs/clear_status.sh
-	if tb/proofs/clear_status.sh tests/cases/clear_reset_busy.sed; then \
-	  echo "proofs: the tag clear's proof passed its bad input"; exit 1; \
-	else \
-	  echo "proofs: the tag clear's proof failed on its bad input, as it must"; \
-	fi
-	tb/proofs/fill_gate.sh
-	if tb/proofs/fill_gate.sh tests/cases/fill_gate_rotate_free.sed; then \
-	  echo "proofs: the fill input's proof passed its bad input"; exit 1; \
-	else \
-	  echo "proofs: the fill input's proof failed on its bad input, as it must"; \
-	fi
+	$(call proof_and_bad_input,tb/proofs/return_slot.sh,tests/cases/return_slot_kind_early.sed,the return slot's proof)
+	$(call proof_and_bad_input,tb/proofs/clear_status.sh,tests/cases/clear_reset_busy.sed,the tag clear's proof)
+	$(call proof_and_bad_input,tb/proofs/fill_gate.sh,tests/cases/fill_gate_rotate_free.sed,the fill input's proof)
 
 # the issue stage, fill input and miss table against the RTL before their timing
-# restructure, and its bad input, which the proof must not pass; not part of test,
-# since it names the commit before the restructure
+# restructure; not part of test, since it names the commit before the restructure
 proof-unchanged-ports:
-	tb/proofs/unchanged_ports.sh
-	if tb/proofs/unchanged_ports.sh tests/cases/fill_hold_offered_ignored.sed; then \
-	  echo "proofs: the unchanged-ports proof passed its bad input"; exit 1; \
-	else \
-	  echo "proofs: the unchanged-ports proof failed on its bad input, as it must"; \
-	fi
+	$(call proof_and_bad_input,tb/proofs/unchanged_ports.sh,tests/cases/fill_hold_offered_ignored.sed,the unchanged-ports proof)
 
 # the coalescer with its lane-pair compares in four parts against the RTL before
-# that change, and its bad input, which the proof must not pass; not part of test,
-# since it names the commit before the change
+# that change; not part of test, since it names the commit before the change
 proof-pair-parts:
-	tb/proofs/pair_parts.sh
-	if tb/proofs/pair_parts.sh tests/cases/pair_parts_bit_lost.sed; then \
-	  echo "proofs: the pair-parts proof passed its bad input"; exit 1; \
-	else \
-	  echo "proofs: the pair-parts proof failed on its bad input, as it must"; \
-	fi
+	$(call proof_and_bad_input,tb/proofs/pair_parts.sh,tests/cases/pair_parts_bit_lost.sed,the pair-parts proof)
 
 bench:
 	$(SIGNOFF) run signoff/erne_l1d.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/bench
