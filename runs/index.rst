@@ -551,3 +551,33 @@ typical view only, so every figure through them is an estimate.
      - 0
      - 14,179 um2 die
      - partition-signoff.rst
+   * - top, tree shape probes (static H-tree levels) on a copy of the placement, no timing repair
+     - ff991aa (partition's tree-stage views)
+     - tree stage without repair
+     - -212.2 ps (v0) against -247.4 ps (static levels), placement parasitics
+     - -27.1 ns (v0)
+     - -65.2 ps (v0)
+     - --
+     - --
+     - --
+     - top-tree-probe.rst
+   * - top, rebuilt on the partition's final views, flow of 575c1ac
+     - ff991aa
+     - global route
+     - -41.5 ps after the tree (34 endpoints); -90.0 ps after the global route's repair (flow)
+     - -7.0 ns (global route)
+     - +5.5 ps after the tree (5,700 hold buffers)
+     - 51
+     - --
+     - --
+     - top-tree-probe.rst
+   * - top, lane-pair compares in four parts
+     - 4741a91
+     - global route
+     - -33.3 ps after the tree (25 endpoints); -58.8 ps after the global route's repair (flow, 96 endpoints)
+     - -1.3 ns (global route)
+     - -23.6 ps after the tree (5,960 hold buffers)
+     - 47
+     - --
+     - 15,844 um2 of cells synthesized (15,741 on ff991aa)
+     - top-tree-probe.rst

@@ -69,7 +69,9 @@ Closed:
   +40.4 ps at SS and +2.2 ps at FF, DRC, LVS, routing, electrical, IR drop
   0.32%, power, equivalence, rtl, gate-level bench, coverage, mutants among
   them) ([record](runs/partition-signoff.rst)). Its scan chains shift through
-  on the repaired netlist of eae1a00.
+  on the repaired netlist of eae1a00. After the build machine was replaced
+  again it was rebuilt from an empty build folder and signed off on ff991aa
+  (SIGNOFF PASS, 29 checks, the same figures).
 - The four-state check on the top's synthesized netlist of 49766a3. Its
   four-state run has unknown control outputs from the cell models' handling of
   a register without reset, and the runs with every register starting at 0 and
@@ -103,6 +105,22 @@ Open, each listed in `signoff/pending`:
   had left the kept port buffers with no supply nets; the global route stage
   joins them since 575c1ac. The 30 um clusters and buffers every 40 um left
   the tree's long nets as they were (47 clock nets over 60 um).
+- Since 4741a91 the coalescer registers each lane pair's address compare in
+  four parts of at most 14 bits, joined by one AND in the match stage (RTL
+  freeze, in the specification): the request pins to the accept register go
+  from 789.7 to 705.6 ps in the top's synthesis at SS without wires. At the
+  tree stage, against the same flow on ff991aa (one placement each, not
+  routed), the setup repair ended at -33.3 ps on 25 endpoints in 55 minutes
+  against -41.5 ps on 34 endpoints in 94 minutes, and the pair compares are no
+  longer the worst class; hold was left at -23.6 ps at the parts' registers
+  for the repair stage, against +5.5 ps. After the global route's repair
+  setup is at -58.8 ps on 96 endpoints against -90.0 ps on 322 (overflow 47
+  against 51); neither is routed in detail. Deeper H-tree levels
+  (`-num_static_layers 3`) did not reach the register tree that stops after
+  one level and made the port skew and long clock nets worse, so the tree is
+  unchanged ([record](runs/top-tree-probe.rst)). The bench, coverage and the
+  mutant check (28 of 30, 16 of 20) pass on it, and a Yosys proof finds the
+  coalescer's outputs equal to those of ff991aa (`make proof-pair-parts`).
 - Earlier layouts, for their history: the top of 49766a3 (flow cc3fc4d, built
   on the partition's tree-stage views) was signed off with SIGNOFF FAIL
   ([record](runs/top-signoff.rst)).
@@ -187,17 +205,17 @@ Open, each listed in `signoff/pending`:
   at FF up to 67 ps better than flat ([record](runs/top-signoff-2.rst)); figures
   of the top's sign-off at those ports are estimates until it is timed flat.
 
-The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with twelve later
+The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with thirteen later
 changes listed there with their reasons: the root clock gate enables (49766a3),
 the three registered setup cones of the routed top's sign-off (9702440,
 1c015a6, 894282f), four changes for the misses of the top's tree stage on
 the final views (efd7afe, 893a21a, 04267ef, 5b41d46), the removal of the
 partition's unread input and of a duplicate register (e74bdf1), the reset
 synchronizers' test bypass (99c6159), the coalescer's lane grouping from
-registered pair compares (e1f3cc0) and the fill choice's registered slot holds
-(453bf24). The frozen RTL's top is routed in detail on c2b306e (global route 1c713a7) and signed off as routed, with SIGNOFF FAIL, before its repair stage. The partition is
-signed off (SIGNOFF PASS on fa8628b, and again on a23eae3 and on 71cbef7,
-each after a rebuild from an empty build folder); the top is not.
+registered pair compares (e1f3cc0), the fill choice's registered slot holds
+(453bf24) and the pair compares in four parts (4741a91). The frozen RTL's top is routed in detail on c2b306e (global route 1c713a7) and signed off as routed, with SIGNOFF FAIL, before its repair stage. The partition is
+signed off (SIGNOFF PASS on fa8628b, and again on a23eae3, 71cbef7 and
+ff991aa, each after a rebuild from an empty build folder); the top is not.
 
 ## Tools
 
