@@ -5,7 +5,8 @@ VIEWS = $(FLOW_BUILD)/views
 VIEWS_SIGNOFF = $(FLOW_BUILD)/signoff
 
 # final database of each level, without its extension
-VIEWS_TOP_VARIANT ?= base
+# The top, as the partition, is signed off as repaired on its routed database (eco variant).
+VIEWS_TOP_VARIANT ?= eco
 views_variant_erne_l1d_part = eco
 views_variant_erne_l1d = $(VIEWS_TOP_VARIANT)
 views_final = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(views_variant_$(1))/6_final

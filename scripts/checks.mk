@@ -5,7 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECKS_DIR = $(BUILD)/checks
 CHECKS_SIGNOFF ?= $(BUILD)/signoff
 CHECKS_STAGE ?= 6_final
-CHECKS_VARIANT ?= base
+# the top as signed off: repaired on its routed database (eco variant)
+CHECKS_VARIANT ?= eco
 CHECKS_PART_VARIANT ?= eco
 CHECKS_PART_ODB = $(BUILD)/erne_l1d_part/results/asap7/erne_l1d_part/$(CHECKS_PART_VARIANT)/$(CHECKS_STAGE).odb
 CHECKS_TOP_ODB = $(BUILD)/erne_l1d/results/asap7/erne_l1d/$(CHECKS_VARIANT)/$(CHECKS_STAGE).odb
