@@ -827,6 +827,24 @@ moved as a whole by an offset of its own, in steps of 1.296 um (at most 7.1 um
 in x and 1.9 um in y), so that the trees' trunks take tracks of their own; the
 top's global route then ends with no overflow (run record Top route).
 
+The tree builder ends its H-tree when a branch point has at most 15 sinks
+and joins them to it by one net with no buffer; its buffers every 40 um are
+on the H-tree's own segments only. The register tree of the root with no
+inferred gate stopped after one level, each half driving its leaf buffers
+over about 150 um, and on the global route of 4741a91 its far leaf came
+190 ps after the driver at FF, which left hold at -232.5 ps at the
+configuration registers before any repair. Each clock net with a sink more
+than 45 um from its driver is therefore split once the SRAM clock buffers
+are on the tree: its sinks are grouped within 15 um, and every group is
+driven through the same number of BUFx12f, one for each 40 um to the
+farthest group, laid along the path to the group's centre; the other nets
+below the same parent take the same number of stages. On the same global
+route without repair this took the registers' clock arrivals from a spread
+of 276.6 ps to 169.9 ps at SS (235.1 to 111.3 ps at FF), the port registers
+over 50 ps from the mean from 46 to 4, and hold from -232.5 to -52.3 ps,
+with 443 buffers (run record Top long clock nets split, judged at global
+route).
+
 The top is built on the partition's final views, written from its repaired
 routed database. Built on the views of the partition's tree database, so that it
 need not wait for the partition's route, the top's grid was made around an

@@ -244,7 +244,7 @@ flow-erne_l1d_part-abstract: flow-erne_l1d_part-$(flow_abstract_stage_$(FLOW_ABS
 # its tree and timing repair from the timing views (placement reads the views of
 # its time and is not run again for new ones)
 erne_l1d_floorplan_inputs = $(FLOW_ABSTRACT)/erne_l1d_part.lef flow/erne_l1d/port_regions.tcl flow/port_registers.tcl
-erne_l1d_cts_inputs = $(FLOW_ABSTRACT)/erne_l1d_part_slow.lib $(FLOW_ABSTRACT)/erne_l1d_part_fast.lib flow/erne_l1d/pre_cts.tcl flow/erne_l1d/post_cts.tcl flow/erne_l1d/gate_clocks.tcl flow/erne_l1d/port_nets.tcl
+erne_l1d_cts_inputs = $(FLOW_ABSTRACT)/erne_l1d_part_slow.lib $(FLOW_ABSTRACT)/erne_l1d_part_fast.lib flow/erne_l1d/pre_cts.tcl flow/erne_l1d/post_cts.tcl flow/erne_l1d/split_clocks.tcl flow/erne_l1d/gate_clocks.tcl flow/erne_l1d/port_nets.tcl
 flow-erne_l1d-floorplan: flow-erne_l1d_part-abstract
 
 # each check of the flow on its bad inputs under tests/cases, which it must fail

@@ -48,3 +48,14 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_L
 # repair on a port net kept dont_touch, and was not repeated.)
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 40
+
+# long clock nets (flow/erne_l1d/split_clocks.tcl)
+# Each clock net with a sink more than 45 um from its driver is split into
+# groups of sinks within 15 um, each driven through one buffer for every 40 um
+# to the farthest group, and the other nets below the same parent take the same
+# stages.
+export CLOCK_SPLIT_DISTANCE = 45
+export CLOCK_SPLIT_RADIUS = 15
+export CLOCK_SPLIT_STEP = 40
+export CLOCK_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_SPLIT_SIBLINGS = 1

@@ -78,10 +78,12 @@ foreach name [lsort $gates] {
 }
 puts "cts: $moved clock buffers moved with their root gates' trees"
 
-# inferred clock gates
-# The shared script below reads the constraints with the tree built and then
-# repairs. The inferred gates must be on the mean arrival before that repair, so
-# the repair is wrapped to run gate_clocks.tcl first.
+# long clock nets and inferred clock gates
+# The shared script below hangs the SRAM clock pins on the tree, reads the
+# constraints with the tree built and then repairs. The long clock nets are
+# split once the SRAM clock buffers are on them (split_clocks.tcl), and the
+# inferred gates must be on the mean arrival before the repair, so the repair
+# is wrapped to run both first.
 #
 # Setup and hold are repaired in two calls. Setup repair is bounded by
 # FLOW_REPAIR_ARGS (cts.mk); in one call the same bound of 300 iterations ended
@@ -128,6 +130,7 @@ proc ::port_hold_chains {} {
 
 rename ::repair_timing_helper ::repair_timing_helper_stock
 proc ::repair_timing_helper {args} {
+  source [file join $::env(PROJECT_ROOT) flow erne_l1d split_clocks.tcl]
   source [file join $::env(PROJECT_ROOT) flow erne_l1d gate_clocks.tcl]
   estimate_parasitics -placement
   ::repair_timing_helper_stock -setup {*}$args
