@@ -581,3 +581,33 @@ typical view only, so every figure through them is an estimate.
      - --
      - 15,844 um2 of cells synthesized (15,741 on ff991aa)
      - top-tree-probe.rst
+   * - partition, signed off again beside the top's detailed route
+     - ff991aa (commit a47a84a)
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +40.4 ps
+     - 0
+     - +2.2 ps
+     - 0
+     - 0
+     - 14,179 um2 die
+     - partition-signoff.rst
+   * - top, lane-pair compares in four parts, routed in detail (not repaired)
+     - 4741a91 (commit a47a84a)
+     - detailed route, stream, sign-off's extraction
+     - -91.2 ps (own timing with sign-off's SPEF)
+     - -14.6 ns
+     - -162.9 ps (``u_config``, below unbuffered clock nets)
+     - 47 (global route)
+     - 0 (router)
+     - --
+     - top-route-5.rst
+   * - top, long clock nets split, global route without repair (s0 against s2)
+     - 4741a91
+     - global route
+     - -313.8 ps (s0), -415.5 ps (s2), no repair
+     - -63.4 ns (s0), -90.1 ns (s2)
+     - -232.5 ps (s0), -52.3 ps (s2)
+     - 43 (s0), 49 (s2)
+     - --
+     - --
+     - top-clock-split.rst

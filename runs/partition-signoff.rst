@@ -132,3 +132,19 @@ Its figures are those of fa8628b, a23eae3 and 71cbef7 (setup +40.4 ps at SS,
 hold +2.2 ps at FF, power 40.672 mW, 12,792 timed endpoints, die 14,179 um2),
 so runs/signoff.csv is unchanged; the partition's flow and RTL files are those
 of 2c633fd.
+
+Run again on a47a84a
+--------------------
+
+On the same build folder as ff991aa's (the partition's flow and RTL files
+unchanged, every stage up to date by its content stamps),
+``signoff run signoff/erne_l1d_part.toml -j 4 --out build/signoff/erne_l1d_part``
+in a clean worktree of a47a84a, beside the top's detailed route:
+
+.. code-block:: text
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS erne_l1d_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures (setup 40.434 ps, hold 2.246 ps, 40.672 mW, 12,792
+timed endpoints).

@@ -74,9 +74,10 @@ Detailed route and final stage (575c1ac)
 - The final stage (fill, report, stream) wrote the GDS with the
   partitions' streams merged, and ``scripts/check_withdrawn.sh`` found no
   withdrawn macro in its 28 files.
-- The layout picture of the routed top is ``erne_l1d_routed.png`` in this
+- The layout picture of the routed top was ``erne_l1d_routed.png`` in this
   folder (``flow/picture.tcl`` on the final database, reduced to 560
-  pixels).
+  pixels) until the route of 4741a91 replaced it (runs record Top of 4741a91
+  routed in detail, before its repair stage).
 
 Sign-off's checks of the layout (575c1ac)
 -----------------------------------------

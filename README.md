@@ -12,8 +12,8 @@ partition, `erne_l1d_part`, around the top level `erne_l1d`, with 16
 
 ![routed top](runs/erne_l1d_routed.png) ![routed partition](runs/erne_l1d_part_routed.png)
 
-The top as routed on 575c1ac, before its repair stage
-([record](runs/top-route-4.rst)), and the signed-off partition.
+The top of 4741a91 as routed with the flow of a47a84a, before its repair stage
+([record](runs/top-route-5.rst)), and the signed-off partition.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -71,7 +71,8 @@ Closed:
   them) ([record](runs/partition-signoff.rst)). Its scan chains shift through
   on the repaired netlist of eae1a00. After the build machine was replaced
   again it was rebuilt from an empty build folder and signed off on ff991aa
-  (SIGNOFF PASS, 29 checks, the same figures).
+  (SIGNOFF PASS, 29 checks, the same figures), and again on a47a84a with the
+  same build folder (SIGNOFF PASS, 29 checks).
 - The four-state check on the top's synthesized netlist of 49766a3. Its
   four-state run has unknown control outputs from the cell models' handling of
   a register without reset, and the runs with every register starting at 0 and
@@ -121,6 +122,21 @@ Open, each listed in `signoff/pending`:
   unchanged ([record](runs/top-tree-probe.rst)). The bench, coverage and the
   mutant check (28 of 30, 16 of 20) pass on it, and a Yosys proof finds the
   coalescer's outputs equal to those of ff991aa (`make proof-pair-parts`).
+- That top of 4741a91 was routed in detail with no violation (a47a84a's flow,
+  4 h 26 min at 12 threads, 32 passes) and streamed, and sign-off's
+  extraction was run on it; its repair stage and sign-off have not run. The
+  project's own timing with that extraction, before repair: setup -91.2 ps
+  at SS (TNS -14.6 ns), hold -162.9 ps at FF at the configuration registers,
+  the top's registers clocked over 246.1 ps at SS and 45 port registers over
+  50 ps from the mean ([record](runs/top-route-5.rst)). The hold miss and
+  most of the spread come from the tree builder's unbuffered nets below its
+  last H-tree level (up to 159 um). The flow now splits every clock net with
+  a sink more than 45 um from its driver into groups driven through buffers
+  every 40 um (`flow/erne_l1d/split_clocks.tcl`); on the same global route
+  without repair the spread went from 276.6 to 169.9 ps at SS, the port
+  registers over 50 ps from 46 to 4, and hold from -232.5 to -52.3 ps, while
+  setup before repair went from -313.8 to -415.5 ps. No layout of that flow
+  is routed yet ([record](runs/top-clock-split.rst)).
 - Earlier layouts, for their history: the top of 49766a3 (flow cc3fc4d, built
   on the partition's tree-stage views) was signed off with SIGNOFF FAIL
   ([record](runs/top-signoff.rst)).
