@@ -88,13 +88,23 @@ with_output_to_variable slews {
 }
 set slew_nets [dict create]
 # A violator is an instance pin or, where the port's own net is over the limit
-# (tlb_resp_valid on the routed top of c2b306e), a port.
+# (tlb_resp_valid on the routed top of c2b306e), a port. A register's pin is
+# found with its name's brackets escaped; a partition's bus pin only by its
+# bus index (u_part0/cmd_lane_word[6] on the routed top of 4741a91, where the
+# escaped name matched nothing).
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
   set object [get_pins -quiet [string map {\[ \\[ \] \\]} $pin]]
+  if {![llength $object]} {
+    set object [get_pins -quiet $pin]
+  }
   if {[llength $object]} {
     set net [get_nets -of_objects $object]
   } else {
-    set net [get_nets [string map {\[ \\[ \] \\]} [[[$block findBTerm $pin] getNet] getName]]]
+    set port [$block findBTerm $pin]
+    if {$port eq "NULL"} {
+      utl::error FLW 963 "slew violator $pin is neither a pin nor a port"
+    }
+    set net [get_nets [string map {\[ \\[ \] \\]} [[$port getNet] getName]]]
   }
   if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
     dict set slew_nets [get_full_name $net] $net
