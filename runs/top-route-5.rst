@@ -66,11 +66,46 @@ below the long unbuffered nets of ``clk_core_regs`` (runs record Top long
 clock nets split, judged at global route); then the uTLB, -78.6 ps at
 ``u_utlb.slot_stale`` (11) and -63.5 ps at ``tlb_ppn`` (144).
 
+Repair stage, started twice
+---------------------------
+
+``make flow-erne_l1d-eco NUM_CORES=6`` in the worktree of a47a84a read
+sign-off's extraction and the constraints and gave the figures of the table
+above in its first report:
+
+.. code-block:: text
+
+    eco signoff: slow min slack -136.3 ps at u_config.scratch[31]$_SDFFE_PN0P_/D
+    eco signoff: slow max slack -91.2 ps at u_fill_input.offered_match[0]$_SDFF_PN0_/D
+    eco signoff: slow 73 endpoints short of hold
+    eco signoff: fast min slack -162.8 ps at u_config.scratch[31]$_SDFFE_PN0P_/D
+    eco signoff: fast 369 endpoints short of hold
+
+It then stopped in its slew step (``invalid command name "NULL"``): the
+violator ``u_part0/cmd_lane_word[6]``, a bus pin of the partition's timing
+view, matched no pin by its escaped name, and the script took it for a port.
+f227a05 finds such a pin by its bus index and stops with the violator's name
+where neither matches; checked in an OpenROAD session on this database with
+five violators of the report and a name that is neither, which stopped with
+FLW-0963. Run again by hand as the stage's command with that script, the
+stage put a buffer on 238 of the nets over the slew limit, in the order of
+its report, and stopped on the 239th:
+
+.. code-block:: text
+
+    eco: slew buffer 239 on port_buffer_net_83542721, driven by port_buffer_83542725/Y (BUFx4_ASAP7_75t_R)
+    [ERROR RSZ-3003] insertBufferAfterDriver: Failed to insert buffer after driver for net port_buffer_net_83542721
+
+The net is driven by a buffer that the flow keeps at a port. The slew step
+does not yet treat such nets; the port chains, hold repair and routing of
+the stage have not run on this layout.
+
 Next
 ----
 
-- The repair stage on this database (``make flow-erne_l1d-eco``, which reads
-  the extraction above), then ``signoff run`` of the top in a clean worktree
+- The slew step of the repair stage on the nets of the kept port buffers,
+  then the repair stage on this database (``make flow-erne_l1d-eco``, which
+  reads the extraction above), then ``signoff run`` of the top in a clean worktree
   of a47a84a, with the partition's sign-off of the same commit (SIGNOFF PASS,
   29 checks, runs record Partition sign-off on fa8628b, section Run again on
   a47a84a).
