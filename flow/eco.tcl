@@ -125,6 +125,15 @@ dict for {name net} $slew_nets {
     replace_cell [get_cells -of_objects $driver] $::env(ECO_SLEW_DRIVER)
     continue
   }
+  # A buffer that the flow keeps at a port stays as it is, and the new buffer
+  # takes its loads instead: a buffer after the kept driver stopped the stage
+  # with RSZ-3003 (port_buffer_83542725 on the routed top of 4741a91).
+  if {[llength $driver] && [[sta::sta_to_db_inst [get_cells -of_objects $driver]] isDoNotTouch]} {
+    puts "eco: slew buffer $buffered on $name, before the loads of the kept $source"
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+      -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+    continue
+  }
   puts "eco: slew buffer $buffered on $name, driven by $source"
   insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net \
     -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
