@@ -96,9 +96,12 @@ its report, and stopped on the 239th:
     eco: slew buffer 239 on port_buffer_net_83542721, driven by port_buffer_83542725/Y (BUFx4_ASAP7_75t_R)
     [ERROR RSZ-3003] insertBufferAfterDriver: Failed to insert buffer after driver for net port_buffer_net_83542721
 
-The net is driven by a buffer that the flow keeps at a port. The slew step
-does not yet treat such nets; the port chains, hold repair and routing of
-the stage have not run on this layout.
+The net is driven by a buffer that the flow keeps at a port. Since 80c16dd the
+new buffer takes the loads of such a net instead, and the kept buffer stays
+as it is; checked in an OpenROAD session on this database, where the 16 loads
+of ``port_buffer_net_83542721`` moved to the new buffer's net. The stage has
+not been run again: its port chains, hold repair and routing have not run on
+this layout.
 
 Next
 ----
