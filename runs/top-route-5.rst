@@ -99,9 +99,24 @@ its report, and stopped on the 239th:
 The net is driven by a buffer that the flow keeps at a port. Since 80c16dd the
 new buffer takes the loads of such a net instead, and the kept buffer stays
 as it is; checked in an OpenROAD session on this database, where the 16 loads
-of ``port_buffer_net_83542721`` moved to the new buffer's net. The stage has
-not been run again: its port chains, hold repair and routing have not run on
-this layout.
+of ``port_buffer_net_83542721`` moved to the new buffer's net. Run again by
+hand with that script (80c16dd), the stage got through its repairs before the
+session ended; its routing had not ended and the repaired layout has no
+extraction or sign-off figures:
+
+.. code-block:: text
+
+    eco: 5 buffers at the inputs
+    [INFO RSZ-0046] Found 492 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4283 hold buffers.
+    eco repaired: slow min slack 35.1 ps at u_store_buffer.data[92]$_DFFE_PP_/SI
+    eco repaired: slow max slack -91.2 ps at u_fill_input.offered_match[0]$_SDFF_PN0_/D
+    eco repaired: fast min slack 8.0 ps at u_l2req_queue.queue_data[2][129]$_DFFE_PP_/SI
+    eco: 6400 nets routed again
+
+with 263 slew buffers, two of them before the loads of kept port buffers.
+These slacks time the new cells' nets by placement, the others by sign-off's
+extraction. Setup is not repaired by new cells in this stage.
 
 Next
 ----
