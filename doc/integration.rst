@@ -390,7 +390,7 @@ side has ended its tag clear. A shootdown that was pending during a
    * - ``fill_credit`` high on all four columns, three cycles each
      - 36th to 38th ``clk_core`` edges, taken by the L2
    * - ``mmu_ready`` high
-     - 17th ``clk_mmu`` edge
+     - 18th ``clk_mmu`` edge
 
 The release of the L2 side of both L2 ports is given in the section L2 ports.
 The testbench checks that no fill credit comes within 7 edges of the cache's

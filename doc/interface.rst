@@ -323,8 +323,9 @@ address, the higher-numbered lane wins. Two lanes that reach the same physical
 byte through different virtual addresses (synonyms) are applied in an order
 that is not specified. A store lane with an empty mask writes nothing and is
 still completed. Every store is written through to the L2 as one write per
-touched sector. A sector that only lanes with an empty mask touch may be sent
-as a write with an empty mask, which the L2 takes and applies as no change. A
+touched sector of its virtual addresses. A sector that only lanes with an empty
+mask touch may be sent as a write with an empty mask, which the L2 takes and
+applies as no change. A
 store lane whose page faults is completed as fault and sends nothing to the L2,
 so a sector in a faulting page is never written. A store hit also updates the
 cached copy. A store miss allocates nothing. The
@@ -363,13 +364,13 @@ including the cases below.
    * - fill and synonym invalidation on one tag word
      - the tag bank takes one access per cycle; the later access sees the earlier one's result
    * - configuration packet during traffic
-     - takes its own issue slot in request order and is answered ten cycles after acceptance when it is not held
+     - takes its own issue slot in request order and is answered ten cycles after acceptance when it is not held. It is held while an earlier request is in its issue, lookup or compare register, so a packet accepted one, two or three cycles after a request is answered 13, 12 or 11 cycles after its acceptance.
    * - load or store against a micro-TLB miss
      - waits in the replay queue for the answer; a fault answer completes its lanes as fault
    * - store through one virtual address to a line cached through a synonym address
      - the copy is invalidated before a later load of that tag bank looks the line up. A later store that meets the copy first updates it and is written through as well.
    * - two lines of one request in one tag bank, or two sectors in one partition
-     - the request is split over several cycles, and ``req_ready`` is low meanwhile
+     - the request is split over several cycles. The coalescer holds up to three requests and lowers ``req_ready`` only while all three places are taken.
 
 Hit latency
 ~~~~~~~~~~~
@@ -432,12 +433,18 @@ differ by up to 4 cycles, so each side sends its first credit no earlier than
 L2 TLB port
 -----------
 
-The cache sends one request per page that misses in its micro-TLB. Requests
-for a page already requested are merged. The L2 TLB answers each request
-exactly once, in the order of the requests, and sends no answer without a
+The cache sends one request per page that misses in its micro-TLB. A miss is
+merged with a request for the same page number whose answer is not yet
+installed, and with another miss to that number in the same cycle. A lookup
+that misses in the cycle in which its page's answer is installed sends a new
+request, which can leave after every request that needed the page has
+completed. An installed answer replaces every entry whose page overlaps its
+own, so each lookup is translated by one answer. The L2 TLB answers each
+request exactly once, in the order of the requests, and sends no answer without a
 request. At most 4 requests are
-outstanding. A fault answer installs an entry that completes the lanes that
-use it as fault, until the entry is flushed. The L2 TLB's side of the port
+outstanding. A fault answer installs an entry of the page size that
+``tlb_resp_size`` gives. That entry completes the lanes that use it as fault,
+until the entry is flushed. The L2 TLB's side of the port
 is in the ``clk_core`` domain and is reset by ``rst_core_n``, so that no answer
 to a request from before a reset arrives after it.
 
@@ -465,9 +472,9 @@ either.
 Configuration
 -------------
 
-A configuration request uses lane 0 only. Bits ``[7:2]`` of lane 0's address
-select the register, and a write takes lane 0's data. The other address bits
-are ignored and never translated. The reply is one beat of
+A configuration request has lane 0 alone active. Bits ``[7:2]`` of lane 0's
+address select the register, and a write takes lane 0's data. The other address
+bits are ignored and never translated. The reply is one beat of
 kind configuration reply that completes lane 0, with the register's value in
 lane 0's data for a read and zero for a write.
 
@@ -488,17 +495,17 @@ lane 0's data for a read and zero for a write.
      - ``CONTROL``
      - read, write
      - 0
-     - bit 0 ``INVALIDATE`` clears every line when written with 1 and reads 1 until the clear is done; bit 1 ``TLB_FLUSH`` flushes the micro-TLB when written with 1 and reads 0
+     - bit 0 ``INVALIDATE`` clears every line when written with 1. Requests accepted after the write wait until the clear is done, so they find no line valid, and this bit reads 0. Bit 1 ``TLB_FLUSH``, written with 1, empties the micro-TLB before the write's reply and drops the answers owed to requests sent before it, so requests accepted after the write use only later answers. It reads 0.
    * - 0x08
      - ``LOAD_HITS``
      - read, write
      - 0
-     - load sectors that hit; any write clears it
+     - load sectors that hit. Each load sector is counted once, here when it hits and in ``LOAD_MISSES`` when it takes a miss entry. A sector that waits in the replay queue is counted when it issues again, and a faulting sector is counted in neither. Any write clears it.
    * - 0x0C
      - ``LOAD_MISSES``
      - read, write
      - 0
-     - load sectors that missed; any write clears it
+     - load sectors that take a miss entry (allocate, add a read or join). Any write clears it.
    * - 0x10
      - ``SCRATCH``
      - read, write
@@ -511,11 +518,14 @@ Resets
 ------
 
 ``rst_core_n`` resets the ``clk_core`` domain alone. The cache drops every
-request in flight, clears every tag row, empties the micro-TLB, frees the miss
-table and the fill buffers, and forgets its L2 credits. ``req_ready`` stays low
-until the tag clear is done, and the first request can be accepted at the
-first edge at which ``req_ready`` is high. A shootdown that was pending during
-the reset is acknowledged after the tag clear.
+request in flight, including the L2 writes of stores already returned as store
+done. It clears every tag row, empties the micro-TLB, frees the miss table and
+the fill buffers, and forgets its L2 credits. ``req_ready`` stays low until the
+tag clear is done, and the first request can be accepted at the first edge at
+which ``req_ready`` is high. ``mmu_ready`` can be high at up to four
+``clk_mmu`` edges after ``rst_core_n`` is asserted, and is then low until the
+tag clear is done. A shootdown that was pending during the reset, or taken at
+one of those edges, is acknowledged after the tag clear.
 
 ``rst_mmu_n`` resets the ``clk_mmu`` domain alone and returns the shootdown
 handshake to idle. A shootdown that was transferred and not yet acknowledged
