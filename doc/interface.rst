@@ -444,7 +444,7 @@ request exactly once, in the order of the requests, and sends no answer without 
 request. At most 4 requests are
 outstanding. A fault answer installs an entry of the page size that
 ``tlb_resp_size`` gives. That entry completes the lanes that use it as fault,
-until the entry is flushed. The L2 TLB's side of the port
+until the entry is flushed or an answer whose page overlaps it replaces it. The L2 TLB's side of the port
 is in the ``clk_core`` domain and is reset by ``rst_core_n``, so that no answer
 to a request from before a reset arrives after it.
 

@@ -502,6 +502,10 @@ Ordering cases
      - resolution
    * - A request translated before a shootdown reaches the miss table after the fence.
      - The fence waits until every request translated before the micro-TLB flush has passed the compare. Replayed requests are translated again.
+   * - A request translated again after the flush makes a miss entry in the page, with a way's valid sectors recorded, before the walk clears that way.
+     - The fence stays up until the acknowledge, so the entry is fenced and its fill leaves every sector invalid.
+   * - The tables change between two L2 TLB requests for one page, and both answers are installed.
+     - An install invalidates every micro-TLB entry that its page overlaps, so a lookup is translated by one answer.
    * - A fill is in the fill buffer but not yet written when the fence is raised.
      - A fill operation chosen after the fence leaves its sector invalid. One chosen before it writes its tag before the walk reads that row.
    * - A store meets a sector whose fill is in flight.
@@ -562,9 +566,9 @@ the steps below and then raises its acknowledge.
    * - 3
      - wait until the stages that hold translations from before the flush have drained (a request translated at edge 3 reaches the miss table at edge 4)
    * - 4
-     - fence for one cycle, which sets the fence bit of every miss-table entry whose line lies in the page
+     - raise the fence until the acknowledge, which sets the fence bit of every miss-table entry whose line lies in the page, and of every entry made in the page later
    * - 5
-     - starting at least two cycles after the fence, walk the 32 rows with the four banks in parallel, visit each set whose filter has the page's bit, and invalidate every way whose tag lies in the page
+     - starting at least two cycles after the fence is raised, walk the 32 rows with the four banks in parallel, visit each set whose filter has the page's bit, and invalidate every way whose tag lies in the page
    * - 6
      - wait until every write of the stores counted in step 1 has been sent on ``l2req_`` and the micro-TLB owes no answer from before the flush
    * - 7
@@ -1306,6 +1310,24 @@ Changes after the freeze:
   through a mux that the flow adds (Scan), and the bypass keeps the domain's
   reset under the port's control in test, where the synchronizer's stages hold
   scan data. ``test_mode`` is 0 in functional mode, so nothing changes there.
+- The shootdown controller holds ``fence_valid`` from the fence until the
+  acknowledge, in place of one cycle (Translation, shootdown and L2 requests,
+  section Shootdown). Reason: a failing test. A load of a page that stays
+  mapped across its shootdown, translated again after the flush, made its miss
+  entry after the fence with the way's valid sectors recorded. The walk then
+  cleared the way, the entry's fill made the cleared sector valid again, and a
+  load after the acknowledge returned data from before the shootdown
+  (``test=shootdown``, the rounds of a page that stays mapped). The fence only
+  covers more entries during a shootdown, so the hit latency and the rates are
+  unchanged.
+- The micro-TLB invalidates, at each install, every valid entry whose page
+  overlaps the new entry's page (Translation, shootdown and L2 requests,
+  section Micro-TLB). Reason: a failing test. When the tables changed between
+  two L2 TLB requests for one page, both answers were installed, and the
+  lookup ORed their PPNs into a page that neither mapping names
+  (``test=tlb``, the rounds of two answers for one page, and the two misses
+  in one 2 MB page asked apart, each failing alone). The lookup path is
+  unchanged, so the hit latency and the rates are unchanged.
 
 .. include:: units/partition.rst
 

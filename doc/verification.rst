@@ -140,11 +140,11 @@ Runs
      - O4, L2, credit exhaustion with a full miss table
      - ``credit_loop_cycles``, ``single_column_fill_rate_pct``
    * - ``test=shootdown``
-     - shootdowns with misses in flight and their fills held, followed by loads to the old lines through a new mapping of the old page; fills released from 0 to 14 cycles after the transfer; stores to the page waiting for credits at the transfer; a store accepted before the transfer whose translation comes after the walk; a shootdown inside a stream of 400 store hits against two slow credits, which outruns the credits so that some write always waits, and whose acknowledge must come while the stream still runs; the same at full credit, with a walk that visits tag bank 0 in every row; a walk through all four tag banks of every row against store hits of sixteen sectors at full credit, with held fills released during the walk, which keeps ``l2req_`` busy with writes from the transfer to the acknowledge; an L2 TLB answer outstanding across the flush; a read in flight when its page is shot down, the page mapped again to the same physical page with new contents, and loads to that line right after the acknowledge while the fenced fill is held; a 64 KB page with a line in each of the 128 sets, whose old physical page is mapped again with new contents and read in every set after the acknowledge; a 64 KB and a 2 MB page
+     - shootdowns with misses in flight and their fills held, followed by loads to the old lines through a new mapping of the old page; fills released from 0 to 14 cycles after the transfer; stores to the page waiting for credits at the transfer; a store accepted before the transfer whose translation comes after the walk; a shootdown inside a stream of 400 store hits against two slow credits, which outruns the credits so that some write always waits, and whose acknowledge must come while the stream still runs; the same at full credit, with a walk that visits tag bank 0 in every row; a walk through all four tag banks of every row against store hits of sixteen sectors at full credit, with held fills released during the walk, which keeps ``l2req_`` busy with writes from the transfer to the acknowledge; an L2 TLB answer outstanding across the flush; a read in flight when its page is shot down, the page mapped again to the same physical page with new contents, and loads to that line right after the acknowledge while the fenced fill is held; a 64 KB page with a line in each of the 128 sets, whose old physical page is mapped again with new contents and read in every set after the acknowledge; a 64 KB and a 2 MB page; twelve shootdowns of pages that stay mapped, each with a line's sector 0 valid and a load of its sector 1 offered 0 to 33 cycles after the transfer, so that some are translated again after the flush and miss before the walk clears the line's row, with the fill held past the acknowledge and sector 0 read after it
      - L4, R3, request translated before the fence, buffered fill, stores before the acknowledge
      - ``ack_writes_max``
    * - ``test=tlb``
-     - 24 pages in turn against the 16-entry micro-TLB; 64 KB and 2 MB pages alone and mixed with 4 KB pages in one request; unmapped and faulting pages, whole and in part, for loads and stores; 16 missing pages in one request against a slow L2 TLB; a fault answer still owed at ``TLB_FLUSH``, after which the page is mapped; the store miss through a synonym of the design review (virtual 0x10000 and 0x21000 on physical 0x40000) with loads one to four cycles later and the micro-TLB cold or warm; the same store while the copy waits for a fill of another sector; a load waiting for its translation and a store to the same word one cycle later, and the reverse; the sequences of ``model_stale_fill_row.txt``, ``model_fill_after_probe.txt`` and ``model_empty_tag.txt``; four synonyms of one physical page; two store misses to one line through different synonyms, one to four cycles apart and behind another store's probe, the first through the set that holds another sector of the line or whose allocation waits for its fill, then a load of that sector through the first set; a store miss whose probe job waits third in the queue, a fill that makes its line valid in that store's set, then a store miss to the filled sector through another set one to three cycles later, with the fill released from two cycles before to five cycles after the first store
+     - 24 pages in turn against the 16-entry micro-TLB; 64 KB and 2 MB pages alone and mixed with 4 KB pages in one request; unmapped and faulting pages, whole and in part, for loads and stores; 16 missing pages in one request against a slow L2 TLB; a fault answer still owed at ``TLB_FLUSH``, after which the page is mapped; the store miss through a synonym of the design review (virtual 0x10000 and 0x21000 on physical 0x40000) with loads one to four cycles later and the micro-TLB cold or warm; the same store while the copy waits for a fill of another sector; a load waiting for its translation and a store to the same word one cycle later, and the reverse; the sequences of ``model_stale_fill_row.txt``, ``model_fill_after_probe.txt`` and ``model_empty_tag.txt``; four synonyms of one physical page; two store misses to one line through different synonyms, one to four cycles apart and behind another store's probe, the first through the set that holds another sector of the line or whose allocation waits for its fill, then a load of that sector through the first set; a store miss whose probe job waits third in the queue, a fill that makes its line valid in that store's set, then a store miss to the filled sector through another set one to three cycles later, with the fill released from two cycles before to five cycles after the first store; after ``TLB_FLUSH``, 16 loads of four missing pages in four tag banks, with the page asked last answered 2 to 17 cycles after its request and mapped elsewhere once asked, so that a replay's lookup that misses at its answer's install asks for it again (at least one round must), then a load of that page; two misses in one 2 MB page asked for on consecutive cycles with the page mapped elsewhere between the two requests, then a load through both
      - L4, R1, synonym invalidation and fence, replay order, queued store probe jobs
      -
    * - ``test=config``

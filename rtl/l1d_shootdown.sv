@@ -289,8 +289,10 @@ module l1d_shootdown
         abandoned <= 1'b1;
       end
 
+      // The fence stays up until the acknowledge, because a request translated again after the flush can make a
+      // miss entry in the page before the walk clears its way, and that entry's fill would revive the cleared sectors.
       tlb_flush <= state_next == FLUSH;
-      fence_valid <= state_next == FENCE;
+      fence_valid <= state_next inside {FENCE, GAP, WALK, WALK_END, WAIT};
       core_acknowledge <= state_next == ACKNOWLEDGE;
       core_busy <= (state_next != IDLE) | clear_busy;
     end

@@ -80,6 +80,7 @@ module l1d_utlb
   logic [PPN_BITS-1:0]         miss_page [PORTS];
 
   // answer install
+  logic [PPN_BITS-1:0]         head_vpn;
   logic                        answer_use;
   logic                        answer_drop;
   logic                        install;
@@ -151,6 +152,22 @@ module l1d_utlb
     end
   end
 
+  // entries whose page overlaps the answer's
+  // An answer can differ from an entry of the same page when the tables changed between two requests, and the
+  // lookup ORs the PPNs of every matching entry, so an install drops every entry that its page overlaps.
+  logic                   answer_64k;
+  logic                   answer_2m;
+  logic [TLB_ENTRIES-1:0] overlap;
+
+  assign answer_64k = answer_size != PAGE_4K;
+  assign answer_2m = answer_size[1];
+
+  always_comb begin
+    for (int e = 0; e < TLB_ENTRIES; e++) begin
+      overlap[e] = page_match(head_vpn, entry_vpn[e], entry_page_64k[e] | answer_64k, entry_page_2m[e] | answer_2m);
+    end
+  end
+
   // entry install and flush
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,6 +177,7 @@ module l1d_utlb
       if (flush) begin
         entry_valid <= '0;
       end else if (install) begin
+        entry_valid <= entry_valid & ~overlap;
         entry_valid[replace_index] <= 1'b1;
       end
       if (install) begin
@@ -167,8 +185,6 @@ module l1d_utlb
       end
     end
   end
-
-  logic [PPN_BITS-1:0] head_vpn;
 
   always_comb begin
     head_vpn = '0;
@@ -187,8 +203,8 @@ module l1d_utlb
       if (answer_size[1]) begin
         entry_ppn[replace_index][8:4] <= '0;
       end
-      entry_page_64k[replace_index] <= answer_size != PAGE_4K;
-      entry_page_2m[replace_index] <= answer_size[1];
+      entry_page_64k[replace_index] <= answer_64k;
+      entry_page_2m[replace_index] <= answer_2m;
       entry_fault[replace_index] <= answer_fault;
     end
   end

@@ -1451,6 +1451,27 @@ module erne_l1d_tb;
     env.fill_latency_min = 2;
     env.fill_latency_max = 12;
 
+    // a page that stays mapped, with a load of one of its lines translated again after the flush
+    // The load's miss entry can be made after the fence cycle, with the way's valid sectors recorded before the
+    // walk clears the way. Its fill waits past the acknowledge, after which the cleared sector must miss.
+    for (int round = 0; round < 12; round++) begin
+      bit [47:0] line_address;
+      page = small_page(15 + 4 * (round % 5));
+      line_address = page + 48'hE00 + 48'(round / 5) * 128;
+      push(load_line(line_address, 4'b0001));
+      wait_idle();
+      hold_fills(600);
+      shoot(page, physical_of(page), 1, 0, item);
+      wait_transfer(item);
+      cycles(3 * round);
+      push(load_line(line_address, 4'b0010));
+      wait_ack(item);
+      release_fills();
+      wait_idle();
+      push(load_line(line_address, 4'b0001));
+      wait_idle();
+    end
+
     // a line in every set, then its old physical page with new contents
     page = medium_page(5);
     alias_page = page + ALIAS_STEP;
@@ -1522,6 +1543,10 @@ module erne_l1d_tb;
     bit [47:0] home_page;
     longint store_edge;
     int own;
+    int asked_twice;
+    bit [47:0] slow_page;
+    longint start_edge;
+    longint requests_total;
     request item;
 
     env.tlb_ready_percent = 60;
@@ -1880,6 +1905,65 @@ module erne_l1d_tb;
       push(load_line(home_page + line, 4'b0011));
       wait_idle();
     end
+
+    // two answers for one page that differ, the tables having changed between the requests
+    // A replay's lookup that misses at the edge at which its page's answer is installed asks again. The slow
+    // page's latency is stepped so that a replay after one of the other three answers meets that install.
+    env.tlb_ready_percent = 100;
+    env.tlb_latency_min = 1;
+    env.tlb_latency_max = 1;
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 12;
+    asked_twice = 0;
+    for (int round = 0; round < 16; round++) begin
+      longint requests_before;
+      addresses.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        addresses.push_back(small_page(24 + 4 * (round % 2) + bank) + 48'(bank) * 128 + 48'h10);
+      end
+      slow_page = small_page(27 + 4 * (round % 2));
+      requests_before = env.tlb_requests_for.exists(slow_page[47:12]) ? env.tlb_requests_for[slow_page[47:12]] : 0;
+      env.tlb_slow_vpn = slow_page[47:12];
+      env.tlb_slow_latency = 2 + round;
+      push(config_request(1, 6'h01, 32'h2));
+      push(load_list(addresses));
+      start_edge = env.cycle;
+      while (!env.tlb_requests_for.exists(slow_page[47:12]) || env.tlb_requests_for[slow_page[47:12]] == requests_before) begin
+        step();
+        if (env.cycle - start_edge > 500) begin
+          abort($sformatf("no L2 TLB request for page %09h within 500 cycles", slow_page[47:12]));
+        end
+      end
+      env.board.remap(-1, slow_page, PAGE_4K, fresh_physical(PAGE_4K), 0);
+      wait_idle();
+      if (env.tlb_requests_for[slow_page[47:12]] - requests_before > 1) begin
+        asked_twice++;
+      end
+      push(load_line(slow_page + 48'h6A0, 4'hF));
+      wait_idle();
+    end
+    env.tlb_slow_vpn = '1;
+    $display("rounds whose slow page was asked for twice: %0d of 16", asked_twice);
+    if (asked_twice == 0) begin
+      env.board.fail("no round asked the L2 TLB twice for one page, so an install over an entry of its page went untried");
+    end
+
+    // two misses in one 2 MB page, asked apart, with the tables changed between them
+    env.tlb_latency_min = 4;
+    env.tlb_latency_max = 4;
+    push(config_request(1, 6'h01, 32'h2));
+    wait_idle();
+    requests_total = env.tlb_requests;
+    push(load_list('{SECOND_LARGE_VIRTUAL + 48'h3_0010, SECOND_LARGE_VIRTUAL + 48'h5_10A0}));
+    while (env.tlb_requests == requests_total) begin
+      step();
+    end
+    env.board.remap(-1, SECOND_LARGE_VIRTUAL, PAGE_2M, fresh_physical(PAGE_2M), 0);
+    wait_idle();
+    push(load_list('{SECOND_LARGE_VIRTUAL + 48'h3_0044, SECOND_LARGE_VIRTUAL + 48'h5_10C8}));
+    wait_idle();
+    push(config_request(1, 6'h01, 32'h2));
+    wait_idle();
   endtask
 
   // configuration registers during traffic

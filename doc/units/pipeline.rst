@@ -464,8 +464,10 @@ register. The credit loop that results is counted in section Credit loop.
 Shootdown walk and fence
 ------------------------
 
-``fence_valid`` fences every entry whose line lies in the page; an entry made in
-the same cycle is checked as well. A walk row is taken with ``walk_ready`` when
+``fence_valid`` fences every entry whose line lies in the page, and stays high
+until the acknowledge, so that an entry made in the page during the walk is
+fenced as well. A request translated again after the flush can make such an
+entry and record a way's valid sectors before the walk clears the way. A walk row is taken with ``walk_ready`` when
 no compare-stage write holds its banks. It reads row ``walk_row`` of the banks
 in ``walk_banks``, and two slots later clears every way whose tag lies in the
 page. ``walk_idle`` is high when no walk row is at edges 2 to 4.

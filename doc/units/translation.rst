@@ -40,9 +40,12 @@ zero. There are four lookup ports, one for each tag bank slot of an issue group.
 
 The tag compare after edge 3 starts from the registered PPN, so it fits in the
 cycle after the tag macro's read together with the hit logic. The match and the
-select share the cycle before edge 3, which starts from the issue register. Two
-entries for the same page can be valid at once. They hold the same translation,
-so the OR of their PPNs is still correct.
+select share the cycle before edge 3, which starts from the issue register. The
+select is correct only while at most one valid entry matches any VPN, so an
+install invalidates, at the same edge, every valid entry whose page overlaps the
+new entry's page. Two answers for one page can differ when the tables change
+between the two requests, and the later one then replaces the earlier. Two
+pages overlap when their VPNs agree above the larger page's offset bits.
 
 A lookup that is registered at the edge at which its matching entry is replaced,
 or at which the micro-TLB is flushed, gets no match for that entry, so a
@@ -54,7 +57,9 @@ Requests to the L2 TLB
 Misses are held in eight request slots, two for each lookup port. A miss is
 merged, and takes no slot, when its VPN equals that of a held slot whose answer
 will be installed, or that of a lower port's miss in the same cycle. The compare
-is on the exact VPN, so two misses in one large page can both be sent. A new miss
+is on the exact VPN, so two misses in one large page can both be sent. A slot is
+released at the install of its answer, so a lookup that misses at that edge
+sends the page again, and the second answer replaces the first. A new miss
 takes the first free slot of its port. When both are busy the miss is dropped.
 This is safe because a ``refill_done`` will follow and make the request try
 again.
@@ -69,8 +74,9 @@ cycle after edge 6.
 ``tlb_resp_ready`` is a register. It is low in reset and high after it, so every
 answer is taken. The answer is registered at the edge at which it is taken (edge
 a), and it is installed or dropped at edge a+1. A fault answer installs a fault
-entry, which hits with ``lookup_fault`` until the next flush. Entries are
-replaced in round-robin order. ``refill_done`` is high in the cycle from edge a+1
+entry of the answer's page size, which hits with ``lookup_fault`` until the next
+flush or until an overlapping answer replaces it. Entries are written in
+round-robin order. ``refill_done`` is high in the cycle from edge a+1
 to edge a+2, for every answer installed or dropped. Lookups that are
 registered at edge a+2 or later see the new entry.
 
@@ -151,10 +157,11 @@ also high in reset and while ``clear_busy`` is high.
    * - s+1 to s+4
      - drain. Requests translated before the flush reach the miss table and raise
        their filter bits.
-   * - s+4 to s+5
-     - ``fence_valid`` is high with ``fence_ppn`` and ``fence_size``. Every
-       miss-table entry whose line lies in the page takes its fence bit at edge
-       s+5.
+   * - s+4 onward
+     - ``fence_valid`` is high with ``fence_ppn`` and ``fence_size`` until the
+       acknowledge. Every miss-table entry whose line lies in the page takes its
+       fence bit at edge s+5, and so does every entry made in the page later in
+       the sequence.
    * - s+5 to s+6
      - gap, so that a fill operation issued before the fence has written its tag
        before the walk reads it
