@@ -74,14 +74,16 @@ checks-bad: $(CHECKS_BAD)
 checks-bad-dir:
 	mkdir -p $(CHECKS_BAD_DIR)
 
-# the partition's return valid without its reset, and the top's netlist with its clk_mmu reset synchronizer held
-# released
+# the partition's return valid without its reset, and the top's netlist with both flops of its clk_mmu reset
+# synchronizer held released
 checks-bad-fourstate: checks-bad-dir
 	rm -rf $(CHECKS_BAD_DIR)/rtl
 	cp -r rtl $(CHECKS_BAD_DIR)/rtl
 	sed -i -f tests/cases/fourstate_no_reset.sed $(CHECKS_BAD_DIR)/rtl/erne_l1d_part.sv
 	$(call checks_expect_fail,scripts/fourstate.sh erne_l1d_part $(CHECKS_BAD_DIR)/fourstate_run $(CHECKS_BAD_DIR)/rtl,fourstate)
 	sed -f tests/cases/fourstate_mmu_reset_held.sed $(CHECKS_TOP_SYNTH) >$(CHECKS_BAD_DIR)/mmu_reset_held.v
+	test "$$(grep -c "\.RESETN(1'b1)" $(CHECKS_BAD_DIR)/mmu_reset_held.v)" -eq 2 \
+	  || { echo "fourstate: FAIL cannot run: the two flops of the clk_mmu reset synchronizer not found"; exit 1; }
 	$(call checks_expect_fail,scripts/fourstate.sh erne_l1d $(CHECKS_BAD_DIR)/fourstate_netlist_run rtl \
 	  $(CHECKS_BAD_DIR)/mmu_reset_held.v $(CHECKS_PART_SYNTH),fourstate)
 

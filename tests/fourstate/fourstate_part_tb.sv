@@ -80,7 +80,7 @@ module fourstate_part_tb;
     command(PART_LOAD, 1'b1, 8'd9, 16'h00ff, '0);
   end
 
-  // control outputs sampled and traced
+  // control outputs sampled
   // Outputs are sampled 200 ps after the rising edge of clk_core, clear of the input changes at the
   // falling edge and of the clk_mmu edges, which fall 250 ps from clk_core's.
   int unknown = 0;
@@ -91,7 +91,6 @@ module fourstate_part_tb;
     repeat (CHECK_CYCLES) begin
       @(posedge clk_core);
       #0.2;
-      $display("TRACE %b", ret_lane_valid);
       if ((^ret_lane_valid) === 1'bx) begin
         unknown++;
         $display("FOURSTATE unknown ret_lane_valid=%b at %0.1f ns", ret_lane_valid, $realtime);

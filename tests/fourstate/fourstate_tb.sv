@@ -185,7 +185,7 @@ module fourstate_tb;
     {fill_entry, fill_sector, fill_data} = 'x;
   end
 
-  // control outputs, and the fields that their valids qualify, sampled and traced
+  // control outputs, and the fields that their valids qualify, sampled
   // Icarus 13 gives $isunknown as true for some wide concatenations without an unknown bit, so
   // a reduction XOR finds the unknown bits. Outputs are sampled 200 ps after the rising edge of clk_core, clear of the input changes at the
   // falling edge and of the clk_mmu edges, which fall 250 ps from clk_core's.
@@ -215,9 +215,6 @@ module fourstate_tb;
                    tlb_req_valid, tlb_req_vpn, tlb_resp_ready, mmu_ready, mmu_ack);
         end
       end
-      $display("TRACE %b %h %h %h", control, ret_valid === 1'b1 ? {ret_id, ret_kind, ret_lane_valid} : 26'd0,
-               l2req_valid === 1'b1 ? {l2req_op, l2req_addr, l2req_mask, l2req_entry} : 79'd0,
-               tlb_req_valid === 1'b1 ? tlb_req_vpn : 36'd0);
       if (ret_valid === 1'b1) begin
         returned++;
         $display("FOURSTATE return id %0d kind %0d lanes %h at %0.1f ns", ret_id, ret_kind, ret_lane_valid, $realtime);
