@@ -52,6 +52,7 @@ module l1d_coalescer
   logic [LANES-1:0][3:0]                match_win;
   logic [LANES-1:0]                     first_remaining;
   logic [LANES-1:0]                     first_group;
+  logic [LANES-1:0][45:0]               first_address;
 
   logic                                 move;
   logic                                 target;
@@ -199,6 +200,13 @@ module l1d_coalescer
     .lanes     (first_group)
   );
 
+  // An unused lane's sector bits are loaded as zero. The netlist decodes them into the partition selects
+  // ahead of the lane's group bit, so the unknown address of an idle lane would reach the issue decision.
+  for (genvar i = 0; i < LANES; i++) begin : g_first_address
+    assign first_address[i] = {accept_address[i][45:5], first_remaining[i] ? accept_address[i][4:3] : 2'b00,
+                               accept_address[i][2:0]};
+  end
+
   // two match entries, the head one issuing
   // An entry is loaded only while it is empty, so no wide register waits for grp_ready.
   assign move = accept_valid & ~(entry_valid[0] & entry_valid[1]);
@@ -238,7 +246,7 @@ module l1d_coalescer
         entry_id[k] <= accept_id;
         entry_op[k] <= accept_op;
         entry_conflict[k] <= match_conflict;
-        entry_address[k] <= accept_address;
+        entry_address[k] <= first_address;
         entry_win[k] <= match_win;
         entry_data[k] <= accept_data;
       end

@@ -414,8 +414,6 @@ module l1d_issue
         issue_line_valid <= replay_line_valid;
         issue_line_address <= replay_line_address;
         issue_store_slot <= replay_store_slot;
-        issue_store_partition <= replay_store_partition;
-        issue_store_set <= replay_store_set;
       end else begin
         issue_id <= grp_id;
         issue_op <= grp_op;
@@ -428,11 +426,21 @@ module l1d_issue
         issue_line_valid <= group_line_valid;
         issue_line_address <= group_line_address;
         issue_store_slot <= store_slot_next;
-        issue_store_partition <= group_store_partition;
-        issue_store_set <= group_store_set;
         cfg_offset <= grp_cfg_offset;
         cfg_write_data <= grp_cfg_data;
       end
+    end
+  end
+
+  // The store hazard values are reset, although they are read only with issue_store, because the netlist
+  // decodes the set together with its inverse ahead of that qualifier.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_store_partition <= '0;
+      issue_store_set <= '0;
+    end else if (load_payload) begin
+      issue_store_partition <= offered_store_partition;
+      issue_store_set <= offered_store_set;
     end
   end
 
