@@ -417,88 +417,42 @@ lanes.
    * - ``tlb_req_vpn``
      - while ``tlb_req_valid`` is high
 
-Unknowns of the cell models
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The cell models give an unknown output for a cell that takes one unknown
+signal both directly and inverted, even where the output is the same for
+either value. A register that the RTL reads only under a qualifier can
+therefore still make a control output of the netlist unknown, where synthesis
+decodes the register ahead of the qualifier. Two such values are kept known in
+the RTL for this reason. The issue register's store set and partition
+(``issue_store_set``, ``issue_store_partition``) are reset, and a match entry
+of the coalescer takes the sector bits of a lane outside the request as zero.
 
-The cell models give an unknown output for a cell that takes one unknown signal
-both directly and inverted, even where the output is the same for either value
-(x & ~x). A register without reset can therefore make a control output of the
-netlist unknown although the RTL keeps it known. Whether a netlist shows such
-an unknown depends on the cells that synthesis chooses. Where the four-state
-run of a netlist has unknown samples, the netlist is simulated twice more with
-every flop and latch starting at 0 and then at 1 instead of unknown. The inputs
-are driven as in the four-state run. The netlist passes only if neither run has
-an unknown sample or a missing return beat and both runs give the same outputs
-in every cycle. A register that needs a reset and has none still fails wherever
-its start value changes the outputs. A control output that depends on registers
-without reset only through a function that is the same for all zeros and all
-ones, such as the equality of two of them, is not found.
-
-The top's netlists of 0fd1aa3 and 49766a3 fail the four-state run in this way.
-The unknown comes from bit 0 of ``lookup_store_set`` in the issue stage
-(netlist register ``store_hold_set[7]``), the set of a store in the lookup
-stage. The register has no reset, because it is read only while
-``lookup_store`` is high, and it stays unknown until the first request has
-passed the issue stage. The netlist feeds the bit and its inverse into one
-cell, whose output is 0 for either value. That output turns unknown at
-43.55 ns, when the tag clear ends, and reaches the issue stage's decision at
-46.55 ns, when the coalescer offers the configuration read. At the edge of
-47.5 ns ``issue_request``, ``config_spacing`` and the coalescer's ``head`` and
-``entry_valid[0]`` take unknowns, and every control output follows.
-
-.. list-table:: First unknowns of the top's netlists
+.. list-table:: Four-state check on 669e858
    :header-rows: 1
 
-   * - netlist
-     - cell
-     - inputs
-     - first unknown gate enable
-   * - 0fd1aa3, synthesized at 01:22 UTC
-     - ``OA21x2`` ``_144222_``
-     - A1 the inverted bit, B from ``AO221x1`` ``_144221_`` whose C input is the bit, all other terms 0
-     - ``pipeline_enable`` at 47.55 ns
-   * - 49766a3, synthesized at 05:33 UTC
-     - ``OA31x2`` ``_143603_``
-     - A1 the bit, B1 from ``OR3x1`` ``_143602_`` whose A input is the inverted bit, all other terms 0
-     - ``miss_enable`` at 48.55 ns, ``pipeline_enable`` at 49.55 ns
-
-With the bench's unknown fields driven 0, the netlist of 0fd1aa3 fails in the
-same way (361 unknown samples), so those fields are not the cause. With the 21
-bits of ``store_hold_set`` forced to 0, it passes the four-state run.
-
-.. list-table:: Four-state check of the top's netlists, 21 December
-   :header-rows: 1
-
-   * - netlist
-     - four-state run
-     - every register starting at 0
-     - every register starting at 1
+   * - level
+     - simulated
+     - unknown samples
+     - return beats
      - result
-   * - 0fd1aa3
-     - 361 unknown samples, no return beat
-     - 0 unknown samples, 2 return beats
-     - 0 unknown samples, 2 return beats, same outputs
+   * - partition
+     - RTL
+     - 0 in 100 cycles
+     - 2 of 2
      - pass
-   * - 49766a3
-     - 361 unknown samples, no return beat
-     - 0 unknown samples, 2 return beats
-     - 0 unknown samples, 2 return beats, same outputs
+   * - top
+     - synthesized netlists of the project's flow (``1_2_yosys.v``) of the top and the partition
+     - 0 in 400 cycles
+     - 2 of 2
      - pass
-
-The top's netlist of 453bf24, whose issue history no longer keeps the set of
-a store at edge 4, gives the same result as that of 49766a3: 361 unknown
-samples and no return beat in the four-state run, and no unknown sample, two
-return beats and the same outputs from 0 and from 1, so it passes.
 
 ``make checks-bad-fourstate`` runs the check on two bad inputs and requires
 both to fail. The first is the partition's RTL with
 ``tests/cases/fourstate_no_reset.sed``, which removes the reset of its returned
-lane valid bits (one unknown sample). The second is the top's netlist with
-``tests/cases/fourstate_mmu_reset_held.sed``, which holds the ``clk_mmu``
-reset synchronizer released. On the netlist of 49766a3 its run from 0 has 3
-unknown samples of ``mmu_ready``, which fails it. Its run from 1, made alone,
-has no unknown sample but gives outputs that differ from those of the run from
-0 from cycle 42 on.
+lane valid bits (1 unknown sample). The second is the top's netlist with
+``tests/cases/fourstate_mmu_reset_held.sed``, which holds both flops of the
+``clk_mmu`` reset synchronizer released (359 unknown samples and 1 return
+beat on the netlist of 669e858). The target cannot run unless the sed script
+changes exactly those two flops.
 
 Mutants
 -------
@@ -857,6 +811,12 @@ gate enables now take in its place. With
 store that enters the issue register, 12 ``$equiv`` cells stay unproven and the
 script fails. ``make proof-unchanged-ports`` runs both, outside ``make test``,
 because the proof names the commit before the restructure.
+
+Since 669e858 the two proofs that name an earlier commit leave the registers
+that the four-state change alters unproven, because their contents differ
+where nothing reads them. ``make proof-unchanged-ports`` leaves the 9 bits of
+``issue_store_set`` and ``issue_store_partition``, and ``make
+proof-pair-parts`` the 64 sector bits of ``entry_address``, and both fail.
 
 Not checked
 -----------

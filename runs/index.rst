@@ -611,3 +611,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-clock-split.rst
+   * - top, four-state check on the synthesized netlist (store hazard reset, unused lanes' sector bits zero)
+     - 94e716c against 669e858
+     - synthesized
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 15,844.0 against 15,861.8 um2 of cells synthesized
+     - top-fourstate.rst

@@ -73,11 +73,9 @@ Closed:
   again it was rebuilt from an empty build folder and signed off on ff991aa
   (SIGNOFF PASS, 29 checks, the same figures), and again on a47a84a with the
   same build folder (SIGNOFF PASS, 29 checks).
-- The four-state check on the top's synthesized netlist of 49766a3. Its
-  four-state run has unknown control outputs from the cell models' handling of
-  a register without reset, and the runs with every register starting at 0 and
-  at 1 have none and agree (Erne-L1D verification, section Four-state
-  simulation).
+- The four-state check on 669e858: no control output is unknown in any
+  cycle after reset, with both return beats, on the partition's RTL and on the
+  top's synthesized netlist ([record](runs/top-fourstate.rst)).
 
 Open, each listed in `signoff/pending`:
 - The top of c2b306e, routed with no violation, was signed off as routed,
