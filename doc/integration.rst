@@ -913,9 +913,9 @@ Runs
      - Top sign-off, section Own checks
      - RTL 49766a3, flow cc3fc4d
    * - four-state
-     - ``make check-fourstate``, run with every register starting at 0, on the synthesized top
+     - ``make check-fourstate`` on the synthesized top
      - Erne-L1D verification, section Four-state simulation
-     - RTL 49766a3
+     - RTL ee33cb2
 
 Not measured
 ------------

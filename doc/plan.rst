@@ -1328,6 +1328,15 @@ Changes after the freeze:
   (``test=tlb``, the rounds of two answers for one page, and the two misses
   in one 2 MB page asked apart, each failing alone). The lookup path is
   unchanged, so the hit latency and the rates are unchanged.
+- The issue register resets its store set and partition, and a match entry of
+  the coalescer loads the sector bits of a lane outside the request as zero.
+  Reason: the four-state check failed on the top's synthesized netlist of
+  94e716c with 361 unknown samples and no return beat, because the netlist
+  decodes both values together with their inverse ahead of the qualifier under
+  which the RTL reads them (Erne-L1D verification, section Four-state
+  simulation; run record Four-state check of the top's synthesized netlist).
+  Neither value is read where it changed, so nothing changes at the ports. The
+  top's synthesis grows by 110 cells (17.7 um2).
 
 .. include:: units/partition.rst
 

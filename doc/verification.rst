@@ -426,7 +426,7 @@ the RTL for this reason. The issue register's store set and partition
 (``issue_store_set``, ``issue_store_partition``) are reset, and a match entry
 of the coalescer takes the sector bits of a lane outside the request as zero.
 
-.. list-table:: Four-state check on 669e858
+.. list-table:: Four-state check on ee33cb2
    :header-rows: 1
 
    * - level
@@ -451,7 +451,7 @@ both to fail. The first is the partition's RTL with
 lane valid bits (1 unknown sample). The second is the top's netlist with
 ``tests/cases/fourstate_mmu_reset_held.sed``, which holds both flops of the
 ``clk_mmu`` reset synchronizer released (359 unknown samples and 1 return
-beat on the netlist of 669e858). The target cannot run unless the sed script
+beat on the netlist of ee33cb2). The target cannot run unless the sed script
 changes exactly those two flops.
 
 Mutants
@@ -812,7 +812,7 @@ store that enters the issue register, 12 ``$equiv`` cells stay unproven and the
 script fails. ``make proof-unchanged-ports`` runs both, outside ``make test``,
 because the proof names the commit before the restructure.
 
-Since 669e858 the two proofs that name an earlier commit leave the registers
+Since ee33cb2 the two proofs that name an earlier commit leave the registers
 that the four-state change alters unproven, because their contents differ
 where nothing reads them. ``make proof-unchanged-ports`` leaves the 9 bits of
 ``issue_store_set`` and ``issue_store_partition``, and ``make

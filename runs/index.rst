@@ -612,7 +612,7 @@ typical view only, so every figure through them is an estimate.
      - --
      - top-clock-split.rst
    * - top, four-state check on the synthesized netlist (store hazard reset, unused lanes' sector bits zero)
-     - 94e716c against 669e858
+     - 94e716c against ee33cb2
      - synthesized
      - --
      - --

@@ -3,12 +3,12 @@ Four-state check of the top's synthesized netlist
 
 Both levels were synthesized by the project's flow (``make
 flow-erne_l1d_part-synth`` and ``make flow-erne_l1d-synth``, ``NUM_CORES=4``)
-on the RTL of 94e716c and then of 669e858, and ``make check-fourstate`` was run
+on the RTL of 94e716c and then of ee33cb2, and ``make check-fourstate`` was run
 on the partition's RTL and on the top's netlist with the partition's. The
 check fails on any unknown sample of a control output after reset and on a
 missing return beat. Since 1b1052a it had passed a netlist whose four-state
 run had unknown samples when runs with every flop and latch starting at 0 and
-at 1 had none and agreed. 73c9b20 removes those runs.
+at 1 had none and agreed. 46bf4b0 removes those runs.
 
 Cause
 -----
@@ -44,7 +44,7 @@ bench. Two sources were found, and with both forced the run passed.
 Fix
 ---
 
-669e858 resets ``issue_store_set`` and ``issue_store_partition`` in the issue
+ee33cb2 resets ``issue_store_set`` and ``issue_store_partition`` in the issue
 stage's synchronous style, loaded as before from the offered group or replay
 head, and loads the sector bits of a lane outside the request's lanes into a
 match entry as zero. The set is read only with ``issue_store`` and the sector
@@ -66,7 +66,7 @@ lock,design,coverage``: lines 100% of 2,045, branches 747 of 748).
 
    * - top, synthesized netlist
      - 94e716c
-     - 669e858
+     - ee33cb2
    * - unknown control-output samples in 400 cycles
      - 361
      - 0
@@ -80,15 +80,15 @@ lock,design,coverage``: lines 100% of 2,045, branches 747 of 748).
      - 15,844.0 um2
      - 15,861.8 um2
 
-Both bad inputs of ``make checks-bad-fourstate`` fail on 669e858: the
+Both bad inputs of ``make checks-bad-fourstate`` fail on ee33cb2: the
 partition's RTL without the reset of its returned lane valid bits with 1
 unknown sample, and the top's netlist with both flops of the ``clk_mmu`` reset
 synchronizer held released with 359 unknown samples and 1 return beat. Since
 99c6159 names the second flop ``u_reset_mmu.synchronized``, the second bad
-input had changed only the first flop and passed; 73c9b20 matches both and
+input had changed only the first flop and passed; 46bf4b0 matches both and
 stops the target when it does not find two.
 
 Not run: mutants, the gate-level bench and every flow stage after synthesis
-on 669e858. ``make proof-unchanged-ports`` and ``make proof-pair-parts``, which
-name earlier commits, fail on 669e858 on exactly the registers changed here
+on ee33cb2. ``make proof-unchanged-ports`` and ``make proof-pair-parts``, which
+name earlier commits, fail on ee33cb2 on exactly the registers changed here
 (9 and 64 bits) and pass on 94e716c.

@@ -73,7 +73,7 @@ Closed:
   again it was rebuilt from an empty build folder and signed off on ff991aa
   (SIGNOFF PASS, 29 checks, the same figures), and again on a47a84a with the
   same build folder (SIGNOFF PASS, 29 checks).
-- The four-state check on 669e858: no control output is unknown in any
+- The four-state check on ee33cb2: no control output is unknown in any
   cycle after reset, with both return beats, on the partition's RTL and on the
   top's synthesized netlist ([record](runs/top-fourstate.rst)).
 
@@ -219,7 +219,7 @@ Open, each listed in `signoff/pending`:
   at FF up to 67 ps better than flat ([record](runs/top-signoff-2.rst)); figures
   of the top's sign-off at those ports are estimates until it is timed flat.
 
-The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with thirteen later
+The RTL is frozen at commit 0fd1aa3 (doc/plan.rst, RTL freeze), with sixteen later
 changes listed there with their reasons: the root clock gate enables (49766a3),
 the three registered setup cones of the routed top's sign-off (9702440,
 1c015a6, 894282f), four changes for the misses of the top's tree stage on
@@ -227,7 +227,10 @@ the final views (efd7afe, 893a21a, 04267ef, 5b41d46), the removal of the
 partition's unread input and of a duplicate register (e74bdf1), the reset
 synchronizers' test bypass (99c6159), the coalescer's lane grouping from
 registered pair compares (e1f3cc0), the fill choice's registered slot holds
-(453bf24) and the pair compares in four parts (4741a91). The frozen RTL's top is routed in detail on c2b306e (global route 1c713a7) and signed off as routed, with SIGNOFF FAIL, before its repair stage. The partition is
+(453bf24), the pair compares in four parts (4741a91), and, each with a failing
+test as its reason, the shootdown fence held until the acknowledge and the
+micro-TLB's install over overlapping entries (00af0b0) and the two resets of
+the four-state check (ee33cb2). The frozen RTL's top is routed in detail on c2b306e (global route 1c713a7) and signed off as routed, with SIGNOFF FAIL, before its repair stage. The partition is
 signed off (SIGNOFF PASS on fa8628b, and again on a23eae3, 71cbef7 and
 ff991aa, each after a rebuild from an empty build folder); the top is not.
 
