@@ -621,3 +621,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - 15,844.0 against 15,861.8 um2 of cells synthesized
      - top-fourstate.rst
+   * - partition, rebuilt from an empty build folder and signed off again
+     - ff991aa (commit 00af0b0)
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +40.4 ps
+     - 0
+     - +2.2 ps
+     - 0
+     - 0
+     - 14,179 um2 die
+     - partition-signoff.rst

@@ -148,3 +148,21 @@ in a clean worktree of a47a84a, beside the top's detailed route:
 
 with the same figures (setup 40.434 ps, hold 2.246 ps, 40.672 mW, 12,792
 timed endpoints).
+
+Run again on 00af0b0
+--------------------
+
+The build machine had been replaced, so the partition was rebuilt from an
+empty build folder (``make flow-erne_l1d_part-abstract NUM_CORES=8``, 52
+minutes from synthesis to the views, with f227a05's and 80c16dd's repair
+stage) and signed off on 00af0b0, whose partition files are unchanged since
+then (``signoff run signoff/erne_l1d_part.toml -j 4 --out
+build/signoff/erne_l1d_part``, 22 minutes):
+
+.. code-block:: text
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS erne_l1d_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures (setup 40.434 ps, hold 2.246 ps, 40.672 mW, 12,792
+timed endpoints). The later commits of this round change only the top's RTL.
