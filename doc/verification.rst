@@ -462,6 +462,18 @@ mutants -j 3``) runs the twelve runs against each mutant of the RTL as Yosys
 reads it. The draw follows the text of each expression, so it moves when the
 RTL changes. Bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
+Draw on ee33cb2
+~~~~~~~~~~~~~~~
+
+The RTL of ee33cb2 holds the shootdown fence until the acknowledge, makes the
+micro-TLB's install invalidate every overlapping entry, and resets the two
+values of the four-state check. ``make bench NUM_CORES=3`` passed on it: the
+twelve runs with the bench's figures unchanged (hit latency 10 cycles),
+coverage, and the mutants check in 16 min 33 s at three workers, 28 of 30 over
+all modules (one set aside by the check's rule) and 16 of 20 in control logic
+(one more proved equivalent). The six survivors are those of the draw on
+4741a91 below, with the same status.
+
 Draw on 4741a91
 ~~~~~~~~~~~~~~~
 
