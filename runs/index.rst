@@ -631,3 +631,13 @@ typical view only, so every figure through them is an estimate.
      - 0
      - 14,179 um2 die
      - partition-signoff.rst
+   * - top, shootdown fence and micro-TLB repair and four-state resets, long clock nets split
+     - ee33cb2 (commit 2813afb)
+     - global route
+     - -79.3 ps (global route, after repair; -62.5 ps after the tree)
+     - -7.9 ns
+     - -33.7 ps
+     - 99
+     - --
+     - 15,932 um2 of cells synthesized, 76% placed
+     - top-fence-tree.rst

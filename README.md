@@ -58,7 +58,11 @@ Closed:
   second-review cases each have a directed test, the mutant check passes (29 of
   30 caught, 16 of 20 in control logic, on 5b41d46) and coverage passes; all of
   them, and the induction proof of the return slot's survivor, run in
-  `make test`.
+  `make test`. The directed tests of the shootdown fence and of the
+  micro-TLB's overlapping answers fail on the RTL before 00af0b0 and pass
+  after it, and on ee33cb2 the mutant check catches 28 of 30 and 16 of 20
+  with the six survivors of the earlier draws (Erne-L1D verification, section
+  Mutants).
 - The constraints of both levels in both modes. `signoff run --early` reaches
   SIGNOFF PARTIAL on both levels in `make test`.
 - Both levels placed within 5% of the period at SS: the partition with WNS 0,
@@ -72,12 +76,28 @@ Closed:
   on the repaired netlist of eae1a00. After the build machine was replaced
   again it was rebuilt from an empty build folder and signed off on ff991aa
   (SIGNOFF PASS, 29 checks, the same figures), and again on a47a84a with the
-  same build folder (SIGNOFF PASS, 29 checks).
+  same build folder (SIGNOFF PASS, 29 checks). The machine was replaced once
+  more, and the partition was rebuilt and signed off on 00af0b0 (SIGNOFF PASS,
+  29 checks, the same figures); later commits change only the top's RTL.
 - The four-state check on ee33cb2: no control output is unknown in any
   cycle after reset, with both return beats, on the partition's RTL and on the
   top's synthesized netlist ([record](runs/top-fourstate.rst)).
 
 Open, each listed in `signoff/pending`:
+- The top of the current RTL (ee33cb2: the shootdown fence held until the
+  acknowledge, the micro-TLB's install over overlapping entries, the resets of
+  the four-state check) is built to global route only, with the long clock
+  nets split: setup -62.5 ps on 190 endpoints after the tree stage and
+  -79.3 ps on 461 endpoints (TNS -7.9 ns) after the global route's repair,
+  worst at the partitions' store mask pins, hold -33.7 ps, overflow 99. It is
+  not routed in detail and not signed off, so no layout of this RTL exists
+  ([record](runs/top-fence-tree.rst)). The split leaves the registers on the
+  root gates' own trees up to 200 ps after the ungated ones; balancing the
+  root trees after the split was probed at the tree stage only.
+- `make proof-pair-parts` and `make proof-unchanged-ports`, outside
+  `make test`, fail since ee33cb2 on the registers that it changes where
+  nothing reads them (Erne-L1D verification, section Equivalence of
+  restructured units).
 - The top of c2b306e, routed with no violation, was signed off as routed,
   before its repair stage, with SIGNOFF FAIL, 19 passed
   ([record](runs/top-signoff-2.rst)). rtl (every register proved), macros,
@@ -231,8 +251,8 @@ registered pair compares (e1f3cc0), the fill choice's registered slot holds
 test as its reason, the shootdown fence held until the acknowledge and the
 micro-TLB's install over overlapping entries (00af0b0) and the two resets of
 the four-state check (ee33cb2). The frozen RTL's top is routed in detail on c2b306e (global route 1c713a7) and signed off as routed, with SIGNOFF FAIL, before its repair stage. The partition is
-signed off (SIGNOFF PASS on fa8628b, and again on a23eae3, 71cbef7 and
-ff991aa, each after a rebuild from an empty build folder); the top is not.
+signed off (SIGNOFF PASS on fa8628b, and again on a23eae3, 71cbef7, ff991aa
+and 00af0b0, each after a rebuild from an empty build folder); the top is not.
 
 ## Tools
 
