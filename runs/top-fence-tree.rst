@@ -142,3 +142,23 @@ a stub, placement parasitics, SS):
 The worst setup in both is the accept register's gate enable from
 ``req_valid``, which reaches its 128 gate copies through three BUFx24 stages
 (about 400 ps after the 450 ps input delay).
+
+Run with the stage's repairs at three threads, the probe ended the setup
+repair at -60.0 ps on 200 endpoints (TNS -5.6 ns, 2,794 s), against -62.5 ps
+on 190 (TNS -4.5 ns, 2,857 s) as built, both at the accept gates' enables:
+
+.. code-block:: text
+
+    final |     308 |    1173 |      317 |     23 |   179 |    -0.0% |  -59.986 |   -44806.3 |    -5599.3 |    200 | _181348__split127/ENA
+
+The step brought the root trees closer before repair and gained nothing that
+the repair keeps, so it is not in the flow. It could move only the early
+roots, since the late ones have none of the tree builder's delay buffers on a
+path of their own. Neither variant was routed.
+
+Not run
+-------
+
+Detailed route, the repair stage on the routed database, sign-off's
+extraction and ``signoff run`` of this layout; the project's own checks on
+it (flat timing, clock skew, scan shift, views, levels).
