@@ -93,7 +93,8 @@ Open, each listed in `signoff/pending`:
   not routed in detail and not signed off, so no layout of this RTL exists
   ([record](runs/top-fence-tree.rst)). The split leaves the registers on the
   root gates' own trees up to 200 ps after the ungated ones; balancing the
-  root trees after the split was probed at the tree stage only.
+  root trees after the split, probed at the tree stage, gained nothing after
+  its setup repair (-60.0 ps on 200 endpoints) and is not in the flow.
 - `make proof-pair-parts` and `make proof-unchanged-ports`, outside
   `make test`, fail since ee33cb2 on the registers that it changes where
   nothing reads them (Erne-L1D verification, section Equivalence of
