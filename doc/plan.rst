@@ -1300,7 +1300,8 @@ Changes after the freeze:
   goes from 789.7 to 705.6 ps and the match stage's worst, to ``entry_group``,
   from 668.1 to 676.0 ps. No cycle is added, so the hit latency stays 10
   cycles; a Yosys proof finds every output of the coalescer equal to that of
-  ff991aa in every cycle (``make proof-pair-parts``), for 240 more registers
+  ff991aa in every cycle (``make proof-pair-parts``, which applies ee33cb2's
+  zeroed sector bits of idle lanes to ff991aa first), for 240 more registers
   (0.65% more cell area in the top's synthesis).
 - Each reset synchronizer gives its reset port in place of its output while
   ``test_mode`` is 1 (Clocks, resets and modes, section Resets). Reason: the

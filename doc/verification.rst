@@ -29,8 +29,9 @@ Structure
      - MMU on ``clk_mmu``: offers shootdowns, checks the handshake and applies its own follow-up after ``mmu_ack``
    * - ``tb/proofs/``
      - Yosys proofs that a change of the return slot, of the tag clear's status or of the fill input's clock gate alters
-       no specified output (section Mutants), and that the timing restructure of the issue stage, fill input and miss
-       table alters none of their outputs (section Equivalence of restructured units)
+       no specified output (section Mutants), and that the timing restructures of the issue stage, fill input and miss
+       table and of the coalescer's pair compares alter none of their outputs (section Equivalence of restructured
+       units)
 
 ``clk_core`` runs at the period given by ``+period_ns`` (1.0 ns), and ``clk_mmu``
 at 2.5 ns with an offset of 0.37 ns, so that no edges of the two clocks meet.
@@ -824,11 +825,68 @@ store that enters the issue register, 12 ``$equiv`` cells stay unproven and the
 script fails. ``make proof-unchanged-ports`` runs both, outside ``make test``,
 because the proof names the commit before the restructure.
 
-Since ee33cb2 the two proofs that name an earlier commit leave the registers
-that the four-state change alters unproven, because their contents differ
-where nothing reads them. ``make proof-unchanged-ports`` leaves the 9 bits of
-``issue_store_set`` and ``issue_store_partition``, and ``make
-proof-pair-parts`` the 64 sector bits of ``entry_address``, and both fail.
+``tb/proofs/pair_parts.sh`` checks the coalescer of 4741a91, which registers
+each lane pair's address compare in four parts, against the coalescer of
+ff991aa, which registered one line bit and one sector bit per pair. Every
+output is proved equal in every cycle with every input free (31,358
+``$equiv`` cells, about four minutes). The parts have no register of the same
+name in the base, so the induction carries the claim that their AND equals the
+base's line and sector bits. With ``tests/cases/pair_parts_bit_lost.sed``,
+which leaves address bit 5 out of the third part, the script fails. ``make
+proof-pair-parts`` runs it outside ``make test``.
+
+ee33cb2 changes two sets of registers in these cuts for the four-state check
+(section Four-state simulation). It resets ``issue_store_set`` and
+``issue_store_partition`` (9 bits), and it loads the sector bits of a lane
+outside the request into ``entry_address`` as zero (64 bits). Their contents
+differ from the base commits' only where nothing reads them, but registers are
+matched by name, so the proofs fail on exactly those bits. Each script
+therefore applies that change to the base commit's file before the proof:
+
+.. list-table:: Changes applied to the base commits
+   :header-rows: 1
+
+   * - proof
+     - patch
+     - change to the base
+   * - ``make proof-pair-parts``
+     - ``tb/proofs/coalescer_sector_zero.patch``
+     - ee33cb2's change to the coalescer as it stands
+   * - ``make proof-unchanged-ports``
+     - ``tb/proofs/issue_store_reset.patch``
+     - ee33cb2's reset of the two registers, with ``offered_store_partition``
+       and ``offered_store_set`` (added after 2ae7595) written out as the replay
+       or group value that they select
+
+A patch that does not apply exactly ends the script with an error. The proofs
+then compare the current RTL with the base plus that change, so they cover the
+restructures that they were written for, but not ee33cb2's change itself.
+That change is covered by the bench and the four-state check only.
+
+.. list-table:: Proofs on the RTL of ee33cb2
+   :header-rows: 1
+
+   * - run
+     - unproven ``$equiv`` cells
+     - result
+   * - ``make proof-pair-parts``
+     - 0 of 31,358
+     - pass
+   * - its bad input
+     - 360
+     - fail
+   * - ``tb/proofs/pair_parts.sh`` with its patch left out
+     - 64 (``entry_address`` bits [4:3] of 16 lanes in two entries)
+     - fail
+   * - ``make proof-unchanged-ports``
+     - 0 of 11,657
+     - pass
+   * - its bad input
+     - 12
+     - fail
+   * - ``tb/proofs/unchanged_ports.sh`` with its patch left out
+     - 9 (``issue_store_set``, ``issue_store_partition``)
+     - fail
 
 Not checked
 -----------

@@ -2,7 +2,8 @@
 # Usage, from the project's root: tb/proofs/pair_parts.sh [CHANGE.sed]
 # The coalescer with its lane-pair compares registered in four parts, against the
 # coalescer of ff991aa, whose accept register held one line and one sector bit a
-# pair: every output equal in every cycle, with every input free.
+# pair, with ee33cb2's zeroed sector bits of idle lanes: every output equal in
+# every cycle, with every input free.
 set -e
 
 base=ff991aa
@@ -16,6 +17,11 @@ for file in $files; do
   git show "$base:$file" > "$work/base/$(basename "$file")"
   cp "$file" "$work/changed/"
 done
+
+# ee33cb2 loads an idle lane's sector bits into a match entry as zero, where nothing reads them, so the base takes
+# that change too and the 64 sector bits of entry_address are matched bit for bit.
+patch -N -s --fuzz=0 "$work/base/l1d_coalescer.sv" tb/proofs/coalescer_sector_zero.patch
+
 if [ -n "$change" ]; then
   sed -i -f "$change" "$work/changed/l1d_coalescer.sv"
 fi
@@ -50,4 +56,4 @@ equiv_simple -seq 2
 equiv_induct -seq 2
 equiv_status -assert
 "
-echo "proved against $base: the coalescer's outputs equal in every cycle"
+echo "proved against $base with ee33cb2's idle sector bits: the coalescer's outputs equal in every cycle"

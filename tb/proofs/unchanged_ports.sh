@@ -13,6 +13,12 @@ for file in $files; do
   git show "$base:$file" > "$work/base/$(basename "$file")"
   cp "$file" "$work/changed/"
 done
+
+# ee33cb2 resets issue_store_set and issue_store_partition, which are read only with issue_store, so the base's
+# issue stage takes the same reset. Its offered_store_* wires came later, so the patch writes out the replay or
+# group value that they select.
+patch -N -s --fuzz=0 "$work/base/l1d_issue.sv" tb/proofs/issue_store_reset.patch
+
 if [ -n "$change" ]; then
   for file in "$work"/changed/*.sv; do
     sed -i -f "$change" "$file"
@@ -60,4 +66,4 @@ read_slang --top l1d_fill_input $work/changed/erne_l1d_pkg.sv $work/changed/l1d_
 proc
 sat -seq 1 -set fill_op_valid 1 -prove busy 1 -verify
 "
-echo "proved against $base: issue stage, fill input and miss table equal at their ports, fill_op_valid implies busy"
+echo "proved against $base with ee33cb2's store hazard reset: issue stage, fill input and miss table equal at their ports, fill_op_valid implies busy"

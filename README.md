@@ -82,6 +82,14 @@ Closed:
 - The four-state check on ee33cb2: no control output is unknown in any
   cycle after reset, with both return beats, on the partition's RTL and on the
   top's synthesized netlist ([record](runs/top-fourstate.rst)).
+- The proofs against earlier commits on ee33cb2, outside `make test`: `make
+  proof-pair-parts` (coalescer against ff991aa) and `make
+  proof-unchanged-ports` (issue stage, fill input and miss table against
+  2ae7595) pass with ee33cb2's change to the registers that nothing reads
+  applied to the earlier commit's file first. Each fails on its bad input, and
+  without that change on exactly those registers (64 and 9 bits). ee33cb2's
+  change itself is covered by the bench and the four-state check only
+  (Erne-L1D verification, section Equivalence of restructured units).
 
 Open, each listed in `signoff/pending`:
 - The top of the current RTL (ee33cb2: the shootdown fence held until the
@@ -95,10 +103,6 @@ Open, each listed in `signoff/pending`:
   root gates' own trees up to 200 ps after the ungated ones; balancing the
   root trees after the split, probed at the tree stage, gained nothing after
   its setup repair (-60.0 ps on 200 endpoints) and is not in the flow.
-- `make proof-pair-parts` and `make proof-unchanged-ports`, outside
-  `make test`, fail since ee33cb2 on the registers that it changes where
-  nothing reads them (Erne-L1D verification, section Equivalence of
-  restructured units).
 - The top of c2b306e, routed with no violation, was signed off as routed,
   before its repair stage, with SIGNOFF FAIL, 19 passed
   ([record](runs/top-signoff-2.rst)). rtl (every register proved), macros,
@@ -140,7 +144,8 @@ Open, each listed in `signoff/pending`:
   one level and made the port skew and long clock nets worse, so the tree is
   unchanged ([record](runs/top-tree-probe.rst)). The bench, coverage and the
   mutant check (28 of 30, 16 of 20) pass on it, and a Yosys proof finds the
-  coalescer's outputs equal to those of ff991aa (`make proof-pair-parts`).
+  coalescer's outputs equal to those of ff991aa (`make proof-pair-parts`,
+  since ee33cb2 with its zeroed sector bits applied to ff991aa).
 - That top of 4741a91 was routed in detail with no violation (a47a84a's flow,
   4 h 26 min at 12 threads, 32 passes) and streamed, and sign-off's
   extraction was run on it; its repair stage and sign-off have not run. The
