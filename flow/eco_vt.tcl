@@ -16,6 +16,12 @@ foreach corner {slow fast} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The routed database holds the flavours of the flow, so a flavour that only
+# this step uses is read here, with its Liberty among the flow's libraries.
+if {[env_var_exists_and_non_empty ECO_VT_LEF]} {
+  read_lef -library $::env(ECO_VT_LEF)
+}
+
 proc report_vt_timing {stage} {
   foreach corner {slow fast} {
     foreach side {min max} {
@@ -45,38 +51,61 @@ proc barred {name} {
   return 0
 }
 
-# Each cell on a path under the margin is swapped from RVT to its LVT twin, for
-# ECO_VT_PATHS paths a round (default 100) and up to ECO_VT_ROUNDS rounds
-# (default 5). The resizer's own swap (repair_timing -sequence vt_swap) stopped
-# with a segmentation fault on the partition's database.
+# Each cell on a path under the margin is swapped to its twin of the next
+# flavour in ECO_VT_STEPS (default R:L, RVT to LVT), for ECO_VT_PATHS paths a
+# round (default 100) and up to ECO_VT_ROUNDS rounds (default 5) a step. A
+# later step takes only the paths that the earlier ones left under the margin.
+# Cells that the flow keeps (dont_touch) stay as they are, and so do cells on a
+# path with less hold slack than ECO_VT_HOLD_MARGIN where that is given. The
+# resizer's own swap (repair_timing -sequence vt_swap) stopped with a
+# segmentation fault on the partition's database.
 set path_count [expr {[info exists ::env(ECO_VT_PATHS)] ? $::env(ECO_VT_PATHS) : 100}]
 set rounds [expr {[info exists ::env(ECO_VT_ROUNDS)] ? $::env(ECO_VT_ROUNDS) : 5}]
-for {set round 0} {$round < $rounds} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_VT_MARGIN) \
-    -group_path_count $path_count -endpoint_path_count 1]
-  set changed 0
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
+set steps [expr {[env_var_exists_and_non_empty ECO_VT_STEPS] ? $::env(ECO_VT_STEPS) : "R:L"}]
+foreach step $steps {
+  lassign [split $step :] from to
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_VT_MARGIN) \
+      -group_path_count $path_count -endpoint_path_count 1]
+    set outputs [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          dict set outputs [get_full_name $pin] $pin
+        }
+      }
+    }
+
+    # The paths are read before any slack is asked for or any cell is swapped,
+    # since either updates the timing under them.
+    set twins {}
+    dict for {name pin} $outputs {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[$inst isDoNotTouch]} {
         continue
       }
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} {
+      if {![regsub "_ASAP7_75t_$from\$" $master "_ASAP7_75t_$to" twin]} {
         continue
       }
       set faster [[ord::get_db] findMaster $twin]
       if {$faster eq "NULL" || [barred $twin]} {
         continue
       }
-      $inst swapMaster $faster
-      incr changed
+      if {[info exists ::env(ECO_VT_HOLD_MARGIN)] && [get_property $pin slack_min] < $::env(ECO_VT_HOLD_MARGIN)} {
+        continue
+      }
+      lappend twins $inst $faster
     }
-  }
-  puts "eco vt: round $round, [llength $paths] paths under the margin, $changed cells swapped"
-  if {$changed == 0} {
-    break
+    foreach {inst faster} $twins {
+      $inst swapMaster $faster
+    }
+    set changed [expr {[llength $twins] / 2}]
+    puts "eco vt: $from to $to, round $round, [llength $paths] paths under the margin, $changed cells swapped"
+    if {$changed == 0} {
+      break
+    }
   }
 }
 

@@ -121,8 +121,8 @@ flow-$(1)-eco: flow-$(1)-route-parasitics
 	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) ECO_PARASITICS=$$(call flow_signoff_parasitics,$(1)) \
 	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  test -s $$(call flow_eco,$(1))/6_1_fill.odb && \
-	  $$(if $$(filter ECO_VT_MARGIN=%,$$($(1)_eco)),$$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run &&) \
-	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
+	  $$(if $$(filter ECO_VT_MARGIN=%,$$($(1)_eco)),$$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco) $$($(1)_eco_flavours) RUN_SCRIPT=$$(PROJECT_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run &&) \
+	  $$(call flow_orfs,$(1)) FLOW_VARIANT=eco $$($(1)_eco_flavours) do-6_final.sdc do-6_report do-gds && \
 	  scripts/check_withdrawn.sh $$(FLOW_BUILD)/$(1)"
 
 # placed timing at the slow corner (setup) and the fast corner (hold) in the

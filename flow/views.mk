@@ -21,7 +21,7 @@ views: views-erne_l1d
 define views_level
 views-$(1): flow-kit
 	mkdir -p $$(VIEWS)/lists
-	$$(call flow_orfs,$(1)) PART_VIEWS=$$(VIEWS)/erne_l1d_part \
+	$$(call flow_orfs,$(1)) $$($(1)_eco_flavours) PART_VIEWS=$$(VIEWS)/erne_l1d_part \
 	  print-SLOW_LIB_FILES print-TYPICAL_LIB_FILES print-FAST_LIB_FILES >$$(VIEWS)/lists/$(1).txt
 	$$(if $$(views_typical_$(1)),sed -i 's|^TYPICAL_LIB_FILES: .*|& $$(views_typical_$(1))|' $$(VIEWS)/lists/$(1).txt)
 	$$(FLOW_STAGE) $$(VIEWS)/stamps/$(1) \
