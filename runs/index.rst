@@ -641,3 +641,33 @@ typical view only, so every figure through them is an estimate.
      - --
      - 15,932 um2 of cells synthesized, 76% placed
      - top-fence-tree.rst
+   * - top, detailed route of the global route above, stopped in its 15th pass
+     - ee33cb2 (commit 10de2e4)
+     - detailed route, stopped
+     - --
+     - --
+     - --
+     - --
+     - 154 after 14 passes, 199 of 216 in one field at the coalescer's data select
+     - --
+     - top-fence-route.rst
+   * - partition, repair stage run again with the stepped threshold voltage script, signed off again
+     - ee33cb2 (commit 2e29801)
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +40.4 ps
+     - 0
+     - +2.2 ps
+     - 0
+     - 0
+     - 14,179 um2 die
+     - partition-signoff.rst
+   * - top, global route with the data select's OA33x2 and OA222x2 padded by one site
+     - ee33cb2 (commit 2e29801 with the padding)
+     - global route
+     - -92.6 ps (after repair; -232.3 ps before)
+     - -7.7 ns
+     - -31.6 ps
+     - 104
+     - --
+     - --
+     - top-fence-route.rst

@@ -166,3 +166,23 @@ build/signoff/erne_l1d_part``, 22 minutes):
 
 with the same figures (setup 40.434 ps, hold 2.246 ps, 40.672 mW, 12,792
 timed endpoints). The later commits of this round change only the top's RTL.
+
+Run again on 2e29801
+--------------------
+
+2e29801 changed the repair stage's threshold voltage script, an input of the
+partition's repair stage, so that stage and the views ran again
+(``make flow-erne_l1d_part-abstract NUM_CORES=8``, beside the top's detailed
+route). With its default step (RVT to LVT) the stage gave the same database,
+netlist, LEF and Liberty views byte for byte, the GDS the same apart from its
+library and structure dates, and the SPEF apart from its date line. The
+sign-off was run on that GDS in a clean worktree of 2e29801
+(``signoff run signoff/erne_l1d_part.toml -j 3``, 22 minutes):
+
+.. code-block:: text
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS erne_l1d_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures (setup 40.434 ps, hold 2.246 ps, 40.672 mW, 12,792
+timed endpoints).

@@ -242,3 +242,24 @@ foreach net [$block getNets] {
   }
 }
 puts "route: $plain_nets nets without the double spacing rule"
+
+# pin access at the coalescer's data select
+# The coalescer's lane data select is a field of OA33x2 and OA222x2 cells east of
+# the first tag bank's macros. On the detailed route of ee33cb2, 199 of the 216
+# violations left after ten passes lay in that 40 by 20 um field (M2 and M3
+# shorts and end-of-line spacing), and each pass from the 12th on ran 27 minutes
+# on one thread, so the route had not ended after 3.5 hours. These cells get
+# one free site on each side, which every later legalization keeps. On the
+# routed database (the repair stage) nothing is moved here.
+set_placement_padding -masters {OA33x2_ASAP7_75t_R OA33x2_ASAP7_75t_L OA222x2_ASAP7_75t_R OA222x2_ASAP7_75t_L} -left 1 -right 1
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+    break
+  }
+}
+if {!$wired} {
+  detailed_placement
+  check_placement
+}

@@ -78,7 +78,11 @@ Closed:
   (SIGNOFF PASS, 29 checks, the same figures), and again on a47a84a with the
   same build folder (SIGNOFF PASS, 29 checks). The machine was replaced once
   more, and the partition was rebuilt and signed off on 00af0b0 (SIGNOFF PASS,
-  29 checks, the same figures); later commits change only the top's RTL.
+  29 checks, the same figures). 2e29801 changed the repair stage's
+  threshold voltage script, so the partition's repair stage ran again: with
+  its default step it gave the same database and views byte for byte, and the
+  partition was signed off on 2e29801 (SIGNOFF PASS, 29 checks, the same
+  figures).
 - The four-state check on ee33cb2: no control output is unknown in any
   cycle after reset, with both return beats, on the partition's RTL and on the
   top's synthesized netlist ([record](runs/top-fourstate.rst)).
@@ -94,12 +98,23 @@ Closed:
 Open, each listed in `signoff/pending`:
 - The top of the current RTL (ee33cb2: the shootdown fence held until the
   acknowledge, the micro-TLB's install over overlapping entries, the resets of
-  the four-state check) is built to global route only, with the long clock
-  nets split: setup -62.5 ps on 190 endpoints after the tree stage and
-  -79.3 ps on 461 endpoints (TNS -7.9 ns) after the global route's repair,
-  worst at the partitions' store mask pins, hold -33.7 ps, overflow 99. It is
-  not routed in detail and not signed off, so no layout of this RTL exists
-  ([record](runs/top-fence-tree.rst)). The split leaves the registers on the
+  the four-state check) has no routed layout and is not signed off. Built to
+  global route with the long clock nets split, it had setup -62.5 ps on 190
+  endpoints after the tree stage and -79.3 ps on 461 endpoints after the
+  global route's repair, hold -33.7 ps, overflow 99
+  ([record](runs/top-fence-tree.rst)). Its detailed route was stopped after
+  3 h 30 min with 154 violations left in the 15th pass: 199 of the 216
+  violations after pass 10 lay in one 40 by 20 um field of the coalescer's
+  lane data select (OA33x2 and OA222x2 cells, up to 2,181 signal pins per
+  100 um2), and the passes had slowed to 27 minutes each on one thread. The
+  global route stage now pads those cells by one site on each side; run again
+  on the same tree, it gives overflow 104 and setup -92.6 ps on 436
+  endpoints (TNS -7.7 ns) after repair, hold -31.6 ps. That global route is
+  not routed in detail yet ([record](runs/top-fence-route.rst)). The top's
+  repair stage now also swaps the paths still short after RVT to LVT on to
+  SLVT (2e29801); probed on the earlier global route with placement
+  parasitics this left one endpoint at -0.1 ps with 730 SLVT cells (0.6%),
+  and it has not run on a routed top. The split leaves the registers on the
   root gates' own trees up to 200 ps after the ungated ones; balancing the
   root trees after the split, probed at the tree stage, gained nothing after
   its setup repair (-60.0 ps on 200 endpoints) and is not in the flow.
@@ -258,7 +273,8 @@ test as its reason, the shootdown fence held until the acknowledge and the
 micro-TLB's install over overlapping entries (00af0b0) and the two resets of
 the four-state check (ee33cb2). The frozen RTL's top is routed in detail on c2b306e (global route 1c713a7) and signed off as routed, with SIGNOFF FAIL, before its repair stage. The partition is
 signed off (SIGNOFF PASS on fa8628b, and again on a23eae3, 71cbef7, ff991aa
-and 00af0b0, each after a rebuild from an empty build folder); the top is not.
+and 00af0b0, each after a rebuild from an empty build folder, and on
+2e29801); the top is not.
 
 ## Tools
 
