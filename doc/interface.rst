@@ -495,7 +495,7 @@ lane 0's data for a read and zero for a write.
      - ``CONTROL``
      - read, write
      - 0
-     - bit 0 ``INVALIDATE`` clears every line when written with 1. Requests accepted after the write wait until the clear is done, so they find no line valid, and this bit reads 0. Bit 1 ``TLB_FLUSH``, written with 1, empties the micro-TLB before the write's reply and drops the answers owed to requests sent before it, so requests accepted after the write use only later answers. It reads 0.
+     - bit 0 ``INVALIDATE`` clears every line when written with 1. Requests accepted after the write's reply find no line from before the clear. A request accepted before the reply can still hit such a line. This bit reads 0. Bit 1 ``TLB_FLUSH``, written with 1, empties the micro-TLB before the write's reply and drops the answers owed to requests sent before it, so requests accepted after the write use only later answers. It reads 0.
    * - 0x08
      - ``LOAD_HITS``
      - read, write
