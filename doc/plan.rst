@@ -888,7 +888,11 @@ the die follows from it. At 50% the spine's global route overflowed along the
 partitions' pin edges (runs/top-grt.rst). The channels and 6 um strips of the
 spine along the partitions' pin edges are kept clear of the placer's cells, so
 that the channels carry the east pins' nets and the strips the nets that leave
-the partitions' pins; repair buffers may still stand there.
+the partitions' pins; repair buffers may still stand there. A screen of 50 by
+35 um east of tag bank 0's macros lets the placer fill only part of the field
+in front of the bank's pins, where the coalescer's lane data select and the tag
+nets meet, because at full density the data select's OA33x2 cells could not be
+reached on M2 and M3 (runs/top-screen.rst).
 
 .. list-table::
    :header-rows: 1

@@ -671,3 +671,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-fence-route.rst
+   * - top, detailed route of the padded global route above, stopped in its 12th pass
+     - ee33cb2 (commit 9f1bbde)
+     - detailed route, stopped
+     - --
+     - --
+     - --
+     - --
+     - 340 after 11 passes, all beside tag bank 0, 324 of them in two bands of the data select
+     - --
+     - top-screen.rst

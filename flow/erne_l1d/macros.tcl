@@ -113,3 +113,29 @@ foreach name {u_part1 u_part3} {
   $blockage setMaxDensity $edge_density
 }
 puts "macros: channels and pin edge strips of $edge_strip um blocked for the global placer"
+
+# density screen beside the lower tag bank of the west column
+# The coalescer's lane data select (about 1,400 OA33x2, OA222x2 and OA211x2
+# cells on the entry data registers) lands here, in front of the bank's pins.
+# Its OA33x2 cells are hard to reach on M2 and M3, and two detailed routes of
+# ee33cb2 stalled on 150 to 340 violations there, with one site of padding at
+# global route and without (runs/top-screen.rst). The screen lets the global
+# placer fill about 35% of the field instead of 65%. At 80% the other cells left
+# the field and the data select stayed as dense as before.
+set screen_width 50.0
+set screen_below 5.0
+set screen_height 35.0
+set screen_density 70.0
+set bank_left {}
+set bank_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_32x46" && [regexp {g_bank\\?\[0\\?\]} [$inst getName]]} {
+    lappend bank_left [[$inst getBBox] xMax]
+    lappend bank_bottom [[$inst getBBox] yMin]
+  }
+}
+set x [tcl::mathfunc::max {*}$bank_left]
+set y [expr {[tcl::mathfunc::min {*}$bank_bottom] - round($screen_below * $dbu)}]
+set screen [odb::dbBlockage_create $block $x $y [expr {$x + round($screen_width * $dbu)}] [expr {$y + round($screen_height * $dbu)}]]
+$screen setMaxDensity $screen_density
+puts [format "macros: density screen of %.0f%% at (%.2f %.2f) beside tag bank 0" $screen_density [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]

@@ -116,11 +116,11 @@ unset_clock_latency [all_registers -clock_pins]
 port_nets_check resize 1
 global_connect
 
-# channels and pin edge strips
+# channels, pin edge strips and the density screen
 # The floorplan's blockages kept the global placer's cells out of the channels
-# and the strips along the partitions' pin edges (macros.tcl). From here on
-# they are soft, so that the legalizer and the later repairs may put buffers
-# there.
+# and the strips along the partitions' pin edges, and thinned it beside tag
+# bank 0 (macros.tcl). From here on they are soft, so that the legalizer and
+# the later repairs may put buffers there.
 set softened 0
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getInstance] eq "NULL"} {
@@ -128,7 +128,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     incr softened
   }
 }
-if {$softened != 6} {
-  utl::error FLW 981 "found $softened placement blockages, not 6"
+if {$softened != 7} {
+  utl::error FLW 981 "found $softened placement blockages, not 7"
 }
 puts "resize: $softened placement blockages made soft"
