@@ -681,3 +681,13 @@ typical view only, so every figure through them is an estimate.
      - 340 after 11 passes, all beside tag bank 0, 324 of them in two bands of the data select
      - --
      - top-screen.rst
+   * - top, density screen of 70% east of tag bank 0, from the floorplan to global route (stopped in its repairs)
+     - ee33cb2 (commit 857efec)
+     - global route, stopped
+     - -65.3 ps (tree stage, after repair)
+     - -7.5 ns (tree stage)
+     - -47.4 ps (tree stage)
+     - 62
+     - --
+     - --
+     - top-screen.rst

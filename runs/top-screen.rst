@@ -72,4 +72,107 @@ stopped at the tree stage. At 70% the field's tiles hold 33 to 48% cell area at
 global placement, and at most 151 of those cells per tile.
 
 The screen becomes soft after placement repair, with the channels and pin edge
-strips (``flow/erne_l1d/resize.tcl``).
+strips (``flow/erne_l1d/resize.tcl``). The placement repair ended at +24.1 ps
+with 375 endpoints under its 80 ps margin, against +47.7 ps and 233 without the
+screen, and the tree stage and global route then ran on
+``make flow-erne_l1d-grt NUM_CORES=14``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - with the screen
+     - without (runs record Top of ee33cb2 to global route)
+   * - setup repair
+     - -230.0 ps on 1,619 endpoints to -65.3 ps on 274 (TNS -7.5 ns), worst at
+       the accept gates' enables
+     - -236.2 ps on 1,858 endpoints to -62.5 ps on 190 (TNS -4.5 ns)
+   * - hold repair
+     - -150.7 ps on 5,099 endpoints to -47.4 ps at ``issue_page_size[1]``
+       (RSZ-0064), 699 s
+     - -72.5 ps on 3,591 endpoints to -38.8 ps (RSZ-0064), 525 s
+   * - stage time
+     - 1 h 38 min, beside a probe of 8 threads
+     - 1 h 3 min
+
+The tree stage's setup repair cloned the port buffer of ``fill_valid``
+(``clone45976``, a BUFx2 on the port's net), so that port now meets two
+cells. The stage's port net check reports it and goes on
+(``cts: 1 ports meet anything but their buffer: fill_valid``). The hold
+repair keeps the port nets under dont_touch, the setup repair before it does
+not.
+
+Probe of the final and repair stages on the top
+-----------------------------------------------
+
+The repair stage in its current form had not run on a top. Beside the
+tree stage, a copy of the padded global route was routed for two passes only
+(``DETAILED_ROUTE_END_ITERATION=1``, 1 h 8 min at 8 threads, peak 46.7 GB,
+26,206 violations left) as a scratch variant, taken through the final stage
+(report 6 min, stream 19 s), sign-off's extraction
+(``signoff run -D variant=probe --only parasitics``) and the repair stage
+with the top's settings but one routing pass. Timed with that extraction,
+which is not that of a clean route:
+
+.. code-block:: text
+
+    eco signoff: slow max slack -304.8 ps at u_part3/cmd_store_data[26]
+    eco signoff: fast min slack -29.0 ps at issue_page[31]$_DFFE_PP_/D
+    eco signoff: fast 186 endpoints short of hold
+    eco: 0 buffers at the inputs
+    [INFO RSZ-0032] Inserted 18 hold buffers.
+    eco repaired: slow max slack -106.7 ps at u_coalescer.accept_address[654]$_DFFE_PP_/D
+    eco repaired: fast min slack 0.9 ps at tlb_ppn[133]$_DFF_P_/D
+    eco: 2275 nets routed again
+
+The stage put 293 slew buffers at the drivers of nets over the limit, met
+hold at both corners and started its route of the 2,275 changed nets. The
+probe was stopped in that route, because its 44 GB pushed the global route
+below into swap. The threshold voltage step and the final report after it
+did not run on the top.
+
+Global route with the screen
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - screen and padding
+     - padding only (runs record Top of ee33cb2: detailed route stopped)
+   * - overflow
+     - 62 (57 on M6, 5 on M5), 18 min 7 s
+     - 104 (88 on M6)
+   * - congestion report
+     - 44 entries, at x 100 to 120 um and 200 to 220 um beside the tag columns and partitions, none in the field
+     - 89 entries, none in the field
+   * - wire length
+     - 2,149,137 um
+     - --
+
+The stage was stopped during its slew repair, before its setup repair, so
+this global route has no timing figure and no database.
+
+Changes for the next global route
+---------------------------------
+
+Both were made while this global route ran, so the next run of the stage
+takes them.
+
+- The padding of the OA33x2 and OA222x2 cells is taken out of the global
+  route stage (``flow/erne_l1d/route.tcl``): it held and did not help (340
+  violations after pass 10 against 216), and it moved 2,999 cells after the
+  tree.
+- The same stage moves any cell that the tree stage put on an input port's
+  net behind that port's kept buffer. On this tree stage's database it moved
+  ``clone45976`` behind ``fill_valid``'s buffer, whose net then carried the
+  clone, two rebuffers and the buffer's output.
+
+Next
+----
+
+- The global route stage again from this tree stage, then the detailed route
+  (``make flow-erne_l1d-route NUM_CORES=12``). Judge the screen by the
+  violations after pass 10 and where they lie.
+- Then the final stage, sign-off's extraction, the repair stage and
+  ``signoff run`` of the top.

@@ -243,23 +243,33 @@ foreach net [$block getNets] {
 }
 puts "route: $plain_nets nets without the double spacing rule"
 
-# pin access at the coalescer's data select
-# The coalescer's lane data select is a field of OA33x2 and OA222x2 cells east of
-# the first tag bank's macros. On the detailed route of ee33cb2, 199 of the 216
-# violations left after ten passes lay in that 40 by 20 um field (M2 and M3
-# shorts and end-of-line spacing), and each pass from the 12th on ran 27 minutes
-# on one thread, so the route had not ended after 3.5 hours. These cells get
-# one free site on each side, which every later legalization keeps. On the
-# routed database (the repair stage) nothing is moved here.
-set_placement_padding -masters {OA33x2_ASAP7_75t_R OA33x2_ASAP7_75t_L OA222x2_ASAP7_75t_R OA222x2_ASAP7_75t_L} -left 1 -right 1
-set wired 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr wired
-    break
+# port nets
+# The tree stage's setup repair may clone a port's kept buffer onto the port's
+# net (clone45976 on fill_valid for ee33cb2 with the density screen), which
+# leaves the port with two loads. Such a cell is moved behind the kept buffer.
+set moved_behind 0
+foreach term [$block getBTerms] {
+  set port_net [$term getNet]
+  if {$port_net eq "NULL" || [$term getIoType] ne "INPUT" || [string match clk_* [$term getName]]} {
+    continue
+  }
+  set kept {}
+  set others {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend kept $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[llength $kept] != 1 || [llength $others] == 0} {
+    continue
+  }
+  set behind [[[[lindex $kept 0] getInst] findITerm Y] getNet]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $behind
+    incr moved_behind
   }
 }
-if {!$wired} {
-  detailed_placement
-  check_placement
-}
+puts "route: $moved_behind cells moved from a port's net behind its kept buffer"

@@ -98,26 +98,29 @@ Closed:
 Open, each listed in `signoff/pending`:
 - The top of the current RTL (ee33cb2: the shootdown fence held until the
   acknowledge, the micro-TLB's install over overlapping entries, the resets of
-  the four-state check) has no routed layout and is not signed off. Built to
-  global route with the long clock nets split, it had setup -62.5 ps on 190
-  endpoints after the tree stage and -79.3 ps on 461 endpoints after the
-  global route's repair, hold -33.7 ps, overflow 99
-  ([record](runs/top-fence-tree.rst)). Its detailed route was stopped after
-  3 h 30 min with 154 violations left in the 15th pass: 199 of the 216
-  violations after pass 10 lay in one 40 by 20 um field of the coalescer's
-  lane data select (OA33x2 and OA222x2 cells, up to 2,181 signal pins per
-  100 um2), and the passes had slowed to 27 minutes each on one thread. The
-  global route stage now pads those cells by one site on each side; run again
-  on the same tree, it gives overflow 104 and setup -92.6 ps on 436
-  endpoints (TNS -7.7 ns) after repair, hold -31.6 ps. That global route is
-  not routed in detail yet ([record](runs/top-fence-route.rst)). The top's
-  repair stage now also swaps the paths still short after RVT to LVT on to
-  SLVT (2e29801); probed on the earlier global route with placement
-  parasitics this left one endpoint at -0.1 ps with 730 SLVT cells (0.6%),
-  and it has not run on a routed top. The split leaves the registers on the
-  root gates' own trees up to 200 ps after the ungated ones; balancing the
-  root trees after the split, probed at the tree stage, gained nothing after
-  its setup repair (-60.0 ps on 200 endpoints) and is not in the flow.
+  the four-state check) has no routed layout and is not signed off. Two
+  detailed routes of it stalled in one field east of tag bank 0's macros,
+  where the coalescer's lane data select (OA33x2 cells, six inputs on
+  adjacent M1 fingers) meets the tag nets: 154 violations in the 15th pass
+  without padding ([record](runs/top-fence-route.rst)), and 340 after pass 10
+  with its OA33x2 and OA222x2 cells padded by one site at global route, with
+  passes slowing to one thread ([record](runs/top-screen.rst)). The
+  floorplan now puts a density screen of 70% over that field (857efec), which
+  takes its cell area at global placement from 50 to 70% down to 33 to 48%.
+  Built again from the floorplan: setup +24.1 ps after the placement repair,
+  -65.3 ps on 274 endpoints after the tree stage's repair (hold -47.4 ps),
+  global route overflow 62 (57 on M6) against 104, with no congested tile in
+  the field. That global route was stopped during its repairs, so it has no
+  timing figure, and the top is not yet routed in detail. A probe took the
+  top's repair stage through its slew repair (293 buffers), hold repair (met
+  at SS and FF) and into its route on a two-pass route; its threshold voltage
+  step, which swaps the paths still short after RVT to LVT on to SLVT, has
+  not run on a top. The tree stage's setup repair cloned `fill_valid`'s port
+  buffer onto the port's net; the global route stage now moves such a cell
+  behind the kept buffer, and no longer pads the OA33x2 cells, which did not
+  help. The split clock nets leave the registers on the root gates' own trees
+  up to 200 ps after the ungated ones; balancing the root trees after the
+  split gained nothing at the tree stage and is not in the flow.
 - The top of c2b306e, routed with no violation, was signed off as routed,
   before its repair stage, with SIGNOFF FAIL, 19 passed
   ([record](runs/top-signoff-2.rst)). rtl (every register proved), macros,
