@@ -684,9 +684,9 @@ typical view only, so every figure through them is an estimate.
    * - top, density screen of 70% east of tag bank 0, from the floorplan to global route (stopped in its repairs)
      - ee33cb2 (commit 857efec)
      - global route, stopped
-     - -65.3 ps (tree stage, after repair)
+     - -65.3 ps (tree stage, after repair); global route -420.5 ps before repair, -102.9 ps when stopped
      - -7.5 ns (tree stage)
-     - -47.4 ps (tree stage)
+     - -47.4 ps (tree stage), -55.3 ps (global route)
      - 62
      - --
      - --

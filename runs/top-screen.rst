@@ -150,8 +150,25 @@ Global route with the screen
      - 2,149,137 um
      - --
 
-The stage was stopped during its slew repair, before its setup repair, so
-this global route has no timing figure and no database.
+The stage's slew repair mended 618 nets with 1,070 buffers (28 min 38 s),
+against 553 nets and 995 buffers with the padding only. Setup before the
+repair was much worse than without the screen:
+
+.. code-block:: text
+
+    route: before repair, setup -420.5 ps, hold -55.3 ps
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -420.546 |   -72866.4 |   -73160.5 |   2277 | u_part3/cmd_store_data[103]
+         755* |      30 |     240 |      102 |      5 |    47 |    +0.0% | -102.882 |   -67229.8 |   -61482.1 |   2277 | u_compare.cmd_lane_gate\[2\]$_SDFFCE_PN1P_/D
+
+Without the screen the stage started its setup repair at -232.3 ps and ended
+at -92.6 ps on 436 endpoints. The worst paths now run from the spread data
+select to the store data pins of ``u_part3``, the partition on the far side
+of the spine. After 755 of its moves the repair was at -102.9 ps, worst in the
+compare unit, and the stage was then stopped, so this global route has no
+final timing figure and no database. Whether the repair recovers the store
+data paths, and whether the screen should let the data select spread
+towards the spine's centre rather than around bank 0, is to be judged on the
+next run of the stage.
 
 Changes for the next global route
 ---------------------------------

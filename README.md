@@ -110,8 +110,10 @@ Open, each listed in `signoff/pending`:
   Built again from the floorplan: setup +24.1 ps after the placement repair,
   -65.3 ps on 274 endpoints after the tree stage's repair (hold -47.4 ps),
   global route overflow 62 (57 on M6) against 104, with no congested tile in
-  the field. That global route was stopped during its repairs, so it has no
-  timing figure, and the top is not yet routed in detail. A probe took the
+  the field; its setup before repair was -420.5 ps on 2,277 endpoints
+  (against -232.3 ps), at the store data of `u_part3` across the spine, and
+  its repair was stopped at -102.9 ps, so it has no final timing figure, and
+  the top is not yet routed in detail. A probe took the
   top's repair stage through its slew repair (293 buffers), hold repair (met
   at SS and FF) and into its route on a two-pass route; its threshold voltage
   step, which swaps the paths still short after RVT to LVT on to SLVT, has
