@@ -691,3 +691,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-screen.rst
+   * - top, global route stage run again on the kept tree stage of the screen, without padding, with the port net mend
+     - ee33cb2 (commit 7a723d8)
+     - global route
+     - -110.1 ps on 690 endpoints (after repair; -276.0 ps before)
+     - -54.5 ns
+     - -46.5 ps (before the global route's repair)
+     - 55
+     - --
+     - --
+     - top-screen.rst

@@ -173,8 +173,8 @@ next run of the stage.
 Changes for the next global route
 ---------------------------------
 
-Both were made while this global route ran, so the next run of the stage
-takes them.
+Both were made while the first global route with the screen ran, and the
+second run above took them.
 
 - The padding of the OA33x2 and OA222x2 cells is taken out of the global
   route stage (``flow/erne_l1d/route.tcl``): it held and did not help (340
@@ -185,11 +185,69 @@ takes them.
   ``clone45976`` behind ``fill_valid``'s buffer, whose net then carried the
   clone, two rebuffers and the buffer's output.
 
+Global route stage run again on the kept tree stage
+---------------------------------------------------
+
+With both changes below in ``flow/erne_l1d/route.tcl`` (5744303), the
+global route stage was run again on the kept tree stage of 857efec
+(``make flow-erne_l1d-grt NUM_CORES=14`` in the main checkout at 7a723d8,
+1 h 29 min, peak 6.1 GB) and ran to its end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route stage
+     - screen, no padding, port net mend
+     - screen and padding (above)
+   * - overflow
+     - 55 (48 on M6, 5 on M5, 1 on M3, 1 on M7), 18 min 9 s
+     - 62 (57 on M6, 5 on M5)
+   * - wire length
+     - 2,144,606 um
+     - 2,149,137 um
+   * - slew repair
+     - 1,060 buffers in 618 nets, 40 cells resized (24 min 22 s)
+     - 1,070 buffers in 618 nets
+   * - before the timing repair
+     - setup -276.0 ps, hold -46.5 ps
+     - setup -420.5 ps, hold -55.3 ps
+   * - after the setup repair (37 min 33 s)
+     - -110.1 ps on 690 endpoints (TNS -54.5 ns), worst at
+       ``cmd_addr[24]$_DFFE_PP_/D``
+     - stopped at -102.9 ps
+   * - port nets
+     - ``route: 0 ports meet anything but their buffer``
+     - --
+
+Without the screen (runs record Top of ee33cb2 to global route) the same
+repair ended at -92.6 ps on 436 endpoints, so on this placement the screen
+costs about 18 ps at global route after repair. As in that run, the worst
+slack during the repair swung to -142 to -170 ps and came back at its end.
+
+A probe with OpenROAD on this stage's database, with the views of the
+build and parasitics estimated from placement, timed ``cmd_addr[24]`` at
++8.6 ps: its path runs from tag bank 0's way 2 output through the tag
+compare's AND tree, with the macro clocked at 1,107 ps against 839 ps at the
+capture register, so the global route's parasitics cost this path about
+120 ps. With placement parasitics the worst paths were
+``store_accepted`` (-132 ps), ``u_shootdown.scan_active`` (-122.7 ps) and
+``u_gate_utlb.enable`` (-120.6 ps). On the tree stage's database the worst
+store data path into ``u_part3`` (``cmd_store_data[29]``, -69.9 ps) ends in
+a BUFx3 at (105.9, 177.1) um that drives the partition's pin across the
+spine: 52 fF, 544 ps slew at the pin, 180 ps of wire.
+
+The detailed route of this global route was started
+(``make flow-erne_l1d-route NUM_CORES=12``) and ended after about 12
+minutes, in its first pass, when the build machine was stopped. The build
+machine was then replaced, so neither this global route's database nor its
+logs exist any longer; the figures above were read from its logs before
+that.
+
 Next
 ----
 
-- The global route stage again from this tree stage, then the detailed route
-  (``make flow-erne_l1d-route NUM_CORES=12``). Judge the screen by the
-  violations after pass 10 and where they lie.
+- The top again from an empty build folder on 7a723d8's flow, to global
+  route, then the detailed route (``make flow-erne_l1d-route NUM_CORES=12``).
+  Judge the screen by the violations after pass 10 and where they lie.
 - Then the final stage, sign-off's extraction, the repair stage and
   ``signoff run`` of the top.
