@@ -79,10 +79,12 @@ foreach step $steps {
 
     # The paths are read before any slack is asked for or any cell is swapped,
     # since either updates the timing under them.
-    set twins {}
+    # one entry per cell, so that a cell with two outputs on the paths (a
+    # full adder's sum and carry) is swapped and counted once
+    set twins [dict create]
     dict for {name pin} $outputs {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[$inst isDoNotTouch]} {
+      if {[$inst isDoNotTouch] || [dict exists $twins $inst]} {
         continue
       }
       set master [[$inst getMaster] getName]
@@ -96,12 +98,12 @@ foreach step $steps {
       if {[info exists ::env(ECO_VT_HOLD_MARGIN)] && [get_property $pin slack_min] < $::env(ECO_VT_HOLD_MARGIN)} {
         continue
       }
-      lappend twins $inst $faster
+      dict set twins $inst $faster
     }
-    foreach {inst faster} $twins {
+    dict for {inst faster} $twins {
       $inst swapMaster $faster
     }
-    set changed [expr {[llength $twins] / 2}]
+    set changed [dict size $twins]
     puts "eco vt: $from to $to, round $round, [llength $paths] paths under the margin, $changed cells swapped"
     if {$changed == 0} {
       break
