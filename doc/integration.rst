@@ -767,36 +767,20 @@ after the MMU has offered a shootdown on ``mmu_``.
 Sign-off status
 ---------------
 
-The partition is signed off. It was routed to GDS on the frozen RTL (with
-``cmd_release`` removed) and repaired on its routed database, and its views
-(LEF, and Liberty at each corner, each written in a session of its own) come
-from the repaired database. ``signoff run signoff/erne_l1d_part.toml`` gave
-SIGNOFF PASS on fa8628b, and again on 71cbef7 with the same figures: setup
+The partition is signed off. It is routed to GDS and repaired on its routed
+database, and its views (LEF, and Liberty at each corner, each written in a
+session of its own) come from the repaired database. ``signoff run
+signoff/erne_l1d_part.toml`` gives SIGNOFF PASS with 29 checks: setup
 +40.4 ps at SS, hold +2.2 ps at FF, 40.672 mW (an estimate, since the data
-macros have a typical view only), 29 checks passed (record Partition
-sign-off).
+macros have a typical view only) (record Partition sign-off).
 
-The top's figures come from the routed top of RTL 49766a3 (flow cc3fc4d), which
-was built on the partition's tree-stage views and is being rebuilt. Its full
-sign-off run ended with SIGNOFF FAIL. Lock, design, bench, coverage, mutants,
-equivalence, gate-level bench, structure, crossings, placement, grid,
-parasitics, corners, power, DRC, constrained, sdc and goals passed. Rtl,
-clocks, exceptions and levels failed, and size, macros, routing, IR drop, LVS,
-slack and electrical stayed open. With the corrected planned size of e74bdf1
-the size check passes on the current synthesis (95,705 cells), and its pending
-item was removed. The rebuilt top is made on the partition's final views, with
-the three registered setup cones, split clock gates, clock nets on M4 to M7 and
-the doubled straps. At its tree stage, with placement
-parasitics, it gave setup -151.5 ps and hold -39.6 ps on 49766a3, and
--254.8 ps and -90.4 ps on 894282f with the split gates. The frozen RTL, with
-every listed change, has since been laid out through the tree stage and global
-route (records Top tree on LVT buffers and Top input window): after the tree
-of 04753aa setup is -127.4 ps at SS, all at the request inputs, and hold
--0.5 ps at FF (placement parasitics), and global route leaves an overflow of
-2,485 above the south pins. The top of c2b306e was routed in detail and
-signed off before its repair stage (top sign-off of c2b306e): SIGNOFF FAIL, 19
-checks passed, rtl, macros, routing, LVS, IR drop and exceptions among them,
-and slack, clocks, electrical and levels open.
+The top of the current RTL is not signed off: it is laid out to global route,
+not yet routed in detail (record Top of ee33cb2: density screen over the
+coalescer's data select). The last top signed off is that of c2b306e, an
+earlier RTL, routed with no violation and run through sign-off before its
+repair stage: SIGNOFF FAIL, 19 checks passed, rtl, macros, routing, LVS, IR
+drop and exceptions among them, and slack, clocks, electrical and levels
+open. The open items below give its figures.
 
 .. list-table:: Figures measured so far
    :header-rows: 1
@@ -823,7 +807,9 @@ and slack, clocks, electrical and levels open.
 Open items
 ~~~~~~~~~~
 
-Each item below is listed in ``signoff/pending`` with its figure. Figures of
+Each item below is listed in ``signoff/pending``. The figures are those of
+the last top signed off (c2b306e, before its repair stage); the current RTL's
+top has none yet. Figures of
 paths through a data macro or a partition's timing model are estimates.
 
 .. list-table::
@@ -834,7 +820,7 @@ paths through a data macro or a partition's timing model are estimates.
      - figure
      - run
    * - ``erne_l1d:slack``
-     - Setup -299.4 ps at SS on 1,539 of 45,396 endpoints (TNS -59.6 ns) and -63.3 ps at TT. The worst path runs from ``compare_store_slot`` to ``cmd_store_data`` of ``u_part2``, where one BUFx6f drives the pins of ``u_part2`` and ``u_part3`` over a 414 um route with 1,450 ps of slew at the pin. Hold -117.9 ps at FF on 520 endpoints (``cfg_offset`` into ``u_config``) and -70.0 ps at SS inside the uTLB, with the same worst figures in shift. Shift output hold -27.1 ps at FF at ``tlb_req_vpn[14]``. The repair stage on the routed database has not run on this layout.
+     - On the current RTL's global route, -110.1 ps on 690 endpoints after the stage's repair (the flow's timing). On c2b306e: setup -299.4 ps at SS on 1,539 of 45,396 endpoints (TNS -59.6 ns) and -63.3 ps at TT. The worst path runs from ``compare_store_slot`` to ``cmd_store_data`` of ``u_part2``, where one BUFx6f drives the pins of ``u_part2`` and ``u_part3`` over a 414 um route with 1,450 ps of slew at the pin. Hold -117.9 ps at FF on 520 endpoints (``cfg_offset`` into ``u_config``) and -70.0 ps at SS inside the uTLB, with the same worst figures in shift. Shift output hold -27.1 ps at FF at ``tlb_req_vpn[14]``. The repair stage on the routed database has not run on this layout.
      - top sign-off of c2b306e
    * - ``erne_l1d:electrical``
      - 299 pins over the 320 ps slew limit at SS, 85 at TT and 82 at FF, the worst 492 ps at SS at the leaf buffers below the clock net ``clknet_1_0_0_clk_core_regs``. 160 ports meet logic with no buffer between.
@@ -843,10 +829,10 @@ paths through a data macro or a partition's timing model are estimates.
      - Port skew of ``clk_core`` 112.5 ps at SS, 117.0 ps at TT and 122.3 ps at FF (at most 50 ps), with 34 of 2,859 port registers over, the worst ``u_utlb.slot_stale[3]``. Clock pin slew 94.2 ps at TT at ``u_config.miss_count[2]`` (at most 60 ps) on 3 pins.
      - top sign-off of c2b306e
    * - ``erne_l1d:levels``
-     - No run of the partition's own had judged its GDS, which its repair stage wrote again on 2c633fd. The partition's sign-off on that GDS has passed since (29 checks), and the level check waits for the next routed top.
+     - The partition's GDS, which its repair stage wrote again on 2c633fd, had not been judged by a run of the partition's own; its sign-off on that GDS has passed since (29 checks). The check runs again with the next routed top.
      - top sign-off of c2b306e
    * - ``scan_shift``
-     - Passes. The 12 chains shift 31,053 registers through with 64 bits each, and every scan register of the top is on a chain. The row stays until the check runs on the layout that is signed off.
+     - Passes on c2b306e: the 12 chains shift 31,053 registers through with 64 bits each, and every scan register of the top is on a chain. Open until it runs on the layout that is signed off.
      - own checks of c2b306e
    * - ``clock_skew``
      - ``clk_core`` skew across the partitions and the top 316.4 ps at SS, 275.2 ps at TT and 252.6 ps at FF (at most 100 ps). At SS the top's registers are clocked at 727.5 to 956.0 ps and the partitions' at 639.6 to 809.4 ps. ``clk_mmu`` 15.7 ps.
@@ -855,8 +841,8 @@ paths through a data macro or a partition's timing model are estimates.
      - Functional setup -518.7 ps at SS, -246.5 ps at TT and -73.5 ps at FF, and hold -70.0 ps at SS, -89.8 ps at TT and -117.9 ps at FF. Shift setup is met, and shift hold has the same worst figures as functional hold. The worst setup path ends at the ``command_store_data`` register of ``u_part2``, whose first cell, a hold buffer, takes 717.6 ps with the 1,450 ps slew at its pin, which the partition's timing model does not show.
      - own checks of c2b306e
    * - ``views``
-     - The top timed with the partition's Liberty model differs from flat by up to +124.9 ps (setup at ``u_part3/fill_data[31]`` at SS), and 25,609 of 36,544 port checks differ by more than 10 ps. The check has not been run on the routed top of c2b306e.
-     - views check
+     - The top timed with the partition's Liberty view differs from flat timing by more than 10 ps at 25,489 of 36,528 port checks, by up to +219.3 ps (setup at ``u_part2/cmd_store_data[7]`` at SS, model -299.4 ps, flat -518.7 ps) at the pins that the top leaves with slews beyond the view's tables; at FF the view reads hold up to 67.0 ps better than flat.
+     - views check of c2b306e
 
 Runs
 ----
@@ -908,6 +894,10 @@ Runs
      - ``make check-views`` on the hand-off views of the repaired partition and the routed top, the top timed with the partition's Liberty model and flat
      - Hand-off views and their check
      - partition RTL eae1a00, top RTL 49766a3 (flow cc3fc4d)
+   * - views check of c2b306e
+     - ``make views`` and ``make -f scripts/checks.mk check-views`` on the repaired partition and the routed top of c2b306e before its repair stage, with that sign-off's parasitics
+     - Sign-off of the routed top of c2b306e before its repair stage, section Hand-off views
+     - c2b306e
    * - idle power
      - ``scripts/idle_power.sh`` on the sign-off netlists of both routed levels with typical parasitics
      - Top sign-off, section Own checks

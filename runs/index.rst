@@ -691,6 +691,16 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-screen.rst
+   * - partition, rebuilt from an empty build folder and signed off
+     - ee33cb2 (commit 9ae25b6)
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +40.4 ps
+     - 0
+     - +2.2 ps
+     - 0
+     - 0
+     - 14,179 um2 die
+     - partition-signoff.rst
    * - top, global route stage run again on the kept tree stage of the screen, without padding, with the port net mend
      - ee33cb2 (commit 7a723d8)
      - global route

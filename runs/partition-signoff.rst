@@ -186,3 +186,24 @@ sign-off was run on that GDS in a clean worktree of 2e29801
 
 with the same figures (setup 40.434 ps, hold 2.246 ps, 40.672 mW, 12,792
 timed endpoints).
+
+Rebuilt and signed off on 9ae25b6
+---------------------------------
+
+The build machine was replaced, so the partition was built again from an
+empty build folder (``make flow-erne_l1d_part-abstract NUM_CORES=10``, 36
+minutes from synthesis to the views; detailed route 15 min 19 s, no
+violation after its fifth pass). 9ae25b6 changed only the count of the
+repair stage's threshold voltage step (one entry per cell); that step
+swapped 2 cells from RVT to LVT, taking the one path under its 5 ps margin
+(``ret_data[489]``, -3.7 ps in the flow's timing) to +28.8 ps. The sign-off
+was run in a clean worktree of 9ae25b6 on that build (``signoff run
+signoff/erne_l1d_part.toml -j 3``, 17 minutes, beside the top's tree stage):
+
+.. code-block:: text
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS erne_l1d_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as before (setup 40.434 ps, hold 2.246 ps, 40.672 mW,
+12,792 timed endpoints).
