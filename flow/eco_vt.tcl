@@ -59,6 +59,50 @@ proc barred {name} {
 # path with less hold slack than ECO_VT_HOLD_MARGIN where that is given. The
 # resizer's own swap (repair_timing -sequence vt_swap) stopped with a
 # segmentation fault on the partition's database.
+# The hold margin is judged per pin before a round's swaps, and several cells
+# swapped on one path can together take more hold than the margin. After each
+# round, every swapped cell on a hold path that now falls below the worst hold
+# slack before the step (or below zero, where hold was met) gets its former
+# flavour back, until no such path holds a swapped cell, and is not swapped
+# again.
+proc restore_hold {original_name kept_name hold_before} {
+  upvar $original_name original
+  upvar $kept_name kept
+  set restored 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set back {}
+    foreach corner {slow fast} {
+      set floor [expr {min(0.0, [dict get $hold_before $corner])}]
+      set paths [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$floor - 0.001}] \
+        -group_path_count 10000 -endpoint_path_count 1]
+      foreach path $paths {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin is_port]} {
+            continue
+          }
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          if {[dict exists $original $inst] && [lsearch -exact $back $inst] < 0} {
+            lappend back $inst
+          }
+        }
+      }
+    }
+    if {[llength $back] == 0} {
+      break
+    }
+    foreach inst $back {
+      $inst swapMaster [dict get $original $inst]
+      dict unset original $inst
+      dict set kept $inst 1
+    }
+    incr restored [llength $back]
+  }
+  return $restored
+}
+
+set original [dict create]
+set kept [dict create]
 set path_count [expr {[info exists ::env(ECO_VT_PATHS)] ? $::env(ECO_VT_PATHS) : 100}]
 set rounds [expr {[info exists ::env(ECO_VT_ROUNDS)] ? $::env(ECO_VT_ROUNDS) : 5}]
 set steps [expr {[env_var_exists_and_non_empty ECO_VT_STEPS] ? $::env(ECO_VT_STEPS) : "R:L"}]
@@ -84,7 +128,7 @@ foreach step $steps {
     set twins [dict create]
     dict for {name pin} $outputs {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[$inst isDoNotTouch] || [dict exists $twins $inst]} {
+      if {[$inst isDoNotTouch] || [dict exists $twins $inst] || [dict exists $kept $inst]} {
         continue
       }
       set master [[$inst getMaster] getName]
@@ -101,12 +145,19 @@ foreach step $steps {
       dict set twins $inst $faster
     }
     dict for {inst faster} $twins {
+      if {![dict exists $original $inst]} {
+        dict set original $inst [$inst getMaster]
+      }
       $inst swapMaster $faster
     }
     set changed [dict size $twins]
     puts "eco vt: $from to $to, round $round, [llength $paths] paths under the margin, $changed cells swapped"
     if {$changed == 0} {
       break
+    }
+    set restored [restore_hold original kept $hold_before]
+    if {$restored > 0} {
+      puts "eco vt: $from to $to, round $round, $restored cells given back their flavour for hold"
     }
   }
 }
