@@ -691,8 +691,8 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-screen.rst
-   * - partition, rebuilt from an empty build folder and signed off
-     - ee33cb2 (commit 9ae25b6)
+   * - partition, rebuilt from an empty build folder and signed off, again after the threshold voltage step's hold give-back
+     - ee33cb2 (commits 9ae25b6, 7bb4890)
      - sign-off, SIGNOFF PASS (29 checks)
      - +40.4 ps
      - 0

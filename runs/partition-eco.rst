@@ -289,3 +289,41 @@ signoff/erne_l1d_part.toml -j 8 --record`` gave:
 Setup slack +37.1 ps at SS and hold slack +1.5 ps at FF in sign-off's figures,
 static IR drop 0.49% (3.4 mV) at 40.7 mW (estimates through the data macros'
 typical view). The one open item is the unread ``cmd_release`` input.
+
+Threshold voltage step: hold given back per round
+-------------------------------------------------
+
+The step judges the hold margin per pin before a round's swaps
+(``ECO_VT_HOLD_MARGIN``), and several cells swapped on one path can together
+take more hold than that margin; the step's final check then stopped the
+stage. Since 7bb4890 each round ends by giving every swapped cell on a hold
+path below the step's starting hold (or below zero where hold was met) its
+former flavour back, and such a cell is not swapped again. Since 9ae25b6 a
+cell with two outputs on the paths is counted once.
+
+Both were tried on the partition's repaired database of 9ae25b6 in a scratch
+variant, with a margin far above its slack (``ECO_VT_MARGIN=150
+ECO_VT_PATHS=2000 ECO_VT_ROUNDS=4 ECO_VT_STEPS='R:L L:SL'``) and no hold
+margin, so that the swaps reach paths with little hold:
+
+.. code-block:: text
+
+   eco vt before: fast min slack 1.9 ps at command_store_data[111]$_DFF_P_/D
+   eco vt: R to L, round 0, 493 paths under the margin, 993 cells swapped
+   eco vt: R to L, round 0, 3 cells given back their flavour for hold
+   eco vt: L to SL, round 0, 134 paths under the margin, 278 cells swapped
+   eco vt: 1006 cells swapped to a lower threshold voltage
+   eco vt after: slow max slack 63.5 ps at ret_data[489]
+   eco vt after: fast min slack 1.1 ps at u_bank.g_row[1].g_slice[3].u_sram.u_macro/wd_in[2]
+
+The script of 9ae25b6 on the same database and settings swapped 1,009 cells
+and stopped at its final check:
+
+.. code-block:: text
+
+   eco vt after: fast min slack -0.2 ps at u_bank.g_row[1].g_slice[2].u_sram.u_macro/wd_in[2]
+   Error: eco_vt.tcl, 147 eco vt: hold at the fast corner -0.202199 after the swap, 1.881384 before
+
+With the 15 ps hold margin of the top's settings the same trial swapped 862
+cells and gave none back (fast hold +1.9 ps). With the partition's own
+settings (5 ps margin) the step swaps 2 cells and gives none back.

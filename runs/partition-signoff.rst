@@ -187,8 +187,8 @@ sign-off was run on that GDS in a clean worktree of 2e29801
 with the same figures (setup 40.434 ps, hold 2.246 ps, 40.672 mW, 12,792
 timed endpoints).
 
-Rebuilt and signed off on 9ae25b6
----------------------------------
+Rebuilt and signed off on 9ae25b6 and 7bb4890
+---------------------------------------------
 
 The build machine was replaced, so the partition was built again from an
 empty build folder (``make flow-erne_l1d_part-abstract NUM_CORES=10``, 36
@@ -207,3 +207,21 @@ signoff/erne_l1d_part.toml -j 3``, 17 minutes, beside the top's tree stage):
 
 with the same figures as before (setup 40.434 ps, hold 2.246 ps, 40.672 mW,
 12,792 timed endpoints).
+
+7bb4890 changed the threshold voltage step again (cells on hold paths given
+back their flavour after each round; record Partition repair on the routed
+database, section Threshold voltage step: hold given back per round). The
+repair stage and the views ran again on the same build (``make
+flow-erne_l1d_part-abstract NUM_CORES=10``, 11 minutes, beside the top's tree
+stage): the step swapped the same 2 cells and gave none back, and the
+repaired database, netlist, LEF and Liberty views came out the same byte for
+byte (the SPEF apart from its date line, the GDS apart from its dates). The
+sign-off in a clean worktree of 7bb4890 (``signoff run
+signoff/erne_l1d_part.toml -j 3``, 21 minutes):
+
+.. code-block:: text
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS erne_l1d_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures.

@@ -34,7 +34,7 @@ typical-only view and are estimates.
 | hit latency | at most 10 cycles | 10 cycles | bench `test=workload` under `signoff --only design,bench`, 0fd1aa3 |
 | request rate | one 16-lane load per cycle, sectors in distinct banks | 100% | same run |
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
-| setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 3`, SIGNOFF PASS, commit 9ae25b6 ([record](runs/partition-signoff.rst)) |
+| setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 3`, SIGNOFF PASS, commit 7bb4890 ([record](runs/partition-signoff.rst)) |
 | hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
 | setup, top | met at SS | not signed off: no routed top of the current RTL. Its global route: -110.1 ps on 690 endpoints after the stage's repair (flow's timing). Last routed top timed by sign-off's checks: 575c1ac before its repair stage, -140.2 ps at SS on 1,064 of 45,396 endpoints (TNS -30.6 ns), met at TT | global route stage on the tree stage of 857efec, flow of 7a723d8 ([record](runs/top-screen.rst)); `signoff run signoff/erne_l1d.toml -D variant=base --only` with the layout's checks on 575c1ac ([record](runs/top-route-4.rst)) |
 | hold, top | met at FF | not signed off. Global route of the current RTL: -46.5 ps before the repair stage on the routed database, which repairs hold; 575c1ac as routed, before that stage: -90.4 ps at FF on 257 endpoints (TNS -9.1 ns) | same runs |
@@ -67,7 +67,7 @@ Closed:
   and run through `signoff run` in both modes and all corners with SIGNOFF
   PASS, 29 checks (slack +40.4 ps at SS and +2.2 ps at FF, DRC, LVS, routing,
   electrical, IR drop 0.32%, power, equivalence, rtl, gate-level bench,
-  coverage and mutants among them), last on 9ae25b6 after a rebuild from an
+  coverage and mutants among them), last on 7bb4890, after a rebuild from an
   empty build folder ([record](runs/partition-signoff.rst)).
 - The four-state check on ee33cb2: no control output is unknown in any cycle
   after reset, with both return beats, on the partition's RTL and on the top's
@@ -114,11 +114,7 @@ Open, each listed in `signoff/pending`:
   the ungated ones, and the partitions' registers about 100 ps before the
   top's, so the flat clock skew across partitions (316.4 ps at SS on c2b306e,
   limit 100 ps) is structural; the screen east of tag bank 0 costs about
-  18 ps of setup at global route (these four seen in runs); and, from reading
-  the script, the threshold voltage step guards hold per pin before a round's
-  swaps, so a round can still take hold below the
-  margin, which the step's final check then stops with an error rather than
-  undoing swaps.
+  18 ps of setup at global route (these four seen in runs).
 
 Every earlier layout of the top and what it decided is in the run records
 ([index](runs/index.rst)).
