@@ -711,3 +711,13 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-screen.rst
+   * - top, rebuilt from an empty build folder to global route (same figures as 857efec's run and its global route stage run again)
+     - ee33cb2 (commit 46c7b6e)
+     - global route
+     - -110.1 ps on 690 endpoints (after repair; -276.0 ps before); tree stage -65.3 ps on 274
+     - -54.5 ns
+     - -46.5 ps (before the global route's repair); tree stage -47.4 ps
+     - 55
+     - --
+     - --
+     - top-screen.rst

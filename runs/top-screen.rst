@@ -243,11 +243,49 @@ machine was then replaced, so neither this global route's database nor its
 logs exist any longer; the figures above were read from its logs before
 that.
 
+Rebuilt from an empty build folder
+----------------------------------
+
+The build machine was replaced, and the top was built again from an empty
+build folder on the flow of 7a723d8 (commit 9ae25b6 and later change only
+the repair stage on the routed database), after the partition
+(``make flow-erne_l1d-grt NUM_CORES=14``, started at the partition's views).
+At the same thread count the stages repeated the earlier run to the
+picosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this build
+     - run of 857efec above
+     - time
+   * - placement repair
+     - +24.148 ps, 375 endpoints under the 80 ps margin
+     - +24.1 ps, 375
+     - global placement 7 min 39 s, repair 3 min 38 s
+   * - tree stage setup repair
+     - -65.255 ps on 274 endpoints (TNS -7.46 ns)
+     - -65.3 ps on 274 (TNS -7.5 ns)
+     - stage 1 h 59 min
+   * - tree stage hold repair
+     - -47.444 ps at ``issue_page_size[1]`` (RSZ-0064)
+     - -47.4 ps
+
+The global route stage (``make flow-erne_l1d-grt`` continued, 1 h 49 min,
+peak about 6 GB, with the project's CI check beside its setup repair) also
+repeated the earlier run: overflow 55 (48 on M6, 5 on M5, 1 on M3, 1 on
+M7), wire length 2,144,606 um, 1,060 slew buffers in 618 nets, setup
+-276.0 ps and hold -46.5 ps before the repair, and after it (3,038 s)
+-110.061 ps on 690 endpoints (TNS -54.5 ns) at ``cmd_addr[24]``, with no
+port net carrying a cell other than its kept buffer (one clone moved behind
+``fill_valid``'s buffer, as before).
+
 Next
 ----
 
-- The top again from an empty build folder on 7a723d8's flow, to global
-  route, then the detailed route (``make flow-erne_l1d-route NUM_CORES=12``).
-  Judge the screen by the violations after pass 10 and where they lie.
+- The detailed route of this global route (``make flow-erne_l1d-route
+  NUM_CORES=12``). Judge the screen by the violations after pass 10 and where
+  they lie.
 - Then the final stage, sign-off's extraction, the repair stage and
   ``signoff run`` of the top.

@@ -36,7 +36,7 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
 | setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 3`, SIGNOFF PASS, commit 7bb4890 ([record](runs/partition-signoff.rst)) |
 | hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
-| setup, top | met at SS | not signed off: no routed top of the current RTL. Its global route: -110.1 ps on 690 endpoints after the stage's repair (flow's timing). Last routed top timed by sign-off's checks: 575c1ac before its repair stage, -140.2 ps at SS on 1,064 of 45,396 endpoints (TNS -30.6 ns), met at TT | global route stage on the tree stage of 857efec, flow of 7a723d8 ([record](runs/top-screen.rst)); `signoff run signoff/erne_l1d.toml -D variant=base --only` with the layout's checks on 575c1ac ([record](runs/top-route-4.rst)) |
+| setup, top | met at SS | not signed off: no routed top of the current RTL. Its global route: -110.1 ps on 690 endpoints after the stage's repair (flow's timing). Last routed top timed by sign-off's checks: 575c1ac before its repair stage, -140.2 ps at SS on 1,064 of 45,396 endpoints (TNS -30.6 ns), met at TT | `make flow-erne_l1d-grt NUM_CORES=14` from an empty build folder, 46c7b6e ([record](runs/top-screen.rst)); `signoff run signoff/erne_l1d.toml -D variant=base --only` with the layout's checks on 575c1ac ([record](runs/top-route-4.rst)) |
 | hold, top | met at FF | not signed off. Global route of the current RTL: -46.5 ps before the repair stage on the routed database, which repairs hold; 575c1ac as routed, before that stage: -90.4 ps at FF on 257 endpoints (TNS -9.1 ns) | same runs |
 | clock skew | at most 100 ps per domain across partitions | flat, routed top of c2b306e: clk_core 316.4 ps at SS, 252.6 ps at FF (top registers 727.5 to 956.0 ps, partitions 639.6 to 809.4 ps at SS); clk_mmu 15.7 ps; sign-off's port skew 112.5 ps at SS (limit 50) | `scripts/clock_skew.tcl` on that sign-off run ([record](runs/top-signoff-2.rst)) |
 | SLVT share | at most 35% of cells | 0.0% of 199,852 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top of c2b306e with four repaired partitions |
@@ -83,13 +83,14 @@ Closed:
 Open, each listed in `signoff/pending`:
 - The top of the current RTL (ee33cb2) has no routed layout and is not signed
   off, so its slack, electrical, clocks and levels items, and the project's
-  scan shift, clock skew, flat timing and views checks on it, are open. The
-  flow of 7a723d8 takes it to global route. Its last run of the global route
-  stage (on the tree stage of 857efec, 7a723d8's flow) ended with an overflow
-  of 55 and setup at -110.1 ps on 690 endpoints after the stage's repair
-  (TNS -54.5 ns, the flow's timing with global route parasitics), hold at
-  -46.5 ps before the repair on the routed database, and no port net with a
-  cell other than its kept buffer ([record](runs/top-screen.rst)). Two detailed
+  scan shift, clock skew, flat timing and views checks on it, are open. Built
+  from an empty build folder to global route on the flow of 46c7b6e (the same
+  to the picosecond as the earlier run of 857efec's floorplan), it has an
+  overflow of 55 and setup at -110.1 ps on 690 endpoints after the global
+  route stage's repair (TNS -54.5 ns, the flow's timing with global route
+  parasitics), hold at -46.5 ps left to the repair on the routed database,
+  and no port net with a cell other than its kept buffer
+  ([record](runs/top-screen.rst)). Two detailed
   routes of earlier global routes of this RTL stopped with 154 and 340
   violations left in one field east of tag bank 0's macros, at the
   coalescer's lane data select (OA33x2 cells, six inputs on adjacent M1
