@@ -281,6 +281,12 @@ M7), wire length 2,144,606 um, 1,060 slew buffers in 618 nets, setup
 port net carrying a cell other than its kept buffer (one clone moved behind
 ``fill_valid``'s buffer, as before).
 
+The detailed route of this global route was started (``make
+flow-erne_l1d-route NUM_CORES=12``). Its first pass left 81,850 violations
+(81,861 and 82,111 on the earlier global routes without and with padding)
+after 31 min 52 s, at a peak of 46.5 GB, and the run was then ended with the
+session, in its second pass, so no detailed route of the screen exists yet.
+
 Next
 ----
 
