@@ -110,8 +110,99 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-
     dict set slew_nets [get_full_name $net] $net
   }
 }
+# Repeaters on long nets
+# Where ECO_REPEATER_SPACING is set, a net over the limit with at most
+# ECO_REPEATER_LOADS loads gets a chain of ECO_REPEATER_BUFFER cells to each
+# load that lies further than the spacing from its driver, and no buffer at
+# the driver. On the routed top of ee33cb2 the nets from the spine into two
+# partitions were 220 um long with 14 kohm and 77 fF in sign-off's extraction:
+# 391 ps of wire and a 1,169 ps slew at the far partition's pin, which no
+# driver mends. The flow's own estimate gives such wires about half that
+# resistance, so the global route stage's repair did not split them. The
+# chain follows the load's column first and then the driver's row, with equal
+# segments of at most the spacing; the legalizer then finds the cells' sites.
+proc pin_location {pin} {
+  global block
+  set micron [$block getDbUnitsPerMicron]
+  set inst_pin [sta::sta_to_db_pin $pin]
+  lassign [$inst_pin getAvgXY] found x y
+  if {!$found} {
+    set box [$inst_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+}
+proc port_location {port} {
+  global block
+  set micron [$block getDbUnitsPerMicron]
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+set repeaters 0
+proc insert_repeaters {net} {
+  global block repeaters
+  set spacing $::env(ECO_REPEATER_SPACING)
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver]} {
+    set origin [pin_location $driver]
+  } else {
+    set origin [port_location [get_ports -of_objects $net]]
+  }
+  lassign $origin driver_x driver_y
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0 || [llength $loads] > $::env(ECO_REPEATER_LOADS)} {
+    return 0
+  }
+  set db_net [sta::sta_to_db_net $net]
+  set kept [$db_net isDoNotTouch]
+  $db_net setDoNotTouch 0
+  set chains 0
+  foreach load $loads {
+    lassign [pin_location $load] load_x load_y
+    set rise [expr {abs($driver_y - $load_y)}]
+    set run [expr {abs($driver_x - $load_x)}]
+    set length [expr {$rise + $run}]
+    set count [expr {int(ceil($length / $spacing)) - 1}]
+    if {$count < 1} {
+      continue
+    }
+    incr chains
+    # the column's x, one micron towards the driver, off the load's own edge
+    set column_x [expr {$load_x + ($driver_x < $load_x ? -1.0 : 1.0) * min(1.0, $run)}]
+    set target $load
+    for {set step 1} {$step <= $count} {incr step} {
+      set distance [expr {$length * $step / ($count + 1)}]
+      if {$distance <= $rise} {
+        set x $column_x
+        set y [expr {$load_y + ($driver_y < $load_y ? -1.0 : 1.0) * $distance}]
+      } else {
+        set x [expr {$column_x + ($driver_x < $column_x ? -1.0 : 1.0) * ($distance - $rise)}]
+        set y $driver_y
+      }
+      incr repeaters
+      insert_buffer -buffer_cell $::env(ECO_REPEATER_BUFFER) -load_pins $target -location [list $x $y] \
+        -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+      # the new buffer drives the target: its input is the next target
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]]
+      set target [get_pins -of_objects $buffer -filter "direction == input"]
+    }
+  }
+  # the driver's net, now shorter, keeps its flag
+  $db_net setDoNotTouch $kept
+  return $chains
+}
+
 set buffered 0
 dict for {name net} $slew_nets {
+  if {[env_var_exists_and_non_empty ECO_REPEATER_SPACING]} {
+    set first $repeaters
+    set chains [insert_repeaters $net]
+    if {$chains > 0} {
+      puts "eco: repeaters [expr {$first + 1}] to $repeaters on $name, $chains chains"
+      continue
+    }
+  }
   incr buffered
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver]} {
@@ -322,13 +413,20 @@ for {set attempt 1} {[catch {tee -variable routing [list detailed_route {*}$rout
     error "eco: detailed routing failed"
   }
   set blocked {}
+  # The router names a pin with its brackets escaped already
+  # (u_utlb.entry_ppn\[9\]\[10\]$_DFFE_PP_/D on the routed top of ee33cb2),
+  # other messages may not.
   foreach word [regexp -all -inline {\S+} [join $refused]] {
-    set word [string map {\[ \\[ \] \\]} [string trim $word {.,:()}]]
-    set pin [get_pins -quiet $word]
-    if {[llength $pin] == 1} {
-      lappend blocked [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    } elseif {[llength [get_nets -quiet $word]] == 1} {
-      lappend blocked [sta::sta_to_db_net [get_nets $word]]
+    set word [string trim $word {.,:()}]
+    foreach name [list $word [string map {\[ \\[ \] \\]} $word]] {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1} {
+        lappend blocked [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        break
+      } elseif {[llength [get_nets -quiet $name]] == 1} {
+        lappend blocked [sta::sta_to_db_net [get_nets $name]]
+        break
+      }
     }
   }
   if {[llength $blocked] == 0} {
