@@ -401,6 +401,26 @@ puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental -allow_congestion
 
+# Where ECO_ROUTE_FROM_GUIDES is 1, every signal net loses its wires and the
+# router routes the whole block again from the guides, the new ones of the
+# nets above and the global route stage's for the rest. On the routed top of
+# ee33cb2, about 1,450 new cells left 29,563 violations after the router's
+# first pass over the kept wires, and the passes that followed stopped with
+# DRT-1231 on a new pin of an untouched net in each of three starts
+# (u_utlb.entry_ppn\[9\]\[10\]$_DFFE_PP_/D, then the scan enable pins of
+# u_miss_table.record_word_select\[1074\] and compare_line_address\[95\]).
+# The route of the whole top from its guides had ended clean.
+if {[env_var_exists_and_non_empty ECO_ROUTE_FROM_GUIDES] && $::env(ECO_ROUTE_FROM_GUIDES)} {
+  set signal_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend signal_nets $net
+    }
+  }
+  destroy_wires $signal_nets
+  puts "eco: wires of all [llength $signal_nets] signal nets taken off, routed from the guides"
+}
+
 # detailed routing
 # On a routed block the router can stop with DRT-1231 (a pin without access
 # point) on nets that the repair did not touch. Those nets lose their wires too

@@ -24,10 +24,14 @@
 # 65 ohm/um in sign-off's extraction, where a buffer at the driver leaves the
 # wire's own delay (391 ps and a 1,169 ps slew at u_part3/cmd_store_data[160]
 # on the routed top of ee33cb2).
+# The whole top is routed again from its guides after the repair: the router's
+# passes over the kept wires stopped on a new pin without access point in each
+# of three starts (flow/eco.tcl, ECO_ROUTE_FROM_GUIDES).
 erne_l1d_eco = PART_VIEWS=$(FLOW_BUILD)/erne_l1d_part/abstract ECO_VT_MARGIN=5 ECO_VT_PATHS=2000 ECO_VT_ROUNDS=8 ECO_VT_STEPS='R:L L:SL' ECO_VT_HOLD_MARGIN=15 \
   ECO_VT_LEF=$(FLOW_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=20 ECO_PORT_CHAIN=12 ECO_PORT_DELAY_SLOW=28 ECO_PORT_DELAY_FAST=11 \
   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R ECO_ROUTE_ITERATIONS=30 ECO_LAYER_ADJUSTMENT=0 \
-  ECO_PLACE_DISPLACEMENT='100 100' ECO_REPEATER_SPACING=60 ECO_REPEATER_LOADS=4 ECO_REPEATER_BUFFER=BUFx6f_ASAP7_75t_R
+  ECO_PLACE_DISPLACEMENT='100 100' ECO_REPEATER_SPACING=60 ECO_REPEATER_LOADS=4 ECO_REPEATER_BUFFER=BUFx6f_ASAP7_75t_R \
+  ECO_ROUTE_FROM_GUIDES=1
 
 # SLVT, which only the threshold voltage step brings in, for that step, the
 # final report and the stream
