@@ -774,13 +774,15 @@ signoff/erne_l1d_part.toml`` gives SIGNOFF PASS with 29 checks: setup
 +40.4 ps at SS, hold +2.2 ps at FF, 40.672 mW (an estimate, since the data
 macros have a typical view only) (record Partition sign-off).
 
-The top of the current RTL is not signed off: it is laid out to global route,
-not yet routed in detail (record Top of ee33cb2: density screen over the
-coalescer's data select). The last top signed off is that of c2b306e, an
-earlier RTL, routed with no violation and run through sign-off before its
-repair stage: SIGNOFF FAIL, 19 checks passed, rtl, macros, routing, LVS, IR
-drop and exceptions among them, and slack, clocks, electrical and levels
-open. The open items below give its figures.
+The top of the current RTL is not signed off. It is routed with no
+violation and finished to GDS, and ``signoff run -D variant=base`` on that
+route, before its repair stage, found slack and electrical open, and DRC,
+LVS, IR drop, power, equivalence, the gate-level bench and 14 other checks
+passed; its routing, clocks and levels checks had not ended after an hour
+(record Top of ee33cb2 with the
+density screen: detailed route and repair stage). The repair stage on the
+routed database has not run to its end on this route. The open items below
+give its figures.
 
 .. list-table:: Figures measured so far
    :header-rows: 1
@@ -807,10 +809,11 @@ open. The open items below give its figures.
 Open items
 ~~~~~~~~~~
 
-Each item below is listed in ``signoff/pending``. The figures are those of
-the last top signed off (c2b306e, before its repair stage); the current RTL's
-top has none yet. Figures of
-paths through a data macro or a partition's timing model are estimates.
+Each item below is listed in ``signoff/pending``. The sign-off figures are
+those of the routed top of ee33cb2 before its repair stage; the project's own
+checks have not run on it, and their figures are those of c2b306e, an
+earlier RTL, before its repair stage. Figures of paths through a data macro
+or a partition's timing model are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -820,11 +823,11 @@ paths through a data macro or a partition's timing model are estimates.
      - figure
      - run
    * - ``erne_l1d:slack``
-     - On the current RTL's global route, -110.1 ps on 690 endpoints after the stage's repair (the flow's timing). On c2b306e: setup -299.4 ps at SS on 1,539 of 45,396 endpoints (TNS -59.6 ns) and -63.3 ps at TT. The worst path runs from ``compare_store_slot`` to ``cmd_store_data`` of ``u_part2``, where one BUFx6f drives the pins of ``u_part2`` and ``u_part3`` over a 414 um route with 1,450 ps of slew at the pin. Hold -117.9 ps at FF on 520 endpoints (``cfg_offset`` into ``u_config``) and -70.0 ps at SS inside the uTLB, with the same worst figures in shift. Shift output hold -27.1 ps at FF at ``tlb_req_vpn[14]``. The repair stage on the routed database has not run on this layout.
-     - top sign-off of c2b306e
+     - Setup -255.4 ps at SS on 1,607 of 45,898 endpoints (TNS -43.9 ns) and -64.6 ps at TT on 2 (``scan_in[6]`` into ``u_part3``). The worst path runs from ``compare_store_slot[0]`` to ``cmd_store_data[160]`` of ``u_part3``, where a BUFx5 in the spine drives the pins of ``u_part1`` and ``u_part3`` over about 220 um, with 14.1 kohm and 76.8 fF, a 391 ps wire and a 1,169 ps slew at the pin. Hold -55.0 ps at FF on 173 endpoints (``fence_size`` into ``issue_page_size``), -17.2 ps at SS on 21; in shift -55.1 ps at FF on 1,515 (``req_addr`` into the pair compares). The repair stage on the routed database has not run to its end on this layout.
+     - top sign-off of ee33cb2 before its repair stage
    * - ``erne_l1d:electrical``
-     - 299 pins over the 320 ps slew limit at SS, 85 at TT and 82 at FF, the worst 492 ps at SS at the leaf buffers below the clock net ``clknet_1_0_0_clk_core_regs``. 160 ports meet logic with no buffer between.
-     - top sign-off of c2b306e
+     - 254 pins over the 320 ps slew limit at SS, 130 at TT and 133 at FF, the worst 690.6 ps at SS at ``place40716/A``.
+     - top sign-off of ee33cb2 before its repair stage
    * - ``erne_l1d:clocks``
      - Port skew of ``clk_core`` 112.5 ps at SS, 117.0 ps at TT and 122.3 ps at FF (at most 50 ps), with 34 of 2,859 port registers over, the worst ``u_utlb.slot_stale[3]``. Clock pin slew 94.2 ps at TT at ``u_config.miss_count[2]`` (at most 60 ps) on 3 pins.
      - top sign-off of c2b306e

@@ -721,3 +721,23 @@ typical view only, so every figure through them is an estimate.
      - --
      - --
      - top-screen.rst
+   * - top, detailed route of the global route with the density screen
+     - ee33cb2 (commit 4f49cdc)
+     - routed, final stage
+     - -255.4 ps (sign-off's SPEF, the flow's constraints, first report of the repair stage)
+     - -43.6 ns
+     - -55.0 ps
+     - --
+     - 0 after 14 passes (6 after pass 10, none in the screened field)
+     - --
+     - top-route-6.rst
+   * - top, repair stage on that route with repeaters, stopped in its detailed route (DRT-1231 in three starts)
+     - ee33cb2 (commit a63cfbc)
+     - repair stage, failed
+     - -100.4 ps after the repair (new nets by the kit's wire model)
+     - --
+     - +8.0 ps
+     - --
+     - 14,708 after the route's second pass
+     - 1,451 new cells
+     - top-route-6.rst

@@ -22,8 +22,10 @@ Route and stream
 - ``make flow-erne_l1d-route-parasitics NUM_CORES=8`` (``signoff run -D
   variant=base --only parasitics``): sign-off's extraction at SS, TT and FF,
   533 s, for the repair stage.
-- The layout picture ``erne_l1d_routed.png`` in this folder is of this
-  database (``flow/picture.tcl``, reduced to 560 pixels).
+- The layout picture ``erne_l1d_routed.png`` in this folder was of this
+  database (``flow/picture.tcl``, reduced to 560 pixels) until the route of
+  ee33cb2 with the density screen replaced it (runs record Top of ee33cb2
+  with the density screen: detailed route and repair stage).
 
 Timing with sign-off's extraction
 ---------------------------------

@@ -12,8 +12,8 @@ partition, `erne_l1d_part`, around the top level `erne_l1d`, with 16
 
 ![routed top](runs/erne_l1d_routed.png) ![routed partition](runs/erne_l1d_part_routed.png)
 
-The top of 4741a91 as routed with the flow of a47a84a, before its repair stage
-([record](runs/top-route-5.rst)), and the signed-off partition.
+The top of ee33cb2 as routed with the flow of 4f49cdc, before its repair stage
+([record](runs/top-route-6.rst)), and the signed-off partition.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -36,8 +36,8 @@ typical-only view and are estimates.
 | fill rate | one 32-byte fill per cycle over the four columns | 100% (single column 37%, credit loop 8 with the bench's L2) | `test=workload`, `test=credits`, 0fd1aa3 |
 | setup, partition | met at SS | sign-off met, worst +40.4 ps at SS | `signoff run signoff/erne_l1d_part.toml -j 3`, SIGNOFF PASS, commit 7bb4890 ([record](runs/partition-signoff.rst)) |
 | hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
-| setup, top | met at SS | not signed off: no routed top of the current RTL. Its global route: -110.1 ps on 690 endpoints after the stage's repair (flow's timing). Last routed top timed by sign-off's checks: 575c1ac before its repair stage, -140.2 ps at SS on 1,064 of 45,396 endpoints (TNS -30.6 ns), met at TT | `make flow-erne_l1d-grt NUM_CORES=14` from an empty build folder, 46c7b6e ([record](runs/top-screen.rst)); `signoff run signoff/erne_l1d.toml -D variant=base --only` with the layout's checks on 575c1ac ([record](runs/top-route-4.rst)) |
-| hold, top | met at FF | not signed off. Global route of the current RTL: -46.5 ps before the repair stage on the routed database, which repairs hold; 575c1ac as routed, before that stage: -90.4 ps at FF on 257 endpoints (TNS -9.1 ns) | same runs |
+| setup, top | met at SS | not signed off. The routed top of the current RTL before its repair stage: -255.4 ps at SS on 1,607 of 45,898 endpoints (TNS -43.9 ns), -64.6 ps at TT on 2 | `signoff run signoff/erne_l1d.toml -D variant=base` on the route of 4f49cdc, in a worktree of a63cfbc ([record](runs/top-route-6.rst)) |
+| hold, top | met at FF | not signed off. Same layout: -55.0 ps at FF on 173 endpoints (shift: -55.1 ps on 1,515), to the repair stage, which repairs hold | same run |
 | clock skew | at most 100 ps per domain across partitions | flat, routed top of c2b306e: clk_core 316.4 ps at SS, 252.6 ps at FF (top registers 727.5 to 956.0 ps, partitions 639.6 to 809.4 ps at SS); clk_mmu 15.7 ps; sign-off's port skew 112.5 ps at SS (limit 50) | `scripts/clock_skew.tcl` on that sign-off run ([record](runs/top-signoff-2.rst)) |
 | SLVT share | at most 35% of cells | 0.0% of 199,852 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top of c2b306e with four repaired partitions |
 | flops behind clock gates | at least 90% | 99.1% (30,789 of 31,053) | `scripts/gated_flops.tcl`, same databases |
@@ -81,33 +81,36 @@ Closed:
   (Erne-L1D verification, section Equivalence of restructured units).
 
 Open, each listed in `signoff/pending`:
-- The top of the current RTL (ee33cb2) has no routed layout and is not signed
-  off, so its slack, electrical, clocks and levels items, and the project's
-  scan shift, clock skew, flat timing and views checks on it, are open. Built
-  from an empty build folder to global route on the flow of 46c7b6e (the same
-  to the picosecond as the earlier run of 857efec's floorplan), it has an
-  overflow of 55 and setup at -110.1 ps on 690 endpoints after the global
-  route stage's repair (TNS -54.5 ns, the flow's timing with global route
-  parasitics), hold at -46.5 ps left to the repair on the routed database,
-  and no port net with a cell other than its kept buffer
-  ([record](runs/top-screen.rst)). Two detailed
-  routes of earlier global routes of this RTL stopped with 154 and 340
-  violations left in one field east of tag bank 0's macros, at the
-  coalescer's lane data select (OA33x2 cells, six inputs on adjacent M1
-  fingers) under the tag nets; the floorplan now holds that field at 70%
-  density during global placement (857efec), and no detailed route of that
-  floorplan has ended.
-- The repair stage on the routed database (slew, hold, then the threshold
-  voltage swap from RVT to LVT and LVT to SLVT) has run on a top only as a
-  probe on a two-pass route, through its hold repair (met at SS and FF) into
-  its route ([record](runs/top-screen.rst)).
-- The last top signed off is that of c2b306e, routed with no violation and
-  signed off before its repair stage with SIGNOFF FAIL, 19 passed: slack
-  (setup -299.4 ps at SS, hold -117.9 ps at FF), clocks (port skew 112.5 ps
-  at SS) and electrical (299 pins over the slew limit) failed
-  ([record](runs/top-signoff-2.rst)). The hand-off views written from it
-  fail the project's view check (`make check-views`: 25,489 of 36,528 port
-  checks more than 10 ps from flat timing).
+- The top of the current RTL (ee33cb2) is routed with no violation on the
+  flow of 4f49cdc, whose floorplan holds the field east of tag bank 0 at 70%
+  density (14 passes, 1 h 48 min; 6 violations after pass 10, none in that
+  field, where the earlier routes stopped with 154 and 340), and finished to
+  GDS ([record](runs/top-route-6.rst)). It is not signed off:
+  `signoff run -D variant=base` on that route, before its repair stage,
+  found slack (setup -255.4 ps at SS, hold -55.0 ps at FF) and electrical
+  (254 pins over the slew limit at SS) open, and DRC, LVS, IR drop, power,
+  equivalence, the gate-level bench, mutants, coverage and 12 other checks
+  passed; its timing audit at SS, and with it the routing, clocks and
+  levels checks, had not ended after an hour. The project's scan shift, clock
+  skew, flat timing and views checks have not run on it.
+- The worst setup paths end at the store data and fill data pins of
+  `u_part3`: nets from the spine into two partitions run up to 220 um,
+  mostly on M2 to M5; the worst has 14.1 kohm over about 220 um in
+  sign-off's extraction (a 391 ps wire and a 1,169 ps slew at the pin),
+  about twice the resistance of the kit's wire model (32 ohm/um) that the
+  repairs before the route use, so the global route stage did not split
+  them. The repair stage on the routed database now
+  puts repeaters, at most 60 um apart, on such nets (a63cfbc). Its start on
+  this route repaired slew and hold (setup -100.4 ps by its own estimate, at
+  a clock gate's enable from `req_valid`), and its detailed route over the
+  kept wires then stopped with DRT-1231 on a new pin in each of three
+  starts. The stage now routes the whole top again from the guides
+  (cf01e96); that start, the threshold voltage step after it and the
+  sign-off of the repaired top have not run.
+- The hand-off views were last checked on the routed top of c2b306e, where
+  they fail the project's view check (`make check-views`: 25,489 of 36,528
+  port checks more than 10 ps from flat timing, at pins with slews beyond
+  the view's tables) ([record](runs/top-signoff-2.rst)).
 - Known weaknesses of the flow: the tree stage's setup
   repair can put a clone of a kept port buffer on the port's net, which the
   global route stage then moves behind the buffer (it is not prevented); the
@@ -115,7 +118,9 @@ Open, each listed in `signoff/pending`:
   the ungated ones, and the partitions' registers about 100 ps before the
   top's, so the flat clock skew across partitions (316.4 ps at SS on c2b306e,
   limit 100 ps) is structural; the screen east of tag bank 0 costs about
-  18 ps of setup at global route (these four seen in runs).
+  18 ps of setup at global route; the kit's wire model, which every repair
+  before the route uses, gave the worst long net about half the resistance
+  of sign-off's extraction (these five seen in runs).
 
 Every earlier layout of the top and what it decided is in the run records
 ([index](runs/index.rst)).
