@@ -776,9 +776,9 @@ macros have a typical view only) (record Partition sign-off).
 
 The top of the current RTL is not signed off. It is routed with no
 violation and finished to GDS, and ``signoff run -D variant=base`` on that
-route, before its repair stage, found slack and electrical open, and DRC,
-LVS, IR drop, power, equivalence, the gate-level bench and 14 other checks
-passed; its routing, clocks and levels checks had not ended after an hour
+route, before its repair stage, found slack, electrical and clocks open,
+and DRC, LVS, IR drop, power, equivalence, the gate-level bench and 17 other
+checks passed; its routing and levels checks had not ended after 1 h 40 min
 (record Top of ee33cb2 with the
 density screen: detailed route and repair stage). The repair stage on the
 routed database has not run to its end on this route. The open items below
@@ -829,8 +829,8 @@ or a partition's timing model are estimates.
      - 254 pins over the 320 ps slew limit at SS, 130 at TT and 133 at FF, the worst 690.6 ps at SS at ``place40716/A``.
      - top sign-off of ee33cb2 before its repair stage
    * - ``erne_l1d:clocks``
-     - Port skew of ``clk_core`` 112.5 ps at SS, 117.0 ps at TT and 122.3 ps at FF (at most 50 ps), with 34 of 2,859 port registers over, the worst ``u_utlb.slot_stale[3]``. Clock pin slew 94.2 ps at TT at ``u_config.miss_count[2]`` (at most 60 ps) on 3 pins.
-     - top sign-off of c2b306e
+     - Port skew of ``clk_core`` 119.1 ps at SS, 97.2 ps at TT and 83.7 ps at FF (at most 50 ps), with 275 of 3,099 port registers over at SS, the worst ``l2req_mask[26]`` at 1,003 ps against a mean of 884 ps. Clock pin slew 67.7 ps at TT at ``l2req_data[250]`` (at most 60 ps) on 6 pins.
+     - top sign-off of ee33cb2 before its repair stage
    * - ``erne_l1d:levels``
      - The partition's GDS, which its repair stage wrote again on 2c633fd, had not been judged by a run of the partition's own; its sign-off on that GDS has passed since (29 checks). The check runs again with the next routed top.
      - top sign-off of c2b306e

@@ -100,6 +100,8 @@ repair stage (the partition's database, views and GDS of its sign-off):
           mutants, ir, rtl, drc (20 checks; drc after 1,608 s)
     OPEN  electrical   7 of 13 items passed
     OPEN  slack        31 of 39 items passed
+    PASS  exceptions, constrained, sdc (after 5,078 to 5,082 s)
+    OPEN  clocks       17 of 22 items passed, 5079 s
 
 - Slack: setup -255.4 ps at SS on 1,607 of 45,898 endpoints (TNS -43.94 ns,
   ``compare_store_slot[0]`` to ``u_part3/cmd_store_data[160]``), -64.6 ps at
@@ -110,8 +112,14 @@ repair stage (the partition's database, views and GDS of its sign-off):
   compares).
 - Electrical: 254 pins over the 320 ps slew limit at SS, 130 at TT, 133 at
   FF, the worst ``place40716/A`` at 690.6 ps at SS.
-- The timing audits at SS of both modes were still running after about
-  an hour, and the routing, clocks and levels checks had not reported.
+- Clocks: port skew of ``clk_core`` 119.1 ps at SS, 97.2 ps at TT and
+  83.7 ps at FF (at most 50 ps), 275 of 3,099 port registers over at SS,
+  the worst ``l2req_mask[26]`` at 1,003 ps against a mean of 884 ps; clock
+  pin slew 67.7 ps at TT at ``l2req_data[250]`` on 6 pins (at most 60 ps).
+  The timing audits at SS, which these checks wait for, took about 80
+  minutes.
+- The routing and levels checks had not reported after 1 h 40 min, with
+  the routing check in its tiles, and the run was ended with the session.
 
 Repair stage, first start
 -------------------------

@@ -38,7 +38,7 @@ typical-only view and are estimates.
 | hold, partition | met at FF | sign-off met at every corner, worst +2.2 ps at FF | same run |
 | setup, top | met at SS | not signed off. The routed top of the current RTL before its repair stage: -255.4 ps at SS on 1,607 of 45,898 endpoints (TNS -43.9 ns), -64.6 ps at TT on 2 | `signoff run signoff/erne_l1d.toml -D variant=base` on the route of 4f49cdc, in a worktree of a63cfbc ([record](runs/top-route-6.rst)) |
 | hold, top | met at FF | not signed off. Same layout: -55.0 ps at FF on 173 endpoints (shift: -55.1 ps on 1,515), to the repair stage, which repairs hold | same run |
-| clock skew | at most 100 ps per domain across partitions | flat, routed top of c2b306e: clk_core 316.4 ps at SS, 252.6 ps at FF (top registers 727.5 to 956.0 ps, partitions 639.6 to 809.4 ps at SS); clk_mmu 15.7 ps; sign-off's port skew 112.5 ps at SS (limit 50) | `scripts/clock_skew.tcl` on that sign-off run ([record](runs/top-signoff-2.rst)) |
+| clock skew | at most 100 ps per domain across partitions | flat, routed top of c2b306e: clk_core 316.4 ps at SS, 252.6 ps at FF (top registers 727.5 to 956.0 ps, partitions 639.6 to 809.4 ps at SS); clk_mmu 15.7 ps. Sign-off's port skew on the routed top of ee33cb2 before its repair stage: 119.1 ps at SS (limit 50) | `scripts/clock_skew.tcl` on that sign-off run ([record](runs/top-signoff-2.rst)); `signoff run -D variant=base` on ee33cb2 ([record](runs/top-route-6.rst)) |
 | SLVT share | at most 35% of cells | 0.0% of 199,852 cells (RVT and LVT only) | `scripts/slvt_share.tcl`, routed top of c2b306e with four repaired partitions |
 | flops behind clock gates | at least 90% | 99.1% (30,789 of 31,053) | `scripts/gated_flops.tcl`, same databases |
 | idle power | at most 15% of full load | 6.3% (2.959 mW idle against 47.044 mW at full load, standard cells, routed netlists of both levels with typical parasitics; 36.2% with the partitions' root gates held open) | `scripts/idle_power.sh` on the sign-off netlists of the routed top of cc3fc4d and the partition |
@@ -87,11 +87,12 @@ Open, each listed in `signoff/pending`:
   field, where the earlier routes stopped with 154 and 340), and finished to
   GDS ([record](runs/top-route-6.rst)). It is not signed off:
   `signoff run -D variant=base` on that route, before its repair stage,
-  found slack (setup -255.4 ps at SS, hold -55.0 ps at FF) and electrical
-  (254 pins over the slew limit at SS) open, and DRC, LVS, IR drop, power,
-  equivalence, the gate-level bench, mutants, coverage and 12 other checks
-  passed; its timing audit at SS, and with it the routing, clocks and
-  levels checks, had not ended after an hour. The project's scan shift, clock
+  found slack (setup -255.4 ps at SS, hold -55.0 ps at FF), electrical
+  (254 pins over the slew limit at SS) and clocks (port skew of `clk_core`
+  119.1 ps at SS, at most 50) open, and DRC, LVS, IR drop, power,
+  equivalence, the gate-level bench, mutants, coverage, exceptions and 14
+  other checks passed; its routing and levels checks had not ended after
+  1 h 40 min and were ended with the session. The project's scan shift, clock
   skew, flat timing and views checks have not run on it.
 - The worst setup paths end at the store data and fill data pins of
   `u_part3`: nets from the spine into two partitions run up to 220 um,
